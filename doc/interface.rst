@@ -1,0 +1,497 @@
+=====================
+Sesia-DEMOD interface
+=====================
+
+The block ``demod`` has three interfaces. The channelizer sends samples on ``clk_core`` with no
+back-pressure. The link controller takes 48-bit words on ``clk_core`` with valid/ready. Software
+configures the channels through an AHB-Lite slave on ``hclk``, which is asynchronous to
+``clk_core``. The arithmetic behind the words is in the specification, and the port timing
+budgets are in its section Port budgets.
+
+Signals are active high unless the name ends in ``_n`` or is ``hresetn``. A rising edge of
+``clk_core`` or ``hclk`` is called an edge of that clock, and "cycle n" is the clock period that
+starts at edge n.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 12 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, low active, synchronized inside
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB reset, low active, sampled synchronously
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - a sample is offered
+   * - ``in_chan``
+     - in
+     - 7
+     - ``clk_core``
+     - channel number, 0 to 79
+   * - ``in_i``, ``in_q``
+     - in
+     - 10 each
+     - ``clk_core``
+     - sample, signed two's complement
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - a word is offered, from a register
+   * - ``out_data``
+     - out
+     - 48
+     - ``clk_core``
+     - sync or symbol word, from a register
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - link controller can take a word. Not registered inside.
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
+       ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the core reset synchronizer
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, tied to 0 until the chains are stitched
+
+In functional operation ``scan_en`` and ``test_mode`` must be 0.
+
+
+Channelizer stream
+==================
+
+A sample is offered by holding ``in_valid`` high for one cycle with ``in_chan``, ``in_i`` and
+``in_q``, and it is captured at the next ``clk_core`` edge. There is no ready signal. Each
+channel's samples must be consecutive samples of that channel at four samples per symbol, since
+the block numbers them 0 to 3 in arrival order to find the sample phase. The channelizer normally
+sends one sample of each channel per frame, in any order, at an average of 320 Msps.
+
+Acceptance
+----------
+
+Each captured sample is checked against the following rules in order, and the first rule that
+applies decides it. At most one counter is incremented per sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 20 20
+
+   * - Rule
+     - Condition
+     - Outcome
+     - Counter
+   * - 1
+     - ``in_chan`` is 80 or higher
+     - dropped
+     - ``DROP_CHANNEL``
+   * - 2
+     - a sample was accepted in the previous cycle
+     - dropped
+     - ``DROP_BACK_TO_BACK``
+   * - 3
+     - a sample of the same channel was accepted 1 to 31 cycles earlier
+     - dropped
+     - ``DROP_CLOSE``
+   * - 4
+     - the channel is disabled
+     - dropped
+     - none
+   * - 5
+     - otherwise
+     - accepted
+     - ``ACCEPTED``
+
+Rules 2 and 3 look only at accepted samples. A dropped sample never blocks the next one.
+
+For example, with channels 7 and 9 enabled and samples offered in cycles 100 to 103 on channels
+7, 9, 7 and 7, and in cycle 132 on channel 7:
+
+* cycle 100, channel 7: accepted,
+* cycle 101, channel 9: dropped by rule 2,
+* cycle 102, channel 7: dropped by rule 3 (2 cycles after the accepted one),
+* cycle 103, channel 7: dropped by rule 3, because rule 2 does not apply after a dropped sample,
+* cycle 132, channel 7: accepted, exactly 32 cycles after cycle 100.
+
+A dropped sample does not advance its channel's sample phase.
+
+
+Link to the link controller
+===========================
+
+A word is transferred at a ``clk_core`` edge where ``out_valid`` and ``out_ready`` are both 1.
+``out_valid`` does not depend on ``out_ready``, and while ``out_valid`` is 1 and ``out_ready`` is 0
+the word on ``out_data`` is held unchanged. The link can carry one word per cycle, and the block
+makes at most one word every second cycle.
+
+Words
+-----
+
+Bits 47 and 46 give the kind of word. Bits 15 to 0 hold the timestamp, the value of a 16-bit
+cycle counter in cycle 0 of the sample that produced the word (the cycle after its capture edge).
+The counter is 0 during a core reset, increments each cycle after it and wraps at 65536. Only
+differences of timestamps are meaningful, and the difference between two words' timestamps equals
+the number of cycles between the capture edges of their samples.
+
+.. list-table:: Sync word
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [47:46]
+     - ``2'b10``
+   * - [45:39]
+     - channel
+   * - [38:37]
+     - sample phase of the deciding sample, which becomes the on-time phase
+   * - [36:34]
+     - best bin, 0 to ``NUM_BINS`` - 1 (bin b sits at (2b - ``NUM_BINS`` + 1) x 20 kHz)
+   * - [33:21]
+     - best-bin metric, unsigned
+   * - [20:16]
+     - 0
+   * - [15:0]
+     - timestamp
+
+.. list-table:: Symbol word
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Field
+   * - [47:46]
+     - ``2'b01``
+   * - [45:39]
+     - channel
+   * - [38:37]
+     - on-time sample phase used
+   * - [36]
+     - modulation, 0 GFSK, 1 differential 8-PSK
+   * - [35:33]
+     - decision: the bit in [33] for GFSK (upper bits 0), the phase step in multiples of pi/4 for
+       8-PSK
+   * - [32:20]
+     - soft value, signed
+   * - [19:16]
+     - 0
+   * - [15:0]
+     - timestamp
+
+A channel in search emits nothing until it syncs. The sample that syncs emits one sync word, and
+from then on each on-time sample emits one symbol word, until the packet length from the
+reference word has been reached. The channel then searches again. Kind values ``2'b00`` and
+``2'b11`` are not used.
+
+Latency and order
+-----------------
+
+With ``out_ready`` high, a word appears with ``out_valid`` 1 from the 15th ``clk_core`` edge after
+the edge that captured its sample. For example, a sample captured at edge 1000 produces its word
+on ``out_data`` in cycle 1015. The latency is the same for sync and symbol words and does not
+depend on the channel order or the input rate. Words leave in the order of their samples, and
+each word leaves once.
+
+Back-pressure and overflow
+--------------------------
+
+Behind the output register the packer has a FIFO of four words. While ``out_ready`` is low, words
+collect there, and the block holds up to five (four in the FIFO and one in the output register).
+A new word that arrives when the FIFO holds four words and the output register is not emptied at
+that edge is dropped and counted in ``FIFO_DROP_SYNC`` or ``FIFO_DROP_SYMBOL`` by its kind. The
+words already held are kept in order. When ``out_ready`` returns, they leave at one per cycle
+before any newer word. A word delayed this way keeps its timestamp, so the link controller can
+still backdate it correctly.
+
+
+Register interface
+==================
+
+The slave is 32-bit AHB-Lite, little endian, and accepts word accesses only. A transfer is an
+address phase with ``hsel``, ``hready`` and ``htrans[1]`` all 1 at an ``hclk`` edge. IDLE and
+BUSY get OKAY with no wait state. Reads return ``hrdata`` in the data phase, and every OKAY
+transfer other than a COMMIT write completes with no wait state.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 12 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0xDE0D0001
+     - block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - see content
+     - [2:0] ``NUM_BINS``, [15:8] number of channels (80), other bits 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see content
+     - [0] core in reset (synchronized into ``hclk``), [1] commit in progress, other bits 0
+   * - 0x00C
+     - ``COMMIT``
+     - RW
+     - 0
+     - [6:0] channel, [8] enable. A write starts a commit. A read returns the value of the last
+       write that started one.
+   * - 0x040 + 4w
+     - ``STAGE0`` to ``STAGE7``
+     - RW
+     - 0
+     - bits 32w + 31 to 32w of the reference word, w = 0 to 7
+   * - 0x080
+     - ``ACCEPTED``
+     - RO
+     - 0
+     - [15:0] accepted samples
+   * - 0x084
+     - ``DROP_BACK_TO_BACK``
+     - RO
+     - 0
+     - [15:0] samples dropped by rule 2
+   * - 0x088
+     - ``DROP_CLOSE``
+     - RO
+     - 0
+     - [15:0] samples dropped by rule 3
+   * - 0x08C
+     - ``DROP_CHANNEL``
+     - RO
+     - 0
+     - [15:0] samples dropped by rule 1
+   * - 0x090
+     - ``SYNC_EVENTS``
+     - RO
+     - 0
+     - [15:0] sync words made, including dropped ones
+   * - 0x094
+     - ``FIFO_DROP_SYNC``
+     - RO
+     - 0
+     - [15:0] sync words dropped at a full FIFO
+   * - 0x098
+     - ``FIFO_DROP_SYMBOL``
+     - RO
+     - 0
+     - [15:0] symbol words dropped at a full FIFO
+
+Unused bits read as 0. The counters run in ``clk_core``, are cleared by the core reset and wrap at
+65536. A read returns a value that the counter held a few ``hclk`` cycles earlier, never a mix of
+two values.
+
+Error responses
+---------------
+
+The following transfers get a two-cycle ERROR response (first cycle ``hreadyout`` 0 and ``hresp``
+1, second cycle ``hreadyout`` 1 and ``hresp`` 1) and have no effect:
+
+* an offset that is not in the register map,
+* ``haddr[1:0]`` not 0, or ``hsize`` not 3'b010,
+* a write to a read-only register,
+* a COMMIT write with a channel (``hwdata[6:0]``) of 80 or higher,
+* a COMMIT write while ``STATUS[0]`` is 1 in its data phase.
+
+A COMMIT write that has started also ends in ERROR if the core enters reset while it waits. The
+reset has then disabled all channels, whether or not the commit reached the core, so software must
+commit the channel again after the reset. ``hrdata`` is not defined in an ERROR response.
+
+Commit
+------
+
+A commit writes a channel's reference word and enable bit into the core. Software writes
+``STAGE0`` to ``STAGE7`` in any order and then writes ``COMMIT`` with the channel and the enable
+bit. The COMMIT write holds ``hreadyout`` low while the ``hclk`` side and the core complete a
+four-phase handshake through two-flop synchronizers in each direction, and ends with OKAY. The
+number of wait states depends on the phase of the two clocks and is about 8 to 12 ``hclk``
+cycles. ``STATUS[1]`` is 1 while the handshake runs. The staging registers keep their values
+after a commit, so a second channel with a similar reference needs only the changed words
+written again.
+
+In the core, a commit to channel c does the following in one ``clk_core`` cycle:
+
+* writes the staged word into the reference macro of channel c,
+* sets the enable flop of c to the committed enable bit,
+* clears the state-valid flop of c, so the channel restarts its search from zero carrier and
+  tracker state,
+* kills the samples of c in the pipeline, which then writes nothing back and emits no word.
+
+A commit with enable 0 disables the channel, and it also writes the staged word.
+
+Reference word
+--------------
+
+Software builds one 256-bit reference word per channel. ``model/reference.py`` builds it from a
+64-bit sync word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [3k+2:3k]
+     - ``r(k)``, k = 0 to 63: expected phase of window position k in multiples of pi/4. Position 0
+       is the last symbol of the sync word, position 63 the first.
+   * - [207:192]
+     - detection threshold, unsigned, compared with the best-bin metric
+   * - [219:208]
+     - packet length in symbols after the sync (0 means 4096)
+   * - [220]
+     - modulation: 0 GFSK, 1 differential 8-PSK
+   * - [255:221]
+     - reserved, stored as written and ignored
+
+The phase path is the sync word's GFSK phase at the end of each symbol, rounded to the
+eight-phase grid. A constant phase added to all ``r(k)`` does not change the metric. The default
+threshold is the one derived in the specification from the bit-true sweep.
+
+For example, ``r(10)`` occupies bits 32 to 30, so its two low bits are ``STAGE0[31:30]`` and its
+high bit is ``STAGE1[0]``. The threshold is ``STAGE6[15:0]``, the packet length
+``STAGE6[27:16]`` and the modulation ``STAGE6[28]``. Channel 5 is stored in reference macro 1 at
+word 2.
+
+
+Resets
+======
+
+A reset of one domain alone affects the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Core side and link
+     - AHB side
+   * - ``rst_core_n`` low
+     - Samples are ignored and count nothing. The pipeline empties, ``out_valid`` falls (also with
+       ``out_ready`` low and a word held), the FIFO empties, all channels are disabled and its state
+       marked invalid, and the timestamp and status counters clear. Macro contents are kept.
+     - Registers keep working. ``STATUS[0]`` reads 1 two ``hclk`` edges after the core enters
+       reset. A COMMIT write gets ERROR. Counters read 0 once their cleared value has crossed.
+   * - ``hresetn`` low
+     - The core keeps demodulating with the enables and references it has. The core half of the
+       commit handshake is cleared two ``clk_core`` edges later.
+     - The slave registers take their reset values. ``hreadyout`` is 1 and ``hresp`` 0, and no
+       transfer is accepted.
+
+``rst_core_n`` is asserted and released through two ``clk_core`` edges. It must be held low for
+at least two ``clk_core`` cycles. Let E1 be the first ``clk_core`` edge after ``rst_core_n``
+rises. The core leaves reset after E2, and the first sample that can be accepted is the one
+captured at E3, that is offered in the cycle that ends with E3. A sample captured at E2 is
+ignored. When ``test_mode`` is 1 the synchronizer is bypassed, and a sample captured at E1 can be
+accepted.
+
+``hresetn`` is sampled at ``hclk`` edges. The first transfer accepted after it is the one whose
+address phase is sampled at the first ``hclk`` edge at which ``hresetn`` is 1, so a master can
+start a transfer in the first cycle after release.
+
+After a core reset software must commit every channel it wants enabled, once ``STATUS[0]`` reads
+0. The references stored before the reset can be kept by committing with the same staged word.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - ``in_valid`` in two consecutive cycles
+     - The second sample is dropped by rule 2 if the first was accepted, and evaluated normally if
+       the first was dropped.
+   * - Two samples of one channel fewer than 32 cycles apart
+     - The later one is dropped by rule 3 if the earlier one was accepted.
+   * - Commit and a datapath read of the same reference macro in one cycle
+     - The read goes first and the commit waits one cycle. No sample ever sees a mix of old and new
+       reference, because samples of the channel already in the pipeline are killed and later
+       ones read after the write. Samples of other channels are not affected, so the order is free.
+   * - Commit and an accepted sample of the same channel in one cycle
+     - The sample is killed. Its acceptance was decided with the old enable, and it is still
+       counted in ``ACCEPTED``.
+   * - Commit to a channel that is tracking
+     - Its in-flight samples are killed and no further symbol words come from the old packet. The
+       next accepted sample starts a new search with zero carrier and tracker state. No sync is
+       declared before the 253rd accepted sample after the commit, when the window of the deciding
+       phase holds 64 symbols received since the commit, so a stale history cannot cause a sync.
+   * - Commit while the core is in reset
+     - ERROR, nothing is applied.
+   * - Core reset while a commit waits
+     - ERROR. The channel is disabled by the reset in any case.
+   * - ``hresetn`` during a commit
+     - The AHB transfer is abandoned. The commit is applied in the core once, with the values
+       staged before the reset, or not at all.
+   * - Second COMMIT or STAGE write during a commit
+     - Cannot happen. The slave holds ``hreadyout`` low until the commit ends, so the next transfer
+       waits.
+   * - FIFO full when a new word arrives
+     - The new word is dropped and counted by kind. Held words are kept in order.
+   * - Sync word and symbol word from one sample
+     - Cannot happen. A sample produces at most one word.
+   * - Counter read while the counter changes
+     - The read returns either value. Order is free.

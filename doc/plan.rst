@@ -1,0 +1,751 @@
+=========================
+Sesia-DEMOD specification
+=========================
+
+Sesia-DEMOD demodulates all 80 Bluetooth BR/EDR channels of the hub radio at the same time.
+A channelizer outside the block sends one stream of 10-bit I and Q samples, four per symbol for
+each channel and 320 Msps in all, with a 7-bit channel tag on each sample. For each sample we
+remove DC, rotate it by the channel's carrier NCO, append it to the 64-symbol history of that
+channel and sample phase, and correlate the history with the channel's sync word under several
+frequency-offset bins. A correlation peak starts a per-channel tracker, which follows carrier and
+symbol timing and slices GFSK or differential 8-PSK. Soft symbols and sync events leave on a
+48-bit valid/ready link, and a 32-bit AHB-Lite slave on the fabric clock lets software set each
+channel's mode and sync word.
+
+The block is one level, ``demod``, closed flat in ASAP7 at 1.0625 GHz. It holds about 50,000
+placed cells and 19 SRAM macros. The ports, words and registers are specified in the interface
+document. This document gives the arithmetic, the pipeline and the physical plan.
+
+We follow the pattern of the spread-spectrum baseband receiver in W. R. Davis et al., *An
+Automated Design Flow for Low-Power, High-Throughput, Dedicated Signal Processing Systems*,
+section 4.1 and its block diagram: coarse acquisition by correlation against a known code,
+rotation by an estimated carrier in CORDIC, early-late timing tracking, and a bit-true,
+cycle-accurate model that the hardware is checked against. Our model is ``model/demod_model.py``.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Clock
+     - Period
+     - Uncertainty, setup / hold
+     - Domain
+   * - ``clk_core``
+     - 0.941 ns (1.0625 GHz)
+     - 28 / 8 ps
+     - everything except the register slave
+   * - ``hclk``
+     - 4.0 ns, asynchronous to ``clk_core``
+     - 120 / 8 ps
+     - AHB slave and staging registers
+
+Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF. There are two modes.
+In ``func`` both clocks run at the periods above. In ``shift`` both clocks run at 10 ns from the
+tester, ``scan_en`` and ``test_mode`` are 1, and setup uncertainty is 120 ps. Capture runs at
+speed and is timed as ``func``.
+
+Each domain has a separate reset, and all flops reset synchronously, because ASAP7 has no scan
+flop with an asynchronous reset. Only control state is reset. Macro contents are never reset.
+
+* ``rst_core_n`` comes from the SoC reset controller asynchronously. It passes through a
+  two-stage synchronizer in ``clk_core``, which ``test_mode`` bypasses. Assertion and release both
+  take two clock edges.
+* ``hresetn`` is released by AMBA on an ``hclk`` edge, so the AHB slave uses it directly as a
+  synchronous reset and it is timed as an AHB input. A synchronizer here would hold the slave in
+  reset for two more cycles and lose the master's first transfer. Only the copy of ``hresetn``
+  that enters ``clk_core`` is synchronized, and it clears the core-side half of the commit
+  handshake.
+* Each domain's reset is ORed into the enables of that domain's clock gates. Without this a closed
+  gate would keep its flops out of reset (for example a full output register with
+  ``out_ready`` low).
+
+What each reset does at the ports, and the first cycle that accepts a transfer after it, is given
+in the interface document.
+
+Clock-domain crossings
+----------------------
+
+Three groups of signals cross between the domains. Every bit that is sampled in the other domain
+without a qualifier passes through ``demod_sync`` (two flops).
+
+* The commit handshake is four-phase, with the request and acknowledge each synchronized. The
+  ``hclk`` side holds the channel, enable bit and the 256-bit staging word stable while its
+  request is high, and the core side samples them only after it sees the synchronized request.
+  These data bits are not synchronized. Note that ``hresetn`` clears the request and the
+  staging registers at the same ``hclk`` edge, while the core can still see the synchronized
+  request for up to three of its cycles. The crossing data must therefore not change under a
+  request that the core can still see, so that a commit is applied with the data staged before
+  the reset or not at all.
+* The seven status counters count in Gray code in ``clk_core``, each bit is synchronized into
+  ``hclk``, and the value is converted back to binary there. ``DROP_CHANNEL`` and ``DROP_CLOSE``
+  can step in consecutive core cycles, so two successive bit changes may be only 941 ps apart. The
+  constraints must therefore hold the crossing wires of one counter within one ``clk_core`` period
+  of each other (a maximum delay on those paths). A read then sees a value that the counter
+  actually held.
+* The synchronized core reset drives ``STATUS[0]`` and aborts a waiting commit.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Instance
+     - Function
+   * - Input stage
+     - ``u_input``
+     - port registers, sample acceptance, per-channel enable and state-valid flops, DC removal, NCO,
+       pipelined CORDIC (12 iterations, 3 per stage), quantizing to 6-bit I and Q, the carrier
+       macro
+   * - History store
+     - ``u_history``
+     - 15 macros in five bank groups of three. Reads the window and writes it back shifted by one
+       symbol.
+   * - Sync correlator
+     - ``u_correlator``
+     - per bin: rotated reference, eight segment sums, pair combining, magnitude. Best bin.
+   * - Tracker
+     - ``u_tracker``
+     - per-channel state (search, track), sync decision, carrier and early-late timing loops,
+       slicer, soft symbols, the tracker macro
+   * - Output packer
+     - ``u_packer``
+     - four-word FIFO and the output register
+   * - AHB slave
+     - ``u_ahb``
+     - registers, 256-bit staging buffer, commit handshake, status counters, the two reference
+       macros
+
+Latency
+-------
+
+We count cycles from the sample that completes the access code. Cycle 0 is the cycle in which
+that sample sits in the input port registers, that is the cycle after the ``clk_core`` edge that
+captured its ``in_valid``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - 0
+     - port registers hold the sample and its timestamp. Acceptance is decided and the carrier
+       macro address is set up for an accepted sample.
+   * - 1
+     - carrier word read from its macro, enable and state-valid flops looked up
+   * - 2
+     - DC removal, NCO step, quadrant pre-rotation
+   * - 3 to 6
+     - CORDIC, iterations 0-2, 3-5, 6-8 and 9-11. In cycle 6 the history and reference macro
+       addresses are set up.
+   * - 7
+     - quantized symbol in a register. History and reference read data valid. History write data
+       is formed from the read data.
+   * - 8
+     - history written back. The written-back window (768 bits) and the reference (256 bits) are
+       in registers.
+   * - 9 to 12
+     - products, segment sums, pairs and magnitudes, in two passes over the bins. Tracker macro read
+       at the start of cycle 12.
+   * - 13
+     - best bin and metric registered, tracker word registered, sync and slicer decision
+   * - 14
+     - output word and write-back data registered
+   * - 15
+     - ``out_valid`` rises with the word
+
+``out_valid`` therefore rises 15 cycles after the edge that captured the deciding sample, against
+the limit of 20. The 5 spare cycles are kept for timing repair. If a unit needs one of them, the
+total must stay the same for all words. The decision uses only the arriving sample and state
+stored before it, never a later sample, so the latency does not depend on channel order or rate.
+While ``out_ready`` is low a word waits in the packer, and its timestamp still gives the cycle of
+its sample.
+
+Capacity
+--------
+
+A sample may arrive at most every second cycle, which gives a capacity of
+1062.5 MHz / 2 = 531 Msps against the 80 x 4 Msps = 320 Msps that the channelizer sends. At full
+rate one channel's samples are 80 x 2 = 160 cycles apart, and at 320 Msps they are
+1062.5 / 4 = 266 cycles apart. The block also requires 32 cycles between two accepted samples of
+one channel. The longest per-channel read-modify-write loop in the pipeline above is the carrier
+word, read in cycle 1 and written back by the edge that starts cycle 15, so the 32-cycle rule leaves
+room for repair stages without any forwarding. The correlator has two cycles per sample, so
+ceil(N/2) bin engines handle N bins in two passes (three engines for five bins).
+
+
+Arithmetic
+==========
+
+All arithmetic is integer. ``>>>`` is an arithmetic shift, which rounds toward minus infinity,
+and widths given below are sufficient for the full input range without overflow unless a
+saturation is named. The reference model implements the same operations and the RTL must match it
+word for word.
+
+Input stage
+-----------
+
+Each channel has a 64-bit carrier word in the carrier macro, at address equal to the channel.
+A sample whose channel state is not valid (see `Per-channel state`_) uses a carrier word of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Carrier word field
+   * - [15:0]
+     - ``nco_phase``, unsigned, 65536 is one turn
+   * - [31:16]
+     - ``nco_freq``, signed, in turns/65536 per channel sample
+   * - [45:32]
+     - ``dc_i``, signed, 4 fractional bits
+   * - [59:46]
+     - ``dc_q``, as ``dc_i``
+   * - [61:60]
+     - ``sphase``, the sample phase (0 to 3) of the channel's next sample
+   * - [63:62]
+     - 0
+
+With ``x`` and ``y`` the signed 10-bit port values, the input stage computes:
+
+* ``xd = x - (dc_i >>> 4)`` and ``yd = y - (dc_q >>> 4)``, signed 11 bits.
+* ``dc_i' = dc_i + (((x <<< 4) - dc_i) >>> 5)`` and the same for ``dc_q'``. This is a first-order
+  average over about 32 samples of the channel.
+* ``theta = nco_phase`` and ``nco_phase' = (nco_phase + nco_freq) mod 65536``.
+* The sample phase is ``p = sphase`` and ``sphase' = (sphase + 1) mod 4``.
+
+The updated word ``C' = {2'b0, sphase', dc_q', dc_i', nco_freq, nco_phase'}`` travels down the
+pipeline to the tracker, which may change ``nco_freq`` before it is written back.
+
+The CORDIC rotates ``(xd, yd)`` by ``-theta``. A quadrant step first brings the angle into
+plus or minus 45 degrees:
+
+* ``q = ((theta + 8192) mod 65536) >> 14`` and ``z0 = (theta - 16384 q) mod 65536``, read as a
+  signed 16-bit value in [-8192, 8191].
+* ``(X0, Y0)`` is ``(xd, yd)``, ``(yd, -xd)``, ``(-xd, -yd)`` or ``(-yd, xd)`` for ``q`` = 0 to 3.
+* ``X = 4 X0``, ``Y = 4 Y0`` in a signed 15-bit datapath, and ``z = z0``.
+
+Then for ``i`` = 0 to 11, if ``z >= 0`` the step is ``X + (Y >>> i)``, ``Y - (X >>> i)``,
+``z - A[i]``, and otherwise ``X - (Y >>> i)``, ``Y + (X >>> i)``, ``z + A[i]``, with both new
+values formed from the old ``X`` and ``Y``. The angles are
+``A = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]``, which is arctan(2^-i) in
+the same units. Finally ``I6 = sat((X + 32) >>> 6)`` and ``Q6 = sat((Y + 32) >>> 6)`` to
+[-32, 31], and the symbol is ``{Q6, I6}`` (12 bits, I in the low half).
+
+The CORDIC gain over 12 iterations is 1.6468, so a port amplitude ``A`` comes out as
+4 x 1.6468 / 64 = 0.103 ``A`` at 6 bits. For example, the test signals use an amplitude of about
+200, which gives about 21 out of a range of 31, leaving 3.5 dB of headroom before saturation.
+
+Each channel simply counts its samples modulo 4 to get the sample phase. The block never knows
+which sample of a symbol is on time until the tracker has found it.
+
+History store
+-------------
+
+Channel ``c`` and sample phase ``p`` form the index ``c * 4 + p`` (0 to 319). The index selects
+bank group ``g = index mod 5`` and word ``index div 5`` (0 to 63). Each bank group is three
+macros, and macro (g, s) holds bits ``256 s + 255`` down to ``256 s`` of the 768-bit window of
+each index in group g. The window holds 64 symbols of 12 bits, position k at bits
+``12 k + 11`` to ``12 k``, position 0 the newest. So 320 windows of 768 bits fill the 15 macros
+with no word to spare.
+
+The three macros of the group are read at the start of cycle 7 and written at the start of
+cycle 8, at the same address. The written-back window is the new symbol at position 0 followed by
+the stored symbols 0 to 62 at positions 1 to 63, and stored symbol 63 drops out. The write data
+of macro (g, s) is its own read data shifted up by 12 bits, with the 12 low bits taken from the
+new symbol for s = 0 and from the top 12 bits of macro (g, s - 1) for s = 1 and 2. This is wiring
+only, with no register between read and write. Symbols 21 and 42 straddle two slices (bits 252 to
+263 and 504 to 515), so 4 bits of each pass between neighbouring macro rows.
+
+The correlator sees the written-back window, not the stored one, so the symbol that completes
+the access code is correlated on its own sample. A 5-to-1 select of the group read data loads the
+window into registers for cycle 8.
+
+Sync correlator
+---------------
+
+The reference word of a channel holds 64 three-bit phase indices ``r(k)``, the expected phase of
+window position k in multiples of pi/4, and the channel's threshold, packet length and
+modulation. Its layout is in the interface document. Because the reference phases lie on the
+eight-phase grid, a product ``conj(ref) x sample`` needs no multiplier. For a symbol ``(I, Q)``
+and index ``r`` the product is:
+
+======  ===========  ===========
+``r``   real         imaginary
+======  ===========  ===========
+0       I            Q
+1       I + Q        Q - I
+2       Q            -I
+3       Q - I        -I - Q
+4       -I           -Q
+5       -I - Q       I - Q
+6       -Q           I
+7       I - Q        I + Q
+======  ===========  ===========
+
+Products are signed 7 bits. Note that odd indices carry a gain of sqrt(2) against even ones. The
+model and the thresholds include this, so it is kept rather than scaled out.
+
+With ``N = NUM_BINS`` (3 to 7, default 5), bin ``b`` = 0 to N-1 has ``m_b = 2 b - (N - 1)`` and
+sits at ``m_b x 20`` kHz. A bin does not turn the samples. It turns the reference instead: a
+carrier offset of f shifts the phase by 8 f T eighth-turns per symbol (T = 1 us), which is
+0.16 ``m_b`` per symbol for bin b. The offset for position k is the rounded ramp
+
+``offset_b(k) = sign(t) x floor((|t| + 50) / 100)`` with ``t = 16 m_b k``,
+
+and the bin uses ``r_b(k) = (r(k) - offset_b(k)) mod 8``, a three-bit add per position and bin.
+Each bin then forms:
+
+* eight segment sums ``S_m``, the sum of the products over positions ``8m`` to ``8m + 7``
+  (10 bits signed per part),
+* four pairs ``P_j = S_2j + S_2j+1`` (11 bits signed per part),
+* magnitudes ``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)``, at most 1536,
+* the metric, the sum of the four pair magnitudes, 13 bits and at most 6144.
+
+The best bin is the one with the highest metric, and the lowest index on a tie. Its metric and
+index go to the tracker in cycle 13, with the newest symbol, the previous symbol of the same phase
+(window position 1), and the threshold, packet length and modulation from the reference word.
+The magnitude approximation reads between 0 and 0.97 dB high, depending on the angle.
+
+Bin coverage and combining loss
+-------------------------------
+
+Bin edges lie 20 kHz either side of each centre, so N bins cover plus or minus 20 N kHz. The
+default of five bins covers plus or minus 100 kHz, which includes the transmitter's initial
+tolerance of plus or minus 75 kHz with 25 kHz for drift. Three bins would cover only 60 kHz.
+
+We sum coherently over a pair of segments (16 symbols, 16 us) and add pairs by magnitude. At a
+bin edge the residual offset is 20 kHz, and the coherent loss over 16 us is
+
+``20 log10(sin(pi x 0.32) / (pi x 0.32)) = -1.5 dB``, with 0.32 = 20 kHz x 16 us.
+
+Rounding the reference phases and the bin ramp to the eight-phase grid adds a random phase error
+of up to plus or minus pi/8 in each. Each rounding costs about 0.2 dB on average, and together
+they bring the loss at a bin edge to about 1.9 dB. A coherent sum over all 64 us would lose
+``20 log10(|sin(pi x 1.28) / (pi x 1.28)|) = -14.4`` dB at the same offset, and rotating finished
+segment sums instead of the reference would alias every 1 / 8 us = 125 kHz. Both were rejected
+for these reasons.
+
+The table below is generated by the bit-true model. It gives the best bin and the metric of a
+clean signal over carrier offset, and the default threshold that software writes.
+
+.. include:: generated/sync_sweep.rst
+
+Tracker
+-------
+
+The tracker word lives in the tracker macro, at address equal to the channel. A sample whose
+channel state is not valid uses a tracker word of 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bits
+     - Tracker word field
+   * - [0]
+     - ``track``: 0 in search, 1 in track. A disabled channel is off through its enable flop.
+   * - [9:1]
+     - ``fill``: samples of the channel since its restart, saturating at 256
+   * - [11:10]
+     - ``p0``: the on-time sample phase
+   * - [23:12]
+     - ``index``: symbols since the sync
+   * - [26:24]
+     - bin of the sync
+   * - [34:27]
+     - ``el``: early-late accumulator, signed
+   * - [63:35]
+     - 0
+
+For each live sample in cycle 13 the tracker takes the new symbol ``(I0, Q0)`` and the previous
+symbol of the same phase ``(I1, Q1)`` and forms the differential product
+``z = sym0 x conj(sym1)``, that is ``re = I0 I1 + Q0 Q1`` and ``im = Q0 I1 - I0 Q1`` (signed
+13 bits). ``fill`` is incremented with saturation on each live sample.
+
+In search, sync is declared when ``fill >= 252`` before the increment and the best metric is at
+least the threshold. With 252 earlier samples, the window of the current phase then holds 64
+symbols received since the restart, and stale history cannot cause a sync. On a sync the
+tracker sets ``track``, takes ``p0`` from the current phase, clears ``index`` and ``el``, stores
+the bin, and corrects the carrier by ``nco_freq + 328 m_b``. One bin step of 20 kHz over one
+channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units. The sync sample emits a sync
+word and no symbol word.
+
+In track, the sample phase ``p`` decides the work:
+
+* On time (``p = p0``): emit a symbol word, add ``e >>> 6`` to ``nco_freq`` and increment
+  ``index``. When ``index`` reaches the packet length the channel returns to search with ``fill``
+  kept, so it can sync on the next access code without waiting.
+* Early (``p = p0 - 1`` mod 4): ``el = sat8(el - (E >> 4))``.
+* Late (``p = p0 + 1`` mod 4): ``el = sat8(el + (E >> 4))``.
+* The remaining phase updates only ``fill``.
+
+``E`` is ``|im|`` for GFSK and ``|re| + |im|`` for 8-PSK, and ``sat8`` limits to [-128, 127].
+After an early or late update, ``el >= 64`` moves ``p0`` one phase later and ``el <= -64`` one
+phase earlier, and either clears ``el``. This removes the quarter-symbol timing error that the
+coarse sync leaves.
+
+The slicer depends on the modulation bit:
+
+* GFSK: the bit is ``im >= 0``, the decision is ``{2'b00, bit}``, and both the soft value and the
+  error ``e`` are ``im``.
+* Differential 8-PSK: with ``a = |re|`` and ``b = |im|``, the decision ``d`` is 0 or 4 (by the
+  sign of ``re``) when ``128 b < 53 a``, 2 or 6 (by the sign of ``im``) when ``128 a < 53 b``, and
+  otherwise the odd phase of the quadrant (1, 3, 5 or 7 counter-clockwise from the first). 53/128
+  approximates tan(22.5 degrees). The unit vector ``c_d`` of the decision has components in
+  {-1, 0, 1}, and the error is ``e = im c_re - re c_im`` (signed 14 bits), the soft value being
+  ``e`` saturated to 13 bits.
+
+The tracker writes back the tracker word and the carrier word, each through a one-entry buffer
+that waits for the first cycle without a read of that macro.
+
+Per-channel state
+-----------------
+
+The macros start with random contents, so the input stage keeps an enable flop and a state-valid
+flop for each channel (160 flops), both cleared by the core reset. A commit sets the enable to
+the committed value and clears the state-valid flop. Samples of that channel already in the
+pipeline are then killed, which means they write nothing back and emit no word. A sample accepted
+while the state-valid flop is clear starts from carrier and tracker words of 0, and the flop is
+set when a live sample of the channel reaches write-back at the end of cycle 13. The history is
+not cleared, which is why sync waits for 252 samples.
+
+Output packer
+-------------
+
+Sync and symbol words leave the tracker at the same stage, at most one word per sample, so the
+packer receives at most one word every second cycle. With ``out_ready`` high a word bypasses the
+FIFO and reaches the output register in cycle 15. The FIFO holds four words behind the output
+register, and its overflow rule is in the interface document.
+
+
+Memories
+========
+
+All macros are single-port (one read or one write per cycle, no write mask). Clock to output is
+218 ps with 50 ps setup and hold, from a typical-only timing view, so these figures are estimates.
+Each macro is instantiated through a wrapper (``demod_sram_64x256``, ``demod_sram_128x64``) with
+a simulation model written for the project that matches its pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 34 22
+
+   * - Macro
+     - Count
+     - Words x bits
+     - Contents
+     - Access per sample
+   * - ``fakeram7_64x256`` history
+     - 15
+     - 64 x 256
+     - one third of 64 windows each
+     - read in cycle 7, write in cycle 8
+   * - ``fakeram7_64x256`` reference
+     - 2
+     - 64 x 256
+     - channel c in macro c mod 2, word c div 2 (40 words used)
+     - read in cycle 7
+   * - ``fakeram7_128x64`` carrier
+     - 1
+     - 128 x 64
+     - carrier words
+     - read in cycle 1, written by the tracker
+   * - ``fakeram7_128x64`` tracker
+     - 1
+     - 128 x 64
+     - tracker words
+     - read in cycle 12, written by the tracker
+
+Because samples are accepted at most every second cycle, no macro is asked for two accesses in
+one cycle under legal input:
+
+* A history group is read in cycle 7 and written in cycle 8 of the same sample. The next sample
+  reaches cycle 7 two cycles later at the earliest.
+* A tracker or carrier write-back waits at most one cycle in its buffer.
+* A commit from the AHB side writes a reference macro in a cycle without a datapath read and waits
+  at most one cycle.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is counted as in sign-off, cells and macros over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area (um2)
+     - Derivation
+   * - 17 x ``fakeram7_64x256``
+     - 26,454
+     - 17 x 33.25 x 46.8
+   * - 2 x ``fakeram7_128x64``
+     - 722
+     - 2 x 16.72 x 21.6
+   * - Macros
+     - 27,176
+     -
+   * - Standard cells, first estimate
+     - 7,000
+     - 50,000 cells, 10,000 of them scan flops at 0.36
+   * - Standard cells, first synthesis
+     - pending
+     - to be filled from the first synthesis report
+   * - Core at 48% utilization
+     - 71,200
+     - (7,000 + 27,176) / 0.48
+   * - Core outline, 3:2
+     - 327 x 218 um
+     - width sqrt(1.5 x 71,200) = 326.8
+
+The outline is reset from the first synthesis with the same rule, and frozen with the RTL. The
+core holds 807 standard-cell rows of 0.27 um.
+
+Regions
+-------
+
+The history macros are sliced by bit position. Slice s holds bits ``256 s`` to ``256 s + 255``
+of all five bank groups, so the five macros of one slice hold the same bits at the same heights. Each
+slice is a row of five macros, each with its pin channel on its west side, for a row length of
+5 x (20 + 33.25) = 266 um. Bit j of the five groups lies on one horizontal line, so the 5-to-1
+window select is a chain along the row: an AND gate in each pin channel and an OR carried east
+on M6, which passes over the macros (their obstructions stop at M4). The reduction logic at the
+east end of each row forms the products and partial segment sums of the 21 1/3 symbols in its
+slice, and only partial sums, a few hundred bits, leave a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Region
+     - Size
+     - Contents
+   * - West strip
+     - 25 x 218 um
+     - input port registers, input stage, carrier macro
+   * - Three rows, middle
+     - 266 x 168 um
+     - history slices 0, 1 and 2 from south to north, with their reduction logic at the east end
+   * - North band
+     - 327 x 50 um
+     - reference macros, AHB slave and its pins, clock and test pins, and the tracker with its
+       macro at the east end
+   * - East strip
+     - 36 x 168 um
+     - row reductions, bin combiner, sync decision, and the output packer in the south-east corner
+
+The widths add up as 25 + 266 + 36 = 327 um. The three rows take 3 x 46.8 = 140.4 um of the
+168 um below the north band, which leaves about 7 um above and below each row for cell rows and
+the wiring that passes between rows. No region is planned above 50% cell density at first
+placement, because repair, the clock tree and scan grow the cell area by 8 to 24% on the way to
+routing. Part of each row's reduction can be placed in its pin channels, which otherwise hold only
+the select gates.
+
+Macro pins and orientation
+--------------------------
+
+A ``fakeram7_64x256`` is 33.25 x 46.8 um and has all 521 signal pins on its west edge on M4, one
+per 48 nm track. Read data takes the lowest 12.3 um (256 x 0.048), write data runs from 19.5 to
+31.8 um, and address and controls lie above. M4 runs east-west, so the macro can only be flipped
+about the vertical axis (pins east) or the horizontal axis. In the rows all macros keep their pins
+on the west. Each pin channel carries 512 data escapes on the vertical layers M3 (36 nm pitch) and
+M5 (48 nm pitch), which offer 555 + 416 = 971 tracks in 20 um, so the escapes use about half of
+them and the rest is left for the write-back shift, the select gates and power. The write-back
+shift stays inside the pin channel of each macro, apart from 12 bits that pass to the next slice.
+The placement scripts find macros by query on master and instance name.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Edge
+     - Pins
+     - Ports
+   * - West
+     - 28
+     - channelizer: ``in_valid``, ``in_chan``, ``in_i``, ``in_q``
+   * - North
+     - 108
+     - AHB (87), ``clk_core``, ``rst_core_n``, ``hclk``, and test (18)
+   * - East, south end
+     - 50
+     - link: ``out_valid``, ``out_data``, ``out_ready``. In the ECO revision these move to the south
+       edge, east end, in the link controller's pin order.
+
+The output packer and its port registers sit in the south-east corner, so that the ECO can move
+the link from the east edge to the south edge with short wires and no moved flop.
+
+The ECO revision
+----------------
+
+The B0 stepping moves the link controller south. The ECO revision moves the 48-bit link to the
+south edge and tightens the channelizer input delay to 470 ps and the link delays to 518 ps, with
+no change of function. It is a script on the routed base database. The clock tree stays as built
+(no clock buffer added, removed, resized or moved), moved or new flops stay on their leaves and
+scan chains, and at most 2% of instances are added or moved. The ECO is proved equivalent to the
+base RTL and signed off again.
+
+
+Port budgets
+============
+
+Port budgets count from the mean clock arrival at the registers, and minimum delays are 0.
+Each data port has a register right behind it, with no logic between pin and register, except
+two. AHB inputs feed the address-phase logic. ``out_ready`` drives the load enable of the output
+register (``!out_valid | out_ready``) through one gate, because a sender that registers its
+receiver's ready can only lose or repeat words. Drivers are ``BUFx4_ASAP7_75t_R`` and loads are
+10 fF. The time left inside the block is the period less the external delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 17 17
+
+   * - Path
+     - External delay, base / ECO
+     - Period
+     - Left, base
+     - Left, ECO
+   * - Channelizer to input registers
+     - 376 / 470 ps
+     - 941 ps
+     - 537 ps
+     - 443 ps
+   * - Output registers to link
+     - 376 / 518 ps
+     - 941 ps
+     - 537 ps
+     - 395 ps
+   * - ``out_ready`` to output register enable
+     - 376 / 518 ps
+     - 941 ps
+     - 537 ps
+     - 395 ps
+   * - AHB inputs and outputs, ``hresetn``
+     - 1.8 ns
+     - 4.0 ns
+     - 2.08 ns
+     - 2.08 ns
+   * - Scan ports in ``shift``
+     - 3.0 ns
+     - 10 ns
+     - 6.88 ns
+     - 6.88 ns
+
+For example, the ECO's link output leaves 941 - 518 - 28 = 395 ps for clock to output of the
+register and the wire to the south edge. A port register can see up to the 80 ps skew bound
+against the mean arrival, which still leaves over 300 ps. The tightest path is ``out_ready``,
+which must pass one gate and fan out to the 49 flops of the output register within 395 ps. The
+scan ports stand in the RTL with outputs tied low, and in ``func`` they are held by case analysis
+or carry a false path with its reason.
+
+
+Clock tree
+==========
+
+``clk_core`` enters at the centre of the north edge. The far corners of the core are
+327 / 2 + 218 = 381.5 um away in Manhattan distance, and a buffered tree on M5 and above reaches
+them in about 300 ps at SS. The cap is 350 ps of insertion delay and 80 ps of skew, measured at
+all flops, port registers and the 19 macro clock pins, so that the block balances with the
+channelizer and the link controller.
+
+Clock gates (``ICGx1_ASAP7_75t_L`` behind ``demod_clock_gate``, test enable from ``scan_en``) sit
+at one level only, on each pipeline stage's enable with the unit's enable ANDed in. The 300 ps
+estimate includes that single level at the leaves. A second level of gates in series adds 85 to
+110 ps, which would give about 300 + 90 = 390 ps, above the cap. The macros' clock pins are taken
+off the tree builder's macro tree and hung on the register tree, with a wire model on M5 and
+above, so they are balanced with the flops that launch into and capture from them. The 50 ps left
+under the cap covers the error of the estimate, and the project's insertion and skew script checks
+the first clock tree at SS over all flops, port registers and macro clock pins.
+
+
+Power grid
+==========
+
+Standard cells take their supply from M1 rails. M5 straps cross the macros' M4 supply stripes, and
+a mesh on M8 and M9 feeds both. Signals use M1 to M7 only.
+
+The static IR drop limit is 2% of 0.63 V, 12.6 mV, on each rail at SS. The block is one level, so
+the whole 2% belongs to it, counted from its power pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Load
+     - Power (mW)
+     - Derivation
+   * - 15 history macros
+     - 12.0
+     - 15 x 0.8
+   * - 2 reference macros
+     - 1.6
+     - 2 x 0.8
+   * - 2 carrier and tracker macros
+     - 0.8
+     - 2 x 0.4
+   * - Macros
+     - 14.4
+     -
+   * - Standard cells
+     - pending
+     - from the workload run's activity
+
+An effective grid resistance R from the pins to the worst point gives a drop of R P / V, so the
+limit requires R below 0.02 x 0.63^2 / P = 7.94 mW ohm / P. For the macros alone this is
+0.55 ohm, and the cell power lowers it further. The grid pitch is set from this once the cell power
+is known, and sign-off measures the drop.
+
+
+Scan
+====
+
+All flops except those of the reset synchronizer are scan flops (``SDFHx1``, which has QN only, so
+chains invert). There are eight chains, stitched by placement. Chains 0 to 6 are on ``clk_core``
+and chain 7 on ``hclk``, so no chain crosses domains. The ``hclk`` domain has roughly 550 flops
+(mostly the staging buffer and the counter synchronizers), which leaves about 9,450 core flops in
+seven chains of about 1,350. These counts are estimates until synthesis. ``scan_en`` gets a separate
+buffer tree.
+
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths through the
+clock gates get hold repair. The timer passes no clock edge through a gate whose test enable is
+held at 1, so holding them in the flow would leave those paths unrepaired while sign-off times
+them. Only sign-off's ``shift`` mode holds them by case analysis. A scan shift simulation runs
+through each chain.
+
+
+Vt
+==
+
+Cells are LVT, with SLVT allowed on critical paths up to 32% of the cell count (about 16,000 of
+50,000 cells).
+
+
+Verification and sign-off
+=========================
+
+The bit-true model produces the test cases in ``tests/cases``, and the self-checking testbench
+``demod_tb`` compares each output word with them. Its workload run offers one sample every
+second cycle on all 80 channels and prints ``FIGURE input_msps`` (at least 320) and
+``FIGURE sync_latency_cycles`` (at most 20, and the same for all events). Sign-off has one
+configuration for each revision: ``signoff/demod.toml`` for the base, and ``signoff/demod_eco.toml``
+for the ECO with the same limits, tighter port targets and a ``[frozen]`` table against the
+routed base. The findings of the plan review and their tests are listed in the design review.
