@@ -1,0 +1,260 @@
+// Sync correlator. Each bin turns the channel's reference by its own phase ramp, forms the products with
+// the written-back window, sums them into four coherent pairs of segments and adds the pair magnitudes.
+// We share the engines between the two cycles that every sample has (bins 0 to E-1 first, then the rest,
+// with E = ceil(NUM_BINS/2)), which halves the product and adder area, the bulk of the unit, and still
+// leaves four cycles per pass. Each history slice reduces its own products to partial pair sums in
+// carry-save form, so only those leave the row. The best bin is the highest metric, the lowest on ties.
+module demod_correlator #(
+  parameter int NUM_BINS = 5
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic [767:0] window,
+  input  logic         window_valid,
+  input  logic [255:0] ref_data,
+  output logic [12:0]  corr_metric,
+  output logic [2:0]   corr_bin,
+  output logic [11:0]  corr_symbol0,
+  output logic [11:0]  corr_symbol1,
+  output logic [15:0]  corr_threshold,
+  output logic [11:0]  corr_max_len,
+  output logic         corr_modulation
+);
+  localparam int ENGINES = (NUM_BINS + 1) / 2;
+  localparam int LATE_BINS = NUM_BINS - ENGINES;
+  localparam int SLICES = 3;
+  localparam int FIRST [SLICES] = '{0, 21, 43};
+  localparam int LAST [SLICES] = '{20, 42, 63};
+
+  initial begin
+    if (NUM_BINS < 3 || NUM_BINS > 7)
+      $fatal(1, "NUM_BINS must be 3 to 7");
+  end
+
+  logic                      valid9;
+  logic                      valid10;
+  logic                      valid11;
+  logic                      valid12;
+  logic                      reference_clk;
+  logic                      fields_clk;
+  logic                      pair_clk;
+  logic                      metric_clk;
+  logic                      early_clk;
+  logic                      result_clk;
+  logic [191:0]              phases;
+  logic [15:0]               threshold;
+  logic [11:0]               max_len;
+  logic                      modulation;
+  logic [11:0]               symbol0;
+  logic [11:0]               symbol1;
+  logic [15:0]               held_threshold;
+  logic [11:0]               held_max_len;
+  logic                      held_modulation;
+  logic [ENGINES-1:0][1:0][1:0][11:0] partial_sum [SLICES];
+  logic [ENGINES-1:0][1:0][1:0][11:1] partial_carry [SLICES];
+  logic [10:0]               pair_abs [ENGINES][4][2];
+  logic [12:0]               metric [ENGINES];
+  logic [12:0]               early_metric;
+  logic [2:0]                early_bin;
+
+  // Stage valids
+  // window_valid marks cycle 8, the first pass. valid9 marks the second pass.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid9 <= 1'b0;
+      valid10 <= 1'b0;
+      valid11 <= 1'b0;
+      valid12 <= 1'b0;
+    end else begin
+      valid9 <= window_valid;
+      valid10 <= valid9;
+      valid11 <= valid10;
+      valid12 <= valid11;
+    end
+  end
+
+  // Reference register
+  // The reference arrives in cycle 7 without a valid of its own. The register loads in every cycle but
+  // cycle 8, so it holds the sample's reference through both passes (cycles 8 and 9).
+  demod_clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (~window_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    phases <= ref_data[191:0];
+    threshold <= ref_data[207:192];
+    max_len <= ref_data[219:208];
+    modulation <= ref_data[220];
+  end
+
+  // Slice reductions
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    demod_corr_slice #(
+      .NUM_BINS (NUM_BINS),
+      .ENGINES  (ENGINES),
+      .FIRST    (FIRST[s]),
+      .LAST     (LAST[s])
+    ) u_reduce (
+      .clk           (clk),
+      .reset         (reset),
+      .scan_en       (scan_en),
+      .enable        (window_valid | valid9),
+      .first_pass    (window_valid),
+      .symbols       (window[12*LAST[s]+11:12*FIRST[s]]),
+      .phases        (phases[3*LAST[s]+2:3*FIRST[s]]),
+      .partial_sum   (partial_sum[s]),
+      .partial_carry (partial_carry[s])
+    );
+  end
+
+  // Pair sums and their absolute values
+  demod_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (valid9 | valid10 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_pair
+    logic [11:0] pair [4][2];
+
+    // Pairs 1 and 2 are split between two slices
+    always_comb begin
+      for (int part = 0; part < 2; part++) begin
+        pair[0][part] = partial_sum[0][e][0][part] + {partial_carry[0][e][0][part], 1'b0};
+        pair[1][part] = partial_sum[0][e][1][part] + {partial_carry[0][e][1][part], 1'b0}
+                      + partial_sum[1][e][0][part] + {partial_carry[1][e][0][part], 1'b0};
+        pair[2][part] = partial_sum[1][e][1][part] + {partial_carry[1][e][1][part], 1'b0}
+                      + partial_sum[2][e][0][part] + {partial_carry[2][e][0][part], 1'b0};
+        pair[3][part] = partial_sum[2][e][1][part] + {partial_carry[2][e][1][part], 1'b0};
+      end
+    end
+
+    always_ff @(posedge pair_clk) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int part = 0; part < 2; part++) begin
+          pair_abs[e][j][part] <= pair[j][part][11] ? 11'(-pair[j][part]) : pair[j][part][10:0];
+        end
+      end
+    end
+  end
+
+  // Magnitudes and metric
+  demod_clock_gate u_metric_gate (
+    .clk         (clk),
+    .enable      (valid10 | valid11 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (metric_clk)
+  );
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_metric
+    logic [12:0] total;
+
+    always_comb begin
+      total = '0;
+      for (int j = 0; j < 4; j++) begin
+        logic [10:0] larger;
+        logic [10:0] smaller;
+        if (pair_abs[e][j][0] >= pair_abs[e][j][1]) begin
+          larger = pair_abs[e][j][0];
+          smaller = pair_abs[e][j][1];
+        end else begin
+          larger = pair_abs[e][j][1];
+          smaller = pair_abs[e][j][0];
+        end
+        total = total + 13'(larger) + 13'(smaller[10:1]);
+      end
+    end
+
+    always_ff @(posedge metric_clk) begin
+      metric[e] <= total;
+    end
+  end
+
+  // Best of the first pass, and the fields
+  // Samples are at least two cycles apart, so the fields can skip stages. They are held from cycle 10
+  // and loaded into the outputs together with the first pass result, valid in cycles 12 and 13.
+  demod_clock_gate u_fields_gate (
+    .clk         (clk),
+    .enable      (valid9 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    symbol0 <= window[11:0];
+    symbol1 <= window[23:12];
+    held_threshold <= threshold;
+    held_max_len <= max_len;
+    held_modulation <= modulation;
+  end
+
+  demod_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (valid11 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  logic [12:0] early_candidate [4];
+  logic [1:0]  early_first;
+  logic [1:0]  early_second;
+  logic [1:0]  early_choice;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      early_candidate[c] = (c < ENGINES) ? metric[c % ENGINES] : 13'd0;
+    end
+  end
+
+  assign early_first = (early_candidate[1] > early_candidate[0]) ? 2'd1 : 2'd0;
+  assign early_second = (early_candidate[3] > early_candidate[2]) ? 2'd3 : 2'd2;
+  assign early_choice = (early_candidate[early_second] > early_candidate[early_first]) ? early_second : early_first;
+
+  always_ff @(posedge early_clk) begin
+    early_metric <= early_candidate[early_choice];
+    early_bin <= 3'(early_choice);
+    corr_symbol0 <= symbol0;
+    corr_symbol1 <= symbol1;
+    corr_threshold <= held_threshold;
+    corr_max_len <= held_max_len;
+    corr_modulation <= held_modulation;
+  end
+
+  // Best of both passes
+  // The first pass holds the lower bins, so a second-pass bin wins only with a strictly higher metric.
+  demod_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (valid12 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  logic [12:0] late_candidate [4];
+  logic [2:0]  late_bin [4];
+  logic [1:0]  late_first;
+  logic [1:0]  late_second;
+  logic [1:0]  late_choice;
+
+  always_comb begin
+    late_candidate[0] = early_metric;
+    late_bin[0] = early_bin;
+    for (int c = 1; c < 4; c++) begin
+      late_candidate[c] = (c <= LATE_BINS) ? metric[(c - 1) % ENGINES] : 13'd0;
+      late_bin[c] = 3'(ENGINES + c - 1);
+    end
+  end
+
+  assign late_first = (late_candidate[1] > late_candidate[0]) ? 2'd1 : 2'd0;
+  assign late_second = (late_candidate[3] > late_candidate[2]) ? 2'd3 : 2'd2;
+  assign late_choice = (late_candidate[late_second] > late_candidate[late_first]) ? late_second : late_first;
+
+  always_ff @(posedge result_clk) begin
+    corr_metric <= late_candidate[late_choice];
+    corr_bin <= late_bin[late_choice];
+  end
+endmodule

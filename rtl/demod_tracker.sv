@@ -1,0 +1,415 @@
+// Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
+// declares sync when its history is full and the best bin's metric reaches the threshold,
+// and a tracking channel slices the on-time sample and runs the carrier and early-late
+// loops on the others. The complex product of the two newest symbols is formed in cycle
+// 13 and the slicer finishes in cycle 14, in front of the packer's registers. The updated
+// tracker and carrier words are written back from cycle 15.
+
+module demod_tracker #(
+  parameter int NUM_BINS = 5
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        s11_valid,
+  input  logic [6:0]  s11_chan,
+  input  logic        s13_valid,
+  input  logic        s13_live,
+  input  logic [6:0]  s13_chan,
+  input  logic [1:0]  s13_phase,
+  input  logic        s13_fresh,
+  input  logic [15:0] s13_timestamp,
+  input  logic [63:0] s13_carrier,
+  input  logic [12:0] corr_metric,
+  input  logic [2:0]  corr_bin,
+  input  logic [11:0] corr_symbol0,
+  input  logic [11:0] corr_symbol1,
+  input  logic [15:0] corr_threshold,
+  input  logic [11:0] corr_max_len,
+  input  logic        corr_modulation,
+  output logic        word_valid,
+  output logic [47:0] word_data,
+  output logic        carrier_write_valid,
+  output logic [6:0]  carrier_write_chan,
+  output logic [63:0] carrier_write_data,
+  output logic        count_sync
+);
+
+  localparam int STATE_BITS = 35;
+
+  // Bin offset applied to the NCO at sync, 328 per 20 kHz step
+  function automatic logic [15:0] bin_offset(input logic [2:0] bin);
+    int step;
+    step = 2 * int'(bin) - (NUM_BINS - 1);
+    return 16'(328 * step);
+  endfunction
+
+  // Stage 12: tracker word read
+  logic                    read_pending;
+  logic                    read_gate_enable;
+  logic                    read_clock;
+  logic [STATE_BITS - 1:0] state_read;
+  logic                    state_gate_enable;
+  logic                    state_clock;
+  logic [63:0]             state_ram_data;
+
+  assign read_gate_enable = s11_valid | read_pending | reset;
+  assign state_gate_enable = read_pending;
+
+  demod_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  demod_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    if (reset)
+      read_pending <= 1'b0;
+    else
+      read_pending <= s11_valid;
+  end
+
+  always_ff @(posedge state_clock) begin
+    state_read <= state_ram_data[STATE_BITS - 1:0];
+  end
+
+  // Stage 13: state fields
+  logic [STATE_BITS - 1:0] state;
+  logic                    track;
+  logic [8:0]              fill;
+  logic [1:0]              on_phase;
+  logic [11:0]             index;
+  logic [2:0]              sync_bin;
+  logic [7:0]              early_late;
+
+  assign state = s13_fresh ? '0 : state_read;
+  assign track = state[0];
+  assign fill = state[9:1];
+  assign on_phase = state[11:10];
+  assign index = state[23:12];
+  assign sync_bin = state[26:24];
+  assign early_late = state[34:27];
+
+  // Stage 13: sync and timing decisions
+  logic        live;
+  logic [8:0]  fill_next;
+  logic [11:0] index_next;
+  logic        sync;
+  logic        on_time;
+  logic        early;
+  logic        late;
+  logic        track_next;
+  logic [STATE_BITS - 1:0] state_next;
+
+  assign live = s13_valid & s13_live;
+  assign fill_next = (fill == 9'd256) ? fill : fill + 9'd1;
+  assign index_next = index + 12'd1;
+  assign sync = ~track & (fill >= 9'd252) & ({3'b000, corr_metric} >= corr_threshold);
+  assign on_time = track & (s13_phase == on_phase);
+  assign early = track & (s13_phase == on_phase - 2'd1);
+  assign late = track & (s13_phase == on_phase + 2'd1);
+  assign track_next = on_time ? (index_next != corr_max_len) : track;
+
+  always_comb begin
+    if (sync)
+      state_next = {8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+    else if (on_time)
+      state_next = {early_late, sync_bin, index_next, on_phase, fill_next, track_next};
+    else
+      state_next = {early_late, sync_bin, index, on_phase, fill_next, track};
+  end
+
+  // Stage 13: product of the new symbol and the previous one
+  logic signed [5:0]  i0;
+  logic signed [5:0]  q0;
+  logic signed [5:0]  i1;
+  logic signed [5:0]  q1;
+  logic signed [12:0] product_re;
+  logic signed [12:0] product_im;
+  logic signed [12:0] negated_re;
+  logic signed [12:0] negated_im;
+  logic [11:0]        size_re;
+  logic [11:0]        size_im;
+
+  assign i0 = corr_symbol0[5:0];
+  assign q0 = corr_symbol0[11:6];
+  assign i1 = corr_symbol1[5:0];
+  assign q1 = corr_symbol1[11:6];
+  assign product_re = i0 * i1 + q0 * q1;
+  assign product_im = q0 * i1 - i0 * q1;
+
+  // The negated products are summed in parallel, so the magnitude is a select on the
+  // sign and no negation follows the adders.
+  assign negated_re = 13'sd0 - i0 * i1 - q0 * q1;
+  assign negated_im = i0 * q1 - q0 * i1;
+  assign size_re = product_re[12] ? 12'(negated_re) : 12'(product_re);
+  assign size_im = product_im[12] ? 12'(negated_im) : 12'(product_im);
+
+  // Stage 14 registers
+  logic                    stage14_valid;
+  logic                    emit_sync;
+  logic                    emit_symbol;
+  logic                    gate14_enable;
+  logic                    clock14;
+  logic [6:0]              chan14;
+  logic [1:0]              phase14;
+  logic [15:0]             timestamp14;
+  logic [12:0]             metric14;
+  logic [2:0]              bin14;
+  logic                    modulation14;
+  logic signed [12:0]      re14;
+  logic signed [12:0]      im14;
+  logic [11:0]             size_re14;
+  logic [11:0]             size_im14;
+  logic                    on_time14;
+  logic                    early14;
+  logic                    late14;
+  logic [STATE_BITS - 1:0] state14;
+  logic [61:0]             carrier14;
+  logic [15:0]             sync_offset14;
+
+  assign gate14_enable = live | stage14_valid | reset;
+
+  demod_clock_gate u_gate14 (
+    .clk         (clk),
+    .enable      (gate14_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clock14)
+  );
+
+  always_ff @(posedge clock14) begin
+    if (reset) begin
+      stage14_valid <= 1'b0;
+      emit_sync <= 1'b0;
+      emit_symbol <= 1'b0;
+    end
+    else begin
+      stage14_valid <= live;
+      emit_sync <= live & sync;
+      emit_symbol <= live & on_time;
+    end
+    chan14 <= s13_chan;
+    phase14 <= s13_phase;
+    timestamp14 <= s13_timestamp;
+    metric14 <= corr_metric;
+    bin14 <= corr_bin;
+    modulation14 <= corr_modulation;
+    re14 <= product_re;
+    im14 <= product_im;
+    size_re14 <= size_re;
+    size_im14 <= size_im;
+    on_time14 <= on_time;
+    early14 <= early;
+    late14 <= late;
+    state14 <= state_next;
+    carrier14 <= s13_carrier[61:0];
+    sync_offset14 <= sync ? bin_offset(corr_bin) : 16'd0;
+  end
+
+  // Stage 14: slicer
+  logic               axis_re;
+  logic               axis_im;
+  logic [2:0]         decision;
+  logic signed [13:0] error;
+  logic [12:0]        soft_value;
+  logic [18:0]        scaled_re;
+  logic [18:0]        scaled_im;
+  logic [18:0]        lifted_re;
+  logic [18:0]        lifted_im;
+  logic signed [13:0] wide_re;
+  logic signed [13:0] wide_im;
+
+  // tan(22.5 degrees) is taken as 53/128 on both axes
+  assign scaled_re = 19'(size_re14) * 19'd53;
+  assign scaled_im = 19'(size_im14) * 19'd53;
+  assign lifted_re = {size_re14, 7'd0};
+  assign lifted_im = {size_im14, 7'd0};
+  assign axis_re = lifted_im < scaled_re;
+  assign axis_im = lifted_re < scaled_im;
+  assign wide_re = 14'(re14);
+  assign wide_im = 14'(im14);
+
+  always_comb begin
+    if (!modulation14) begin
+      decision = {2'b00, ~im14[12]};
+      error = wide_im;
+    end
+    else if (axis_re) begin
+      decision = re14[12] ? 3'd4 : 3'd0;
+      error = re14[12] ? -wide_im : wide_im;
+    end
+    else if (axis_im) begin
+      decision = im14[12] ? 3'd6 : 3'd2;
+      error = im14[12] ? wide_re : -wide_re;
+    end
+    else begin
+      case ({re14[12], im14[12]})
+        2'b00: begin
+          decision = 3'd1;
+          error = wide_im - wide_re;
+        end
+        2'b10: begin
+          decision = 3'd3;
+          error = -wide_im - wide_re;
+        end
+        2'b11: begin
+          decision = 3'd5;
+          error = wide_re - wide_im;
+        end
+        default: begin
+          decision = 3'd7;
+          error = wide_im + wide_re;
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    if (error > 14'sd4095)
+      soft_value = 13'h0fff;
+    else if (error < -14'sd4096)
+      soft_value = 13'h1000;
+    else
+      soft_value = error[12:0];
+  end
+
+  // Stage 14: output word
+  logic [47:0] sync_word;
+  logic [47:0] symbol_word;
+
+  assign sync_word = {2'b10, chan14, phase14, bin14, metric14, 5'd0, timestamp14};
+  assign symbol_word = {2'b01, chan14, phase14, modulation14, decision, soft_value, 4'd0, timestamp14};
+  assign word_valid = emit_sync | emit_symbol;
+  assign word_data = emit_sync ? sync_word : symbol_word;
+  assign count_sync = emit_sync;
+
+  // Stage 14: early-late loop and carrier update
+  logic [12:0]             timing_error;
+  logic signed [9:0]       timing_step;
+  logic signed [7:0]       early_late14;
+  logic signed [9:0]       moved;
+  logic signed [7:0]       limited;
+  logic [1:0]              on_phase_next;
+  logic [7:0]              early_late_next;
+  logic [STATE_BITS - 1:0] state_write;
+  logic [15:0]             freq_next;
+
+  assign timing_error = modulation14 ? 13'(size_re14) + 13'(size_im14) : 13'(size_im14);
+  assign timing_step = 10'(timing_error[12:4]);
+  assign early_late14 = state14[34:27];
+  assign moved = early14 ? 10'(early_late14) - timing_step : 10'(early_late14) + timing_step;
+
+  always_comb begin
+    if (moved > 10'sd127)
+      limited = 8'sd127;
+    else if (moved < -10'sd128)
+      limited = -8'sd128;
+    else
+      limited = moved[7:0];
+  end
+
+  always_comb begin
+    on_phase_next = state14[11:10];
+    early_late_next = early_late14;
+    if (early14 | late14) begin
+      early_late_next = limited;
+      if (limited >= 8'sd64) begin
+        on_phase_next = state14[11:10] + 2'd1;
+        early_late_next = 8'd0;
+      end
+      else if (limited <= -8'sd64) begin
+        on_phase_next = state14[11:10] - 2'd1;
+        early_late_next = 8'd0;
+      end
+    end
+  end
+
+  assign state_write = {early_late_next, state14[26:12], on_phase_next, state14[9:0]};
+  assign freq_next = carrier14[31:16] + (on_time14 ? 16'(error >>> 6) : sync_offset14);
+
+  // Stage 15: write-back registers
+  logic                    write_valid15;
+  logic [6:0]              write_chan15;
+  logic [STATE_BITS - 1:0] state15;
+  logic [61:0]             carrier15;
+  logic                    gate15_enable;
+  logic                    clock15;
+
+  assign gate15_enable = stage14_valid | write_valid15 | reset;
+
+  demod_clock_gate u_gate15 (
+    .clk         (clk),
+    .enable      (gate15_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clock15)
+  );
+
+  always_ff @(posedge clock15) begin
+    if (reset)
+      write_valid15 <= 1'b0;
+    else
+      write_valid15 <= stage14_valid;
+    write_chan15 <= chan14;
+    state15 <= state_write;
+    carrier15 <= {carrier14[61:32], freq_next, carrier14[15:0]};
+  end
+
+  assign carrier_write_valid = write_valid15;
+  assign carrier_write_chan = write_chan15;
+  assign carrier_write_data = {2'b00, carrier15};
+
+  // Tracker macro and write buffer
+
+  // A write that meets a read waits one cycle in the buffer. Reads are at least two
+  // cycles apart, so the buffer is empty again before the next write arrives.
+  logic                    buffer_valid;
+  logic [6:0]              buffer_chan;
+  logic [STATE_BITS - 1:0] buffer_state;
+  logic                    buffer_load;
+  logic                    buffer_gate_enable;
+  logic                    buffer_clock;
+  logic                    ram_enable;
+  logic [6:0]              ram_address;
+  logic [STATE_BITS - 1:0] ram_state;
+
+  assign buffer_load = write_valid15 & s11_valid;
+  assign buffer_gate_enable = buffer_load | buffer_valid | reset;
+
+  demod_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    if (reset)
+      buffer_valid <= 1'b0;
+    else
+      buffer_valid <= buffer_load;
+    buffer_chan <= write_chan15;
+    buffer_state <= state15;
+  end
+
+  assign ram_enable = s11_valid | buffer_valid | write_valid15;
+  assign ram_address = s11_valid ? s11_chan : (buffer_valid ? buffer_chan : write_chan15);
+  assign ram_state = buffer_valid ? buffer_state : state15;
+
+  demod_sram_128x64 u_state_ram (
+    .clk        (clk),
+    .enable     (ram_enable),
+    .write      (~s11_valid),
+    .address    (ram_address),
+    .write_data ({{(64 - STATE_BITS){1'b0}}, ram_state}),
+    .read_data  (state_ram_data)
+  );
+
+endmodule
