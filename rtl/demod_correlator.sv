@@ -177,7 +177,8 @@ module demod_correlator #(
 
   // Best of the first pass, and the fields
   // Samples are at least two cycles apart, so the fields can skip stages. They are held from cycle 10
-  // and loaded into the outputs together with the first pass result, valid in cycles 12 and 13.
+  // and loaded into the outputs together with the first pass result. The tracker takes the symbols in
+  // cycle 12 and the other fields in cycle 13.
   demod_clock_gate u_fields_gate (
     .clk         (clk),
     .enable      (valid9 | reset),

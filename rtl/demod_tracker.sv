@@ -1,9 +1,11 @@
 // Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
 // declares sync when its history is full and the best bin's metric reaches the threshold,
 // and a tracking channel slices the on-time sample and runs the carrier and early-late
-// loops on the others. The complex product of the two newest symbols is formed in cycle
-// 13 and the slicer finishes in cycle 14, in front of the packer's registers. The updated
-// tracker and carrier words are written back from cycle 15.
+// loops on the others. The correlator hands over the two newest symbols in cycle 12, where
+// their four real products are formed and registered with the tracker word. Cycle 13 adds
+// them into the complex product and its magnitudes, and the slicer finishes in cycle 14, in
+// front of the packer's registers. The updated tracker and carrier words are written back
+// from cycle 15.
 
 module demod_tracker #(
   parameter int NUM_BINS = 5
@@ -77,8 +79,29 @@ module demod_tracker #(
       read_pending <= s11_valid;
   end
 
+  // Stage 12: real products of the new symbol and the previous one
+  // The whole complex product missed the clock in cycle 12 by about 90 ps at SS, so the
+  // two adds wait for cycle 13.
+  logic signed [5:0]  i0;
+  logic signed [5:0]  q0;
+  logic signed [5:0]  i1;
+  logic signed [5:0]  q1;
+  logic signed [11:0] product_ii;
+  logic signed [11:0] product_qq;
+  logic signed [11:0] product_qi;
+  logic signed [11:0] product_iq;
+
+  assign i0 = corr_symbol0[5:0];
+  assign q0 = corr_symbol0[11:6];
+  assign i1 = corr_symbol1[5:0];
+  assign q1 = corr_symbol1[11:6];
+
   always_ff @(posedge state_clock) begin
     state_read <= state_ram_data[STATE_BITS - 1:0];
+    product_ii <= i0 * i1;
+    product_qq <= q0 * q1;
+    product_qi <= q0 * i1;
+    product_iq <= i0 * q1;
   end
 
   // Stage 13: state fields
@@ -127,11 +150,9 @@ module demod_tracker #(
       state_next = {early_late, sync_bin, index, on_phase, fill_next, track};
   end
 
-  // Stage 13: product of the new symbol and the previous one
-  logic signed [5:0]  i0;
-  logic signed [5:0]  q0;
-  logic signed [5:0]  i1;
-  logic signed [5:0]  q1;
+  // Stage 13: complex product and magnitudes
+  // The negated sums are formed in parallel, so the magnitude is a select on the sign and
+  // no negation follows the adders.
   logic signed [12:0] product_re;
   logic signed [12:0] product_im;
   logic signed [12:0] negated_re;
@@ -139,19 +160,29 @@ module demod_tracker #(
   logic [11:0]        size_re;
   logic [11:0]        size_im;
 
-  assign i0 = corr_symbol0[5:0];
-  assign q0 = corr_symbol0[11:6];
-  assign i1 = corr_symbol1[5:0];
-  assign q1 = corr_symbol1[11:6];
-  assign product_re = i0 * i1 + q0 * q1;
-  assign product_im = q0 * i1 - i0 * q1;
-
-  // The negated products are summed in parallel, so the magnitude is a select on the
-  // sign and no negation follows the adders.
-  assign negated_re = 13'sd0 - i0 * i1 - q0 * q1;
-  assign negated_im = i0 * q1 - q0 * i1;
+  assign product_re = 13'(product_ii) + 13'(product_qq);
+  assign product_im = 13'(product_qi) - 13'(product_iq);
+  assign negated_re = 13'sd0 - 13'(product_ii) - 13'(product_qq);
+  assign negated_im = 13'(product_iq) - 13'(product_qi);
   assign size_re = product_re[12] ? 12'(negated_re) : 12'(product_re);
   assign size_im = product_im[12] ? 12'(negated_im) : 12'(product_im);
+
+  // Stage 13: 8-PSK axis tests
+  // tan(22.5 degrees) is taken as 53/128 on both axes. The tests are registered to keep
+  // the multiply out of the cycle-14 carrier update.
+  logic [18:0] scaled_re;
+  logic [18:0] scaled_im;
+  logic [18:0] lifted_re;
+  logic [18:0] lifted_im;
+  logic        axis_re;
+  logic        axis_im;
+
+  assign scaled_re = 19'(size_re) * 19'd53;
+  assign scaled_im = 19'(size_im) * 19'd53;
+  assign lifted_re = {size_re, 7'd0};
+  assign lifted_im = {size_im, 7'd0};
+  assign axis_re = lifted_im < scaled_re;
+  assign axis_im = lifted_re < scaled_im;
 
   // Stage 14 registers
   logic                    stage14_valid;
@@ -169,6 +200,8 @@ module demod_tracker #(
   logic signed [12:0]      im14;
   logic [11:0]             size_re14;
   logic [11:0]             size_im14;
+  logic                    axis_re14;
+  logic                    axis_im14;
   logic                    on_time14;
   logic                    early14;
   logic                    late14;
@@ -206,6 +239,8 @@ module demod_tracker #(
     im14 <= product_im;
     size_re14 <= size_re;
     size_im14 <= size_im;
+    axis_re14 <= axis_re;
+    axis_im14 <= axis_im;
     on_time14 <= on_time;
     early14 <= early;
     late14 <= late;
@@ -215,25 +250,12 @@ module demod_tracker #(
   end
 
   // Stage 14: slicer
-  logic               axis_re;
-  logic               axis_im;
   logic [2:0]         decision;
   logic signed [13:0] error;
   logic [12:0]        soft_value;
-  logic [18:0]        scaled_re;
-  logic [18:0]        scaled_im;
-  logic [18:0]        lifted_re;
-  logic [18:0]        lifted_im;
   logic signed [13:0] wide_re;
   logic signed [13:0] wide_im;
 
-  // tan(22.5 degrees) is taken as 53/128 on both axes
-  assign scaled_re = 19'(size_re14) * 19'd53;
-  assign scaled_im = 19'(size_im14) * 19'd53;
-  assign lifted_re = {size_re14, 7'd0};
-  assign lifted_im = {size_im14, 7'd0};
-  assign axis_re = lifted_im < scaled_re;
-  assign axis_im = lifted_re < scaled_im;
   assign wide_re = 14'(re14);
   assign wide_im = 14'(im14);
 
@@ -242,11 +264,11 @@ module demod_tracker #(
       decision = {2'b00, ~im14[12]};
       error = wide_im;
     end
-    else if (axis_re) begin
+    else if (axis_re14) begin
       decision = re14[12] ? 3'd4 : 3'd0;
       error = re14[12] ? -wide_im : wide_im;
     end
-    else if (axis_im) begin
+    else if (axis_im14) begin
       decision = im14[12] ? 3'd6 : 3'd2;
       error = im14[12] ? wide_re : -wide_re;
     end
