@@ -1,0 +1,487 @@
+"""Bit-true model of the demodulator datapath, as seen at the ports with out_ready high."""
+
+import random
+
+NUM_CHANNELS = 80
+CLOSE_CYCLES = 32
+FILL_FOR_SYNC = 252
+FILL_LIMIT = 256
+NCO_STEP_PER_BIN_UNIT = 328
+PEAK_SEARCH_SAMPLES = 12
+
+CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
+
+COUNTER_NAMES = (
+    "ACCEPTED",
+    "DROP_BACK_TO_BACK",
+    "DROP_CLOSE",
+    "DROP_CHANNEL",
+    "SYNC_EVENTS",
+    "FIFO_DROP_SYNC",
+    "FIFO_DROP_SYMBOL",
+)
+
+WORD_SYNC = 0b10
+WORD_SYMBOL = 0b01
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >= 1 << (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def saturate(value, low, high):
+    return max(low, min(high, value))
+
+
+# Carrier word
+
+def unpack_carrier(word):
+    return {
+        "nco_phase": word & 0xFFFF,
+        "nco_freq": to_signed(word >> 16, 16),
+        "dc_i": to_signed(word >> 32, 14),
+        "dc_q": to_signed(word >> 46, 14),
+        "sphase": (word >> 60) & 3,
+        "dc_hold": (word >> 62) & 1,
+    }
+
+
+def pack_carrier(nco_phase, nco_freq, dc_i, dc_q, sphase, dc_hold=0):
+    return ((nco_phase & 0xFFFF)
+            | (nco_freq & 0xFFFF) << 16
+            | (dc_i & 0x3FFF) << 32
+            | (dc_q & 0x3FFF) << 46
+            | (sphase & 3) << 60
+            | (dc_hold & 1) << 62)
+
+
+# Tracker word
+
+def unpack_tracker(word):
+    return {
+        "track": word & 1,
+        "fill": (word >> 1) & 0x1FF,
+        "p0": (word >> 10) & 3,
+        "index": (word >> 12) & 0xFFF,
+        "bin": (word >> 24) & 7,
+        "el": to_signed(word >> 27, 8),
+        "search": (word >> 35) & 0xF,
+        "peak": (word >> 39) & 0x1FFF,
+    }
+
+
+def pack_tracker(track, fill, p0, index, bin_index, el, search=0, peak=0):
+    return ((track & 1)
+            | (fill & 0x1FF) << 1
+            | (p0 & 3) << 10
+            | (index & 0xFFF) << 12
+            | (bin_index & 7) << 24
+            | (el & 0xFF) << 27
+            | (search & 0xF) << 35
+            | (peak & 0x1FFF) << 39)
+
+
+# Reference word
+
+def unpack_reference(word):
+    return {
+        "phases": [(word >> (3 * k)) & 7 for k in range(64)],
+        "threshold": (word >> 192) & 0xFFFF,
+        "max_len": (word >> 208) & 0xFFF,
+        "modulation": (word >> 220) & 1,
+    }
+
+
+# Input stage
+
+def cordic_rotate(x, y, theta):
+    """Rotate (x, y) by -theta (65536 = one turn); returns the 15-bit X and Y before quantizing."""
+    quadrant = ((theta + 8192) & 0xFFFF) >> 14
+    z = to_signed(theta - quadrant * 16384, 16)
+
+    if quadrant == 0:
+        x0, y0 = x, y
+    elif quadrant == 1:
+        x0, y0 = y, -x
+    elif quadrant == 2:
+        x0, y0 = -x, -y
+    else:
+        x0, y0 = -y, x
+
+    big_x = x0 * 4
+    big_y = y0 * 4
+    for i, angle in enumerate(CORDIC_ANGLES):
+        if z >= 0:
+            big_x, big_y, z = big_x + (big_y >> i), big_y - (big_x >> i), z - angle
+        else:
+            big_x, big_y, z = big_x - (big_y >> i), big_y + (big_x >> i), z + angle
+    return big_x, big_y
+
+
+def quantize(value):
+    return saturate((value + 32) >> 6, -32, 31)
+
+
+def input_stage(x, y, carrier_word):
+    """Returns (symbol, phase, updated carrier word C')."""
+    carrier = unpack_carrier(carrier_word)
+    dc_i = carrier["dc_i"]
+    dc_q = carrier["dc_q"]
+
+    xd = x - (dc_i >> 4)
+    yd = y - (dc_q >> 4)
+    if carrier["dc_hold"]:
+        next_dc_i = dc_i
+        next_dc_q = dc_q
+    else:
+        next_dc_i = to_signed(dc_i + (((x << 4) - dc_i) >> 5), 14)
+        next_dc_q = to_signed(dc_q + (((y << 4) - dc_q) >> 5), 14)
+
+    theta = carrier["nco_phase"]
+    next_phase = (theta + carrier["nco_freq"]) & 0xFFFF
+    sample_phase = carrier["sphase"]
+
+    big_x, big_y = cordic_rotate(xd, yd, theta)
+    i6 = quantize(big_x)
+    q6 = quantize(big_y)
+    symbol = (q6 & 0x3F) << 6 | (i6 & 0x3F)
+
+    updated = pack_carrier(next_phase, carrier["nco_freq"], next_dc_i, next_dc_q,
+                           (sample_phase + 1) & 3, carrier["dc_hold"])
+    return symbol, sample_phase, updated
+
+
+def symbol_iq(symbol):
+    return to_signed(symbol, 6), to_signed(symbol >> 6, 6)
+
+
+# Correlator
+
+def bin_units(num_bins):
+    return [2 * b - (num_bins - 1) for b in range(num_bins)]
+
+
+def bin_offset(units, position):
+    ramp = 16 * units * position
+    magnitude = (abs(ramp) + 50) // 100
+    return magnitude if ramp >= 0 else -magnitude
+
+
+def product(i, q, index):
+    """conj(e^(j*pi*index/4)) * (i + jq), scaled by sqrt(2) on odd indices."""
+    return (
+        (i, q),
+        (i + q, q - i),
+        (q, -i),
+        (q - i, -i - q),
+        (-i, -q),
+        (-i - q, i - q),
+        (-q, i),
+        (i - q, i + q),
+    )[index]
+
+
+def magnitude(re, im):
+    a = abs(re)
+    b = abs(im)
+    return max(a, b) + (min(a, b) >> 1)
+
+
+class Correlator:
+    def __init__(self, num_bins):
+        if not 3 <= num_bins <= 7:
+            raise ValueError(f"NUM_BINS must be 3..7, got {num_bins}")
+        self.num_bins = num_bins
+        self.units = bin_units(num_bins)
+        self.offsets = [[bin_offset(m, k) for k in range(64)] for m in self.units]
+
+    def bin_references(self, phases):
+        return [[(phases[k] - offsets[k]) & 7 for k in range(64)] for offsets in self.offsets]
+
+    def metrics(self, window, bin_refs):
+        # Sums are exact. I = Q = -32 gives a product of +64, one past the signed 7-bit range,
+        # so the hardware needs one more bit from the products on for this corner.
+        iq = [symbol_iq(s) for s in window]
+        result = []
+        for refs in bin_refs:
+            segment_re = [0] * 8
+            segment_im = [0] * 8
+            for k in range(64):
+                re, im = product(iq[k][0], iq[k][1], refs[k])
+                segment_re[k >> 3] += re
+                segment_im[k >> 3] += im
+            total = 0
+            for j in range(4):
+                total += magnitude(segment_re[2 * j] + segment_re[2 * j + 1],
+                                   segment_im[2 * j] + segment_im[2 * j + 1])
+            result.append(total)
+        return result
+
+    @staticmethod
+    def best(metrics):
+        best_bin = 0
+        for b, value in enumerate(metrics):
+            if value > metrics[best_bin]:
+                best_bin = b
+        return best_bin, metrics[best_bin]
+
+
+# Tracker decisions
+
+PSK_UNIT = ((1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1))
+
+
+def psk_decision(re, im):
+    a = abs(re)
+    b = abs(im)
+    if 128 * b < 53 * a:
+        return 0 if re >= 0 else 4
+    if 128 * a < 53 * b:
+        return 2 if im >= 0 else 6
+    if re >= 0:
+        return 1 if im >= 0 else 7
+    return 3 if im >= 0 else 5
+
+
+def sync_word(chan, phase, bin_index, metric, timestamp):
+    return (WORD_SYNC << 46 | (chan & 0x7F) << 39 | (phase & 3) << 37
+            | (bin_index & 7) << 34 | (metric & 0x1FFF) << 21 | (timestamp & 0xFFFF))
+
+
+def symbol_word(chan, phase, modulation, decision, soft, index, timestamp):
+    return (WORD_SYMBOL << 46 | (chan & 0x7F) << 39 | (phase & 3) << 37
+            | (modulation & 1) << 36 | (decision & 7) << 33 | (soft & 0x1FFF) << 20
+            | (index & 0xF) << 16 | (timestamp & 0xFFFF))
+
+
+def decode_word(word):
+    kind = word >> 46
+    fields = {
+        "kind": {WORD_SYNC: "sync", WORD_SYMBOL: "symbol"}.get(kind, "bad"),
+        "chan": (word >> 39) & 0x7F,
+        "phase": (word >> 37) & 3,
+        "timestamp": word & 0xFFFF,
+    }
+    if kind == WORD_SYNC:
+        fields["bin"] = (word >> 34) & 7
+        fields["metric"] = (word >> 21) & 0x1FFF
+    else:
+        fields["modulation"] = (word >> 36) & 1
+        fields["decision"] = (word >> 33) & 7
+        fields["soft"] = to_signed(word >> 20, 13)
+        fields["index"] = (word >> 16) & 0xF
+    return fields
+
+
+class Demodulator:
+    """Block state after a core reset, with random macro contents as on silicon.
+
+    Samples of one channel are at least 32 cycles apart once accepted, longer than any of the
+    block's read-modify-write loops, so each accepted sample is carried through to its write-back
+    before the next one is taken.
+    """
+
+    def __init__(self, num_bins=5, macro_seed=1):
+        self.correlator = Correlator(num_bins)
+        self.num_bins = num_bins
+        rng = random.Random(macro_seed)
+
+        self.enable = [False] * NUM_CHANNELS
+        self.state_valid = [False] * NUM_CHANNELS
+        self.carrier = [rng.getrandbits(64) for _ in range(NUM_CHANNELS)]
+        self.tracker = [rng.getrandbits(64) for _ in range(NUM_CHANNELS)]
+        self.history = [[rng.getrandbits(12) for _ in range(64)] for _ in range(NUM_CHANNELS * 4)]
+        self.reference = [rng.getrandbits(256) for _ in range(NUM_CHANNELS)]
+        self.bin_refs = [None] * NUM_CHANNELS
+
+        self.counters = dict.fromkeys(COUNTER_NAMES, 0)
+        self.last_accept_cycle = None
+        self.channel_accept_cycle = {}
+        self.trace = None
+        self.trace_all_metrics = False
+
+    def commit(self, chan, enable, reference):
+        self.reference[chan] = reference
+        self.bin_refs[chan] = None
+        self.enable[chan] = bool(enable)
+        self.state_valid[chan] = False
+
+    def _count(self, name):
+        self.counters[name] = (self.counters[name] + 1) & 0xFFFF
+
+    def _accept(self, cycle, chan):
+        if chan >= NUM_CHANNELS:
+            self._count("DROP_CHANNEL")
+            return False
+        if self.last_accept_cycle == cycle - 1:
+            self._count("DROP_BACK_TO_BACK")
+            return False
+        previous = self.channel_accept_cycle.get(chan)
+        if previous is not None and cycle - previous < CLOSE_CYCLES:
+            self._count("DROP_CLOSE")
+            return False
+        if not self.enable[chan]:
+            return False
+        self._count("ACCEPTED")
+        self.last_accept_cycle = cycle
+        self.channel_accept_cycle[chan] = cycle
+        return True
+
+    def _correlate(self, chan, window):
+        if self.bin_refs[chan] is None:
+            phases = unpack_reference(self.reference[chan])["phases"]
+            self.bin_refs[chan] = self.correlator.bin_references(phases)
+        metrics = self.correlator.metrics(window, self.bin_refs[chan])
+        best_bin, best_metric = Correlator.best(metrics)
+        return best_bin, best_metric, metrics
+
+    def sample(self, cycle, timestamp, chan, x, y):
+        """One offered sample in its cycle 0. Returns the output word or None."""
+        if not self._accept(cycle, chan):
+            return None
+
+        fresh = not self.state_valid[chan]
+        carrier_word = 0 if fresh else self.carrier[chan]
+        tracker_word = 0 if fresh else self.tracker[chan]
+
+        symbol, phase, carrier_next = input_stage(x, y, carrier_word)
+
+        # history write-back
+        history_index = chan * 4 + phase
+        window = [symbol] + self.history[history_index][:63]
+        self.history[history_index] = window
+
+        reference = unpack_reference(self.reference[chan])
+        state = unpack_tracker(tracker_word)
+        carrier = unpack_carrier(carrier_next)
+        nco_freq = carrier["nco_freq"]
+
+        i0, q0 = symbol_iq(window[0])
+        i1, q1 = symbol_iq(window[1])
+        re = i0 * i1 + q0 * q1
+        im = q0 * i1 - i0 * q1
+
+        track = state["track"]
+        fill = min(state["fill"] + 1, FILL_LIMIT)
+        p0 = state["p0"]
+        symbol_index = state["index"]
+        bin_index = state["bin"]
+        el = state["el"]
+        search = 0
+        peak = 0
+        dc_hold = carrier["dc_hold"]
+        word = None
+
+        need_metric = ((track == 0 and state["fill"] >= FILL_FOR_SYNC)
+                       or (track == 1 and state["search"] > 0))
+        if need_metric or self.trace_all_metrics:
+            best_bin, best_metric, metrics = self._correlate(chan, window)
+        else:
+            best_bin, best_metric, metrics = None, None, None
+
+        units = self.correlator.units
+        if track == 0:
+            if state["fill"] >= FILL_FOR_SYNC and best_metric >= reference["threshold"]:
+                track = 1
+                p0 = phase
+                symbol_index = 0
+                bin_index = best_bin
+                el = 0
+                search = PEAK_SEARCH_SAMPLES
+                peak = best_metric
+                dc_hold = 1
+                nco_freq = to_signed(nco_freq + NCO_STEP_PER_BIN_UNIT * units[best_bin], 16)
+                word = sync_word(chan, phase, best_bin, best_metric, timestamp)
+                self._count("SYNC_EVENTS")
+        else:
+            searching = state["search"] > 0
+            search = max(state["search"] - 1, 0)
+            peak = state["peak"]
+
+            modulation = reference["modulation"]
+            if modulation == 0:
+                decision = 1 if im >= 0 else 0
+                soft = im
+                error = im
+                strength = abs(im)
+            else:
+                decision = psk_decision(re, im)
+                unit_re, unit_im = PSK_UNIT[decision]
+                error = im * unit_re - re * unit_im
+                soft = saturate(error, -4096, 4095)
+                strength = abs(re) + abs(im)
+
+            if searching and best_metric > peak:
+                # a later sample of the sync word correlates better: restart the packet there
+                peak = best_metric
+                p0 = phase
+                symbol_index = 0
+                el = 0
+                nco_freq = to_signed(nco_freq + NCO_STEP_PER_BIN_UNIT * (units[best_bin] - units[bin_index]), 16)
+                bin_index = best_bin
+            elif phase == p0:
+                word = symbol_word(chan, phase, modulation, decision, soft, symbol_index, timestamp)
+                nco_freq = to_signed(nco_freq + (error >> 6), 16)
+                symbol_index = (symbol_index + 1) & 0xFFF
+                if symbol_index == reference["max_len"]:
+                    track = 0
+                    search = 0
+                    dc_hold = 0
+            elif searching:
+                pass
+            elif phase in ((p0 - 1) & 3, (p0 + 1) & 3):
+                if phase == (p0 - 1) & 3:
+                    el = saturate(el - (strength >> 4), -128, 127)
+                else:
+                    el = saturate(el + (strength >> 4), -128, 127)
+                if el >= 64:
+                    p0 = (p0 + 1) & 3
+                    el = 0
+                elif el <= -64:
+                    p0 = (p0 - 1) & 3
+                    el = 0
+
+        self.tracker[chan] = pack_tracker(track, fill, p0, symbol_index, bin_index, el, search, peak)
+        self.carrier[chan] = pack_carrier(carrier["nco_phase"], nco_freq, carrier["dc_i"],
+                                          carrier["dc_q"], carrier["sphase"], dc_hold)
+        self.state_valid[chan] = True
+
+        if self.trace is not None:
+            self.trace.append({
+                "cycle": cycle, "chan": chan, "phase": phase, "fresh": fresh,
+                "symbol": symbol, "metrics": metrics, "bin": best_bin, "metric": best_metric,
+                "track": track, "p0": p0, "el": el, "search": search, "peak": peak,
+                "nco_freq": nco_freq, "dc": (carrier["dc_i"], carrier["dc_q"]), "dc_hold": dc_hold,
+                "word": word,
+            })
+        return word
+
+    def run(self, stimulus, commits=()):
+        """stimulus: (gap, chan, i, q) per offered sample; commits: (sample_index, chan, enable, reference).
+
+        Returns [(sample_index, word)] in output order. Commits are applied with the pipeline empty,
+        before the sample they name.
+        """
+        pending = sorted(commits, key=lambda c: c[0])
+        next_commit = 0
+        words = []
+        cycle = 0
+        first_cycle = None
+        for index, (gap, chan, x, y) in enumerate(stimulus):
+            while next_commit < len(pending) and pending[next_commit][0] <= index:
+                _, commit_chan, commit_enable, commit_reference = pending[next_commit]
+                self.commit(commit_chan, commit_enable, commit_reference)
+                next_commit += 1
+            cycle += gap
+            if first_cycle is None:
+                first_cycle = cycle
+            word = self.sample(cycle, (cycle - first_cycle) & 0xFFFF, chan, x, y)
+            if word is not None:
+                words.append((index, word))
+        return words
+
+    def counter_values(self):
+        return [self.counters[name] for name in COUNTER_NAMES]

@@ -1,0 +1,635 @@
+#!/usr/bin/env python3
+"""Write the testbench cases into tests/cases/<name>/."""
+
+import argparse
+import math
+import os
+import random
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from demod_model import (COUNTER_NAMES, NUM_CHANNELS, Demodulator, decode_word,  # noqa: E402
+                         unpack_tracker)
+from reference import DEFAULT_THRESHOLD, reference_word  # noqa: E402
+from waveform import Burst, port_samples  # noqa: E402
+
+NUM_BINS = 5
+BIN_SPACING_HZ = 40.0e3
+AMPLITUDE = 200.0
+NOISE = 4.0
+DC_LIMIT = 40.0
+
+# Sync is declared on the first sample at or above the threshold, which is on the rising edge of
+# the correlation peak and at the default threshold sometimes on a sidelobe a few symbols earlier.
+# A sync counts as one on the sync word anywhere inside the word's own samples.
+SYNC_EARLY_LIMIT = 4 * 64 - 1
+SYNC_LATE_LIMIT = 2
+
+# After the peak search the first symbol of the packet is the one after the sync word. Its word
+# comes from a sample between two before and one after the end of that symbol, because the peak
+# is flat over about two samples and the sampling clock has its own offset.
+FIRST_SYMBOL_LIMITS = (2, 5)
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
+
+
+class Channel:
+    """One channel: its burst, the receiver-side conditions and its port samples.
+
+    The channel is silent (DC and noise only) for `silence` symbols, then sends its burst.
+    """
+
+    def __init__(self, chan, rng, nrng, prefix, sync_word, payload_bits=(), psk_symbols=(),
+                 offset_hz=None, num_symbols=None, max_len=None, modulation=0, silence=0,
+                 gates=None):
+        self.chan = chan
+        self.sync_word = sync_word
+        self.payload_bits = list(payload_bits)
+        self.psk_symbols = list(psk_symbols)
+        self.modulation = modulation
+        self.burst = Burst(prefix, sync_word, payload_bits, psk_symbols)
+        if offset_hz is None:
+            offset_hz = rng.uniform(-100.0e3, 100.0e3)
+        self.offset_hz = offset_hz
+        self.lead = 4 * silence + rng.randrange(4)
+        self.jitter = rng.uniform(-0.1, 0.1)
+        self.dc = (rng.uniform(-DC_LIMIT, DC_LIMIT), rng.uniform(-DC_LIMIT, DC_LIMIT))
+        carrier_phase = rng.uniform(0.0, 2.0 * math.pi)
+        if num_symbols is None:
+            num_symbols = silence + math.ceil(self.burst.length()) + 2
+        if max_len is None:
+            max_len = len(self.payload_bits) + len(self.psk_symbols)
+        self.max_len = max_len
+        self.reference = reference_word(sync_word, DEFAULT_THRESHOLD, max_len, modulation)
+        self.samples = port_samples(self.burst, num_symbols * 4, nrng, lead=self.lead,
+                                    jitter=self.jitter, offset_hz=offset_hz, dc=self.dc,
+                                    amplitude=AMPLITUDE, noise=NOISE, carrier_phase=carrier_phase,
+                                    gates=gates)
+
+    def sync_sample(self):
+        """Channel sample nearest to the end of the sync word."""
+        return self.burst.sync_end * 4 + self.lead
+
+    def nearest_bin(self):
+        units = round(self.offset_hz / BIN_SPACING_HZ)
+        return max(0, min(NUM_BINS - 1, units + (NUM_BINS - 1) // 2))
+
+
+def random_bits(rng, count):
+    return [rng.getrandbits(1) for _ in range(count)]
+
+
+def random_burst_channel(chan, rng, nrng, silence_range, prefix_range, payload_symbols, num_symbols,
+                         **options):
+    silence = rng.randint(*silence_range)
+    prefix = random_bits(rng, rng.randint(*prefix_range))
+    payload = random_bits(rng, payload_symbols)
+    return Channel(chan, rng, nrng, prefix, rng.getrandbits(64), payload, silence=silence,
+                   num_symbols=num_symbols, **options)
+
+
+def frames(channels, gaps, orders=None):
+    """Interleave the channels' samples frame by frame; gaps repeat over the whole stream."""
+    stimulus = []
+    origin = []
+    num_frames = min(len(c.samples) for c in channels)
+    step = 0
+    for frame in range(num_frames):
+        order = orders[frame] if orders is not None else range(len(channels))
+        for position in order:
+            channel = channels[position]
+            i, q = channel.samples[frame]
+            stimulus.append((gaps[step % len(gaps)], channel.chan, i, q))
+            origin.append((channel.chan, frame))
+            step += 1
+    return stimulus, origin
+
+
+def config_lines(channels):
+    entries = [(0, 0)] * NUM_CHANNELS
+    for channel in channels:
+        entries[channel.chan] = (1, channel.reference)
+    return entries
+
+
+class Case:
+    def __init__(self, name, description):
+        self.name = name
+        self.description = [description]
+        self.config = [(0, 0)] * NUM_CHANNELS
+        self.stimulus = []
+        self.commits = []
+        self.words = []
+        self.counts = []
+        self.tracker_bins = {}
+
+    def note(self, line):
+        self.description.append(line)
+
+    def run_model(self, macro_seed=7):
+        model = Demodulator(NUM_BINS, macro_seed=macro_seed)
+        for chan, (enable, reference) in enumerate(self.config):
+            if enable:
+                model.commit(chan, 1, reference)
+        self.words = model.run(self.stimulus, self.commits)
+        self.counts = model.counter_values()
+        self.tracker_bins = {chan: unpack_tracker(model.tracker[chan])["bin"]
+                             for chan in range(NUM_CHANNELS) if model.state_valid[chan]}
+        return self.words
+
+    def events(self):
+        return [(index, decode_word(word)) for index, word in self.words]
+
+    def write(self, root):
+        path = os.path.join(root, self.name)
+        os.makedirs(path, exist_ok=True)
+        for old in os.listdir(path):
+            os.remove(os.path.join(path, old))
+
+        with open(os.path.join(path, "config.hex"), "w") as out:
+            for enable, reference in self.config:
+                out.write(f"{(enable << 256) | reference:065x}\n")
+        with open(os.path.join(path, "stimulus.hex"), "w") as out:
+            for gap, chan, i, q in self.stimulus:
+                if not 1 <= gap <= 255 or not 0 <= chan <= 127:
+                    raise ValueError(f"{self.name}: gap {gap} or channel {chan} out of range")
+                out.write(f"{gap << 32 | chan << 24 | (i & 0x3FF) << 12 | (q & 0x3FF):010x}\n")
+        with open(os.path.join(path, "expected.hex"), "w") as out:
+            for index, word in self.words:
+                out.write(f"{index << 48 | word:018x}\n")
+        with open(os.path.join(path, "counts.hex"), "w") as out:
+            for value in self.counts:
+                out.write(f"{value:04x}\n")
+        if self.commits:
+            with open(os.path.join(path, "commit.hex"), "w") as out:
+                for index, chan, enable, _ in self.commits:
+                    out.write(f"{index << 8 | enable << 7 | chan:07x}\n")
+            with open(os.path.join(path, "commit_refs.hex"), "w") as out:
+                for _, _, _, reference in self.commits:
+                    out.write(f"{reference:064x}\n")
+
+        cycles = sum(gap for gap, _, _, _ in self.stimulus)
+        lines = list(self.description)
+        lines.append("")
+        lines.append(f"Samples offered: {len(self.stimulus)}, stream length {cycles} cycles.")
+        lines.append(f"Output words: {len(self.words)} "
+                     f"({sum(1 for _, w in self.words if w >> 46 == 2)} sync, "
+                     f"{sum(1 for _, w in self.words if w >> 46 == 1)} symbol).")
+        lines.append("Counters: " + ", ".join(f"{n} {v}" for n, v in zip(COUNTER_NAMES, self.counts)))
+        with open(os.path.join(path, "info.txt"), "w") as out:
+            out.write("\n".join(lines) + "\n")
+
+
+def check(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def sample_time(channel, sample):
+    return (sample - channel.lead) / 4 + channel.jitter
+
+
+def expected_decision(channel, sample):
+    """Transmitted symbol that a one-symbol differential ending at this sample should see."""
+    t = sample_time(channel, sample)
+    burst = channel.burst
+    if channel.modulation == 0:
+        index = round(t - 1.0)
+        return burst.bits[index] if 0 <= index < len(burst.bits) else None
+    index = math.floor(t - burst.psk_start)
+    if 0 <= index < len(burst.psk_symbols):
+        return burst.psk_symbols[index]
+    return None
+
+
+def in_sync_word(sample, end):
+    return end - SYNC_EARLY_LIMIT <= sample <= end + SYNC_LATE_LIMIT
+
+
+def packets(case, origin):
+    """Packets by channel, as (sync sample, sync event, symbols) in order. As on the link, a
+    SYMBOL word with index 0 that does not follow index 15 starts the packet again and the words
+    before it are dropped. Returns the dropped count too."""
+    found = {}
+    dropped = 0
+    for index, event in case.events():
+        chan = event["chan"]
+        check(origin[index][0] == chan, f"{case.name}: word for channel {chan} from a sample of another")
+        if event["kind"] == "sync":
+            found.setdefault(chan, []).append((origin[index][1], event, []))
+            continue
+        check(chan in found, f"{case.name}: channel {chan} sent a symbol before its first sync")
+        symbols = found[chan][-1][2]
+        if event["index"] == 0 and symbols and symbols[-1][1]["index"] != 15:
+            dropped += len(symbols)
+            symbols.clear()
+        symbols.append((origin[index][1], event))
+    return found, dropped
+
+
+def check_bursts(case, channels, origin):
+    """Every channel syncs within the main lobe at the end of its sync word and tracks max_len
+    symbols from the one after the sync word. A later sync is allowed only after that packet and
+    is returned as false. Decisions are compared with the symbol each word's sample falls in."""
+    by_chan = {c.chan: c for c in channels}
+    found, _ = packets(case, origin)
+
+    errors_total = 0
+    decisions_total = 0
+    outside_total = 0
+    false_syncs = []
+    for chan, channel in by_chan.items():
+        channel_packets = found.get(chan, [])
+        check(channel_packets, f"{case.name}: channel {chan} never synced")
+        frame, event, words = channel_packets[0]
+        end = channel.sync_sample()
+        check(in_sync_word(frame, end),
+              f"{case.name}: channel {chan} synced at sample {frame}, sync word ends at {end}")
+        check(len(words) == channel.max_len,
+              f"{case.name}: channel {chan} gave {len(words)} symbols, max_len {channel.max_len}")
+        check([w["index"] for _, w in words] == [n & 15 for n in range(len(words))],
+              f"{case.name}: channel {chan} symbol indices out of order")
+        first = words[0][0] - end
+        check(FIRST_SYMBOL_LIMITS[0] <= first <= FIRST_SYMBOL_LIMITS[1],
+              f"{case.name}: channel {chan} starts its symbols {first} samples after the sync word")
+        for later, later_event, _ in channel_packets[1:]:
+            false_syncs.append((chan, later - end, later_event["metric"]))
+        for sample, word in words:
+            wanted = expected_decision(channel, sample)
+            if wanted is None:
+                outside_total += 1
+                continue
+            decisions_total += 1
+            if word["decision"] != wanted:
+                errors_total += 1
+    return errors_total, decisions_total, outside_total, false_syncs
+
+
+def false_sync_note(false_syncs):
+    if not false_syncs:
+        return "No channel syncs a second time."
+    listed = ", ".join(f"channel {chan} {distance} samples after its sync word (metric {metric})"
+                       for chan, distance, metric in false_syncs)
+    return (f"{len(false_syncs)} false syncs on the data and silence after a packet, where the "
+            f"metric reaches the default threshold: {listed}.")
+
+
+def summarize_syncs(case, channels, origin):
+    lines = ["", "Sync events, by output order. Early is the number of samples from the sync sample to "
+             "the end of the sync word. First is the number of samples from the end of the sync word "
+             "to the first symbol of its packet, and bin the bin that the tracker holds at the end of the stream.", "",
+             "chan  offset_kHz  sync_sample  early  phase  sync_bin  bin  nearest_bin  metric  first"]
+    by_chan = {c.chan: c for c in channels}
+    found, dropped = packets(case, origin)
+    seen = set()
+    early = []
+    wrong_bin = []
+    firsts = []
+    for index, event in case.events():
+        if event["kind"] != "sync" or event["chan"] in seen:
+            continue
+        seen.add(event["chan"])
+        channel = by_chan[event["chan"]]
+        distance = channel.sync_sample() - origin[index][1]
+        if distance > 4:
+            early.append(event["chan"])
+        words = found[event["chan"]][0][2]
+        first = words[0][0] - channel.sync_sample() if words else None
+        final_bin = (case.tracker_bins or {}).get(event["chan"], event["bin"])
+        firsts.append(first)
+        units_off = abs(channel.offset_hz / BIN_SPACING_HZ - (final_bin - (NUM_BINS - 1) / 2))
+        if units_off > 0.75:
+            wrong_bin.append(event["chan"])
+        lines.append(f"{event['chan']:4d}  {channel.offset_hz / 1e3:10.1f}  {origin[index][1]:11d}  "
+                     f"{distance:5d}  {event['phase']:5d}  {event['bin']:8d}  {final_bin:3d}  "
+                     f"{channel.nearest_bin():11d}  {event['metric']:6d}  {first if first is not None else '-':>5}")
+    spread = sorted(f for f in firsts if f is not None)
+    summary = (f"{len(early)} channels sync more than one symbol before the end of the sync word "
+               f"({', '.join(map(str, early)) or 'none'}). After the peak search the first symbol "
+               f"word comes {spread[0]} to {spread[-1]} samples after the end of the sync word, and "
+               f"{dropped} words were sent before a later peak restarted their packet. "
+               f"{len(wrong_bin)} channels end up in a bin more than 30 kHz from their offset "
+               f"({', '.join(map(str, wrong_bin)) or 'none'}).")
+    return [summary] + lines
+
+
+# Cases
+
+def case_workload():
+    rng = random.Random(0x5E51A001)
+    nrng = np.random.default_rng(1)
+    num_symbols = 100
+    channels = []
+    for chan in range(NUM_CHANNELS):
+        offset = (chan % 9 - 4) * 22.5e3 + rng.uniform(-8.0e3, 8.0e3)
+        channels.append(random_burst_channel(chan, rng, nrng, (0, 0), (2, 5), 20, num_symbols,
+                                             offset_hz=offset))
+    stimulus, origin = frames(channels, [2])
+
+    case = Case("workload", "All 80 channels enabled, one sample every second cycle, channel order "
+                "0 to 79 in every frame. Each channel is silent (DC and noise) for 0 to 8 symbols, "
+                "then sends 2 to 5 random GFSK symbols, its own sync word and a 20-symbol GFSK "
+                "payload (max_len 20), and is silent again. Carrier offsets are spread over -100 to "
+                "+100 kHz, DC offsets up to 40 LSB, noise sigma 4 LSB, amplitude 200.")
+    case.config = config_lines(channels)
+    case.stimulus = stimulus
+    case.run_model()
+    errors, total, outside, false_syncs = check_bursts(case, channels, origin)
+    case.note(f"Every channel syncs on its sync word. {false_sync_note(false_syncs)} GFSK decisions: "
+              f"{errors} of {total} differ from the bit sent in the symbol that ends at the word's "
+              f"sample ({outside} words fall outside the transmitted bits).")
+    case.description += summarize_syncs(case, channels, origin)
+    return case
+
+
+def shuffled_orders(rng, num_channels, num_frames, min_distance):
+    """One permutation per frame, keeping each channel min_distance samples from its last slot."""
+    def legal(order, previous):
+        return all(slot + num_channels - previous[chan] >= min_distance
+                   for slot, chan in enumerate(order))
+
+    orders = [list(range(num_channels))]
+    rng.shuffle(orders[0])
+    while len(orders) < num_frames:
+        previous = {chan: slot for slot, chan in enumerate(orders[-1])}
+        order = list(range(num_channels))
+        rng.shuffle(order)
+        if not legal(order, previous):
+            # move the channels that come too soon to the back of the frame
+            early = [chan for slot, chan in enumerate(order)
+                     if slot + num_channels - previous[chan] < min_distance]
+            order = [chan for chan in order if chan not in early] + early
+        if legal(order, previous):
+            orders.append(order)
+    return orders
+
+
+def case_order2():
+    rng = random.Random(0x5E51A002)
+    nrng = np.random.default_rng(2)
+    num_symbols = 88
+    channels = [random_burst_channel(chan, rng, nrng, (0, 0), (2, 5), 10, num_symbols)
+                for chan in range(NUM_CHANNELS)]
+    # 10 samples are at least 33 cycles with gaps 3, 3, 4
+    orders = shuffled_orders(rng, NUM_CHANNELS, num_symbols * 4, 10)
+    stimulus, origin = frames(channels, [3, 3, 4], orders)
+
+    case = Case("order2", "All 80 channels at 320 Msps on average (gaps 3, 3, 4 repeating). Every frame "
+                "has its own channel order, a fixed pseudo-random permutation in which a channel is at "
+                "least 10 samples (33 cycles) from its slot in the previous frame. Each channel is "
+                "silent for 0 to 6 symbols, then sends 2 to 5 random symbols, its sync word and a "
+                "10-symbol GFSK payload (max_len 10).")
+    case.config = config_lines(channels)
+    case.stimulus = stimulus
+    case.run_model()
+    errors, total, outside, false_syncs = check_bursts(case, channels, origin)
+    case.note(f"Every channel syncs on its sync word. {false_sync_note(false_syncs)} GFSK decisions: "
+              f"{errors} of {total} differ from the bit sent ({outside} words fall outside the "
+              "transmitted bits).")
+    case.description += summarize_syncs(case, channels, origin)
+    return case
+
+
+def case_offsets():
+    rng = random.Random(0x5E51A003)
+    nrng = np.random.default_rng(3)
+    num_symbols = 84
+    channels = []
+    for position, units in enumerate(range(-5, 6)):
+        chan = 7 * position + 3
+        channels.append(random_burst_channel(chan, rng, nrng, (0, 0), (4, 4), 4, num_symbols,
+                                             offset_hz=units * 20.0e3))
+    stimulus, origin = frames(channels, [3])
+
+    case = Case("offsets", "Eleven channels (3, 10 to 73) with carrier offsets m x 20 kHz, m = -5 to 5: "
+                "every bin centre and every bin edge for NUM_BINS = 5. Gap 3, 33 cycles a frame. "
+                "Each channel sends 4 random symbols, its sync word and a 4-symbol payload (max_len 4).")
+    case.config = config_lines(channels)
+    case.stimulus = stimulus
+    case.run_model()
+    _, _, _, false_syncs = check_bursts(case, channels, origin)
+    case.note(f"Every channel syncs on its sync word, in the bin listed below. At an edge either "
+              f"neighbouring bin is correct. {false_sync_note(false_syncs)}")
+    case.description += summarize_syncs(case, channels, origin)
+    return case
+
+
+def case_d8psk():
+    rng = random.Random(0x5E51A004)
+    nrng = np.random.default_rng(4)
+    payload_symbols = 30
+    num_symbols = 6 + 5 + 64 + payload_symbols + 3
+    channels = []
+    for position in range(16):
+        chan = 5 * position
+        prefix = random_bits(rng, rng.randint(2, 5))
+        steps = [rng.randrange(8) for _ in range(payload_symbols)]
+        channels.append(Channel(chan, rng, nrng, prefix, rng.getrandbits(64), psk_symbols=steps,
+                                offset_hz=rng.uniform(-90.0e3, 90.0e3), num_symbols=num_symbols,
+                                modulation=1))
+    stimulus, origin = frames(channels, [2])
+
+    case = Case("d8psk", "Sixteen channels (0, 5, 10 to 75), gap 2, so 32 cycles a frame, the closest "
+                "legal spacing. Each channel is silent for 0 to 6 symbols, sends 2 to 5 random GFSK "
+                "symbols and its sync word, then 30 differential 8-PSK symbols (steps of k x 45 "
+                "degrees, rectangular pulses, modulation 1, max_len 30).")
+    case.config = config_lines(channels)
+    case.stimulus = stimulus
+    case.run_model()
+    errors, total, outside, false_syncs = check_bursts(case, channels, origin)
+    # Wrong slicing or a lost modulation bit would get about seven in eight wrong.
+    check(errors <= total // 3, f"d8psk: {errors} of {total} decisions differ from the steps sent")
+    case.note(f"Every channel syncs on its sync word. {false_sync_note(false_syncs)} 8-PSK decisions: "
+              f"{errors} of {total} differ from the step sent ({outside} words fall before the "
+              "first 8-PSK symbol).")
+    case.description += summarize_syncs(case, channels, origin)
+    return case
+
+
+def case_errors():
+    rng = random.Random(0x5E51A005)
+    nrng = np.random.default_rng(5)
+    num_symbols = 84
+    channels = [random_burst_channel(chan, rng, nrng, (0, 0), (2, 5), 8, num_symbols)
+                for chan in range(8)]
+
+    # regular samples every 4 cycles, 32-cycle frames, extra samples between them
+    schedule = []
+    expected = dict.fromkeys(COUNTER_NAMES, 0)
+    origin_of = {}
+    num_frames = num_symbols * 4
+    for frame in range(num_frames):
+        base = 32 * frame + 8
+        for chan in range(8):
+            i, q = channels[chan].samples[frame]
+            schedule.append((base + 4 * chan, chan, i, q))
+            origin_of[base + 4 * chan] = (chan, frame)
+            expected["ACCEPTED"] += 1
+        extra_i, extra_q = rng.randrange(-300, 300), rng.randrange(-300, 300)
+        kind = frame % 6
+        if kind == 0:
+            schedule.append((base + 1, 3, extra_i, extra_q))
+            expected["DROP_BACK_TO_BACK"] += 1
+        elif kind == 1:
+            schedule.append((base + 2, 80 + frame % 48, extra_i, extra_q))
+            expected["DROP_CHANNEL"] += 1
+        elif kind == 2:
+            schedule.append((base + 6, 1, extra_i, extra_q))
+            expected["DROP_CLOSE"] += 1
+        elif kind == 3:
+            # silent drop, an illegal channel, then the regular sample in the next cycle
+            schedule.append((base + 2, 40, extra_i, extra_q))
+            schedule.append((base + 3, 127, extra_i, extra_q))
+            expected["DROP_CHANNEL"] += 1
+        elif kind == 4:
+            schedule.append((base + 5, 100, extra_i, extra_q))
+            expected["DROP_CHANNEL"] += 1
+        elif frame + 1 < num_frames:
+            # channel 7 again 31 cycles after its regular sample
+            schedule.append((base + 28 + 31, 7, extra_i, extra_q))
+            expected["DROP_CLOSE"] += 1
+    schedule.sort(key=lambda entry: entry[0])
+
+    stimulus = []
+    origin = []
+    previous = 0
+    for cycle, chan, i, q in schedule:
+        stimulus.append((cycle - previous, chan, i, q))
+        origin.append(origin_of.get(cycle, (chan, -1)))
+        previous = cycle
+
+    case = Case("errors", "Eight enabled channels (0 to 7), one sample every 4 cycles, 32 cycles a "
+                "frame, each with a sync word and an 8-symbol payload. Between them: samples in the "
+                "cycle after an accepted one (back-to-back), channels 80 to 127 (also in the cycle "
+                "after an accepted sample, where the channel rule wins), channel 1 again 2 cycles "
+                "after its own sample, channel 7 again 31 cycles after its own sample (its regular "
+                "sample follows 32 cycles after the last accepted one), and a sample of disabled "
+                "channel 40 followed in the next cycle by channel 127 and then a regular sample.")
+    case.config = config_lines(channels)
+    case.stimulus = stimulus
+    case.run_model()
+    _, _, _, false_syncs = check_bursts(case, channels, origin)
+    check(not false_syncs, f"errors: false syncs {false_syncs}")
+    expected["SYNC_EVENTS"] = len(channels)
+    for name, value in zip(COUNTER_NAMES, case.counts):
+        check(value == expected[name] & 0xFFFF, f"errors: {name} is {value}, schedule gives {expected[name]}")
+    case.note("Every channel syncs once. The counters agree with the counts taken from the schedule.")
+    return case
+
+
+def case_commit():
+    rng = random.Random(0x5E51A006)
+    nrng = np.random.default_rng(6)
+    num_symbols = 250
+    gap = 10
+
+    def gfsk(count):
+        return random_bits(rng, count)
+
+    def word_bits(word):
+        return [(word >> n) & 1 for n in range(64)]
+
+    word_a, word_b, word_c = (rng.getrandbits(64) for _ in range(3))
+
+    # channel 0: A, then B committed while it tracks, then A again and B
+    commit_symbol = 8 + 64 + 10
+    a_again_symbol = commit_symbol + 8 + 64
+    bits_0 = gfsk(8) + word_bits(word_a) + gfsk(10) + gfsk(8) + word_bits(word_a) + gfsk(8)
+    channel_0 = Channel(0, rng, nrng, bits_0, word_b, gfsk(20), num_symbols=num_symbols,
+                        max_len=40, offset_hz=30.0e3)
+    channel_0.reference = reference_word(word_a, DEFAULT_THRESHOLD, 40, 0)
+    reference_b = reference_word(word_b, DEFAULT_THRESHOLD, 20, 0)
+
+    # channel 1: C, silent, disabled, enabled again, then C once more
+    disable_symbol = 110
+    enable_symbol = 120
+    bits_1 = gfsk(8) + word_bits(word_c) + gfsk(20) + gfsk(enable_symbol - 92) + gfsk(8)
+    channel_1 = Channel(1, rng, nrng, bits_1, word_c, gfsk(20), num_symbols=num_symbols, max_len=20,
+                        offset_hz=-50.0e3, gates=[(0.0, 92.0), (float(enable_symbol), 220.0)])
+
+    channel_2 = random_burst_channel(2, rng, nrng, (40, 40), (4, 4), 20, num_symbols, offset_hz=70.0e3)
+    channel_3 = random_burst_channel(3, rng, nrng, (100, 100), (4, 4), 20, num_symbols,
+                                     offset_hz=-85.0e3)
+    channels = [channel_0, channel_1, channel_2, channel_3]
+    stimulus, origin = frames(channels, [gap])
+
+    def frame_start(symbol):
+        return symbol * 4 * len(channels)
+
+    case = Case("commit", "Four channels, gap 10, 40 cycles a frame. Channel 0 syncs on word A and "
+                "tracks (max_len 40). While it tracks, a commit gives it word B with enable 1. Word A "
+                "then comes again and must not sync, and word B follows and syncs once (max_len 20). "
+                "Channel 1 syncs on word C and falls silent. A commit disables it and a later one "
+                "enables it again with word C, and it syncs once more on a second copy of C. "
+                "Channels 2 and 3 sync once each and see no commit after the start.")
+    case.config = config_lines(channels)
+    case.commits = [
+        (frame_start(commit_symbol), 0, 1, reference_b),
+        (frame_start(disable_symbol), 1, 0, channel_1.reference),
+        (frame_start(enable_symbol), 1, 1, channel_1.reference),
+    ]
+    case.stimulus = stimulus
+    case.run_model()
+
+    syncs = {}
+    for index, event in case.events():
+        if event["kind"] == "sync":
+            syncs.setdefault(event["chan"], []).append(origin[index][1])
+    a_end = channel_0.lead + 4 * 72
+    a_again_end = channel_0.lead + 4 * a_again_symbol
+    b_end = channel_0.sync_sample()
+    check(len(syncs.get(0, [])) == 2, f"commit: channel 0 synced at {syncs.get(0)}")
+    check(in_sync_word(syncs[0][0], a_end), f"commit: first sync of channel 0 at {syncs[0][0]}, A ends at {a_end}")
+    check(in_sync_word(syncs[0][1], b_end), f"commit: second sync of channel 0 at {syncs[0][1]}, B ends at {b_end}")
+    check(not any(in_sync_word(sample, a_again_end) for sample in syncs[0]),
+          "commit: channel 0 synced on word A after the commit")
+    c_end = channel_1.lead + 4 * 72
+    c_again_end = channel_1.sync_sample()
+    check(len(syncs.get(1, [])) == 2, f"commit: channel 1 synced at {syncs.get(1)}")
+    check(in_sync_word(syncs[1][0], c_end) and in_sync_word(syncs[1][1], c_again_end),
+          f"commit: channel 1 synced at {syncs[1]}, C ends at {c_end} and {c_again_end}")
+    for channel in (channel_2, channel_3):
+        found = syncs.get(channel.chan, [])
+        check(len(found) == 1 and in_sync_word(found[0], channel.sync_sample()),
+              f"commit: channel {channel.chan} synced at {found}")
+    check(case.counts[1:4] == [0, 0, 0], "commit: the stream must stay legal around the commits")
+
+    case.note(f"Commits before stimulus lines {', '.join(str(c[0]) for c in case.commits)}. Channel 0 "
+              f"syncs at its samples {syncs[0]} (A ends near {a_end}, A again near {a_again_end}, "
+              f"B near {b_end}). Channel 1 syncs at {syncs[1]}.")
+    case.note("Timestamps in expected.hex count the stimulus gaps only. The pause for each commit "
+              "adds to the real distance, so timestamp differences across a commit are larger on "
+              "the testbench than in the file.")
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "order2": case_order2,
+    "offsets": case_offsets,
+    "d8psk": case_d8psk,
+    "errors": case_errors,
+    "commit": case_commit,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", default=CASES_DIR)
+    args = parser.parse_args()
+
+    for name in args.names or CASES:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        case = CASES[name]()
+        case.write(args.out)
+        print(f"{name}: {len(case.stimulus)} samples, {len(case.words)} words, counts {case.counts}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,388 @@
+"""Checks of the bit-true model."""
+
+import cmath
+import math
+import os
+import random
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import demod_model as dm  # noqa: E402
+from reference import (DEFAULT_THRESHOLD, pack_reference, reference_word,  # noqa: E402
+                       sync_phase_indices)
+from waveform import Burst, port_samples  # noqa: E402
+
+
+def burst_stream(chan, offset_hz, seed, payload=12, tail=4, gap=160):
+    rng = random.Random(seed)
+    sync_word = rng.getrandbits(64)
+    prefix = [rng.getrandbits(1) for _ in range(4)]
+    bits = [rng.getrandbits(1) for _ in range(payload)]
+    burst = Burst(prefix, sync_word, bits)
+    samples = port_samples(burst, (burst.gfsk_end + tail) * 4, np.random.default_rng(seed),
+                           offset_hz=offset_hz, noise=2.0, carrier_phase=rng.uniform(0, 6.28))
+    stimulus = [(gap, chan, i, q) for i, q in samples]
+    return sync_word, burst, stimulus
+
+
+# CORDIC
+
+def test_cordic_angle_error():
+    rng = random.Random(3)
+    worst = 0.0
+    for _ in range(3000):
+        x = rng.randrange(-1023, 1024)
+        y = rng.randrange(-1023, 1024)
+        if math.hypot(x, y) < 200:
+            continue
+        theta = rng.randrange(65536)
+        big_x, big_y = dm.cordic_rotate(x, y, theta)
+        wanted = complex(x, y) * cmath.exp(-2j * math.pi * theta / 65536)
+        error = abs(cmath.phase(complex(big_x, big_y) / wanted))
+        worst = max(worst, error)
+        assert abs(abs(complex(big_x, big_y)) / abs(wanted) / (4 * 1.6468) - 1) < 0.01
+    assert math.degrees(worst) < 0.2
+
+
+def test_cordic_stays_in_15_bits():
+    for x, y in ((-1023, -1023), (1023, -1023), (-1023, 1023), (1023, 1023)):
+        for theta in range(0, 65536, 512):
+            big_x, big_y = dm.cordic_rotate(x, y, theta)
+            assert -16384 <= big_x < 16384 and -16384 <= big_y < 16384
+
+
+def test_input_gain():
+    carrier = dm.pack_carrier(12000, 0, 0, 0, 2)
+    symbol, phase, updated = dm.input_stage(200, 0, carrier)
+    i6, q6 = dm.symbol_iq(symbol)
+    assert phase == 2
+    assert dm.unpack_carrier(updated)["sphase"] == 3
+    assert abs(abs(complex(i6, q6)) - 0.103 * 200) < 1.0
+
+
+# Correlator arithmetic
+
+def test_product_table():
+    for index in range(8):
+        for i in range(-32, 32, 7):
+            for q in range(-32, 32, 5):
+                scale = math.sqrt(2) if index % 2 else 1.0
+                wanted = complex(i, q) * cmath.exp(-1j * math.pi * index / 4) * scale
+                re, im = dm.product(i, q, index)
+                assert abs(complex(re, im) - wanted) < 1e-9
+
+
+def test_bin_offsets():
+    correlator = dm.Correlator(5)
+    assert correlator.units == [-4, -2, 0, 2, 4]
+    for units, row in zip(correlator.units, correlator.offsets):
+        for k, offset in enumerate(row):
+            assert offset == int(math.copysign(math.floor(abs(0.16 * units * k) + 0.5), units))
+    with pytest.raises(ValueError):
+        dm.Correlator(8)
+
+
+def test_reference_fields():
+    phases = [k % 8 for k in range(64)]
+    word = pack_reference(phases, 1234, 4095, 1)
+    fields = dm.unpack_reference(word)
+    assert fields["phases"] == phases
+    assert (fields["threshold"], fields["max_len"], fields["modulation"]) == (1234, 4095, 1)
+
+
+# Tracker slicer
+
+def test_psk_decision_sectors():
+    for step in range(8):
+        for skew in (-20.0, 0.0, 20.0):
+            angle = math.radians(45 * step + skew)
+            assert dm.psk_decision(round(600 * math.cos(angle)), round(600 * math.sin(angle))) == step
+
+
+# Whole block
+
+def packet_symbols(events, sync_index):
+    """SYMBOL words of the packet after a sync, from the last word with index 0 on."""
+    packet = []
+    for index, event in events:
+        if index <= sync_index:
+            continue
+        if event["kind"] == "sync":
+            break
+        if event["index"] == 0 and packet and packet[-1][1]["index"] != 15:
+            packet = []
+        packet.append((index, event))
+    return packet
+
+
+def run_single(chan, offset_hz, seed, num_bins=5, macro_seed=1, threshold=DEFAULT_THRESHOLD):
+    sync_word, burst, stimulus = burst_stream(chan, offset_hz, seed)
+    model = dm.Demodulator(num_bins, macro_seed=macro_seed)
+    model.commit(chan, 1, reference_word(sync_word, threshold, 12))
+    return model, burst, model.run(stimulus)
+
+
+@pytest.mark.parametrize("offset_hz, wanted_bin", [(0.0, 2), (-80.0e3, 0), (43.0e3, 3), (95.0e3, 4)])
+def test_clean_burst_syncs_in_its_bin(offset_hz, wanted_bin):
+    model, burst, words = run_single(17, offset_hz, seed=int(offset_hz) & 0xFFFF)
+    events = [(index, dm.decode_word(word)) for index, word in words]
+    syncs = [(index, e) for index, e in events if e["kind"] == "sync"]
+
+    # later syncs on sidelobes are possible once the tracker has let go, so check the first
+    index, sync = syncs[0]
+    end = burst.sync_end * 4
+    assert end - 8 <= index <= end
+    assert sync["chan"] == 17 and sync["bin"] == wanted_bin
+    assert sync["phase"] == index % 4
+    assert sync["metric"] >= DEFAULT_THRESHOLD
+
+    packet = packet_symbols(events, index)
+    assert [e["index"] for _, e in packet] == [n & 15 for n in range(12)]
+    assert all(e["chan"] == 17 and e["modulation"] == 0 for _, e in packet)
+    assert end + 2 <= packet[0][0] <= end + 5
+    assert model.counter_values() == [len(burst_stream(17, 0.0, 0)[2]), 0, 0, 0, len(syncs), 0, 0]
+
+
+def test_result_does_not_depend_on_macro_contents():
+    _, _, first = run_single(5, 25.0e3, seed=9, macro_seed=1)
+    _, _, second = run_single(5, 25.0e3, seed=9, macro_seed=2)
+    assert first == second and first
+
+
+def test_timestamps_count_cycles():
+    _, _, words = run_single(5, 0.0, seed=4)
+    for index, word in words:
+        assert word & 0xFFFF == (index * 160) & 0xFFFF
+
+
+def test_unreachable_threshold_never_syncs():
+    _, _, words = run_single(5, 0.0, seed=4, threshold=0xFFFF)
+    assert words == []
+
+
+def test_commit_restarts_channel():
+    sync_word, burst, stimulus = burst_stream(3, 0.0, seed=11, payload=40)
+    reference = reference_word(sync_word, DEFAULT_THRESHOLD, 40)
+    model = dm.Demodulator(5)
+    model.commit(3, 1, reference)
+    restart = burst.sync_end * 4 + 12
+    words = model.run(stimulus, commits=[(restart, 3, 1, reference)])
+    assert sum(1 for _, w in words if w >> 46 == dm.WORD_SYNC) == 1
+    assert all(index < restart for index, _ in words)
+
+
+# Acceptance and counters
+
+def test_acceptance_rules_and_counters():
+    model = dm.Demodulator(5)
+    for chan in (0, 1, 2, 4):
+        model.commit(chan, 1, reference_word(1, 0xFFFF, 1))
+    plan = [
+        (1, 0, "ACCEPTED"),
+        (1, 1, "DROP_BACK_TO_BACK"),
+        (1, 1, "ACCEPTED"),
+        (1, 90, "DROP_CHANNEL"),
+        (1, 2, "ACCEPTED"),
+        (2, 0, "DROP_CLOSE"),
+        (2, 50, None),
+        (1, 4, "ACCEPTED"),
+        (1, 100, "DROP_CHANNEL"),
+        (21, 0, "DROP_CLOSE"),
+        (1, 0, "ACCEPTED"),
+        (1, 0, "DROP_BACK_TO_BACK"),
+    ]
+    cycle = 0
+    wanted = dict.fromkeys(dm.COUNTER_NAMES, 0)
+    for gap, chan, name in plan:
+        cycle += gap
+        model.sample(cycle, cycle, chan, 0, 0)
+        if name:
+            wanted[name] += 1
+        assert model.counters == wanted, (cycle, chan)
+
+
+def test_counters_wrap():
+    model = dm.Demodulator(5)
+    model.commit(0, 1, reference_word(1, 0xFFFF, 1))
+    model.counters["ACCEPTED"] = 0xFFFF
+    model.sample(10, 10, 0, 0, 0)
+    assert model.counters["ACCEPTED"] == 0
+
+
+def test_sync_phase_indices_follow_the_phase_path():
+    word = 0xF0F0_F0F0_0000_FFFF
+    phases = sync_phase_indices(word)
+    assert len(phases) == 64
+    steps = [(phases[k] - phases[k + 1]) % 8 for k in range(63)]
+    # 16 ones then 16 zeros, LSB first: the oldest positions climb, the next ones fall
+    assert all(step in (0, 1, 2) for step in steps[48:62])
+    assert all(step in (0, 6, 7) for step in steps[32:46])
+
+
+def test_gfsk_payload_decisions():
+    errors = 0
+    total = 0
+    for seed in range(4):
+        sync_word, burst, stimulus = burst_stream(9, 10.0e3 * seed, seed=40 + seed, payload=60)
+        model = dm.Demodulator(5)
+        model.commit(9, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 60))
+        for index, word in model.run(stimulus):
+            event = dm.decode_word(word)
+            bit = round(index / 4 - 1)
+            if event["kind"] == "symbol" and bit < len(burst.bits):
+                total += 1
+                errors += event["decision"] != burst.bits[bit]
+    assert total >= 200
+    assert errors <= total // 40
+
+
+@pytest.mark.parametrize("num_bins", [3, 7])
+def test_other_bin_counts(num_bins):
+    model, _, words = run_single(2, 0.0, seed=21, num_bins=num_bins)
+    syncs = [dm.decode_word(w) for _, w in words if w >> 46 == dm.WORD_SYNC]
+    assert syncs and syncs[0]["bin"] == (num_bins - 1) // 2
+    assert model.correlator.units[0] == -(num_bins - 1)
+
+
+# Peak search after sync
+
+def test_early_sync_starts_symbols_after_the_sync_word():
+    early = 0
+    for seed in range(12):
+        offset_hz = random.Random(seed).uniform(-90.0e3, 90.0e3)
+        sync_word, burst, stimulus = burst_stream(17, offset_hz, seed, payload=16)
+        model = dm.Demodulator(5)
+        model.commit(17, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 12))
+        events = [(index, dm.decode_word(word)) for index, word in model.run(stimulus)]
+        end = burst.sync_end * 4
+        sync_index = next(index for index, e in events if e["kind"] == "sync")
+        early += sync_index <= end - 3
+        packet = packet_symbols(events, sync_index)
+        assert len(packet) == 12
+        assert end + 2 <= packet[0][0] <= end + 5, (seed, sync_index - end, packet[0][0] - end)
+        assert [e["decision"] for _, e in packet] == burst.bits[burst.sync_end:burst.sync_end + 12]
+    assert early >= 6
+
+
+class ScriptedMetrics:
+    """Stands in for the correlator: hands out (bin, metric) pairs in sample order."""
+
+    def __init__(self, pairs):
+        self.pairs = list(pairs)
+
+    def __call__(self, chan, window):
+        best_bin, metric = self.pairs.pop(0)
+        return best_bin, metric, None
+
+
+def searching_channel(pairs, threshold=1000, max_len=40):
+    model = dm.Demodulator(5)
+    model.commit(6, 1, reference_word(0x1234_5678_9ABC_DEF0, threshold, max_len))
+    model.state_valid[6] = True
+    model.tracker[6] = dm.pack_tracker(0, 256, 0, 0, 0, 0)
+    model.carrier[6] = dm.pack_carrier(0, 100, 0, 0, 1)
+    model._correlate = ScriptedMetrics(pairs)
+    return model
+
+
+def run_samples(model, count):
+    results = []
+    for n in range(count):
+        cycle = 40 * (n + 1)
+        word = model.sample(cycle, cycle, 6, 150, -60)
+        results.append((word, dm.unpack_tracker(model.tracker[6]), dm.unpack_carrier(model.carrier[6])))
+    return results
+
+
+def test_peak_search_moves_to_a_later_peak():
+    # sync at phase 1 in bin 1, a better peak at phase 3 in bin 3, a lower one after it
+    pairs = [(1, 1000), (1, 990), (3, 1200), (2, 1200)] + [(2, 1150)] * 9 + [(4, 4000)] * 4
+    results = run_samples(searching_channel(pairs), 17)
+
+    word, state, carrier = results[0]
+    assert dm.decode_word(word)["kind"] == "sync"
+    assert (state["track"], state["p0"], state["search"], state["peak"]) == (1, 1, 12, 1000)
+    assert carrier["nco_freq"] == 100 - 2 * 328 and carrier["dc_hold"] == 1
+
+    # phase 2 is worse: nothing, and no early-late update
+    word, state, carrier = results[1]
+    assert word is None and state["el"] == 0 and state["search"] == 11
+
+    # phase 3 is better: timing, bin and carrier move to it, no word
+    word, state, carrier = results[2]
+    assert word is None
+    assert (state["p0"], state["index"], state["bin"], state["peak"], state["search"]) == (3, 0, 3, 1200, 10)
+    assert carrier["nco_freq"] == 100 - 2 * 328 + 4 * 328
+
+    # an equal or lower metric leaves the peak, so symbols follow at phase 3
+    symbols = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results) if w is not None][1:]
+    assert [n for n, _ in symbols] == [6, 10, 14]
+    assert [e["index"] for _, e in symbols] == [0, 1, 2]
+    assert all(e["phase"] == 3 for _, e in symbols)
+    assert results[12][1]["search"] == 0 and results[12][1]["peak"] == 1200
+
+    # once the search has ended, a higher metric changes nothing
+    assert results[16][1]["bin"] == 3 and results[16][1]["p0"] == 3
+
+
+def test_peak_search_symbol_on_the_sync_phase():
+    # no better peak: the first symbol is the sync phase's next sample, with index 0
+    pairs = [(2, 1000)] + [(2, 900)] * 12
+    results = run_samples(searching_channel(pairs), 13)
+    words = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results) if w is not None]
+    assert [(n, e["kind"]) for n, e in words] == [(0, "sync"), (4, "symbol"), (8, "symbol"), (12, "symbol")]
+    assert [e["index"] for _, e in words[1:]] == [0, 1, 2]
+
+
+def test_packet_end_during_peak_search_releases_dc():
+    pairs = [(2, 1000)] + [(2, 900)] * 4 + [(2, 100)] * 4
+    results = run_samples(searching_channel(pairs, max_len=1), 9)
+    word, state, carrier = results[4]
+    assert dm.decode_word(word)["kind"] == "symbol"
+    assert (state["track"], state["search"], carrier["dc_hold"]) == (0, 0, 0)
+    assert results[5][1]["peak"] == 0
+
+
+def test_symbol_index_wraps_in_four_bits():
+    pairs = [(2, 1000)] + [(2, 0)] * 12
+    model = searching_channel(pairs, max_len=0)
+    results = run_samples(model, 81)
+    indices = [dm.decode_word(w)["index"] for w, _, _ in results[1:] if w is not None]
+    assert indices == [n & 15 for n in range(20)]
+
+
+# DC hold while tracking
+
+def test_dc_hold_keeps_the_estimate():
+    held = dm.pack_carrier(0, 0, 480, -320, 0, dc_hold=1)
+    symbol, _, updated = dm.input_stage(230, 10, held)
+    fields = dm.unpack_carrier(updated)
+    assert (fields["dc_i"], fields["dc_q"], fields["dc_hold"]) == (480, -320, 1)
+    i6, q6 = dm.symbol_iq(symbol)
+    # the held estimate is still subtracted: 230 - 30, 10 + 20
+    assert abs(complex(i6, q6) - 0.103 * complex(200, 30)) < 1.5
+
+    free = dm.pack_carrier(0, 0, 480, -320, 0)
+    fields = dm.unpack_carrier(dm.input_stage(230, 10, free)[2])
+    assert (fields["dc_i"], fields["dc_q"], fields["dc_hold"]) == (480 + 100, -320 + 15, 0)
+
+
+def test_dc_held_from_sync_to_packet_end():
+    sync_word, burst, stimulus = burst_stream(8, 30.0e3, seed=5, payload=20)
+    model = dm.Demodulator(5)
+    model.commit(8, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 20))
+    model.trace = []
+    words = model.run(stimulus)
+    sync_index = next(index for index, word in words if word >> 46 == dm.WORD_SYNC)
+    last_index = words[-1][0]
+    assert sum(1 for _, w in words if w >> 46 == dm.WORD_SYMBOL) >= 20
+    holds = [entry["dc_hold"] for entry in model.trace]
+    assert holds == [0] * sync_index + [1] * (last_index - sync_index) + [0] * (len(holds) - last_index)
+    # the estimate is frozen from the sync sample to the packet end, and follows again after it
+    estimates = [entry["dc"] for entry in model.trace]
+    assert len(set(estimates[sync_index:last_index + 1])) == 1
+    assert len(set(estimates[last_index:last_index + 8])) > 1
