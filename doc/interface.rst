@@ -226,7 +226,8 @@ the number of cycles between the capture edges of their samples.
    * - [32:20]
      - soft value, signed
    * - [19:16]
-     - 0
+     - symbol index, the low 4 bits of the number of symbols before this one in the packet (0 for
+       the first symbol)
    * - [15:0]
      - timestamp
 
@@ -234,6 +235,23 @@ A channel in search emits nothing until it syncs. The sample that syncs emits on
 from then on each on-time sample emits one symbol word, until the packet length from the
 reference word has been reached. The channel then searches again. Kind values ``2'b00`` and
 ``2'b11`` are not used.
+
+The sync word comes from the first sample whose metric reaches the threshold, which is usually 3
+to 8 samples before the end of the access code. For the 12 samples after the sync the tracker
+keeps looking for a higher metric. A sample with a higher metric emits no word and restarts the
+packet on its own sample phase and bin, and the next symbol word has index 0 again. Up to three
+symbol words can come before such a restart. A symbol word with index 0 whose channel's previous
+symbol word since the sync had an index other than 15 therefore marks a restart, and the link
+controller must drop the symbol words of that channel since the sync. The packet length counts
+from the last restart. For example, a channel may send a sync word, symbol words with index 0
+and 1, and then symbol words with index 0, 1, 2 and onwards at another phase. The packet consists
+of the second run only. The sync word is not sent again, so its phase and bin are those of the
+deciding sample. The first symbol word of the packet is the first symbol after the access code,
+and its sample is taken 2 to 5 samples after the end of the access code.
+
+At the default threshold a channel can also sync falsely on random data, about once in 1,200
+samples of random GFSK data, for example on the tail of its own packet after the packet length
+has been reached. Such a sync starts a packet like any other.
 
 Latency and order
 -----------------

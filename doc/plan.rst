@@ -113,8 +113,8 @@ Units and pipeline
      - per bin: rotated reference, eight segment sums, pair combining, magnitude. Best bin.
    * - Tracker
      - ``u_tracker``
-     - per-channel state (search, track), sync decision, carrier and early-late timing loops,
-       slicer, soft symbols, the tracker macro
+     - per-channel state (search, track), sync decision, peak search, carrier and early-late
+       timing loops, slicer, soft symbols, DC hold, the tracker macro
    * - Output packer
      - ``u_packer``
      - four-word FIFO and the output register
@@ -212,19 +212,29 @@ A sample whose channel state is not valid (see `Per-channel state`_) uses a carr
      - ``dc_q``, as ``dc_i``
    * - [61:60]
      - ``sphase``, the sample phase (0 to 3) of the channel's next sample
-   * - [63:62]
+   * - [62]
+     - ``dc_hold``: 1 from a sync to the end of its packet, set and cleared by the tracker
+   * - [63]
      - 0
 
 With ``x`` and ``y`` the signed 10-bit port values, the input stage computes:
 
 * ``xd = x - (dc_i >>> 4)`` and ``yd = y - (dc_q >>> 4)``, signed 11 bits.
 * ``dc_i' = dc_i + (((x <<< 4) - dc_i) >>> 5)`` and the same for ``dc_q'``. This is a first-order
-  average over about 32 samples of the channel.
+  average over about 32 samples of the channel. While ``dc_hold`` is 1 the estimate is kept
+  instead (``dc_i' = dc_i``, ``dc_q' = dc_q``), and it is still subtracted.
 * ``theta = nco_phase`` and ``nco_phase' = (nco_phase + nco_freq) mod 65536``.
 * The sample phase is ``p = sphase`` and ``sphase' = (sphase + 1) mod 4``.
 
-The updated word ``C' = {2'b0, sphase', dc_q', dc_i', nco_freq, nco_phase'}`` travels down the
-pipeline to the tracker, which may change ``nco_freq`` before it is written back.
+The updated word ``C' = {1'b0, dc_hold, sphase', dc_q', dc_i', nco_freq, nco_phase'}`` travels
+down the pipeline to the tracker, which may change ``nco_freq`` and ``dc_hold`` before it is
+written back.
+
+We hold the estimate while a channel tracks because a GFSK payload with a run of equal bits is a
+slow phasor, and an average over 32 samples follows part of it. Between packets the channel sees
+only DC and noise, so the estimate is good at the moment of the sync. Note that the hold does not
+lower the decision errors of the test cases, because those come mostly from elsewhere. With no DC
+at the port the d8psk case still has 139 errors in 466 8-PSK decisions.
 
 The CORDIC rotates ``(xd, yd)`` by ``-theta``. A quadrant step first brings the angle into
 plus or minus 45 degrees:
@@ -359,12 +369,16 @@ channel state is not valid uses a tracker word of 0.
    * - [11:10]
      - ``p0``: the on-time sample phase
    * - [23:12]
-     - ``index``: symbols since the sync
+     - ``index``: symbols since the sync, or since the last restart of the peak search
    * - [26:24]
-     - bin of the sync
+     - bin of the sync, or of the last restart
    * - [34:27]
      - ``el``: early-late accumulator, signed
-   * - [63:35]
+   * - [38:35]
+     - ``search``: samples of peak search left
+   * - [51:39]
+     - ``peak``: the highest metric of the packet so far
+   * - [63:52]
      - 0
 
 For each live sample in cycle 13 the tracker takes the new symbol ``(I0, Q0)`` and the previous
@@ -377,14 +391,33 @@ least the threshold. With 252 earlier samples, the window of the current phase t
 symbols received since the restart, and stale history cannot cause a sync. On a sync the
 tracker sets ``track``, takes ``p0`` from the current phase, clears ``index`` and ``el``, stores
 the bin, and corrects the carrier by ``nco_freq + 328 m_b``. One bin step of 20 kHz over one
-channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units. The sync sample emits a sync
-word and no symbol word.
+channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units. It also sets ``search`` to 12,
+``peak`` to the metric and ``dc_hold`` to 1. The sync sample emits a sync word and no symbol word.
+In search ``search`` and ``peak`` are written as 0 unless the sample syncs.
 
-In track, the sample phase ``p`` decides the work:
+The sync is declared on the first sample that reaches the threshold, which is on the rising edge
+of a wide correlation peak (see `Known properties`_). For the next 12 samples (three symbols)
+the tracker therefore goes on comparing metrics. Each of these samples decrements ``search``, and
+then:
+
+* If its metric is higher than ``peak``, the packet restarts on it. ``peak`` takes the metric,
+  ``p0`` the sample phase, the bin the best bin, ``index`` and ``el`` are cleared, and the carrier
+  moves from the old bin to the new one by ``nco_freq + 328 (m_new - m_old)``. The sample emits
+  no word.
+* Otherwise an on-time sample is handled as in track below, and any other sample does nothing.
+  There is no early-late update during the peak search.
+
+For example, a sync at phase 1 in bin 1 with metric 1000, followed by metrics 990 at phase 2 and
+1200 at phase 3 in bin 3, moves ``p0`` to 3 and adds 4 x 328 to ``nco_freq``. The first symbol
+word then comes from the next sample of phase 3, with index 0. The link controller drops symbol
+words that came before a restart, by the rule in the interface document.
+
+In track after the peak search, the sample phase ``p`` decides the work:
 
 * On time (``p = p0``): emit a symbol word, add ``e >>> 6`` to ``nco_freq`` and increment
   ``index``. When ``index`` reaches the packet length the channel returns to search with ``fill``
-  kept, so it can sync on the next access code without waiting.
+  kept, so it can sync on the next access code without waiting. This also clears ``search`` and
+  ``dc_hold``, even inside the peak search.
 * Early (``p = p0 - 1`` mod 4): ``el = sat8(el - (E >> 4))``.
 * Late (``p = p0 + 1`` mod 4): ``el = sat8(el + (E >> 4))``.
 * The remaining phase updates only ``fill``.
@@ -407,6 +440,30 @@ The slicer depends on the modulation bit:
 
 The tracker writes back the tracker word and the carrier word, each through a one-entry buffer
 that waits for the first cycle without a read of that macro.
+
+The peak comparison and the new state are formed in cycle 13 next to the sync decision, and the
+bin step for the carrier is registered there, so cycle 14 still has a single add into
+``nco_freq``. At the speed goal, synthesis of the tracker alone at SS gives 2,888 cells and a
+worst slack of +90 ps, which is on the cycle-12 products. The new cycle-13 logic has at least
+230 ps of slack.
+
+Known properties
+~~~~~~~~~~~~~~~~
+
+Two properties of the sync follow from the metric and are accepted:
+
+* The sync fires early. The peak of a GFSK sync word is several samples wide, and at the default
+  threshold of 977 the first sample that reaches it lies 3 to 8 samples before the end of the
+  word for 31 of the 32 words of the sweep. The sync word reports that sample. The peak search
+  then ends 1 sample before the end of the word or at its end for all 32 words, so the first
+  symbol word comes 3 or 4 samples after the end, as the first symbol after the sync word. In
+  the workload, order2, offsets and d8psk cases 57 of 187 channels sync more than one symbol
+  early, and every channel starts its packet 2 to 5 samples after the end of the sync word.
+* The threshold overlaps random data. On random GFSK data the metric reaches 977 in 0.083 % of
+  samples, with a maximum of 1,078, while noise alone stays below 52. A channel that searches
+  while another packet or the tail of its own is on the air can therefore sync falsely. The
+  workload case holds one such sync, 105 samples after the end of a sync word (metric 981).
+  Software that can afford more misses at the bin edges can raise the threshold.
 
 Per-channel state
 -----------------

@@ -350,19 +350,19 @@ module demod_input (
   // Stage 1: sample and carrier word
   logic signed [9:0] sample_x1;
   logic signed [9:0] sample_y1;
-  logic [61:0]       carrier_word;
+  logic [62:0]       carrier_word;
 
   always_ff @(posedge stage_clock[1]) begin
     sample_x1 <= port_i;
     sample_y1 <= port_q;
   end
 
-  assign carrier_word = stage_fresh[1] ? '0 : carrier_read_data[61:0];
+  assign carrier_word = stage_fresh[1] ? '0 : carrier_read_data[62:0];
 
   // Stage 2: DC removal, NCO and pre-rotation
   logic signed [9:0]  sample_x2;
   logic signed [9:0]  sample_y2;
-  logic [61:0]        carrier2;
+  logic [62:0]        carrier2;
 
   always_ff @(posedge stage_clock[2]) begin
     sample_x2 <= sample_x1;
@@ -374,6 +374,7 @@ module demod_input (
   logic [15:0]        nco_freq;
   logic signed [13:0] dc_i;
   logic signed [13:0] dc_q;
+  logic               dc_hold;
   logic signed [9:0]  offset_i;
   logic signed [9:0]  offset_q;
   logic signed [10:0] clean_x;
@@ -387,13 +388,14 @@ module demod_input (
   logic [1:0]         quadrant;
   logic signed [10:0] start_x;
   logic signed [10:0] start_y;
-  logic [61:0]        carrier_next;
+  logic [62:0]        carrier_next;
 
   assign nco_phase = carrier2[15:0];
   assign nco_freq = carrier2[31:16];
   assign dc_i = carrier2[45:32];
   assign dc_q = carrier2[59:46];
   assign sample_phase = carrier2[61:60];
+  assign dc_hold = carrier2[62];
 
   assign offset_i = dc_i[13:4];
   assign offset_q = dc_q[13:4];
@@ -409,9 +411,12 @@ module demod_input (
 
   assign carrier_next[15:0] = nco_phase + nco_freq;
   assign carrier_next[31:16] = nco_freq;
-  assign carrier_next[45:32] = dc_i_next[13:0];
-  assign carrier_next[59:46] = dc_q_next[13:0];
+  // The tracker sets dc_hold from sync to the end of the packet, so that the estimate
+  // does not follow the slow phasor of the payload.
+  assign carrier_next[45:32] = dc_hold ? dc_i : dc_i_next[13:0];
+  assign carrier_next[59:46] = dc_hold ? dc_q : dc_q_next[13:0];
   assign carrier_next[61:60] = sample_phase + 2'd1;
+  assign carrier_next[62] = dc_hold;
 
   // The quadrant is that of theta + 1/8 turn, so the residual angle is just the low
   // 14 bits of theta read as a signed number.
@@ -547,16 +552,16 @@ module demod_input (
   // C' is only needed again in cycle 13, so it waits in a small ring of slots instead of
   // ten pipeline stages. Samples are at least two cycles apart, so at most five are
   // between stages 3 and 12 and six slots are never overrun.
-  logic [61:0]              carrier_slot [0:CARRIER_SLOTS - 1];
+  logic [62:0]              carrier_slot [0:CARRIER_SLOTS - 1];
   logic [CARRIER_SLOTS - 1:0] write_slot;
   logic [CARRIER_SLOTS - 1:0] read_slot;
-  logic [61:0]              carrier_pick;
-  logic [61:0]              carrier13;
+  logic [62:0]              carrier_pick;
+  logic [62:0]              carrier13;
 
   for (genvar s = 0; s < CARRIER_SLOTS; s++) begin : g_slot
     logic        slot_enable;
     logic        slot_clock;
-    logic [61:0] word;
+    logic [62:0] word;
 
     assign slot_enable = stage_valid[2] & write_slot[s];
 
@@ -585,7 +590,7 @@ module demod_input (
   always_comb begin
     carrier_pick = '0;
     for (int s = 0; s < CARRIER_SLOTS; s++)
-      carrier_pick = carrier_pick | ({62{read_slot[s]}} & carrier_slot[s]);
+      carrier_pick = carrier_pick | ({63{read_slot[s]}} & carrier_slot[s]);
   end
 
   always_ff @(posedge stage_clock[LAST_STAGE]) begin
@@ -608,7 +613,7 @@ module demod_input (
   assign s13_chan = stage_chan[LAST_STAGE];
   assign s13_phase = stage_phase[LAST_STAGE];
   assign s13_fresh = stage_fresh[LAST_STAGE];
-  assign s13_carrier = {2'b00, carrier13};
+  assign s13_carrier = {1'b0, carrier13};
 
   // The pipeline never stalls, so the timestamp of cycle 0 is the counter less 13.
   assign s13_timestamp = timestamp - 16'(LAST_STAGE);

@@ -1,11 +1,12 @@
 // Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
 // declares sync when its history is full and the best bin's metric reaches the threshold,
 // and a tracking channel slices the on-time sample and runs the carrier and early-late
-// loops on the others. The correlator hands over the two newest symbols in cycle 12, where
-// their four real products are formed and registered with the tracker word. Cycle 13 adds
-// them into the complex product and its magnitudes, and the slicer finishes in cycle 14, in
-// front of the packer's registers. The updated tracker and carrier words are written back
-// from cycle 15.
+// loops on the others. For 12 samples after a sync the tracker looks for a higher metric
+// and, when it finds one, restarts the packet on that sample and bin. The correlator hands
+// over the two newest symbols in cycle 12, where their four real products are formed and
+// registered with the tracker word. Cycle 13 adds them into the complex product and its
+// magnitudes, and the slicer finishes in cycle 14, in front of the packer's registers. The
+// updated tracker and carrier words are written back from cycle 15.
 
 module demod_tracker #(
   parameter int NUM_BINS = 5
@@ -37,7 +38,8 @@ module demod_tracker #(
   output logic        count_sync
 );
 
-  localparam int STATE_BITS = 35;
+  localparam int STATE_BITS = 52;
+  localparam logic [3:0] PEAK_SEARCH_SAMPLES = 4'd12;
 
   // Bin offset applied to the NCO at sync, 328 per 20 kHz step
   function automatic logic [15:0] bin_offset(input logic [2:0] bin);
@@ -112,6 +114,8 @@ module demod_tracker #(
   logic [11:0]             index;
   logic [2:0]              sync_bin;
   logic [7:0]              early_late;
+  logic [3:0]              search;
+  logic [12:0]             peak;
 
   assign state = s13_fresh ? '0 : state_read;
   assign track = state[0];
@@ -120,34 +124,59 @@ module demod_tracker #(
   assign index = state[23:12];
   assign sync_bin = state[26:24];
   assign early_late = state[34:27];
+  assign search = state[38:35];
+  assign peak = state[51:39];
 
   // Stage 13: sync and timing decisions
   logic        live;
   logic [8:0]  fill_next;
   logic [11:0] index_next;
   logic        sync;
+  logic        searching;
+  logic        new_peak;
   logic        on_time;
   logic        early;
   logic        late;
+  logic        packet_end;
   logic        track_next;
+  logic [3:0]  search_count;
+  logic [3:0]  search_next;
+  logic [12:0] peak_next;
+  logic        dc_hold_next;
+  logic [15:0] bin_step;
   logic [STATE_BITS - 1:0] state_next;
 
   assign live = s13_valid & s13_live;
   assign fill_next = (fill == 9'd256) ? fill : fill + 9'd1;
   assign index_next = index + 12'd1;
   assign sync = ~track & (fill >= 9'd252) & ({3'b000, corr_metric} >= corr_threshold);
-  assign on_time = track & (s13_phase == on_phase);
-  assign early = track & (s13_phase == on_phase - 2'd1);
-  assign late = track & (s13_phase == on_phase + 2'd1);
-  assign track_next = on_time ? (index_next != corr_max_len) : track;
+
+  // Peak search and timing
+  assign searching = track & (search != 4'd0);
+  assign new_peak = searching & (corr_metric > peak);
+  assign on_time = track & ~new_peak & (s13_phase == on_phase);
+  assign early = track & ~searching & (s13_phase == on_phase - 2'd1);
+  assign late = track & ~searching & (s13_phase == on_phase + 2'd1);
+  assign packet_end = on_time & (index_next == corr_max_len);
+  assign track_next = track & ~packet_end;
+
+  assign search_count = searching ? search - 4'd1 : 4'd0;
+  assign search_next = packet_end ? 4'd0 : search_count;
+  assign peak_next = (track & ~new_peak) ? peak : 13'd0;
+  assign dc_hold_next = sync | (s13_carrier[62] & ~packet_end);
+
+  // A new peak moves the NCO from the old bin's offset to the new one's.
+  assign bin_step = new_peak ? bin_offset(corr_bin) - bin_offset(sync_bin) : bin_offset(corr_bin);
 
   always_comb begin
     if (sync)
-      state_next = {8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+      state_next = {corr_metric, PEAK_SEARCH_SAMPLES, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+    else if (new_peak)
+      state_next = {corr_metric, search_count, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
     else if (on_time)
-      state_next = {early_late, sync_bin, index_next, on_phase, fill_next, track_next};
+      state_next = {peak_next, search_next, early_late, sync_bin, index_next, on_phase, fill_next, track_next};
     else
-      state_next = {early_late, sync_bin, index, on_phase, fill_next, track};
+      state_next = {peak_next, search_count, early_late, sync_bin, index, on_phase, fill_next, track};
   end
 
   // Stage 13: complex product and magnitudes
@@ -195,6 +224,7 @@ module demod_tracker #(
   logic [15:0]             timestamp14;
   logic [12:0]             metric14;
   logic [2:0]              bin14;
+  logic [3:0]              index14;
   logic                    modulation14;
   logic signed [12:0]      re14;
   logic signed [12:0]      im14;
@@ -206,8 +236,8 @@ module demod_tracker #(
   logic                    early14;
   logic                    late14;
   logic [STATE_BITS - 1:0] state14;
-  logic [61:0]             carrier14;
-  logic [15:0]             sync_offset14;
+  logic [62:0]             carrier14;
+  logic [15:0]             bin_step14;
 
   assign gate14_enable = live | stage14_valid | reset;
 
@@ -234,6 +264,7 @@ module demod_tracker #(
     timestamp14 <= s13_timestamp;
     metric14 <= corr_metric;
     bin14 <= corr_bin;
+    index14 <= index[3:0];
     modulation14 <= corr_modulation;
     re14 <= product_re;
     im14 <= product_im;
@@ -245,8 +276,8 @@ module demod_tracker #(
     early14 <= early;
     late14 <= late;
     state14 <= state_next;
-    carrier14 <= s13_carrier[61:0];
-    sync_offset14 <= sync ? bin_offset(corr_bin) : 16'd0;
+    carrier14 <= {dc_hold_next, s13_carrier[61:0]};
+    bin_step14 <= (sync | new_peak) ? bin_step : 16'd0;
   end
 
   // Stage 14: slicer
@@ -308,7 +339,7 @@ module demod_tracker #(
   logic [47:0] symbol_word;
 
   assign sync_word = {2'b10, chan14, phase14, bin14, metric14, 5'd0, timestamp14};
-  assign symbol_word = {2'b01, chan14, phase14, modulation14, decision, soft_value, 4'd0, timestamp14};
+  assign symbol_word = {2'b01, chan14, phase14, modulation14, decision, soft_value, index14, timestamp14};
   assign word_valid = emit_sync | emit_symbol;
   assign word_data = emit_sync ? sync_word : symbol_word;
   assign count_sync = emit_sync;
@@ -354,14 +385,14 @@ module demod_tracker #(
     end
   end
 
-  assign state_write = {early_late_next, state14[26:12], on_phase_next, state14[9:0]};
-  assign freq_next = carrier14[31:16] + (on_time14 ? 16'(error >>> 6) : sync_offset14);
+  assign state_write = {state14[51:35], early_late_next, state14[26:12], on_phase_next, state14[9:0]};
+  assign freq_next = carrier14[31:16] + (on_time14 ? 16'(error >>> 6) : bin_step14);
 
   // Stage 15: write-back registers
   logic                    write_valid15;
   logic [6:0]              write_chan15;
   logic [STATE_BITS - 1:0] state15;
-  logic [61:0]             carrier15;
+  logic [62:0]             carrier15;
   logic                    gate15_enable;
   logic                    clock15;
 
@@ -381,12 +412,12 @@ module demod_tracker #(
       write_valid15 <= stage14_valid;
     write_chan15 <= chan14;
     state15 <= state_write;
-    carrier15 <= {carrier14[61:32], freq_next, carrier14[15:0]};
+    carrier15 <= {carrier14[62:32], freq_next, carrier14[15:0]};
   end
 
   assign carrier_write_valid = write_valid15;
   assign carrier_write_chan = write_chan15;
-  assign carrier_write_data = {2'b00, carrier15};
+  assign carrier_write_data = {1'b0, carrier15};
 
   // Tracker macro and write buffer
 
