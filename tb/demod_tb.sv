@@ -1,0 +1,1153 @@
+// Top-level testbench of demod, one run for each +test=NAME
+`timescale 1ns/1ps
+
+module demod_tb;
+
+  localparam int CHANNELS = 80;
+  localparam int MAX_SAMPLES = 1 << 18;
+  localparam int MAX_WORDS = 1 << 16;
+  localparam int MAX_COMMITS = 256;
+  localparam int LATENCY_LIMIT = 20;
+  localparam int SYNC_FILL = 252;
+  localparam int CLOSE_CYCLES = 32;
+  localparam int DRAIN_CYCLES = 48;
+  localparam int HELD_WORDS = 5;
+  localparam int READY_LOW_PERCENT = 50;
+  localparam real HCLK_PERIOD_NS = 4.0;
+  localparam real HCLK_PHASE_NS = 1.337;
+
+  // Register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONFIG = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] COMMIT = 12'h00C;
+  localparam logic [11:0] STAGE0 = 12'h040;
+  localparam logic [11:0] ACCEPTED = 12'h080;
+  localparam logic [11:0] DROP_BACK_TO_BACK = 12'h084;
+  localparam logic [11:0] DROP_CLOSE = 12'h088;
+  localparam logic [11:0] DROP_CHANNEL = 12'h08C;
+  localparam logic [11:0] SYNC_EVENTS = 12'h090;
+  localparam logic [11:0] FIFO_DROP_SYNC = 12'h094;
+  localparam logic [11:0] FIFO_DROP_SYMBOL = 12'h098;
+  localparam logic [31:0] ID_VALUE = 32'hDE0D_0001;
+  localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd80, 5'd0, 3'd5};
+
+  localparam logic [1:0] KIND_SYNC = 2'b10;
+  localparam logic [1:0] KIND_SYMBOL = 2'b01;
+
+  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_SINGLE_DROPS} ready_mode_t;
+  typedef enum {MATCH_ALL, MATCH_SUBSEQUENCE} match_mode_t;
+
+  // Clocks and ports
+  real period_ns = 0.941;
+  logic clk_core = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic in_valid = 1'b0;
+  logic [6:0] in_chan = '0;
+  logic [9:0] in_i = '0;
+  logic [9:0] in_q = '0;
+  logic out_valid;
+  logic [47:0] out_data;
+  logic out_ready = 1'b1;
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk_core = 1'b1;
+      #(period_ns / 2.0) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #(HCLK_PHASE_NS);
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  demod dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .in_valid   (in_valid),
+    .in_chan    (in_chan),
+    .in_i       (in_i),
+    .in_q       (in_q),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_ready  (out_ready),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hreadyout),
+    .hrdata     (hrdata),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  demod_tb_ahb_master master (
+    .hclk      (hclk),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  // Case data. The top bit of every entry marks a line that the file did not fill.
+  logic [260:0] config_lines [CHANNELS];
+  logic [40:0] stimulus [MAX_SAMPLES];
+  logic [72:0] expected [MAX_WORDS];
+  logic [16:0] counts [7];
+  logic [28:0] commits [MAX_COMMITS];
+  logic [256:0] commit_refs [MAX_COMMITS];
+  int num_samples;
+  int num_words;
+  int num_commits;
+  string case_name;
+
+  // Per offered sample
+  int capture_edge [MAX_SAMPLES];
+  int channel_ordinal [MAX_SAMPLES];
+
+  // Bench state
+  int errors = 0;
+  int cycle = 0;
+  int offered = 0;
+  int stream_first_edge = -1;
+  int stream_last_edge = -1;
+  ready_mode_t ready_mode = READY_HIGH;
+  bit watch_output = 1'b0;
+  bit stop_stream = 1'b0;
+  string test_name;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR %0t: %s", $realtime, message);
+  endfunction
+
+  // Core reset synchronizer as the bench sees it
+  bit reset_stage1 = 1'b0;
+  bit reset_stage2 = 1'b0;
+  bit reset_at_last_edge = 1'b1;
+  int reset_edges = 0;
+
+  function automatic bit core_in_reset();
+    return !reset_stage2;
+  endfunction
+
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    reset_at_last_edge = !reset_stage2;
+    reset_edges = reset_at_last_edge ? reset_edges + 1 : 0;
+    reset_stage2 = reset_stage1;
+    reset_stage1 = rst_core_n;
+  end
+
+  // Acceptance reference
+  bit channel_enable [CHANNELS];
+  int last_accept_edge;
+  int channel_last_accept [CHANNELS];
+  int channel_accepted [CHANNELS];
+  int model_accepted;
+  int model_back_to_back;
+  int model_close;
+  int model_channel;
+
+  function automatic void clear_acceptance();
+    foreach (channel_enable[c]) begin
+      channel_enable[c] = 1'b0;
+      channel_last_accept[c] = -1000;
+      channel_accepted[c] = 0;
+    end
+    last_accept_edge = -1000;
+    model_accepted = 0;
+    model_back_to_back = 0;
+    model_close = 0;
+    model_channel = 0;
+  endfunction
+
+  function automatic int accept(input int channel, input int edge_number);
+    if (core_in_reset())
+      return -1;
+    if (channel >= CHANNELS) begin
+      model_channel++;
+      return -1;
+    end
+    if (last_accept_edge == edge_number - 1) begin
+      model_back_to_back++;
+      return -1;
+    end
+    if (edge_number - channel_last_accept[channel] < CLOSE_CYCLES) begin
+      model_close++;
+      return -1;
+    end
+    if (!channel_enable[channel])
+      return -1;
+    model_accepted++;
+    last_accept_edge = edge_number;
+    channel_last_accept[channel] = edge_number;
+    return channel_accepted[channel]++;
+  endfunction
+
+  // Scoreboard
+  match_mode_t match_mode = MATCH_ALL;
+  int active_words;
+  int next_word;
+  int received;
+  int matched;
+  int missing_sync;
+  int missing_symbol;
+  bit have_base;
+  logic [15:0] base_stamp;
+  int base_edge;
+  bit measure_latency;
+  int latency_cycles;
+  int latency_events;
+  bit channel_restarted [CHANNELS];
+  int channel_syncs [CHANNELS];
+  int bin_syncs [8];
+  int psk_symbols;
+
+  function automatic void restart_channel(input int channel);
+    channel_restarted[channel] = 1'b1;
+    channel_accepted[channel] = 0;
+  endfunction
+
+  function automatic void clear_scoreboard();
+    next_word = 0;
+    received = 0;
+    matched = 0;
+    missing_sync = 0;
+    missing_symbol = 0;
+    have_base = 1'b0;
+    latency_cycles = -1;
+    latency_events = 0;
+    psk_symbols = 0;
+    foreach (channel_syncs[c]) channel_syncs[c] = 0;
+    foreach (bin_syncs[b]) bin_syncs[b] = 0;
+  endfunction
+
+  function automatic string describe(input logic [47:0] word);
+    if (word[47:46] == KIND_SYNC)
+      return $sformatf("SYNC ch %0d phase %0d bin %0d metric %0d stamp 0x%04h", word[45:39],
+                       word[38:37], word[36:34], word[33:21], word[15:0]);
+    if (word[47:46] == KIND_SYMBOL)
+      return $sformatf("SYMBOL ch %0d phase %0d mod %0d decision %0d soft %0d stamp 0x%04h",
+                       word[45:39], word[38:37], word[36], word[35:33], $signed(word[32:20]),
+                       word[15:0]);
+    return $sformatf("word 0x%012h", word);
+  endfunction
+
+  // Timestamps are compared as differences of the capture edges of their samples
+  function automatic bit stamp_matches(input int index, input logic [47:0] word);
+    int sample;
+
+    sample = int'(expected[index][67:48]);
+    if (capture_edge[sample] < 0)
+      return 1'b0;
+    if (!have_base)
+      return 1'b1;
+    return word[15:0] - base_stamp == 16'(capture_edge[sample] - base_edge);
+  endfunction
+
+  function automatic logic [47:0] expected_word(input int index);
+    int sample;
+
+    sample = int'(expected[index][67:48]);
+    if (!have_base)
+      return expected[index][47:0];
+    return {expected[index][47:16], 16'(base_stamp + 16'(capture_edge[sample] - base_edge))};
+  endfunction
+
+  function automatic bit word_matches(input int index, input logic [47:0] word);
+    return word[47:16] == expected[index][47:16] && stamp_matches(index, word);
+  endfunction
+
+  function automatic void count_missing(input int index);
+    if (expected[index][47:46] == KIND_SYNC)
+      missing_sync++;
+    else
+      missing_symbol++;
+  endfunction
+
+  function automatic void accept_word(input int index, input logic [47:0] word, input int seen_edge);
+    int sample;
+    int channel;
+    int latency;
+
+    sample = int'(expected[index][67:48]);
+    channel = int'(word[45:39]);
+    matched++;
+    if (!have_base) begin
+      have_base = 1'b1;
+      base_stamp = word[15:0];
+      base_edge = capture_edge[sample];
+    end
+
+    if (channel_ordinal[sample] < SYNC_FILL)
+      fail($sformatf("word from sample %0d, only the %0d. accepted sample of channel %0d since restart: %s",
+                     sample, channel_ordinal[sample] + 1, channel, describe(word)));
+    if (channel_restarted[channel] && match_mode == MATCH_ALL && word[47:46] != KIND_SYNC)
+      fail($sformatf("first word of channel %0d after restart is not a sync: %s", channel,
+                     describe(word)));
+    channel_restarted[channel] = 1'b0;
+
+    if (word[47:46] == KIND_SYNC) begin
+      channel_syncs[channel]++;
+      bin_syncs[word[36:34]]++;
+    end
+    if (word[47:46] == KIND_SYMBOL && word[36])
+      psk_symbols++;
+
+    if (measure_latency) begin
+      latency = seen_edge - capture_edge[sample];
+      if (latency_cycles < 0)
+        latency_cycles = latency;
+      if (latency != latency_cycles || latency > LATENCY_LIMIT)
+        fail($sformatf("latency %0d cycles (first word %0d) for sample %0d: %s", latency,
+                       latency_cycles, sample, describe(word)));
+      if (word[47:46] == KIND_SYNC)
+        latency_events++;
+    end
+  endfunction
+
+  function automatic void score(input logic [47:0] word, input int seen_edge);
+    int index;
+    int sample;
+
+    received++;
+    if (match_mode == MATCH_ALL) begin
+      if (next_word >= active_words) begin
+        fail($sformatf("unexpected word after the expected stream: %s", describe(word)));
+        return;
+      end
+      sample = int'(expected[next_word][67:48]);
+      if (capture_edge[sample] < 0)
+        fail($sformatf("word %0d is %s, expected %s from sample %0d, which is not offered yet",
+                       next_word, describe(word), describe(expected[next_word][47:0]), sample));
+      else if (!word_matches(next_word, word))
+        fail($sformatf("word %0d (sample %0d, captured at edge %0d) is %s, expected %s", next_word,
+                       sample, capture_edge[sample], describe(word),
+                       describe(expected_word(next_word))));
+      else
+        accept_word(next_word, word, seen_edge);
+      next_word++;
+      return;
+    end
+
+    index = next_word;
+    while (index < active_words && !word_matches(index, word))
+      index++;
+    if (index == active_words) begin
+      fail($sformatf("word %s is not in the rest of the expected stream (from word %0d)",
+                     describe(word), next_word));
+      return;
+    end
+    for (int skipped = next_word; skipped < index; skipped++)
+      count_missing(skipped);
+    accept_word(index, word, seen_edge);
+    next_word = index + 1;
+  endfunction
+
+  // Output link monitor and out_ready driver. Every bench signal changes at a
+  // falling edge, and the DUT's outputs change only at rising edges, so the
+  // monitor reads at the falling edge what the next rising edge will sample.
+  bit word_held = 1'b0;
+  logic [47:0] held_word;
+  int seen_edge;
+  int new_word_count = 0;
+
+  always @(negedge clk_core) begin
+    case (ready_mode)
+      READY_HIGH: out_ready = 1'b1;
+      READY_LOW: out_ready = 1'b0;
+      READY_RANDOM: out_ready = ($urandom_range(99) >= READY_LOW_PERCENT);
+      READY_SINGLE_DROPS: begin
+        out_ready = 1'b1;
+        if (out_valid === 1'b1 && !word_held) begin
+          out_ready = (new_word_count % 3 != 0);
+          new_word_count++;
+        end
+      end
+    endcase
+
+    if (watch_output) begin
+      if (out_valid === 1'bx || (out_valid === 1'b1 && $isunknown(out_data)))
+        fail("out_valid or out_data unknown");
+      // out_valid may take one more edge to fall, in case the reset is registered once more inside
+      if (reset_edges >= 2 && out_valid !== 1'b0)
+        fail("out_valid still high in core reset");
+      if (reset_at_last_edge || !rst_core_n) begin
+        word_held = 1'b0;
+      end else begin
+        if (word_held && (out_valid !== 1'b1 || out_data !== held_word))
+          fail($sformatf("held word changed or was withdrawn: %s", describe(held_word)));
+        if (out_valid === 1'b1 && !word_held)
+          seen_edge = cycle;
+        if (out_valid === 1'b1 && out_ready)
+          score(out_data, seen_edge);
+        word_held = out_valid === 1'b1 && !out_ready;
+        held_word = out_data;
+      end
+    end
+  end
+
+  // File loading
+  function automatic bit file_exists(input string path);
+    int descriptor;
+
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic require_file(input string path);
+    if (!file_exists(path))
+      fail($sformatf("cannot read %s", path));
+  endtask
+
+  task automatic load_case(input string name);
+    string folder;
+
+    case_name = name;
+    folder = {"tests/cases/", name, "/"};
+    require_file({folder, "config.hex"});
+    require_file({folder, "stimulus.hex"});
+    require_file({folder, "expected.hex"});
+    require_file({folder, "counts.hex"});
+    if (errors != 0)
+      finish_run();
+
+    foreach (config_lines[c]) config_lines[c] = {1'b1, 260'h0};
+    foreach (stimulus[n]) stimulus[n] = {1'b1, 40'h0};
+    foreach (expected[w]) expected[w] = {1'b1, 72'h0};
+    foreach (counts[k]) counts[k] = {1'b1, 16'h0};
+    foreach (commits[k]) commits[k] = {1'b1, 28'h0};
+    foreach (commit_refs[k]) commit_refs[k] = {1'b1, 256'h0};
+    $readmemh({folder, "config.hex"}, config_lines);
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "expected.hex"}, expected);
+    $readmemh({folder, "counts.hex"}, counts);
+
+    foreach (config_lines[c])
+      if (config_lines[c][260])
+        fail($sformatf("%sconfig.hex has no line for channel %0d", folder, c));
+    foreach (counts[k])
+      if (counts[k][16])
+        fail($sformatf("%scounts.hex has fewer than 7 lines", folder));
+    num_samples = 0;
+    while (num_samples < MAX_SAMPLES && !stimulus[num_samples][40])
+      num_samples++;
+    num_words = 0;
+    while (num_words < MAX_WORDS && !expected[num_words][72])
+      num_words++;
+    if (num_samples == 0 || num_samples == MAX_SAMPLES)
+      fail($sformatf("%sstimulus.hex holds %0d lines", folder, num_samples));
+    if (num_words == MAX_WORDS)
+      fail($sformatf("%sexpected.hex holds more than %0d lines", folder, MAX_WORDS - 1));
+    for (int n = 0; n < num_samples; n++)
+      if (stimulus[n][39:32] == 8'd0)
+        fail($sformatf("%sstimulus.hex line %0d has a gap of 0", folder, n));
+    for (int w = 1; w < num_words; w++)
+      if (expected[w][67:48] < expected[w - 1][67:48] || int'(expected[w][67:48]) >= num_samples)
+        fail($sformatf("%sexpected.hex line %0d has sample index %0d out of order", folder, w,
+                       expected[w][67:48]));
+
+    num_commits = 0;
+    if (file_exists({folder, "commit.hex"})) begin
+      require_file({folder, "commit_refs.hex"});
+      $readmemh({folder, "commit.hex"}, commits);
+      $readmemh({folder, "commit_refs.hex"}, commit_refs);
+      while (num_commits < MAX_COMMITS && !commits[num_commits][28])
+        num_commits++;
+      for (int k = 0; k < num_commits; k++)
+        if (commit_refs[k][256])
+          fail($sformatf("%scommit_refs.hex has no line for commit %0d", folder, k));
+    end
+
+    $display("case %s: %0d samples, %0d expected words, %0d commits", name, num_samples, num_words,
+             num_commits);
+    if (errors != 0)
+      finish_run();
+  endtask
+
+  // Resets
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (8) @(negedge clk_core);
+    clear_acceptance();
+    wait_core_ready();
+    watch_output = 1'b1;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      master.read(STATUS, status);
+      if (status[0] == 1'b0)
+        return;
+    end
+    fail("STATUS still shows the core in reset");
+  endtask
+
+  task automatic wait_core_in_reset();
+    logic [31:0] status;
+
+    for (int attempt = 0; attempt < 32; attempt++) begin
+      master.read(STATUS, status);
+      if (status[0] == 1'b1)
+        return;
+    end
+    fail("STATUS does not show the core in reset");
+  endtask
+
+  // Configuration and commits
+  task automatic commit_channel(input int channel, input bit enable, input logic [255:0] reference);
+    logic [31:0] readback;
+    bit error_response;
+    int waits;
+
+    for (int w = 0; w < 8; w++)
+      master.write(STAGE0 + 12'(4 * w), reference[32 * w +: 32]);
+    @(negedge hclk);
+    master.transfer(1'b1, COMMIT, 3'b010, {23'h0, enable, 1'b0, 7'(channel)}, readback,
+                    error_response, waits);
+    if (error_response)
+      fail($sformatf("commit of channel %0d got ERROR", channel));
+    if (waits == 0)
+      fail($sformatf("commit of channel %0d ended without wait states", channel));
+    channel_enable[channel] = enable;
+    restart_channel(channel);
+  endtask
+
+  task automatic configure();
+    int enabled = 0;
+
+    foreach (channel_restarted[c]) channel_restarted[c] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (config_lines[c][256]) begin
+        commit_channel(c, 1'b1, config_lines[c][255:0]);
+        enabled++;
+      end
+    $display("configured %0d channels", enabled);
+  endtask
+
+  // Stimulus
+  task automatic drive_idle();
+    in_valid = 1'b0;
+    in_chan = '0;
+    in_i = '0;
+    in_q = '0;
+  endtask
+
+  task automatic drive_sample(input int n);
+    in_valid = 1'b1;
+    in_chan = stimulus[n][30:24];
+    in_i = stimulus[n][21:12];
+    in_q = stimulus[n][9:0];
+    capture_edge[n] = cycle + 1;
+    channel_ordinal[n] = accept(int'(stimulus[n][30:24]), cycle + 1);
+    if (stream_first_edge < 0)
+      stream_first_edge = cycle + 1;
+    stream_last_edge = cycle + 1;
+    offered = n + 1;
+  endtask
+
+  // Single sample outside the case, for the release checks
+  task automatic offer_extra(input logic [6:0] channel);
+    @(negedge clk_core);
+    in_valid = 1'b1;
+    in_chan = channel;
+    in_i = 10'h0;
+    in_q = 10'h0;
+    void'(accept(int'(channel), cycle + 1));
+    @(negedge clk_core);
+    drive_idle();
+  endtask
+
+  task automatic stream(input int first, input int last);
+    int next_commit = 0;
+
+    while (next_commit < num_commits && int'(commits[next_commit][27:8]) < first)
+      next_commit++;
+    for (int n = first; n < last && !stop_stream; n++) begin
+      while (next_commit < num_commits && int'(commits[next_commit][27:8]) == n) begin
+        repeat (DRAIN_CYCLES) begin
+          @(negedge clk_core);
+          drive_idle();
+        end
+        commit_channel(int'(commits[next_commit][6:0]), commits[next_commit][7],
+                       commit_refs[next_commit][255:0]);
+        next_commit++;
+      end
+      for (int k = 1; k < int'(stimulus[n][39:32]); k++) begin
+        @(negedge clk_core);
+        drive_idle();
+      end
+      @(negedge clk_core);
+      drive_sample(n);
+    end
+    @(negedge clk_core);
+    drive_idle();
+  endtask
+
+  function automatic void begin_pass(input int first, input int last);
+    for (int n = first; n < last; n++) begin
+      capture_edge[n] = -1;
+      channel_ordinal[n] = -1;
+    end
+    active_words = 0;
+    while (active_words < num_words && int'(expected[active_words][67:48]) < last)
+      active_words++;
+    stream_first_edge = -1;
+    stream_last_edge = -1;
+    clear_scoreboard();
+  endfunction
+
+  task automatic drain();
+    repeat (DRAIN_CYCLES) @(negedge clk_core);
+  endtask
+
+  // Checks at the end of a stream
+  task automatic expect_all_words(input string what);
+    if (next_word != active_words || matched != active_words)
+      fail($sformatf("%s: %0d of %0d expected words matched, %0d received", what, matched,
+                     active_words, received));
+    if (active_words == 0)
+      fail($sformatf("%s: the case expects no output word", what));
+  endtask
+
+  task automatic read_counters(output int values [7]);
+    logic [31:0] data;
+
+    for (int k = 0; k < 7; k++) begin
+      master.read(ACCEPTED + 12'(4 * k), data);
+      if (data[31:16] != 16'h0)
+        fail($sformatf("counter at 0x%03h has upper bits set: 0x%08h", ACCEPTED + 12'(4 * k), data));
+      values[k] = int'(data[15:0]);
+    end
+  endtask
+
+  function automatic int expected_syncs();
+    int total = 0;
+
+    for (int w = 0; w < active_words; w++)
+      if (expected[w][47:46] == KIND_SYNC)
+        total++;
+    return total;
+  endfunction
+
+  task automatic check_counters(input bit whole_case);
+    string names [7] = '{"ACCEPTED         ", "DROP_BACK_TO_BACK", "DROP_CLOSE       ",
+                         "DROP_CHANNEL     ", "SYNC_EVENTS      ", "FIFO_DROP_SYNC   ",
+                         "FIFO_DROP_SYMBOL "};
+    int values [7];
+    int reference [7];
+    int syncs;
+
+    repeat (16) @(negedge hclk);
+    read_counters(values);
+    syncs = expected_syncs();
+    reference = '{model_accepted, model_back_to_back, model_close, model_channel, syncs,
+                  missing_sync, missing_symbol};
+    for (int k = 0; k < 7; k++) begin
+      $display("  %s %6d (expected %0d)", names[k], values[k], reference[k] % 65536);
+      if (values[k] != reference[k] % 65536)
+        fail($sformatf("%s reads %0d, expected %0d", names[k], values[k], reference[k] % 65536));
+      if (whole_case && k < 5 && reference[k] % 65536 != int'(counts[k][15:0]))
+        fail($sformatf("%s: bench acceptance gives %0d, counts.hex %0d", names[k], reference[k],
+                       counts[k][15:0]));
+    end
+  endtask
+
+  task automatic check_every_channel_synced();
+    for (int c = 0; c < CHANNELS; c++)
+      if (config_lines[c][256] && channel_syncs[c] == 0)
+        fail($sformatf("enabled channel %0d never synced", c));
+  endtask
+
+  task automatic report_latency(input string label, input bit figure);
+    if (latency_events == 0) begin
+      fail($sformatf("%s: no sync event to time", label));
+      return;
+    end
+    if (figure)
+      $display("FIGURE sync_latency_cycles %0d", latency_cycles);
+    else
+      $display("%s sync latency %0d cycles over %0d events", label, latency_cycles, latency_events);
+  endtask
+
+  task automatic report_rate(input string label, input bit figure, input real minimum);
+    real msps;
+
+    msps = real'(model_accepted) * 1000.0 /
+           (real'(stream_last_edge - stream_first_edge + 1) * period_ns);
+    if (figure)
+      $display("FIGURE input_msps %.1f", msps);
+    else
+      $display("%s input rate %.1f Msps", label, msps);
+    if (msps < minimum)
+      fail($sformatf("%s: input rate %.1f Msps below %.1f", label, msps, minimum));
+  endtask
+
+  function automatic int middle_word_sample();
+    if (num_words == 0)
+      return num_samples / 2;
+    return int'(expected[num_words / 2][67:48]) + 1;
+  endfunction
+
+  // Runs
+  task automatic run_stream_case(input string label, input bit figures, input real minimum_msps);
+    reset_all();
+    configure();
+    begin_pass(0, num_samples);
+    measure_latency = 1'b1;
+    stream(0, num_samples);
+    drain();
+    expect_all_words(label);
+    check_counters(1'b1);
+    report_latency(label, figures);
+    report_rate(label, figures, minimum_msps);
+    if (figures)
+      $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic run_workload();
+    run_stream_case("workload", 1'b1, 320.0);
+    check_every_channel_synced();
+  endtask
+
+  task automatic run_order2();
+    run_stream_case("order2", 1'b0, 0.0);
+    check_every_channel_synced();
+  endtask
+
+  task automatic run_offsets();
+    run_stream_case("offsets", 1'b0, 0.0);
+    check_every_channel_synced();
+    for (int b = 0; b < 8; b++)
+      if (bin_syncs[b] != 0)
+        $display("  bin %0d: %0d syncs", b, bin_syncs[b]);
+  endtask
+
+  task automatic run_d8psk();
+    run_stream_case("d8psk", 1'b0, 0.0);
+    $display("  %0d differential 8-PSK symbols checked", psk_symbols);
+    if (psk_symbols == 0)
+      fail("no differential 8-PSK symbol word in the case");
+  endtask
+
+  task automatic run_errors();
+    run_stream_case("errors", 1'b0, 0.0);
+    if (model_back_to_back == 0 || model_close == 0 || model_channel == 0)
+      fail("the errors case lacks one kind of input error");
+  endtask
+
+  task automatic run_commit();
+    if (num_commits == 0)
+      fail("the commit case has no commit.hex");
+    run_stream_case("commit", 1'b0, 0.0);
+  endtask
+
+  task automatic run_ready_drops();
+    int half;
+    int random_words;
+
+    reset_all();
+    configure();
+    begin_pass(0, num_samples);
+    half = middle_word_sample();
+    ready_mode = READY_RANDOM;
+    stream(0, half);
+    random_words = received;
+    ready_mode = READY_SINGLE_DROPS;
+    stream(half, num_samples);
+    drain();
+    ready_mode = READY_HIGH;
+    drain();
+    $display("%0d words under random drops, %0d under single-cycle drops (%0d drops)", random_words,
+             received - random_words, (new_word_count + 2) / 3);
+    if (random_words == 0 || received == random_words)
+      fail("ready_drops: one kind of drop saw no word");
+    expect_all_words("ready_drops");
+    check_counters(1'b1);
+  endtask
+
+  task automatic run_overflow();
+    int words_before;
+    int tail_start;
+    int after_release;
+
+    reset_all();
+    configure();
+    begin_pass(0, num_samples);
+    match_mode = MATCH_SUBSEQUENCE;
+    tail_start = num_samples - num_samples / 8;
+    fork
+      stream(0, num_samples);
+      begin
+        wait (received >= 8 || offered >= tail_start);
+        @(negedge clk_core);
+        ready_mode = READY_LOW;
+        repeat (600) @(negedge clk_core);
+        ready_mode = READY_HIGH;
+        wait (offered >= tail_start);
+        $display("middle window: %0d words dropped", missing_sync + missing_symbol);
+        if (missing_sync + missing_symbol == 0)
+          fail("overflow: the middle window dropped no word");
+        @(negedge clk_core);
+        ready_mode = READY_LOW;
+      end
+    join
+    drain();
+    if (out_valid !== 1'b1)
+      fail("overflow: no word held at the end of the stream");
+    words_before = received;
+    @(negedge clk_core);
+    ready_mode = READY_HIGH;
+    drain();
+    after_release = received - words_before;
+    $display("tail window: %0d words held", after_release);
+    if (after_release != HELD_WORDS)
+      fail($sformatf("overflow: %0d words held, expected %0d", after_release, HELD_WORDS));
+    for (int w = next_word; w < active_words; w++)
+      count_missing(w);
+    $display("  %0d words out, %0d sync and %0d symbol words dropped", matched, missing_sync,
+             missing_symbol);
+    check_counters(1'b1);
+  endtask
+
+  task automatic run_ahb_reset();
+    int reset_at;
+    logic [31:0] unused;
+    bit error_response;
+    int waits;
+    int spare_channel = -1;
+
+    reset_all();
+    configure();
+    begin_pass(0, num_samples);
+    measure_latency = 1'b1;
+    reset_at = middle_word_sample();
+    fork
+      stream(0, num_samples);
+      begin
+        wait (offered >= reset_at);
+        @(negedge hclk);
+        hresetn = 1'b0;
+
+        // A transfer during reset must have no effect
+        master.transfer(1'b1, STAGE0 + 12'h4, 3'b010, 32'h1111_2222, unused, error_response,
+                        waits);
+        repeat (2) @(negedge hclk);
+
+        // Write in the first cycle after release
+        hresetn = 1'b1;
+        master.transfer(1'b1, STAGE0 + 12'h8, 3'b010, 32'hC0DE_5A17, unused, error_response,
+                        waits);
+        if (error_response || waits != 0)
+          fail("first write after hresetn did not end OKAY without wait");
+        master.expect_read(STAGE0 + 12'h8, 32'hC0DE_5A17, "write in the first cycle after hresetn");
+        master.expect_read(STAGE0 + 12'h4, 32'h0, "write during hresetn");
+        master.expect_read(STAGE0, 32'h0, "STAGE0 after hresetn");
+        master.expect_read(COMMIT, 32'h0, "COMMIT after hresetn");
+        master.expect_read(ID, ID_VALUE, "ID after hresetn");
+        $display("hresetn pulsed at sample %0d, write in the first cycle after release read back",
+                 offered);
+      end
+    join
+    drain();
+    expect_all_words("ahb_reset");
+    check_counters(1'b1);
+    report_latency("ahb_reset", 1'b0);
+
+    // Commit path after the AHB reset, on a channel that carries no traffic
+    for (int c = CHANNELS - 1; c >= 0 && spare_channel < 0; c--)
+      if (!config_lines[c][256])
+        spare_channel = c;
+    if (spare_channel >= 0)
+      commit_channel(spare_channel, 1'b0, 256'h0);
+    else
+      $display("no disabled channel, commit after hresetn not tried");
+  endtask
+
+  task automatic run_core_reset();
+    int values [7];
+    int first_part;
+    int reset_edge;
+
+    // Traffic, then rst_core_n alone
+    reset_all();
+    configure();
+    first_part = middle_word_sample();
+    begin_pass(0, num_samples);
+    measure_latency = 1'b1;
+    stream(0, first_part);
+    fork
+      stream(first_part, first_part + 64 < num_samples ? first_part + 64 : num_samples);
+      begin
+        repeat (20) @(negedge clk_core);
+        #(period_ns / 4.0);
+        rst_core_n = 1'b0;
+        reset_edge = cycle;
+      end
+    join
+    for (int w = 0; w < active_words; w++) begin
+      int sample = int'(expected[w][67:48]);
+      if (capture_edge[sample] >= 0 && capture_edge[sample] < reset_edge - LATENCY_LIMIT && w >= next_word)
+        fail($sformatf("word %0d from sample %0d lost before the core reset", w, sample));
+    end
+    $display("core reset after %0d of %0d words", matched, active_words);
+    if (matched == 0)
+      fail("core_reset: no word before the reset");
+    measure_latency = 1'b0;
+
+    // The register side keeps working
+    wait_core_in_reset();
+    master.expect_error(1'b1, COMMIT, 3'b010, 32'h0000_0103, "COMMIT during core reset");
+    master.write(STAGE0 + 12'hC, 32'h3C3C_A5A5);
+    master.expect_read(STAGE0 + 12'hC, 32'h3C3C_A5A5, "STAGE3 during core reset");
+    master.expect_read(ID, ID_VALUE, "ID during core reset");
+    repeat (8) @(negedge hclk);
+    read_counters(values);
+    if (values[0] != 0)
+      fail($sformatf("ACCEPTED reads %0d during core reset", values[0]));
+
+    // A sample at the second edge after release is ignored
+    clear_acceptance();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    offer_extra(7'd127);
+    drain();
+    wait_core_ready();
+    repeat (16) @(negedge hclk);
+    read_counters(values);
+    $display("sample at the second edge after release: DROP_CHANNEL %0d, expected 0", values[3]);
+    if (values[3] != 0 || model_channel != 0)
+      fail("sample at the second edge after release was taken");
+
+    // A sample at the third edge is the first one taken
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    clear_acceptance();
+    rst_core_n = 1'b1;
+    @(negedge clk_core);
+    offer_extra(7'd127);
+    drain();
+    wait_core_ready();
+    repeat (16) @(negedge hclk);
+    read_counters(values);
+    $display("sample at the third edge after release: DROP_CHANNEL %0d, expected 1", values[3]);
+    if (values[3] != 1 || model_channel != 1)
+      fail("sample at the third edge after release was not taken");
+
+    // Core reset with a word held in the output register
+    configure();
+    begin_pass(0, num_samples);
+    fork
+      stream(0, num_samples);
+      begin
+        wait (out_valid === 1'b1 || offered == num_samples);
+        ready_mode = READY_LOW;
+        repeat (6) @(negedge clk_core);
+        if (out_valid !== 1'b1)
+          fail("no word held in the output register");
+        rst_core_n = 1'b0;
+        repeat (6) @(negedge clk_core);
+        if (out_valid !== 1'b0)
+          fail("out_valid did not fall in core reset with out_ready low");
+        $display("core reset with a word held at sample %0d", offered);
+        stop_stream = 1'b1;
+      end
+    join
+    repeat (8) @(negedge clk_core);
+    ready_mode = READY_HIGH;
+    stop_stream = 1'b0;
+
+    // Whole case again after release
+    clear_acceptance();
+    rst_core_n = 1'b1;
+    drain();
+    wait_core_ready();
+    configure();
+    begin_pass(0, num_samples);
+    measure_latency = 1'b1;
+    stream(0, num_samples);
+    drain();
+    expect_all_words("core_reset replay");
+    check_counters(1'b1);
+    report_latency("core_reset", 1'b0);
+  endtask
+
+  task automatic run_ahb_map();
+    logic [11:0] read_only [10] = '{ID, CONFIG, STATUS, ACCEPTED, DROP_BACK_TO_BACK, DROP_CLOSE,
+                                   DROP_CHANNEL, SYNC_EVENTS, FIFO_DROP_SYNC, FIFO_DROP_SYMBOL};
+    logic [11:0] unmapped [8] = '{12'h010, 12'h03C, 12'h060, 12'h07C, 12'h09C, 12'h0A0, 12'h100,
+                                  12'hFFC};
+
+    reset_all();
+
+    // Reset values
+    master.expect_read(ID, ID_VALUE, "ID");
+    master.expect_read(CONFIG, CONFIG_VALUE, "CONFIG");
+    master.expect_read(STATUS, 32'h0, "STATUS");
+    master.expect_read(COMMIT, 32'h0, "COMMIT reset value");
+    for (int w = 0; w < 8; w++)
+      master.expect_read(STAGE0 + 12'(4 * w), 32'h0, "STAGE reset value");
+    for (int k = 0; k < 7; k++)
+      master.expect_read(ACCEPTED + 12'(4 * k), 32'h0, "counter reset value");
+
+    // Staging registers
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      master.write(STAGE0 + 12'(4 * (bit_index % 8)), 32'h1 << bit_index);
+      master.expect_read(STAGE0 + 12'(4 * (bit_index % 8)), 32'h1 << bit_index, "STAGE walking one");
+    end
+    for (int w = 0; w < 8; w++)
+      master.write(STAGE0 + 12'(4 * w), 32'hA5A5_0000 ^ (32'h0101_0101 * w));
+    for (int w = 0; w < 8; w++)
+      master.expect_read(STAGE0 + 12'(4 * w), 32'hA5A5_0000 ^ (32'h0101_0101 * w), "STAGE pattern");
+    // Commits and their wait states
+    commit_channel(5, 1'b1, 256'h0);
+    $display("COMMIT write: %0d wait states", master.last_waits);
+    master.expect_read(COMMIT, 32'h0000_0105, "COMMIT readback");
+    master.expect_read(STATUS, 32'h0, "STATUS after commit");
+    commit_channel(79, 1'b0, 256'h0);
+    master.expect_read(COMMIT, 32'h0000_004F, "COMMIT readback");
+    commit_channel(5, 1'b0, 256'h0);
+
+    // Error responses
+    for (int w = 0; w < 8; w++)
+      master.write(STAGE0 + 12'(4 * w), ~(32'hA5A5_0000 ^ (32'h0101_0101 * w)));
+    foreach (unmapped[k]) begin
+      master.expect_error(1'b0, unmapped[k], 3'b010, 32'h0, "unmapped read");
+      master.expect_error(1'b1, unmapped[k], 3'b010, 32'hFFFF_FFFF, "unmapped write");
+    end
+    foreach (read_only[k])
+      master.expect_error(1'b1, read_only[k], 3'b010, 32'h0000_0000, "write to read-only");
+    master.expect_error(1'b0, 12'h001, 3'b010, 32'h0, "misaligned read");
+    master.expect_error(1'b0, 12'h042, 3'b010, 32'h0, "misaligned read");
+    master.expect_error(1'b1, 12'h043, 3'b010, 32'h0, "misaligned write");
+    master.expect_error(1'b1, 12'h00D, 3'b010, 32'h0000_0101, "misaligned COMMIT write");
+    master.expect_error(1'b0, STAGE0, 3'b000, 32'h0, "byte read");
+    master.expect_error(1'b0, STAGE0, 3'b001, 32'h0, "halfword read");
+    master.expect_error(1'b1, STAGE0, 3'b000, 32'h0, "byte write");
+    master.expect_error(1'b1, STAGE0 + 12'h4, 3'b001, 32'h0, "halfword write");
+    master.expect_error(1'b1, STAGE0 + 12'h8, 3'b011, 32'h0, "doubleword write");
+    master.expect_error(1'b1, COMMIT, 3'b010, 32'h0000_0150, "COMMIT channel 80");
+    master.expect_error(1'b1, COMMIT, 3'b010, 32'h0000_007F, "COMMIT channel 127");
+    for (int w = 0; w < 8; w++)
+      master.expect_read(STAGE0 + 12'(4 * w), ~(32'hA5A5_0000 ^ (32'h0101_0101 * w)),
+                         "STAGE after failed writes");
+    master.expect_read(ID, ID_VALUE, "ID after failed write");
+    master.expect_read(CONFIG, CONFIG_VALUE, "CONFIG after failed write");
+
+    // IDLE and BUSY
+    master.idle_cycle(2'b00);
+    master.idle_cycle(2'b01);
+    for (int k = 0; k < 7; k++)
+      master.expect_read(ACCEPTED + 12'(4 * k), 32'h0, "counter without traffic");
+  endtask
+
+  // Summary
+  task automatic finish_run();
+    errors += master.errors;
+    $display("run %s on case %s: %0d words received, %0d matched, %0d errors, %0d clk_core cycles",
+             test_name, case_name, received, matched, errors, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic string default_case(input string test);
+    case (test)
+      "workload", "ready_drops", "overflow": return "workload";
+      "order2": return "order2";
+      "core_reset", "ahb_reset", "d8psk": return "d8psk";
+      "errors": return "errors";
+      "commit": return "commit";
+      "offsets": return "offsets";
+      default: return "";
+    endcase
+  endfunction
+
+  initial begin
+    static real watchdog_us = 400.0;
+
+    $timeformat(-9, 3, " ns", 0);
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test=NAME given");
+      finish_run();
+    end
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    case_name = default_case(test_name);
+    void'($value$plusargs("case=%s", case_name));
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run still going after %.0f us", watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    if (test_name != "ahb_map")
+      load_case(case_name);
+    else
+      case_name = "none";
+
+    case (test_name)
+      "workload": run_workload();
+      "order2": run_order2();
+      "core_reset": run_core_reset();
+      "ahb_reset": run_ahb_reset();
+      "errors": run_errors();
+      "ready_drops": run_ready_drops();
+      "overflow": run_overflow();
+      "ahb_map": run_ahb_map();
+      "commit": run_commit();
+      "offsets": run_offsets();
+      "d8psk": run_d8psk();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
