@@ -231,10 +231,11 @@ down the pipeline to the tracker, which may change ``nco_freq`` and ``dc_hold`` 
 written back.
 
 We hold the estimate while a channel tracks because a GFSK payload with a run of equal bits is a
-slow phasor, and an average over 32 samples follows part of it. Between packets the channel sees
-only DC and noise, so the estimate is good at the moment of the sync. Note that the hold does not
-lower the decision errors of the test cases, because those come mostly from elsewhere. With no DC
-at the port the d8psk case still has 139 errors in 466 8-PSK decisions.
+slow phasor, and an average over 32 samples follows part of it. The same is true of the sync
+word itself, so the estimate that is held from the sync is not the port DC. In the d8psk case it
+is 14 to 138 LSB away from the DC of the channel (amplitude 200), and this costs 140 of 469 8-PSK
+decisions. With the DC of each channel subtracted exactly, the same case has no 8-PSK error. A
+better estimate at the sync is still open.
 
 The CORDIC rotates ``(xd, yd)`` by ``-theta``. A quadrant step first brings the angle into
 plus or minus 45 degrees:
@@ -462,7 +463,8 @@ Two properties of the sync follow from the metric and are accepted:
 * The threshold overlaps random data. On random GFSK data the metric reaches 977 in 0.083 % of
   samples, with a maximum of 1,078, while noise alone stays below 52. A channel that searches
   while another packet or the tail of its own is on the air can therefore sync falsely. The
-  workload case holds one such sync, 105 samples after the end of a sync word (metric 981).
+  workload case holds two such syncs, 83 and 105 samples after the end of a sync word (metrics
+  984 and 996).
   Software that can afford more misses at the bin edges can raise the threshold.
 
 Per-channel state

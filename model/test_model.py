@@ -386,3 +386,15 @@ def test_dc_held_from_sync_to_packet_end():
     estimates = [entry["dc"] for entry in model.trace]
     assert len(set(estimates[sync_index:last_index + 1])) == 1
     assert len(set(estimates[last_index:last_index + 8])) > 1
+
+
+# Test signal
+
+@pytest.mark.parametrize("jitter", [0.0, 0.05, 0.1])
+def test_last_bit_stays_on_air_through_its_decision(jitter):
+    # the last GFSK bit is decided from the sample at the end of that bit and its late neighbour
+    burst = Burst([1, 0], 0x0123456789ABCDEF, [1, 0, 1])
+    end = burst.gfsk_end * 4
+    samples = port_samples(burst, end + 8, None, jitter=jitter)
+    for n in (end - 1, end, end + 1):
+        assert abs(abs(complex(*samples[n])) - 200.0) < 1.0, n

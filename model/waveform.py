@@ -11,6 +11,11 @@ SAMPLES_PER_SYMBOL = 4
 PORT_MIN = -512
 PORT_MAX = 511
 
+# The transmitter stays on for one symbol after its last pulse, as in the ramp-down on air. The
+# last GFSK bit is decided from the sample at the end of that bit, which a burst cut at that
+# instant would gate off half of the time.
+TAIL_SYMBOLS = 1.0
+
 
 class Burst:
     """One channel's transmission: GFSK symbols (prefix, sync word, payload), then PSK symbols if any.
@@ -37,8 +42,8 @@ class Burst:
     def length(self):
         """End of the transmission in symbols."""
         if self.psk_symbols:
-            return self.psk_start + len(self.psk_symbols)
-        return float(self.gfsk_end)
+            return self.psk_start + len(self.psk_symbols) + TAIL_SYMBOLS
+        return self.gfsk_end + TAIL_SYMBOLS
 
 
 def port_samples(burst, num_samples, rng, lead=0, jitter=0.0, offset_hz=0.0, dc=(0.0, 0.0),
