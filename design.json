@@ -65,7 +65,8 @@
       "+test=ahb_map",
       "+test=commit",
       "+test=offsets",
-      "+test=d8psk"
+      "+test=d8psk",
+      "+test=kill"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from demod_model import (COUNTER_NAMES, NUM_CHANNELS, Demodulator, decode_word,  # noqa: E402
                          unpack_tracker)
-from reference import DEFAULT_THRESHOLD, reference_word  # noqa: E402
+from reference import DEFAULT_THRESHOLD, reference_word, sync_bits  # noqa: E402
 from waveform import Burst, port_samples  # noqa: E402
 
 NUM_BINS = 5
@@ -607,6 +607,76 @@ def case_commit():
     return case
 
 
+def case_kill():
+    rng = random.Random(0x5E51A007)
+    nrng = np.random.default_rng(7)
+    num_channels = 11
+    rounds = 12
+    payload_symbols = 20
+    max_len = 4000
+    sync_word = rng.getrandbits(64)
+    round_symbols = 64 + payload_symbols
+    num_symbols = 6 + rounds * round_symbols + 2
+
+    def round_bits():
+        return sync_bits(sync_word) + random_bits(rng, payload_symbols)
+
+    channels = []
+    for position in range(num_channels):
+        chan = 7 * position + 2
+        prefix = random_bits(rng, rng.randint(2, 5))
+        for _ in range(rounds - 1):
+            prefix += round_bits()
+        channels.append(Channel(chan, rng, nrng, prefix, sync_word, random_bits(rng, payload_symbols),
+                                offset_hz=rng.uniform(-60.0e3, 60.0e3), num_symbols=num_symbols,
+                                max_len=max_len))
+    # With gaps of 3 and 4 cycles no sample follows another one 2 cycles later, so a commit can
+    # land in every cycle of a sample's pipeline but its own reference read. An odd number of
+    # channels alternates the gaps after each channel from frame to frame (38 and 39 cycles).
+    stimulus, origin = frames(channels, [3, 4])
+
+    case = Case("kill", f"Eleven channels (2, 9 to 72), gaps 3 and 4 alternating, frames of 38 and "
+                f"39 cycles. All channels share one sync word and reference (max_len {max_len}). Each "
+                f"channel sends 2 to 5 random GFSK symbols and then {rounds} rounds of the sync word "
+                f"and {payload_symbols} random GFSK symbols.")
+    case.config = config_lines(channels)
+    case.stimulus = stimulus
+    case.run_model()
+
+    # without commits every channel syncs on its first sync word and tracks to the end
+    found, _ = packets(case, origin)
+    for channel in channels:
+        first_end = channel.lead + 4 * (channel.burst.sync_end - (rounds - 1) * round_symbols)
+        check(len(found.get(channel.chan, [])) == 1,
+              f"kill: channel {channel.chan} synced {len(found.get(channel.chan, []))} times")
+        check(in_sync_word(found[channel.chan][0][0], first_end),
+              f"kill: channel {channel.chan} synced at sample {found[channel.chan][0][0]}, first sync word ends at {first_end}")
+
+    # a commit in the middle of each payload restarts the channel, which syncs again on the next word
+    commits = []
+    for round_index in range(rounds - 1):
+        middle = 6 + round_index * round_symbols + 64 + payload_symbols // 2
+        for channel in channels:
+            commits.append((middle * 4 * num_channels + channels.index(channel), channel.chan, 1,
+                            channel.reference))
+    model = Demodulator(NUM_BINS, macro_seed=7)
+    for chan, (enable, reference) in enumerate(case.config):
+        if enable:
+            model.commit(chan, 1, reference)
+    resyncs = {}
+    for index, word in model.run(stimulus, commits):
+        event = decode_word(word)
+        if event["kind"] == "sync":
+            resyncs[event["chan"]] = resyncs.get(event["chan"], 0) + 1
+    for channel in channels:
+        check(resyncs.get(channel.chan) == rounds,
+              f"kill: with commits channel {channel.chan} synced {resyncs.get(channel.chan)} times")
+    case.note(f"Without commits every channel syncs once, on its first sync word, and tracks to the "
+              f"end. With a commit to every channel in the middle of each payload, the model syncs "
+              f"every channel again on each of the {rounds} sync words.")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "order2": case_order2,
@@ -614,6 +684,7 @@ CASES = {
     "d8psk": case_d8psk,
     "errors": case_errors,
     "commit": case_commit,
+    "kill": case_kill,
 }
 
 

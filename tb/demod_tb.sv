@@ -13,6 +13,10 @@ module demod_tb;
   localparam int DRAIN_CYCLES = 48;
   localparam int HELD_WORDS = 5;
   localparam int READY_LOW_PERCENT = 50;
+  localparam int SWEEP_OFFSETS = 38;
+  localparam int SWEEP_FIRST_SYMBOL = 2;
+  localparam int SWEEP_LAST_SYMBOL = 12;
+  localparam int SWEEP_MIN_COMMITS = 2 * SWEEP_OFFSETS;
   localparam real HCLK_PERIOD_NS = 4.0;
   localparam real HCLK_PHASE_NS = 1.337;
 
@@ -36,7 +40,8 @@ module demod_tb;
   localparam logic [1:0] KIND_SYMBOL = 2'b01;
 
   typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_SINGLE_DROPS} ready_mode_t;
-  typedef enum {MATCH_ALL, MATCH_SUBSEQUENCE} match_mode_t;
+  typedef enum {MATCH_ALL, MATCH_SUBSEQUENCE, MATCH_RULES} match_mode_t;
+  typedef enum {PACKET_SEARCH, PACKET_TRACK, PACKET_COMMITTED} packet_state_t;
 
   // Clocks and ports
   real period_ns = 0.941;
@@ -134,6 +139,8 @@ module demod_tb;
   // Per offered sample
   int capture_edge [MAX_SAMPLES];
   int channel_ordinal [MAX_SAMPLES];
+  int sample_at_edge [int];
+  int channel_last_capture [CHANNELS];
 
   // Bench state
   int errors = 0;
@@ -235,6 +242,14 @@ module demod_tb;
   int bin_syncs [8];
   int psk_symbols;
 
+  // Packet state per channel, kept for every run and checked in MATCH_RULES
+  packet_state_t packet_state [CHANNELS];
+  int packet_symbols [CHANNELS];
+  int commit_end_edge [CHANNELS];
+  int sync_words;
+  int resyncs;
+  int words_in_commit;
+
   function automatic void restart_channel(input int channel);
     channel_restarted[channel] = 1'b1;
     channel_accepted[channel] = 0;
@@ -250,6 +265,13 @@ module demod_tb;
     latency_cycles = -1;
     latency_events = 0;
     psk_symbols = 0;
+    sync_words = 0;
+    resyncs = 0;
+    words_in_commit = 0;
+    foreach (packet_state[c]) begin
+      packet_state[c] = PACKET_SEARCH;
+      packet_symbols[c] = 0;
+    end
     foreach (channel_syncs[c]) channel_syncs[c] = 0;
     foreach (bin_syncs[b]) bin_syncs[b] = 0;
   endfunction
@@ -338,11 +360,77 @@ module demod_tb;
     end
   endfunction
 
+  function automatic void follow_packet(input logic [47:0] word);
+    int channel = int'(word[45:39]);
+
+    if (word[47:46] == KIND_SYNC) begin
+      sync_words++;
+      packet_state[channel] = PACKET_TRACK;
+      packet_symbols[channel] = 0;
+    end else if (packet_state[channel] == PACKET_TRACK) begin
+      packet_symbols[channel]++;
+    end
+  endfunction
+
+  // Words are not matched one by one here, because the commits land at times that the model
+  // cannot know. What a commit must do is checked instead.
+  function automatic void score_rules(input logic [47:0] word, input int seen_edge);
+    int channel = int'(word[45:39]);
+    int capture;
+    int sample;
+
+    if (!have_base) begin
+      fail($sformatf("no matched word to take the timestamps from: %s", describe(word)));
+      return;
+    end
+    capture = seen_edge - int'(16'(base_stamp + 16'(seen_edge - base_edge) - word[15:0]));
+    if (!sample_at_edge.exists(capture)) begin
+      fail($sformatf("no sample was captured at edge %0d, the stamp of %s", capture, describe(word)));
+      return;
+    end
+    sample = sample_at_edge[capture];
+    if (int'(stimulus[sample][30:24]) != channel) begin
+      fail($sformatf("%s comes from sample %0d of channel %0d", describe(word), sample,
+                     stimulus[sample][30:24]));
+      return;
+    end
+
+    case (word[47:46])
+      KIND_SYNC: begin
+        if (packet_state[channel] == PACKET_COMMITTED) begin
+          resyncs++;
+          if (channel_ordinal[sample] < SYNC_FILL)
+            fail($sformatf("sync from the %0d. sample of channel %0d after the start of its commit",
+                           channel_ordinal[sample] + 1, channel));
+        end
+        channel_syncs[channel]++;
+      end
+      KIND_SYMBOL: begin
+        if (packet_state[channel] == PACKET_SEARCH)
+          fail($sformatf("symbol word before any sync: %s", describe(word)));
+        if (packet_state[channel] == PACKET_COMMITTED) begin
+          if (capture > commit_end_edge[channel])
+            fail($sformatf("%s from a sample %0d cycles after its commit ended, before a new sync",
+                           describe(word), capture - commit_end_edge[channel]));
+          else
+            words_in_commit++;
+        end
+      end
+      default: fail($sformatf("unknown word kind: %s", describe(word)));
+    endcase
+    follow_packet(word);
+  endfunction
+
   function automatic void score(input logic [47:0] word, input int seen_edge);
     int index;
     int sample;
 
     received++;
+    if (match_mode == MATCH_RULES) begin
+      score_rules(word, seen_edge);
+      return;
+    end
+    follow_packet(word);
     if (match_mode == MATCH_ALL) begin
       if (next_word >= active_words) begin
         fail($sformatf("unexpected word after the expected stream: %s", describe(word)));
@@ -581,6 +669,9 @@ module demod_tb;
     in_i = stimulus[n][21:12];
     in_q = stimulus[n][9:0];
     capture_edge[n] = cycle + 1;
+    sample_at_edge[cycle + 1] = n;
+    if (stimulus[n][30:24] < CHANNELS)
+      channel_last_capture[stimulus[n][30:24]] = cycle + 1;
     channel_ordinal[n] = accept(int'(stimulus[n][30:24]), cycle + 1);
     if (stream_first_edge < 0)
       stream_first_edge = cycle + 1;
@@ -598,6 +689,17 @@ module demod_tb;
     void'(accept(int'(channel), cycle + 1));
     @(negedge clk_core);
     drive_idle();
+  endtask
+
+  // Never-syncing reference: the threshold is above any metric
+  localparam logic [255:0] SILENT_REFERENCE = {48'h0, 16'hFFFF, 192'h0};
+
+  task automatic offer_sample(input logic [6:0] channel);
+    in_valid = 1'b1;
+    in_chan = channel;
+    in_i = 10'h0;
+    in_q = 10'h0;
+    void'(accept(int'(channel), cycle + 1));
   endtask
 
   task automatic stream(input int first, input int last);
@@ -636,6 +738,7 @@ module demod_tb;
       active_words++;
     stream_first_edge = -1;
     stream_last_edge = -1;
+    sample_at_edge.delete();
     clear_scoreboard();
   endfunction
 
@@ -682,7 +785,7 @@ module demod_tb;
 
     repeat (16) @(negedge hclk);
     read_counters(values);
-    syncs = expected_syncs();
+    syncs = match_mode == MATCH_RULES ? sync_words : expected_syncs();
     reference = '{model_accepted, model_back_to_back, model_close, model_channel, syncs,
                   missing_sync, missing_symbol};
     for (int k = 0; k < 7; k++) begin
@@ -776,12 +879,166 @@ module demod_tb;
     run_stream_case("errors", 1'b0, 0.0);
     if (model_back_to_back == 0 || model_close == 0 || model_channel == 0)
       fail("the errors case lacks one kind of input error");
+    check_close_distances(7'd50);
+    check_enable_isolation(7'd60, 7'd61);
+  endtask
+
+  // Rule 3 at every distance, with a pause after each pair that clears the window
+  task automatic check_close_distances(input logic [6:0] channel);
+    int close_before = model_close;
+
+    commit_channel(int'(channel), 1'b1, SILENT_REFERENCE);
+    for (int distance = 2; distance <= CLOSE_CYCLES; distance++) begin
+      @(negedge clk_core);
+      offer_sample(channel);
+      @(negedge clk_core);
+      drive_idle();
+      repeat (distance - 2) @(negedge clk_core);
+      @(negedge clk_core);
+      offer_sample(channel);
+      @(negedge clk_core);
+      drive_idle();
+      repeat (CLOSE_CYCLES + 2) @(negedge clk_core);
+    end
+    drain();
+    $display("rule 3 at distances 2 to %0d: %0d drops expected", CLOSE_CYCLES,
+             model_close - close_before);
+    check_counters(1'b0);
+  endtask
+
+  // A commit changes the enable of its own channel only. Every channel gets one sample after a
+  // commit that enables one channel and after one that disables another.
+  task automatic offer_every_channel();
+    for (int c = 0; c < CHANNELS; c++) begin
+      @(negedge clk_core);
+      offer_sample(7'(c));
+      @(negedge clk_core);
+      drive_idle();
+    end
+    drain();
+  endtask
+
+  task automatic check_enable_isolation(input logic [6:0] enabled, input logic [6:0] disabled);
+    int accepted_before = model_accepted;
+
+    commit_channel(int'(enabled), 1'b1, SILENT_REFERENCE);
+    offer_every_channel();
+    commit_channel(int'(disabled), 1'b0, SILENT_REFERENCE);
+    offer_every_channel();
+    $display("enables after commits to channels %0d and %0d: %0d of %0d samples accepted",
+             enabled, disabled, model_accepted - accepted_before, 2 * CHANNELS);
+    check_counters(1'b0);
   endtask
 
   task automatic run_commit();
     if (num_commits == 0)
       fail("the commit case has no commit.hex");
     run_stream_case("commit", 1'b0, 0.0);
+  endtask
+
+  // Commits to tracking channels at every offset from their last sample, so that over the run a
+  // commit lands on every pipeline stage of some sample
+  function automatic int least_hits(input int hits [SWEEP_OFFSETS]);
+    int least = hits[0];
+
+    foreach (hits[k])
+      if (hits[k] < least)
+        least = hits[k];
+    return least;
+  endfunction
+
+  function automatic bit ready_for_commit(input int channel);
+    return config_lines[channel][256] && packet_state[channel] == PACKET_TRACK &&
+           packet_symbols[channel] >= SWEEP_FIRST_SYMBOL &&
+           packet_symbols[channel] <= SWEEP_LAST_SYMBOL;
+  endfunction
+
+  function automatic int sweep_offset(input int channel);
+    int offset = cycle - channel_last_capture[channel];
+
+    return offset < SWEEP_OFFSETS ? offset : -1;
+  endfunction
+
+  // Each channel is committed while it tracks and must send nothing more until it syncs again on
+  // the next sync word of the case.
+  task automatic commit_sweep(input int last_commit_sample, output int commits,
+                              output int hits [SWEEP_OFFSETS]);
+    int channel;
+    int offset;
+    int least;
+    bit all_tracking;
+    logic [31:0] unused;
+    bit error_response;
+    int waits;
+
+    commits = 0;
+    foreach (hits[k]) hits[k] = 0;
+
+    // First packet of every channel, matched against the model
+    do begin
+      @(negedge hclk);
+      all_tracking = 1'b1;
+      for (int c = 0; c < CHANNELS; c++)
+        if (config_lines[c][256] && !ready_for_commit(c))
+          all_tracking = 1'b0;
+    end while (!all_tracking && offered < last_commit_sample);
+    if (!all_tracking)
+      fail("kill: not every channel tracks a packet before the commits");
+    match_mode = MATCH_RULES;
+
+    // STAGE registers hold the last reference that configure() wrote, the one every channel shares
+    while (offered < last_commit_sample) begin
+      @(negedge hclk);
+      least = least_hits(hits);
+      channel = -1;
+      for (int c = 0; c < CHANNELS && channel < 0; c++) begin
+        offset = sweep_offset(c);
+        if (ready_for_commit(c) && offset >= 0 && hits[offset] == least)
+          channel = c;
+      end
+      if (channel < 0)
+        continue;
+
+      hits[sweep_offset(channel)]++;
+      packet_state[channel] = PACKET_COMMITTED;
+      commit_end_edge[channel] = 32'h7FFF_FFFF;
+      restart_channel(channel);
+      master.transfer(1'b1, COMMIT, 3'b010, {23'h0, 1'b1, 1'b0, 7'(channel)}, unused,
+                      error_response, waits);
+      if (error_response || waits == 0)
+        fail($sformatf("kill: commit of channel %0d: error %0d, %0d wait states", channel,
+                       error_response, waits));
+      commit_end_edge[channel] = cycle;
+      commits++;
+    end
+  endtask
+
+  task automatic run_kill();
+    int commits;
+    int hits [SWEEP_OFFSETS];
+    int untracked = 0;
+
+    reset_all();
+    configure();
+    begin_pass(0, num_samples);
+    fork
+      stream(0, num_samples);
+      commit_sweep(num_samples - num_samples / 32, commits, hits);
+    join
+    drain();
+
+    $display("kill: %0d commits, %0d channels synced again, %0d words from samples during a commit",
+             commits, resyncs, words_in_commit);
+    $display("  commits by offset from the last sample: %p", hits);
+    if (least_hits(hits) == 0)
+      fail("kill: some offset from the last sample got no commit");
+    foreach (packet_state[c])
+      if (packet_state[c] == PACKET_COMMITTED)
+        untracked++;
+    if (commits < SWEEP_MIN_COMMITS || resyncs != commits - untracked)
+      fail($sformatf("kill: %0d commits, %0d resyncs, %0d channels not synced again at the end",
+                     commits, resyncs, untracked));
+    check_counters(1'b0);
   endtask
 
   task automatic run_ready_drops();
@@ -1047,6 +1304,11 @@ module demod_tb;
     $display("COMMIT write: %0d wait states", master.last_waits);
     master.expect_read(COMMIT, 32'h0000_0105, "COMMIT readback");
     master.expect_read(STATUS, 32'h0, "STATUS after commit");
+    master.write(STAGE0 + 12'h1C, 32'h0000_0142);
+    master.expect_read(STAGE0 + 12'h1C, 32'h0000_0142, "STAGE7 after commit");
+    master.expect_error(1'b1, ID, 3'b010, 32'h0000_0123, "write to ID after commit");
+    master.expect_read(COMMIT, 32'h0000_0105, "COMMIT after STAGE write and read");
+    master.expect_read(COMMIT, 32'h0000_0105, "COMMIT after COMMIT read");
     commit_channel(79, 1'b0, 256'h0);
     master.expect_read(COMMIT, 32'h0000_004F, "COMMIT readback");
     commit_channel(5, 1'b0, 256'h0);
@@ -1074,6 +1336,7 @@ module demod_tb;
     for (int w = 0; w < 8; w++)
       master.expect_read(STAGE0 + 12'(4 * w), ~(32'hA5A5_0000 ^ (32'h0101_0101 * w)),
                          "STAGE after failed writes");
+    master.expect_read(COMMIT, 32'h0000_0005, "COMMIT after refused COMMIT writes");
     master.expect_read(ID, ID_VALUE, "ID after failed write");
     master.expect_read(CONFIG, CONFIG_VALUE, "CONFIG after failed write");
 
@@ -1103,6 +1366,7 @@ module demod_tb;
       "core_reset", "ahb_reset", "d8psk": return "d8psk";
       "errors": return "errors";
       "commit": return "commit";
+      "kill": return "kill";
       "offsets": return "offsets";
       default: return "";
     endcase
@@ -1143,6 +1407,7 @@ module demod_tb;
       "overflow": run_overflow();
       "ahb_map": run_ahb_map();
       "commit": run_commit();
+      "kill": run_kill();
       "offsets": run_offsets();
       "d8psk": run_d8psk();
       default: fail($sformatf("unknown test %s", test_name));
