@@ -1,0 +1,111 @@
+# Build and check targets of demod
+
+NUM_BINS ?= 5
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CONFIG ?= flow/config.mk
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+BUILD := build/demod
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+CHECK_DIR := $(BUILD)/checks
+EQUIV_DIR := $(shell mkdir -p build && realpath build)/demod/equivalence
+FLOW_WORK ?= build/flow
+RESULTS := $(FLOW_WORK)/results/asap7/demod/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=base \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+
+.PHONY: all synth floorplan place route gds equivalence early check-layout test FORCE
+all: gds
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a checkout that leaves the
+# sources as they were does not redo a stage, and one that changes them does, whatever the dates.
+define hash_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call hash_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,bins=$(NUM_BINS) vt=$(SYNTH_VT))
+
+$(STAMPS)/layout: FORCE
+	$(call hash_stamp,$(wildcard flow/*.mk flow/*.tcl) $(FLOW_CONFIG) $(SDC_FILES) scripts/repair_after_cts.tcl tools/tools.mk,cores=$(NUM_CORES))
+
+$(STAMPS)/checks: FORCE
+	$(call hash_stamp,scripts/check_placed.tcl $(SDC_FILES),)
+
+# Synthesis
+synth: $(SYNTH_DIR)/demod.v
+
+$(SYNTH_DIR)/demod.v: $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),constraints/flow.sdc,$(RTL_FILES)) || { tail -20 $(SYNTH_DIR)/synth.log; false; }
+	cat $(SYNTH_DIR)/estimate_note.txt $(SYNTH_DIR)/summary.txt
+
+# Layout
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(CHECK_DIR)/placed.def
+route: $(RESULTS)/5_route.odb
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/2_floorplan.odb: $(SYNTH_DIR)/demod.v $(STAMPS)/layout
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+# Placement checks, and the placed DEF and netlist for sign-off and equivalence
+$(CHECK_DIR)/placed.def: $(RESULTS)/3_place.odb $(STAMPS)/checks
+	rm -rf $(CHECK_DIR)
+	CHECK_DIR=$(abspath $(CHECK_DIR)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=3_checks
+
+$(RESULTS)/5_route.odb: $(RESULTS)/3_place.odb
+	$(ORFS) do-cts do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# Equivalence of the placed netlist with the RTL
+equivalence: $(CHECK_DIR)/placed.def
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equivalence_reference,$(EQUIV_DIR)/in/ref.v,$(RTL_FILES))
+	cp $(CHECK_DIR)/placed_equivalence.v $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIV_DIR)/job.yaml
+	$(call prove_equivalence,$(EQUIV_DIR)) || { tail -5 $(EQUIV_DIR)/run.log; false; }
+	tail -1 $(EQUIV_DIR)/run.log
+
+export EQUIVALENCE_JOB = $(equivalence_job)
+
+# Early sign-off of the constraints and taps on the placed design
+early: $(CHECK_DIR)/placed.def
+	signoff run signoff/demod.toml --early $(CHECK_DIR)/placed.def
+
+# Floorplan and scan targets of the placed design
+check-layout: $(CHECK_DIR)/placed.def
+	scripts/check_layout --config $(FLOW_CONFIG) --floorplan $(RESULTS)/2_1_floorplan.def $(CHECK_DIR)/placed.def
+
+include scripts/checks.mk
+
+# Continuous integration
+test:
+	signoff run signoff/demod.toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-layout

@@ -1,0 +1,67 @@
+# demod layout settings for OpenROAD-flow-scripts
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+include $(PROJECT_ROOT)/tools/tools.mk
+export OPENROAD_EXE = $(PNR_EXE)
+
+export PLATFORM = asap7
+export DESIGN_NAME = demod
+export DESIGN_NICKNAME = demod
+
+# Synthesis
+# The netlist comes from the project's own synthesis step. The flow reads a copy of the constraints,
+# so it passes their folder on for the files that they source.
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/demod/synth/demod.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# Libraries and corners
+# The platform sets DONT_USE_CELLS after this file is read, so the list is an override. DFFHQx4 has
+# no scan twin, and the RVT cells are loaded only for the port driver that the constraints name.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_R
+export DONT_USE_CELLS
+MACRO_LIBS = $(NLDM_DIR)/fakeram7_64x256.lib $(NLDM_DIR)/fakeram7_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(NLDM_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(NLDM_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib.gz) $(MACRO_LIBS)
+export ADDITIONAL_LIBS = $(wildcard $(NLDM_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz) $(MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Floorplan
+# The outline follows the synthesized area, and the flops become scan flops once it stands.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+# Pins are placed from the macro rows, and the chains are stitched by location after the first
+# global placement.
+export IO_CONSTRAINTS =
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+# Port budgets follow the tree, so timing repair waits for the hook that reads the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/repair_after_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
+
+# Outline, hooks and placement settings of the physical design
+include $(FLOW_DIR)/pnr.mk

@@ -1,0 +1,100 @@
+# Checks of our own for the targets that sign-off does not measure
+
+.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-vt check-util check-clock check-scan
+
+# Limits
+SLVT_LIMIT_PCT = 32
+UTIL_TARGET_PCT ?= 48
+UTIL_TOLERANCE_PCT ?= 1
+CLOCK_MAX_INSERTION_PS = 350
+CLOCK_MAX_SKEW_PS = 80
+CLOCK_MACRO_PINS = 19
+
+# Views
+XSTATE_NETLIST ?= $(SYNTH_DIR)/demod.v
+VT_DESIGN ?= $(RESULTS)/6_final.def
+UTIL_DEF ?= $(CHECK_DIR)/placed.def
+CLOCK_DB ?= $(RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
+
+# The flow writes these beside the targets that the Makefile names
+$(RESULTS)/scan_chains.txt: $(RESULTS)/3_place.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.gds
+
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(wildcard $(KIT_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram7_64x256.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
+CELL_MODELS = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+MACRO_MODELS = $(sort $(wildcard rtl/models/*.sv))
+
+# The kit has Verilog models for its RVT cells only. LVT and SLVT cells have the same
+# function, so the netlists are simulated as copies with RVT cell names.
+define rvt_copy
+	@test $(words $(CELL_MODELS)) -eq 5 || { echo "expected 5 cell model files, found: $(CELL_MODELS)"; false; }
+	mkdir -p $(@D)
+	{ echo '`timescale 1ns/1ps'; sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1); } > $@
+endef
+
+# Four-state reset
+# Each run starts from all X, once with out_ready low and once with it high.
+XSTATE_DIR = $(BUILD)/xstate
+XSTATE_TB = tests/xstate/demod_xstate_tb.sv
+
+check-xstate: check-xstate-rtl check-xstate-netlist
+
+check-xstate-rtl:
+	mkdir -p $(XSTATE_DIR)
+	for ready in 0 1; do \
+	  log=$(XSTATE_DIR)/rtl_ready$$ready.log; \
+	  $(call simulate,$$log,demod_xstate_tb,$(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv \
+	    $(XSTATE_TB) +out_ready=$$ready) || { tail -20 $$log; exit 1; }; \
+	  grep -q "^xstate out_ready=$$ready: [1-9][0-9]* checks, 0 failures" $$log || { tail -20 $$log; exit 1; }; \
+	  grep "^xstate" $$log; \
+	done
+
+$(XSTATE_DIR)/netlist_rvt.v: $(XSTATE_NETLIST)
+	$(call rvt_copy,$<)
+
+check-xstate-netlist: $(XSTATE_DIR)/netlist_rvt.v
+	for ready in 0 1; do \
+	  log=$(XSTATE_DIR)/netlist_ready$$ready.log; \
+	  $(call simulate_netlist,$$log,demod_xstate_tb,$< $(CELL_MODELS) $(MACRO_MODELS) $(XSTATE_TB) \
+	    +out_ready=$$ready) || { tail -20 $$log; exit 1; }; \
+	  grep -q "^xstate out_ready=$$ready: [1-9][0-9]* checks, 0 failures" $$log || { tail -20 $$log; exit 1; }; \
+	  grep "^xstate" $$log; \
+	done
+
+# Vt mix and utilization
+check-vt: $(VT_DESIGN)
+	scripts/check_vt --limit $(SLVT_LIMIT_PCT) $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(VT_DESIGN)
+
+check-util: $(UTIL_DEF)
+	scripts/check_util --target $(UTIL_TARGET_PCT) --tolerance $(UTIL_TOLERANCE_PCT) \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(UTIL_DEF)
+
+# Clock trees
+CLOCK_DIR = $(BUILD)/clock
+
+check-clock: $(CLOCK_DB)
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
+	CLOCK_NAMES="clk_core hclk" CLOCK_MACROS=$(CLOCK_MACRO_PINS) \
+	CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
+	CLOCK_REPORT=$(abspath $(CLOCK_DIR))/clock_report.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_report
+
+# Scan shift through every chain of the final netlist
+SCAN_DIR = $(BUILD)/scan
+
+$(SCAN_DIR)/netlist_rvt.v: $(SCAN_NETLIST)
+	$(call rvt_copy,$<)
+
+check-scan: $(SCAN_DIR)/netlist_rvt.v $(SCAN_CHAINS)
+	tclsh tests/scan/chain_lengths.tcl $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN_DIR)/lengths.txt
+	$(call simulate_netlist,$(SCAN_DIR)/scan.log,demod_scan_tb,$< $(CELL_MODELS) $(MACRO_MODELS) \
+	  tests/scan/demod_scan_tb.sv $$(cat $(SCAN_DIR)/lengths.txt)) || { tail -20 $(SCAN_DIR)/scan.log; false; }
+	grep "^chain " $(SCAN_DIR)/scan.log
+	grep -q "^scan shift: 8 chains, [1-9][0-9]* bits checked, 0 failures" $(SCAN_DIR)/scan.log
