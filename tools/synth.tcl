@@ -1,6 +1,6 @@
 # Synthesis of demod at the slow corner
 
-set options [dict create top demod bins 5 threads 4 vt LVT,SLVT sdc constraints/flow.sdc]
+set options [dict create top demod bins 5 threads 4 vt LVT sdc constraints/flow.sdc]
 set sources {}
 foreach word $argv {
   if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -65,7 +65,9 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -stages [file join $out stages]
+# The speed goal keeps the correlator's carry-save rows and the tracker's products fast enough
+# for placement without SLVT; the balanced goal left them 80 to 190 ps short after placement.
+synthesize -goal speed -stages [file join $out stages]
 
 # Reports
 report_results > [file join $out results.txt]

@@ -10,7 +10,9 @@ EQUIV_EXE ?= eqcheck
 # Synthesis
 # $(1) output folder, $(2) constraints, $(3) sources. The note FLOW-040 gives the slack that
 # synthesis expects after layout.
-SYNTH_VT ?= LVT,SLVT
+# Synthesis maps to LVT alone; the layout's repair may still use SLVT, so equivalence reads both.
+SYNTH_VT ?= LVT
+LAYOUT_VT = LVT,SLVT
 synthesize = $(SYNTH_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl \
   out=$(1) bins=$(NUM_BINS) threads=$(NUM_CORES) vt=$(SYNTH_VT) sdc=$(2) $(3) > $(1)/synth.log 2>&1 \
   && grep -h '\[FLOW-040\]' $(1)/synth.log > $(1)/estimate_note.txt
@@ -18,7 +20,7 @@ synthesize = $(SYNTH_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl \
 # Equivalence reference from the RTL
 # $(1) output file, $(2) sources. The scan outputs are tied low in the RTL and driven by the chains in
 # the layout, so they are taken off both sides.
-EQUIV_LIBS = $(foreach vt,$(subst $(comma), ,$(SYNTH_VT)),$(foreach group,SEQ AO INVBUF OA SIMPLE, \
+EQUIV_LIBS = $(foreach vt,$(subst $(comma), ,$(LAYOUT_VT)),$(foreach group,SEQ AO INVBUF OA SIMPLE, \
   $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib
