@@ -104,7 +104,8 @@ include scripts/checks.mk
 
 # Continuous integration
 test:
-	signoff run signoff/demod.toml --only lock,design,bench
+	python3 -m pytest -q model
+	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

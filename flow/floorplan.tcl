@@ -1,5 +1,8 @@
 # Outline of demod from the synthesized netlist
 
+# The floorplan step repairs timing before it reads the barred cells, so they are barred here.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # The core is a 3:2 rectangle sized so that cells and macros fill OUTLINE_UTILIZATION percent of it.
 # Every flop is counted at the size of the scan flop that replaces it after the floorplan, so the
 # utilization holds once the scan swap has run.

@@ -206,9 +206,11 @@ while {[llength $loads] > 1} {
   set next_loads {}
   set index 0
   foreach group [clusters $loads $fanout] {
+    # Buffer and net get different names, since an extracted netlist that gives both one name
+    # loses the net's parasitics.
     set name "scan_en_tree_${level}_$index"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     [$buffer findITerm Y] connect $net
     [$buffer findITerm A] connect $scan_en_net
     set x 0
