@@ -21,6 +21,12 @@ export PRE_IO_PLACEMENT_TCL = $(PNR_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PNR_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.45
 
+# Clock tree
+# BUFx12f cells from root to leaf. The skew bound is half the limit, which leaves room for the SRAMs
+# that are hung on the tree after it is built, and for routing.
+export PRE_CTS_TCL = $(PNR_DIR)/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -max_skew 40
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
