@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=base \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place route gds equivalence early check-layout test FORCE
+.PHONY: all synth floorplan place route gds equivalence early check-layout pictures test FORCE
 all: gds
 
 # Content stamps
@@ -99,6 +99,15 @@ early: $(CHECK_DIR)/placed.def
 # Floorplan and scan targets of the placed design
 check-layout: $(CHECK_DIR)/placed.def
 	scripts/check_layout --config $(FLOW_CONFIG) --floorplan $(RESULTS)/2_1_floorplan.def $(CHECK_DIR)/placed.def
+
+# Pictures of the placed layout for the documents
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+pictures: $(CHECK_DIR)/placed.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CHECK_DIR)/placed.def LAYOUT_LEFS="$(PICTURE_LEFS)" IMAGE_DIR=doc/images \
+	  openroad -no_init -no_splash -exit scripts/layout_pictures.tcl
 
 include scripts/checks.mk
 

@@ -563,17 +563,18 @@ Utilization is counted as in sign-off, cells and macros over the core area.
      - 7,000
      - 50,000 cells, 10,000 of them scan flops at 0.36
    * - Standard cells, first synthesis
-     - pending
-     - to be filled from the first synthesis report
+     - 6,804
+     - 47,142 cells at 5 bins, every flop counted as ``SDFHx1`` (run of 2026-12-20)
    * - Core at 48% utilization
-     - 71,200
-     - (7,000 + 27,176) / 0.48
+     - 70,820
+     - (6,804 + 27,176) / 0.48
    * - Core outline, 3:2
-     - 327 x 218 um
-     - width sqrt(1.5 x 71,200) = 326.8
+     - 325.8 x 217.4 um
+     - width sqrt(1.5 x 70,820) = 325.9, on the placement grid
 
-The outline is reset from the first synthesis with the same rule, and frozen with the RTL. The
-core holds 807 standard-cell rows of 0.27 um.
+The outline is computed from the synthesized netlist by the floorplan script with this rule. The
+die adds a margin of 2.16 um on each side, 330.2 x 221.7 um. The core holds 805 standard-cell rows
+of 0.27 um.
 
 Regions
 -------
@@ -779,9 +780,9 @@ Scan
 
 All flops except those of the reset synchronizer are scan flops (``SDFHx1``, which has QN only, so
 chains invert). There are eight chains, stitched by placement. Chains 0 to 6 are on ``clk_core``
-and chain 7 on ``hclk``, so no chain crosses domains. The ``hclk`` domain has roughly 550 flops
-(mostly the staging buffer and the counter synchronizers), which leaves about 9,450 core flops in
-seven chains of about 1,350. These counts are estimates until synthesis. ``scan_en`` gets a separate
+and chain 7 on ``hclk``, so no chain crosses domains. After synthesis at 5 bins the ``hclk`` domain has
+536 flops (mostly the staging buffer and the counter synchronizers), and the seven core chains
+hold 661 or 662 flops each (4,630 in all). ``scan_en`` gets a separate
 buffer tree.
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths through the

@@ -35,3 +35,6 @@ file mkdir $::env(IMAGE_DIR)
 save_image -resolution $resolution [file join $::env(IMAGE_DIR) demod_placed.png]
 save_image -resolution $resolution -display_option {{Heat Maps/Placement Density} true} \
   [file join $::env(IMAGE_DIR) demod_placement_density.png]
+
+# A small copy for the README
+save_image -resolution [expr {$resolution * 2000.0 / 640.0}] [file join $::env(IMAGE_DIR) demod_placed_small.png]
