@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=base \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place route gds equivalence early check-layout pictures test FORCE
+.PHONY: all synth floorplan place route gds equivalence early check-layout pictures pictures-routed signoff test FORCE
 all: gds
 
 # Content stamps
@@ -109,7 +109,26 @@ pictures: $(CHECK_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(CHECK_DIR)/placed.def LAYOUT_LEFS="$(PICTURE_LEFS)" IMAGE_DIR=doc/images \
 	  openroad -no_init -no_splash -exit scripts/layout_pictures.tcl
 
+pictures-routed: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_LEFS="$(PICTURE_LEFS)" IMAGE_DIR=doc/images \
+	  IMAGE_STAGE=routed openroad -no_init -no_splash -exit scripts/layout_pictures.tcl
+
 include scripts/checks.mk
+
+# Sign-off of the routed level, then the project's own checks; every step runs, and any failure
+# fails the target. Utilization is held to 48% at the floorplan, and at the end to at most the 24%
+# growth that the plan allows for repair, the tree and scan (48% to 59.5%).
+SIGNOFF_CORES ?= 8
+SIGNOFF_PARASITICS = build/signoff/demod/parasitics
+
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/demod.toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in check-xstate check-vt check-scan; do $(MAKE) $$check || status=1; done; \
+	$(MAKE) check-util UTIL_DEF=$(RESULTS)/2_1_floorplan.def || status=1; \
+	$(MAKE) check-util UTIL_DEF=$(RESULTS)/6_final.def UTIL_TARGET_PCT=53.75 UTIL_TOLERANCE_PCT=5.75 || status=1; \
+	$(MAKE) check-clock CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/SS*.spef | head -1) || status=1; \
+	exit $$status
 
 # Continuous integration
 test:

@@ -32,9 +32,15 @@ foreach net [$block getNets] {
 set die [$block getDieArea]
 set resolution [expr {[$die dx] / double([$block getDefUnits]) / 2000.0}]
 file mkdir $::env(IMAGE_DIR)
-save_image -resolution $resolution [file join $::env(IMAGE_DIR) demod_placed.png]
-save_image -resolution $resolution -display_option {{Heat Maps/Placement Density} true} \
-  [file join $::env(IMAGE_DIR) demod_placement_density.png]
+set stage placed
+if {[info exists ::env(IMAGE_STAGE)] && $::env(IMAGE_STAGE) ne ""} {
+  set stage $::env(IMAGE_STAGE)
+}
+save_image -resolution $resolution [file join $::env(IMAGE_DIR) demod_$stage.png]
+if {$stage eq "placed"} {
+  save_image -resolution $resolution -display_option {{Heat Maps/Placement Density} true} \
+    [file join $::env(IMAGE_DIR) demod_placement_density.png]
+}
 
 # A small copy for the README
-save_image -resolution [expr {$resolution * 2000.0 / 640.0}] [file join $::env(IMAGE_DIR) demod_placed_small.png]
+save_image -resolution [expr {$resolution * 2000.0 / 640.0}] [file join $::env(IMAGE_DIR) demod_${stage}_small.png]
