@@ -76,3 +76,9 @@ reason = "Gray-coded status counters, so at most one bit changes between two sam
 scheme = "synchroniser"
 from = ["u_ahb.core_reset_launch"]
 reason = "core reset status for STATUS and for aborting a waiting commit"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave has no bursts, so SEQ is taken as NONSEQ and BUSY as IDLE, and only htrans[1] is read"
