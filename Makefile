@@ -41,8 +41,14 @@ endef
 $(STAMPS)/synth: FORCE
 	$(call hash_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,bins=$(NUM_BINS) vt=$(SYNTH_VT))
 
+# The clock-tree scripts are inputs of routing alone, so a change there keeps the placement.
+CTS_SCRIPTS = flow/cts.tcl scripts/repair_after_cts.tcl
+
 $(STAMPS)/layout: FORCE
-	$(call hash_stamp,$(wildcard flow/*.mk flow/*.tcl) $(FLOW_CONFIG) $(SDC_FILES) scripts/repair_after_cts.tcl tools/tools.mk,cores=$(NUM_CORES))
+	$(call hash_stamp,$(filter-out $(CTS_SCRIPTS),$(wildcard flow/*.mk flow/*.tcl)) $(FLOW_CONFIG) $(SDC_FILES) tools/tools.mk,cores=$(NUM_CORES))
+
+$(STAMPS)/route: FORCE
+	$(call hash_stamp,$(CTS_SCRIPTS),)
 
 $(STAMPS)/checks: FORCE
 	$(call hash_stamp,scripts/check_placed.tcl $(SDC_FILES),)
@@ -73,7 +79,7 @@ $(CHECK_DIR)/placed.def: $(RESULTS)/3_place.odb $(STAMPS)/checks
 	rm -rf $(CHECK_DIR)
 	CHECK_DIR=$(abspath $(CHECK_DIR)) $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=3_checks
 
-$(RESULTS)/5_route.odb: $(RESULTS)/3_place.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/3_place.odb $(STAMPS)/route
 	$(ORFS) do-cts do-route
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb

@@ -82,3 +82,14 @@ reason = "core reset status for STATUS and for aborting a waiting commit"
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave has no bursts, so SEQ is taken as NONSEQ and BUSY as IDLE, and only htrans[1] is read"
+
+# Outline, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+min = 73185.0
+max = 73186.5
+
+[[goal]]
+figure = "die_width_um"
+min = 330.15
+max = 330.16
