@@ -160,6 +160,9 @@ foreach clock_name [setting CLOCK_NAMES] {
       lappend failures "$name is clocked by both [dict get $flop_clock $name] and $clock_name"
     }
     dict set flop_clock $name $clock_name
+    if {![info exists latest($clock_name)] || $delay > [lindex $latest($clock_name) 1]} {
+      set latest($clock_name) [list $name $delay]
+    }
     if {[[$inst getMaster] isBlock]} {
       dict lappend groups "macro clock pins" $delay
       incr macro_pins
@@ -201,6 +204,7 @@ foreach clock_name [setting CLOCK_NAMES] {
   }
   lappend report_lines [format "%-9s %-18s %7d %9.1f %9.1f %8.1f  %s" $clock_name "all sinks" \
     [llength $all] $low $high $skew $verdict]
+  lappend report_lines [format "%-9s latest sink %s" $clock_name [lindex $latest($clock_name) 0]]
 }
 
 # Every register must hang on one of the named clocks
