@@ -38,3 +38,13 @@ violations.
      - not routed
      - 34,324
      - 2026-12-20-first-placement.rst
+   * - first full sign-off (run 1, run 2)
+     - f25e774, 814f993
+     - GDS and sign-off
+     - +35.8
+     - 0
+     - +14.6 (FF)
+     - 1,997 tracks on 1,950 edges over the adjusted capacity, 0 edges short of tracks
+     - 0
+     - 34,923
+     - 2026-12-20-signoff.rst

@@ -10,7 +10,7 @@ per-channel tracker that slices GFSK or differential 8-PSK. Sync events and soft
 a 48-bit valid/ready link, and a 32-bit AHB-Lite slave writes each channel's mode and sync-word
 reference. It is one flat level, `demod`, in ASAP7 at 1.0625 GHz with 19 SRAM macros.
 
-![Placed layout](doc/images/demod_placed_small.png)
+![Routed layout](doc/images/demod_routed_small.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -19,36 +19,64 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Targets and results
 -------------------
 
-Figures come from commit 582a94f (fed8ae4 for the testbench figures) and the runs named in the last column; [runs/](runs/)
-holds the run table and a record of each run that decided something.
+Layout and sign-off figures come from commit 814f993 and the full sign-off run recorded in
+[runs/2026-12-20-signoff.rst](runs/2026-12-20-signoff.rst) (`signoff run signoff/demod.toml`,
+all checks, both modes, SS, TT and FF). Testbench figures come from the same run. There is one
+level, so the flat timing is the level's own timing. [runs/](runs/) holds the run table and a
+record of each run that decided something.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Input rate, workload | at least 320 Msps | 531.4 Msps | sign-off `bench`, testbench run `workload` |
+| clk_core setup, every mode and corner | slack at least 0 | +35.8 ps (func, SS) | sign-off `slack` |
+| Hold, every mode and corner | slack at least 0 | +14.6 ps (FF), shift mode at FF +14.6 ps | sign-off `slack` |
+| Input rate, workload | at least 320 Msps | 531.4 Msps | sign-off `bench`, run `workload` |
 | Sync latency | at most 20 cycles, equal for every event | 15 cycles, every event | sign-off `bench` |
+| Clock insertion delay, SS | at most 350 ps | 350.3 ps (clk_core, one SRAM clock pin), 153.4 ps (hclk) | own `make check-clock` |
+| Clock skew, SS | at most 80 ps | 66.1 ps (clk_core), 18.3 ps (hclk) | own `make check-clock` |
+| Static IR drop, SS | at most 2% per rail | 0.47% (3.0 mV) | sign-off `ir` |
+| SLVT share | at most 32% | 3.65% | own `make check-vt` |
+| Utilization at the start | 48% | 47.98% | own `make check-util` |
+| Utilization at the end | | 49.71% | sign-off `placement` |
+| Outline | 3:2 | die 330.156 x 221.670 um (73,185.7 um2), core 325.836 x 217.350 um | sign-off `placement` |
+| Placed cells (no taps or fill) | about 50,000 | 49,376 at placement, 57,630 routed | runs/2026-12-20-bins.rst |
+| `NUM_BINS` | 3 to 7, nearest 50,000 placed cells | 5 (+-100 kHz) | runs/2026-12-20-bins.rst |
+| Signals on M1 to M7, supply on M8 and M9 | | M2 to M7 used; 0 router violations | sign-off `routing` |
+| DRC, LVS | no marker beyond a stock block's | 0 violations; LVS passes | sign-off `drc`, `lvs` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90% | passes | sign-off `coverage` |
-| `NUM_BINS` | 3 to 7, nearest 50,000 placed cells | 5 | runs/2026-12-20-bins.rst |
-| Placed cells (no taps) | about 50,000 | 49,376 after placement | runs/2026-12-20-first-placement.rst |
-| Outline | 3:2 at 48% starting utilization | core 325.8 x 217.4 um, 48.0% | runs/2026-12-20-first-placement.rst |
-| clk_core at placement, SS, ideal clocks | WNS no worse than -47 ps | -23.4 ps (TNS -34.0 ps) | runs/2026-12-20-first-placement.rst |
-| SLVT share | at most 32% | 11.0% | runs/2026-12-20-first-placement.rst |
+| Line and branch coverage | 90% | 97.9% lines, 95.3% branches | sign-off `coverage` |
+| Scan | 8 chains, chain 7 on hclk | 661 or 662 flops on chains 0 to 6, 536 on chain 7; shift passes | own `make check-scan` |
+| No unknown control output after each reset | | passes on RTL and netlist | own `make check-xstate` |
+| Power at the workload | | 95.3 mW (72.2 mW of it in the SRAMs) | sign-off `power` |
+
+The IR drop is computed with the block fed over its M9 straps, as sign-off does for a block
+without pads; the SoC's bumps are not known here.
 
 Status
 ------
 
-The design is not signed off. Closed: the specification, the bit-true model and its cases, the
-RTL at full size (5 bins), the testbench with its mutants and coverage, the constraints, and the
-flow through placement with its checks, equivalence proof and early sign-off.
+RTL freeze is declared at commit 814f993, with NUM_BINS = 5 and the die frozen at 330.156 x
+221.670 um (die_area_um2 73,185.7, core 325.836 x 217.350 um). After the freeze an RTL change
+needs a reason from a report, a review or a failing test, and names it in its commit.
+
+The sign-off command gives SIGNOFF PASS on the routed base revision (run 2 of the record), but
+the design is not signed off, because one of the project's own checks misses (below). Closed: the
+specification, the bit-true model and its cases, the RTL at full size, the testbench with mutants
+and coverage, the constraints, the flow to GDS with scan and clock tree, and every check of the
+sign-off command.
 
 Open:
-- The full sign-off run on the routed layout has not been made yet.
+- Own clock check: clk_core insertion is 350.3 ps against 350 ps at the clock pin of history
+  macro `g_group[1].g_slice[0]`, whose buffer is fed over 122.6 um, with sign-off's parasitics
+  and the 5% derate (signoff/pending, `clock_insertion`).
+- As the command notes: DRC ran on 157 of the die's 782 windows, the SRAM timing views are
+  typical only, and 369 of 20,240 compare points of the RTL check rest on random cycles.
 - The held DC estimate is biased by the sync word's own phasor, so 140 of 469 differential
   8-PSK decisions are wrong in the d8psk case (GFSK: 6 of 1,595). The specification records the
   measurement; a fix changes the architecture and needs its review.
 - The first sample that reaches the threshold comes 3 to 14 samples before the end of the sync
   word, and random GFSK data reaches the default threshold in 0.083% of samples (two false syncs
   in the workload case); the specification records both.
+- The ECO revision (south link, tighter port budgets) has not been started.
 
 Building and testing
 --------------------
@@ -67,7 +95,8 @@ on the placed DEF, and the layout check against the floorplan and scan targets.
 | `make equivalence` | proof of the placed netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-layout` | floorplan, pin, macro, scan and layer targets of the placed design |
-| `make pictures` | the layout pictures in `doc/images` |
+| `make pictures`, `make pictures-routed` | the layout pictures in `doc/images` |
+| `make signoff` | everything to GDS, then `signoff run signoff/demod.toml` and every own check; fails if any fails |
 | `make check-xstate`, `check-vt`, `check-util`, `check-clock`, `check-scan` | the project's own checks of targets that sign-off does not measure |
 
 Stages are redone when the content of their inputs changes. `build/` may be a link to a cache
