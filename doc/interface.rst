@@ -201,7 +201,9 @@ the number of cycles between the capture edges of their samples.
      - best bin, 0 to ``NUM_BINS`` - 1 (bin b sits at (2b - ``NUM_BINS`` + 1) x 20 kHz)
    * - [33:21]
      - best-bin metric, unsigned
-   * - [20:16]
+   * - [20]
+     - restart: 0 for the sync declared in search, 1 for a later peak that replaces it
+   * - [19:16]
      - 0
    * - [15:0]
      - timestamp
@@ -236,22 +238,24 @@ from then on each on-time sample emits one symbol word, until the packet length 
 reference word has been reached. The channel then searches again. Kind values ``2'b00`` and
 ``2'b11`` are not used.
 
-The sync word comes from the first sample whose metric reaches the threshold, which is usually 3
-to 8 samples before the end of the access code. For the 12 samples after the sync the tracker
-keeps looking for a higher metric. A sample with a higher metric emits no word and restarts the
-packet on its own sample phase and bin, and the next symbol word has index 0 again. Up to three
-symbol words can come before such a restart. A symbol word with index 0 whose channel's previous
-symbol word since the sync had an index other than 15 therefore marks a restart, and the link
-controller must drop the symbol words of that channel since the sync. The packet length counts
-from the last restart. For example, a channel may send a sync word, symbol words with index 0
-and 1, and then symbol words with index 0, 1, 2 and onwards at another phase. The packet consists
-of the second run only. The sync word is not sent again, so its phase and bin are those of the
-deciding sample. The first symbol word of the packet is the first symbol after the access code,
-and its sample is taken 2 to 5 samples after the end of the access code.
+The first sync word comes from the first sample whose metric reaches the effective threshold,
+which is usually a few samples before the end of the access code. For the 15 samples after it the
+tracker keeps looking for a higher metric. A sample with a higher metric restarts the packet on its
+own sample phase and bin and sends a restart sync word (bit 20 set) with its phase, bin, metric and
+timestamp. A restart sync word replaces the channel's previous sync word, and the link controller
+must drop the symbol words of that channel sent since the previous sync word. Up to four symbol
+words can come before a restart. The last sync word before the packet's symbol words gives the
+packet's timing, within one channel sample of the end of the access code for a clean signal. The
+packet length counts from the last restart. For example, a channel may send a sync word, symbol
+words with index 0 and 1, a restart sync word, and then symbol words with index 0, 1, 2 and onwards
+at another phase. The packet consists of the restart sync word and the second run. The first symbol
+word of the packet is the first symbol after the access code, and its sample is taken 2 to 5
+samples after the end of the access code.
 
-At the default threshold a channel can also sync falsely on random data, about once in 1,200
-samples of random GFSK data, for example on the tail of its own packet after the packet length
-has been reached. Such a sync starts a packet like any other.
+At the default ratio a channel can also sync falsely on random data, about once in 6,000
+samples of random GFSK data at a port amplitude of 58 and more rarely at higher levels, for example
+on another packet or on the tail of its own packet after the packet length has been reached. Such
+a sync starts a packet like any other.
 
 Latency and order
 -----------------
@@ -344,7 +348,8 @@ Register map
      - ``SYNC_EVENTS``
      - RO
      - 0
-     - [15:0] sync words made, including dropped ones
+     - [15:0] syncs declared in search, including dropped words. Restart sync words are not
+       counted.
    * - 0x094
      - ``FIFO_DROP_SYNC``
      - RO
@@ -414,21 +419,26 @@ Software builds one 256-bit reference word per channel. ``model/reference.py`` b
      - ``r(k)``, k = 0 to 63: expected phase of window position k in multiples of pi/4. Position 0
        is the last symbol of the sync word, position 63 the first.
    * - [207:192]
-     - detection threshold, unsigned, compared with the best-bin metric
+     - ``threshold``: detection floor, unsigned. The best-bin metric must reach it.
+   * - [230:221]
+     - ``ratio``: detection ratio, unsigned, in units of 1/256. The best-bin metric must also reach
+       ``(ratio x S + 31) >> 5``, where S is the root of the window energy defined in the
+       specification.
    * - [219:208]
      - packet length in symbols after the sync (0 means 4096)
    * - [220]
      - modulation: 0 GFSK, 1 differential 8-PSK
-   * - [255:221]
+   * - [255:231]
      - reserved, stored as written and ignored
 
 The phase path is the sync word's GFSK phase at the end of each symbol, rounded to the
 eight-phase grid. A constant phase added to all ``r(k)`` does not change the metric. The default
-threshold is the one derived in the specification from the bit-true sweep.
+ratio and floor are the ones derived in the specification from the bit-true sweep.
 
 For example, ``r(10)`` occupies bits 32 to 30, so its two low bits are ``STAGE0[31:30]`` and its
 high bit is ``STAGE1[0]``. The threshold is ``STAGE6[15:0]``, the packet length
-``STAGE6[27:16]`` and the modulation ``STAGE6[28]``. Channel 5 is stored in reference macro 1 at
+``STAGE6[27:16]``, the modulation ``STAGE6[28]`` and the ratio ``STAGE6[31:29]`` with
+``STAGE7[6:0]`` (its low three bits in ``STAGE6``). Channel 5 is stored in reference macro 1 at
 word 2.
 
 

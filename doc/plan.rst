@@ -75,11 +75,16 @@ without a qualifier passes through ``demod_sync`` (two flops).
 * The commit handshake is four-phase, with the request and acknowledge each synchronized. The
   ``hclk`` side holds the channel, enable bit and the 256-bit staging word stable while its
   request is high, and the core side samples them only after it sees the synchronized request.
-  These data bits are not synchronized. Note that ``hresetn`` clears the request and the
-  staging registers at the same ``hclk`` edge, while the core can still see the synchronized
-  request for up to three of its cycles. The crossing data must therefore not change under a
-  request that the core can still see, so that a commit is applied with the data staged before
-  the reset or not at all.
+  These data bits are not synchronized. Note that ``hresetn`` clears the request at the first
+  ``hclk`` edge at which it is sampled low, while the core can still see the synchronized request
+  for up to three of its cycles. The crossing data must therefore not change under a request that
+  the core can still see, so that a commit is applied with the data staged before the reset or not
+  at all. The staging words and the ``COMMIT`` register take their reset values one ``hclk`` cycle
+  later (their clock gates open on a registered copy of the reset), and hold ``hwdata`` out until
+  then. The last write that the core can make under the old request reaches the macro within
+  the 941 ps bound on the request wire plus three ``clk_core`` cycles (one of them for a
+  metastable first stage), 3.76 ns after that edge, and the staging data change no earlier than
+  4 ns after it.
 * The seven status counters count in Gray code in ``clk_core``, each bit is synchronized into
   ``hclk``, and the value is converted back to binary there. ``DROP_CHANNEL`` and ``DROP_CLOSE``
   can step in consecutive core cycles, so two successive bit changes may be only 941 ps apart. The
@@ -153,8 +158,8 @@ captured its ``in_valid``.
      - history written back. The written-back window (768 bits) and the reference (256 bits) are
        in registers.
    * - 9 to 12
-     - products, segment sums, pairs and magnitudes, in two passes over the bins. Tracker macro read
-       at the start of cycle 12.
+     - products, segment sums, pairs and magnitudes, in two passes over the bins. Window energy and
+       the effective threshold. Tracker macro read at the start of cycle 12.
    * - 13
      - best bin and metric registered, tracker word registered, sync and slicer decision
    * - 14
@@ -324,8 +329,39 @@ Each bin then forms:
 
 The best bin is the one with the highest metric, and the lowest index on a tie. Its metric and
 index go to the tracker in cycle 13, with the newest symbol, the previous symbol of the same phase
-(window position 1), and the threshold, packet length and modulation from the reference word.
-The magnitude approximation reads between 0 and 0.97 dB high, depending on the angle.
+(window position 1), the effective threshold below, and the packet length and modulation from the
+reference word. The magnitude approximation reads between 0 and 0.97 dB high, depending on the
+angle.
+
+Signal-relative threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metric grows with the signal level, and random data correlates with a GFSK phase path at
+about 0.45 of a matched word's metric. A fixed threshold low enough for a weak packet is therefore
+crossed by the random data of a strong one. For example, a packet at a 6-bit amplitude of 6 reaches
+a metric of about 290 at a bin edge, while random data at an amplitude of 24 gives about 720. We
+therefore compare the metric with the window's energy. Once a sample, the correlator forms the
+magnitudes ``m_k = mag(I_k, Q_k)`` of the same 64 symbols that the metric uses, and
+
+* ``E2 = sum over k = 0 to 63 of m_k x m_k``, at most 64 x 48 x 48 = 147,456 (18 bits),
+* ``S = isqrt(E2)``, the integer square root rounded down, at most 384,
+* ``level = (ratio x S + 31) >> 5``, that is ``ratio x S / 32`` rounded up,
+* ``effective threshold = max(threshold, level)``,
+
+with the 10-bit ``ratio`` and the 16-bit ``threshold`` of the reference word. A matched window of
+constant amplitude has a metric close to ``8 S``, so the ratio is in units of 1/256 of
+``metric / (8 S)``. We sum squares rather than magnitudes because of partly filled windows. While
+a strong packet enters or leaves the window, a few of its symbols carry nearly all the energy and
+correlate well with any reference. Against a sum of magnitudes they reach the ratio of a matched
+word, and 99.2 % of strong foreign packets synced falsely in the model. Against the root of the
+summed squares a window with k strong symbols scores at most ``sqrt(k / 64)`` of a full match.
+
+The floor keeps a nearly silent window, in which a few non-zero samples can reach any ratio, from
+syncing. A ratio of 0 gives the absolute rule alone. The energy does not depend on the bin, so it
+is formed once a sample from the window registers of the three slices, half of the window in each
+of the two passes, and the root, the product and the maximum are registered before cycle 13. The
+tracker compares the best metric with the effective threshold exactly as it compared the plain
+threshold before. The default ratio and floor are derived in the sweep below.
 
 Bin coverage and combining loss
 -------------------------------
@@ -388,30 +424,34 @@ symbol of the same phase ``(I1, Q1)`` and forms the differential product
 13 bits). ``fill`` is incremented with saturation on each live sample.
 
 In search, sync is declared when ``fill >= 252`` before the increment and the best metric is at
-least the threshold. With 252 earlier samples, the window of the current phase then holds 64
+least the effective threshold. With 252 earlier samples, the window of the current phase then holds 64
 symbols received since the restart, and stale history cannot cause a sync. On a sync the
 tracker sets ``track``, takes ``p0`` from the current phase, clears ``index`` and ``el``, stores
 the bin, and corrects the carrier by ``nco_freq + 328 m_b``. One bin step of 20 kHz over one
-channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units. It also sets ``search`` to 12,
+channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units. It also sets ``search`` to 15,
 ``peak`` to the metric and ``dc_hold`` to 1. The sync sample emits a sync word and no symbol word.
 In search ``search`` and ``peak`` are written as 0 unless the sample syncs.
 
 The sync is declared on the first sample that reaches the threshold, which is on the rising edge
-of a wide correlation peak (see `Known properties`_). For the next 12 samples (three symbols)
+of a wide correlation peak (see `Known properties`_). For the next 15 samples (almost four symbols)
 the tracker therefore goes on comparing metrics. Each of these samples decrements ``search``, and
 then:
 
 * If its metric is higher than ``peak``, the packet restarts on it. ``peak`` takes the metric,
   ``p0`` the sample phase, the bin the best bin, ``index`` and ``el`` are cleared, and the carrier
-  moves from the old bin to the new one by ``nco_freq + 328 (m_new - m_old)``. The sample emits
-  no word.
+  moves from the old bin to the new one by ``nco_freq + 328 (m_new - m_old)``. The sample emits a
+  restart sync word, a sync word with bit 20 set, which carries its phase, bin, metric and
+  timestamp. The link controller takes its timing from the last sync word of a packet, which is
+  the peak of the correlation and not the first sample that crossed the threshold.
 * Otherwise an on-time sample is handled as in track below, and any other sample does nothing.
   There is no early-late update during the peak search.
 
 For example, a sync at phase 1 in bin 1 with metric 1000, followed by metrics 990 at phase 2 and
-1200 at phase 3 in bin 3, moves ``p0`` to 3 and adds 4 x 328 to ``nco_freq``. The first symbol
-word then comes from the next sample of phase 3, with index 0. The link controller drops symbol
-words that came before a restart, by the rule in the interface document.
+1200 at phase 3 in bin 3, moves ``p0`` to 3, adds 4 x 328 to ``nco_freq`` and sends a restart
+sync word for phase 3, bin 3 and metric 1200. The first symbol word then comes from the next sample
+of phase 3, with index 0. The link controller drops symbol words that came before a restart, by the
+rule in the interface document. The ``SYNC_EVENTS`` counter counts the first sync word of each
+packet only.
 
 In track after the peak search, the sample phase ``p`` decides the work:
 
@@ -451,21 +491,23 @@ worst slack of +90 ps, which is on the cycle-12 products. The new cycle-13 logic
 Known properties
 ~~~~~~~~~~~~~~~~
 
-Two properties of the sync follow from the metric and are accepted:
+Two properties of the sync follow from the metric and are accepted. The figures are from the
+sweep in the specification's generated tables, run on the bit-true model.
 
-* The sync fires early. The peak of a GFSK sync word is several samples wide, and at the default
-  threshold of 977 the first sample that reaches it lies 3 to 8 samples before the end of the
-  word for 31 of the 32 words of the sweep. The sync word reports that sample. The peak search
-  then ends 1 sample before the end of the word or at its end for all 32 words, so the first
-  symbol word comes 3 or 4 samples after the end, as the first symbol after the sync word. In
-  the workload, order2, offsets and d8psk cases 57 of 187 channels sync more than one symbol
-  early, and every channel starts its packet 2 to 5 samples after the end of the sync word.
-* The threshold overlaps random data. On random GFSK data the metric reaches 977 in 0.083 % of
-  samples, with a maximum of 1,078, while noise alone stays below 52. A channel that searches
-  while another packet or the tail of its own is on the air can therefore sync falsely. The
-  workload case holds two such syncs, 83 and 105 samples after the end of a sync word (metrics
-  984 and 996).
-  Software that can afford more misses at the bin edges can raise the threshold.
+* The first sync word is early. The peak of a GFSK sync word is several samples wide, and the
+  first sample that reaches the effective threshold lies 2 to 8 samples before the end of the word
+  at bin centres and up to 19 samples before it at bin edges. The restart sync words of the peak
+  search then bring the packet's last sync word to within one channel sample of the end for 318 of
+  320 words at bin centres and 369 of 384 at bin edges, at port amplitudes of 58 and 233 with the
+  test noise. One word of 32 has a sidelobe 14 to 17 samples before its end, and at two offsets its
+  main peak lies beyond the 15 samples of the search. Its packet then starts up to 14 samples
+  early, and the early-late loop has to pull it in.
+* The ratio overlaps random data. At the default ratio random GFSK data reaches the threshold in
+  0.016 % of samples at a port amplitude of 58 and in none of 19,200 samples at 233. Of 240 strong
+  packets (amplitude 233) with a foreign sync word, 6 synced falsely (2.5 %), against all of them
+  with an absolute threshold low enough for a packet at amplitude 58. A channel that searches
+  while another packet is on the air can therefore still sync falsely, at a rate that no longer
+  depends on the level. Software that can afford more misses at the bin edges can raise the ratio.
 
 Per-channel state
 -----------------

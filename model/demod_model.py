@@ -1,5 +1,6 @@
 """Bit-true model of the demodulator datapath, as seen at the ports with out_ready high."""
 
+import math
 import random
 
 NUM_CHANNELS = 80
@@ -7,7 +8,7 @@ CLOSE_CYCLES = 32
 FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
 NCO_STEP_PER_BIN_UNIT = 328
-PEAK_SEARCH_SAMPLES = 12
+PEAK_SEARCH_SAMPLES = 15
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
@@ -92,6 +93,7 @@ def unpack_reference(word):
         "threshold": (word >> 192) & 0xFFFF,
         "max_len": (word >> 208) & 0xFFF,
         "modulation": (word >> 220) & 1,
+        "ratio": (word >> 221) & 0x3FF,
     }
 
 
@@ -190,6 +192,19 @@ def magnitude(re, im):
     return max(a, b) + (min(a, b) >> 1)
 
 
+def window_energy(window):
+    return sum(magnitude(*symbol_iq(s)) ** 2 for s in window)
+
+
+def signal_level(ratio, energy):
+    """ceil(ratio * isqrt(E2) / 32), the metric that a window of energy E2 must reach."""
+    return (ratio * math.isqrt(energy) + 31) >> 5
+
+
+def effective_threshold(threshold, ratio, energy):
+    return max(threshold, signal_level(ratio, energy))
+
+
 class Correlator:
     def __init__(self, num_bins):
         if not 3 <= num_bins <= 7:
@@ -246,9 +261,10 @@ def psk_decision(re, im):
     return 3 if im >= 0 else 5
 
 
-def sync_word(chan, phase, bin_index, metric, timestamp):
+def sync_word(chan, phase, bin_index, metric, timestamp, restart=0):
     return (WORD_SYNC << 46 | (chan & 0x7F) << 39 | (phase & 3) << 37
-            | (bin_index & 7) << 34 | (metric & 0x1FFF) << 21 | (timestamp & 0xFFFF))
+            | (bin_index & 7) << 34 | (metric & 0x1FFF) << 21 | (restart & 1) << 20
+            | (timestamp & 0xFFFF))
 
 
 def symbol_word(chan, phase, modulation, decision, soft, index, timestamp):
@@ -268,6 +284,7 @@ def decode_word(word):
     if kind == WORD_SYNC:
         fields["bin"] = (word >> 34) & 7
         fields["metric"] = (word >> 21) & 0x1FFF
+        fields["restart"] = (word >> 20) & 1
     else:
         fields["modulation"] = (word >> 36) & 1
         fields["decision"] = (word >> 33) & 7
@@ -379,12 +396,15 @@ class Demodulator:
                        or (track == 1 and state["search"] > 0))
         if need_metric or self.trace_all_metrics:
             best_bin, best_metric, metrics = self._correlate(chan, window)
+            energy = window_energy(window)
+            threshold = effective_threshold(reference["threshold"], reference["ratio"], energy)
         else:
             best_bin, best_metric, metrics = None, None, None
+            energy, threshold = None, None
 
         units = self.correlator.units
         if track == 0:
-            if state["fill"] >= FILL_FOR_SYNC and best_metric >= reference["threshold"]:
+            if state["fill"] >= FILL_FOR_SYNC and best_metric >= threshold:
                 track = 1
                 p0 = phase
                 symbol_index = 0
@@ -416,6 +436,7 @@ class Demodulator:
 
             if searching and best_metric > peak:
                 # a later sample of the sync word correlates better: restart the packet there
+                word = sync_word(chan, phase, best_bin, best_metric, timestamp, restart=1)
                 peak = best_metric
                 p0 = phase
                 symbol_index = 0
@@ -453,6 +474,7 @@ class Demodulator:
             self.trace.append({
                 "cycle": cycle, "chan": chan, "phase": phase, "fresh": fresh,
                 "symbol": symbol, "metrics": metrics, "bin": best_bin, "metric": best_metric,
+                "energy": energy, "threshold": threshold,
                 "track": track, "p0": p0, "el": el, "search": search, "peak": peak,
                 "nco_freq": nco_freq, "dc": (carrier["dc_i"], carrier["dc_q"]), "dc_hold": dc_hold,
                 "word": word,

@@ -11,20 +11,21 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from demod_model import (COUNTER_NAMES, NUM_CHANNELS, Demodulator, decode_word,  # noqa: E402
-                         unpack_tracker)
+from demod_model import COUNTER_NAMES, NUM_CHANNELS, Demodulator, decode_word  # noqa: E402
 from reference import DEFAULT_THRESHOLD, reference_word, sync_bits  # noqa: E402
-from waveform import Burst, port_samples  # noqa: E402
+from waveform import SYMBOL_RATE_HZ, Burst, port_samples, sample_times, to_port  # noqa: E402
 
 NUM_BINS = 5
 BIN_SPACING_HZ = 40.0e3
 AMPLITUDE = 200.0
+STRONG_AMPLITUDE = 233.0
+WEAK_AMPLITUDE = 58.0
 NOISE = 4.0
 DC_LIMIT = 40.0
 
-# Sync is declared on the first sample at or above the threshold, which is on the rising edge of
-# the correlation peak and at the default threshold sometimes on a sidelobe a few symbols earlier.
-# A sync counts as one on the sync word anywhere inside the word's own samples.
+# Sync is declared on the first sample at or above the effective threshold, which is on the
+# rising edge of the correlation peak and sometimes on a sidelobe a few symbols earlier. A sync
+# counts as one on the sync word anywhere inside the word's own samples.
 SYNC_EARLY_LIMIT = 4 * 64 - 1
 SYNC_LATE_LIMIT = 2
 
@@ -45,7 +46,7 @@ class Channel:
 
     def __init__(self, chan, rng, nrng, prefix, sync_word, payload_bits=(), psk_symbols=(),
                  offset_hz=None, num_symbols=None, max_len=None, modulation=0, silence=0,
-                 gates=None):
+                 gates=None, amplitude=AMPLITUDE):
         self.chan = chan
         self.sync_word = sync_word
         self.payload_bits = list(payload_bits)
@@ -67,7 +68,7 @@ class Channel:
         self.reference = reference_word(sync_word, DEFAULT_THRESHOLD, max_len, modulation)
         self.samples = port_samples(self.burst, num_symbols * 4, nrng, lead=self.lead,
                                     jitter=self.jitter, offset_hz=offset_hz, dc=self.dc,
-                                    amplitude=AMPLITUDE, noise=NOISE, carrier_phase=carrier_phase,
+                                    amplitude=amplitude, noise=NOISE, carrier_phase=carrier_phase,
                                     gates=gates)
 
     def sync_sample(self):
@@ -125,7 +126,7 @@ class Case:
         self.commits = []
         self.words = []
         self.counts = []
-        self.tracker_bins = {}
+        self.files = {}
 
     def note(self, line):
         self.description.append(line)
@@ -137,8 +138,6 @@ class Case:
                 model.commit(chan, 1, reference)
         self.words = model.run(self.stimulus, self.commits)
         self.counts = model.counter_values()
-        self.tracker_bins = {chan: unpack_tracker(model.tracker[chan])["bin"]
-                             for chan in range(NUM_CHANNELS) if model.state_valid[chan]}
         return self.words
 
     def events(self):
@@ -171,6 +170,10 @@ class Case:
             with open(os.path.join(path, "commit_refs.hex"), "w") as out:
                 for _, _, _, reference in self.commits:
                     out.write(f"{reference:064x}\n")
+
+        for name, lines in self.files.items():
+            with open(os.path.join(path, name), "w") as out:
+                out.write("\n".join(lines) + "\n")
 
         cycles = sum(gap for gap, _, _, _ in self.stimulus)
         lines = list(self.description)
@@ -210,24 +213,40 @@ def in_sync_word(sample, end):
     return end - SYNC_EARLY_LIMIT <= sample <= end + SYNC_LATE_LIMIT
 
 
+class Packet:
+    """A packet as the link controller sees it. The sample and event are those of its last sync
+    word, first is the sample of its first one."""
+
+    def __init__(self, sample, event):
+        self.sample = sample
+        self.event = event
+        self.first = sample
+        self.restarts = 0
+        self.symbols = []
+
+
 def packets(case, origin):
-    """Packets by channel, as (sync sample, sync event, symbols) in order. As on the link, a
-    SYMBOL word with index 0 that does not follow index 15 starts the packet again and the words
-    before it are dropped. Returns the dropped count too."""
+    """Packets by channel, in order. As on the link, a restart sync word replaces the packet's
+    sync word and the symbol words sent since are dropped. Returns the dropped count too."""
     found = {}
     dropped = 0
     for index, event in case.events():
         chan = event["chan"]
+        sample = origin[index][1]
         check(origin[index][0] == chan, f"{case.name}: word for channel {chan} from a sample of another")
-        if event["kind"] == "sync":
-            found.setdefault(chan, []).append((origin[index][1], event, []))
-            continue
-        check(chan in found, f"{case.name}: channel {chan} sent a symbol before its first sync")
-        symbols = found[chan][-1][2]
-        if event["index"] == 0 and symbols and symbols[-1][1]["index"] != 15:
-            dropped += len(symbols)
-            symbols.clear()
-        symbols.append((origin[index][1], event))
+        if event["kind"] == "sync" and event["restart"]:
+            check(chan in found, f"{case.name}: channel {chan} sent a restart before its first sync")
+            packet = found[chan][-1]
+            dropped += len(packet.symbols)
+            packet.sample = sample
+            packet.event = event
+            packet.restarts += 1
+            packet.symbols = []
+        elif event["kind"] == "sync":
+            found.setdefault(chan, []).append(Packet(sample, event))
+        else:
+            check(chan in found, f"{case.name}: channel {chan} sent a symbol before its first sync")
+            found[chan][-1].symbols.append((sample, event))
     return found, dropped
 
 
@@ -245,10 +264,12 @@ def check_bursts(case, channels, origin):
     for chan, channel in by_chan.items():
         channel_packets = found.get(chan, [])
         check(channel_packets, f"{case.name}: channel {chan} never synced")
-        frame, event, words = channel_packets[0]
+        packet = channel_packets[0]
+        words = packet.symbols
         end = channel.sync_sample()
-        check(in_sync_word(frame, end),
-              f"{case.name}: channel {chan} synced at sample {frame}, sync word ends at {end}")
+        check(in_sync_word(packet.first, end) and in_sync_word(packet.sample, end),
+              f"{case.name}: channel {chan} synced at samples {packet.first} and {packet.sample}, "
+              f"sync word ends at {end}")
         check(len(words) == channel.max_len,
               f"{case.name}: channel {chan} gave {len(words)} symbols, max_len {channel.max_len}")
         check([w["index"] for _, w in words] == [n & 15 for n in range(len(words))],
@@ -256,8 +277,8 @@ def check_bursts(case, channels, origin):
         first = words[0][0] - end
         check(FIRST_SYMBOL_LIMITS[0] <= first <= FIRST_SYMBOL_LIMITS[1],
               f"{case.name}: channel {chan} starts its symbols {first} samples after the sync word")
-        for later, later_event, _ in channel_packets[1:]:
-            false_syncs.append((chan, later - end, later_event["metric"]))
+        for later in channel_packets[1:]:
+            false_syncs.append((chan, later.first - end, later.event["metric"]))
         for sample, word in words:
             wanted = expected_decision(channel, sample)
             if wanted is None:
@@ -275,44 +296,59 @@ def false_sync_note(false_syncs):
     listed = ", ".join(f"channel {chan} {distance} samples after its sync word (metric {metric})"
                        for chan, distance, metric in false_syncs)
     return (f"{len(false_syncs)} false syncs on the data and silence after a packet, where the "
-            f"metric reaches the default threshold: {listed}.")
+            f"metric reaches the effective threshold: {listed}.")
 
 
 def summarize_syncs(case, channels, origin):
-    lines = ["", "Sync events, by output order. Early is the number of samples from the sync sample to "
-             "the end of the sync word. First is the number of samples from the end of the sync word "
-             "to the first symbol of its packet, and bin the bin that the tracker holds at the end of the stream.", "",
-             "chan  offset_kHz  sync_sample  early  phase  sync_bin  bin  nearest_bin  metric  first"]
-    by_chan = {c.chan: c for c in channels}
+    """Timing of each channel's packet on its own sync word, by the order of the first sync word."""
     found, dropped = packets(case, origin)
-    seen = set()
+    rows = []
+    for channel in channels:
+        end = channel.sync_sample()
+        packet = next((p for p in found.get(channel.chan, []) if in_sync_word(p.first, end)), None)
+        rows.append((packet.first if packet else math.inf, channel, packet))
+    rows.sort(key=lambda row: row[0])
+
+    lines = ["", "Packets on the channels' own sync words, in the order of their first sync word. "
+             "End is the sample nearest to the end of the access code. First sync, last sync and "
+             "first symbol are the samples of the packet's first sync word, of its last sync word "
+             "(after the restarts counted) and of its first symbol word, counted from the end of "
+             "the access code. Phase, bin and metric are those of the last sync word.", "",
+             "chan  offset_kHz  end  first_sync  restarts  last_sync  phase  bin  nearest_bin  "
+             "metric  first_symbol"]
     early = []
+    late_sync = []
     wrong_bin = []
     firsts = []
-    for index, event in case.events():
-        if event["kind"] != "sync" or event["chan"] in seen:
+    for _, channel, packet in rows:
+        end = channel.sync_sample()
+        if packet is None:
+            lines.append(f"{channel.chan:4d}  {channel.offset_hz / 1e3:10.1f}  {end:3d}  no sync")
             continue
-        seen.add(event["chan"])
-        channel = by_chan[event["chan"]]
-        distance = channel.sync_sample() - origin[index][1]
-        if distance > 4:
-            early.append(event["chan"])
-        words = found[event["chan"]][0][2]
-        first = words[0][0] - channel.sync_sample() if words else None
-        final_bin = (case.tracker_bins or {}).get(event["chan"], event["bin"])
-        firsts.append(first)
-        units_off = abs(channel.offset_hz / BIN_SPACING_HZ - (final_bin - (NUM_BINS - 1) / 2))
+        event = packet.event
+        if end - packet.first > 4:
+            early.append(channel.chan)
+        if abs(packet.sample - end) > 1:
+            late_sync.append(channel.chan)
+        first = packet.symbols[0][0] - end if packet.symbols else None
+        if first is not None:
+            firsts.append(first)
+        units_off = abs(channel.offset_hz / BIN_SPACING_HZ - (event["bin"] - (NUM_BINS - 1) / 2))
         if units_off > 0.75:
-            wrong_bin.append(event["chan"])
-        lines.append(f"{event['chan']:4d}  {channel.offset_hz / 1e3:10.1f}  {origin[index][1]:11d}  "
-                     f"{distance:5d}  {event['phase']:5d}  {event['bin']:8d}  {final_bin:3d}  "
-                     f"{channel.nearest_bin():11d}  {event['metric']:6d}  {first if first is not None else '-':>5}")
-    spread = sorted(f for f in firsts if f is not None)
-    summary = (f"{len(early)} channels sync more than one symbol before the end of the sync word "
-               f"({', '.join(map(str, early)) or 'none'}). After the peak search the first symbol "
-               f"word comes {spread[0]} to {spread[-1]} samples after the end of the sync word, and "
-               f"{dropped} words were sent before a later peak restarted their packet. "
-               f"{len(wrong_bin)} channels end up in a bin more than 30 kHz from their offset "
+            wrong_bin.append(channel.chan)
+        lines.append(f"{channel.chan:4d}  {channel.offset_hz / 1e3:10.1f}  {end:3d}  "
+                     f"{packet.first - end:10d}  {packet.restarts:8d}  {packet.sample - end:9d}  "
+                     f"{event['phase']:5d}  {event['bin']:3d}  "
+                     f"{channel.nearest_bin():11d}  {event['metric']:6d}  "
+                     f"{first if first is not None else '-':>12}")
+    spread = sorted(firsts)
+    summary = (f"{len(early)} channels send their first sync word more than one symbol before the "
+               f"end of the access code ({', '.join(map(str, early)) or 'none'}). "
+               f"{len(late_sync)} channels have their last sync word more than one sample from it "
+               f"({', '.join(map(str, late_sync)) or 'none'}). The first symbol word comes "
+               f"{spread[0]} to {spread[-1]} samples after the end of the access code, and "
+               f"{dropped} symbol words were sent before a restart and are dropped. "
+               f"{len(wrong_bin)} channels sync in a bin more than 30 kHz from their offset "
                f"({', '.join(map(str, wrong_bin)) or 'none'}).")
     return [summary] + lines
 
@@ -394,26 +430,152 @@ def case_order2():
     return case
 
 
+class LevelChannel(Channel):
+    """A strong packet with a sync word of another channel, a gap, and then a weak packet with
+    the channel's own sync word. The two come from different transmitters, each with its own
+    carrier offset and phase."""
+
+    def __init__(self, chan, rng, nrng, offset_hz, strong_payload, gap_symbols, weak_payload,
+                 tail_symbols, max_len):
+        self.chan = chan
+        self.strong = Burst(random_bits(rng, 4), rng.getrandbits(64), random_bits(rng, strong_payload))
+        self.sync_word = rng.getrandbits(64)
+        self.burst = Burst(random_bits(rng, 4), self.sync_word, random_bits(rng, weak_payload))
+        self.modulation = 0
+        self.payload_bits = self.burst.bits[self.burst.sync_end:]
+        self.psk_symbols = []
+        self.weak_start = math.ceil(self.strong.length()) + gap_symbols
+        self.strong_offset_hz = rng.uniform(-100.0e3, 100.0e3)
+        self.offset_hz = offset_hz
+        self.lead = rng.randrange(4)
+        self.jitter = rng.uniform(-0.1, 0.1)
+        self.dc = (rng.uniform(-DC_LIMIT, DC_LIMIT), rng.uniform(-DC_LIMIT, DC_LIMIT))
+        strong_phase = rng.uniform(0.0, 2.0 * math.pi)
+        weak_phase = rng.uniform(0.0, 2.0 * math.pi)
+        self.max_len = max_len
+        self.reference = reference_word(self.sync_word, DEFAULT_THRESHOLD, max_len)
+
+        num_samples = 4 * (self.weak_start + self.burst.sync_end + tail_symbols)
+        times = sample_times(num_samples, self.lead, self.jitter)
+        phases = []
+        for t in times:
+            if t < self.weak_start:
+                phases.append(self.strong.phase(t) + strong_phase
+                              + 2.0 * math.pi * self.strong_offset_hz / SYMBOL_RATE_HZ * t)
+            else:
+                phases.append(self.burst.phase(t - self.weak_start) + weak_phase
+                              + 2.0 * math.pi * offset_hz / SYMBOL_RATE_HZ * t)
+        gates = [(0.0, self.strong.length(), STRONG_AMPLITUDE),
+                 (self.weak_start, self.weak_start + self.burst.length(), WEAK_AMPLITUDE)]
+        self.samples = to_port(np.array(phases), times, nrng, dc=self.dc, noise=NOISE, gates=gates)
+
+    def sync_sample(self):
+        return 4 * (self.weak_start + self.burst.sync_end) + self.lead
+
+    def strong_end(self):
+        return math.ceil(4 * self.strong.length()) + self.lead
+
+
+def stimulus_index(origin):
+    return {entry: index for index, entry in enumerate(origin)}
+
+
 def case_offsets():
     rng = random.Random(0x5E51A003)
     nrng = np.random.default_rng(3)
-    num_symbols = 84
-    channels = []
-    for position, units in enumerate(range(-5, 6)):
-        chan = 7 * position + 3
-        channels.append(random_burst_channel(chan, rng, nrng, (0, 0), (4, 4), 4, num_symbols,
-                                             offset_hz=units * 20.0e3))
-    stimulus, origin = frames(channels, [3])
 
-    case = Case("offsets", "Eleven channels (3, 10 to 73) with carrier offsets m x 20 kHz, m = -5 to 5: "
-                "every bin centre and every bin edge for NUM_BINS = 5. Gap 3, 33 cycles a frame. "
-                "Each channel sends 4 random symbols, its sync word and a 4-symbol payload (max_len 4).")
+    # A false sync on the strong packet under a plain absolute threshold comes at the first
+    # sample with a full window, near symbol 63. With max_len 160 that packet would still be
+    # tracking at the end of the weak access code, near symbol 205, so the weak packet is lost.
+    strong_payload = 64
+    gap_symbols = 4
+    tail_symbols = 10
+    level_max_len = 160
+    level_channels = []
+    for position, units in enumerate((-5, -3, -1, 1, 3, 5)):
+        level_channels.append(LevelChannel(14 * position + 1, rng, nrng, units * 20.0e3, strong_payload,
+                                           gap_symbols, 12, tail_symbols, level_max_len))
+    num_symbols = len(level_channels[0].samples) // 4
+
+    clean_channels = []
+    for position, units in enumerate(range(-5, 6)):
+        for chan, amplitude in ((7 * position + 3, STRONG_AMPLITUDE), (7 * position + 5, WEAK_AMPLITUDE)):
+            clean_channels.append(random_burst_channel(chan, rng, nrng, (0, 0), (4, 4), 4, num_symbols,
+                                                       offset_hz=units * 20.0e3, amplitude=amplitude))
+    channels = clean_channels + level_channels
+    stimulus, origin = frames(channels, [2])
+
+    case = Case("offsets", f"{len(channels)} channels, gap 2, {2 * len(channels)} cycles a frame. "
+                "Clean packets at every bin centre and bin edge for NUM_BINS = 5 (carrier offsets "
+                f"m x 20 kHz, m = -5 to 5), at two levels: port amplitude {STRONG_AMPLITUDE:.0f} on "
+                f"channels 3, 10 to 73 and {WEAK_AMPLITUDE:.0f} on channels 5, 12 to 75. Each sends 4 "
+                "random symbols, its sync word and a 4-symbol payload (max_len 4), then silence. "
+                f"Channels {', '.join(str(c.chan) for c in level_channels)} first receive a strong "
+                f"packet (amplitude {STRONG_AMPLITUDE:.0f}, random offset within 100 kHz, 4 random "
+                f"symbols, the sync word of no enabled channel and {strong_payload} random symbols), "
+                f"then {gap_symbols} symbols of silence and a weak packet (amplitude "
+                f"{WEAK_AMPLITUDE:.0f}, offsets at the bin edges -100, -60, -20, 20, 60 and 100 kHz) "
+                f"with their own sync word (max_len {level_max_len}). The stream ends {tail_symbols} "
+                "symbols after the weak access code. Noise sigma 4 and DC up to 40 throughout.")
     case.config = config_lines(channels)
     case.stimulus = stimulus
     case.run_model()
-    _, _, _, false_syncs = check_bursts(case, channels, origin)
-    case.note(f"Every channel syncs on its sync word, in the bin listed below. At an edge either "
-              f"neighbouring bin is correct. {false_sync_note(false_syncs)}")
+
+    _, _, _, false_syncs = check_bursts(case, clean_channels, origin)
+    case.note(f"Every clean packet syncs on its sync word, in the bin listed below. At an edge "
+              f"either neighbouring bin is correct. {false_sync_note(false_syncs)}")
+
+    found, _ = packets(case, origin)
+    timed = []
+    mistimed = []
+    strong_syncs = []
+    for channel in level_channels:
+        end = channel.sync_sample()
+        for packet in found.get(channel.chan, []):
+            if packet.first < channel.strong_end():
+                strong_syncs.append(f"channel {channel.chan} at sample {packet.first} "
+                                    f"(metric {packet.event['metric']})")
+            elif abs(packet.sample - end) <= 1:
+                timed.append(channel.chan)
+            elif packet.first < end:
+                window = ("with the tail of the strong packet still in the window, "
+                          if packet.first - 4 * 64 < channel.strong_end() else "")
+                mistimed.append(f"channel {channel.chan} syncs {end - packet.first} samples before "
+                                f"the end of the weak access code, {window}and its last sync word "
+                                f"is {end - packet.sample} samples before it")
+    case.note(f"Weak packets with their last sync word within one sample of the end of the access "
+              f"code: {len(timed)} of {len(level_channels)}. "
+              + (f"Mistimed: {'; '.join(mistimed)}. " if mistimed else "")
+              + f"False syncs inside a strong packet: {', '.join(strong_syncs) or 'none'}.")
+
+    # the same stream with the floor alone must lose every weak packet
+    model = Demodulator(NUM_BINS, macro_seed=7)
+    for chan, (enable, _) in enumerate(case.config):
+        if enable:
+            channel = next(c for c in channels if c.chan == chan)
+            model.commit(chan, 1, reference_word(channel.sync_word, DEFAULT_THRESHOLD, channel.max_len,
+                                                 ratio=0))
+    old = Case("offsets", "")
+    old.words = model.run(stimulus)
+    old_found, _ = packets(old, origin)
+    for channel in level_channels:
+        first = old_found[channel.chan][0]
+        check(first.first < channel.strong_end() and first.symbols[-1][0] >= channel.sync_sample(),
+              f"offsets: with the floor alone channel {channel.chan} does not track the strong "
+              f"packet through the weak access code")
+        check(not any(in_sync_word(p.first, channel.sync_sample()) for p in old_found[channel.chan]),
+              f"offsets: with the floor alone channel {channel.chan} still finds its weak packet")
+    case.note(f"With the ratio set to 0 and the floor of {DEFAULT_THRESHOLD} as an absolute "
+              "threshold, each strong packet syncs at the first sample with a full window, and the "
+              "channel still tracks it when the weak access code ends, so every weak packet is lost.")
+
+    index_of = stimulus_index(origin)
+    timed = sorted((index_of[(channel.chan, channel.sync_sample())], channel.chan) for channel in channels)
+    case.files["packets.hex"] = [f"{chan << 24 | index:08x}" for index, chan in timed]
+    case.note("packets.hex lists, for every clean packet and every weak packet, the channel in bits "
+              "[31:24] and in bits [23:0] the stimulus line (from 0) of the channel sample nearest "
+              "to the end of the access code, in stimulus order. The last sync word before the "
+              "packet's first symbol word must be within one channel sample of it.")
     case.description += summarize_syncs(case, channels, origin)
     return case
 
@@ -577,30 +739,33 @@ def case_commit():
 
     syncs = {}
     for index, event in case.events():
-        if event["kind"] == "sync":
+        if event["kind"] == "sync" and not event["restart"]:
             syncs.setdefault(event["chan"], []).append(origin[index][1])
     a_end = channel_0.lead + 4 * 72
     a_again_end = channel_0.lead + 4 * a_again_symbol
     b_end = channel_0.sync_sample()
-    check(len(syncs.get(0, [])) == 2, f"commit: channel 0 synced at {syncs.get(0)}")
-    check(in_sync_word(syncs[0][0], a_end), f"commit: first sync of channel 0 at {syncs[0][0]}, A ends at {a_end}")
-    check(in_sync_word(syncs[0][1], b_end), f"commit: second sync of channel 0 at {syncs[0][1]}, B ends at {b_end}")
-    check(not any(in_sync_word(sample, a_again_end) for sample in syncs[0]),
-          "commit: channel 0 synced on word A after the commit")
     c_end = channel_1.lead + 4 * 72
     c_again_end = channel_1.sync_sample()
-    check(len(syncs.get(1, [])) == 2, f"commit: channel 1 synced at {syncs.get(1)}")
-    check(in_sync_word(syncs[1][0], c_end) and in_sync_word(syncs[1][1], c_again_end),
-          f"commit: channel 1 synced at {syncs[1]}, C ends at {c_end} and {c_again_end}")
-    for channel in (channel_2, channel_3):
-        found = syncs.get(channel.chan, [])
-        check(len(found) == 1 and in_sync_word(found[0], channel.sync_sample()),
-              f"commit: channel {channel.chan} synced at {found}")
+    wanted = {0: [a_end, b_end], 1: [c_end, c_again_end],
+              2: [channel_2.sync_sample()], 3: [channel_3.sync_sample()]}
+
+    # false syncs on data or silence are allowed, but not near a sync word
+    false_syncs = []
+    for chan, ends in wanted.items():
+        found = syncs.get(chan, [])
+        for end in ends:
+            check(sum(1 for sample in found if in_sync_word(sample, end)) == 1,
+                  f"commit: channel {chan} synced at {found}, its sync words end at {ends}")
+        false_syncs += [f"channel {chan} at sample {sample}" for sample in found
+                        if not any(in_sync_word(sample, end) for end in ends)]
+    check(not any(in_sync_word(sample, a_again_end) for sample in syncs[0]),
+          "commit: channel 0 synced on word A after the commit")
     check(case.counts[1:4] == [0, 0, 0], "commit: the stream must stay legal around the commits")
 
     case.note(f"Commits before stimulus lines {', '.join(str(c[0]) for c in case.commits)}. Channel 0 "
               f"syncs at its samples {syncs[0]} (A ends near {a_end}, A again near {a_again_end}, "
-              f"B near {b_end}). Channel 1 syncs at {syncs[1]}.")
+              f"B near {b_end}). Channel 1 syncs at {syncs[1]}. Other syncs, away from every sync word: "
+              f"{', '.join(false_syncs) or 'none'}.")
     case.note("Timestamps in expected.hex count the stimulus gaps only. The pause for each commit "
               "adds to the real distance, so timestamp differences across a commit are larger on "
               "the testbench than in the file.")
@@ -649,8 +814,8 @@ def case_kill():
         first_end = channel.lead + 4 * (channel.burst.sync_end - (rounds - 1) * round_symbols)
         check(len(found.get(channel.chan, [])) == 1,
               f"kill: channel {channel.chan} synced {len(found.get(channel.chan, []))} times")
-        check(in_sync_word(found[channel.chan][0][0], first_end),
-              f"kill: channel {channel.chan} synced at sample {found[channel.chan][0][0]}, first sync word ends at {first_end}")
+        check(in_sync_word(found[channel.chan][0].first, first_end),
+              f"kill: channel {channel.chan} synced at sample {found[channel.chan][0].first}, first sync word ends at {first_end}")
 
     # a commit in the middle of each payload restarts the channel, which syncs again on the next word
     commits = []
@@ -666,7 +831,7 @@ def case_kill():
     resyncs = {}
     for index, word in model.run(stimulus, commits):
         event = decode_word(word)
-        if event["kind"] == "sync":
+        if event["kind"] == "sync" and not event["restart"]:
             resyncs[event["chan"]] = resyncs.get(event["chan"], 0) + 1
     for channel in channels:
         check(resyncs.get(channel.chan) == rounds,

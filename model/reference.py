@@ -1,12 +1,15 @@
-"""Reference word for a channel: sync-word phase path, threshold, packet length and modulation."""
+"""Reference word for a channel: sync-word phase path, floor and ratio, packet length and modulation."""
 
 import math
 
 MODULATION_INDEX = 0.32
 GAUSSIAN_BT = 0.5
 
-# From sweep.py: the lowest nominal metric within the covered offsets, less the drop from test noise and DC
-DEFAULT_THRESHOLD = 977
+# From sweep.py: the lowest clean 32 x metric / isqrt(E2) within the covered offsets, less the drop from test noise and DC
+DEFAULT_RATIO = 198
+
+# From sweep.py: the floor, twice the highest metric of noise alone at the test noise
+DEFAULT_THRESHOLD = 102
 
 
 def _gaussian_ramp(x, sigma):
@@ -52,20 +55,25 @@ def sync_phase_indices(sync_word):
     return [grid[63 - k] for k in range(64)]
 
 
-def pack_reference(phases, threshold, max_len, modulation, reserved=0):
+def pack_reference(phases, threshold, max_len, modulation, ratio=0, reserved=0):
     if len(phases) != 64 or any(not 0 <= p < 8 for p in phases):
         raise ValueError("need 64 phase indices in 0..7")
     if not 0 <= threshold < 1 << 16 or not 0 <= max_len < 1 << 12 or modulation not in (0, 1):
         raise ValueError("field out of range")
+    if not 0 <= ratio < 1 << 10:
+        raise ValueError("ratio out of range")
     word = 0
     for k, p in enumerate(phases):
         word |= p << (3 * k)
     word |= threshold << 192
     word |= max_len << 208
     word |= modulation << 220
-    word |= (reserved & ((1 << 35) - 1)) << 221
+    word |= ratio << 221
+    word |= (reserved & ((1 << 25) - 1)) << 231
     return word
 
 
-def reference_word(sync_word, threshold, max_len, modulation=0):
-    return pack_reference(sync_phase_indices(sync_word), threshold, max_len, modulation)
+def reference_word(sync_word, threshold, max_len, modulation=0, ratio=None):
+    if ratio is None:
+        ratio = DEFAULT_RATIO
+    return pack_reference(sync_phase_indices(sync_word), threshold, max_len, modulation, ratio)

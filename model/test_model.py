@@ -12,19 +12,20 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import demod_model as dm  # noqa: E402
-from reference import (DEFAULT_THRESHOLD, pack_reference, reference_word,  # noqa: E402
-                       sync_phase_indices)
+from reference import (DEFAULT_RATIO, DEFAULT_THRESHOLD, pack_reference,  # noqa: E402
+                       reference_word, sync_phase_indices)
 from waveform import Burst, port_samples  # noqa: E402
 
 
-def burst_stream(chan, offset_hz, seed, payload=12, tail=4, gap=160):
+def burst_stream(chan, offset_hz, seed, payload=12, tail=4, gap=160, amplitude=200.0):
     rng = random.Random(seed)
     sync_word = rng.getrandbits(64)
     prefix = [rng.getrandbits(1) for _ in range(4)]
     bits = [rng.getrandbits(1) for _ in range(payload)]
     burst = Burst(prefix, sync_word, bits)
     samples = port_samples(burst, (burst.gfsk_end + tail) * 4, np.random.default_rng(seed),
-                           offset_hz=offset_hz, noise=2.0, carrier_phase=rng.uniform(0, 6.28))
+                           offset_hz=offset_hz, noise=2.0, carrier_phase=rng.uniform(0, 6.28),
+                           amplitude=amplitude)
     stimulus = [(gap, chan, i, q) for i, q in samples]
     return sync_word, burst, stimulus
 
@@ -88,10 +89,79 @@ def test_bin_offsets():
 
 def test_reference_fields():
     phases = [k % 8 for k in range(64)]
-    word = pack_reference(phases, 1234, 4095, 1)
+    word = pack_reference(phases, 1234, 4095, 1, ratio=1023, reserved=(1 << 25) - 1)
     fields = dm.unpack_reference(word)
     assert fields["phases"] == phases
-    assert (fields["threshold"], fields["max_len"], fields["modulation"]) == (1234, 4095, 1)
+    assert (fields["threshold"], fields["max_len"], fields["modulation"], fields["ratio"]) == (1234, 4095, 1, 1023)
+    assert word >> 221 == (1 << 35) - 1
+    assert dm.unpack_reference(pack_reference(phases, 0, 0, 0, ratio=5))["ratio"] == 5
+    assert dm.unpack_reference(reference_word(7, 100, 10))["ratio"] == DEFAULT_RATIO
+    with pytest.raises(ValueError):
+        pack_reference(phases, 0, 0, 0, ratio=1024)
+
+
+# Window energy and effective threshold
+
+def iq_symbol(i, q):
+    return (q & 0x3F) << 6 | (i & 0x3F)
+
+
+def test_window_energy():
+    assert dm.window_energy([0] * 64) == 0
+    assert dm.window_energy([iq_symbol(-32, -32)] * 64) == 64 * 48 * 48 == 147456
+    assert dm.window_energy([iq_symbol(31, -32)] * 64) == 64 * (32 + 15) ** 2
+    window = [iq_symbol(10, -4), iq_symbol(-3, 7), iq_symbol(0, -1), iq_symbol(-5, -5)] + [0] * 60
+    assert dm.window_energy(window) == 12 ** 2 + 8 ** 2 + 1 + 7 ** 2 == 258
+
+
+def test_signal_level():
+    # ratio 32 gives isqrt(E2) itself, rounded down
+    assert [dm.signal_level(32, e) for e in (0, 1, 3, 4, 255, 256, 288, 289)] == [0, 1, 1, 2, 15, 16, 16, 17]
+    # ceil(ratio * isqrt(E2) / 32)
+    assert dm.signal_level(33, 256) == 17
+    assert dm.signal_level(198, 258) == 99
+    assert dm.signal_level(199, 258) == 100
+    assert dm.signal_level(1023, 147456) == 12276
+    assert dm.signal_level(0, 147456) == 0
+
+
+def test_effective_threshold():
+    assert dm.effective_threshold(100, 198, 9072) == 588
+    assert dm.effective_threshold(600, 198, 9072) == 600
+    assert dm.effective_threshold(100, 1, 1) == 100
+    assert dm.effective_threshold(0, 1, 1) == 1
+    assert dm.effective_threshold(0, 1023, 147456) == 12276
+    # ratio 0 is the absolute threshold, and a window of zeros leaves only the floor
+    assert dm.effective_threshold(977, 0, 147456) == 977
+    assert dm.effective_threshold(102, 1023, 0) == 102
+
+
+def matched_window(count, amplitude=31):
+    """The first count positions hold symbols in phase with the bin-2 reference, the rest zero."""
+    phases = dm.unpack_reference(reference_word(0x0F1E_2D3C_4B5A_6978, 0, 1))["phases"]
+    window = [0] * 64
+    for k in range(count):
+        angle = math.pi / 4 * phases[k]
+        window[k] = iq_symbol(round(amplitude * math.cos(angle)), round(amplitude * math.sin(angle)))
+    correlator = dm.Correlator(5)
+    metric = correlator.metrics(window, correlator.bin_references(phases))[2]
+    return metric, window
+
+
+def test_few_strong_symbols_stay_under_the_level():
+    # A few full-scale symbols in phase with the reference, and silence in the rest of the
+    # window. Against a plain sum of magnitudes they would reach the ratio, against the root of
+    # the summed squares they do not.
+    metric, window = matched_window(4)
+    magnitudes = sum(dm.magnitude(*dm.symbol_iq(s)) for s in window)
+    assert metric > DEFAULT_THRESHOLD
+    assert 256 * metric >= DEFAULT_RATIO * magnitudes
+    assert metric < dm.effective_threshold(DEFAULT_THRESHOLD, DEFAULT_RATIO, dm.window_energy(window))
+
+    # the same symbols over the whole window reach it at a weak and a full-scale level
+    for amplitude in (6, 31):
+        metric, window = matched_window(64, amplitude)
+        assert metric >= dm.effective_threshold(0, DEFAULT_RATIO, dm.window_energy(window))
 
 
 # Tracker slicer
@@ -106,23 +176,29 @@ def test_psk_decision_sectors():
 # Whole block
 
 def packet_symbols(events, sync_index):
-    """SYMBOL words of the packet after a sync, from the last word with index 0 on."""
+    """SYMBOL words of the packet after a sync, from its last restart sync word on."""
     packet = []
     for index, event in events:
         if index <= sync_index:
             continue
-        if event["kind"] == "sync":
+        if event["kind"] == "sync" and not event["restart"]:
             break
-        if event["index"] == 0 and packet and packet[-1][1]["index"] != 15:
+        if event["kind"] == "sync":
             packet = []
-        packet.append((index, event))
+        else:
+            packet.append((index, event))
     return packet
 
 
-def run_single(chan, offset_hz, seed, num_bins=5, macro_seed=1, threshold=DEFAULT_THRESHOLD):
-    sync_word, burst, stimulus = burst_stream(chan, offset_hz, seed)
+def last_sync_before(events, index):
+    return max(n for n, event in events if event["kind"] == "sync" and n < index)
+
+
+def run_single(chan, offset_hz, seed, num_bins=5, macro_seed=1, threshold=DEFAULT_THRESHOLD,
+               ratio=None, amplitude=200.0):
+    sync_word, burst, stimulus = burst_stream(chan, offset_hz, seed, amplitude=amplitude)
     model = dm.Demodulator(num_bins, macro_seed=macro_seed)
-    model.commit(chan, 1, reference_word(sync_word, threshold, 12))
+    model.commit(chan, 1, reference_word(sync_word, threshold, 12, ratio=ratio))
     return model, burst, model.run(stimulus)
 
 
@@ -130,17 +206,18 @@ def run_single(chan, offset_hz, seed, num_bins=5, macro_seed=1, threshold=DEFAUL
 def test_clean_burst_syncs_in_its_bin(offset_hz, wanted_bin):
     model, burst, words = run_single(17, offset_hz, seed=int(offset_hz) & 0xFFFF)
     events = [(index, dm.decode_word(word)) for index, word in words]
-    syncs = [(index, e) for index, e in events if e["kind"] == "sync"]
+    syncs = [(index, e) for index, e in events if e["kind"] == "sync" and not e["restart"]]
 
-    # later syncs on sidelobes are possible once the tracker has let go, so check the first
+    # later syncs on the packet's tail are possible once the tracker has let go, so check the first
     index, sync = syncs[0]
     end = burst.sync_end * 4
     assert end - 8 <= index <= end
-    assert sync["chan"] == 17 and sync["bin"] == wanted_bin
-    assert sync["phase"] == index % 4
+    assert sync["chan"] == 17 and sync["phase"] == index % 4
     assert sync["metric"] >= DEFAULT_THRESHOLD
 
     packet = packet_symbols(events, index)
+    last = dict(events)[last_sync_before(events, packet[0][0])]
+    assert last["bin"] == wanted_bin
     assert [e["index"] for _, e in packet] == [n & 15 for n in range(12)]
     assert all(e["chan"] == 17 and e["modulation"] == 0 for _, e in packet)
     assert end + 2 <= packet[0][0] <= end + 5
@@ -171,7 +248,8 @@ def test_commit_restarts_channel():
     model.commit(3, 1, reference)
     restart = burst.sync_end * 4 + 12
     words = model.run(stimulus, commits=[(restart, 3, 1, reference)])
-    assert sum(1 for _, w in words if w >> 46 == dm.WORD_SYNC) == 1
+    events = [dm.decode_word(w) for _, w in words]
+    assert sum(1 for e in events if e["kind"] == "sync" and not e["restart"]) == 1
     assert all(index < restart for index, _ in words)
 
 
@@ -264,6 +342,7 @@ def test_early_sync_starts_symbols_after_the_sync_word():
         packet = packet_symbols(events, sync_index)
         assert len(packet) == 12
         assert end + 2 <= packet[0][0] <= end + 5, (seed, sync_index - end, packet[0][0] - end)
+        assert abs(last_sync_before(events, packet[0][0]) - end) <= 1
         assert [e["decision"] for _, e in packet] == burst.bits[burst.sync_end:burst.sync_end + 12]
     assert early >= 6
 
@@ -279,9 +358,9 @@ class ScriptedMetrics:
         return best_bin, metric, None
 
 
-def searching_channel(pairs, threshold=1000, max_len=40):
+def searching_channel(pairs, threshold=1000, max_len=40, ratio=0):
     model = dm.Demodulator(5)
-    model.commit(6, 1, reference_word(0x1234_5678_9ABC_DEF0, threshold, max_len))
+    model.commit(6, 1, reference_word(0x1234_5678_9ABC_DEF0, threshold, max_len, ratio=ratio))
     model.state_valid[6] = True
     model.tracker[6] = dm.pack_tracker(0, 256, 0, 0, 0, 0)
     model.carrier[6] = dm.pack_carrier(0, 100, 0, 0, 1)
@@ -300,33 +379,83 @@ def run_samples(model, count):
 
 def test_peak_search_moves_to_a_later_peak():
     # sync at phase 1 in bin 1, a better peak at phase 3 in bin 3, a lower one after it
-    pairs = [(1, 1000), (1, 990), (3, 1200), (2, 1200)] + [(2, 1150)] * 9 + [(4, 4000)] * 4
-    results = run_samples(searching_channel(pairs), 17)
+    pairs = [(1, 1000), (1, 990), (3, 1200), (2, 1200)] + [(2, 1150)] * 12 + [(4, 4000)] * 4
+    model = searching_channel(pairs)
+    results = run_samples(model, 20)
 
     word, state, carrier = results[0]
-    assert dm.decode_word(word)["kind"] == "sync"
-    assert (state["track"], state["p0"], state["search"], state["peak"]) == (1, 1, 12, 1000)
+    assert dm.decode_word(word)["kind"] == "sync" and dm.decode_word(word)["restart"] == 0
+    assert (state["track"], state["p0"], state["search"], state["peak"]) == (1, 1, 15, 1000)
     assert carrier["nco_freq"] == 100 - 2 * 328 and carrier["dc_hold"] == 1
 
     # phase 2 is worse: nothing, and no early-late update
     word, state, carrier = results[1]
-    assert word is None and state["el"] == 0 and state["search"] == 11
+    assert word is None and state["el"] == 0 and state["search"] == 14
 
-    # phase 3 is better: timing, bin and carrier move to it, no word
+    # phase 3 is better: timing, bin and carrier move to it, with a restart sync word
     word, state, carrier = results[2]
-    assert word is None
-    assert (state["p0"], state["index"], state["bin"], state["peak"], state["search"]) == (3, 0, 3, 1200, 10)
+    assert word == dm.sync_word(6, 3, 3, 1200, 120, restart=1)
+    assert (word >> 16) & 0x1F == 0b10000
+    assert dm.decode_word(word)["restart"] == 1
+    assert (state["p0"], state["index"], state["bin"], state["peak"], state["search"]) == (3, 0, 3, 1200, 13)
     assert carrier["nco_freq"] == 100 - 2 * 328 + 4 * 328
 
     # an equal or lower metric leaves the peak, so symbols follow at phase 3
-    symbols = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results) if w is not None][1:]
-    assert [n for n, _ in symbols] == [6, 10, 14]
-    assert [e["index"] for _, e in symbols] == [0, 1, 2]
+    symbols = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results)
+               if w is not None and w >> 46 == dm.WORD_SYMBOL]
+    assert [n for n, _ in symbols] == [6, 10, 14, 18]
+    assert [e["index"] for _, e in symbols] == [0, 1, 2, 3]
     assert all(e["phase"] == 3 for _, e in symbols)
-    assert results[12][1]["search"] == 0 and results[12][1]["peak"] == 1200
+    assert results[15][1]["search"] == 0 and results[15][1]["peak"] == 1200
 
     # once the search has ended, a higher metric changes nothing
-    assert results[16][1]["bin"] == 3 and results[16][1]["p0"] == 3
+    assert results[19][1]["bin"] == 3 and results[19][1]["p0"] == 3
+    assert all(w is None or w >> 46 == dm.WORD_SYMBOL for w, _, _ in results[3:])
+    assert model.counters["SYNC_EVENTS"] == 1
+
+
+def test_every_higher_peak_sends_a_restart():
+    pairs = [(2, 1000), (2, 1100), (1, 1100), (0, 1300), (4, 1250)] + [(0, 900)] * 8
+    model = searching_channel(pairs)
+    results = run_samples(model, 13)
+    syncs = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results)
+             if w is not None and w >> 46 == dm.WORD_SYNC]
+    assert [(n, e["restart"], e["metric"], e["bin"], e["phase"]) for n, e in syncs] == [
+        (0, 0, 1000, 2, 1), (1, 1, 1100, 2, 2), (3, 1, 1300, 0, 0)]
+    assert model.counters["SYNC_EVENTS"] == 1
+
+
+def window_channel(symbol, threshold, ratio, metric):
+    """A searching channel whose stored window holds one symbol, fed a zero sample."""
+    model = searching_channel([(2, metric)], threshold=threshold, ratio=ratio)
+    for phase in range(4):
+        model.history[6 * 4 + phase] = [symbol] * 64
+    model.trace = []
+    word = model.sample(40, 40, 6, 0, 0)
+    return word, model.trace[0]
+
+
+@pytest.mark.parametrize("metric, syncs", [(594, True), (593, False)])
+def test_sync_needs_the_signal_level(metric, syncs):
+    # 63 stored symbols of magnitude 12 and a zero new symbol: E2 = 9072, isqrt 95,
+    # level ceil(200 x 95 / 32) = 594
+    word, entry = window_channel(iq_symbol(10, -4), 100, 200, metric)
+    assert (entry["energy"], entry["threshold"]) == (9072, 594)
+    assert (word is not None) == syncs
+
+
+@pytest.mark.parametrize("metric, syncs", [(102, True), (101, False)])
+def test_window_of_zeros_needs_the_floor(metric, syncs):
+    word, entry = window_channel(0, 102, 1023, metric)
+    assert (entry["energy"], entry["threshold"]) == (0, 102)
+    assert (word is not None) == syncs
+
+
+def test_ratio_zero_is_the_absolute_threshold():
+    word, entry = window_channel(iq_symbol(-32, -32), 977, 0, 977)
+    assert entry["threshold"] == 977 and word is not None
+    word, entry = window_channel(iq_symbol(-32, -32), 977, 0, 976)
+    assert word is None
 
 
 def test_peak_search_symbol_on_the_sync_phase():
@@ -348,11 +477,60 @@ def test_packet_end_during_peak_search_releases_dc():
 
 
 def test_symbol_index_wraps_in_four_bits():
-    pairs = [(2, 1000)] + [(2, 0)] * 12
+    pairs = [(2, 1000)] + [(2, 0)] * 15
     model = searching_channel(pairs, max_len=0)
     results = run_samples(model, 81)
     indices = [dm.decode_word(w)["index"] for w, _, _ in results[1:] if w is not None]
     assert indices == [n & 15 for n in range(20)]
+
+
+# Signal level
+
+@pytest.mark.parametrize("seed, offset_hz", [(31, 0.0), (32, -60.0e3), (33, 100.0e3)])
+def test_ratio_does_not_depend_on_level(seed, offset_hz):
+    found = {}
+    for amplitude in (58.0, 233.0):
+        sync_word, burst, stimulus = burst_stream(12, offset_hz, seed, amplitude=amplitude)
+        model = dm.Demodulator(5)
+        model.commit(12, 1, reference_word(sync_word, 0xFFFF, 12))
+        model.trace = []
+        model.run(stimulus)
+        end = burst.sync_end * 4
+        near = model.trace[end - 3:end + 2]
+        found[amplitude] = max(32 * e["metric"] / math.isqrt(e["energy"]) for e in near)
+        assert max(e["metric"] for e in near) > 3 * DEFAULT_THRESHOLD
+    assert abs(found[58.0] / found[233.0] - 1) < 0.08
+    assert min(found.values()) >= DEFAULT_RATIO
+
+
+def test_weak_and_strong_packets_sync_at_the_defaults():
+    for amplitude in (58.0, 233.0):
+        model, burst, words = run_single(9, -20.0e3, seed=77, amplitude=amplitude)
+        events = [(index, dm.decode_word(word)) for index, word in words]
+        first = next(index for index, e in events if e["kind"] == "sync")
+        end = burst.sync_end * 4
+        packet = packet_symbols(events, first)
+        assert len(packet) == 12
+        assert abs(last_sync_before(events, packet[0][0]) - end) <= 1
+
+
+def test_strong_random_data_stays_under_the_ratio():
+    rng = random.Random(5)
+    bits = [rng.getrandbits(1) for _ in range(200)]
+    burst = Burst(bits[:-64], rng.getrandbits(64))
+    samples = port_samples(burst, 4 * 190, np.random.default_rng(5), offset_hz=30.0e3,
+                           amplitude=233.0, noise=4.0)
+    model = dm.Demodulator(5)
+    model.commit(4, 1, reference_word(rng.getrandbits(64), 0xFFFF, 12))
+    model.trace = []
+    model.run([(160, 4, i, q) for i, q in samples])
+    entries = [e for e in model.trace if e["metric"] is not None]
+    assert len(entries) > 400
+    # the floor alone, low enough for a weak packet, is reached on every sample
+    assert all(e["metric"] >= DEFAULT_THRESHOLD for e in entries)
+    reached = sum(1 for e in entries
+                  if e["metric"] >= dm.effective_threshold(DEFAULT_THRESHOLD, DEFAULT_RATIO, e["energy"]))
+    assert reached <= len(entries) // 100
 
 
 # DC hold while tracking

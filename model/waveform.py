@@ -51,7 +51,8 @@ def port_samples(burst, num_samples, rng, lead=0, jitter=0.0, offset_hz=0.0, dc=
     """Samples n = 0 .. num_samples - 1 of one channel, taken at t = (n - lead) / 4 + jitter.
 
     The transmitter is on only inside the gates, (start, end) in symbols, by default the whole
-    burst. Outside them the port sees DC and noise alone.
+    burst. Outside them the port sees DC and noise alone. A gate (start, end, amplitude) sets its
+    own amplitude.
     """
     if gates is None:
         gates = [(0.0, burst.length())]
@@ -72,8 +73,9 @@ def to_port(phases, times, rng, offset_hz=0.0, dc=(0.0, 0.0), amplitude=200.0, n
     if gates is None:
         gates = [(times[0], times[-1] + 1.0)]
     envelope = np.zeros(num_samples)
-    for start, end in gates:
-        envelope[(times >= start) & (times < end)] = amplitude
+    for gate in gates:
+        start, end = gate[:2]
+        envelope[(times >= start) & (times < end)] = gate[2] if len(gate) > 2 else amplitude
     i = envelope * np.cos(phases) + dc[0]
     q = envelope * np.sin(phases) + dc[1]
     if noise > 0.0:
