@@ -1,6 +1,7 @@
-// Products and partial pair sums of one history slice for every correlator engine, kept in carry-save form
+// Products and partial pair sums of one history slice for every correlator engine, and the slice's share
+// of the window energy, all kept in carry-save form
 module demod_corr_slice #(
-  parameter int NUM_BINS = 5,
+  parameter int NUM_BINS = 4,
   parameter int ENGINES  = 3,
   parameter int FIRST    = 0,
   parameter int LAST     = 20
@@ -13,12 +14,16 @@ module demod_corr_slice #(
   input  logic [12*(LAST-FIRST+1)-1:0]       symbols,
   input  logic [3*(LAST-FIRST+1)-1:0]        phases,
   output logic [ENGINES-1:0][1:0][1:0][11:0] partial_sum,
-  output logic [ENGINES-1:0][1:0][1:0][11:1] partial_carry
+  output logic [ENGINES-1:0][1:0][1:0][11:1] partial_carry,
+  output logic [1:0][13:0]                   partial_energy_sum,
+  output logic [1:0][13:1]                   partial_energy_carry
 );
   localparam int COUNT = LAST - FIRST + 1;
   localparam int SPLIT = 16 * (FIRST / 16 + 1);
   localparam int LOW_COUNT = SPLIT - FIRST;
   localparam int HIGH_COUNT = LAST + 1 - SPLIT;
+  localparam int HALF = (COUNT + 1) / 2;
+  localparam int ENERGY_GROUP = (HALF + 1) / 2;
 
   // Phase ramp of a bin, rounded half away from zero
   function automatic logic [2:0] bin_offset(int bin, int position);
@@ -138,6 +143,84 @@ module demod_corr_slice #(
           partial_carry[e][half][part] <= carry[half][part][11:1];
         end
       end
+    end
+  end
+
+  // Window energy
+  // The first pass takes the lower half of the slice's positions and the second pass the upper half, so
+  // one set of magnitude units serves both. Every position keeps its own copy of the pass flag, because
+  // one flag driving all the selects put its buffer tree on the slice's longest path.
+  logic [HALF-1:0] energy_late_pass;
+  logic [5:0]      magnitude [HALF];
+
+  always_ff @(posedge clk) begin
+    energy_late_pass <= {HALF{first_pass}};
+  end
+
+  always_comb begin
+    for (int k = 0; k < HALF; k++) begin
+      logic [11:0]       symbol;
+      logic signed [5:0] i_part;
+      logic signed [5:0] q_part;
+      logic [5:0]        i_size;
+      logic [5:0]        q_size;
+      logic [5:0]        larger;
+      logic [5:0]        smaller;
+      if (!energy_late_pass[k])
+        symbol = symbols[12*k +: 12];
+      else if (k + HALF < COUNT)
+        symbol = symbols[12*((k + HALF) % COUNT) +: 12];
+      else
+        symbol = 12'd0;
+      i_part = symbol[5:0];
+      q_part = symbol[11:6];
+      i_size = i_part[5] ? 6'(-i_part) : 6'(i_part);
+      q_size = q_part[5] ? 6'(-q_part) : 6'(q_part);
+      if (i_size >= q_size) begin
+        larger = i_size;
+        smaller = q_size;
+      end else begin
+        larger = q_size;
+        smaller = i_size;
+      end
+      magnitude[k] = larger + 6'(smaller[5:1]);
+    end
+  end
+
+  // Squared magnitudes in two carry-save groups
+  // Every square enters as six rows of partial products, each cross product counted once at double
+  // weight, so no adder is needed per symbol. A group of six sums to at most 6 x 48 x 48 = 13824, so
+  // 14 bits never wrap.
+  logic [6*ENERGY_GROUP-1:0][13:0] square_rows [2];
+
+  always_comb begin
+    for (int group = 0; group < 2; group++) begin
+      square_rows[group] = '0;
+      for (int k = group * ENERGY_GROUP; k < HALF && k < (group + 1) * ENERGY_GROUP; k++) begin
+        for (int b = 0; b < 6; b++) begin
+          if (magnitude[k][b])
+            square_rows[group][6 * (k - group * ENERGY_GROUP) + b] = (14'd1 << (2 * b)) | (14'(magnitude[k] >> (b + 1)) << (2 * b + 2));
+        end
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 2; group++) begin : g_energy
+    logic [13:0] sum;
+    logic [13:0] carry;
+
+    demod_corr_csa #(
+      .ROWS  (6 * ENERGY_GROUP),
+      .WIDTH (14)
+    ) u_reduce (
+      .rows  (square_rows[group]),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      partial_energy_sum[group] <= sum;
+      partial_energy_carry[group] <= carry[13:1];
     end
   end
 endmodule

@@ -4,8 +4,11 @@
 // with E = ceil(NUM_BINS/2)), which halves the product and adder area, the bulk of the unit, and still
 // leaves four cycles per pass. Each history slice reduces its own products to partial pair sums in
 // carry-save form, so only those leave the row. The best bin is the highest metric, the lowest on ties.
+// Alongside, the slices sum the squared symbol magnitudes of the window, half the window in each pass.
+// The root of that energy, scaled by the reference's ratio, is the signal level, and the tracker gets the
+// larger of that level and the reference's threshold as its sync threshold.
 module demod_correlator #(
-  parameter int NUM_BINS = 5
+  parameter int NUM_BINS = 4
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -46,13 +49,26 @@ module demod_correlator #(
   logic [15:0]               threshold;
   logic [11:0]               max_len;
   logic                      modulation;
+  logic [9:0]                ratio;
   logic [11:0]               symbol0;
   logic [11:0]               symbol1;
   logic [15:0]               held_threshold;
+  logic [9:0]                held_ratio;
   logic [11:0]               held_max_len;
   logic                      held_modulation;
   logic [ENGINES-1:0][1:0][1:0][11:0] partial_sum [SLICES];
   logic [ENGINES-1:0][1:0][1:0][11:1] partial_carry [SLICES];
+  logic [1:0][13:0]          partial_energy_sum [SLICES];
+  logic [1:0][13:1]          partial_energy_carry [SLICES];
+  logic                      root_clk;
+  logic [17:0]               first_energy;
+  logic [2:0]                root_high;
+  logic [3:0]                root_remainder;
+  logic [11:0]               energy_low;
+  logic [5:0]                root_low;
+  logic [12:0]               high_product;
+  logic [9:0]                level_ratio;
+  logic [15:0]               floor_threshold;
   logic [10:0]               pair_abs [ENGINES][4][2];
   logic [12:0]               metric [ENGINES];
   logic [12:0]               early_metric;
@@ -89,6 +105,7 @@ module demod_correlator #(
     threshold <= ref_data[207:192];
     max_len <= ref_data[219:208];
     modulation <= ref_data[220];
+    ratio <= ref_data[230:221];
   end
 
   // Slice reductions
@@ -99,15 +116,17 @@ module demod_correlator #(
       .FIRST    (FIRST[s]),
       .LAST     (LAST[s])
     ) u_reduce (
-      .clk           (clk),
-      .reset         (reset),
-      .scan_en       (scan_en),
-      .enable        (window_valid | valid9),
-      .first_pass    (window_valid),
-      .symbols       (window[12*LAST[s]+11:12*FIRST[s]]),
-      .phases        (phases[3*LAST[s]+2:3*FIRST[s]]),
-      .partial_sum   (partial_sum[s]),
-      .partial_carry (partial_carry[s])
+      .clk                  (clk),
+      .reset                (reset),
+      .scan_en              (scan_en),
+      .enable               (window_valid | valid9),
+      .first_pass           (window_valid),
+      .symbols              (window[12*LAST[s]+11:12*FIRST[s]]),
+      .phases               (phases[3*LAST[s]+2:3*FIRST[s]]),
+      .partial_sum          (partial_sum[s]),
+      .partial_carry        (partial_carry[s]),
+      .partial_energy_sum   (partial_energy_sum[s]),
+      .partial_energy_carry (partial_energy_carry[s])
     );
   end
 
@@ -141,6 +160,60 @@ module demod_correlator #(
         end
       end
     end
+  end
+
+  // Window energy and the top of its square root
+  // The slices hold the first half in cycle 9 and the second in cycle 10. The whole energy (at most
+  // 64 x 48 x 48, 18 bits) stands only in cycle 10, where the first three root bits are found. The
+  // other six follow in cycle 11, and the first product with the ratio meanwhile.
+  logic [17:0] half_energy;
+  logic [17:0] energy;
+  logic [2:0]  top_root;
+  logic [10:0] top_remainder;
+
+  always_comb begin
+    half_energy = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int group = 0; group < 2; group++) begin
+        half_energy = half_energy + 18'(partial_energy_sum[s][group]) + 18'({partial_energy_carry[s][group], 1'b0});
+      end
+    end
+  end
+
+  assign energy = first_energy + half_energy;
+
+  always_comb begin
+    logic [11:0] trial;
+    top_root = '0;
+    top_remainder = '0;
+    for (int bit_index = 8; bit_index >= 6; bit_index--) begin
+      top_remainder = {top_remainder[8:0], energy[2*bit_index +: 2]};
+      trial = {1'b0, 6'd0, top_root, 2'b01};
+      if ({1'b0, top_remainder} >= trial) begin
+        top_remainder = 11'({1'b0, top_remainder} - trial);
+        top_root = {top_root[1:0], 1'b1};
+      end else begin
+        top_root = {top_root[1:0], 1'b0};
+      end
+    end
+  end
+
+  always_ff @(posedge fields_clk) begin
+    first_energy <= half_energy;
+  end
+
+  demod_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (valid10 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  // The remainder after three steps is at most 2 x 7.
+  always_ff @(posedge root_clk) begin
+    root_high <= top_root;
+    root_remainder <= top_remainder[3:0];
+    energy_low <= energy[11:0];
   end
 
   // Magnitudes and metric
@@ -178,7 +251,8 @@ module demod_correlator #(
   // Best of the first pass, and the fields
   // Samples are at least two cycles apart, so the fields can skip stages. They are held from cycle 10
   // and loaded into the outputs together with the first pass result. The tracker takes the symbols in
-  // cycle 12 and the other fields in cycle 13.
+  // cycle 12 and the other fields in cycle 13. The threshold waits one stage more, for its maximum with
+  // the signal level.
   demod_clock_gate u_fields_gate (
     .clk         (clk),
     .enable      (valid9 | reset),
@@ -190,6 +264,7 @@ module demod_correlator #(
     symbol0 <= window[11:0];
     symbol1 <= window[23:12];
     held_threshold <= threshold;
+    held_ratio <= ratio;
     held_max_len <= max_len;
     held_modulation <= modulation;
   end
@@ -201,6 +276,7 @@ module demod_correlator #(
     .gated_clk   (early_clk)
   );
 
+  logic [8:0]  energy_root;
   logic [12:0] early_candidate [4];
   logic [1:0]  early_first;
   logic [1:0]  early_second;
@@ -216,12 +292,34 @@ module demod_correlator #(
   assign early_second = (early_candidate[3] > early_candidate[2]) ? 2'd3 : 2'd2;
   assign early_choice = (early_candidate[early_second] > early_candidate[early_first]) ? early_second : early_first;
 
+  // Rest of the square root, rounded down
+  // One result bit a step: the bit is set when the remainder covers the trial value.
+  always_comb begin
+    logic [10:0] remainder;
+    logic [11:0] trial;
+    energy_root = 9'(root_high);
+    remainder = 11'(root_remainder);
+    for (int bit_index = 5; bit_index >= 0; bit_index--) begin
+      remainder = {remainder[8:0], energy_low[2*bit_index +: 2]};
+      trial = {1'b0, energy_root, 2'b01};
+      if ({1'b0, remainder} >= trial) begin
+        remainder = 11'({1'b0, remainder} - trial);
+        energy_root = {energy_root[7:0], 1'b1};
+      end else begin
+        energy_root = {energy_root[7:0], 1'b0};
+      end
+    end
+  end
+
   always_ff @(posedge early_clk) begin
     early_metric <= early_candidate[early_choice];
     early_bin <= 3'(early_choice);
     corr_symbol0 <= symbol0;
     corr_symbol1 <= symbol1;
-    corr_threshold <= held_threshold;
+    floor_threshold <= held_threshold;
+    level_ratio <= held_ratio;
+    root_low <= energy_root[5:0];
+    high_product <= 13'(held_ratio) * 13'(root_high);
     corr_max_len <= held_max_len;
     corr_modulation <= held_modulation;
   end
@@ -235,6 +333,8 @@ module demod_correlator #(
     .gated_clk   (result_clk)
   );
 
+  logic [18:0] scaled_root;
+  logic [13:0] level;
   logic [12:0] late_candidate [4];
   logic [2:0]  late_bin [4];
   logic [1:0]  late_first;
@@ -254,8 +354,13 @@ module demod_correlator #(
   assign late_second = (late_candidate[3] > late_candidate[2]) ? 2'd3 : 2'd2;
   assign late_choice = (late_candidate[late_second] > late_candidate[late_first]) ? late_second : late_first;
 
+  // Signal level, rounded up
+  assign scaled_root = {high_product, 6'd0} + 19'(level_ratio) * 19'(root_low) + 19'd31;
+  assign level = scaled_root[18:5];
+
   always_ff @(posedge result_clk) begin
     corr_metric <= late_candidate[late_choice];
     corr_bin <= late_bin[late_choice];
+    corr_threshold <= (16'(level) > floor_threshold) ? 16'(level) : floor_threshold;
   end
 endmodule

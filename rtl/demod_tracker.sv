@@ -1,15 +1,16 @@
 // Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
 // declares sync when its history is full and the best bin's metric reaches the threshold,
 // and a tracking channel slices the on-time sample and runs the carrier and early-late
-// loops on the others. For 12 samples after a sync the tracker looks for a higher metric
-// and, when it finds one, restarts the packet on that sample and bin. The correlator hands
-// over the two newest symbols in cycle 12, where their four real products are formed and
-// registered with the tracker word. Cycle 13 adds them into the complex product and its
-// magnitudes, and the slicer finishes in cycle 14, in front of the packer's registers. The
-// updated tracker and carrier words are written back from cycle 15.
+// loops on the others. For 15 samples after a sync the tracker looks for a higher metric
+// and, when it finds one, restarts the packet on that sample and bin and sends a second
+// sync word, marked as a restart. The correlator hands over the two newest symbols in
+// cycle 12, where their four real products are formed and registered with the tracker
+// word. Cycle 13 adds them into the complex product and its magnitudes, and the slicer
+// finishes in cycle 14, in front of the packer's registers. The updated tracker and
+// carrier words are written back from cycle 15.
 
 module demod_tracker #(
-  parameter int NUM_BINS = 5
+  parameter int NUM_BINS = 4
 ) (
   input  logic        clk,
   input  logic        reset,
@@ -39,7 +40,7 @@ module demod_tracker #(
 );
 
   localparam int STATE_BITS = 52;
-  localparam logic [3:0] PEAK_SEARCH_SAMPLES = 4'd12;
+  localparam logic [3:0] PEAK_SEARCH_SAMPLES = 4'd15;
 
   // Bin offset applied to the NCO at sync, 328 per 20 kHz step
   function automatic logic [15:0] bin_offset(input logic [2:0] bin);
@@ -216,6 +217,7 @@ module demod_tracker #(
   // Stage 14 registers
   logic                    stage14_valid;
   logic                    emit_sync;
+  logic                    emit_restart;
   logic                    emit_symbol;
   logic                    gate14_enable;
   logic                    clock14;
@@ -252,11 +254,13 @@ module demod_tracker #(
     if (reset) begin
       stage14_valid <= 1'b0;
       emit_sync <= 1'b0;
+      emit_restart <= 1'b0;
       emit_symbol <= 1'b0;
     end
     else begin
       stage14_valid <= live;
-      emit_sync <= live & sync;
+      emit_sync <= live & (sync | new_peak);
+      emit_restart <= live & new_peak;
       emit_symbol <= live & on_time;
     end
     chan14 <= s13_chan;
@@ -338,11 +342,12 @@ module demod_tracker #(
   logic [47:0] sync_word;
   logic [47:0] symbol_word;
 
-  assign sync_word = {2'b10, chan14, phase14, bin14, metric14, 5'd0, timestamp14};
+  assign sync_word = {2'b10, chan14, phase14, bin14, metric14, emit_restart, 4'd0, timestamp14};
   assign symbol_word = {2'b01, chan14, phase14, modulation14, decision, soft_value, index14, timestamp14};
   assign word_valid = emit_sync | emit_symbol;
   assign word_data = emit_sync ? sync_word : symbol_word;
-  assign count_sync = emit_sync;
+  // Restarts are not counted as sync events
+  assign count_sync = emit_sync & ~emit_restart;
 
   // Stage 14: early-late loop and carrier update
   logic [12:0]             timing_error;
