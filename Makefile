@@ -1,6 +1,6 @@
 # Build and check targets of demod
 
-NUM_BINS ?= 5
+NUM_BINS ?= 4
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CONFIG ?= flow/config.mk

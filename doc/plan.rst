@@ -184,7 +184,7 @@ rate one channel's samples are 80 x 2 = 160 cycles apart, and at 320 Msps they a
 one channel. The longest per-channel read-modify-write loop in the pipeline above is the carrier
 word, read in cycle 1 and written back by the edge that starts cycle 15, so the 32-cycle rule leaves
 room for repair stages without any forwarding. The correlator has two cycles per sample, so
-ceil(N/2) bin engines handle N bins in two passes (three engines for five bins).
+ceil(N/2) bin engines handle N bins in two passes (two engines for four bins).
 
 
 Arithmetic
@@ -311,7 +311,7 @@ and index ``r`` the product is:
 Products are signed 7 bits. Note that odd indices carry a gain of sqrt(2) against even ones. The
 model and the thresholds include this, so it is kept rather than scaled out.
 
-With ``N = NUM_BINS`` (3 to 7, default 5), bin ``b`` = 0 to N-1 has ``m_b = 2 b - (N - 1)`` and
+With ``N = NUM_BINS`` (3 to 7, default 4), bin ``b`` = 0 to N-1 has ``m_b = 2 b - (N - 1)`` and
 sits at ``m_b x 20`` kHz. A bin does not turn the samples. It turns the reference instead: a
 carrier offset of f shifts the phase by 8 f T eighth-turns per symbol (T = 1 us), which is
 0.16 ``m_b`` per symbol for bin b. The offset for position k is the rounded ramp
@@ -367,8 +367,13 @@ Bin coverage and combining loss
 -------------------------------
 
 Bin edges lie 20 kHz either side of each centre, so N bins cover plus or minus 20 N kHz. The
-default of five bins covers plus or minus 100 kHz, which includes the transmitter's initial
-tolerance of plus or minus 75 kHz with 25 kHz for drift. Three bins would cover only 60 kHz.
+default of four bins, at -60, -20, +20 and +60 kHz, covers plus or minus 80 kHz, which includes
+the transmitter's initial tolerance of plus or minus 75 kHz. Drift builds up after the access
+code, where the tracker's carrier loop follows it. Three bins would cover only 60 kHz.
+
+``NUM_BINS`` is the sizing parameter, set to come nearest the planned 50,000 placed cells. With the
+signal-relative threshold the block places 46,741 cells at four bins and 56,328 at five (the bins
+record in ``runs/``), so four bins is the default. Five bins would cover plus or minus 100 kHz.
 
 We sum coherently over a pair of segments (16 symbols, 16 us) and add pairs by magnitude. At a
 bin edge the residual offset is 20 kHz, and the coherent loss over 16 us is
@@ -604,19 +609,20 @@ Utilization is counted as in sign-off, cells and macros over the core area.
    * - Standard cells, first estimate
      - 7,000
      - 50,000 cells, 10,000 of them scan flops at 0.36
-   * - Standard cells, first synthesis
-     - 6,804
-     - 47,142 cells at 5 bins, every flop counted as ``SDFHx1`` (run of 2026-12-20)
+   * - Standard cells, synthesis with the signal-relative threshold
+     - 6,287
+     - 44,230 cells at 4 bins, every flop counted as ``SDFHx1`` (5,089 flops)
    * - Core at 48% utilization
-     - 70,820
-     - (6,804 + 27,176) / 0.48
+     - 69,713
+     - (6,287 + 27,176) / 0.48
    * - Core outline, 3:2
-     - 325.8 x 217.4 um
-     - width sqrt(1.5 x 70,820) = 325.9, on the placement grid
+     - 323.6 x 215.5 um
+     - width sqrt(1.5 x 69,713) = 323.4, on the placement grid
 
 The outline is computed from the synthesized netlist by the floorplan script with this rule. The
-die adds a margin of 2.16 um on each side, 330.2 x 221.7 um. The core holds 805 standard-cell rows
-of 0.27 um.
+die adds a margin of 2.16 um on each side, 327.9 x 219.8 um. The core holds 798 standard-cell rows
+of 0.27 um. The first synthesis at five bins, before the signal-relative threshold, had 47,142
+cells and gave a die of 330.2 x 221.7 um.
 
 Regions
 -------

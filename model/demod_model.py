@@ -4,6 +4,7 @@ import math
 import random
 
 NUM_CHANNELS = 80
+NUM_BINS = 4
 CLOSE_CYCLES = 32
 FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
@@ -166,6 +167,18 @@ def bin_units(num_bins):
     return [2 * b - (num_bins - 1) for b in range(num_bins)]
 
 
+def covered_hz(num_bins):
+    """Half the offset range that the bins cover, out to the outer edge of the last bin."""
+    return 20.0e3 * num_bins
+
+
+def nearest_bin(offset_hz, num_bins):
+    """Bin whose centre (20 kHz x its units) is nearest the offset. An offset on an edge gets the
+    upper bin, and one outside the covered range the outer bin."""
+    index = math.floor((offset_hz / 20.0e3 + num_bins - 1) / 2 + 0.5)
+    return max(0, min(num_bins - 1, index))
+
+
 def bin_offset(units, position):
     ramp = 16 * units * position
     magnitude = (abs(ramp) + 50) // 100
@@ -301,7 +314,7 @@ class Demodulator:
     before the next one is taken.
     """
 
-    def __init__(self, num_bins=5, macro_seed=1):
+    def __init__(self, num_bins=NUM_BINS, macro_seed=1):
         self.correlator = Correlator(num_bins)
         self.num_bins = num_bins
         rng = random.Random(macro_seed)

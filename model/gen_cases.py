@@ -11,11 +11,12 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from demod_model import COUNTER_NAMES, NUM_CHANNELS, Demodulator, decode_word  # noqa: E402
+from demod_model import (COUNTER_NAMES, NUM_BINS, NUM_CHANNELS, Demodulator,  # noqa: E402
+                         covered_hz, decode_word, nearest_bin)
 from reference import DEFAULT_THRESHOLD, reference_word, sync_bits  # noqa: E402
 from waveform import SYMBOL_RATE_HZ, Burst, port_samples, sample_times, to_port  # noqa: E402
 
-NUM_BINS = 5
+COVERED_HZ = covered_hz(NUM_BINS)
 BIN_SPACING_HZ = 40.0e3
 AMPLITUDE = 200.0
 STRONG_AMPLITUDE = 233.0
@@ -54,7 +55,7 @@ class Channel:
         self.modulation = modulation
         self.burst = Burst(prefix, sync_word, payload_bits, psk_symbols)
         if offset_hz is None:
-            offset_hz = rng.uniform(-100.0e3, 100.0e3)
+            offset_hz = rng.uniform(-COVERED_HZ, COVERED_HZ)
         self.offset_hz = offset_hz
         self.lead = 4 * silence + rng.randrange(4)
         self.jitter = rng.uniform(-0.1, 0.1)
@@ -76,8 +77,7 @@ class Channel:
         return self.burst.sync_end * 4 + self.lead
 
     def nearest_bin(self):
-        units = round(self.offset_hz / BIN_SPACING_HZ)
-        return max(0, min(NUM_BINS - 1, units + (NUM_BINS - 1) // 2))
+        return nearest_bin(self.offset_hz, NUM_BINS)
 
 
 def random_bits(rng, count):
@@ -295,7 +295,8 @@ def false_sync_note(false_syncs):
         return "No channel syncs a second time."
     listed = ", ".join(f"channel {chan} {distance} samples after its sync word (metric {metric})"
                        for chan, distance, metric in false_syncs)
-    return (f"{len(false_syncs)} false syncs on the data and silence after a packet, where the "
+    syncs = "sync" if len(false_syncs) == 1 else "syncs"
+    return (f"{len(false_syncs)} false {syncs} on the data and silence after a packet, where the "
             f"metric reaches the effective threshold: {listed}.")
 
 
@@ -361,7 +362,7 @@ def case_workload():
     num_symbols = 100
     channels = []
     for chan in range(NUM_CHANNELS):
-        offset = (chan % 9 - 4) * 22.5e3 + rng.uniform(-8.0e3, 8.0e3)
+        offset = ((chan % 9 - 4) * 0.225 + rng.uniform(-0.08, 0.08)) * COVERED_HZ
         channels.append(random_burst_channel(chan, rng, nrng, (0, 0), (2, 5), 20, num_symbols,
                                              offset_hz=offset))
     stimulus, origin = frames(channels, [2])
@@ -369,8 +370,9 @@ def case_workload():
     case = Case("workload", "All 80 channels enabled, one sample every second cycle, channel order "
                 "0 to 79 in every frame. Each channel is silent (DC and noise) for 0 to 8 symbols, "
                 "then sends 2 to 5 random GFSK symbols, its own sync word and a 20-symbol GFSK "
-                "payload (max_len 20), and is silent again. Carrier offsets are spread over -100 to "
-                "+100 kHz, DC offsets up to 40 LSB, noise sigma 4 LSB, amplitude 200.")
+                "payload (max_len 20), and is silent again. Carrier offsets are spread over "
+                f"-{COVERED_HZ / 1e3:.0f} to +{COVERED_HZ / 1e3:.0f} kHz, the range that the "
+                f"{NUM_BINS} bins cover, DC offsets up to 40 LSB, noise sigma 4 LSB, amplitude 200.")
     case.config = config_lines(channels)
     case.stimulus = stimulus
     case.run_model()
@@ -418,7 +420,8 @@ def case_order2():
                 "has its own channel order, a fixed pseudo-random permutation in which a channel is at "
                 "least 10 samples (33 cycles) from its slot in the previous frame. Each channel is "
                 "silent for 0 to 6 symbols, then sends 2 to 5 random symbols, its sync word and a "
-                "10-symbol GFSK payload (max_len 10).")
+                "10-symbol GFSK payload (max_len 10). Carrier offsets are random within "
+                f"{COVERED_HZ / 1e3:.0f} kHz.")
     case.config = config_lines(channels)
     case.stimulus = stimulus
     case.run_model()
@@ -445,7 +448,7 @@ class LevelChannel(Channel):
         self.payload_bits = self.burst.bits[self.burst.sync_end:]
         self.psk_symbols = []
         self.weak_start = math.ceil(self.strong.length()) + gap_symbols
-        self.strong_offset_hz = rng.uniform(-100.0e3, 100.0e3)
+        self.strong_offset_hz = rng.uniform(-COVERED_HZ, COVERED_HZ)
         self.offset_hz = offset_hz
         self.lead = rng.randrange(4)
         self.jitter = rng.uniform(-0.1, 0.1)
@@ -491,32 +494,43 @@ def case_offsets():
     gap_symbols = 4
     tail_symbols = 10
     level_max_len = 160
+
+    # Offsets in units of 20 kHz: bin centres have the parity of NUM_BINS - 1, edges that of
+    # NUM_BINS. Channels are spread so that every count from 3 to 7 fits in 80.
+    points = list(range(-NUM_BINS, NUM_BINS + 1))
+    edges = points[::2]
+    spacing = NUM_CHANNELS // len(points)
     level_channels = []
-    for position, units in enumerate((-5, -3, -1, 1, 3, 5)):
-        level_channels.append(LevelChannel(14 * position + 1, rng, nrng, units * 20.0e3, strong_payload,
-                                           gap_symbols, 12, tail_symbols, level_max_len))
+    for position, units in enumerate(edges):
+        level_channels.append(LevelChannel(2 * spacing * position + 1, rng, nrng, units * 20.0e3,
+                                           strong_payload, gap_symbols, 12, tail_symbols, level_max_len))
     num_symbols = len(level_channels[0].samples) // 4
 
     clean_channels = []
-    for position, units in enumerate(range(-5, 6)):
-        for chan, amplitude in ((7 * position + 3, STRONG_AMPLITUDE), (7 * position + 5, WEAK_AMPLITUDE)):
+    for position, units in enumerate(points):
+        for chan, amplitude in ((spacing * position + 3, STRONG_AMPLITUDE),
+                                (spacing * position + 5, WEAK_AMPLITUDE)):
             clean_channels.append(random_burst_channel(chan, rng, nrng, (0, 0), (4, 4), 4, num_symbols,
                                                        offset_hz=units * 20.0e3, amplitude=amplitude))
     channels = clean_channels + level_channels
     stimulus, origin = frames(channels, [2])
 
+    edge_list = ", ".join(f"{20 * units:+d}" for units in edges)
     case = Case("offsets", f"{len(channels)} channels, gap 2, {2 * len(channels)} cycles a frame. "
-                "Clean packets at every bin centre and bin edge for NUM_BINS = 5 (carrier offsets "
-                f"m x 20 kHz, m = -5 to 5), at two levels: port amplitude {STRONG_AMPLITUDE:.0f} on "
-                f"channels 3, 10 to 73 and {WEAK_AMPLITUDE:.0f} on channels 5, 12 to 75. Each sends 4 "
-                "random symbols, its sync word and a 4-symbol payload (max_len 4), then silence. "
+                f"Clean packets at every bin centre and bin edge for NUM_BINS = {NUM_BINS} (carrier "
+                f"offsets m x 20 kHz, m = {-NUM_BINS} to {NUM_BINS}), at two levels: port amplitude "
+                f"{STRONG_AMPLITUDE:.0f} on channels 3, {spacing + 3} to {spacing * (len(points) - 1) + 3} "
+                f"and {WEAK_AMPLITUDE:.0f} on channels 5, {spacing + 5} to "
+                f"{spacing * (len(points) - 1) + 5}. Each sends 4 random symbols, its sync word and a "
+                "4-symbol payload (max_len 4), then silence. "
                 f"Channels {', '.join(str(c.chan) for c in level_channels)} first receive a strong "
-                f"packet (amplitude {STRONG_AMPLITUDE:.0f}, random offset within 100 kHz, 4 random "
-                f"symbols, the sync word of no enabled channel and {strong_payload} random symbols), "
-                f"then {gap_symbols} symbols of silence and a weak packet (amplitude "
-                f"{WEAK_AMPLITUDE:.0f}, offsets at the bin edges -100, -60, -20, 20, 60 and 100 kHz) "
-                f"with their own sync word (max_len {level_max_len}). The stream ends {tail_symbols} "
-                "symbols after the weak access code. Noise sigma 4 and DC up to 40 throughout.")
+                f"packet (amplitude {STRONG_AMPLITUDE:.0f}, random offset within "
+                f"{COVERED_HZ / 1e3:.0f} kHz, 4 random symbols, the sync word of no enabled channel "
+                f"and {strong_payload} random symbols), then {gap_symbols} symbols of silence and a "
+                f"weak packet (amplitude {WEAK_AMPLITUDE:.0f}, offsets at the bin edges {edge_list} "
+                f"kHz) with their own sync word (max_len {level_max_len}). The stream ends "
+                f"{tail_symbols} symbols after the weak access code. Noise sigma 4 and DC up to 40 "
+                "throughout.")
     case.config = config_lines(channels)
     case.stimulus = stimulus
     case.run_model()
@@ -591,8 +605,8 @@ def case_d8psk():
         prefix = random_bits(rng, rng.randint(2, 5))
         steps = [rng.randrange(8) for _ in range(payload_symbols)]
         channels.append(Channel(chan, rng, nrng, prefix, rng.getrandbits(64), psk_symbols=steps,
-                                offset_hz=rng.uniform(-90.0e3, 90.0e3), num_symbols=num_symbols,
-                                modulation=1))
+                                offset_hz=0.9 * rng.uniform(-COVERED_HZ, COVERED_HZ),
+                                num_symbols=num_symbols, modulation=1))
     stimulus, origin = frames(channels, [2])
 
     case = Case("d8psk", "Sixteen channels (0, 5, 10 to 75), gap 2, so 32 cycles a frame, the closest "
@@ -674,12 +688,14 @@ def case_errors():
     case.config = config_lines(channels)
     case.stimulus = stimulus
     case.run_model()
+    # A random sync word can correlate well with itself a few symbols later, so a second sync
+    # after the packet is allowed here as in the other cases, and counted.
     _, _, _, false_syncs = check_bursts(case, channels, origin)
-    check(not false_syncs, f"errors: false syncs {false_syncs}")
-    expected["SYNC_EVENTS"] = len(channels)
+    expected["SYNC_EVENTS"] = len(channels) + len(false_syncs)
     for name, value in zip(COUNTER_NAMES, case.counts):
         check(value == expected[name] & 0xFFFF, f"errors: {name} is {value}, schedule gives {expected[name]}")
-    case.note("Every channel syncs once. The counters agree with the counts taken from the schedule.")
+    case.note(f"Every channel syncs on its sync word. {false_sync_note(false_syncs)} The counters "
+              "agree with the counts taken from the schedule and the syncs.")
     return case
 
 
@@ -702,7 +718,7 @@ def case_commit():
     a_again_symbol = commit_symbol + 8 + 64
     bits_0 = gfsk(8) + word_bits(word_a) + gfsk(10) + gfsk(8) + word_bits(word_a) + gfsk(8)
     channel_0 = Channel(0, rng, nrng, bits_0, word_b, gfsk(20), num_symbols=num_symbols,
-                        max_len=40, offset_hz=30.0e3)
+                        max_len=40, offset_hz=0.3 * COVERED_HZ)
     channel_0.reference = reference_word(word_a, DEFAULT_THRESHOLD, 40, 0)
     reference_b = reference_word(word_b, DEFAULT_THRESHOLD, 20, 0)
 
@@ -711,11 +727,12 @@ def case_commit():
     enable_symbol = 120
     bits_1 = gfsk(8) + word_bits(word_c) + gfsk(20) + gfsk(enable_symbol - 92) + gfsk(8)
     channel_1 = Channel(1, rng, nrng, bits_1, word_c, gfsk(20), num_symbols=num_symbols, max_len=20,
-                        offset_hz=-50.0e3, gates=[(0.0, 92.0), (float(enable_symbol), 220.0)])
+                        offset_hz=-0.5 * COVERED_HZ, gates=[(0.0, 92.0), (float(enable_symbol), 220.0)])
 
-    channel_2 = random_burst_channel(2, rng, nrng, (40, 40), (4, 4), 20, num_symbols, offset_hz=70.0e3)
+    channel_2 = random_burst_channel(2, rng, nrng, (40, 40), (4, 4), 20, num_symbols,
+                                     offset_hz=0.7 * COVERED_HZ)
     channel_3 = random_burst_channel(3, rng, nrng, (100, 100), (4, 4), 20, num_symbols,
-                                     offset_hz=-85.0e3)
+                                     offset_hz=-0.85 * COVERED_HZ)
     channels = [channel_0, channel_1, channel_2, channel_3]
     stimulus, origin = frames(channels, [gap])
 
@@ -793,8 +810,8 @@ def case_kill():
         for _ in range(rounds - 1):
             prefix += round_bits()
         channels.append(Channel(chan, rng, nrng, prefix, sync_word, random_bits(rng, payload_symbols),
-                                offset_hz=rng.uniform(-60.0e3, 60.0e3), num_symbols=num_symbols,
-                                max_len=max_len))
+                                offset_hz=0.6 * rng.uniform(-COVERED_HZ, COVERED_HZ),
+                                num_symbols=num_symbols, max_len=max_len))
     # With gaps of 3 and 4 cycles no sample follows another one 2 cycles later, so a commit can
     # land in every cycle of a sample's pipeline but its own reference read. An odd number of
     # channels alternates the gaps after each channel from frame to frame (38 and 39 cycles).

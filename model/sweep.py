@@ -12,8 +12,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from demod_model import (PEAK_SEARCH_SAMPLES, Demodulator, decode_word, magnitude,  # noqa: E402
-                         signal_level, symbol_iq)
+from demod_model import (NUM_BINS, PEAK_SEARCH_SAMPLES, Demodulator, bin_units,  # noqa: E402
+                         covered_hz, decode_word, magnitude, signal_level, symbol_iq)
 from reference import DEFAULT_RATIO, DEFAULT_THRESHOLD, reference_word  # noqa: E402
 from waveform import Burst, sample_times, to_port  # noqa: E402
 
@@ -181,7 +181,8 @@ def data_run(job):
     times = sample_times(num_samples)
     if kind == "data":
         phases = np.array([burst.phase(t) for t in times])
-        samples = to_port(phases, times, nrng, offset_hz=rng.uniform(-100.0e3, 100.0e3),
+        limit = covered_hz(num_bins)
+        samples = to_port(phases, times, nrng, offset_hz=rng.uniform(-limit, limit),
                           amplitude=amplitude, noise=TEST_NOISE,
                           carrier_phase=rng.uniform(0.0, 2.0 * math.pi))
     else:
@@ -205,7 +206,8 @@ def foreign_run(job):
     times = sample_times(4 * (math.ceil(stop) + SILENCE_SYMBOLS))
     phases = np.array([burst.phase(t - start) for t in times])
     dc = tuple(nrng.uniform(-TEST_DC, TEST_DC, 2))
-    samples = to_port(phases, times, nrng, offset_hz=rng.uniform(-100.0e3, 100.0e3), dc=dc,
+    limit = covered_hz(num_bins)
+    samples = to_port(phases, times, nrng, offset_hz=rng.uniform(-limit, limit), dc=dc,
                       noise=TEST_NOISE, carrier_phase=rng.uniform(0.0, 2.0 * math.pi),
                       gates=[(start, stop, STRONG)])
     trace, _ = run_model(num_bins, reference_word(rng.getrandbits(64), NEVER, 20), samples)
@@ -215,9 +217,9 @@ def foreign_run(job):
 
 
 def offsets_for(num_bins):
-    limit = 20 * num_bins + 20
-    count = int(2 * limit * 1e3 / STEP_HZ)
-    return [-limit * 1e3 + STEP_HZ * n for n in range(count + 1)]
+    limit = covered_hz(num_bins) + 20.0e3
+    count = int(2 * limit / STEP_HZ)
+    return [-limit + STEP_HZ * n for n in range(count + 1)]
 
 
 def centres_and_edges(num_bins):
@@ -258,9 +260,11 @@ def run(num_bins, workers):
         table.append((offset, common, bins.count(common), metrics.mean(), metrics.min(), lowest))
     nominal = {row[0]: row for row in table}
 
-    units = [2 * b - (num_bins - 1) for b in range(num_bins)]
+    units = bin_units(num_bins)
+    centres = [20.0e3 * m for m in units]
+    inner = [c for c in centres if abs(c) == min(abs(c) for c in centres)]
     edges = sorted(set(20.0e3 * (m + s) for m in units for s in (-1, 1)))
-    covered = [row for row in table if abs(row[0]) <= 20.0e3 * num_bins]
+    covered = [row for row in table if abs(row[0]) <= covered_hz(num_bins)]
 
     # margin for noise and DC
     centre = offsets.index(0.0)
@@ -271,7 +275,10 @@ def run(num_bins, workers):
         impaired_old_ratio += [value[3] / word_rows[centre][3] for value in impaired]
 
     return {
-        "num_bins": num_bins, "table": table, "centre_mean": nominal[0.0][3], "edges": edges,
+        "num_bins": num_bins, "table": table, "inner": inner,
+        "centre_mean": float(np.mean([nominal[c][3] for c in inner])),
+        "outer_mean": float(np.mean([nominal[c][3] for c in (centres[0], centres[-1])])),
+        "edges": edges,
         "worst_edge_mean": min(nominal[e][3] for e in edges),
         "worst_ratio": {a: min(row[5][a][0] for row in covered) for a in LEVELS},
         "worst_old_ratio": {a: min(row[5][a][1] for row in covered) for a in LEVELS},
@@ -337,7 +344,7 @@ def report(results):
         f"amplitude {NOMINAL:.0f}. The ratio columns give the lowest over the words of the highest "
         f"ratio over the same samples, at amplitudes {WEAK:.0f}, {NOMINAL:.0f} and {STRONG:.0f}. The "
         "bin is the one that most words chose, with their count. Loss is the mean metric relative "
-        "to the mean at zero offset.",
+        "to its mean at the bin centres nearest zero offset.",
         "",
     ]
     for result in results:
@@ -363,13 +370,20 @@ def bins_section(result):
     lowest_level = min(worst, key=worst.get)
     noise = result["noise"]
     noise_ratio = np.array([correlation_ratio(int(m), int(e)) for m, e in noise])
+    if len(result["inner"]) == 1:
+        inner = "at zero offset, the middle bin centre,"
+    else:
+        inner = f"at the two bin centres nearest zero ({result['inner'][1] / 1e3:.0f} kHz either side)"
+    dc_note = ""
+    if result["outer_mean"] > result["centre_mean"]:
+        dc_note = (" The outer bin centres give more than the inner ones, because the DC estimator "
+                   "follows part of the signal near zero frequency.")
     lines += [
         "",
-        f"The mean metric at zero offset is {result['centre_mean']:.0f} and at the worst bin edge "
+        f"The mean metric {inner} is {result['centre_mean']:.0f} and at the worst bin edge "
         f"{result['worst_edge_mean']:.0f}, a loss of {edge_loss:.2f} dB. The specification expects "
         "1.5 dB at a bin edge from pair combining, and about 1.9 dB with the rounding to the "
-        "eight-phase grid. The bin centres away from zero give more than zero offset, because the "
-        "DC estimator follows part of the signal near zero frequency.",
+        f"eight-phase grid.{dc_note}",
         "",
         "Default ratio and floor",
         "~~~~~~~~~~~~~~~~~~~~~~~",
@@ -416,7 +430,8 @@ def level_section(result, ratio_setting):
         "~~~~~",
         "",
         f"The same {NUM_WORDS} words at every bin centre and edge, and random GFSK data (random "
-        "offset within 100 kHz), at three port amplitudes with the test noise and DC. The metric "
+        f"offset within {covered_hz(result['num_bins']) / 1e3:.0f} kHz), at three port amplitudes "
+        "with the test noise and DC. The metric "
         "and isqrt(E2) scale with the level, and their ratio does not.",
         "",
     ]
@@ -483,7 +498,8 @@ def foreign_section(result, ratio_setting, floor):
         "",
         f"A searching channel sees {SILENCE_SYMBOLS} symbols of noise, a packet at port amplitude "
         f"{STRONG:.0f} (4 random symbols, a sync word that is not the channel's, 64 to 100 random "
-        f"symbols, random offset within 100 kHz) and {SILENCE_SYMBOLS} symbols of noise, for "
+        f"symbols, random offset within {covered_hz(result['num_bins']) / 1e3:.0f} kHz) and "
+        f"{SILENCE_SYMBOLS} symbols of noise, for "
         f"{len(result['foreign'])} packets. The table gives the packets on which the channel syncs "
         "falsely, and where the first false sync falls: while the packet enters the 64-symbol "
         "window, while it fills the window, or while it leaves. The first rule is the one in the "
@@ -567,7 +583,8 @@ def timing_section(result, ratio_setting, floor):
     lines += rst_table(("Amplitude", "Point", "Synced", "First", "Last", "Last within 1",
                         "Search (max)", "Peak (max)"), rows)
     if beyond:
-        lines += ["", f"For {len(beyond)} words the highest metric comes later than "
+        words = "word" if len(beyond) == 1 else "words"
+        lines += ["", f"For {len(beyond)} {words} the highest metric comes later than "
                   f"{PEAK_SEARCH_SAMPLES} samples after the first sync word, at most {max(beyond)}."]
     else:
         lines += ["", f"For every word the highest metric comes within {PEAK_SEARCH_SAMPLES} samples "
@@ -578,7 +595,7 @@ def timing_section(result, ratio_setting, floor):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--bins", type=int, nargs="+", default=[5])
+    parser.add_argument("--bins", type=int, nargs="+", default=[NUM_BINS])
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--out", default=OUTPUT)
     args = parser.parse_args()
@@ -593,7 +610,7 @@ def main():
     # the cases and software use the constants, so they must follow the sweep
     for result in results:
         ratio_setting, floor, _ = defaults_from(result)
-        if result["num_bins"] == 5 and (ratio_setting, floor) != (DEFAULT_RATIO, DEFAULT_THRESHOLD):
+        if result["num_bins"] == NUM_BINS and (ratio_setting, floor) != (DEFAULT_RATIO, DEFAULT_THRESHOLD):
             print(f"DEFAULT_RATIO and DEFAULT_THRESHOLD are {DEFAULT_RATIO} and {DEFAULT_THRESHOLD}, "
                   f"the sweep gives {ratio_setting} and {floor}", file=sys.stderr)
             sys.exit(1)

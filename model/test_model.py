@@ -16,6 +16,8 @@ from reference import (DEFAULT_RATIO, DEFAULT_THRESHOLD, pack_reference,  # noqa
                        reference_word, sync_phase_indices)
 from waveform import Burst, port_samples  # noqa: E402
 
+COVERED_HZ = dm.covered_hz(dm.NUM_BINS)
+
 
 def burst_stream(chan, offset_hz, seed, payload=12, tail=4, gap=160, amplitude=200.0):
     rng = random.Random(seed)
@@ -77,14 +79,35 @@ def test_product_table():
                 assert abs(complex(re, im) - wanted) < 1e-9
 
 
-def test_bin_offsets():
-    correlator = dm.Correlator(5)
-    assert correlator.units == [-4, -2, 0, 2, 4]
-    for units, row in zip(correlator.units, correlator.offsets):
+@pytest.mark.parametrize("num_bins, units", [
+    (3, [-2, 0, 2]), (4, [-3, -1, 1, 3]), (5, [-4, -2, 0, 2, 4]), (6, [-5, -3, -1, 1, 3, 5]),
+    (7, [-6, -4, -2, 0, 2, 4, 6])])
+def test_bin_offsets(num_bins, units):
+    correlator = dm.Correlator(num_bins)
+    assert correlator.units == units
+    for unit, row in zip(correlator.units, correlator.offsets):
         for k, offset in enumerate(row):
-            assert offset == int(math.copysign(math.floor(abs(0.16 * units * k) + 0.5), units))
-    with pytest.raises(ValueError):
-        dm.Correlator(8)
+            assert offset == int(math.copysign(math.floor(abs(0.16 * unit * k) + 0.5), unit))
+
+
+def test_bin_count_limits():
+    for num_bins in (2, 8):
+        with pytest.raises(ValueError):
+            dm.Correlator(num_bins)
+
+
+@pytest.mark.parametrize("num_bins", range(3, 8))
+def test_nearest_bin(num_bins):
+    units = dm.bin_units(num_bins)
+    for b, unit in enumerate(units):
+        assert dm.nearest_bin(20.0e3 * unit, num_bins) == b
+        assert dm.nearest_bin(20.0e3 * unit - 19.0e3, num_bins) == b
+        assert dm.nearest_bin(20.0e3 * unit + 19.0e3, num_bins) == b
+    # an edge goes to the upper bin, and the range ends at the outer edges
+    assert dm.nearest_bin(20.0e3 * (units[0] + 1), num_bins) == 1
+    assert dm.covered_hz(num_bins) == 20.0e3 * (units[-1] + 1)
+    assert dm.nearest_bin(-dm.covered_hz(num_bins) - 30.0e3, num_bins) == 0
+    assert dm.nearest_bin(dm.covered_hz(num_bins) + 30.0e3, num_bins) == num_bins - 1
 
 
 def test_reference_fields():
@@ -137,14 +160,15 @@ def test_effective_threshold():
 
 
 def matched_window(count, amplitude=31):
-    """The first count positions hold symbols in phase with the bin-2 reference, the rest zero."""
+    """The first count positions hold symbols in phase with the bin-0 reference, the rest zero."""
     phases = dm.unpack_reference(reference_word(0x0F1E_2D3C_4B5A_6978, 0, 1))["phases"]
+    correlator = dm.Correlator(dm.NUM_BINS)
+    references = correlator.bin_references(phases)
     window = [0] * 64
     for k in range(count):
-        angle = math.pi / 4 * phases[k]
+        angle = math.pi / 4 * references[0][k]
         window[k] = iq_symbol(round(amplitude * math.cos(angle)), round(amplitude * math.sin(angle)))
-    correlator = dm.Correlator(5)
-    metric = correlator.metrics(window, correlator.bin_references(phases))[2]
+    metric = correlator.metrics(window, references)[0]
     return metric, window
 
 
@@ -194,7 +218,7 @@ def last_sync_before(events, index):
     return max(n for n, event in events if event["kind"] == "sync" and n < index)
 
 
-def run_single(chan, offset_hz, seed, num_bins=5, macro_seed=1, threshold=DEFAULT_THRESHOLD,
+def run_single(chan, offset_hz, seed, num_bins=dm.NUM_BINS, macro_seed=1, threshold=DEFAULT_THRESHOLD,
                ratio=None, amplitude=200.0):
     sync_word, burst, stimulus = burst_stream(chan, offset_hz, seed, amplitude=amplitude)
     model = dm.Demodulator(num_bins, macro_seed=macro_seed)
@@ -202,8 +226,11 @@ def run_single(chan, offset_hz, seed, num_bins=5, macro_seed=1, threshold=DEFAUL
     return model, burst, model.run(stimulus)
 
 
-@pytest.mark.parametrize("offset_hz, wanted_bin", [(0.0, 2), (-80.0e3, 0), (43.0e3, 3), (95.0e3, 4)])
-def test_clean_burst_syncs_in_its_bin(offset_hz, wanted_bin):
+# offsets from a bin centre, the last one out towards the outer edge
+@pytest.mark.parametrize("wanted_bin, shift_hz", [
+    (dm.NUM_BINS // 2, 0.0), (0, 0.0), (1, 3.0e3), (dm.NUM_BINS - 1, 15.0e3)])
+def test_clean_burst_syncs_in_its_bin(wanted_bin, shift_hz):
+    offset_hz = 20.0e3 * dm.bin_units(dm.NUM_BINS)[wanted_bin] + shift_hz
     model, burst, words = run_single(17, offset_hz, seed=int(offset_hz) & 0xFFFF)
     events = [(index, dm.decode_word(word)) for index, word in words]
     syncs = [(index, e) for index, e in events if e["kind"] == "sync" and not e["restart"]]
@@ -244,7 +271,7 @@ def test_unreachable_threshold_never_syncs():
 def test_commit_restarts_channel():
     sync_word, burst, stimulus = burst_stream(3, 0.0, seed=11, payload=40)
     reference = reference_word(sync_word, DEFAULT_THRESHOLD, 40)
-    model = dm.Demodulator(5)
+    model = dm.Demodulator()
     model.commit(3, 1, reference)
     restart = burst.sync_end * 4 + 12
     words = model.run(stimulus, commits=[(restart, 3, 1, reference)])
@@ -256,7 +283,7 @@ def test_commit_restarts_channel():
 # Acceptance and counters
 
 def test_acceptance_rules_and_counters():
-    model = dm.Demodulator(5)
+    model = dm.Demodulator()
     for chan in (0, 1, 2, 4):
         model.commit(chan, 1, reference_word(1, 0xFFFF, 1))
     plan = [
@@ -284,7 +311,7 @@ def test_acceptance_rules_and_counters():
 
 
 def test_counters_wrap():
-    model = dm.Demodulator(5)
+    model = dm.Demodulator()
     model.commit(0, 1, reference_word(1, 0xFFFF, 1))
     model.counters["ACCEPTED"] = 0xFFFF
     model.sample(10, 10, 0, 0, 0)
@@ -306,7 +333,7 @@ def test_gfsk_payload_decisions():
     total = 0
     for seed in range(4):
         sync_word, burst, stimulus = burst_stream(9, 10.0e3 * seed, seed=40 + seed, payload=60)
-        model = dm.Demodulator(5)
+        model = dm.Demodulator()
         model.commit(9, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 60))
         for index, word in model.run(stimulus):
             event = dm.decode_word(word)
@@ -318,11 +345,13 @@ def test_gfsk_payload_decisions():
     assert errors <= total // 40
 
 
-@pytest.mark.parametrize("num_bins", [3, 7])
+@pytest.mark.parametrize("num_bins", [n for n in range(3, 8) if n != dm.NUM_BINS])
 def test_other_bin_counts(num_bins):
-    model, _, words = run_single(2, 0.0, seed=21, num_bins=num_bins)
+    wanted_bin = num_bins // 2
+    offset_hz = 20.0e3 * dm.bin_units(num_bins)[wanted_bin]
+    model, _, words = run_single(2, offset_hz, seed=21, num_bins=num_bins)
     syncs = [dm.decode_word(w) for _, w in words if w >> 46 == dm.WORD_SYNC]
-    assert syncs and syncs[0]["bin"] == (num_bins - 1) // 2
+    assert syncs and syncs[0]["bin"] == wanted_bin
     assert model.correlator.units[0] == -(num_bins - 1)
 
 
@@ -331,9 +360,9 @@ def test_other_bin_counts(num_bins):
 def test_early_sync_starts_symbols_after_the_sync_word():
     early = 0
     for seed in range(12):
-        offset_hz = random.Random(seed).uniform(-90.0e3, 90.0e3)
+        offset_hz = 0.9 * random.Random(seed).uniform(-COVERED_HZ, COVERED_HZ)
         sync_word, burst, stimulus = burst_stream(17, offset_hz, seed, payload=16)
-        model = dm.Demodulator(5)
+        model = dm.Demodulator()
         model.commit(17, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 12))
         events = [(index, dm.decode_word(word)) for index, word in model.run(stimulus)]
         end = burst.sync_end * 4
@@ -359,7 +388,7 @@ class ScriptedMetrics:
 
 
 def searching_channel(pairs, threshold=1000, max_len=40, ratio=0):
-    model = dm.Demodulator(5)
+    model = dm.Demodulator()
     model.commit(6, 1, reference_word(0x1234_5678_9ABC_DEF0, threshold, max_len, ratio=ratio))
     model.state_valid[6] = True
     model.tracker[6] = dm.pack_tracker(0, 256, 0, 0, 0, 0)
@@ -379,14 +408,15 @@ def run_samples(model, count):
 
 def test_peak_search_moves_to_a_later_peak():
     # sync at phase 1 in bin 1, a better peak at phase 3 in bin 3, a lower one after it
-    pairs = [(1, 1000), (1, 990), (3, 1200), (2, 1200)] + [(2, 1150)] * 12 + [(4, 4000)] * 4
+    pairs = [(1, 1000), (1, 990), (3, 1200), (2, 1200)] + [(2, 1150)] * 12 + [(0, 4000)] * 4
     model = searching_channel(pairs)
     results = run_samples(model, 20)
 
     word, state, carrier = results[0]
     assert dm.decode_word(word)["kind"] == "sync" and dm.decode_word(word)["restart"] == 0
     assert (state["track"], state["p0"], state["search"], state["peak"]) == (1, 1, 15, 1000)
-    assert carrier["nco_freq"] == 100 - 2 * 328 and carrier["dc_hold"] == 1
+    units = model.correlator.units
+    assert carrier["nco_freq"] == 100 + 328 * units[1] and carrier["dc_hold"] == 1
 
     # phase 2 is worse: nothing, and no early-late update
     word, state, carrier = results[1]
@@ -398,7 +428,7 @@ def test_peak_search_moves_to_a_later_peak():
     assert (word >> 16) & 0x1F == 0b10000
     assert dm.decode_word(word)["restart"] == 1
     assert (state["p0"], state["index"], state["bin"], state["peak"], state["search"]) == (3, 0, 3, 1200, 13)
-    assert carrier["nco_freq"] == 100 - 2 * 328 + 4 * 328
+    assert carrier["nco_freq"] == 100 + 328 * units[3]
 
     # an equal or lower metric leaves the peak, so symbols follow at phase 3
     symbols = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results)
@@ -415,7 +445,7 @@ def test_peak_search_moves_to_a_later_peak():
 
 
 def test_every_higher_peak_sends_a_restart():
-    pairs = [(2, 1000), (2, 1100), (1, 1100), (0, 1300), (4, 1250)] + [(0, 900)] * 8
+    pairs = [(2, 1000), (2, 1100), (1, 1100), (0, 1300), (3, 1250)] + [(0, 900)] * 8
     model = searching_channel(pairs)
     results = run_samples(model, 13)
     syncs = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results)
@@ -486,12 +516,13 @@ def test_symbol_index_wraps_in_four_bits():
 
 # Signal level
 
-@pytest.mark.parametrize("seed, offset_hz", [(31, 0.0), (32, -60.0e3), (33, 100.0e3)])
+# zero, a point inside and the outer edge of the covered range
+@pytest.mark.parametrize("seed, offset_hz", [(31, 0.0), (32, -0.6 * COVERED_HZ), (33, COVERED_HZ)])
 def test_ratio_does_not_depend_on_level(seed, offset_hz):
     found = {}
     for amplitude in (58.0, 233.0):
         sync_word, burst, stimulus = burst_stream(12, offset_hz, seed, amplitude=amplitude)
-        model = dm.Demodulator(5)
+        model = dm.Demodulator()
         model.commit(12, 1, reference_word(sync_word, 0xFFFF, 12))
         model.trace = []
         model.run(stimulus)
@@ -520,7 +551,7 @@ def test_strong_random_data_stays_under_the_ratio():
     burst = Burst(bits[:-64], rng.getrandbits(64))
     samples = port_samples(burst, 4 * 190, np.random.default_rng(5), offset_hz=30.0e3,
                            amplitude=233.0, noise=4.0)
-    model = dm.Demodulator(5)
+    model = dm.Demodulator()
     model.commit(4, 1, reference_word(rng.getrandbits(64), 0xFFFF, 12))
     model.trace = []
     model.run([(160, 4, i, q) for i, q in samples])
@@ -551,7 +582,7 @@ def test_dc_hold_keeps_the_estimate():
 
 def test_dc_held_from_sync_to_packet_end():
     sync_word, burst, stimulus = burst_stream(8, 30.0e3, seed=5, payload=20)
-    model = dm.Demodulator(5)
+    model = dm.Demodulator()
     model.commit(8, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 20))
     model.trace = []
     words = model.run(stimulus)

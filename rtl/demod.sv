@@ -4,7 +4,7 @@
 // output packer. The AHB slave on hclk holds each channel's mode and sync-word reference.
 
 module demod #(
-  parameter int NUM_BINS = 5
+  parameter int NUM_BINS = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

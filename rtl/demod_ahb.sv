@@ -5,7 +5,7 @@
 // tells the input stage to enable or disable the channel and restart its search.
 
 module demod_ahb #(
-  parameter int NUM_BINS = 5
+  parameter int NUM_BINS = 4
 ) (
   input  logic         hclk,
   input  logic         hresetn,

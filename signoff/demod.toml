@@ -86,10 +86,10 @@ reason = "the slave has no bursts, so SEQ is taken as NONSEQ and BUSY as IDLE, a
 # Outline, frozen with the RTL
 [[goal]]
 figure = "die_area_um2"
-min = 73185.0
-max = 73186.5
+min = 72062.5
+max = 72064.0
 
 [[goal]]
 figure = "die_width_um"
-min = 330.15
-max = 330.16
+min = 327.88
+max = 327.89
