@@ -7,8 +7,10 @@ module demod_tb;
   localparam int MAX_SAMPLES = 1 << 18;
   localparam int MAX_WORDS = 1 << 16;
   localparam int MAX_COMMITS = 256;
+  localparam int MAX_PACKETS = 4096;
   localparam int LATENCY_LIMIT = 20;
   localparam int SYNC_FILL = 252;
+  localparam int PEAK_SEARCH_LIMIT = 15;
   localparam int CLOSE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 48;
   localparam int HELD_WORDS = 5;
@@ -34,14 +36,16 @@ module demod_tb;
   localparam logic [11:0] FIFO_DROP_SYNC = 12'h094;
   localparam logic [11:0] FIFO_DROP_SYMBOL = 12'h098;
   localparam logic [31:0] ID_VALUE = 32'hDE0D_0001;
-  localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd80, 5'd0, 3'd5};
+  localparam logic [31:0] CONFIG_VALUE = {16'h0, 8'd80, 5'd0, 3'd4};
 
   localparam logic [1:0] KIND_SYNC = 2'b10;
   localparam logic [1:0] KIND_SYMBOL = 2'b01;
+  localparam int RESTART_BIT = 20;
 
   typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_SINGLE_DROPS} ready_mode_t;
-  typedef enum {MATCH_ALL, MATCH_SUBSEQUENCE, MATCH_RULES} match_mode_t;
+  typedef enum {MATCH_ALL, MATCH_SUBSEQUENCE, MATCH_RULES, MATCH_LOG} match_mode_t;
   typedef enum {PACKET_SEARCH, PACKET_TRACK, PACKET_COMMITTED} packet_state_t;
+  typedef enum {SYNCS_MIXED, SYNCS_ON_A, SYNCS_ON_B} replay_outcome_t;
 
   // Clocks and ports
   real period_ns = 0.941;
@@ -131,16 +135,21 @@ module demod_tb;
   logic [16:0] counts [7];
   logic [28:0] commits [MAX_COMMITS];
   logic [256:0] commit_refs [MAX_COMMITS];
+  logic [32:0] packets [MAX_PACKETS];
   int num_samples;
   int num_words;
   int num_commits;
+  int num_packets;
   string case_name;
 
-  // Per offered sample
+  // Per offered sample. The channel sequence counts every offered sample of the channel, the
+  // ordinal only the accepted ones since the channel's last commit.
   int capture_edge [MAX_SAMPLES];
+  int channel_sequence [MAX_SAMPLES];
   int channel_ordinal [MAX_SAMPLES];
   int sample_at_edge [int];
   int channel_last_capture [CHANNELS];
+  int channel_offered [128];
 
   // Bench state
   int errors = 0;
@@ -245,10 +254,21 @@ module demod_tb;
   // Packet state per channel, kept for every run and checked in MATCH_RULES
   packet_state_t packet_state [CHANNELS];
   int packet_symbols [CHANNELS];
+  int packet_sync_ordinal [CHANNELS];
+  int packet_bin [CHANNELS];
   int commit_end_edge [CHANNELS];
   int sync_words;
+  int restarts;
   int resyncs;
   int words_in_commit;
+
+  // Every received word, with the stimulus line of its sample as its timestamp gives it
+  logic [47:0] log_words [MAX_WORDS];
+  int log_samples [MAX_WORDS];
+  int log_count;
+  bit have_anchor;
+  logic [15:0] anchor_stamp;
+  int anchor_edge;
 
   function automatic void restart_channel(input int channel);
     channel_restarted[channel] = 1'b1;
@@ -266,11 +286,16 @@ module demod_tb;
     latency_events = 0;
     psk_symbols = 0;
     sync_words = 0;
+    restarts = 0;
     resyncs = 0;
     words_in_commit = 0;
+    log_count = 0;
+    have_anchor = 1'b0;
     foreach (packet_state[c]) begin
       packet_state[c] = PACKET_SEARCH;
       packet_symbols[c] = 0;
+      packet_sync_ordinal[c] = -1;
+      packet_bin[c] = 0;
     end
     foreach (channel_syncs[c]) channel_syncs[c] = 0;
     foreach (bin_syncs[b]) bin_syncs[b] = 0;
@@ -278,12 +303,14 @@ module demod_tb;
 
   function automatic string describe(input logic [47:0] word);
     if (word[47:46] == KIND_SYNC)
-      return $sformatf("SYNC ch %0d phase %0d bin %0d metric %0d stamp 0x%04h", word[45:39],
-                       word[38:37], word[36:34], word[33:21], word[15:0]);
+      return $sformatf("%s ch %0d phase %0d bin %0d metric %0d stamp 0x%04h",
+                       word[RESTART_BIT] ? "RESTART SYNC" : "SYNC", word[45:39], word[38:37],
+                       word[36:34], word[33:21], word[15:0]);
     if (word[47:46] == KIND_SYMBOL)
-      return $sformatf("SYMBOL ch %0d phase %0d mod %0d decision %0d soft %0d stamp 0x%04h",
-                       word[45:39], word[38:37], word[36], word[35:33], $signed(word[32:20]),
-                       word[15:0]);
+      return {$sformatf("SYMBOL ch %0d phase %0d mod %0d decision %0d", word[45:39], word[38:37],
+                        word[36], word[35:33]),
+              $sformatf(" soft %0d index %0d stamp 0x%04h", $signed(word[32:20]), word[19:16],
+                        word[15:0])};
     return $sformatf("word 0x%012h", word);
   endfunction
 
@@ -341,10 +368,6 @@ module demod_tb;
                      describe(word)));
     channel_restarted[channel] = 1'b0;
 
-    if (word[47:46] == KIND_SYNC) begin
-      channel_syncs[channel]++;
-      bin_syncs[word[36:34]]++;
-    end
     if (word[47:46] == KIND_SYMBOL && word[36])
       psk_symbols++;
 
@@ -360,21 +383,85 @@ module demod_tb;
     end
   endfunction
 
-  function automatic void follow_packet(input logic [47:0] word);
+  // The first word of a pass ties timestamps to capture edges. Its sample is the accepted one of
+  // its channel captured within the latency limit, which is unique because accepted samples of
+  // one channel are at least 32 cycles apart. A dropped sample of the same channel can lie in the
+  // same window (the errors case offers them on purpose), so only accepted samples count.
+  function automatic int locate(input logic [47:0] word, input int seen_edge);
     int channel = int'(word[45:39]);
+    int capture;
+
+    if (!have_anchor) begin
+      for (int edge_number = seen_edge - LATENCY_LIMIT; edge_number < seen_edge; edge_number++)
+        if (sample_at_edge.exists(edge_number) &&
+            int'(stimulus[sample_at_edge[edge_number]][30:24]) == channel &&
+            channel_ordinal[sample_at_edge[edge_number]] >= 0) begin
+          have_anchor = 1'b1;
+          anchor_stamp = word[15:0];
+          anchor_edge = edge_number;
+        end
+      if (!have_anchor)
+        return -1;
+    end
+    capture = seen_edge - int'(16'(anchor_stamp + 16'(seen_edge - anchor_edge) - word[15:0]));
+    if (!sample_at_edge.exists(capture) ||
+        int'(stimulus[sample_at_edge[capture]][30:24]) != channel)
+      return -1;
+    return sample_at_edge[capture];
+  endfunction
+
+  // Packets as the link controller follows them. A restart sync word comes from the peak search
+  // after a sync and replaces that sync, and the symbol words sent since then are dropped, so the
+  // symbol index counts from the last sync word of either kind.
+  function automatic void follow_packet(input logic [47:0] word, input int sample);
+    int channel = int'(word[45:39]);
+    int ordinal = sample >= 0 ? channel_ordinal[sample] : -1;
+    int distance;
 
     if (word[47:46] == KIND_SYNC) begin
-      sync_words++;
-      packet_state[channel] = PACKET_TRACK;
+      if (word[19:16] != 4'h0)
+        fail($sformatf("sync word with bits 19 to 16 set: %s", describe(word)));
+      if (word[RESTART_BIT]) begin
+        restarts++;
+        distance = ordinal - packet_sync_ordinal[channel];
+        // Words dropped at a full FIFO can take the sync word before a restart with them
+        if (match_mode == MATCH_SUBSEQUENCE && packet_state[channel] == PACKET_SEARCH)
+          packet_state[channel] = PACKET_TRACK;
+        else if (packet_state[channel] == PACKET_SEARCH)
+          fail($sformatf("restart sync word before any sync of its channel: %s", describe(word)));
+        else if (match_mode != MATCH_SUBSEQUENCE &&
+                 (ordinal < 0 || packet_sync_ordinal[channel] < 0))
+          fail($sformatf("restart sync word or its sync without a sample of the channel: %s",
+                         describe(word)));
+        else if (match_mode != MATCH_SUBSEQUENCE && (distance < 1 || distance > PEAK_SEARCH_LIMIT))
+          fail($sformatf("restart sync word %0d samples of channel %0d after its sync: %s",
+                         distance, channel, describe(word)));
+        else
+          bin_syncs[packet_bin[channel]]--;
+      end else begin
+        sync_words++;
+        channel_syncs[channel]++;
+        packet_state[channel] = PACKET_TRACK;
+        packet_sync_ordinal[channel] = ordinal;
+      end
       packet_symbols[channel] = 0;
-    end else if (packet_state[channel] == PACKET_TRACK) begin
+      packet_bin[channel] = int'(word[36:34]);
+      bin_syncs[word[36:34]]++;
+    end else if (word[47:46] == KIND_SYMBOL && packet_state[channel] != PACKET_SEARCH) begin
+      // Words dropped at a full FIFO leave gaps in the index
+      if (match_mode != MATCH_SUBSEQUENCE && word[19:16] != 4'(packet_symbols[channel])) begin
+        fail($sformatf("symbol index %0d, but %0d symbol words since the last sync word: %s",
+                       word[19:16], packet_symbols[channel], describe(word)));
+        packet_symbols[channel] = int'(word[19:16]);
+      end
       packet_symbols[channel]++;
     end
   endfunction
 
   // Words are not matched one by one here, because the commits land at times that the model
   // cannot know. What a commit must do is checked instead.
-  function automatic void score_rules(input logic [47:0] word, input int seen_edge);
+  function automatic void score_rules(input logic [47:0] word, input int seen_edge,
+                                     input int located);
     int channel = int'(word[45:39]);
     int capture;
     int sample;
@@ -397,13 +484,16 @@ module demod_tb;
 
     case (word[47:46])
       KIND_SYNC: begin
-        if (packet_state[channel] == PACKET_COMMITTED) begin
+        if (packet_state[channel] == PACKET_COMMITTED && word[RESTART_BIT] &&
+            capture > commit_end_edge[channel])
+          fail($sformatf("%s from a sample %0d cycles after its commit ended, before a new sync",
+                         describe(word), capture - commit_end_edge[channel]));
+        if (packet_state[channel] == PACKET_COMMITTED && !word[RESTART_BIT]) begin
           resyncs++;
           if (channel_ordinal[sample] < SYNC_FILL)
             fail($sformatf("sync from the %0d. sample of channel %0d after the start of its commit",
                            channel_ordinal[sample] + 1, channel));
         end
-        channel_syncs[channel]++;
       end
       KIND_SYMBOL: begin
         if (packet_state[channel] == PACKET_SEARCH)
@@ -418,19 +508,34 @@ module demod_tb;
       end
       default: fail($sformatf("unknown word kind: %s", describe(word)));
     endcase
-    follow_packet(word);
+    if (located != sample)
+      fail($sformatf("%s: the first word of the pass puts it at sample %0d, matched words at %0d",
+                     describe(word), located, sample));
+    follow_packet(word, sample);
   endfunction
 
   function automatic void score(input logic [47:0] word, input int seen_edge);
     int index;
     int sample;
+    int located;
 
     received++;
+    located = locate(word, seen_edge);
+    if (log_count < MAX_WORDS) begin
+      log_words[log_count] = word;
+      log_samples[log_count] = located;
+      log_count++;
+    end
     if (match_mode == MATCH_RULES) begin
-      score_rules(word, seen_edge);
+      score_rules(word, seen_edge, located);
       return;
     end
-    follow_packet(word);
+    follow_packet(word, located);
+    if (match_mode == MATCH_LOG) begin
+      if (located < 0)
+        fail($sformatf("%s: its timestamp gives no sample of its channel", describe(word)));
+      return;
+    end
     if (match_mode == MATCH_ALL) begin
       if (next_word >= active_words) begin
         fail($sformatf("unexpected word after the expected stream: %s", describe(word)));
@@ -541,6 +646,7 @@ module demod_tb;
     foreach (counts[k]) counts[k] = {1'b1, 16'h0};
     foreach (commits[k]) commits[k] = {1'b1, 28'h0};
     foreach (commit_refs[k]) commit_refs[k] = {1'b1, 256'h0};
+    foreach (packets[k]) packets[k] = {1'b1, 32'h0};
     $readmemh({folder, "config.hex"}, config_lines);
     $readmemh({folder, "stimulus.hex"}, stimulus);
     $readmemh({folder, "expected.hex"}, expected);
@@ -582,8 +688,21 @@ module demod_tb;
           fail($sformatf("%scommit_refs.hex has no line for commit %0d", folder, k));
     end
 
-    $display("case %s: %0d samples, %0d expected words, %0d commits", name, num_samples, num_words,
-             num_commits);
+    // Packets by the stimulus line that completes their access code
+    num_packets = 0;
+    if (file_exists({folder, "packets.hex"})) begin
+      $readmemh({folder, "packets.hex"}, packets);
+      while (num_packets < MAX_PACKETS && !packets[num_packets][32])
+        num_packets++;
+      for (int k = 0; k < num_packets; k++)
+        if (int'(packets[k][23:0]) >= num_samples ||
+            stimulus[int'(packets[k][23:0])][30:24] != packets[k][30:24] || packets[k][31])
+          fail($sformatf("%spackets.hex line %0d: channel %0d, line %0d is not a sample of it",
+                         folder, k, packets[k][31:24], packets[k][23:0]));
+    end
+
+    $display("case %s: %0d samples, %0d expected words, %0d commits, %0d packets", name,
+             num_samples, num_words, num_commits, num_packets);
     if (errors != 0)
       finish_run();
   endtask
@@ -670,6 +789,7 @@ module demod_tb;
     in_q = stimulus[n][9:0];
     capture_edge[n] = cycle + 1;
     sample_at_edge[cycle + 1] = n;
+    channel_sequence[n] = channel_offered[stimulus[n][30:24]]++;
     if (stimulus[n][30:24] < CHANNELS)
       channel_last_capture[stimulus[n][30:24]] = cycle + 1;
     channel_ordinal[n] = accept(int'(stimulus[n][30:24]), cycle + 1);
@@ -731,8 +851,10 @@ module demod_tb;
   function automatic void begin_pass(input int first, input int last);
     for (int n = first; n < last; n++) begin
       capture_edge[n] = -1;
+      channel_sequence[n] = -1;
       channel_ordinal[n] = -1;
     end
+    foreach (channel_offered[c]) channel_offered[c] = 0;
     active_words = 0;
     while (active_words < num_words && int'(expected[active_words][67:48]) < last)
       active_words++;
@@ -770,7 +892,7 @@ module demod_tb;
     int total = 0;
 
     for (int w = 0; w < active_words; w++)
-      if (expected[w][47:46] == KIND_SYNC)
+      if (expected[w][47:46] == KIND_SYNC && !expected[w][RESTART_BIT])
         total++;
     return total;
   endfunction
@@ -785,7 +907,7 @@ module demod_tb;
 
     repeat (16) @(negedge hclk);
     read_counters(values);
-    syncs = match_mode == MATCH_RULES ? sync_words : expected_syncs();
+    syncs = match_mode == MATCH_RULES || match_mode == MATCH_LOG ? sync_words : expected_syncs();
     reference = '{model_accepted, model_back_to_back, model_close, model_channel, syncs,
                   missing_sync, missing_symbol};
     for (int k = 0; k < 7; k++) begin
@@ -865,7 +987,126 @@ module demod_tb;
     check_every_channel_synced();
     for (int b = 0; b < 8; b++)
       if (bin_syncs[b] != 0)
-        $display("  bin %0d: %0d syncs", b, bin_syncs[b]);
+        $display("  bin %0d: %0d packets", b, bin_syncs[b]);
+    check_packet_timing();
+  endtask
+
+  // Packets on the link, each with the stimulus line of the sync word that gives its timing. A
+  // packet counts once a symbol word follows its last sync word.
+  int found_channel [MAX_PACKETS];
+  int found_sample [MAX_PACKETS];
+  int num_found;
+
+  function automatic void add_found(input int channel, input int sample);
+    if (num_found < MAX_PACKETS) begin
+      found_channel[num_found] = channel;
+      found_sample[num_found] = sample;
+      num_found++;
+    end
+  endfunction
+
+  function automatic void find_packets();
+    bit open [CHANNELS];
+    int open_sample [CHANNELS];
+    int open_symbols [CHANNELS];
+    int channel;
+
+    num_found = 0;
+    foreach (open[c]) begin
+      open[c] = 1'b0;
+      open_sample[c] = -1;
+      open_symbols[c] = 0;
+    end
+    for (int w = 0; w < log_count; w++) begin
+      channel = int'(log_words[w][45:39]);
+      if (channel >= CHANNELS)
+        continue;
+      if (log_words[w][47:46] == KIND_SYNC) begin
+        if (!log_words[w][RESTART_BIT] && open[channel] && open_symbols[channel] > 0)
+          add_found(channel, open_sample[channel]);
+        if (!log_words[w][RESTART_BIT] || open[channel]) begin
+          open[channel] = 1'b1;
+          open_sample[channel] = log_samples[w];
+          open_symbols[channel] = 0;
+        end
+      end else if (log_words[w][47:46] == KIND_SYMBOL && open[channel]) begin
+        open_symbols[channel]++;
+      end
+    end
+    foreach (open[c])
+      if (open[c] && open_symbols[c] > 0)
+        add_found(c, open_sample[c]);
+  endfunction
+
+  // Every listed packet must be found, with its timing within one channel sample of the sample
+  // that completes its access code. The nearest packet of the channel whose sync word lies between
+  // the start of the access code and the end of the peak search is taken as the one found.
+  task automatic check_packet_timing();
+    int distances [int];
+    int used [MAX_PACKETS];
+    int channel;
+    int line;
+    int best;
+    int best_distance;
+    int distance;
+    int missing = 0;
+    int misplaced = 0;
+    int others = 0;
+    string spread = "";
+
+    if (num_packets == 0) begin
+      fail($sformatf("case %s has no packets.hex, so packet timing cannot be checked", case_name));
+      return;
+    end
+    find_packets();
+    foreach (used[f]) used[f] = 0;
+    for (int k = 0; k < num_packets; k++) begin
+      channel = int'(packets[k][30:24]);
+      line = int'(packets[k][23:0]);
+      best = -1;
+      best_distance = 0;
+      for (int f = 0; f < num_found; f++) begin
+        if (found_channel[f] != channel || found_sample[f] < 0)
+          continue;
+        distance = channel_sequence[found_sample[f]] - channel_sequence[line];
+        if (distance < -4 * 64 || distance > PEAK_SEARCH_LIMIT)
+          continue;
+        if (best < 0 || (distance < 0 ? -distance : distance) <
+                        (best_distance < 0 ? -best_distance : best_distance)) begin
+          best = f;
+          best_distance = distance;
+        end
+      end
+      if (best < 0) begin
+        missing++;
+        fail($sformatf("packet %0d of channel %0d, access code ends at stimulus line %0d: missing",
+                       k, channel, line));
+        continue;
+      end
+      used[best]++;
+      if (distances.exists(best_distance))
+        distances[best_distance]++;
+      else
+        distances[best_distance] = 1;
+      if (best_distance < -1 || best_distance > 1) begin
+        misplaced++;
+        fail({$sformatf("packet %0d of channel %0d, access code ends at stimulus line %0d: ", k,
+                        channel, line),
+              $sformatf("its last sync word comes from line %0d, %0d channel samples away",
+                        found_sample[best], best_distance)});
+      end
+    end
+    for (int d = -4 * 64; d <= PEAK_SEARCH_LIMIT; d++)
+      if (distances.exists(d))
+        spread = {spread, $sformatf(" %0d:%0d", d, distances[d])};
+    for (int f = 0; f < num_found; f++)
+      if (used[f] == 0)
+        others++;
+    $display("packet timing, channel samples from the access code's end to the last sync word:");
+    $display(" %s", spread);
+    $display("  %0d packets listed, %0d not found, %0d more than one sample away", num_packets,
+             missing, misplaced);
+    $display("  %0d other packets on the link", others);
   endtask
 
   task automatic run_d8psk();
@@ -934,6 +1175,288 @@ module demod_tb;
     if (num_commits == 0)
       fail("the commit case has no commit.hex");
     run_stream_case("commit", 1'b0, 0.0);
+    check_commit_under_reset();
+  endtask
+
+  // hresetn during a commit. Live channels that sync on word A each get one commit of word B,
+  // with hresetn low for 1 to 3 hclk cycles from one of the edges from the COMMIT address phase
+  // on. The address-phase edge falls in each quarter of the clk_core period for the edges where
+  // the request crosses and is applied, and in two of them later on. Word A and then word B are
+  // sent afterwards on all of these channels, and each must sync on exactly one.
+  localparam int RESET_SWEEP_EDGES = 16;
+  localparam int RESET_FINE_EDGES = 12;
+  localparam int RESET_SWEEP_OFFSETS = 4 * RESET_FINE_EDGES +
+                                       2 * (RESET_SWEEP_EDGES - RESET_FINE_EDGES);
+  localparam int RESET_CONTROLS = 2;
+  localparam int RESET_CHANNELS = RESET_SWEEP_OFFSETS + RESET_CONTROLS;
+  localparam int RESET_FIRST_CHANNEL = 8;
+  localparam int RESET_SYNC_WINDOW = 8;
+  localparam int RESET_REPLAY_TAIL = 32;
+  localparam int RESET_REPLAY_GAP = 2;
+
+  int replay_frame [int];
+  int sweep_edge [RESET_SWEEP_OFFSETS];
+  int sweep_quarter [RESET_SWEEP_OFFSETS];
+  int sweep_width [RESET_SWEEP_OFFSETS];
+  real sweep_phase [RESET_SWEEP_OFFSETS];
+  bit sweep_completed [RESET_SWEEP_OFFSETS];
+  int sweep_waits [RESET_SWEEP_OFFSETS];
+
+  // Fraction of a clk_core period from the last rising clk_core edge to time t
+  function automatic real core_phase(input real t);
+    real since = t - period_ns / 2.0;
+
+    return (since - period_ns * $floor(since / period_ns)) / period_ns;
+  endfunction
+
+  // One COMMIT write with hresetn sampled low at hclk edges first_edge to first_edge + width - 1,
+  // counted from the edge that samples the address phase. The caller stands between two hclk
+  // edges. hwdata keeps the COMMIT value only while the data phase runs, and during the reset
+  // every cycle also offers a write that the slave must ignore.
+  task automatic commit_across_reset(input int channel, input int first_edge, input int width,
+                                     output bit completed, output int waits);
+    logic [31:0] value;
+    bit data_phase;
+    bit data_ending;
+    bit in_reset;
+    bit next_in_reset;
+
+    value = {23'h0, 1'b1, 1'b0, 7'(channel)};
+    data_phase = 1'b1;
+    data_ending = 1'b0;
+    completed = 1'b0;
+    waits = 0;
+    for (int edge_index = 0; edge_index <= first_edge + width; edge_index++) begin
+      in_reset = edge_index >= first_edge && edge_index < first_edge + width;
+      hresetn = !in_reset;
+      if (edge_index == 0)
+        master.drive(1'b1, 1'b1, COMMIT, $urandom());
+      else if (in_reset)
+        master.drive(1'b1, 1'b1, edge_index % 2 == 0 ? COMMIT : STAGE0 + 12'(4 * (edge_index % 8)),
+                     $urandom());
+      else
+        master.drive(1'b0, 1'b0, 12'h0, data_phase ? value : $urandom());
+
+      @(posedge hclk);
+      if (in_reset || data_ending)
+        data_phase = 1'b0;
+      data_ending = 1'b0;
+
+      @(negedge hclk);
+      if (!data_phase)
+        continue;
+      if (hreadyout !== 1'b1) begin
+        waits++;
+        continue;
+      end
+      next_in_reset = edge_index + 1 >= first_edge && edge_index + 1 < first_edge + width;
+      if (!next_in_reset) begin
+        completed = 1'b1;
+        if (hresp !== 1'b0)
+          fail($sformatf("COMMIT of channel %0d ended with hresp %b", channel, hresp));
+      end
+      data_ending = 1'b1;
+    end
+    hresetn = 1'b1;
+    master.drive(1'b0, 1'b0, 12'h0, $urandom());
+  endtask
+
+  task automatic expect_commit_idle(input string what);
+    logic [31:0] status;
+
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      master.read(STATUS, status);
+      if (status == 32'h0)
+        break;
+    end
+    if (status != 32'h0)
+      fail($sformatf("%s: STATUS reads 0x%08h", what, status));
+    master.expect_read(COMMIT, 32'h0, what);
+    master.expect_read(STAGE0, 32'h0, what);
+    master.expect_read(STAGE0 + 12'h18, 32'h0, what);
+  endtask
+
+  function automatic void plan_reset_sweep();
+    int k = 0;
+
+    for (int edge_index = 0; edge_index < RESET_SWEEP_EDGES; edge_index++)
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (edge_index >= RESET_FINE_EDGES && quarter % 2 != edge_index % 2)
+          continue;
+        sweep_edge[k] = edge_index;
+        sweep_quarter[k] = quarter;
+        sweep_width[k] = 1 + k % 3;
+        k++;
+      end
+  endfunction
+
+  task automatic commit_reset_sweep(input logic [255:0] reference, input int start_line,
+                                    input int deadline_line);
+    int attempts;
+    real phase;
+
+    wait (offered >= start_line);
+    for (int k = 0; k < RESET_SWEEP_OFFSETS; k++) begin
+      for (int w = 0; w < 8; w++)
+        master.write(STAGE0 + 12'(4 * w), reference[32 * w +: 32]);
+
+      // Start when the address-phase edge falls in the wanted quarter of a clk_core period
+      attempts = 0;
+      do begin
+        @(negedge hclk);
+        phase = core_phase($realtime + HCLK_PERIOD_NS / 2.0);
+        attempts++;
+      end while (int'($floor(phase * 4.0)) != sweep_quarter[k] && attempts < 16);
+      if (attempts == 16)
+        fail($sformatf("no hclk edge in quarter %0d of the clk_core period", sweep_quarter[k]));
+      sweep_phase[k] = phase;
+
+      commit_across_reset(RESET_FIRST_CHANNEL + k, sweep_edge[k], sweep_width[k],
+                          sweep_completed[k], sweep_waits[k]);
+      expect_commit_idle($sformatf("after hresetn at edge %0d of a COMMIT", sweep_edge[k]));
+    end
+    $display("hresetn sweep ended at replay line %0d of %0d allowed", offered - start_line,
+             deadline_line - start_line);
+    if (offered >= deadline_line)
+      fail($sformatf("the hresetn sweep ended at stimulus line %0d, after word A could sync (%0d)",
+                     offered, deadline_line));
+  endtask
+
+  function automatic replay_outcome_t replay_outcome(input int channel, input int a_frame,
+                                                    input int b_frame, output string seen);
+    int frame;
+    int a_syncs = 0;
+    int b_syncs = 0;
+    int other_syncs = 0;
+
+    seen = "";
+    for (int w = 0; w < log_count; w++) begin
+      if (log_words[w][47:46] != KIND_SYNC || log_words[w][RESTART_BIT] ||
+          int'(log_words[w][45:39]) != channel)
+        continue;
+      frame = replay_frame.exists(log_samples[w]) ? replay_frame[log_samples[w]] : -1;
+      seen = {seen, $sformatf(" %0d", frame)};
+      if (frame >= a_frame - RESET_SYNC_WINDOW && frame <= a_frame + RESET_SYNC_WINDOW)
+        a_syncs++;
+      else if (frame >= b_frame - RESET_SYNC_WINDOW && frame <= b_frame + RESET_SYNC_WINDOW)
+        b_syncs++;
+      else
+        other_syncs++;
+    end
+    if (other_syncs == 0 && a_syncs == 1 && b_syncs == 0)
+      return SYNCS_ON_A;
+    if (other_syncs == 0 && a_syncs == 0 && b_syncs == 1)
+      return SYNCS_ON_B;
+    return SYNCS_MIXED;
+  endfunction
+
+  task automatic check_commit_under_reset();
+    int source = int'(commits[0][6:0]);
+    int commit_line = int'(commits[0][27:8]);
+    logic [255:0] word_a = config_lines[source][255:0];
+    logic [255:0] word_b = commit_refs[0][255:0];
+    int source_lines [$];
+    int frame_of_line [int];
+    int a_frame = -1;
+    int b_frame = -1;
+    int line;
+    int first;
+    int last;
+    int segment_frames [2][2];
+    int channel;
+    replay_outcome_t outcome;
+    int applied = 0;
+    string seen;
+    string label;
+
+    // Frames of word A and word B on the commit case's first committed channel
+    if (!config_lines[source][256] || !commits[0][7] || word_a == word_b)
+      fail("commit case: the first commit must give a new reference to an enabled channel");
+    for (int n = 0; n < num_samples; n++)
+      if (int'(stimulus[n][30:24]) == source) begin
+        frame_of_line[n] = source_lines.size();
+        source_lines.push_back(n);
+      end
+    for (int w = 0; w < num_words; w++) begin
+      line = int'(expected[w][67:48]);
+      if (expected[w][47:46] != KIND_SYNC || expected[w][RESTART_BIT] ||
+          int'(expected[w][45:39]) != source)
+        continue;
+      if (line < commit_line && a_frame < 0)
+        a_frame = frame_of_line[line];
+      if (line >= commit_line && b_frame < 0)
+        b_frame = frame_of_line[line];
+    end
+
+    // The replay leaves out what lies between the first packet and the stretch that carries word
+    // B, which in the commit case holds a second copy of word A.
+    segment_frames = '{'{0, a_frame + RESET_REPLAY_TAIL},
+                       '{b_frame - 4 * (64 + 4), b_frame + RESET_REPLAY_TAIL}};
+    if (a_frame < 0 || b_frame < 0 || segment_frames[1][0] <= segment_frames[0][1] ||
+        segment_frames[1][1] > source_lines.size()) begin
+      fail($sformatf("commit case: channel %0d syncs on A at frame %0d and on B at %0d, too close",
+                     source, a_frame, b_frame));
+      return;
+    end
+
+    first = num_samples;
+    last = first;
+    replay_frame.delete();
+    foreach (segment_frames[segment])
+      for (int frame = segment_frames[segment][0]; frame < segment_frames[segment][1]; frame++)
+        for (int k = 0; k < RESET_CHANNELS; k++) begin
+          stimulus[last] = {1'b0, 8'(RESET_REPLAY_GAP), 1'b0, 7'(RESET_FIRST_CHANNEL + k),
+                            stimulus[source_lines[frame]][23:0]};
+          replay_frame[last] = frame;
+          last++;
+        end
+
+    reset_all();
+    plan_reset_sweep();
+    for (int k = 0; k < RESET_CHANNELS; k++)
+      commit_channel(RESET_FIRST_CHANNEL + k, 1'b1, word_a);
+    begin_pass(first, last);
+    match_mode = MATCH_LOG;
+    fork
+      stream(first, last);
+      commit_reset_sweep(word_b, first + 4 * RESET_CHANNELS,
+                         first + (a_frame - RESET_SYNC_WINDOW) * RESET_CHANNELS);
+    join
+    drain();
+
+    $display("hresetn during a commit, word A at frame %0d and word B at frame %0d of channel %0d:",
+             a_frame, b_frame, source);
+    for (int k = 0; k < RESET_CHANNELS; k++) begin
+      channel = RESET_FIRST_CHANNEL + k;
+      outcome = replay_outcome(channel, a_frame, b_frame, seen);
+      label = outcome == SYNCS_ON_A ? "not applied, syncs on A" :
+              outcome == SYNCS_ON_B ? "applied once, syncs on B" : "syncs on neither alone";
+      if (k >= RESET_SWEEP_OFFSETS) begin
+        $display("  no commit, channel %2d: %s (sync frames%s)", channel, label, seen);
+        if (outcome != SYNCS_ON_A)
+          fail($sformatf("channel %0d, never committed again, lost word A", channel));
+        continue;
+      end
+
+      $display("  edge %2d phase %.2f low %0d, channel %2d, %2d waits%s: %s (sync frames%s)",
+               sweep_edge[k], sweep_phase[k], sweep_width[k], channel, sweep_waits[k],
+               sweep_completed[k] ? ", ended OKAY" : "", label, seen);
+      if (outcome == SYNCS_ON_B)
+        applied++;
+      if (outcome == SYNCS_MIXED)
+        fail($sformatf("channel %0d syncs on neither word A nor word B alone (sync frames%s)",
+                       channel, seen));
+      else if (sweep_edge[k] == 0 && outcome != SYNCS_ON_A)
+        fail($sformatf("channel %0d: a COMMIT whose address phase met hresetn was applied",
+                       channel));
+      else if (sweep_completed[k] && outcome != SYNCS_ON_B)
+        fail($sformatf("channel %0d: a COMMIT that ended OKAY was not applied", channel));
+    end
+    $display("  %0d of %0d commits applied", applied, RESET_SWEEP_OFFSETS);
+
+    // The handshake still works, on a channel outside the replay
+    commit_channel(CHANNELS - 1, 1'b0, SILENT_REFERENCE);
+    check_counters(1'b0);
   endtask
 
   // Commits to tracking channels at every offset from their last sample, so that over the run a

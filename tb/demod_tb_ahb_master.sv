@@ -132,6 +132,18 @@ module demod_tb_ahb_master (
       fail($sformatf("%s: ERROR response with %0d wait states", what, waits));
   endtask
 
+  // Bus inputs for the next hclk edge, for tests that abandon a transfer and so run the
+  // protocol themselves. A zero start gives an IDLE address phase.
+  task automatic drive(input bit start, input bit is_write, input logic [11:0] address,
+                       input logic [31:0] write_data);
+    hsel = start;
+    haddr = address;
+    htrans = start ? NONSEQ : IDLE;
+    hwrite = start && is_write;
+    hsize = 3'b010;
+    hwdata = write_data;
+  endtask
+
   // IDLE cycle with hsel high must give OKAY and no wait
   task automatic idle_cycle(input logic [1:0] kind);
     @(negedge hclk);
