@@ -17,6 +17,15 @@ module demod_reset_sync (
     second_stage <= first_stage;
   end
 
-  assign reset = test_mode ? !reset_n_in : !second_stage;
+  // Test-mode bypass
+  // The two terms stay separate nets, so that test_mode = 0 turns the pin's term into a constant.
+  // Merged into one cell, synthesis added the consensus term of the mux, through which the pin
+  // reached every reset in functional mode as far as the timer could tell.
+  (* keep *) logic test_reset;
+  (* keep *) logic functional_reset;
+
+  assign test_reset = test_mode & !reset_n_in;
+  assign functional_reset = !test_mode & !second_stage;
+  assign reset = test_reset | functional_reset;
 
 endmodule
