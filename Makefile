@@ -125,11 +125,13 @@ include scripts/checks.mk
 # fails the target. Utilization is held to 48% at the floorplan, and at the end to at most the 24%
 # growth that the plan allows for repair, the tree and scan (48% to 59.5%).
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_PARASITICS = build/signoff/demod/parasitics
 
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
-	signoff run signoff/demod.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/demod.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-xstate check-vt check-scan; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-util UTIL_DEF=$(RESULTS)/2_1_floorplan.def || status=1; \
 	$(MAKE) check-util UTIL_DEF=$(RESULTS)/6_final.def UTIL_TARGET_PCT=53.75 UTIL_TOLERANCE_PCT=5.75 || status=1; \
