@@ -106,3 +106,79 @@ It found these consistent with the macro LEF and Liberty views and the requireme
 pin bands and SRAM timing, 320 windows of 768 bits filling 15 macros, the single-port schedules
 under legal input, 531 Msps of capacity against 320, the outline of about 327 x 218 um at 48%, and
 the port budgets in both revisions.
+
+
+Second review
+=============
+
+A second review read the requirements and the plan again after the first full sign-off and
+reported five cases. Four held for the plan and are listed below, each with the test that now
+shows it. The design was changed where the test failed on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - The threshold was an absolute metric level. A threshold low enough for a packet at a 6-bit
+       amplitude of 6 (metric about 290 at a bin edge) is crossed by the random data of a packet
+       at amplitude 24 with another sync word (about 720). The channel then tracks the wrong
+       packet and misses its own.
+     - high
+     - The metric must also reach ``ratio / 256`` of ``8 sqrt(E2)``, where E2 sums the squared
+       magnitudes of the 64 correlated symbols, above an absolute floor (defaults 197 and 102). A
+       sum of magnitudes was tried first in the model and still let 98% of strong foreign packets
+       sync while they entered or left the window.
+     - ``offsets``: five channels see a strong packet with a foreign sync word and then a weak
+       packet at a bin edge, and each weak packet must be found with its timing. The case
+       generator checks that the absolute rule loses all five. The model's sweep: 3 of 240 strong
+       foreign packets sync falsely at the defaults, all 240 with an absolute threshold.
+   * - R12
+     - Sync was declared on the first sample that reached the threshold, up to 14 samples before
+       the peak, and the sync word kept that sample's time. The link controller's timestamp then
+       moved with carrier offset and level.
+     - high
+     - Each higher metric within 15 samples of the first sync sends a restart sync word (bit 20
+       set) with its own phase, bin, metric and timestamp. The link controller takes the packet's
+       timing from the last one.
+     - ``offsets``: 23 packets at two levels, at bin centres and edges, each with a last sync word
+       within one channel sample of the sample that completes its access code. Every run compares
+       the restart words bit for bit with the model.
+   * - R13
+     - The plan's clock figures (about 300 ps to the far corners before any gate, 85 to 110 ps for
+       a gate level) add up to more than the 350 ps insertion cap. The first routed tree reached
+       350.3 ps at a history macro whose buffer was fed over 141 um of wire.
+     - medium
+     - Each macro clock pin is fed through a repeater at the feed end and a buffer at the pin, on
+       a feed chosen by its timed arrival. The measured gate level costs 16 to 37 ps, not 85 to
+       110 ps.
+     - The project's clock report on the routed layout at SS with sign-off's parasitics (327.1 ps
+       on the netlist of the first sign-off, ``runs/2026-12-20-clock-insertion.rst``), run by
+       ``make signoff``.
+   * - R14
+     - With the bus reset ORed into every ``hclk`` clock-gate enable, the staging words load
+       ``hwdata`` at the reset edge while the core may still apply a pending commit from them, so a
+       live channel could get a corrupted reference.
+     - medium
+     - Already in the design: the staging words and ``COMMIT`` take their reset values one
+       ``hclk`` cycle after the request falls (their gates open on a registered copy of the reset),
+       and the core stops applying the request within 3.76 ns, 3 of its cycles and the 941 ps
+       crossing bound.
+     - ``commit``: 56 bus resets of 1 to 3 ``hclk`` cycles at 16 edges around a commit to a live
+       channel, with random ``hwdata``. Each channel then syncs on exactly one of its old and new
+       words (43 applied once, 13 not at all, none mixed).
+
+The fifth case held that sign-off's ``shift`` mode, which holds ``scan_en`` at 1 by case
+analysis, leaves every flop behind a clock gate without a clock, so that scan shift hold behind
+the gates would go unchecked. It does not hold for the sign-off used here. Its ``shift`` mode
+propagates the clock through the gates: the base sign-off reports that no register clock pin and
+no endpoint in ``shift`` is without a clock or constraint, and its worst ``shift`` hold paths at FF
+end at flops behind gates (for example ``u_ahb.g_stage[3].word[25]``, clocked through
+``u_ahb.g_stage[3].u_gate.u_cell/GCLK``, +14.6 ps). The flow, whose timer does stop at a gate held
+open, leaves ``scan_en`` and ``test_mode`` free, as R9 requires.
+

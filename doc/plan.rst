@@ -771,19 +771,24 @@ Clock tree
 
 ``clk_core`` enters at the centre of the north edge. The far corners of the core are
 327 / 2 + 218 = 381.5 um away in Manhattan distance, and a buffered tree on M5 and above reaches
-them in about 300 ps at SS. The cap is 350 ps of insertion delay and 80 ps of skew, measured at
+them in about 300 ps at SS, gates included. The cap is 350 ps of insertion delay and 80 ps of skew, measured at
 all flops, port registers and the 19 macro clock pins, so that the block balances with the
 channelizer and the link controller.
 
 Clock gates (``ICGx1_ASAP7_75t_L`` behind ``demod_clock_gate``, test enable from ``scan_en``) sit
-at one level only, on each pipeline stage's enable with the unit's enable ANDed in. The 300 ps
-estimate includes that single level at the leaves. A second level of gates in series adds 85 to
-110 ps, which would give about 300 + 90 = 390 ps, above the cap. The macros' clock pins are taken
-off the tree builder's macro tree and hung on the register tree, with a wire model on M5 and
-above, so they are balanced with the flops that launch into and capture from them. The 50 ps left
-under the cap covers the error of the estimate, and the project's insertion and skew script checks
-the first clock tree at SS over all flops, port registers and macro clock pins.
+at one level only, on each pipeline stage's enable with the unit's enable ANDed in. The tree
+builder balances gated and ungated sinks into one window, so the gate sits inside the insertion
+delay rather than on top of it. A gate cell costs 16 to 37 ps, and a second level of gates in
+series would add a gate and the subtree behind it to every gated path.
 
+The macros' clock pins are taken off the tree builder's macro tree and hung on the register tree
+after it is built, so they are balanced with the flops that launch into and capture from them.
+Each macro pin gets a buffer beside it for its load and a repeater beside the driver of its feed
+net for the long wire, so a feed net gains only one input pin and the flops below it keep their
+arrival. The feed is a tree net that reaches no registers and arrives before the median flop, and
+among the nearest 24 such nets the first whose timed arrival at the macro pin comes within 5 ps of
+the median flop is taken. The project's clock report checks insertion delay and skew at SS with
+sign-off's parasitics over all flops, port registers and macro clock pins.
 
 Power grid
 ==========
