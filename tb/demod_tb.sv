@@ -168,19 +168,21 @@ module demod_tb;
       $display("ERROR %0t: %s", $realtime, message);
   endfunction
 
-  // Core reset synchronizer as the bench sees it
+  // Core reset as the bench sees it. In test mode the pin bypasses the synchronizer.
   bit reset_stage1 = 1'b0;
   bit reset_stage2 = 1'b0;
   bit reset_at_last_edge = 1'b1;
   int reset_edges = 0;
 
   function automatic bit core_in_reset();
+    if (test_mode)
+      return !rst_core_n;
     return !reset_stage2;
   endfunction
 
   always @(posedge clk_core) begin
     cycle = cycle + 1;
-    reset_at_last_edge = !reset_stage2;
+    reset_at_last_edge = core_in_reset();
     reset_edges = reset_at_last_edge ? reset_edges + 1 : 0;
     reset_stage2 = reset_stage1;
     reset_stage1 = rst_core_n;
@@ -1686,6 +1688,85 @@ module demod_tb;
       $display("no disabled channel, commit after hresetn not tried");
   endtask
 
+  task automatic expect_taken(input string what, input int accepted, input int wrong_channel);
+    int values [7];
+
+    repeat (16) @(negedge hclk);
+    read_counters(values);
+    $display("%s: ACCEPTED %0d, DROP_CHANNEL %0d, expected %0d and %0d", what, values[0],
+             values[3], accepted, wrong_channel);
+    if (values[0] != accepted || values[3] != wrong_channel)
+      fail($sformatf("%s: ACCEPTED %0d and DROP_CHANNEL %0d, expected %0d and %0d", what,
+                     values[0], values[3], accepted, wrong_channel));
+    if (model_accepted != accepted || model_channel != wrong_channel)
+      fail($sformatf("%s: bench acceptance gives %0d and %0d", what, model_accepted,
+                     model_channel));
+  endtask
+
+  // Core reset with test_mode high and scan_en low. A reset disables every channel, so the
+  // samples around the release go to channel 127, where rule 1 counts them whether or not a
+  // channel is enabled.
+  task automatic check_test_mode_reset();
+    localparam logic [6:0] TEST_CHANNEL = 7'd20;
+
+    // Test mode out of reset
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (8) @(negedge hclk);
+    master.expect_read(STATUS, 32'h0, "STATUS in test mode with rst_core_n high");
+    commit_channel(TEST_CHANNEL, 1'b1, SILENT_REFERENCE);
+    @(negedge clk_core);
+    offer_sample(TEST_CHANNEL);
+    @(negedge clk_core);
+    drive_idle();
+    drain();
+    expect_taken("test mode, rst_core_n high", 1, 1);
+
+    // Samples in reset
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    clear_acceptance();
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    drive_idle();
+    wait_core_in_reset();
+    master.expect_error(1'b1, COMMIT, 3'b010, 32'h0000_0114, "COMMIT during test-mode reset");
+    expect_taken("test mode, rst_core_n low", 0, 0);
+
+    // Release, with samples at the last edge in reset and at E1
+    @(negedge clk_core);
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    drive_idle();
+    drain();
+    wait_core_ready();
+    expect_taken("test mode, samples at the last edge in reset and at E1", 0, 1);
+
+    // Functional mode again, where E1 and E2 are still in reset
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(negedge clk_core);
+    test_mode = 1'b0;
+    repeat (8) @(negedge clk_core);
+    clear_acceptance();
+    rst_core_n = 1'b1;
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    drive_idle();
+    drain();
+    wait_core_ready();
+    expect_taken("functional mode, samples at E1, E2 and E3", 0, 1);
+  endtask
+
   task automatic run_core_reset();
     int values [7];
     int first_part;
@@ -1756,6 +1837,8 @@ module demod_tb;
     $display("sample at the third edge after release: DROP_CHANNEL %0d, expected 1", values[3]);
     if (values[3] != 1 || model_channel != 1)
       fail("sample at the third edge after release was not taken");
+
+    check_test_mode_reset();
 
     // Core reset with a word held in the output register
     configure();
