@@ -833,10 +833,9 @@ Scan
 
 All flops except those of the reset synchronizer are scan flops (``SDFHx1``, which has QN only, so
 chains invert). There are eight chains, stitched by placement. Chains 0 to 6 are on ``clk_core``
-and chain 7 on ``hclk``, so no chain crosses domains. After synthesis at 5 bins the ``hclk`` domain has
-536 flops (mostly the staging buffer and the counter synchronizers), and the seven core chains
-hold 661 or 662 flops each (4,630 in all). ``scan_en`` gets a separate
-buffer tree.
+and chain 7 on ``hclk``, so no chain crosses domains. At four bins the ``hclk`` domain has 536
+flops (mostly the staging buffer and the counter synchronizers), and the seven core chains hold
+650 or 651 flops each (4,551 in all). ``scan_en`` gets a separate buffer tree.
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths through the
 clock gates get hold repair. The timer passes no clock edge through a gate whose test enable is

@@ -86,10 +86,10 @@ reason = "the slave has no bursts, so SEQ is taken as NONSEQ and BUSY as IDLE, a
 # Outline, frozen with the RTL
 [[goal]]
 figure = "die_area_um2"
-min = 72062.5
-max = 72064.0
+min = 72251.5
+max = 72253.0
 
 [[goal]]
 figure = "die_width_um"
-min = 327.88
-max = 327.89
+min = 327.94
+max = 327.95
