@@ -157,9 +157,9 @@ shows it. The design was changed where the test failed on it.
      - Each macro clock pin is fed through a repeater at the feed end and a buffer at the pin, on
        a feed chosen by its timed arrival. The measured gate level costs 16 to 37 ps, not 85 to
        110 ps.
-     - The project's clock report on the routed layout at SS with sign-off's parasitics (327.1 ps
-       on the netlist of the first sign-off, ``runs/2026-12-20-clock-insertion.rst``), run by
-       ``make signoff``.
+     - The project's clock report on the routed layout at SS with sign-off's parasitics, run by
+       ``make signoff``: 333.1 ps and 42.7 ps of skew on this revision, 327.1 ps on the netlist of
+       the first sign-off (``runs/2026-12-20-clock-insertion.rst``).
    * - R14
      - With the bus reset ORed into every ``hclk`` clock-gate enable, the staging words load
        ``hwdata`` at the reset edge while the core may still apply a pending commit from them, so a

@@ -245,14 +245,15 @@ own sample phase and bin and sends a restart sync word (bit 20 set) with its pha
 timestamp. A restart sync word replaces the channel's previous sync word, and the link controller
 must drop the symbol words of that channel sent since the previous sync word. Up to four symbol
 words can come before a restart. The last sync word before the packet's symbol words gives the
-packet's timing, within one channel sample of the end of the access code for a clean signal. The
-packet length counts from the last restart. For example, a channel may send a sync word, symbol
+packet's timing. For a clean signal it lies within one channel sample of the end of the access
+code for nearly every word, as the specification's sweep shows. The packet length counts from
+the last restart. For example, a channel may send a sync word, symbol
 words with index 0 and 1, a restart sync word, and then symbol words with index 0, 1, 2 and onwards
 at another phase. The packet consists of the restart sync word and the second run. The first symbol
 word of the packet is the first symbol after the access code, and its sample is taken 2 to 5
 samples after the end of the access code.
 
-At the default ratio a channel can also sync falsely on random data, about once in 6,000
+At the default ratio a channel can also sync falsely on random data, about once in 2,800
 samples of random GFSK data at a port amplitude of 58 and more rarely at higher levels, for example
 on another packet or on the tail of its own packet after the packet length has been reached. Such
 a sync starts a packet like any other.

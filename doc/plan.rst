@@ -237,10 +237,11 @@ written back.
 
 We hold the estimate while a channel tracks because a GFSK payload with a run of equal bits is a
 slow phasor, and an average over 32 samples follows part of it. The same is true of the sync
-word itself, so the estimate that is held from the sync is not the port DC. In the d8psk case it
-is 14 to 138 LSB away from the DC of the channel (amplitude 200), and this costs 140 of 469 8-PSK
-decisions. With the DC of each channel subtracted exactly, the same case has no 8-PSK error. A
-better estimate at the sync is still open.
+word itself, so the estimate that is held from the sync is not the port DC. In the d8psk case at
+four bins this costs 146 of 456 8-PSK decisions. In the five-bin version of the case the held
+estimate was 14 to 138 LSB away from the DC of the channel (amplitude 200), and with the DC of
+each channel subtracted exactly it had no 8-PSK error. A better estimate at the sync is still
+open.
 
 The CORDIC rotates ``(xd, yd)`` by ``-theta``. A quadrant step first brings the angle into
 plus or minus 45 degrees:
@@ -500,19 +501,19 @@ Two properties of the sync follow from the metric and are accepted. The figures 
 sweep in the specification's generated tables, run on the bit-true model.
 
 * The first sync word is early. The peak of a GFSK sync word is several samples wide, and the
-  first sample that reaches the effective threshold lies 2 to 8 samples before the end of the word
-  at bin centres and up to 19 samples before it at bin edges. The restart sync words of the peak
-  search then bring the packet's last sync word to within one channel sample of the end for 318 of
-  320 words at bin centres and 369 of 384 at bin edges, at port amplitudes of 58 and 233 with the
-  test noise. One word of 32 has a sidelobe 14 to 17 samples before its end, and at two offsets its
-  main peak lies beyond the 15 samples of the search. Its packet then starts up to 14 samples
-  early, and the early-late loop has to pull it in.
+  first sample that reaches the effective threshold lies 2 to 13 samples before the end of the
+  word at bin centres and up to 18 samples before it at bin edges. The restart sync words of the
+  peak search then bring the packet's last sync word to within one channel sample of the end for
+  255 of 256 words at bin centres and 315 of 320 at bin edges, at port amplitudes of 58 and 233
+  with the test noise, and never more than 3 samples away. For one word at one point the highest
+  metric comes 18 samples after the first sync word, beyond the 15 samples of the search; the
+  early-late loop then has to pull the packet in.
 * The ratio overlaps random data. At the default ratio random GFSK data reaches the threshold in
-  0.016 % of samples at a port amplitude of 58 and in none of 19,200 samples at 233. Of 240 strong
-  packets (amplitude 233) with a foreign sync word, 6 synced falsely (2.5 %), against all of them
+  0.036 % of samples at a port amplitude of 58, 0.016 % at 200 and 0.005 % at 233. Of 240 strong
+  packets (amplitude 233) with a foreign sync word, 3 synced falsely (1.2 %), against all of them
   with an absolute threshold low enough for a packet at amplitude 58. A channel that searches
   while another packet is on the air can therefore still sync falsely, at a rate that no longer
-  depends on the level. Software that can afford more misses at the bin edges can raise the ratio.
+  grows with the level. Software that can afford more misses at the bin edges can raise the ratio.
 
 Per-channel state
 -----------------
@@ -770,10 +771,11 @@ Clock tree
 ==========
 
 ``clk_core`` enters at the centre of the north edge. The far corners of the core are
-327 / 2 + 218 = 381.5 um away in Manhattan distance, and a buffered tree on M5 and above reaches
-them in about 300 ps at SS, gates included. The cap is 350 ps of insertion delay and 80 ps of skew, measured at
-all flops, port registers and the 19 macro clock pins, so that the block balances with the
-channelizer and the link controller.
+324 / 2 + 216 = 378 um away in Manhattan distance. The cap is 350 ps of insertion delay and 80 ps
+of skew, measured at all flops, port registers and the 19 macro clock pins, so that the block
+balances with the channelizer and the link controller. The built tree, with a wire model on M5
+and above, reaches every sink in 290 to 333 ps at SS with sign-off's parasitics, the one level of
+clock gates included, a skew of 43 ps (the sign-off record of this revision).
 
 Clock gates (``ICGx1_ASAP7_75t_L`` behind ``demod_clock_gate``, test enable from ``scan_en``) sit
 at one level only, on each pipeline stage's enable with the unit's enable ANDed in. The tree
