@@ -48,3 +48,33 @@ violations.
      - 0
      - 34,923
      - 2026-12-20-signoff.rst
+   * - clock insertion, macro clock feeds
+     - af256f5 with e95023b
+     - GDS and own clock report
+     - +38.9 (flow)
+     - 0
+     - +16.7 (flow)
+     - not read
+     - 0
+     - not read
+     - 2026-12-20-clock-insertion.rst
+   * - bins after the signal-relative threshold (4 and 5 bins)
+     - 2853793
+     - GDS (flow's report)
+     - +29.1 (4), +12.7 (5)
+     - 0
+     - +16.0 (4), +13.3 (5)
+     - not read
+     - not read
+     - see record
+     - 2026-12-20-revision-b-bins.rst
+   * - sign-off of revision B (runs 1 to 3)
+     - ee8d0c1, 14d95e2, a2cbc19
+     - GDS and sign-off
+     - +17.5
+     - 0
+     - +10.2 (FF)
+     - 2,716 tracks on 2,436 edges over the adjusted capacity, 0 edges short of tracks
+     - 0
+     - 34,413
+     - 2026-12-20-signoff-revision-b.rst

@@ -5,10 +5,12 @@ Sesia-DEMOD demodulates all 80 Bluetooth BR/EDR channels of a hub radio at once.
 delivers one valid-qualified stream of 10-bit I and Q samples at four samples per symbol (320 Msps
 in all, 531 Msps of capacity). For each sample the block removes DC, de-rotates it by the channel's
 NCO in a pipelined CORDIC, appends it to a 64-symbol history in 15 SRAM macros, correlates the
-history with the channel's sync word under five frequency-offset bins, and on a sync starts a
-per-channel tracker that slices GFSK or differential 8-PSK. Sync events and soft symbols leave on
-a 48-bit valid/ready link, and a 32-bit AHB-Lite slave writes each channel's mode and sync-word
-reference. It is one flat level, `demod`, in ASAP7 at 1.0625 GHz with 19 SRAM macros.
+history with the channel's sync word under four frequency-offset bins, and compares the best
+metric with a threshold that follows the window's energy. A sync starts a per-channel tracker that
+slices GFSK or differential 8-PSK, and a peak search sends a restart sync word at each better
+sample. Sync events and soft symbols leave on a 48-bit valid/ready link, and a 32-bit AHB-Lite
+slave writes each channel's mode and sync-word reference. It is one flat level, `demod`, in ASAP7
+at 1.0625 GHz with 19 SRAM macros.
 
 ![Routed layout](doc/images/demod_routed_small.png)
 
@@ -19,34 +21,35 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Targets and results
 -------------------
 
-Layout and sign-off figures come from commit 814f993 and the full sign-off run recorded in
-[runs/2026-12-20-signoff.rst](runs/2026-12-20-signoff.rst) (`signoff run signoff/demod.toml`,
-all checks, both modes, SS, TT and FF). Testbench figures come from the same run. There is one
-level, so the flat timing is the level's own timing. [runs/](runs/) holds the run table and a
-record of each run that decided something.
+Layout and sign-off figures come from commit a2cbc19 and the full sign-off run recorded in
+[runs/2026-12-20-signoff-revision-b.rst](runs/2026-12-20-signoff-revision-b.rst) (`make signoff
+SIGNOFF_FLAGS=--record`: `signoff run signoff/demod.toml` with all checks, both modes, SS, TT and
+FF, then every own check). Testbench figures come from the same run. There is one level, so the
+flat timing is the level's own timing. [runs/](runs/) holds the run table and a record of each
+run that decided something.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, every mode and corner | slack at least 0 | +35.8 ps (func, SS) | sign-off `slack` |
-| Hold, every mode and corner | slack at least 0 | +14.6 ps (FF), shift mode at FF +14.6 ps | sign-off `slack` |
+| clk_core setup, every mode and corner | slack at least 0 | +17.5 ps (func, SS) | sign-off `slack` |
+| Hold, every mode and corner | slack at least 0 | +10.2 ps (FF, both modes) | sign-off `slack` |
 | Input rate, workload | at least 320 Msps | 531.4 Msps | sign-off `bench`, run `workload` |
 | Sync latency | at most 20 cycles, equal for every event | 15 cycles, every event | sign-off `bench` |
-| Clock insertion delay, SS | at most 350 ps | 350.3 ps (clk_core, one SRAM clock pin), 153.4 ps (hclk) | own `make check-clock` |
-| Clock skew, SS | at most 80 ps | 66.1 ps (clk_core), 18.3 ps (hclk) | own `make check-clock` |
-| Static IR drop, SS | at most 2% per rail | 0.47% (3.0 mV) | sign-off `ir` |
-| SLVT share | at most 32% | 3.65% | own `make check-vt` |
-| Utilization at the start | 48% | 47.98% | own `make check-util` |
-| Utilization at the end | | 49.71% | sign-off `placement` |
-| Outline | 3:2 | die 330.156 x 221.670 um (73,185.7 um2), core 325.836 x 217.350 um | sign-off `placement` |
-| Placed cells (no taps or fill) | about 50,000 | 49,376 at placement, 57,630 routed | runs/2026-12-20-bins.rst |
-| `NUM_BINS` | 3 to 7, nearest 50,000 placed cells | 5 (+-100 kHz) | runs/2026-12-20-bins.rst |
+| Clock insertion delay, SS | at most 350 ps | 333.1 ps (clk_core), 137.7 ps (hclk) | own `make check-clock` |
+| Clock skew, SS | at most 80 ps | 42.7 ps (clk_core), 8.4 ps (hclk) | own `make check-clock` |
+| Static IR drop, SS | at most 2% per rail | 0.61% (3.8 mV) | sign-off `ir` |
+| SLVT share | at most 32% | 12.2% | own `make check-vt` |
+| Utilization at the start | 48% | 47.90% | own `make check-util` |
+| Utilization at the end | | 49.63% | sign-off `placement` |
+| Outline | 3:2 | die 327.942 x 220.320 um (72,252.2 um2), core 323.622 x 216.000 um | sign-off `placement` |
+| Placed cells (no taps or fill) | about 50,000 | 46,380 at placement, 54,637 routed | runs/2026-12-20-revision-b-bins.rst |
+| `NUM_BINS` | 3 to 7, nearest 50,000 placed cells | 4 (+-80 kHz) | runs/2026-12-20-revision-b-bins.rst |
 | Signals on M1 to M7, supply on M8 and M9 | | M2 to M7 used; 0 router violations | sign-off `routing` |
 | DRC, LVS | no marker beyond a stock block's | 0 violations; LVS passes | sign-off `drc`, `lvs` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off `mutants` |
-| Line and branch coverage | 90% | 97.9% lines, 95.3% branches | sign-off `coverage` |
-| Scan | 8 chains, chain 7 on hclk | 661 or 662 flops on chains 0 to 6, 536 on chain 7; shift passes | own `make check-scan` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90% | 98.2% lines, 95.6% branches | sign-off `coverage` |
+| Scan | 8 chains, chain 7 on hclk | 650 or 651 flops on chains 0 to 6, 536 on chain 7; shift passes | own `make check-scan` |
 | No unknown control output after each reset | | passes on RTL and netlist | own `make check-xstate` |
-| Power at the workload | | 95.3 mW (72.2 mW of it in the SRAMs) | sign-off `power` |
+| Power at the workload | | 94.7 mW (72.1 mW of it in the SRAMs) | sign-off `power` |
 
 The IR drop is computed with the block fed over its M9 straps, as sign-off does for a block
 without pads; the SoC's bumps are not known here.
@@ -54,28 +57,34 @@ without pads; the SoC's bumps are not known here.
 Status
 ------
 
-RTL freeze is declared at commit 814f993, with NUM_BINS = 5 and the die frozen at 330.156 x
-221.670 um (die_area_um2 73,185.7, core 325.836 x 217.350 um). After the freeze an RTL change
-needs a reason from a report, a review or a failing test, and names it in its commit.
+The base revision is signed off: the sign-off command gives SIGNOFF PASS on commit a2cbc19 (run 3
+of the record), and every own check passes. signoff/pending is empty.
 
-The sign-off command gives SIGNOFF PASS on the routed base revision (run 2 of the record), but
-the design is not signed off, because one of the project's own checks misses (below). Closed: the
-specification, the bit-true model and its cases, the RTL at full size, the testbench with mutants
-and coverage, the constraints, the flow to GDS with scan and clock tree, and every check of the
-sign-off command.
+A second review of the plan led to revision B of the design (doc/design_review.rst, R11 to R14).
+The sync metric is compared with a threshold that follows the window's energy, restart sync words
+carry the timing of the correlation peak, and the macro clock pins are fed so that the insertion
+delay stays under its cap. With the added logic `NUM_BINS` went from five to four, which comes
+nearest the planned cell count. RTL freeze is declared again at commit a2cbc19, with the die at
+327.942 x 220.320 um (die_area_um2 72,252.2). After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and names it in its commit.
 
 Open:
-- Own clock check: clk_core insertion is 350.3 ps against 350 ps at the clock pin of history
-  macro `g_group[1].g_slice[0]`, whose buffer is fed over 122.6 um, with sign-off's parasitics
-  and the 5% derate (signoff/pending, `clock_insertion`).
-- As the command notes: DRC ran on 157 of the die's 782 windows, the SRAM timing views are
-  typical only, and 369 of 20,240 compare points of the RTL check rest on random cycles.
-- The held DC estimate is biased by the sync word's own phasor, so 140 of 469 differential
-  8-PSK decisions are wrong in the d8psk case (GFSK: 6 of 1,595). The specification records the
-  measurement; a fix changes the architecture and needs its review.
-- The first sample that reaches the threshold comes 3 to 14 samples before the end of the sync
-  word, and random GFSK data reaches the default threshold in 0.083% of samples (two false syncs
-  in the workload case); the specification records both.
+- As the command notes: DRC ran on 152 of the die's 759 windows, the SRAM timing views are
+  typical only, and 331 of 20,003 compare points of the RTL check rest on random cycles.
+- The held DC estimate is biased by the sync word's own phasor, so 146 of 456 differential
+  8-PSK decisions are wrong in the d8psk case. The specification records the measurement; a fix
+  changes the architecture and needs its review.
+- The signal-relative threshold still overlaps random GFSK data: 3 of 240 strong packets with a
+  foreign sync word sync falsely in the model, and for one word at one point the highest metric
+  comes 18 samples after the first sync word, beyond the 15-sample peak search. The
+  specification records both.
+- The testbench checks the test-mode reset with no words in flight, so `out_valid` falling in a
+  test-mode reset is checked only in functional mode.
+- Global routing ends with 2,716 tracks over the adjusted capacity on 2,436 edges (0 edges short
+  of tracks); detailed routing has 0 violations.
+- Mutant survivors: 2 (the floor's bit 4, reached only by a window whose metric falls between the
+  floor and 118), 6 (a counter bit above 512), 7 (equivalent: the bin step is a multiple of 656),
+  13, and 96, 98, 108, 109 in control.
 - The ECO revision (south link, tighter port budgets) has not been started.
 
 Building and testing
