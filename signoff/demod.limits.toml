@@ -75,3 +75,10 @@ min = 320.0
 [[goal]]
 figure = "bench_sync_latency_cycles"
 max = 20
+
+# Outline, frozen with the RTL: the 3:2 die that 48% starting utilization gave the frozen
+# netlist (327.942 x 220.320 um). Both revisions keep it.
+[[goal]]
+figure = "die_area_um2"
+min = 72251.5
+max = 72253.0
