@@ -21,6 +21,7 @@ CHECK_DIR := $(BUILD)/checks
 EQUIV_DIR := $(shell mkdir -p build && realpath build)/demod/equivalence
 FLOW_WORK ?= build/flow
 RESULTS := $(FLOW_WORK)/results/asap7/demod/base
+REPORTS := $(FLOW_WORK)/reports/asap7/demod/base
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=base \
@@ -118,6 +119,8 @@ pictures: $(CHECK_DIR)/placed.def
 pictures-routed: $(RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_LEFS="$(PICTURE_LEFS)" IMAGE_DIR=doc/images \
 	  IMAGE_STAGE=routed openroad -no_init -no_splash -exit scripts/layout_pictures.tcl
+	scripts/congestion_map --def $(RESULTS)/6_final.def --report $(REPORTS)/congestion.rpt \
+	  doc/images/demod_congestion.png
 
 include scripts/checks.mk
 
@@ -134,7 +137,7 @@ signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/demod.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-xstate check-vt check-scan; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-util UTIL_DEF=$(RESULTS)/2_1_floorplan.def || status=1; \
-	$(MAKE) check-util UTIL_DEF=$(RESULTS)/6_final.def UTIL_TARGET_PCT=53.75 UTIL_TOLERANCE_PCT=5.75 || status=1; \
+	$(MAKE) check-util UTIL_DEF=$(RESULTS)/6_final.def UTIL_MIN_PCT=48 UTIL_MAX_PCT=59.5 || status=1; \
 	$(MAKE) check-clock CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/SS*.spef | head -1) || status=1; \
 	exit $$status
 

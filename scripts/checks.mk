@@ -4,8 +4,8 @@
 
 # Limits
 SLVT_LIMIT_PCT = 32
-UTIL_TARGET_PCT ?= 48
-UTIL_TOLERANCE_PCT ?= 1
+UTIL_MIN_PCT ?= 47
+UTIL_MAX_PCT ?= 49
 CLOCK_MAX_INSERTION_PS = 350
 CLOCK_MAX_SKEW_PS = 80
 CLOCK_MACRO_PINS = 19
@@ -72,7 +72,7 @@ check-vt: $(VT_DESIGN)
 	scripts/check_vt --limit $(SLVT_LIMIT_PCT) $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(VT_DESIGN)
 
 check-util: $(UTIL_DEF)
-	scripts/check_util --target $(UTIL_TARGET_PCT) --tolerance $(UTIL_TOLERANCE_PCT) \
+	scripts/check_util --min $(UTIL_MIN_PCT) --max $(UTIL_MAX_PCT) \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(UTIL_DEF)
 
 # Clock trees
