@@ -123,6 +123,7 @@ pictures-routed: $(RESULTS)/6_final.gds
 	  doc/images/demod_congestion.png
 
 include scripts/checks.mk
+include scripts/views.mk
 
 # Sign-off of the routed level, then the project's own checks; every step runs, and any failure
 # fails the target. Utilization is held to 48% at the floorplan, and at the end to at most the 24%
