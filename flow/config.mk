@@ -1,7 +1,6 @@
-# demod layout settings for OpenROAD-flow-scripts
+# demod settings for OpenROAD-flow-scripts
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_DIR := $(PROJECT_ROOT)/flow
 NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 include $(PROJECT_ROOT)/tools/tools.mk
@@ -36,32 +35,5 @@ export ADDITIONAL_LIBS = $(wildcard $(NLDM_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_*
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Floorplan
-# The outline follows the synthesized area, and the flops become scan flops once it stands.
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-
-# Placement
-# Pins are placed from the macro rows, and the chains are stitched by location after the first
-# global placement.
-export IO_CONSTRAINTS =
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-
-# Clock tree
-# Port budgets follow the tree, so timing repair waits for the hook that reads the constraints again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/repair_after_cts.tcl
-export HOLD_SLACK_MARGIN = 20
-
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-
-# Final report
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
-
-# Outline, hooks and placement settings of the physical design
-include $(FLOW_DIR)/pnr.mk
+# Layout
+include $(PROJECT_ROOT)/flow/pnr.mk

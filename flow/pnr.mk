@@ -3,8 +3,10 @@
 PNR_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # Floorplan
-export OUTLINE_UTILIZATION = 48
-export OUTLINE_ASPECT = 1.5
+# The outline is frozen with the RTL. The core keeps the margin on every side, and the floorplan
+# reports the utilization that the netlist starts at.
+export DIE_WIDTH = 327.942
+export DIE_HEIGHT = 220.320
 export OUTLINE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(PNR_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PNR_DIR)/scan_swap.tcl
@@ -13,9 +15,15 @@ export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(PNR_DIR)/pdn.tcl
 
+# Planned figures
+# The outline no longer follows them. The layout check still compares the design with them.
+export OUTLINE_UTILIZATION = 48
+export OUTLINE_ASPECT = 1.5
+
 # Placement
 # The pin regions are read from the placed macros, so they are set just before the pins are
-# placed and not at the end of the floorplan.
+# placed and not at the end of the floorplan. The chains are stitched by location after the first
+# global placement.
 export IO_CONSTRAINTS =
 export PRE_IO_PLACEMENT_TCL = $(PNR_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PNR_DIR)/scan_stitch.tcl
@@ -26,6 +34,16 @@ export PLACE_DENSITY = 0.45
 # that are hung on the tree after it is built, and for routing.
 export PRE_CTS_TCL = $(PNR_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -max_skew 40
+# The SRAM clock pins are hung on the register tree ahead of the median flop, by at most this many
+# ps at the slow corner. Extraction brought long feeds up to 33 ps earlier than the estimate that
+# places them, and the flops span about 40 ps, so a larger lead breaks the 80 ps skew limit.
+export MACRO_CLOCK_LEAD = 30
+
+# Timing repair
+# Port budgets follow the tree, so repair waits for the hook that reads the constraints again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/repair_after_cts.tcl
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2
