@@ -59,11 +59,17 @@ set_output_delay {*}$at_ahb -min 0 $ahb_out
 # It is bounded to one core period so that the wire does not eat into the synchronizer's resolution
 # time. The zero input delay only makes the timer count the path as constrained, since the bound
 # replaces the clock's requirement.
-set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+if {![info exists scan_free]} {
+  set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+} else {
+  # The flow keeps the hold check, because the tester drives the pin in step with the clock in the
+  # shift mode. It counts from the mean arrival there, as the shift budgets do, so it does here too.
+  set_input_delay {*}$at_core -max 0 [get_ports rst_core_n]
+  set_input_delay {*}$at_core -min 0 [get_ports rst_core_n]
+}
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_core_n]
 if {![info exists scan_free]} {
-  # No hold requirement on an asynchronous input. The flow keeps the check, because the tester drives
-  # the pin in step with the clock in the shift mode.
+  # No hold requirement on an asynchronous input
   set_false_path -hold -from [get_ports rst_core_n]
 }
 

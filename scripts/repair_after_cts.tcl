@@ -19,22 +19,77 @@ proc hang_repeater {repeater input net driver} {
   estimate_parasitics -placement
 }
 
+# Feeds are tried from the nearest on, with both buffers and the wire in place. A feed is judged at
+# both corners, because a long feed wire is slow at the fast corner against the cells of the
+# register tree. The target is a fraction of the median flop arrival, the same at the late slow
+# arrival and at the early fast one. No feed may bring the slow edge more than 5 ps ahead of its
+# target, which would eat into the skew limit. The search stops at the first feed within 5 ps at
+# both corners.
+proc hang_at {repeater input ranked macro_pin fraction late_median early_median} {
+  set late_target [expr {$fraction * $late_median}]
+  set early_target [expr {$fraction * $early_median}]
+  set best ""
+  foreach candidate $ranked {
+    lassign $candidate distance net driver
+    hang_repeater $repeater $input $net $driver
+    set late [get_property $macro_pin arrival_max_rise]
+    set early [get_property $macro_pin arrival_min_rise]
+    set error [expr {max(abs($late - $late_target), abs($early - $early_target))}]
+    if {$late < $late_target - 5} {
+      set error [expr {1000 + $late_target - $late}]
+    }
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error {*}$candidate]
+    }
+    if {$error <= 5} {
+      return
+    }
+  }
+  lassign $best error distance net driver
+  hang_repeater $repeater $input $net $driver
+}
+
+proc worst_input_setup {macro} {
+  set worst ""
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set slack [get_property [get_pins [$macro getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The macros are clocked up to MACRO_CLOCK_LEAD ahead of the median flop. The flops that launch
+# into a macro then see its edge early, which keeps the 50 ps macro hold, under the doubled
+# derate of its typical-only view, without buffers on every input. A macro gives up no more of the
+# lead than the write side can pay for, so each one is first hung at the median and its input
+# setup slack read there.
+set lead $::env(MACRO_CLOCK_LEAD)
 set macro_index 0
+set hung {}
 foreach clock_net [lsort -unique [dict values $::macro_clock_nets]] {
-  set flop_arrivals {}
+  set late_arrivals {}
+  set early_arrivals {}
   foreach clock [all_clocks] {
     if {[get_full_name [lindex [get_property $clock sources] 0]] ne $clock_net} {
       continue
     }
     foreach pin [all_registers -edge_triggered -clock_pins -clock [get_name $clock]] {
-      lappend flop_arrivals [get_property $pin arrival_max_rise]
+      lappend late_arrivals [get_property $pin arrival_max_rise]
+      lappend early_arrivals [get_property $pin arrival_min_rise]
     }
   }
-  if {![llength $flop_arrivals]} {
+  if {![llength $late_arrivals]} {
     error "no registers on the clock of $clock_net"
   }
-  set flop_arrivals [lsort -real $flop_arrivals]
-  set target [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
+  set middle [expr {[llength $late_arrivals] / 2}]
+  set late_median [lindex [lsort -real $late_arrivals] $middle]
+  set early_median [lindex [lsort -real $early_arrivals] $middle]
+  set earliest_target [expr {$late_median - $lead}]
 
   # Feeding nets
   set feeds {}
@@ -73,7 +128,7 @@ foreach clock_net [lsort -unique [dict values $::macro_clock_nets]] {
       continue
     }
     set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    if {[get_property $driver_pin arrival_max_rise] < $target} {
+    if {[get_property $driver_pin arrival_max_rise] < $earliest_target} {
       lappend feeds [list $net $driver {*}[[$driver getInst] getLocation]]
     }
   }
@@ -129,30 +184,29 @@ foreach clock_net [lsort -unique [dict values $::macro_clock_nets]] {
     $repeater setPlacementStatus PLACED
     set macro_pin [get_pins [$macro getName]/clk]
 
-    # Feeds are tried from the nearest on, with both buffers and the wire in place, and the one
-    # whose arrival at the macro pin comes closest to the median flop wins. The search stops at the
-    # first feed within 5 ps of it, and after the 24th.
-    set best ""
-    foreach candidate $ranked {
-      lassign $candidate distance net driver
-      hang_repeater $repeater $repeater_input $net $driver
-      set error [expr {abs([get_property $macro_pin arrival_max_rise] - $target)}]
-      if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error {*}$candidate]
-      }
-      if {$error <= 5} {
-        break
-      }
-    }
-    if {$error > 5} {
-      lassign $best error distance net driver
-      hang_repeater $repeater $repeater_input $net $driver
-    }
-    puts [format "%s clk fed from %s over %.1f um, %.1f ps against the median flop at %.1f ps" \
-      $name [$net getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] \
-      [expr {[get_property $macro_pin arrival_max_rise] - $target}] $target]
+    hang_at $repeater $repeater_input $ranked $macro_pin 1.0 $late_median $early_median
+    lappend hung [list $macro $repeater $repeater_input $ranked $macro_pin $late_median $early_median]
     incr macro_index
   }
+}
+
+# Lead
+foreach entry $hung {
+  lassign $entry macro repeater repeater_input ranked macro_pin late_median early_median
+  set slack [worst_input_setup $macro]
+  if {$slack eq ""} {
+    error "[$macro getName] has no timed input"
+  }
+  set macro_lead [expr {min($lead, max(0.0, $slack))}]
+  if {$macro_lead > 0} {
+    hang_at $repeater $repeater_input $ranked $macro_pin [expr {1.0 - $macro_lead / $late_median}] \
+      $late_median $early_median
+  }
+  puts [format "%s clk fed from %s, lead %.1f ps (input setup slack %.1f ps at the median):\
+    %.1f ps against the median flop at %.1f ps, early %.1f ps against %.1f ps" \
+    [$macro getName] [[$repeater_input getNet] getName] $macro_lead $slack \
+    [expr {[get_property $macro_pin arrival_max_rise] - $late_median}] $late_median \
+    [expr {[get_property $macro_pin arrival_min_rise] - $early_median}] $early_median]
 }
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
