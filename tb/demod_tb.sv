@@ -9,6 +9,7 @@ module demod_tb;
   localparam int MAX_COMMITS = 256;
   localparam int MAX_PACKETS = 4096;
   localparam int LATENCY_LIMIT = 20;
+  localparam int WORD_LATENCY = 15;
   localparam int SYNC_FILL = 252;
   localparam int PEAK_SEARCH_LIMIT = 15;
   localparam int CLOSE_CYCLES = 32;
@@ -1116,6 +1117,7 @@ module demod_tb;
     $display("  %0d differential 8-PSK symbols checked", psk_symbols);
     if (psk_symbols == 0)
       fail("no differential 8-PSK symbol word in the case");
+    check_floor_exactness();
   endtask
 
   task automatic run_errors();
@@ -1124,6 +1126,7 @@ module demod_tb;
       fail("the errors case lacks one kind of input error");
     check_close_distances(7'd50);
     check_enable_isolation(7'd60, 7'd61);
+    check_busy_counters();
   endtask
 
   // Rule 3 at every distance, with a pause after each pair that clears the window
@@ -1170,6 +1173,59 @@ module demod_tb;
     offer_every_channel();
     $display("enables after commits to channels %0d and %0d: %0d of %0d samples accepted",
              enabled, disabled, model_accepted - accepted_before, 2 * CHANNELS);
+    check_counters(1'b0);
+  endtask
+
+  // Status counters past 512. With a floor and ratio of 0 every full-window sample in search
+  // syncs, and a packet length of 1 ends the packet at the next on-time sample. Each channel of
+  // all-zero samples therefore sends a sync word on every fifth sample from its 253rd on.
+  // A burst then repeats one sample of each acceptance outcome in four consecutive cycles.
+  localparam int STORM_CHANNELS = 16;
+  localparam int STORM_SYNCS = 40;
+  localparam int STORM_FRAMES = SYNC_FILL + 5 * STORM_SYNCS;
+  localparam int BURST_GROUPS = 1100;
+  localparam logic [255:0] STORM_REFERENCE = {35'h0, 1'b0, 12'd1, 16'd0, 192'h0};
+
+  task automatic check_busy_counters();
+    int first = num_samples;
+    int middle;
+    int last;
+
+    reset_all();
+    for (int c = 0; c < STORM_CHANNELS; c++)
+      commit_channel(c, 1'b1, STORM_REFERENCE);
+    last = first;
+    for (int frame = 0; frame < STORM_FRAMES; frame++)
+      for (int c = 0; c < STORM_CHANNELS; c++) begin
+        stimulus[last] = {1'b0, 8'd2, 1'b0, 7'(c), 24'h0};
+        last++;
+      end
+    middle = last;
+
+    // Accepted, back to back, close and out of range
+    for (int group = 0; group < BURST_GROUPS; group++) begin
+      for (int k = 0; k < 3; k++) begin
+        stimulus[last] = {1'b0, 8'(k == 0 ? 2 : 1), 1'b0, 7'(group % STORM_CHANNELS), 24'h0};
+        last++;
+      end
+      stimulus[last] = {1'b0, 8'd1, 1'b0, 7'd127, 24'h0};
+      last++;
+    end
+
+    begin_pass(first, last);
+    match_mode = MATCH_LOG;
+    stream(first, middle);
+    drain();
+    $display("zero samples with a floor of 0: %0d sync words on %0d channels", sync_words,
+             STORM_CHANNELS);
+    if (sync_words != STORM_CHANNELS * STORM_SYNCS)
+      fail($sformatf("%0d sync words, expected %0d", sync_words, STORM_CHANNELS * STORM_SYNCS));
+    stream(middle, last);
+    drain();
+    if (model_back_to_back != BURST_GROUPS || model_close != BURST_GROUPS ||
+        model_channel != BURST_GROUPS)
+      fail($sformatf("burst: bench acceptance gives %0d, %0d and %0d drops", model_back_to_back,
+                     model_close, model_channel));
     check_counters(1'b0);
   endtask
 
@@ -1459,6 +1515,175 @@ module demod_tb;
     // The handshake still works, on a channel outside the replay
     commit_channel(CHANNELS - 1, 1'b0, SILENT_REFERENCE);
     check_counters(1'b0);
+  endtask
+
+  // Floor exactness. With a ratio of 0 a channel syncs on the first full-window sample whose metric
+  // reaches the floor. All replay channels get the same samples after their commits and so compute
+  // the same metrics, which a first pass finds and a second pass uses as floors.
+  // The lead of zero samples makes the first full window nearly empty, so the metric climbs through
+  // the whole range. It is a whole number of symbols, which keeps the sample phases of the case.
+  localparam int FLOOR_CHANNELS = 16;
+  localparam int FLOOR_FIRST_CHANNEL = 40;
+  localparam int FLOOR_LEAD = 4 * 64;
+  localparam int FLOOR_PAIRS = 8;
+
+  function automatic logic [255:0] with_floor(input logic [255:0] reference, input int floor);
+    logic [255:0] word = reference;
+
+    word[207:192] = 16'(floor);
+    word[230:221] = 10'd0;
+    return word;
+  endfunction
+
+  task automatic replay_floors(input int source, input int source_lines [$], input int last_frame,
+                               input int floors [$], output int sync_frame [$],
+                               output int sync_metric [$]);
+    int first = num_samples;
+    int last = first;
+    int channels = floors.size();
+    int gap = (CLOSE_CYCLES + channels - 1) / channels;
+    int channel;
+
+    if (gap < 2)
+      gap = 2;
+    reset_all();
+    for (int k = 0; k < channels; k++)
+      commit_channel(FLOOR_FIRST_CHANNEL + k, 1'b1,
+                     with_floor(config_lines[source][255:0], floors[k]));
+    replay_frame.delete();
+    for (int frame = 0; frame <= FLOOR_LEAD + last_frame; frame++)
+      for (int k = 0; k < channels; k++) begin
+        stimulus[last] = {1'b0, 8'(gap), 1'b0, 7'(FLOOR_FIRST_CHANNEL + k), 24'h0};
+        if (frame >= FLOOR_LEAD)
+          stimulus[last][23:0] = stimulus[source_lines[frame - FLOOR_LEAD]][23:0];
+        replay_frame[last] = frame;
+        last++;
+      end
+    begin_pass(first, last);
+    match_mode = MATCH_LOG;
+    stream(first, last);
+    drain();
+
+    sync_frame.delete();
+    sync_metric.delete();
+    for (int k = 0; k < channels; k++) begin
+      sync_frame.push_back(-1);
+      sync_metric.push_back(-1);
+    end
+    for (int w = log_count - 1; w >= 0; w--) begin
+      channel = int'(log_words[w][45:39]) - FLOOR_FIRST_CHANNEL;
+      if (log_words[w][47:46] != KIND_SYNC || log_words[w][RESTART_BIT] || channel < 0 ||
+          channel >= channels || !replay_frame.exists(log_samples[w]))
+        continue;
+      sync_frame[channel] = replay_frame[log_samples[w]];
+      sync_metric[channel] = int'(log_words[w][33:21]);
+    end
+    for (int k = 0; k < channels; k++)
+      if (sync_frame[k] >= 0 && sync_metric[k] < floors[k])
+        fail($sformatf("floor %0d: sync at frame %0d with metric %0d", floors[k], sync_frame[k],
+                       sync_metric[k]));
+  endtask
+
+  task automatic check_floor_exactness();
+    int source = -1;
+    int sync_line = -1;
+    int case_metric;
+    int source_lines [$];
+    int last_frame = -1;
+    int floors [$];
+    int frames [$];
+    int metrics [$];
+    int found_frames [$];
+    int found_metrics [$];
+    int pick;
+    bit bit_seen [2][16];
+    string reached = "";
+    string exercised = "";
+
+    // First sync word of the case and the samples of its channel
+    for (int w = 0; w < num_words && source < 0; w++)
+      if (expected[w][47:46] == KIND_SYNC && !expected[w][RESTART_BIT]) begin
+        source = int'(expected[w][45:39]);
+        sync_line = int'(expected[w][67:48]);
+        case_metric = int'(expected[w][33:21]);
+      end
+    if (source < 0) begin
+      fail("floor check: the case has no sync word");
+      return;
+    end
+    for (int n = 0; n < num_samples; n++)
+      if (int'(stimulus[n][30:24]) == source) begin
+        if (n == sync_line)
+          last_frame = source_lines.size() + PEAK_SEARCH_LIMIT;
+        source_lines.push_back(n);
+      end
+    if (last_frame >= source_lines.size()) begin
+      fail($sformatf("floor check: channel %0d has too few samples after its sync", source));
+      return;
+    end
+
+    // Metrics that the packet reaches. A floor of 0 syncs on the first full window.
+    for (int k = 0; k < FLOOR_CHANNELS; k++)
+      floors.push_back(k * case_metric / FLOOR_CHANNELS);
+    replay_floors(source, source_lines, last_frame, floors, found_frames, found_metrics);
+    if (found_frames[0] != SYNC_FILL)
+      fail($sformatf("floor 0: sync at frame %0d, expected %0d", found_frames[0], SYNC_FILL));
+    for (int k = 0; k < FLOOR_CHANNELS; k++) begin
+      if (found_frames[k] < 0)
+        fail($sformatf("floor %0d, below the case's metric %0d: no sync", floors[k],
+                       case_metric));
+      else if (k > 0 && (found_frames[k] < found_frames[k - 1] ||
+                         found_metrics[k] < found_metrics[k - 1] ||
+                         (found_frames[k] == found_frames[k - 1]) !=
+                         (found_metrics[k] == found_metrics[k - 1])))
+        fail($sformatf("floor %0d syncs at frame %0d (metric %0d), floor %0d at %0d (%0d)",
+                       floors[k - 1], found_frames[k - 1], found_metrics[k - 1], floors[k],
+                       found_frames[k], found_metrics[k]));
+      else if (k == 0 || found_frames[k] != found_frames[k - 1]) begin
+        frames.push_back(found_frames[k]);
+        metrics.push_back(found_metrics[k]);
+      end
+    end
+    foreach (metrics[r])
+      reached = {reached, $sformatf(" %0d@%0d", metrics[r], frames[r])};
+    $display("floor check on channel %0d, metric@frame:%s", source, reached);
+    if (metrics.size() < FLOOR_PAIRS) begin
+      fail($sformatf("floor check: only %0d distinct metrics reached", metrics.size()));
+      return;
+    end
+
+    // Floor at some of these metrics and one above each, spread over the range
+    for (int r = 0; r < FLOOR_PAIRS; r++) begin
+      pick = r * (metrics.size() - 1) / (FLOOR_PAIRS - 1);
+      frames[r] = frames[pick];
+      metrics[r] = metrics[pick];
+    end
+    frames = frames[0:FLOOR_PAIRS - 1];
+    metrics = metrics[0:FLOOR_PAIRS - 1];
+    floors.delete();
+    foreach (metrics[r]) begin
+      floors.push_back(metrics[r]);
+      floors.push_back(metrics[r] + 1);
+    end
+    replay_floors(source, source_lines, last_frame, floors, found_frames, found_metrics);
+    foreach (metrics[r]) begin
+      if (found_frames[2 * r] != frames[r] || found_metrics[2 * r] != metrics[r])
+        fail($sformatf("floor %0d: sync at frame %0d with metric %0d, expected frame %0d",
+                       metrics[r], found_frames[2 * r], found_metrics[2 * r], frames[r]));
+      if (found_frames[2 * r + 1] >= 0 && found_frames[2 * r + 1] <= frames[r])
+        fail($sformatf("floor %0d: sync at frame %0d with metric %0d, expected after frame %0d",
+                       metrics[r] + 1, found_frames[2 * r + 1], found_metrics[2 * r + 1],
+                       frames[r]));
+      for (int b = 0; b < 16; b++) begin
+        bit_seen[(metrics[r] >> b) & 1][b] = 1'b1;
+        bit_seen[((metrics[r] + 1) >> b) & 1][b] = 1'b1;
+      end
+    end
+    for (int b = 0; b < 16; b++)
+      if (bit_seen[0][b] && bit_seen[1][b])
+        exercised = {exercised, $sformatf(" %0d", b)};
+    $display("  floors at and above %0d metrics, floor bits set and clear:%s", metrics.size(),
+             exercised);
   endtask
 
   // Commits to tracking channels at every offset from their last sample, so that over the run a
@@ -1767,6 +1992,102 @@ module demod_tb;
     expect_taken("functional mode, samples at E1, E2 and E3", 0, 1);
   endtask
 
+  // Words in flight through a test-mode reset. In test mode the pin reaches the flops without the
+  // synchronizer, so the first edge that samples it low empties the output register and pipeline.
+  bit quiet_watch = 1'b0;
+  int quiet_violations;
+
+  always @(negedge clk_core)
+    if (quiet_watch && out_valid !== 1'b0)
+      quiet_violations++;
+
+  function automatic int words_in_flight(input int reset_edge, input bit in_pipeline);
+    int sample;
+    int count = 0;
+
+    for (int w = next_word; w < active_words; w++) begin
+      sample = int'(expected[w][67:48]);
+      if (capture_edge[sample] < 0)
+        break;
+      if ((capture_edge[sample] + WORD_LATENCY >= reset_edge) == in_pipeline)
+        count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_test_mode_flight();
+    int reset_edge = -1;
+    int at_packer = 0;
+    int in_pipeline = 0;
+    int received_before;
+    int values [7];
+    int after_reset [7] = '{0, 0, 0, 1, 0, 0, 0};
+    logic [47:0] held;
+
+    configure();
+    begin_pass(0, num_samples);
+    fork
+      stream(0, num_samples);
+      begin
+        do @(negedge clk_core); while (out_valid !== 1'b1 && offered < num_samples);
+        ready_mode = READY_LOW;
+        test_mode = 1'b1;
+
+        // Reset once the output register and FIFO hold two words and another is in the pipeline
+        do begin
+          @(negedge clk_core);
+          at_packer = words_in_flight(cycle + 1, 1'b0);
+          in_pipeline = words_in_flight(cycle + 1, 1'b1);
+        end while ((at_packer < 2 || in_pipeline < 1) && offered < num_samples);
+        #(period_ns / 4.0);
+        held = out_data;
+        if (out_valid !== 1'b1)
+          fail("test-mode reset: no word held in the output register before the reset");
+        rst_core_n = 1'b0;
+        reset_edge = cycle + 1;
+        clear_acceptance();
+        stop_stream = 1'b1;
+
+        @(negedge clk_core);
+        if (out_valid !== 1'b0)
+          fail($sformatf("test-mode reset: out_valid %b after the first edge in reset, %s",
+                         out_valid, describe(held)));
+        received_before = received;
+        quiet_violations = 0;
+        quiet_watch = 1'b1;
+      end
+    join
+    stop_stream = 1'b0;
+    $display("test-mode reset at edge %0d: %0d words in the output register and FIFO, %0d later",
+             reset_edge, at_packer, in_pipeline);
+    if (at_packer < 2 || in_pipeline < 1)
+      fail("test-mode reset: the case ran out before enough words were in flight");
+
+    // Samples at the last edge in reset and at E1, then the link stays quiet with out_ready high
+    @(negedge clk_core);
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    offer_sample(7'd127);
+    @(negedge clk_core);
+    drive_idle();
+    ready_mode = READY_HIGH;
+    repeat (2 * DRAIN_CYCLES) @(negedge clk_core);
+    quiet_watch = 1'b0;
+    if (quiet_violations != 0 || received != received_before)
+      fail($sformatf("test-mode reset: out_valid high in %0d cycles after it, %0d words taken",
+                     quiet_violations, received - received_before));
+
+    wait_core_ready();
+    repeat (16) @(negedge hclk);
+    read_counters(values);
+    $display("after the test-mode reset: ACCEPTED %0d, DROP_CHANNEL %0d, other counters %0d",
+             values[0], values[3], values[1] + values[2] + values[4] + values[5] + values[6]);
+    if (values != after_reset || model_channel != 1 || model_accepted != 0)
+      fail("test-mode reset: the sample at E1 was not the only one counted after the reset");
+    test_mode = 1'b0;
+  endtask
+
   task automatic run_core_reset();
     int values [7];
     int first_part;
@@ -1876,6 +2197,8 @@ module demod_tb;
     expect_all_words("core_reset replay");
     check_counters(1'b1);
     report_latency("core_reset", 1'b0);
+
+    check_test_mode_flight();
   endtask
 
   task automatic run_ahb_map();
