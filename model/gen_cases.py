@@ -617,8 +617,8 @@ def case_d8psk():
     case.stimulus = stimulus
     case.run_model()
     errors, total, outside, false_syncs = check_bursts(case, channels, origin)
-    # Wrong slicing or a lost modulation bit would get about seven in eight wrong.
-    check(errors <= total // 3, f"d8psk: {errors} of {total} decisions differ from the steps sent")
+    # The signal is clean (noise sigma 4, amplitude 200), so a working slicer makes no error.
+    check(errors == 0, f"d8psk: {errors} of {total} decisions differ from the steps sent")
     case.note(f"Every channel syncs on its sync word. {false_sync_note(false_syncs)} 8-PSK decisions: "
               f"{errors} of {total} differ from the step sent ({outside} words fall before the "
               "first 8-PSK symbol).")
