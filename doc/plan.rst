@@ -119,7 +119,7 @@ Units and pipeline
    * - Tracker
      - ``u_tracker``
      - per-channel state (search, track), sync decision, peak search, carrier and early-late
-       timing loops, slicer, soft symbols, DC hold, the tracker macro
+       timing loops, slicer, soft symbols, DC fit at the sync, the tracker macro
    * - Output packer
      - ``u_packer``
      - four-word FIFO and the output register
@@ -161,11 +161,15 @@ captured its ``in_valid``.
      - products, segment sums, pairs and magnitudes, in two passes over the bins. Window energy and
        the effective threshold. Tracker macro read at the start of cycle 12.
    * - 13
-     - best bin and metric registered, tracker word registered, sync and slicer decision
+     - best bin and metric registered, tracker word registered, sync and slicer decision. The
+       best bin's segment sums and grid sums are selected for the DC fit.
    * - 14
-     - output word and write-back data registered
+     - output word registered. DC fit products.
    * - 15
-     - ``out_valid`` rises with the word
+     - ``out_valid`` rises with the word. DC fit numerators and denominator.
+   * - 16, 17
+     - DC step divided out and added to the estimate. The carrier and tracker words are written
+       back by the edge that starts cycle 18.
 
 ``out_valid`` therefore rises 15 cycles after the edge that captured the deciding sample, against
 the limit of 20. The 5 spare cycles are kept for timing repair. If a unit needs one of them, the
@@ -182,7 +186,7 @@ A sample may arrive at most every second cycle, which gives a capacity of
 rate one channel's samples are 80 x 2 = 160 cycles apart, and at 320 Msps they are
 1062.5 / 4 = 266 cycles apart. The block also requires 32 cycles between two accepted samples of
 one channel. The longest per-channel read-modify-write loop in the pipeline above is the carrier
-word, read in cycle 1 and written back by the edge that starts cycle 15, so the 32-cycle rule leaves
+word, read in cycle 1 and written back by the edge that starts cycle 18, so the 32-cycle rule leaves
 room for repair stages without any forwarding. The correlator has two cycles per sample, so
 ceil(N/2) bin engines handle N bins in two passes (two engines for four bins).
 
@@ -232,16 +236,17 @@ With ``x`` and ``y`` the signed 10-bit port values, the input stage computes:
 * The sample phase is ``p = sphase`` and ``sphase' = (sphase + 1) mod 4``.
 
 The updated word ``C' = {1'b0, dc_hold, sphase', dc_q', dc_i', nco_freq, nco_phase'}`` travels
-down the pipeline to the tracker, which may change ``nco_freq`` and ``dc_hold`` before it is
+down the pipeline to the tracker, which may change every field but ``sphase`` before it is
 written back.
 
-We hold the estimate while a channel tracks because a GFSK payload with a run of equal bits is a
-slow phasor, and an average over 32 samples follows part of it. The same is true of the sync
-word itself, so the estimate that is held from the sync is not the port DC. In the d8psk case at
-four bins this costs 146 of 456 8-PSK decisions. In the five-bin version of the case the held
-estimate was 14 to 138 LSB away from the DC of the channel (amplitude 200), and with the DC of
-each channel subtracted exactly it had no 8-PSK error. A better estimate at the sync is still
-open.
+In search the average removes the DC well enough for the sync decision, but it also follows the
+signal. A GFSK phasor moves slowly over a run of equal bits, and the last eight or so symbols of
+the sync word are in the average when the sync is declared. The running value at the sync is
+therefore not the port DC. At amplitude 200 it was 77 to 92 LSB away on average, and up to
+160 LSB, which cost about a third of the 8-PSK decisions (146 of 456 in the d8psk case). So at
+the sync the tracker corrects the estimate with a fit against the known reference, described in
+`DC fit at the sync`_, and the result is held to the end of the packet. It is held while the
+channel tracks because a payload with a run of equal bits would pull the average in the same way.
 
 The CORDIC rotates ``(xd, yd)`` by ``-theta``. A quadrant step first brings the angle into
 plus or minus 45 degrees:
@@ -421,8 +426,10 @@ channel state is not valid uses a tracker word of 0.
      - ``search``: samples of peak search left
    * - [51:39]
      - ``peak``: the highest metric of the packet so far
-   * - [63:52]
-     - 0
+   * - [57:52]
+     - ``dc_step_i``: the DC step of the last sync word of the packet, signed, 0 in search
+   * - [63:58]
+     - ``dc_step_q``, as ``dc_step_i``
 
 For each live sample in cycle 13 the tracker takes the new symbol ``(I0, Q0)`` and the previous
 symbol of the same phase ``(I1, Q1)`` and forms the differential product
@@ -435,7 +442,8 @@ symbols received since the restart, and stale history cannot cause a sync. On a 
 tracker sets ``track``, takes ``p0`` from the current phase, clears ``index`` and ``el``, stores
 the bin, and corrects the carrier by ``nco_freq + 328 m_b``. One bin step of 20 kHz over one
 channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units. It also sets ``search`` to 15,
-``peak`` to the metric and ``dc_hold`` to 1. The sync sample emits a sync word and no symbol word.
+``peak`` to the metric and ``dc_hold`` to 1, and it adds the DC step of `DC fit at the sync`_ to
+the estimate. The sync sample emits a sync word and no symbol word.
 In search ``search`` and ``peak`` are written as 0 unless the sample syncs.
 
 The sync is declared on the first sample that reaches the threshold, which is on the rising edge
@@ -445,7 +453,8 @@ then:
 
 * If its metric is higher than ``peak``, the packet restarts on it. ``peak`` takes the metric,
   ``p0`` the sample phase, the bin the best bin, ``index`` and ``el`` are cleared, and the carrier
-  moves from the old bin to the new one by ``nco_freq + 328 (m_new - m_old)``. The sample emits a
+  moves from the old bin to the new one by ``nco_freq + 328 (m_new - m_old)``. The DC step is
+  fitted again on this window and replaces the one taken before. The sample emits a
   restart sync word, a sync word with bit 20 set, which carries its phase, bin, metric and
   timestamp. The link controller takes its timing from the last sync word of a packet, which is
   the peak of the correlation and not the first sample that crossed the threshold.
@@ -463,8 +472,10 @@ In track after the peak search, the sample phase ``p`` decides the work:
 
 * On time (``p = p0``): emit a symbol word, add ``e >>> 6`` to ``nco_freq`` and increment
   ``index``. When ``index`` reaches the packet length the channel returns to search with ``fill``
-  kept, so it can sync on the next access code without waiting. This also clears ``search`` and
-  ``dc_hold``, even inside the peak search.
+  kept, so it can sync on the next access code without waiting. This also clears ``search``,
+  ``dc_hold``, ``nco_phase``, ``nco_freq`` and the DC step, even inside the peak search. The NCO
+  is cleared because the fit at the next sync expects the search windows to hold the port DC
+  without a turn.
 * Early (``p = p0 - 1`` mod 4): ``el = sat8(el - (E >> 4))``.
 * Late (``p = p0 + 1`` mod 4): ``el = sat8(el + (E >> 4))``.
 * The remaining phase updates only ``fill``.
@@ -485,8 +496,10 @@ The slicer depends on the modulation bit:
   {-1, 0, 1}, and the error is ``e = im c_re - re c_im`` (signed 14 bits), the soft value being
   ``e`` saturated to 13 bits.
 
-The tracker writes back the tracker word and the carrier word, each through a one-entry buffer
-that waits for the first cycle without a read of that macro.
+The tracker writes back the tracker word and the carrier word by the edge that starts cycle 18,
+after the DC fit, each through a one-entry buffer that waits for the first cycle without a read
+of that macro. The tracker word is read again at the earliest 32 cycles later, in cycle 12 of
+the channel's next sample, so the later write needs no forwarding.
 
 The peak comparison and the new state are formed in cycle 13 next to the sync decision, and the
 bin step for the carrier is registered there, so cycle 14 still has a single add into
@@ -494,17 +507,117 @@ bin step for the carrier is registered there, so cycle 14 still has a single add
 worst slack of +90 ps, which is on the cycle-12 products. The new cycle-13 logic has at least
 230 ps of slack.
 
+DC fit at the sync
+~~~~~~~~~~~~~~~~~~
+
+On a sync sample and on every restart the tracker fits the window that the metric used to a
+model in which each segment m (positions ``8m`` to ``8m + 7``) holds the best bin's reference
+times its own complex amplitude, plus one complex DC ``c`` for the whole window. The amplitude
+of each segment takes up the phase of the packet and most of the residual carrier within the
+bin, which at a bin edge turns the signal by 58 degrees over a segment. The DC is what is left,
+and only it is kept.
+
+The amplitude of a segment is never formed, because only its product with the reference sum
+``U_m`` enters the DC, and the correlator has already formed the segment sum
+``S_m = sum of conj(ref) x sample``. One more term is needed because the running average moved
+while the window was taken, by an eighth of the window symbol at each symbol (four samples at
+1/32 each). The fit takes that movement back out, spread evenly within each segment, so the DC
+that it finds is the one left after the estimate in ``C'``.
+
+With ``(I_k, Q_k)`` the symbols of the window, ``r_k`` the best bin's reference index of
+position k and ``g(r)`` the grid vector (1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1),
+(0, -1), (1, -1) for ``r`` = 0 to 7, each part (I and Q) of the complex values is formed as
+follows, for ``m`` = 0 to 7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Term
+     - Rule
+     - Width
+   * - ``W_m``
+     - sum of ``(I_k, Q_k)`` over the segment
+     - signed 10 bits per part
+   * - ``B_m``
+     - ``W_0 + ... + W_(m-1)``, 0 for ``m = 0``
+     - signed 12 bits per part
+   * - ``R_m``
+     - ``8 B_m + 4 W_m + (W_m >>> 1) - 6 (I_0, Q_0)``
+     - signed 16 bits per part
+   * - ``U_m``
+     - sum of ``g(r_k)`` over the segment
+     - signed 5 bits per part
+   * - ``E_m``
+     - ``U_re x U_re + U_im x U_im``
+     - unsigned 8 bits
+   * - ``X_m``
+     - ``U_m x S_m`` as complex numbers: ``U_re S_re - U_im S_im`` and ``U_re S_im + U_im S_re``
+     - signed 15 bits per part
+   * - ``N``
+     - sum over m of ``12 W_m - R_m - (R_m >>> 1) - X_m + ((E_m x (R_m >>> 4)) >>> 2)``
+     - signed 21 bits per part
+   * - ``D``
+     - ``max(768 - (E_0 + ... + E_7), 192)``
+     - unsigned 10 bits
+   * - step ``s``
+     - ``t = floor((2487 |N| + 512 D) / (1024 D))``, then ``s = min(t, 31)`` for ``N >= 0`` and
+       ``s = -min(t, 32)`` for ``N < 0``
+     - signed 6 bits per part
+
+``R_m / 8`` is the movement of the running average summed over the positions of segment m, in
+6-bit LSB. It includes a quarter of the newest symbol, because the estimate in ``C'`` has already
+taken the sample's own update. ``N / D`` is the DC left in the window in 6-bit LSB, with the
+sum of ``|g(r)|^2`` over a segment taken as its mean of 12 (8 positions, half of them odd and
+counting 2). A port LSB is 0.1029 LSB at 6 bits, and a step is 4 port LSB (64 in the units of
+``dc_i``), so the step is ``(N / D) / 0.4117 = 2.429 N / D``, rounded half away from zero.
+``D`` is limited to a quarter of its largest value for a reference whose segments barely turn,
+where the DC cannot be told from the signal.
+
+On a sync sample ``dc_i' = sat14(dc_i + 64 s_i)``, and on a restart
+``dc_i' = sat14(dc_i + 64 (s_i - dc_step_i))``, so a restart replaces the step of the sync word
+before it. The same holds for ``dc_q``, ``sat14`` limits to [-8192, 8191], and ``dc_i`` is the
+value in ``C'``. The new step goes into ``dc_step_i`` and ``dc_step_q`` of the tracker word. A
+step reaches 128 port LSB either way. A larger error is corrected in part at the first packet and
+the rest at the next one.
+
+For example, with an estimate of ``dc_i = 480`` (30 LSB) in ``C'`` and ``N_i = 2000`` with
+``D = 600``, ``t = floor((4974000 + 307200) / 614400) = 8``, the step is 8 and the tracker writes
+``dc_i' = 992`` (62 LSB).
+
+The terms are needed as follows:
+
+* ``W_m``, ``B_m`` and ``R_m`` depend only on the window. They are formed from the window
+  registers in cycles 9 to 12 with the window energy.
+* ``U_m`` and ``E_m`` depend on the bin. They are formed in the bin passes of cycles 9 to 12, or
+  in cycle 13 from the best bin's reference indices.
+* ``S_m`` of every bin is formed for the metric and kept until the best bin is chosen in
+  cycle 13, which selects ``S_m``, ``U_m`` and ``E_m``.
+* The 32 products of ``X_m`` and the 16 of ``E_m x (R_m >>> 4)`` are formed in cycle 14. A sample
+  arrives at most every second cycle, so half as many multipliers can be used over cycles 14
+  and 15.
+* ``N`` and ``D`` are registered in cycle 15, and the division and the saturating add in cycles
+  16 and 17.
+
+The sync word and ``out_valid`` do not wait for the fit, so the latency stays at 15 cycles.
+
+The table below gives the 8-PSK symbol errors of the bit-true model over noise and DC. At bin
+centres at most 0.6 % of the decisions are wrong, against about a third with the running value
+held from the sync. The d8psk case has no wrong decision out of 480.
+
+.. include:: generated/psk_sweep.rst
+
 Known properties
 ~~~~~~~~~~~~~~~~
 
-Two properties of the sync follow from the metric and are accepted. The figures are from the
-sweep in the specification's generated tables, run on the bit-true model.
+Three properties of the sync follow from the metric and the reference and are accepted. The
+figures are from the sweeps in the specification's generated tables, run on the bit-true model.
 
 * The first sync word is early. The peak of a GFSK sync word is several samples wide, and the
   first sample that reaches the effective threshold lies 2 to 13 samples before the end of the
   word at bin centres and up to 18 samples before it at bin edges. The restart sync words of the
   peak search then bring the packet's last sync word to within one channel sample of the end for
-  255 of 256 words at bin centres and 315 of 320 at bin edges, at port amplitudes of 58 and 233
+  255 of 256 words at bin centres and 313 of 320 at bin edges, at port amplitudes of 58 and 233
   with the test noise, and never more than 3 samples away. For one word at one point the highest
   metric comes 18 samples after the first sync word, beyond the 15 samples of the search; the
   early-late loop then has to pull the packet in.
@@ -514,6 +627,20 @@ sweep in the specification's generated tables, run on the bit-true model.
   with an absolute threshold low enough for a packet at amplitude 58. A channel that searches
   while another packet is on the air can therefore still sync falsely, at a rate that no longer
   grows with the level. Software that can afford more misses at the bin edges can raise the ratio.
+  A second test at the peak, the weakest of the eight segment magnitudes of the best bin against
+  their mean, was tried in the model. The 9 samples of random data that reach the threshold in
+  the level runs (16 runs at each amplitude) have a ratio of 0.16 to 0.86, and the best sample
+  of every word at the bin centres and edges has 0.375 or more. A floor of 3/8 removes 7 of the 9,
+  which is less than the factor of ten that would pay for the 32 segment magnitudes it needs, and
+  it sits at the weakest word. It is not part of the design.
+* The DC fit leaves an error. The reference is rounded to the eight-phase grid and the window is
+  sampled up to half a sample from the symbol ends, so the model does not fit the signal exactly,
+  and some of the signal leaks into ``c``. At amplitude 200 the estimate is 21 to 24 LSB from the
+  DC of the channel on average, whatever the DC, and up to 40 LSB at bin centres and 62 LSB at
+  bin edges. At a bin edge the carrier is also up to 20 kHz off, 7.2 degrees a symbol, which the
+  carrier loop does not pull in within a packet. Together they cost 3.8 to 6.3 % of the 8-PSK
+  decisions at bin edges in the sweep, against 39 to 42 % with the running value held from the
+  sync.
 
 Per-channel state
 -----------------
@@ -521,10 +648,11 @@ Per-channel state
 The macros start with random contents, so the input stage keeps an enable flop and a state-valid
 flop for each channel (160 flops), both cleared by the core reset. A commit sets the enable to
 the committed value and clears the state-valid flop. Samples of that channel already in the
-pipeline are then killed, which means they write nothing back and emit no word. A sample accepted
-while the state-valid flop is clear starts from carrier and tracker words of 0, and the flop is
-set when a live sample of the channel reaches write-back at the end of cycle 13. The history is
-not cleared, which is why sync waits for 252 samples.
+pipeline are then killed, which means they write nothing back and emit no word. Note that this
+covers a sample up to cycle 17, because the DC fit delays its carrier and tracker write-back to
+the edge that starts cycle 18. A sample accepted while the state-valid flop is clear starts from
+carrier and tracker words of 0, and the flop is set when a live sample of the channel reaches the
+end of cycle 13. The history is not cleared, which is why sync waits for 252 samples.
 
 Output packer
 -------------

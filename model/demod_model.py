@@ -10,6 +10,8 @@ FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
 NCO_STEP_PER_BIN_UNIT = 328
 PEAK_SEARCH_SAMPLES = 15
+DC_AVERAGE_SHIFT = 5
+DC_STEP = 64
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
@@ -72,10 +74,12 @@ def unpack_tracker(word):
         "el": to_signed(word >> 27, 8),
         "search": (word >> 35) & 0xF,
         "peak": (word >> 39) & 0x1FFF,
+        "dc_step_i": to_signed(word >> 52, 6),
+        "dc_step_q": to_signed(word >> 58, 6),
     }
 
 
-def pack_tracker(track, fill, p0, index, bin_index, el, search=0, peak=0):
+def pack_tracker(track, fill, p0, index, bin_index, el, search=0, peak=0, dc_step_i=0, dc_step_q=0):
     return ((track & 1)
             | (fill & 0x1FF) << 1
             | (p0 & 3) << 10
@@ -83,7 +87,9 @@ def pack_tracker(track, fill, p0, index, bin_index, el, search=0, peak=0):
             | (bin_index & 7) << 24
             | (el & 0xFF) << 27
             | (search & 0xF) << 35
-            | (peak & 0x1FFF) << 39)
+            | (peak & 0x1FFF) << 39
+            | (dc_step_i & 0x3F) << 52
+            | (dc_step_q & 0x3F) << 58)
 
 
 # Reference word
@@ -140,8 +146,8 @@ def input_stage(x, y, carrier_word):
         next_dc_i = dc_i
         next_dc_q = dc_q
     else:
-        next_dc_i = to_signed(dc_i + (((x << 4) - dc_i) >> 5), 14)
-        next_dc_q = to_signed(dc_q + (((y << 4) - dc_q) >> 5), 14)
+        next_dc_i = to_signed(dc_i + (((x << 4) - dc_i) >> DC_AVERAGE_SHIFT), 14)
+        next_dc_q = to_signed(dc_q + (((y << 4) - dc_q) >> DC_AVERAGE_SHIFT), 14)
 
     theta = carrier["nco_phase"]
     next_phase = (theta + carrier["nco_freq"]) & 0xFFFF
@@ -257,6 +263,54 @@ class Correlator:
         return best_bin, metrics[best_bin]
 
 
+# DC correction at the sync
+
+def dc_step_round(num, den):
+    """num x 2.429 / den rounded half away from zero, saturated to the signed 6-bit step."""
+    steps = (2487 * abs(num) + 512 * den) // (1024 * den)
+    return min(steps, 31) if num >= 0 else -min(steps, 32)
+
+
+def dc_fit_terms(window, refs):
+    """Per-part numerators and the shared denominator of the DC fit, for the best bin's
+    reference indices refs."""
+    iq = [symbol_iq(s) for s in window]
+    newest = iq[0]
+    numerator = [0, 0]
+    grid_energy = 0
+    older = [0, 0]
+    for m in range(8):
+        segment = range(8 * m, 8 * m + 8)
+        total = [sum(iq[k][part] for k in segment) for part in (0, 1)]
+
+        # The running average moved by an eighth of each symbol newer than k. Within the
+        # segment its moves are spread evenly.
+        ramp = [8 * older[part] + 4 * total[part] + (total[part] >> 1) - 6 * newest[part]
+                for part in (0, 1)]
+        older = [older[part] + total[part] for part in (0, 1)]
+
+        u_re = sum(PSK_UNIT[refs[k]][0] for k in segment)
+        u_im = sum(PSK_UNIT[refs[k]][1] for k in segment)
+        s_re = 0
+        s_im = 0
+        for k in segment:
+            re, im = product(iq[k][0], iq[k][1], refs[k])
+            s_re += re
+            s_im += im
+        energy = u_re * u_re + u_im * u_im
+        grid_energy += energy
+        cross = (u_re * s_re - u_im * s_im, u_re * s_im + u_im * s_re)
+        for part in (0, 1):
+            numerator[part] += (12 * total[part] - ramp[part] - (ramp[part] >> 1) - cross[part]
+                                + ((energy * (ramp[part] >> 4)) >> 2))
+    return numerator, max(768 - grid_energy, 192)
+
+
+def dc_step(window, refs):
+    numerator, den = dc_fit_terms(window, refs)
+    return dc_step_round(numerator[0], den), dc_step_round(numerator[1], den)
+
+
 # Tracker decisions
 
 PSK_UNIT = ((1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1), (0, -1), (1, -1))
@@ -360,11 +414,14 @@ class Demodulator:
         self.channel_accept_cycle[chan] = cycle
         return True
 
-    def _correlate(self, chan, window):
+    def _references(self, chan):
         if self.bin_refs[chan] is None:
             phases = unpack_reference(self.reference[chan])["phases"]
             self.bin_refs[chan] = self.correlator.bin_references(phases)
-        metrics = self.correlator.metrics(window, self.bin_refs[chan])
+        return self.bin_refs[chan]
+
+    def _correlate(self, chan, window):
+        metrics = self.correlator.metrics(window, self._references(chan))
         best_bin, best_metric = Correlator.best(metrics)
         return best_bin, best_metric, metrics
 
@@ -403,6 +460,11 @@ class Demodulator:
         search = 0
         peak = 0
         dc_hold = carrier["dc_hold"]
+        dc_i = carrier["dc_i"]
+        dc_q = carrier["dc_q"]
+        nco_phase = carrier["nco_phase"]
+        step_i = state["dc_step_i"]
+        step_q = state["dc_step_q"]
         word = None
 
         need_metric = ((track == 0 and state["fill"] >= FILL_FOR_SYNC)
@@ -427,6 +489,9 @@ class Demodulator:
                 peak = best_metric
                 dc_hold = 1
                 nco_freq = to_signed(nco_freq + NCO_STEP_PER_BIN_UNIT * units[best_bin], 16)
+                step_i, step_q = dc_step(window, self._references(chan)[best_bin])
+                dc_i = saturate(dc_i + DC_STEP * step_i, -8192, 8191)
+                dc_q = saturate(dc_q + DC_STEP * step_q, -8192, 8191)
                 word = sync_word(chan, phase, best_bin, best_metric, timestamp)
                 self._count("SYNC_EVENTS")
         else:
@@ -456,14 +521,24 @@ class Demodulator:
                 el = 0
                 nco_freq = to_signed(nco_freq + NCO_STEP_PER_BIN_UNIT * (units[best_bin] - units[bin_index]), 16)
                 bin_index = best_bin
+
+                # replace the step taken at the sync or the last restart
+                new_i, new_q = dc_step(window, self._references(chan)[best_bin])
+                dc_i = saturate(dc_i + DC_STEP * (new_i - step_i), -8192, 8191)
+                dc_q = saturate(dc_q + DC_STEP * (new_q - step_q), -8192, 8191)
+                step_i, step_q = new_i, new_q
             elif phase == p0:
                 word = symbol_word(chan, phase, modulation, decision, soft, symbol_index, timestamp)
                 nco_freq = to_signed(nco_freq + (error >> 6), 16)
                 symbol_index = (symbol_index + 1) & 0xFFF
                 if symbol_index == reference["max_len"]:
+                    # Clear the NCO so that the search windows hold the port DC unturned, as the
+                    # fit at the next sync expects.
                     track = 0
                     search = 0
                     dc_hold = 0
+                    nco_freq = 0
+                    nco_phase = 0
             elif searching:
                 pass
             elif phase in ((p0 - 1) & 3, (p0 + 1) & 3):
@@ -478,9 +553,12 @@ class Demodulator:
                     p0 = (p0 - 1) & 3
                     el = 0
 
-        self.tracker[chan] = pack_tracker(track, fill, p0, symbol_index, bin_index, el, search, peak)
-        self.carrier[chan] = pack_carrier(carrier["nco_phase"], nco_freq, carrier["dc_i"],
-                                          carrier["dc_q"], carrier["sphase"], dc_hold)
+        if track == 0:
+            step_i = 0
+            step_q = 0
+        self.tracker[chan] = pack_tracker(track, fill, p0, symbol_index, bin_index, el, search, peak,
+                                          step_i, step_q)
+        self.carrier[chan] = pack_carrier(nco_phase, nco_freq, dc_i, dc_q, carrier["sphase"], dc_hold)
         self.state_valid[chan] = True
 
         if self.trace is not None:
@@ -489,7 +567,8 @@ class Demodulator:
                 "symbol": symbol, "metrics": metrics, "bin": best_bin, "metric": best_metric,
                 "energy": energy, "threshold": threshold,
                 "track": track, "p0": p0, "el": el, "search": search, "peak": peak,
-                "nco_freq": nco_freq, "dc": (carrier["dc_i"], carrier["dc_q"]), "dc_hold": dc_hold,
+                "nco_freq": nco_freq, "dc": (dc_i, dc_q), "dc_hold": dc_hold,
+                "dc_step": (step_i, step_q),
                 "word": word,
             })
         return word

@@ -587,14 +587,89 @@ def test_dc_held_from_sync_to_packet_end():
     model.trace = []
     words = model.run(stimulus)
     sync_index = next(index for index, word in words if word >> 46 == dm.WORD_SYNC)
+    last_sync = max(index for index, word in words if word >> 46 == dm.WORD_SYNC)
     last_index = words[-1][0]
     assert sum(1 for _, w in words if w >> 46 == dm.WORD_SYMBOL) >= 20
     holds = [entry["dc_hold"] for entry in model.trace]
     assert holds == [0] * sync_index + [1] * (last_index - sync_index) + [0] * (len(holds) - last_index)
-    # the estimate is frozen from the sync sample to the packet end, and follows again after it
+    # frozen from the last sync word to the packet end, and following again after it
     estimates = [entry["dc"] for entry in model.trace]
-    assert len(set(estimates[sync_index:last_index + 1])) == 1
+    assert len(set(estimates[last_sync:last_index + 1])) == 1
     assert len(set(estimates[last_index:last_index + 8])) > 1
+
+
+# DC fit at the sync
+
+def test_dc_step_rounding():
+    # the step is num x 2487 / (1024 den), rounded half away from zero, in 6 bits
+    assert dm.dc_step_round(0, 768) == 0
+    assert dm.dc_step_round(158, 768) == 0
+    assert dm.dc_step_round(159, 768) == 1
+    assert dm.dc_step_round(-159, 768) == -1
+    assert dm.dc_step_round(-158, 768) == 0
+    assert dm.dc_step_round(3162, 768) == 10
+    assert dm.dc_step_round(10 ** 6, 192) == 31
+    assert dm.dc_step_round(-10 ** 6, 192) == -32
+
+
+def test_tracker_word_keeps_the_dc_step():
+    word = dm.pack_tracker(1, 256, 2, 7, 3, -5, 9, 1234, dc_step_i=-32, dc_step_q=31)
+    fields = dm.unpack_tracker(word)
+    assert (fields["dc_step_i"], fields["dc_step_q"], fields["peak"], fields["search"]) == (-32, 31, 1234, 9)
+    assert word >> 52 == (31 << 6) | 32
+
+
+def fresh_packet_dc(dc, offset_hz, seed, amplitude=200.0):
+    rng = random.Random(seed)
+    sync_word = rng.getrandbits(64)
+    burst = Burst([rng.getrandbits(1) for _ in range(4)], sync_word,
+                  [rng.getrandbits(1) for _ in range(12)])
+    samples = port_samples(burst, (burst.gfsk_end + 4) * 4, np.random.default_rng(seed),
+                           offset_hz=offset_hz, dc=dc, noise=2.0, amplitude=amplitude,
+                           carrier_phase=rng.uniform(0, 6.28))
+    model = dm.Demodulator()
+    model.commit(3, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 12))
+    model.trace = []
+    words = model.run([(160, 3, i, q) for i, q in samples])
+    syncs = [index for index, word in words if word >> 46 == dm.WORD_SYNC]
+    first = model.trace[syncs[0]]
+    last = model.trace[syncs[-1]]
+    # the running average before the fit: the written estimate less its step
+    running = (first["dc"][0] - dm.DC_STEP * first["dc_step"][0],
+               first["dc"][1] - dm.DC_STEP * first["dc_step"][1])
+    return running, last["dc"], last["dc_step"]
+
+
+def test_sync_writes_the_port_dc():
+    # The fit leaves about an eighth of the amplitude, from the reference rounded to the grid.
+    # The running average that it corrects follows the sync word about three times as far.
+    fitted = []
+    running = []
+    for seed in range(40, 50):
+        dc = ((-38.0, 12.0), (30.0, -25.0))[seed % 2]
+        start, written, _ = fresh_packet_dc(dc, -20.0e3, seed)
+        fitted.append(abs(complex(written[0] / 16 - dc[0], written[1] / 16 - dc[1])))
+        running.append(abs(complex(start[0] / 16 - dc[0], start[1] / 16 - dc[1])))
+    assert np.mean(fitted) < 32 and max(fitted) < 56
+    assert np.mean(running) > 2 * np.mean(fitted)
+
+
+def test_restart_replaces_the_step():
+    # a restart adds its own step and takes back the one before, so the running average that
+    # the packet started from is kept
+    for seed in range(60, 72):
+        running, written, step = fresh_packet_dc((20.0, 20.0), 20.0e3, seed)
+        assert written == (running[0] + dm.DC_STEP * step[0], running[1] + dm.DC_STEP * step[1])
+
+
+def test_packet_end_clears_the_nco():
+    pairs = [(3, 1000)] + [(3, 900)] * 4 + [(3, 100)] * 4
+    results = run_samples(searching_channel(pairs, max_len=1), 9)
+    word, state, carrier = results[4]
+    assert dm.decode_word(word)["kind"] == "symbol"
+    assert (carrier["nco_freq"], carrier["nco_phase"], carrier["dc_hold"]) == (0, 0, 0)
+    assert (state["dc_step_i"], state["dc_step_q"]) == (0, 0)
+    assert results[3][2]["nco_freq"] != 0
 
 
 # Test signal
