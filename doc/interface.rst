@@ -235,8 +235,10 @@ the number of cycles between the capture edges of their samples.
 
 A channel in search emits nothing until it syncs. The sample that syncs emits one sync word, and
 from then on each on-time sample emits one symbol word, until the packet length from the
-reference word has been reached. The channel then searches again. Kind values ``2'b00`` and
-``2'b11`` are not used.
+reference word has been reached. The channel then searches again. A packet that ends within the
+15 samples after its first sync word (a packet length of 1, for example) gives no new sync word
+before those 15 samples have passed, so its access code is never reported twice. Kind values
+``2'b00`` and ``2'b11`` are not used.
 
 The first sync word comes from the first sample whose metric reaches the effective threshold,
 which is usually a few samples before the end of the access code. For the 15 samples after it the

@@ -261,7 +261,9 @@ Then for ``i`` = 0 to 11, if ``z >= 0`` the step is ``X + (Y >>> i)``, ``Y - (X 
 values formed from the old ``X`` and ``Y``. The angles are
 ``A = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5]``, which is arctan(2^-i) in
 the same units. Finally ``I6 = sat((X + 32) >>> 6)`` and ``Q6 = sat((Y + 32) >>> 6)`` to
-[-32, 31], and the symbol is ``{Q6, I6}`` (12 bits, I in the low half).
+[-31, 31], and the symbol is ``{Q6, I6}`` (12 bits, I in the low half). The saturation is
+symmetric on purpose. With -32 allowed, ``I = Q = -32`` would give the product ``-I - Q = +64``
+in the correlator, one past the signed 7-bit range, and the sums after it would overflow too.
 
 The CORDIC gain over 12 iterations is 1.6468, so a port amplitude ``A`` comes out as
 4 x 1.6468 / 64 = 0.103 ``A`` at 6 bits. For example, the test signals use an amplitude of about
@@ -314,7 +316,8 @@ and index ``r`` the product is:
 7       I - Q        I + Q
 ======  ===========  ===========
 
-Products are signed 7 bits. Note that odd indices carry a gain of sqrt(2) against even ones. The
+Products are signed 7 bits, at most 62 in magnitude, because ``I6`` and ``Q6`` are limited to
+[-31, 31]. Note that odd indices carry a gain of sqrt(2) against even ones. The
 model and the thresholds include this, so it is kept rather than scaled out.
 
 With ``N = NUM_BINS`` (3 to 7, default 4), bin ``b`` = 0 to N-1 has ``m_b = 2 b - (N - 1)`` and
@@ -328,10 +331,14 @@ and the bin uses ``r_b(k) = (r(k) - offset_b(k)) mod 8``, a three-bit add per po
 Each bin then forms:
 
 * eight segment sums ``S_m``, the sum of the products over positions ``8m`` to ``8m + 7``
-  (10 bits signed per part),
-* four pairs ``P_j = S_2j + S_2j+1`` (11 bits signed per part),
-* magnitudes ``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)``, at most 1536,
-* the metric, the sum of the four pair magnitudes, 13 bits and at most 6144.
+  (10 bits signed per part, at most 496 in magnitude),
+* four pairs ``P_j = S_2j + S_2j+1`` (11 bits signed per part, at most 992 in magnitude),
+* magnitudes ``mag(a, b) = max(|a|, |b|) + (min(|a|, |b|) >> 1)``, at most 992 for a pair,
+* the metric, the sum of the four pair magnitudes, at most 3968 and carried in 13 bits.
+
+``mag`` is a norm (the largest of ``|a| + |b| / 2`` and ``|b| + |a| / 2``), so the magnitude of
+a pair is at most the sum of the magnitudes of its 16 products, and no product exceeds 62
+(for example ``(62, 0)`` from ``I = Q = 31`` at an odd index).
 
 The best bin is the one with the highest metric, and the lowest index on a tie. Its metric and
 index go to the tracker in cycle 13, with the newest symbol, the previous symbol of the same phase
@@ -349,8 +356,8 @@ a metric of about 290 at a bin edge, while random data at an amplitude of 24 giv
 therefore compare the metric with the window's energy. Once a sample, the correlator forms the
 magnitudes ``m_k = mag(I_k, Q_k)`` of the same 64 symbols that the metric uses, and
 
-* ``E2 = sum over k = 0 to 63 of m_k x m_k``, at most 64 x 48 x 48 = 147,456 (18 bits),
-* ``S = isqrt(E2)``, the integer square root rounded down, at most 384,
+* ``E2 = sum over k = 0 to 63 of m_k x m_k``, at most 64 x 46 x 46 = 135,424 (18 bits),
+* ``S = isqrt(E2)``, the integer square root rounded down, at most 368,
 * ``level = (ratio x S + 31) >> 5``, that is ``ratio x S / 32`` rounded up,
 * ``effective threshold = max(threshold, level)``,
 
@@ -423,7 +430,8 @@ channel state is not valid uses a tracker word of 0.
    * - [34:27]
      - ``el``: early-late accumulator, signed
    * - [38:35]
-     - ``search``: samples of peak search left
+     - ``search``: samples of peak search left, also counted down in search after a packet that
+       ended inside its peak search
    * - [51:39]
      - ``peak``: the highest metric of the packet so far
    * - [57:52]
@@ -436,15 +444,17 @@ symbol of the same phase ``(I1, Q1)`` and forms the differential product
 ``z = sym0 x conj(sym1)``, that is ``re = I0 I1 + Q0 Q1`` and ``im = Q0 I1 - I0 Q1`` (signed
 13 bits). ``fill`` is incremented with saturation on each live sample.
 
-In search, sync is declared when ``fill >= 252`` before the increment and the best metric is at
-least the effective threshold. With 252 earlier samples, the window of the current phase then holds 64
+In search, sync is declared when ``search = 0`` and ``fill >= 252`` before the increment, and the
+best metric is at least the effective threshold. With 252 earlier samples, the window of the current phase then holds 64
 symbols received since the restart, and stale history cannot cause a sync. On a sync the
 tracker sets ``track``, takes ``p0`` from the current phase, clears ``index`` and ``el``, stores
 the bin, and corrects the carrier by ``nco_freq + 328 m_b``. One bin step of 20 kHz over one
 channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units. It also sets ``search`` to 15,
 ``peak`` to the metric and ``dc_hold`` to 1, and it adds the DC step of `DC fit at the sync`_ to
 the estimate. The sync sample emits a sync word and no symbol word.
-In search ``search`` and ``peak`` are written as 0 unless the sample syncs.
+In search, a sample that does not sync writes ``peak`` as 0 and ``search`` as
+``max(search - 1, 0)``. ``search`` is only non-zero in search after a packet that ended inside its
+peak search, as described below.
 
 The sync is declared on the first sample that reaches the threshold, which is on the rising edge
 of a wide correlation peak (see `Known properties`_). For the next 15 samples (almost four symbols)
@@ -472,10 +482,15 @@ In track after the peak search, the sample phase ``p`` decides the work:
 
 * On time (``p = p0``): emit a symbol word, add ``e >>> 6`` to ``nco_freq`` and increment
   ``index``. When ``index`` reaches the packet length the channel returns to search with ``fill``
-  kept, so it can sync on the next access code without waiting. This also clears ``search``,
-  ``dc_hold``, ``nco_phase``, ``nco_freq`` and the DC step, even inside the peak search. The NCO
-  is cleared because the fit at the next sync expects the search windows to hold the port DC
-  without a turn.
+  kept, so it can sync on the next access code without waiting. This also clears ``dc_hold``,
+  ``nco_phase``, ``nco_freq`` and the DC step, even inside the peak search. The NCO is cleared
+  because the fit at the next sync expects the search windows to hold the port DC without a turn.
+  ``search`` is not cleared. It is decremented as on any sample of the peak search and then goes
+  on counting down in search, and no sync is declared until it reaches 0. Without this a short
+  packet would sync a second time on its own access code. With a packet length of 1, for example,
+  the first on-time sample after the sync ends the packet, the next sample is still on the
+  correlation peak with ``fill`` above 252, and it would start a second packet. The channel can
+  sync again from the 16th sample after the first sync word of the packet.
 * Early (``p = p0 - 1`` mod 4): ``el = sat8(el - (E >> 4))``.
 * Late (``p = p0 + 1`` mod 4): ``el = sat8(el + (E >> 4))``.
 * The remaining phase updates only ``fill``.
@@ -561,7 +576,7 @@ follows, for ``m`` = 0 to 7:
      - ``max(768 - (E_0 + ... + E_7), 192)``
      - unsigned 10 bits
    * - step ``s``
-     - ``t = floor((2487 |N| + 512 D) / (1024 D))``, then ``s = min(t, 31)`` for ``N >= 0`` and
+     - ``t = floor((2487 |N| + 1024 D) / (2048 D))``, then ``s = min(t, 31)`` for ``N >= 0`` and
        ``s = -min(t, 32)`` for ``N < 0``
      - signed 6 bits per part
 
@@ -569,26 +584,41 @@ follows, for ``m`` = 0 to 7:
 6-bit LSB. It includes a quarter of the newest symbol, because the estimate in ``C'`` has already
 taken the sample's own update. ``N / D`` is the DC left in the window in 6-bit LSB, with the
 sum of ``|g(r)|^2`` over a segment taken as its mean of 12 (8 positions, half of them odd and
-counting 2). A port LSB is 0.1029 LSB at 6 bits, and a step is 4 port LSB (64 in the units of
-``dc_i``), so the step is ``(N / D) / 0.4117 = 2.429 N / D``, rounded half away from zero.
+counting 2). A port LSB is 0.1029 LSB at 6 bits, and a step is 8 port LSB (128 in the units of
+``dc_i``), so the step is ``(N / D) / 0.8234 = 1.2144 N / D``, rounded half away from zero.
 ``D`` is limited to a quarter of its largest value for a reference whose segments barely turn,
 where the DC cannot be told from the signal.
 
-On a sync sample ``dc_i' = sat14(dc_i + 64 s_i)``, and on a restart
-``dc_i' = sat14(dc_i + 64 (s_i - dc_step_i))``, so a restart replaces the step of the sync word
+On a restart the estimate has been held since the first sync word of the packet, so the symbols
+of this phase taken after it did not move the estimate. There are ``h = (19 - search) >> 2`` of
+them (1 to 4, with ``search`` as read from the tracker word), at positions 0 to ``h - 1``. The fit
+leaves them out of the movement. ``R_m`` and ``B_m`` are formed with ``W'_0``, the sum over
+positions ``h`` to 7, in place of ``W_0``, and with ``(I_0, Q_0)`` taken as 0. The ``12 W_m`` term
+keeps the full ``W_0``. Without this the fit corrects for movement that never happened, and the
+sweep below had 427 wrong 8-PSK decisions at bin edges instead of 308 (4.96 % instead of 3.58 %),
+with no change at bin centres beyond a few decisions either way.
+
+On a sync sample ``dc_i' = sat14(dc_i + 128 s_i)``, and on a restart
+``dc_i' = sat14(dc_i + 128 (s_i - dc_step_i))``, so a restart replaces the step of the sync word
 before it. The same holds for ``dc_q``, ``sat14`` limits to [-8192, 8191], and ``dc_i`` is the
-value in ``C'``. The new step goes into ``dc_step_i`` and ``dc_step_q`` of the tracker word. A
-step reaches 128 port LSB either way. A larger error is corrected in part at the first packet and
-the rest at the next one.
+value in ``C'``. The new step goes into ``dc_step_i`` and ``dc_step_q`` of the tracker word.
+
+A step reaches 248 port LSB up and 256 down. That covers the error of the running value at the
+sync, which grows with the amplitude. Over 40 packets at bin centres and edges with no DC the
+running value was off by up to 158 LSB at amplitude 200 and up to 228 LSB at amplitude 290, near
+the top of the 6-bit range, and the largest step taken was 28. A step of 4 port LSB would reach
+only 128 LSB, and the rest of a larger error is not corrected at a later packet either, because
+the average forgets the correction within the next access code. Rounding to 8 port LSB adds at
+most 4 LSB per part.
 
 For example, with an estimate of ``dc_i = 480`` (30 LSB) in ``C'`` and ``N_i = 2000`` with
-``D = 600``, ``t = floor((4974000 + 307200) / 614400) = 8``, the step is 8 and the tracker writes
+``D = 600``, ``t = floor((4974000 + 614400) / 1228800) = 4``, the step is 4 and the tracker writes
 ``dc_i' = 992`` (62 LSB).
 
 The terms are needed as follows:
 
-* ``W_m``, ``B_m`` and ``R_m`` depend only on the window. They are formed from the window
-  registers in cycles 9 to 12 with the window energy.
+* ``W_m``, ``B_m`` and ``R_m`` depend only on the window, and on ``h`` for a restart. They are
+  formed from the window registers in cycles 9 to 12 with the window energy.
 * ``U_m`` and ``E_m`` depend on the bin. They are formed in the bin passes of cycles 9 to 12, or
   in cycle 13 from the best bin's reference indices.
 * ``S_m`` of every bin is formed for the metric and kept until the best bin is chosen in
@@ -602,7 +632,7 @@ The terms are needed as follows:
 The sync word and ``out_valid`` do not wait for the fit, so the latency stays at 15 cycles.
 
 The table below gives the 8-PSK symbol errors of the bit-true model over noise and DC. At bin
-centres at most 0.6 % of the decisions are wrong, against about a third with the running value
+centres at most 1.3 % of the decisions are wrong, against about a third with the running value
 held from the sync. The d8psk case has no wrong decision out of 480.
 
 .. include:: generated/psk_sweep.rst
@@ -617,7 +647,7 @@ figures are from the sweeps in the specification's generated tables, run on the 
   first sample that reaches the effective threshold lies 2 to 13 samples before the end of the
   word at bin centres and up to 18 samples before it at bin edges. The restart sync words of the
   peak search then bring the packet's last sync word to within one channel sample of the end for
-  255 of 256 words at bin centres and 313 of 320 at bin edges, at port amplitudes of 58 and 233
+  255 of 256 words at bin centres and 315 of 320 at bin edges, at port amplitudes of 58 and 233
   with the test noise, and never more than 3 samples away. For one word at one point the highest
   metric comes 18 samples after the first sync word, beyond the 15 samples of the search; the
   early-late loop then has to pull the packet in.
@@ -635,12 +665,12 @@ figures are from the sweeps in the specification's generated tables, run on the 
   it sits at the weakest word. It is not part of the design.
 * The DC fit leaves an error. The reference is rounded to the eight-phase grid and the window is
   sampled up to half a sample from the symbol ends, so the model does not fit the signal exactly,
-  and some of the signal leaks into ``c``. At amplitude 200 the estimate is 21 to 24 LSB from the
-  DC of the channel on average, whatever the DC, and up to 40 LSB at bin centres and 62 LSB at
-  bin edges. At a bin edge the carrier is also up to 20 kHz off, 7.2 degrees a symbol, which the
-  carrier loop does not pull in within a packet. Together they cost 3.8 to 6.3 % of the 8-PSK
-  decisions at bin edges in the sweep, against 39 to 42 % with the running value held from the
-  sync.
+  and some of the signal leaks into ``c``. At amplitude 200 the estimate is 20 to 25 LSB from the
+  DC of the channel on average, whatever the DC, and up to 40 LSB at bin centres and 60 LSB at
+  bin edges. The step of 8 port LSB adds up to 4 LSB per part. At a bin edge the carrier is also
+  up to 20 kHz off, 7.2 degrees a symbol, which the carrier loop does not pull in within a packet.
+  Together they cost 2.8 to 4.5 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
+  42 % with the running value held from the sync.
 
 Per-channel state
 -----------------

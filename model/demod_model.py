@@ -11,7 +11,7 @@ FILL_LIMIT = 256
 NCO_STEP_PER_BIN_UNIT = 328
 PEAK_SEARCH_SAMPLES = 15
 DC_AVERAGE_SHIFT = 5
-DC_STEP = 64
+DC_STEP = 128
 
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
@@ -131,7 +131,8 @@ def cordic_rotate(x, y, theta):
 
 
 def quantize(value):
-    return saturate((value + 32) >> 6, -32, 31)
+    # Symmetric so that no product of the correlator or the fit can reach +64.
+    return saturate((value + 32) >> 6, -31, 31)
 
 
 def input_stage(x, y, carrier_word):
@@ -236,8 +237,6 @@ class Correlator:
         return [[(phases[k] - offsets[k]) & 7 for k in range(64)] for offsets in self.offsets]
 
     def metrics(self, window, bin_refs):
-        # Sums are exact. I = Q = -32 gives a product of +64, one past the signed 7-bit range,
-        # so the hardware needs one more bit from the products on for this corner.
         iq = [symbol_iq(s) for s in window]
         result = []
         for refs in bin_refs:
@@ -266,28 +265,30 @@ class Correlator:
 # DC correction at the sync
 
 def dc_step_round(num, den):
-    """num x 2.429 / den rounded half away from zero, saturated to the signed 6-bit step."""
-    steps = (2487 * abs(num) + 512 * den) // (1024 * den)
+    """num x 1.2144 / den rounded half away from zero, saturated to the signed 6-bit step."""
+    steps = (2487 * abs(num) + 1024 * den) // (2048 * den)
     return min(steps, 31) if num >= 0 else -min(steps, 32)
 
 
-def dc_fit_terms(window, refs):
+def dc_fit_terms(window, refs, held=0):
     """Per-part numerators and the shared denominator of the DC fit, for the best bin's
-    reference indices refs."""
+    reference indices refs. The newest held positions were taken with the estimate held."""
     iq = [symbol_iq(s) for s in window]
-    newest = iq[0]
+    moving = [(0, 0) if k < held else iq[k] for k in range(64)]
+    newest = moving[0]
     numerator = [0, 0]
     grid_energy = 0
     older = [0, 0]
     for m in range(8):
         segment = range(8 * m, 8 * m + 8)
         total = [sum(iq[k][part] for k in segment) for part in (0, 1)]
+        moved = [sum(moving[k][part] for k in segment) for part in (0, 1)]
 
         # The running average moved by an eighth of each symbol newer than k. Within the
         # segment its moves are spread evenly.
-        ramp = [8 * older[part] + 4 * total[part] + (total[part] >> 1) - 6 * newest[part]
+        ramp = [8 * older[part] + 4 * moved[part] + (moved[part] >> 1) - 6 * newest[part]
                 for part in (0, 1)]
-        older = [older[part] + total[part] for part in (0, 1)]
+        older = [older[part] + moved[part] for part in (0, 1)]
 
         u_re = sum(PSK_UNIT[refs[k]][0] for k in segment)
         u_im = sum(PSK_UNIT[refs[k]][1] for k in segment)
@@ -306,8 +307,8 @@ def dc_fit_terms(window, refs):
     return numerator, max(768 - grid_energy, 192)
 
 
-def dc_step(window, refs):
-    numerator, den = dc_fit_terms(window, refs)
+def dc_step(window, refs, held=0):
+    numerator, den = dc_fit_terms(window, refs, held)
     return dc_step_round(numerator[0], den), dc_step_round(numerator[1], den)
 
 
@@ -467,7 +468,7 @@ class Demodulator:
         step_q = state["dc_step_q"]
         word = None
 
-        need_metric = ((track == 0 and state["fill"] >= FILL_FOR_SYNC)
+        need_metric = ((track == 0 and state["fill"] >= FILL_FOR_SYNC and state["search"] == 0)
                        or (track == 1 and state["search"] > 0))
         if need_metric or self.trace_all_metrics:
             best_bin, best_metric, metrics = self._correlate(chan, window)
@@ -479,7 +480,11 @@ class Demodulator:
 
         units = self.correlator.units
         if track == 0:
-            if state["fill"] >= FILL_FOR_SYNC and best_metric >= threshold:
+            # A packet that ended inside its peak search leaves the count running, and the
+            # channel may not sync again before it runs out. Otherwise the same access code,
+            # still on its correlation peak, would start a second packet.
+            search = max(state["search"] - 1, 0)
+            if state["search"] == 0 and state["fill"] >= FILL_FOR_SYNC and best_metric >= threshold:
                 track = 1
                 p0 = phase
                 symbol_index = 0
@@ -523,7 +528,10 @@ class Demodulator:
                 bin_index = best_bin
 
                 # replace the step taken at the sync or the last restart
-                new_i, new_q = dc_step(window, self._references(chan)[best_bin])
+                # The estimate has stood still since the first sync word, so the symbols of this
+                # phase taken after it did not move it.
+                held = (19 - state["search"]) >> 2
+                new_i, new_q = dc_step(window, self._references(chan)[best_bin], held)
                 dc_i = saturate(dc_i + DC_STEP * (new_i - step_i), -8192, 8191)
                 dc_q = saturate(dc_q + DC_STEP * (new_q - step_q), -8192, 8191)
                 step_i, step_q = new_i, new_q
@@ -535,7 +543,6 @@ class Demodulator:
                     # Clear the NCO so that the search windows hold the port DC unturned, as the
                     # fit at the next sync expects.
                     track = 0
-                    search = 0
                     dc_hold = 0
                     nco_freq = 0
                     nco_phase = 0

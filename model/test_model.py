@@ -67,6 +67,27 @@ def test_input_gain():
     assert abs(abs(complex(i6, q6)) - 0.103 * 200) < 1.0
 
 
+def test_quantizer_saturates_symmetrically():
+    for x, y in ((-1023, -1023), (1023, 1023), (-1023, 1023)):
+        for theta in range(0, 65536, 4096):
+            i6, q6 = dm.symbol_iq(dm.input_stage(x, y, dm.pack_carrier(theta, 0, 0, 0, 0))[0])
+            assert -31 <= i6 <= 31 and -31 <= q6 <= 31
+    assert dm.quantize(-100000) == -31 and dm.quantize(100000) == 31
+    assert dm.quantize(-31 * 64 - 32) == -31 and dm.quantize(-30 * 64 - 33) == -31
+
+
+def test_correlator_widths_at_full_scale():
+    # products in 7 bits, so eight make a 10-bit segment sum and sixteen an 11-bit pair
+    largest = max(max(abs(part) for part in dm.product(i, q, r))
+                  for i in range(-31, 32) for q in range(-31, 32) for r in range(8))
+    assert largest == 62
+    correlator = dm.Correlator(4)
+    for i, q in ((31, 31), (-31, -31), (31, -31), (-31, 0)):
+        for r in range(8):
+            metrics = correlator.metrics([iq_symbol(i, q)] * 64, [[r] * 64])
+            assert metrics[0] <= 4 * 16 * 62
+
+
 # Correlator arithmetic
 
 def test_product_table():
@@ -131,8 +152,8 @@ def iq_symbol(i, q):
 
 def test_window_energy():
     assert dm.window_energy([0] * 64) == 0
-    assert dm.window_energy([iq_symbol(-32, -32)] * 64) == 64 * 48 * 48 == 147456
-    assert dm.window_energy([iq_symbol(31, -32)] * 64) == 64 * (32 + 15) ** 2
+    assert dm.window_energy([iq_symbol(-31, -31)] * 64) == 64 * 46 * 46 == 135424
+    assert dm.window_energy([iq_symbol(31, -20)] * 64) == 64 * (31 + 10) ** 2
     window = [iq_symbol(10, -4), iq_symbol(-3, 7), iq_symbol(0, -1), iq_symbol(-5, -5)] + [0] * 60
     assert dm.window_energy(window) == 12 ** 2 + 8 ** 2 + 1 + 7 ** 2 == 258
 
@@ -482,9 +503,9 @@ def test_window_of_zeros_needs_the_floor(metric, syncs):
 
 
 def test_ratio_zero_is_the_absolute_threshold():
-    word, entry = window_channel(iq_symbol(-32, -32), 977, 0, 977)
+    word, entry = window_channel(iq_symbol(-31, -31), 977, 0, 977)
     assert entry["threshold"] == 977 and word is not None
-    word, entry = window_channel(iq_symbol(-32, -32), 977, 0, 976)
+    word, entry = window_channel(iq_symbol(-31, -31), 977, 0, 976)
     assert word is None
 
 
@@ -502,8 +523,19 @@ def test_packet_end_during_peak_search_releases_dc():
     results = run_samples(searching_channel(pairs, max_len=1), 9)
     word, state, carrier = results[4]
     assert dm.decode_word(word)["kind"] == "symbol"
-    assert (state["track"], state["search"], carrier["dc_hold"]) == (0, 0, 0)
+    assert (state["track"], state["search"], carrier["dc_hold"]) == (0, 11, 0)
     assert results[5][1]["peak"] == 0
+
+
+def test_packet_end_during_peak_search_blocks_a_second_sync():
+    # A one-symbol packet ends on its first on-time sample while the access code is still on
+    # its correlation peak. The channel must stay quiet until the peak search would have ended.
+    model = searching_channel([(2, 1000)] * 20, max_len=1)
+    results = run_samples(model, 20)
+    kinds = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
+    assert kinds == [(0, "sync"), (4, "symbol"), (16, "sync")]
+    assert [state["search"] for _, state, _ in results[4:17]] == list(range(11, -1, -1)) + [15]
+    assert model.counters["SYNC_EVENTS"] == 2
 
 
 def test_symbol_index_wraps_in_four_bits():
@@ -601,15 +633,36 @@ def test_dc_held_from_sync_to_packet_end():
 # DC fit at the sync
 
 def test_dc_step_rounding():
-    # the step is num x 2487 / (1024 den), rounded half away from zero, in 6 bits
+    # the step is num x 2487 / (2048 den), rounded half away from zero, in 6 bits
     assert dm.dc_step_round(0, 768) == 0
-    assert dm.dc_step_round(158, 768) == 0
-    assert dm.dc_step_round(159, 768) == 1
-    assert dm.dc_step_round(-159, 768) == -1
-    assert dm.dc_step_round(-158, 768) == 0
-    assert dm.dc_step_round(3162, 768) == 10
+    assert dm.dc_step_round(316, 768) == 0
+    assert dm.dc_step_round(317, 768) == 1
+    assert dm.dc_step_round(-317, 768) == -1
+    assert dm.dc_step_round(-316, 768) == 0
+    assert dm.dc_step_round(3162, 768) == 5
+    assert dm.dc_step_round(2000, 600) == 4
     assert dm.dc_step_round(10 ** 6, 192) == 31
     assert dm.dc_step_round(-10 ** 6, 192) == -32
+
+
+def test_restart_fit_skips_the_held_positions():
+    # Symbols taken after the sync did not move the estimate, so with all of them held the
+    # ramp terms vanish and only the plain DC sum and the reference cross terms remain.
+    rng = random.Random(3)
+    refs = [rng.randrange(8) for _ in range(64)]
+    window = [iq_symbol(rng.randint(-31, 31), rng.randint(-31, 31)) for _ in range(3)] + [0] * 61
+    plain = [0, 0]
+    for m in range(8):
+        segment = range(8 * m, 8 * m + 8)
+        u_re = sum(dm.PSK_UNIT[refs[k]][0] for k in segment)
+        u_im = sum(dm.PSK_UNIT[refs[k]][1] for k in segment)
+        s_re = sum(dm.product(*dm.symbol_iq(window[k]), refs[k])[0] for k in segment)
+        s_im = sum(dm.product(*dm.symbol_iq(window[k]), refs[k])[1] for k in segment)
+        total = [sum(dm.symbol_iq(window[k])[part] for k in segment) for part in (0, 1)]
+        plain[0] += 12 * total[0] - (u_re * s_re - u_im * s_im)
+        plain[1] += 12 * total[1] - (u_re * s_im + u_im * s_re)
+    assert dm.dc_fit_terms(window, refs, held=3)[0] == plain
+    assert dm.dc_fit_terms(window, refs, held=0)[0] != plain
 
 
 def test_tracker_word_keeps_the_dc_step():
