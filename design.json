@@ -6,11 +6,13 @@
     "rtl/demod_reset_sync.sv",
     "rtl/demod_sram_64x256.sv",
     "rtl/demod_sram_128x64.sv",
+    "rtl/demod_write_buffer.sv",
     "rtl/demod_input.sv",
     "rtl/demod_history.sv",
     "rtl/demod_corr_csa.sv",
     "rtl/demod_corr_slice.sv",
     "rtl/demod_correlator.sv",
+    "rtl/demod_dc_fit.sv",
     "rtl/demod_tracker.sv",
     "rtl/demod_packer.sv",
     "rtl/demod_counters.sv",

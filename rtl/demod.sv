@@ -156,6 +156,14 @@ module demod #(
   logic [15:0]  corr_threshold;
   logic [11:0]  corr_max_len;
   logic         corr_modulation;
+  logic         fit_window_valid;
+  logic [143:0] fit_window_sums;
+  logic [167:0] fit_window_prefixes;
+  logic [47:0]  fit_newest;
+  logic [159:0] fit_segment_sums;
+  logic [79:0]  fit_grid_sums;
+  logic [79:0]  fit_next_segment_sums;
+  logic [39:0]  fit_next_grid_sums;
 
   demod_correlator #(
     .NUM_BINS(NUM_BINS)
@@ -172,7 +180,15 @@ module demod #(
     .corr_symbol1   (corr_symbol1),
     .corr_threshold (corr_threshold),
     .corr_max_len   (corr_max_len),
-    .corr_modulation(corr_modulation)
+    .corr_modulation(corr_modulation),
+    .fit_window_valid(fit_window_valid),
+    .fit_segment_sums(fit_segment_sums),
+    .fit_grid_sums  (fit_grid_sums),
+    .fit_next_segment_sums(fit_next_segment_sums),
+    .fit_next_grid_sums(fit_next_grid_sums),
+    .fit_window_sums(fit_window_sums),
+    .fit_window_prefixes(fit_window_prefixes),
+    .fit_newest     (fit_newest)
   );
 
   // Tracking
@@ -201,6 +217,16 @@ module demod #(
     .corr_threshold     (corr_threshold),
     .corr_max_len       (corr_max_len),
     .corr_modulation    (corr_modulation),
+    .fit_window_valid   (fit_window_valid),
+    .fit_window_sums    (fit_window_sums),
+    .fit_window_prefixes(fit_window_prefixes),
+    .fit_newest         (fit_newest),
+    .fit_segment_sums   (fit_segment_sums),
+    .fit_grid_sums      (fit_grid_sums),
+    .fit_next_segment_sums(fit_next_segment_sums),
+    .fit_next_grid_sums (fit_next_grid_sums),
+    .commit_valid       (commit_valid),
+    .commit_chan        (commit_chan),
     .word_valid         (word_valid),
     .word_data          (word_data),
     .carrier_write_valid(carrier_write_valid),

@@ -1,5 +1,5 @@
-// Products and partial pair sums of one history slice for every correlator engine, and the slice's share
-// of the window energy, all kept in carry-save form
+// Products and segment sums of one history slice for every correlator engine, kept in carry-save form,
+// with the grid sums of the engine's turned reference and the slice's share of the window energy
 module demod_corr_slice #(
   parameter int NUM_BINS = 4,
   parameter int ENGINES  = 3,
@@ -13,15 +13,15 @@ module demod_corr_slice #(
   input  logic                               first_pass,
   input  logic [12*(LAST-FIRST+1)-1:0]       symbols,
   input  logic [3*(LAST-FIRST+1)-1:0]        phases,
-  output logic [ENGINES-1:0][1:0][1:0][11:0] partial_sum,
-  output logic [ENGINES-1:0][1:0][1:0][11:1] partial_carry,
+  output logic [ENGINES-1:0][3:0][1:0][11:0] piece_sum,
+  output logic [ENGINES-1:0][3:0][1:0][11:1] piece_carry,
+  output logic [ENGINES-1:0][3:0][1:0][4:0]  piece_grid,
   output logic [1:0][13:0]                   partial_energy_sum,
   output logic [1:0][13:1]                   partial_energy_carry
 );
   localparam int COUNT = LAST - FIRST + 1;
-  localparam int SPLIT = 16 * (FIRST / 16 + 1);
-  localparam int LOW_COUNT = SPLIT - FIRST;
-  localparam int HIGH_COUNT = LAST + 1 - SPLIT;
+  localparam int FIRST_SEGMENT = FIRST / 8;
+  localparam int PIECES = LAST / 8 - FIRST / 8 + 1;
   localparam int HALF = (COUNT + 1) / 2;
   localparam int ENERGY_GROUP = (HALF + 1) / 2;
 
@@ -65,13 +65,11 @@ module demod_corr_slice #(
 
   // Engine reductions
   // A product is negated as its ones' complement, and the count of negated products is added as one
-  // more row, which saves a carry chain per product.
+  // more row, which saves a carry chain per product. Each piece is the part of one segment that lies
+  // in this slice.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
-    logic                      late_pass;
-    logic [LOW_COUNT:0][11:0]  low_rows [2];
-    logic [HIGH_COUNT:0][11:0] high_rows [2];
-    logic [11:0]               sum [2][2];
-    logic [11:0]               carry [2][2];
+    logic       late_pass;
+    logic [2:0] rotated [COUNT];
 
     // Each engine keeps its own copy of the pass flag, to keep its fan-out local.
     always_ff @(posedge clk) begin
@@ -82,66 +80,90 @@ module demod_corr_slice #(
     end
 
     always_comb begin
-      logic [4:0] low_negated [2];
-      logic [4:0] high_negated [2];
-      for (int part = 0; part < 2; part++) begin
-        low_negated[part] = '0;
-        high_negated[part] = '0;
-      end
-      for (int k = 0; k < COUNT; k++) begin
-        logic [2:0]  rotated;
-        logic [1:0]  index [2];
-        logic        negate [2];
-        logic [7:0]  term;
-        rotated = phases[3*k +: 3] - (late_pass ? bin_offset(e + ENGINES, FIRST + k) : bin_offset(e, FIRST + k));
-        index[0] = rotated[1:0];
-        negate[0] = rotated[2];
-        index[1] = {~rotated[1], rotated[0]};
-        negate[1] = rotated[2] ^ rotated[1];
-        for (int part = 0; part < 2; part++) begin
-          term = base[k][index[part]] ^ {8{negate[part]}};
-          if (FIRST + k < SPLIT) begin
-            low_rows[part][k] = {{4{term[7]}}, term};
-            low_negated[part] = low_negated[part] + 5'(negate[part]);
-          end else begin
-            high_rows[part][k - LOW_COUNT] = {{4{term[7]}}, term};
-            high_negated[part] = high_negated[part] + 5'(negate[part]);
+      for (int k = 0; k < COUNT; k++)
+        rotated[k] = phases[3*k +: 3] - (late_pass ? bin_offset(e + ENGINES, FIRST + k) : bin_offset(e, FIRST + k));
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_piece
+      if (p < PIECES) begin : g_used
+        localparam int START = (8 * (FIRST_SEGMENT + p) > FIRST) ? 8 * (FIRST_SEGMENT + p) - FIRST : 0;
+        localparam int STOP = (8 * (FIRST_SEGMENT + p) + 7 < LAST) ? 8 * (FIRST_SEGMENT + p) + 7 - FIRST : COUNT - 1;
+        localparam int SIZE = STOP - START + 1;
+
+        logic [SIZE:0][11:0] rows [2];
+        logic [11:0]         sum [2];
+        logic [11:0]         carry [2];
+        logic signed [4:0]   grid [2];
+
+        always_comb begin
+          for (int part = 0; part < 2; part++) begin
+            logic [3:0] negated;
+            negated = '0;
+            for (int k = 0; k < SIZE; k++) begin
+              logic [2:0] index;
+              logic [1:0] operand;
+              logic       negate;
+              logic [7:0] term;
+              index = rotated[START + k];
+              if (part == 0) begin
+                operand = index[1:0];
+                negate = index[2];
+              end else begin
+                operand = {~index[1], index[0]};
+                negate = index[2] ^ index[1];
+              end
+              term = base[START + k][operand] ^ {8{negate}};
+              rows[part][k] = {{4{term[7]}}, term};
+              negated = negated + 4'(negate);
+            end
+            rows[part][SIZE] = 12'(negated);
+          end
+        end
+
+        // Grid vector of each turned index: the real part is +1 for 7, 0, 1 and -1 for 3, 4, 5, the
+        // imaginary part +1 for 1, 2, 3 and -1 for 5, 6, 7.
+        always_comb begin
+          logic [3:0] count [2][2];
+          for (int part = 0; part < 2; part++) begin
+            count[part][0] = '0;
+            count[part][1] = '0;
+          end
+          for (int k = 0; k < SIZE; k++) begin
+            logic [2:0] index;
+            index = rotated[START + k];
+            count[0][0] = count[0][0] + 4'(index == 3'd7 || index <= 3'd1);
+            count[0][1] = count[0][1] + 4'(index >= 3'd3 && index <= 3'd5);
+            count[1][0] = count[1][0] + 4'(index >= 3'd1 && index <= 3'd3);
+            count[1][1] = count[1][1] + 4'(index >= 3'd5);
+          end
+          for (int part = 0; part < 2; part++)
+            grid[part] = 5'(count[part][0]) - 5'(count[part][1]);
+        end
+
+        for (genvar part = 0; part < 2; part++) begin : g_part
+          demod_corr_csa #(
+            .ROWS  (SIZE + 1),
+            .WIDTH (12)
+          ) u_reduce (
+            .rows  (rows[part]),
+            .sum   (sum[part]),
+            .carry (carry[part])
+          );
+        end
+
+        // The lowest carry bit is always 0 and is not stored.
+        always_ff @(posedge slice_clk) begin
+          for (int part = 0; part < 2; part++) begin
+            piece_sum[e][p][part] <= sum[part];
+            piece_carry[e][p][part] <= carry[part][11:1];
+            piece_grid[e][p][part] <= grid[part];
           end
         end
       end
-      for (int part = 0; part < 2; part++) begin
-        low_rows[part][LOW_COUNT] = 12'(low_negated[part]);
-        high_rows[part][HIGH_COUNT] = 12'(high_negated[part]);
-      end
-    end
-
-    for (genvar part = 0; part < 2; part++) begin : g_part
-      demod_corr_csa #(
-        .ROWS  (LOW_COUNT + 1),
-        .WIDTH (12)
-      ) u_low (
-        .rows  (low_rows[part]),
-        .sum   (sum[0][part]),
-        .carry (carry[0][part])
-      );
-
-      demod_corr_csa #(
-        .ROWS  (HIGH_COUNT + 1),
-        .WIDTH (12)
-      ) u_high (
-        .rows  (high_rows[part]),
-        .sum   (sum[1][part]),
-        .carry (carry[1][part])
-      );
-    end
-
-    // The lowest carry bit is always 0 and is not stored.
-    always_ff @(posedge slice_clk) begin
-      for (int half = 0; half < 2; half++) begin
-        for (int part = 0; part < 2; part++) begin
-          partial_sum[e][half][part] <= sum[half][part];
-          partial_carry[e][half][part] <= carry[half][part][11:1];
-        end
+      else begin : g_unused
+        assign piece_sum[e][p] = '0;
+        assign piece_carry[e][p] = '0;
+        assign piece_grid[e][p] = '0;
       end
     end
   end

@@ -6,7 +6,9 @@
 // carry-save form, so only those leave the row. The best bin is the highest metric, the lowest on ties.
 // Alongside, the slices sum the squared symbol magnitudes of the window, half the window in each pass.
 // The root of that energy, scaled by the reference's ratio, is the signal level, and the tracker gets the
-// larger of that level and the reference's threshold as its sync threshold.
+// larger of that level and the reference's threshold as its sync threshold. For the DC fit we also keep
+// each engine's segment sums and grid sums until the metric's choices pick the best bin's, and hand on
+// the window's own segment sums and their prefix sums.
 module demod_correlator #(
   parameter int NUM_BINS = 4
 ) (
@@ -22,7 +24,15 @@ module demod_correlator #(
   output logic [11:0]  corr_symbol1,
   output logic [15:0]  corr_threshold,
   output logic [11:0]  corr_max_len,
-  output logic         corr_modulation
+  output logic         corr_modulation,
+  output logic         fit_window_valid,
+  output logic [159:0] fit_segment_sums,
+  output logic [79:0]  fit_grid_sums,
+  output logic [79:0]  fit_next_segment_sums,
+  output logic [39:0]  fit_next_grid_sums,
+  output logic [143:0] fit_window_sums,
+  output logic [167:0] fit_window_prefixes,
+  output logic [47:0]  fit_newest
 );
   localparam int ENGINES = (NUM_BINS + 1) / 2;
   localparam int LATE_BINS = NUM_BINS - ENGINES;
@@ -52,12 +62,15 @@ module demod_correlator #(
   logic [9:0]                ratio;
   logic [11:0]               symbol0;
   logic [11:0]               symbol1;
+  logic [11:0]               symbol2;
+  logic [11:0]               symbol3;
   logic [15:0]               held_threshold;
   logic [9:0]                held_ratio;
   logic [11:0]               held_max_len;
   logic                      held_modulation;
-  logic [ENGINES-1:0][1:0][1:0][11:0] partial_sum [SLICES];
-  logic [ENGINES-1:0][1:0][1:0][11:1] partial_carry [SLICES];
+  logic [ENGINES-1:0][3:0][1:0][11:0] piece_sum [SLICES];
+  logic [ENGINES-1:0][3:0][1:0][11:1] piece_carry [SLICES];
+  logic [ENGINES-1:0][3:0][1:0][4:0]  piece_grid [SLICES];
   logic [1:0][13:0]          partial_energy_sum [SLICES];
   logic [1:0][13:1]          partial_energy_carry [SLICES];
   logic                      root_clk;
@@ -123,8 +136,9 @@ module demod_correlator #(
       .first_pass           (window_valid),
       .symbols              (window[12*LAST[s]+11:12*FIRST[s]]),
       .phases               (phases[3*LAST[s]+2:3*FIRST[s]]),
-      .partial_sum          (partial_sum[s]),
-      .partial_carry        (partial_carry[s]),
+      .piece_sum            (piece_sum[s]),
+      .piece_carry          (piece_carry[s]),
+      .piece_grid           (piece_grid[s]),
       .partial_energy_sum   (partial_energy_sum[s]),
       .partial_energy_carry (partial_energy_carry[s])
     );
@@ -138,25 +152,47 @@ module demod_correlator #(
     .gated_clk   (pair_clk)
   );
 
+  logic [9:0]  segment_sum [ENGINES][8][2];
+  logic [4:0]  grid_sum [ENGINES][8][2];
+
   for (genvar e = 0; e < ENGINES; e++) begin : g_pair
     logic [11:0] pair [4][2];
+    logic [11:0] segment [8][2];
+    logic [4:0]  grid [8][2];
 
-    // Pairs 1 and 2 are split between two slices
+    // Segments 2 and 5 are split between two slices
     always_comb begin
-      for (int part = 0; part < 2; part++) begin
-        pair[0][part] = partial_sum[0][e][0][part] + {partial_carry[0][e][0][part], 1'b0};
-        pair[1][part] = partial_sum[0][e][1][part] + {partial_carry[0][e][1][part], 1'b0}
-                      + partial_sum[1][e][0][part] + {partial_carry[1][e][0][part], 1'b0};
-        pair[2][part] = partial_sum[1][e][1][part] + {partial_carry[1][e][1][part], 1'b0}
-                      + partial_sum[2][e][0][part] + {partial_carry[2][e][0][part], 1'b0};
-        pair[3][part] = partial_sum[2][e][1][part] + {partial_carry[2][e][1][part], 1'b0};
+      for (int m = 0; m < 8; m++) begin
+        for (int part = 0; part < 2; part++) begin
+          segment[m][part] = '0;
+          grid[m][part] = '0;
+          for (int s = 0; s < SLICES; s++) begin
+            for (int p = 0; p < 4; p++) begin
+              if (FIRST[s] / 8 + p == m && 8 * m <= LAST[s]) begin
+                segment[m][part] = segment[m][part] + piece_sum[s][e][p][part] + {piece_carry[s][e][p][part], 1'b0};
+                grid[m][part] = grid[m][part] + piece_grid[s][e][p][part];
+              end
+            end
+          end
+        end
+      end
+      for (int j = 0; j < 4; j++) begin
+        for (int part = 0; part < 2; part++)
+          pair[j][part] = segment[2 * j][part] + segment[2 * j + 1][part];
       end
     end
 
+    // With symbols in [-31, 31] a segment sum fits in 10 bits and a pair sum in 11.
     always_ff @(posedge pair_clk) begin
       for (int j = 0; j < 4; j++) begin
         for (int part = 0; part < 2; part++) begin
           pair_abs[e][j][part] <= pair[j][part][11] ? 11'(-pair[j][part]) : pair[j][part][10:0];
+        end
+      end
+      for (int m = 0; m < 8; m++) begin
+        for (int part = 0; part < 2; part++) begin
+          segment_sum[e][m][part] <= segment[m][part][9:0];
+          grid_sum[e][m][part] <= grid[m][part];
         end
       end
     end
@@ -224,11 +260,17 @@ module demod_correlator #(
     .gated_clk   (metric_clk)
   );
 
-  for (genvar e = 0; e < ENGINES; e++) begin : g_metric
-    logic [12:0] total;
+  logic [12:0] total [ENGINES];
+  logic [1:0]  early_first;
+  logic [1:0]  early_second;
+  logic [1:0]  early_choice;
+  logic [1:0]  late_first;
+  logic [1:0]  late_second;
+  logic [1:0]  late_choice;
 
+  for (genvar e = 0; e < ENGINES; e++) begin : g_metric
     always_comb begin
-      total = '0;
+      total[e] = '0;
       for (int j = 0; j < 4; j++) begin
         logic [10:0] larger;
         logic [10:0] smaller;
@@ -239,14 +281,134 @@ module demod_correlator #(
           larger = pair_abs[e][j][1];
           smaller = pair_abs[e][j][0];
         end
-        total = total + 13'(larger) + 13'(smaller[10:1]);
+        total[e] = total[e] + 13'(larger) + 13'(smaller[10:1]);
       end
     end
 
     always_ff @(posedge metric_clk) begin
-      metric[e] <= total;
+      metric[e] <= total[e];
     end
   end
+
+  // Best bin for the DC fit
+  // The segment and grid sums of each engine wait one cycle, so that the best bin's can be taken with
+  // the choices of the metric: the first pass's best in cycle 11 and the second pass's in cycle 12,
+  // if it wins.
+  logic       delay_clk;
+  logic       fit_clk;
+  logic [9:0] delayed_segment [ENGINES][8][2];
+  logic [4:0] delayed_grid [ENGINES][8][2];
+  logic [9:0] fit_segment [8][2];
+  logic [4:0] fit_grid [8][2];
+  logic [9:0] fit_segment_next [8][2];
+  logic [4:0] fit_grid_next [8][2];
+
+  demod_clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (valid10 | valid11 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
+    delayed_segment <= segment_sum;
+    delayed_grid <= grid_sum;
+  end
+
+  always_comb begin
+    if (valid11) begin
+      fit_segment_next = delayed_segment[int'(early_choice) % ENGINES];
+      fit_grid_next = delayed_grid[int'(early_choice) % ENGINES];
+    end
+    else if (late_choice != 2'd0) begin
+      fit_segment_next = delayed_segment[(int'(late_choice) - 1) % ENGINES];
+      fit_grid_next = delayed_grid[(int'(late_choice) - 1) % ENGINES];
+    end
+    else begin
+      fit_segment_next = fit_segment;
+      fit_grid_next = fit_grid;
+    end
+  end
+
+  demod_clock_gate u_fit_gate (
+    .clk         (clk),
+    .enable      (valid11 | valid12 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (fit_clk)
+  );
+
+  always_ff @(posedge fit_clk) begin
+    fit_segment <= fit_segment_next;
+    fit_grid <= fit_grid_next;
+  end
+
+  // The fit takes the low half of the final choice in cycle 12 already.
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      for (int part = 0; part < 2; part++) begin
+        fit_segment_sums[20*m + 10*part +: 10] = fit_segment[m][part];
+        fit_grid_sums[10*m + 5*part +: 5] = fit_grid[m][part];
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      for (int part = 0; part < 2; part++) begin
+        fit_next_segment_sums[20*m + 10*part +: 10] = fit_segment_next[m][part];
+        fit_next_grid_sums[10*m + 5*part +: 5] = fit_grid_next[m][part];
+      end
+    end
+  end
+
+  assign fit_window_valid = valid11;
+
+  // Window segment sums for the DC fit, read in the second cycle of the window
+  logic [8:0] window_sum [8][2];
+
+  always_ff @(posedge fields_clk) begin
+    for (int m = 0; m < 8; m++) begin
+      for (int part = 0; part < 2; part++) begin
+        logic [8:0] total_part;
+        total_part = '0;
+        for (int k = 8 * m; k < 8 * m + 8; k++)
+          total_part = total_part + {{3{window[12*k + 6*part + 5]}}, window[12*k + 6*part +: 6]};
+        window_sum[m][part] <= total_part;
+      end
+    end
+  end
+
+  // Sums of the segments before each one, formed once in the cycle after the window sums
+  logic        prefix_clk;
+  logic [11:0] window_prefix [1:7][2];
+
+  demod_clock_gate u_prefix_gate (
+    .clk         (clk),
+    .enable      (valid10 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (prefix_clk)
+  );
+
+  always_ff @(posedge prefix_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      logic [11:0] running;
+      running = '0;
+      for (int m = 1; m < 8; m++) begin
+        running = running + {{3{window_sum[m - 1][part][8]}}, window_sum[m - 1][part]};
+        window_prefix[m][part] <= running;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 8; m++) begin
+      for (int part = 0; part < 2; part++)
+        fit_window_sums[18*m + 9*part +: 9] = window_sum[m][part];
+    end
+    for (int m = 1; m < 8; m++) begin
+      for (int part = 0; part < 2; part++)
+        fit_window_prefixes[24*(m - 1) + 12*part +: 12] = window_prefix[m][part];
+    end
+  end
+
+  assign fit_newest = {symbol3, symbol2, symbol1, symbol0};
 
   // Best of the first pass, and the fields
   // Samples are at least two cycles apart, so the fields can skip stages. They are held from cycle 10
@@ -263,6 +425,8 @@ module demod_correlator #(
   always_ff @(posedge fields_clk) begin
     symbol0 <= window[11:0];
     symbol1 <= window[23:12];
+    symbol2 <= window[35:24];
+    symbol3 <= window[47:36];
     held_threshold <= threshold;
     held_ratio <= ratio;
     held_max_len <= max_len;
@@ -278,9 +442,6 @@ module demod_correlator #(
 
   logic [8:0]  energy_root;
   logic [12:0] early_candidate [4];
-  logic [1:0]  early_first;
-  logic [1:0]  early_second;
-  logic [1:0]  early_choice;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -337,9 +498,6 @@ module demod_correlator #(
   logic [13:0] level;
   logic [12:0] late_candidate [4];
   logic [2:0]  late_bin [4];
-  logic [1:0]  late_first;
-  logic [1:0]  late_second;
-  logic [1:0]  late_choice;
 
   always_comb begin
     late_candidate[0] = early_metric;

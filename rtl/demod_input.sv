@@ -301,47 +301,34 @@ module demod_input (
   end
 
   // Carrier macro and write buffer
-
-  // The tracker's write waits one cycle in the buffer when it meets a read. Reads are at
-  // least two cycles apart and so are writes, so the buffer is always empty again in time.
-  logic        buffer_valid;
-  logic [6:0]  buffer_chan;
-  logic [63:0] buffer_data;
-  logic        buffer_load;
-  logic        buffer_gate_enable;
-  logic        buffer_clock;
   logic        carrier_enable;
+  logic        carrier_write;
   logic [6:0]  carrier_address;
   logic [63:0] carrier_write_word;
   logic [63:0] carrier_read_data;
 
-  assign buffer_load = carrier_write_valid & accept;
-  assign buffer_gate_enable = buffer_load | buffer_valid | reset;
-
-  demod_clock_gate u_buffer_gate (
-    .clk         (clk),
-    .enable      (buffer_gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (buffer_clock)
+  demod_write_buffer #(
+    .WIDTH        (64),
+    .ADDRESS_BITS (7)
+  ) u_carrier_buffer (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .read_valid     (accept),
+    .read_address   (port_chan),
+    .write_valid    (carrier_write_valid),
+    .write_address  (carrier_write_chan),
+    .write_data     (carrier_write_data),
+    .ram_enable     (carrier_enable),
+    .ram_write      (carrier_write),
+    .ram_address    (carrier_address),
+    .ram_write_data (carrier_write_word)
   );
-
-  always_ff @(posedge buffer_clock) begin
-    if (reset)
-      buffer_valid <= 1'b0;
-    else
-      buffer_valid <= buffer_load;
-    buffer_chan <= carrier_write_chan;
-    buffer_data <= carrier_write_data;
-  end
-
-  assign carrier_enable = accept | buffer_valid | carrier_write_valid;
-  assign carrier_address = accept ? port_chan : (buffer_valid ? buffer_chan : carrier_write_chan);
-  assign carrier_write_word = buffer_valid ? buffer_data : carrier_write_data;
 
   demod_sram_128x64 u_carrier_ram (
     .clk        (clk),
     .enable     (carrier_enable),
-    .write      (~accept),
+    .write      (carrier_write),
     .address    (carrier_address),
     .write_data (carrier_write_word),
     .read_data  (carrier_read_data)
@@ -537,8 +524,8 @@ module demod_input (
     scaled = rounded[15:6];
     if (scaled > 10'sd31)
       return 6'd31;
-    else if (scaled < -10'sd32)
-      return 6'h20;
+    else if (scaled < -10'sd31)
+      return 6'h21;
     else
       return scaled[5:0];
   endfunction

@@ -6,8 +6,9 @@
 // sync word, marked as a restart. The correlator hands over the two newest symbols in
 // cycle 12, where their four real products are formed and registered with the tracker
 // word. Cycle 13 adds them into the complex product and its magnitudes, and the slicer
-// finishes in cycle 14, in front of the packer's registers. The updated tracker and
-// carrier words are written back from cycle 15.
+// finishes in cycle 14, in front of the packer's registers. On a sync or a restart the
+// DC step of the fit is added to the estimate in cycle 19, and the tracker and carrier
+// words are written back from cycle 20.
 
 module demod_tracker #(
   parameter int NUM_BINS = 4
@@ -31,6 +32,16 @@ module demod_tracker #(
   input  logic [15:0] corr_threshold,
   input  logic [11:0] corr_max_len,
   input  logic        corr_modulation,
+  input  logic         fit_window_valid,
+  input  logic [143:0] fit_window_sums,
+  input  logic [167:0] fit_window_prefixes,
+  input  logic [47:0]  fit_newest,
+  input  logic [159:0] fit_segment_sums,
+  input  logic [79:0]  fit_grid_sums,
+  input  logic [79:0]  fit_next_segment_sums,
+  input  logic [39:0]  fit_next_grid_sums,
+  input  logic        commit_valid,
+  input  logic [6:0]  commit_chan,
   output logic        word_valid,
   output logic [47:0] word_data,
   output logic        carrier_write_valid,
@@ -39,7 +50,7 @@ module demod_tracker #(
   output logic        count_sync
 );
 
-  localparam int STATE_BITS = 52;
+  localparam int STATE_BITS = 64;
   localparam logic [3:0] PEAK_SEARCH_SAMPLES = 4'd15;
 
   // Bin offset applied to the NCO at sync, 328 per 20 kHz step
@@ -117,6 +128,7 @@ module demod_tracker #(
   logic [7:0]              early_late;
   logic [3:0]              search;
   logic [12:0]             peak;
+  logic [11:0]             dc_step;
 
   assign state = s13_fresh ? '0 : state_read;
   assign track = state[0];
@@ -127,6 +139,7 @@ module demod_tracker #(
   assign early_late = state[34:27];
   assign search = state[38:35];
   assign peak = state[51:39];
+  assign dc_step = state[63:52];
 
   // Stage 13: sync and timing decisions
   logic        live;
@@ -141,16 +154,18 @@ module demod_tracker #(
   logic        packet_end;
   logic        track_next;
   logic [3:0]  search_count;
-  logic [3:0]  search_next;
   logic [12:0] peak_next;
   logic        dc_hold_next;
   logic [15:0] bin_step;
+  logic [11:0] dc_step_next;
   logic [STATE_BITS - 1:0] state_next;
 
   assign live = s13_valid & s13_live;
   assign fill_next = (fill == 9'd256) ? fill : fill + 9'd1;
   assign index_next = index + 12'd1;
-  assign sync = ~track & (fill >= 9'd252) & ({3'b000, corr_metric} >= corr_threshold);
+  // A packet that ended inside its peak search leaves the count running, and no sync is
+  // declared before it runs out, so the same access code cannot start a second packet.
+  assign sync = ~track & (search == 4'd0) & (fill >= 9'd252) & ({3'b000, corr_metric} >= corr_threshold);
 
   // Peak search and timing
   assign searching = track & (search != 4'd0);
@@ -161,23 +176,33 @@ module demod_tracker #(
   assign packet_end = on_time & (index_next == corr_max_len);
   assign track_next = track & ~packet_end;
 
-  assign search_count = searching ? search - 4'd1 : 4'd0;
-  assign search_next = packet_end ? 4'd0 : search_count;
+  assign search_count = (search != 4'd0) ? search - 4'd1 : 4'd0;
   assign peak_next = (track & ~new_peak) ? peak : 13'd0;
   assign dc_hold_next = sync | (s13_carrier[62] & ~packet_end);
 
   // A new peak moves the NCO from the old bin's offset to the new one's.
   assign bin_step = new_peak ? bin_offset(corr_bin) - bin_offset(sync_bin) : bin_offset(corr_bin);
 
+  // Positions of this phase taken since the first sync word, for a restart's fit
+  logic [4:0] search_left;
+  logic [2:0] held;
+
+  assign search_left = 5'd19 - 5'(search);
+  assign held = searching ? 3'(search_left[4:2]) : 3'd0;
+
+  // The DC step field carries the step to be replaced (0 on a sync) until the fit's step
+  // takes its place in cycle 18. Out of track it is 0.
+  assign dc_step_next = (track_next & ~sync) ? dc_step : 12'd0;
+
   always_comb begin
     if (sync)
-      state_next = {corr_metric, PEAK_SEARCH_SAMPLES, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+      state_next = {dc_step_next, corr_metric, PEAK_SEARCH_SAMPLES, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
     else if (new_peak)
-      state_next = {corr_metric, search_count, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+      state_next = {dc_step_next, corr_metric, search_count, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
     else if (on_time)
-      state_next = {peak_next, search_next, early_late, sync_bin, index_next, on_phase, fill_next, track_next};
+      state_next = {dc_step_next, peak_next, search_count, early_late, sync_bin, index_next, on_phase, fill_next, track_next};
     else
-      state_next = {peak_next, search_count, early_late, sync_bin, index, on_phase, fill_next, track};
+      state_next = {dc_step_next, peak_next, search_count, early_late, sync_bin, index, on_phase, fill_next, track};
   end
 
   // Stage 13: complex product and magnitudes
@@ -237,6 +262,8 @@ module demod_tracker #(
   logic                    on_time14;
   logic                    early14;
   logic                    late14;
+  logic                    fit14;
+  logic                    packet_end14;
   logic [STATE_BITS - 1:0] state14;
   logic [62:0]             carrier14;
   logic [15:0]             bin_step14;
@@ -279,6 +306,8 @@ module demod_tracker #(
     on_time14 <= on_time;
     early14 <= early;
     late14 <= late;
+    fit14 <= sync | new_peak;
+    packet_end14 <= packet_end;
     state14 <= state_next;
     carrier14 <= {dc_hold_next, s13_carrier[61:0]};
     bin_step14 <= (sync | new_peak) ? bin_step : 16'd0;
@@ -390,17 +419,52 @@ module demod_tracker #(
     end
   end
 
-  assign state_write = {state14[51:35], early_late_next, state14[26:12], on_phase_next, state14[9:0]};
+  assign state_write = {state14[63:35], early_late_next, state14[26:12], on_phase_next, state14[9:0]};
   assign freq_next = carrier14[31:16] + (on_time14 ? 16'(error >>> 6) : bin_step14);
 
-  // Stage 15: write-back registers
+  // A packet end clears the NCO, so that the next search holds the port DC unturned.
+  logic [31:0] nco_next;
+
+  assign nco_next = packet_end14 ? 32'd0 : {freq_next, carrier14[15:0]};
+
+  // Stages 15 to 18: words wait for the DC fit
+  // Each rank holds its sample for two cycles. A commit to the sample's channel in any of them
+  // clears its live flag, so a killed sample writes nothing back.
   logic                    write_valid15;
+  logic                    write_valid16;
+  logic                    write_valid17;
+  logic                    write_valid18;
+  logic                    write_valid19;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid15 <= 1'b0;
+      write_valid16 <= 1'b0;
+      write_valid17 <= 1'b0;
+      write_valid18 <= 1'b0;
+      write_valid19 <= 1'b0;
+    end
+    else begin
+      write_valid15 <= stage14_valid;
+      write_valid16 <= write_valid15;
+      write_valid17 <= write_valid16;
+      write_valid18 <= write_valid17;
+      write_valid19 <= write_valid18;
+    end
+  end
+
+  logic                    live15;
   logic [6:0]              write_chan15;
+  logic                    fit15;
   logic [STATE_BITS - 1:0] state15;
   logic [62:0]             carrier15;
+  logic                    kill14;
+  logic                    kill15;
   logic                    gate15_enable;
   logic                    clock15;
 
+  assign kill14 = commit_valid & (commit_chan == chan14);
+  assign kill15 = commit_valid & (commit_chan == write_chan15);
   assign gate15_enable = stage14_valid | write_valid15 | reset;
 
   demod_clock_gate u_gate15 (
@@ -412,61 +476,177 @@ module demod_tracker #(
 
   always_ff @(posedge clock15) begin
     if (reset)
-      write_valid15 <= 1'b0;
+      live15 <= 1'b0;
+    else if (stage14_valid)
+      live15 <= ~kill14;
     else
-      write_valid15 <= stage14_valid;
-    write_chan15 <= chan14;
-    state15 <= state_write;
-    carrier15 <= {carrier14[62:32], freq_next, carrier14[15:0]};
+      live15 <= live15 & ~kill15;
+    if (stage14_valid) begin
+      write_chan15 <= chan14;
+      fit15 <= fit14;
+      state15 <= state_write;
+      carrier15 <= {carrier14[62:32], nco_next};
+    end
   end
 
-  assign carrier_write_valid = write_valid15;
-  assign carrier_write_chan = write_chan15;
-  assign carrier_write_data = {1'b0, carrier15};
+  logic                    live17;
+  logic [6:0]              write_chan17;
+  logic                    fit17;
+  logic [STATE_BITS - 1:0] state17;
+  logic [62:0]             carrier17;
+  logic                    kill17;
+  logic                    gate17_enable;
+  logic                    clock17;
 
-  // Tracker macro and write buffer
+  assign kill17 = commit_valid & (commit_chan == write_chan17);
+  assign gate17_enable = write_valid16 | write_valid17 | reset;
 
-  // A write that meets a read waits one cycle in the buffer. Reads are at least two
-  // cycles apart, so the buffer is empty again before the next write arrives.
-  logic                    buffer_valid;
-  logic [6:0]              buffer_chan;
-  logic [STATE_BITS - 1:0] buffer_state;
-  logic                    buffer_load;
-  logic                    buffer_gate_enable;
-  logic                    buffer_clock;
-  logic                    ram_enable;
-  logic [6:0]              ram_address;
-  logic [STATE_BITS - 1:0] ram_state;
-
-  assign buffer_load = write_valid15 & s11_valid;
-  assign buffer_gate_enable = buffer_load | buffer_valid | reset;
-
-  demod_clock_gate u_buffer_gate (
+  demod_clock_gate u_gate17 (
     .clk         (clk),
-    .enable      (buffer_gate_enable),
+    .enable      (gate17_enable),
     .test_enable (scan_en),
-    .gated_clk   (buffer_clock)
+    .gated_clk   (clock17)
   );
 
-  always_ff @(posedge buffer_clock) begin
+  always_ff @(posedge clock17) begin
     if (reset)
-      buffer_valid <= 1'b0;
+      live17 <= 1'b0;
+    else if (write_valid16)
+      live17 <= live15 & ~kill15;
     else
-      buffer_valid <= buffer_load;
-    buffer_chan <= write_chan15;
-    buffer_state <= state15;
+      live17 <= live17 & ~kill17;
+    if (write_valid16) begin
+      write_chan17 <= write_chan15;
+      fit17 <= fit15;
+      state17 <= state15;
+      carrier17 <= carrier15;
+    end
   end
 
-  assign ram_enable = s11_valid | buffer_valid | write_valid15;
-  assign ram_address = s11_valid ? s11_chan : (buffer_valid ? buffer_chan : write_chan15);
-  assign ram_state = buffer_valid ? buffer_state : state15;
+  // DC fit
+  logic [5:0] fit_step_i;
+  logic [5:0] fit_step_q;
+
+  demod_dc_fit u_dc_fit (
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .window_valid      (fit_window_valid),
+    .window_sums       (fit_window_sums),
+    .window_prefixes   (fit_window_prefixes),
+    .newest            (fit_newest),
+    .segment_sums      (fit_segment_sums),
+    .grid_sums         (fit_grid_sums),
+    .next_segment_sums (fit_next_segment_sums),
+    .next_grid_sums    (fit_next_grid_sums),
+    .held              (held),
+    .step_i            (fit_step_i),
+    .step_q            (fit_step_q)
+  );
+
+  // Stages 19 and 20: DC step added to the estimate, write-back registers
+  // The rank takes the words at the end of cycle 18 and the fitted estimate and step at the end
+  // of cycle 19. A restart takes back the step of the sync word before it, which the state
+  // still holds.
+  function automatic logic [13:0] add_step(input logic [13:0] estimate, input logic [5:0] step,
+                                           input logic [5:0] previous);
+    logic signed [6:0]  change;
+    logic signed [14:0] total;
+    change = 7'($signed(step)) - 7'($signed(previous));
+    total = 15'($signed(estimate)) + (15'(change) <<< 7);
+    if (total > 15'sd8191)
+      return 14'h1fff;
+    else if (total < -15'sd8192)
+      return 14'h2000;
+    else
+      return total[13:0];
+  endfunction
+
+  logic                    live19;
+  logic [6:0]              write_chan19;
+  logic                    fit19;
+  logic [STATE_BITS - 1:0] state19;
+  logic [62:0]             carrier19;
+  logic                    kill19;
+  logic                    gate19_enable;
+  logic                    clock19;
+  logic [13:0]             dc_i_next;
+  logic [13:0]             dc_q_next;
+
+  assign kill19 = commit_valid & (commit_chan == write_chan19);
+  assign gate19_enable = write_valid18 | write_valid19 | reset;
+  assign dc_i_next = add_step(carrier19[45:32], fit_step_i, state19[57:52]);
+  assign dc_q_next = add_step(carrier19[59:46], fit_step_q, state19[63:58]);
+
+  demod_clock_gate u_gate19 (
+    .clk         (clk),
+    .enable      (gate19_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clock19)
+  );
+
+  always_ff @(posedge clock19) begin
+    if (reset)
+      live19 <= 1'b0;
+    else if (write_valid18)
+      live19 <= live17 & ~kill17;
+    else
+      live19 <= live19 & ~kill19;
+    if (write_valid18) begin
+      write_chan19 <= write_chan17;
+      fit19 <= fit17;
+      state19 <= state17;
+      carrier19 <= carrier17;
+    end
+    else if (fit19) begin
+      state19[63:52] <= {fit_step_q, fit_step_i};
+      carrier19[59:32] <= {dc_q_next, dc_i_next};
+    end
+  end
+
+  logic write_valid20;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_valid20 <= 1'b0;
+    else
+      write_valid20 <= write_valid19;
+  end
+
+  assign carrier_write_valid = write_valid20 & live19 & ~kill19;
+  assign carrier_write_chan = write_chan19;
+  assign carrier_write_data = {1'b0, carrier19};
+
+  // Tracker macro and write buffer
+  logic       ram_enable;
+  logic       ram_write;
+  logic [6:0] ram_address;
+  logic [63:0] ram_write_data;
+
+  demod_write_buffer #(
+    .WIDTH        (STATE_BITS),
+    .ADDRESS_BITS (7)
+  ) u_state_buffer (
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .read_valid     (s11_valid),
+    .read_address   (s11_chan),
+    .write_valid    (carrier_write_valid),
+    .write_address  (write_chan19),
+    .write_data     (state19),
+    .ram_enable     (ram_enable),
+    .ram_write      (ram_write),
+    .ram_address    (ram_address),
+    .ram_write_data (ram_write_data)
+  );
 
   demod_sram_128x64 u_state_ram (
     .clk        (clk),
     .enable     (ram_enable),
-    .write      (~s11_valid),
+    .write      (ram_write),
     .address    (ram_address),
-    .write_data ({{(64 - STATE_BITS){1'b0}}, ram_state}),
+    .write_data (ram_write_data),
     .read_data  (state_ram_data)
   );
 
