@@ -1177,14 +1177,34 @@ module demod_tb;
   endtask
 
   // Status counters past 512. With a floor and ratio of 0 every full-window sample in search
-  // syncs, and a packet length of 1 ends the packet at the next on-time sample. Each channel of
-  // all-zero samples therefore sends a sync word on every fifth sample from its 253rd on.
+  // syncs. A packet ends on its on-time sample 4 x length samples after the sync, and the channel
+  // syncs again on the next sample, but not before the 15 samples of its peak search have passed.
+  // Each channel of all-zero samples therefore sends a sync word from its 253rd sample on, every
+  // 16th sample with a packet length of 1.
   // A burst then repeats one sample of each acceptance outcome in four consecutive cycles.
   localparam int STORM_CHANNELS = 16;
-  localparam int STORM_SYNCS = 40;
-  localparam int STORM_FRAMES = SYNC_FILL + 5 * STORM_SYNCS;
+  localparam int STORM_LENGTH = 1;
+  localparam int STORM_SPACING = 4 * STORM_LENGTH + 1 > PEAK_SEARCH_LIMIT + 1 ?
+                                 4 * STORM_LENGTH + 1 : PEAK_SEARCH_LIMIT + 1;
+  localparam int STORM_SYNCS = 512 / STORM_CHANNELS + 1;
+  localparam int STORM_FRAMES = SYNC_FILL + STORM_SPACING * STORM_SYNCS;
   localparam int BURST_GROUPS = 1100;
-  localparam logic [255:0] STORM_REFERENCE = {35'h0, 1'b0, 12'd1, 16'd0, 192'h0};
+  localparam logic [255:0] STORM_REFERENCE = {35'h0, 1'b0, 12'(STORM_LENGTH), 16'd0, 192'h0};
+
+  // Sync words of a storm channel after its first accepted samples
+  function automatic int storm_syncs(input int samples);
+    if (samples <= SYNC_FILL)
+      return 0;
+    return (samples - SYNC_FILL - 1) / STORM_SPACING + 1;
+  endfunction
+
+  function automatic int storm_syncs_expected();
+    int total = 0;
+
+    for (int c = 0; c < STORM_CHANNELS; c++)
+      total += storm_syncs(channel_accepted[c]);
+    return total;
+  endfunction
 
   task automatic check_busy_counters();
     int first = num_samples;
@@ -1216,16 +1236,25 @@ module demod_tb;
     match_mode = MATCH_LOG;
     stream(first, middle);
     drain();
-    $display("zero samples with a floor of 0: %0d sync words on %0d channels", sync_words,
-             STORM_CHANNELS);
+    $display("zero samples with a floor of 0: %0d sync words on %0d channels, %0d samples apart",
+             sync_words, STORM_CHANNELS, STORM_SPACING);
+    if (model_accepted != STORM_CHANNELS * STORM_FRAMES)
+      fail($sformatf("storm: bench acceptance gives %0d samples, expected %0d", model_accepted,
+                     STORM_CHANNELS * STORM_FRAMES));
     if (sync_words != STORM_CHANNELS * STORM_SYNCS)
       fail($sformatf("%0d sync words, expected %0d", sync_words, STORM_CHANNELS * STORM_SYNCS));
+
+    // The storm channels keep syncing on their accepted burst samples
     stream(middle, last);
     drain();
     if (model_back_to_back != BURST_GROUPS || model_close != BURST_GROUPS ||
         model_channel != BURST_GROUPS)
       fail($sformatf("burst: bench acceptance gives %0d, %0d and %0d drops", model_back_to_back,
                      model_close, model_channel));
+    $display("after the burst: %0d sync words, expected %0d", sync_words, storm_syncs_expected());
+    if (sync_words != storm_syncs_expected())
+      fail($sformatf("after the burst: %0d sync words, expected %0d", sync_words,
+                     storm_syncs_expected()));
     check_counters(1'b0);
   endtask
 
