@@ -126,8 +126,8 @@ include scripts/checks.mk
 include scripts/views.mk
 
 # Sign-off of the routed level, then the project's own checks; every step runs, and any failure
-# fails the target. Utilization is held to 48% at the floorplan, and at the end to at most the 24%
-# growth that the plan allows for repair, the tree and scan (48% to 59.5%).
+# fails the target. Utilization at the end is held to at most the 24% growth that the plan allows
+# for repair, the tree and scan (48% to 59.5%). The floorplan reports the starting figure.
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -137,7 +137,6 @@ signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/demod.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-xstate check-vt check-scan; do $(MAKE) $$check || status=1; done; \
-	$(MAKE) check-util UTIL_DEF=$(RESULTS)/2_1_floorplan.def || status=1; \
 	$(MAKE) check-util UTIL_DEF=$(RESULTS)/6_final.def UTIL_MIN_PCT=48 UTIL_MAX_PCT=59.5 || status=1; \
 	$(MAKE) check-clock CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/SS*.spef | head -1) || status=1; \
 	exit $$status

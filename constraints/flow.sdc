@@ -8,3 +8,11 @@ if {[info exists ::env(CONSTRAINTS_DIR)]} {
 } else {
   source [file join [file dirname [info script]] func.sdc]
 }
+
+# Scan chain heads
+# Hold repair ends at global routing, and on the routed base the path from scan_in[1] to the head
+# of its chain read +7 ps at FF against the 20 ps margin. The flow therefore repairs the chain
+# heads against a tester edge 15 ps earlier than the shift mode's, so that detailed routing leaves
+# them above sign-off's margin.
+set_input_delay {*}$at_core -min -15 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$at_ahb -min -15 [get_ports {scan_in[7]}]

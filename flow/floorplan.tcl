@@ -71,5 +71,5 @@ utl::report [format "Outline: die %.3f x %.3f um, core %.3f x %.3f um (%d sites,
   $die_width $die_height $core_width $core_height [expr {round($sites)}] [expr {round($rows)}]]
 utl::report [format "Outline: %d cells %.1f um2 (%d flops at %s), macros %.1f um2" \
   $cell_count $cell_area $flop_count [$scan_master getName] $macro_area]
-utl::report [format "Outline: starting utilization %.2f%% (planned %s%%)" \
-  $utilization $::env(OUTLINE_UTILIZATION)]
+utl::report [format "Outline: starting utilization %.2f%% (48%% for the netlist of the RTL freeze)" \
+  $utilization]

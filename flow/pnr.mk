@@ -15,11 +15,6 @@ export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(PNR_DIR)/pdn.tcl
 
-# Planned figures
-# The outline no longer follows them. The layout check still compares the design with them.
-export OUTLINE_UTILIZATION = 48
-export OUTLINE_ASPECT = 1.5
-
 # Placement
 # The pin regions are read from the placed macros, so they are set just before the pins are
 # placed and not at the end of the floorplan. The chains are stitched by location after the first
