@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place route gds equivalence early check-layout pictures pictures-routed signoff test FORCE
-all: gds
+all: gds eco
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a checkout that leaves the
@@ -124,6 +124,7 @@ pictures-routed: $(RESULTS)/6_final.gds
 
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco.mk
 
 # Sign-off of the routed level, then the project's own checks; every step runs, and any failure
 # fails the target. Utilization at the end is held to at most the 24% growth that the plan allows
@@ -139,6 +140,7 @@ signoff: $(RESULTS)/6_final.gds
 	for check in check-xstate check-vt check-scan; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-util UTIL_DEF=$(RESULTS)/6_final.def UTIL_MIN_PCT=48 UTIL_MAX_PCT=59.5 || status=1; \
 	$(MAKE) check-clock CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/SS*.spef | head -1) || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Continuous integration

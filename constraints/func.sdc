@@ -30,20 +30,27 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 
 # Port budgets from the mean clock arrival
+# The ECO revision sets its tighter budgets before it reads this file.
+if {![info exists channelizer_delay]} {
+  set channelizer_delay 376
+}
+if {![info exists link_delay]} {
+  set link_delay 376
+}
 source /opt/signoff/sdc.tcl
 set at_core [at_mean_arrival clk_core]
 set at_ahb [at_mean_arrival hclk]
 
 # Channelizer
 set channelizer [get_ports {in_valid in_chan[*] in_i[*] in_q[*]}]
-set_input_delay {*}$at_core -max 376 $channelizer
+set_input_delay {*}$at_core -max $channelizer_delay $channelizer
 set_input_delay {*}$at_core -min 0 $channelizer
 
 # Link controller
-set_input_delay {*}$at_core -max 376 [get_ports out_ready]
+set_input_delay {*}$at_core -max $link_delay [get_ports out_ready]
 set_input_delay {*}$at_core -min 0 [get_ports out_ready]
 set link_out [get_ports {out_valid out_data[*]}]
-set_output_delay {*}$at_core -max 376 $link_out
+set_output_delay {*}$at_core -max $link_delay $link_out
 set_output_delay {*}$at_core -min 0 $link_out
 
 # AHB-Lite

@@ -281,6 +281,46 @@ before any newer word. A word delayed this way keeps its timestamp, so the link 
 still backdate it correctly.
 
 
+Link pins in the ECO revision
+=============================
+
+In the base revision the link pins sit on the east edge at its south end. The B0 stepping puts
+the link controller south of the block, so the ECO revision moves the 50 link pins to the south
+edge near its east end, in the order of the link controller's own pins. Each pin then faces its
+partner, and the wires between the two blocks run straight north to south without crossing. All
+other pins keep their base positions.
+
+The pins are on M5, the vertical layer that the north edge uses as well, and are 24 nm wide and
+84 nm deep. They stand one every 0.576 um (12 M5 tracks) from west to east in the order below,
+with x the pin centre from the west edge of the 327.942 um die. The row spans 28.2 um and starts
+east of the southern history row, which ends at 293.4 um, so no link wire passes over a macro on
+its way to the output registers in the south-east corner. The M5 straps of the power grid stop at
+the core edge, 2.16 um inside the die, and stay clear of the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 46
+
+   * - Order
+     - Port
+     - Dir
+     - x (um)
+   * - 1 to 48
+     - ``out_data[0]`` to ``out_data[47]``
+     - out
+     - 296.700 + 0.576 k for ``out_data[k]``, up to 323.772
+   * - 49
+     - ``out_valid``
+     - out
+     - 324.348
+   * - 50
+     - ``out_ready``
+     - in
+     - 324.924
+
+The ECO script reads the order from ``eco/link_pins.txt`` and fails if that file does not name
+every link port exactly once.
+
 Register interface
 ==================
 
