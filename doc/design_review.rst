@@ -182,3 +182,137 @@ end at flops behind gates (for example ``u_ahb.g_stage[3].word[25]``, clocked th
 ``u_ahb.g_stage[3].u_gate.u_cell/GCLK``, +14.6 ps). The flow, whose timer does stop at a gate held
 open, leaves ``scan_en`` and ``test_mode`` free, as R9 requires.
 
+
+
+Third review
+============
+
+A reading of the signed-off base found the cases R15 to R21 below. The fix for R15 changed the
+specification, so the changed rules had a review of their own before the RTL was written, from
+the requirements and the changed specification alone, over ordinary operation, limits and mode
+changes, and the budgets. It reported six faults (R22 to R27), which were fixed in the
+specification and the model before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Differential 8-PSK failed on a clean signal: 146 of 456 decisions wrong in the d8psk case,
+       whose check accepted up to a third wrong. The running DC average follows the sync word's
+       own phasor, and the value held from the sync was 77 to 92 LSB from the port DC on average
+       at amplitude 200, up to 160.
+     - high
+     - At the sync and at each restart the tracker fits the window to the best bin's reference,
+       with an amplitude for each segment and one DC for the window, and corrects the estimate
+       by the result (specification, DC fit at the sync). Search is unchanged.
+     - ``d8psk``: no wrong decision of 480, bit for bit with the model; the case generator fails
+       on any wrong decision, and failed on the old rule (146 of 456). The model's 8-PSK sweep in
+       the specification: 0.49 % of decisions wrong at bin centres, 3.58 % at bin edges.
+   * - R16
+     - Random GFSK data reaches the threshold in 0.036 % of samples at amplitude 58, about 1,400
+       false syncs a second on a channel that carries such data, and 3 of 240 strong foreign
+       packets sync.
+     - medium
+     - None adopted. A floor on the weakest of the eight segment magnitudes against their mean
+       removed 7 of the 9 random-data crossings (4.5 times, against the ten times required) and
+       sits at the weakest true word's figure. The property stays listed.
+     - The model's sweep, in the specification's Known properties.
+   * - R17
+     - Mutants 2, 6, 13, 96, 98, 108 and 109 survived, and mutant 7 was called probably
+       equivalent without a proof.
+     - medium
+     - Mutant 2 (floor bit 4) and 6 (a counter bit above 512) are killed by new checks. Mutant 7
+       is equivalent: the carrier step between two bins is 328 x 2 x (b_new - b_old) = 656 Δ and
+       656 = 16 x 41, so bits 0 to 3 of the difference are always 0, for every N and through the
+       16-bit wrap (also shown by a SAT proof on the RTL for N = 3 to 7, which fails on bit 4 as
+       it should). 13, 96 and 108 only load registers in cycles whose values are never read or
+       repeat a write of the same data; 109 differs only if the master changes ``hwdata`` during
+       wait states, which AHB-Lite forbids; 98 shows only under a one-edge core reset, which the
+       specification does not allow.
+     - ``d8psk`` replays a packet with the floor set at metrics it reaches and one above, over
+       floor bits 0 to 10. ``errors`` runs a storm of sync words and 1,100 bursts of each drop
+       kind and compares all seven counters with counts from the specification.
+   * - R18
+     - About 8,250 cells came between placement and routing, 8,407 of them hold buffers: 4,674 on
+       scan inputs, 1,509 on functional D pins, 1,503 on the core reset's test-mode path and 690
+       at the SRAM inputs.
+     - medium
+     - The flow's constraints count ``rst_core_n`` from the mean arrival, as the shift mode does,
+       not from the ideal edge; the macro clock pins lead the median flop by up to 30 ps. The
+       scan-input buffers stay: the links have about 18 ps of hold slack against the flow's 20 ps
+       margin, and a smaller margin would move the functional hold paths.
+     - ``runs/2026-12-20-hold-repair.rst``: 8,407 to 6,041 hold buffers on the same netlist, SRAM
+       read-path slack 261.6 to 303.6 ps, skew 45.1 to 65.8 ps (cap 80).
+   * - R19
+     - The run records gave slack figures but no paths.
+     - medium
+     - Each sign-off record now carries the five worst setup paths in ``func`` at SS, the worst
+       hold path at FF in each mode, and the global-route overflow map, and says what limits the
+       next picoseconds.
+     - ``runs/`` records from the revision C sign-off on.
+   * - R20
+     - The testbench did not check ``out_valid`` falling in a test-mode reset with words in flight.
+     - low
+     - Added to ``core_reset``.
+     - ``core_reset``: two words held with ``out_ready`` low and one in the pipeline; ``out_valid``
+       falls at the first edge with the pin low and stays low; the first sample after release is
+       taken. It fails on a design without the bypass and on one whose packer reset is a cycle
+       late.
+   * - R21
+     - ``flow/config.mk`` and ``flow/pnr.mk`` set the same variables; the end utilization bound was
+       written as a centre and a tolerance; the macro write buffer was written twice.
+     - low
+     - Each setting stands once; the bound is stated as 48 % to 59.5 %; one write-buffer module
+       serves the carrier and tracker macros.
+     - ``make check-layout``; the end-of-flow check of ``make signoff``; the testbench.
+   * - R22
+     - The DC fit had no cell budget. The review's lower bound was about 5,600 cells on a block
+       planned at 50,000 with about 46,400 placed.
+     - high
+     - Measured: the fit added about 23,000 placed cells (69,889 at four bins, 61,850 at three).
+       Each engine carries its sums only until the registered metrics pick the best bin, and the
+       multipliers are shared over two cycles. Three bins would come nearer the planned size but
+       fail ``d8psk`` (6 of 480 wrong) and the flow's setup (-1.5 ps), so four bins stay and the
+       cell count is listed as open.
+     - The bins figures in the specification (Bin coverage and combining loss).
+   * - R23
+     - One DC step of 4 port LSB reached only 128 LSB, against running-average errors of 160 LSB
+       at amplitude 200 and about 230 at 290, and the rest was not corrected at the next packet.
+     - medium
+     - One step is 8 port LSB, so a step reaches 256 LSB.
+     - The model's sweep: running-average error up to 158 LSB at 200 and 228 at 290, within range.
+   * - R24
+     - On a restart the fit took back a movement of the running average that never happened,
+       since the estimate is held from the sync on.
+     - medium
+     - On a restart the fit leaves out the ``h`` newest positions of segment 0, taken after the
+       first sync word.
+     - A model test that fails when nothing is held; the 8-PSK sweep at bin edges went from
+       5.05 % to 3.58 % wrong.
+   * - R25
+     - The schedule put a shared multiply and a 40-term sum in one cycle, and the divide with the
+       saturating add in two.
+     - medium
+     - The RTL's schedule is in the specification's latency table: products over cycles 13 to 15,
+       ``N`` in 16, the exact quotient in 17 and 18, the add in 19, the write-back by the edge
+       that starts cycle 21 or 22, with the commit kill over the span.
+     - Timing sign-off of the routed base; the ``kill`` and ``commit`` runs.
+   * - R26
+     - With I = Q = -32 a product -I-Q = +64 overflows its 7 bits, and a segment sum its 10.
+     - low
+     - The quantizer saturates to -31..31.
+     - A model test at full scale; the testbench compares every word with the model.
+   * - R27
+     - A packet of one symbol ends inside the peak search, and the next sample on the same
+       correlation peak declared a second sync.
+     - low
+     - The peak search keeps counting down after the packet ends, and no sync is declared before
+       it ends.
+     - A model test with packet length 1 that fails on the old rule; the ``errors`` run's storm of
+       one-symbol packets, whose sync count the testbench derives from the rule.

@@ -159,17 +159,22 @@ captured its ``in_valid``.
        in registers.
    * - 9 to 12
      - products, segment sums, pairs and magnitudes, in two passes over the bins. Window energy and
-       the effective threshold. Tracker macro read at the start of cycle 12.
+       the effective threshold. Window sums for the DC fit, and each engine's segment and grid
+       sums, carried along until the registered metrics pick the best bin in cycles 11 and 12.
+       Tracker macro read at the start of cycle 12.
    * - 13
-     - best bin and metric registered, tracker word registered, sync and slicer decision. The
-       best bin's segment sums and grid sums are selected for the DC fit.
-   * - 14
-     - output word registered. DC fit products.
-   * - 15
-     - ``out_valid`` rises with the word. DC fit numerators and denominator.
-   * - 16, 17
-     - DC step divided out and added to the estimate. The carrier and tracker words are written
-       back by the edge that starts cycle 18.
+     - best bin and metric registered, tracker word registered, sync and slicer decision. DC fit:
+       ``E_m`` and ``D``, the window terms with the restart's ``h``, the low half of the cross
+       products.
+   * - 14, 15
+     - output word registered, ``out_valid`` rising in cycle 15. DC fit: the high half of the cross
+       products and the movement products, on multipliers shared between the two cycles.
+   * - 16 to 18
+     - ``N`` and the dividend in cycle 16, the six quotient bits in cycles 17 and 18.
+   * - 19, 20
+     - the step added to the estimate in cycle 19, and the carrier and tracker write requests in
+       cycle 20. Both words are written by the edge that starts cycle 21, or cycle 22 when the
+       write waits in its buffer.
 
 ``out_valid`` therefore rises 15 cycles after the edge that captured the deciding sample, against
 the limit of 20. The 5 spare cycles are kept for timing repair. If a unit needs one of them, the
@@ -186,8 +191,8 @@ A sample may arrive at most every second cycle, which gives a capacity of
 rate one channel's samples are 80 x 2 = 160 cycles apart, and at 320 Msps they are
 1062.5 / 4 = 266 cycles apart. The block also requires 32 cycles between two accepted samples of
 one channel. The longest per-channel read-modify-write loop in the pipeline above is the carrier
-word, read in cycle 1 and written back by the edge that starts cycle 18, so the 32-cycle rule leaves
-room for repair stages without any forwarding. The correlator has two cycles per sample, so
+word, read in cycle 1 and written back by the edge that starts cycle 22 at the latest, so the
+32-cycle rule leaves room without any forwarding. The correlator has two cycles per sample, so
 ceil(N/2) bin engines handle N bins in two passes (two engines for four bins).
 
 
@@ -385,8 +390,12 @@ the transmitter's initial tolerance of plus or minus 75 kHz. Drift builds up aft
 code, where the tracker's carrier loop follows it. Three bins would cover only 60 kHz.
 
 ``NUM_BINS`` is the sizing parameter, set to come nearest the planned 50,000 placed cells. With the
-signal-relative threshold the block places 46,741 cells at four bins and 56,328 at five (the bins
-record in ``runs/``), so four bins is the default. Five bins would cover plus or minus 100 kHz.
+signal-relative threshold the block placed 46,741 cells at four bins and 56,328 at five (the bins
+record in ``runs/``), so four bins became the default. The DC fit at the sync then added about
+23,000 placed cells: 69,889 at four bins and 61,850 at three. Three bins would come nearer the
+planned size, but the d8psk case then has 6 wrong 8-PSK decisions of 480, since more of its
+packets lie near a bin edge, and the flow's setup slack falls to -1.5 ps. Four bins stay the
+default, and the cell count is listed as open. Five bins would cover plus or minus 100 kHz.
 
 We sum coherently over a pair of segments (16 symbols, 16 us) and add pairs by magnitude. At a
 bin edge the residual offset is 20 kHz, and the coherent loss over 16 us is
@@ -511,8 +520,8 @@ The slicer depends on the modulation bit:
   {-1, 0, 1}, and the error is ``e = im c_re - re c_im`` (signed 14 bits), the soft value being
   ``e`` saturated to 13 bits.
 
-The tracker writes back the tracker word and the carrier word by the edge that starts cycle 18,
-after the DC fit, each through a one-entry buffer that waits for the first cycle without a read
+The tracker writes back the tracker word and the carrier word by the edge that starts cycle 21
+(22 through the buffer), after the DC fit, each through a one-entry buffer that waits for the first cycle without a read
 of that macro. The tracker word is read again at the earliest 32 cycles later, in cycle 12 of
 the channel's next sample, so the later write needs no forwarding.
 
@@ -615,19 +624,20 @@ For example, with an estimate of ``dc_i = 480`` (30 LSB) in ``C'`` and ``N_i = 2
 ``D = 600``, ``t = floor((4974000 + 614400) / 1228800) = 4``, the step is 4 and the tracker writes
 ``dc_i' = 992`` (62 LSB).
 
-The terms are needed as follows:
+The terms are formed as follows:
 
-* ``W_m``, ``B_m`` and ``R_m`` depend only on the window, and on ``h`` for a restart. They are
-  formed from the window registers in cycles 9 to 12 with the window energy.
-* ``U_m`` and ``E_m`` depend on the bin. They are formed in the bin passes of cycles 9 to 12, or
-  in cycle 13 from the best bin's reference indices.
-* ``S_m`` of every bin is formed for the metric and kept until the best bin is chosen in
-  cycle 13, which selects ``S_m``, ``U_m`` and ``E_m``.
-* The 32 products of ``X_m`` and the 16 of ``E_m x (R_m >>> 4)`` are formed in cycle 14. A sample
-  arrives at most every second cycle, so half as many multipliers can be used over cycles 14
-  and 15.
-* ``N`` and ``D`` are registered in cycle 15, and the division and the saturating add in cycles
-  16 and 17.
+* ``W_m`` and ``B_m`` depend only on the window. They are formed from the window registers in
+  cycles 9 and 10, with the window energy.
+* ``U_m`` is formed by each engine from its turned reference in the bin passes, together with
+  ``S_m``. Both are carried along until the registered metrics pick the best bin, the first pass
+  in cycle 11 and the second in cycle 12.
+* ``h`` comes from the tracker word, read in cycle 12, so the window terms that depend on it,
+  ``R_m`` among them, are finished in cycle 13, together with ``E_m`` and ``D``.
+* The 32 products of ``X_m`` are formed on 16 multipliers in cycles 13 and 14, and the 16 of
+  ``E_m x (R_m >>> 4)`` on 8 multipliers in cycles 14 and 15. A sample arrives at most every
+  second cycle, so each multiplier serves two cycles.
+* ``N`` and the dividend are registered in cycle 16, the quotient in cycles 17 and 18, and the
+  saturating add in cycle 19.
 
 The sync word and ``out_valid`` do not wait for the fit, so the latency stays at 15 cycles.
 
@@ -679,8 +689,10 @@ The macros start with random contents, so the input stage keeps an enable flop a
 flop for each channel (160 flops), both cleared by the core reset. A commit sets the enable to
 the committed value and clears the state-valid flop. Samples of that channel already in the
 pipeline are then killed, which means they write nothing back and emit no word. Note that this
-covers a sample up to cycle 17, because the DC fit delays its carrier and tracker write-back to
-the edge that starts cycle 18. A sample accepted while the state-valid flop is clear starts from
+covers a sample up to cycle 20, because the DC fit delays its carrier and tracker write-back to
+the edge that starts cycle 21. A write that already waits in its one-entry buffer is not killed;
+it lands on a channel whose state-valid flop is clear, so the next sample starts from words of 0
+all the same. A sample accepted while the state-valid flop is clear starts from
 carrier and tracker words of 0, and the flop is set when a live sample of the channel reaches the
 end of cycle 13. The history is not cleared, which is why sync waits for 252 samples.
 
