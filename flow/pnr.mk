@@ -26,9 +26,10 @@ export PLACE_DENSITY = 0.45
 
 # Clock tree
 # BUFx12f cells from root to leaf. The skew bound is half the limit, which leaves room for the SRAMs
-# that are hung on the tree after it is built, and for routing.
+# that are hung on the tree after it is built, and for routing. The buffers are SLVT: with the
+# 8,000 flops of the DC fit an LVT tree reached 358.7 ps at SS against the 350 ps cap.
 export PRE_CTS_TCL = $(PNR_DIR)/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -max_skew 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_SL -max_skew 40
 # The SRAM clock pins are hung on the register tree ahead of the median flop, by at most this many
 # ps at the slow corner. Extraction brought long feeds up to 33 ps earlier than the estimate that
 # places them, and the flops span about 40 ps, so a larger lead breaks the 80 ps skew limit.
