@@ -790,10 +790,13 @@ Utilization is counted as in sign-off, cells and macros over the core area.
      - 323.6 x 215.5 um
      - width sqrt(1.5 x 69,713) = 323.4, on the placement grid
 
-The outline is computed from the synthesized netlist by the floorplan script with this rule. The
-die adds a margin of 2.16 um on each side, 327.9 x 219.8 um. The core holds 798 standard-cell rows
-of 0.27 um. The first synthesis at five bins, before the signal-relative threshold, had 47,142
-cells and gave a die of 330.2 x 221.7 um.
+The outline was computed from the synthesized netlist with this rule and frozen with the RTL:
+the die is 327.942 x 220.320 um, the core 323.622 x 216.000 um inside a margin of 2.16 um, with
+800 standard-cell rows of 0.27 um. The floorplan script now takes that outline and reports the
+utilization that the netlist starts at. The DC fit at the sync came after the freeze, and its
+netlist of 65,517 cells (8,561 flops, 9,472 um2 with every flop counted as ``SDFHx1``) starts at
+52.4%. The first synthesis at five bins, before the signal-relative threshold, had 47,142 cells
+and gave a die of 330.2 x 221.7 um.
 
 Regions
 -------
@@ -943,9 +946,10 @@ Clock tree
 ``clk_core`` enters at the centre of the north edge. The far corners of the core are
 324 / 2 + 216 = 378 um away in Manhattan distance. The cap is 350 ps of insertion delay and 80 ps
 of skew, measured at all flops, port registers and the 19 macro clock pins, so that the block
-balances with the channelizer and the link controller. The built tree, with a wire model on M5
-and above, reaches every sink in 290 to 333 ps at SS with sign-off's parasitics, the one level of
-clock gates included, a skew of 43 ps (the sign-off record of this revision).
+balances with the channelizer and the link controller. The tree is built of SLVT buffers
+(``BUFx12f_ASAP7_75t_SL``) with a wire model on M5 and above. With the 8,025 core flops of the DC
+fit an LVT tree reached 358.7 ps at its latest flop, over the cap; the SLVT tree's figures are in
+the release record in ``runs/``.
 
 Clock gates (``ICGx1_ASAP7_75t_L`` behind ``demod_clock_gate``, test enable from ``scan_en``) sit
 at one level only, on each pipeline stage's enable with the unit's enable ANDed in. The tree
@@ -957,9 +961,11 @@ The macros' clock pins are taken off the tree builder's macro tree and hung on t
 after it is built, so they are balanced with the flops that launch into and capture from them.
 Each macro pin gets a buffer beside it for its load and a repeater beside the driver of its feed
 net for the long wire, so a feed net gains only one input pin and the flops below it keep their
-arrival. The feed is a tree net that reaches no registers and arrives before the median flop, and
-among the nearest 24 such nets the first whose timed arrival at the macro pin comes within 5 ps of
-the median flop is taken. The project's clock report checks insertion delay and skew at SS with
+arrival. The feed is a tree net that reaches no registers and arrives early enough, and among the nearest
+such nets the first whose timed arrival at the macro pin, at both corners, comes within 5 ps of
+its target is taken. The target is up to 30 ps ahead of the median flop, as far as the macro's
+input setup slack allows, so that the flops that launch into a macro meet its 50 ps hold without
+a buffer on every input. The project's clock report checks insertion delay and skew at SS with
 sign-off's parasitics over all flops, port registers and macro clock pins.
 
 Power grid
@@ -1007,7 +1013,7 @@ All flops except those of the reset synchronizer are scan flops (``SDFHx1``, whi
 chains invert). There are eight chains, stitched by placement. Chains 0 to 6 are on ``clk_core``
 and chain 7 on ``hclk``, so no chain crosses domains. At four bins the ``hclk`` domain has 536
 flops (mostly the staging buffer and the counter synchronizers), and the seven core chains hold
-650 or 651 flops each (4,551 in all). ``scan_en`` gets a separate buffer tree.
+1,146 or 1,147 flops each (8,023 in all). ``scan_en`` gets a separate buffer tree.
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths through the
 clock gates get hold repair. The timer passes no clock edge through a gate whose test enable is

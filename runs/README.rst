@@ -78,3 +78,33 @@ violations.
      - 0
      - 34,413
      - 2026-12-20-signoff-revision-b.rst
+   * - hold repair at its causes
+     - 3183bd2, 157dd5a
+     - GDS (flow's report)
+     - +9.1, +13.2
+     - 0
+     - +7.5, +12.1
+     - 2,716 and 2,755 tracks
+     - 0
+     - 34,413 and 34,226
+     - 2026-12-20-hold-repair.rst
+   * - DC fit, four and three bins; first sign-off reads
+     - 8ee6007, 31b1699
+     - GDS and sign-off (timing, layout, decks)
+     - +27.2, then +20.7
+     - 0
+     - +7.2 (shift, FF), then +11.3
+     - 4,404 and 4,529 tracks
+     - 0
+     - 38,215
+     - 2026-12-20-dc-fit-bins.rst
+   * - clock tree of SLVT buffers
+     - 407a04c, 54aea18
+     - GDS and sign-off (407a04c); timing (54aea18)
+     - +20.7, then +3.6
+     - 0
+     - +11.3, then +10.6
+     - 4,529 and 4,579 tracks
+     - 0
+     - 38,215
+     - 2026-12-20-clock-tree-slvt.rst
