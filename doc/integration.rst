@@ -259,33 +259,32 @@ insertion delay and 80 ps of skew (specification, section Clock tree).
      - Skew
    * - ``clk_core``
      - all, with the SRAMs
-     - 4,572
-     - 288.8 ps
-     - 333.9 ps
-     - 45.1 ps
+     - 8,044
+     - 230.3 ps
+     - 286.5 ps
+     - 56.2 ps
    * - ``clk_core``
      - port registers
      - 79
-     - 299.2 ps
-     - 312.3 ps
-     - 13.0 ps
+     - 263.0 ps
+     - 284.3 ps
+     - 21.3 ps
    * - ``hclk``
      - all
      - 536
-     - 127.4 ps
-     - 136.2 ps
-     - 8.9 ps
+     - 122.8 ps
+     - 132.7 ps
+     - 10.0 ps
    * - ``hclk``
      - port registers
      - 38
-     - 130.0 ps
-     - 135.5 ps
-     - 5.6 ps
+     - 131.2 ps
+     - 132.7 ps
+     - 1.6 ps
 
-These figures come from the project's clock report on the base revision's routed layout at commit
-3183bd2, with the SS parasitics of its views. The recorded sign-off run at commit a2cbc19, built
-from the same sources, read 290.4 to 333.1 ps (42.7 ps of skew) for ``clk_core`` and 129.3 to
-137.7 ps for ``hclk`` with sign-off's parasitics.
+These figures come from the project's clock report on the routed layout of commit 54aea18 with
+the SS parasitics of its release sign-off run. The ECO revision reads the same, but for its port
+registers on ``clk_core`` (263.0 to 284.2 ps).
 
 The models give the latency that a top's timer sees, without derate and at the least slew on the
 clock pin:
@@ -338,7 +337,7 @@ What the top must hold
 
 The port budgets only hold if the top clocks the channelizer and the link controller in step with
 the block's registers. The budgets count from the mean clock arrival at the block's registers, so
-the top should balance its ``clk_core`` tree to the block's port registers (299.2 to 312.3 ps after
+the top should balance its ``clk_core`` tree to the block's port registers (263.0 to 284.3 ps after
 the ``clk_core`` pin at SS). A neighbour clocked later than that mean loses setup time at the block's
 inputs and hold margin at its outputs by the same amount, and one clocked earlier the reverse.
 
@@ -432,9 +431,10 @@ net, 1.6 um wide at a pitch of 10.8 um, running north to south from y = 2.151 to
 straps start at x = 4.46 um and VSS straps at x = 1.86 um. M8 straps of the same width and pitch
 run east to west below them, and signals use M1 to M7 only.
 
-The static IR drop limit is 2% of the supply (12.6 mV) on each rail at SS. The sign-off run at
-commit a2cbc19 measured 0.61% (3.8 mV) at 94.7 mW, the power of the testbench's workload run, with
-the block fed over the whole length of every M9 strap. The SoC's bump map is not known here, so the top's drop from its
-bumps to these straps is not included. The drops add, so the top must connect every strap along its
-length and keep its own share of the drop to what the chip allows beyond the block's. 72.1 mW of
+The static IR drop limit is 2% of the supply (12.6 mV) on each rail at SS. The release sign-off
+of both revisions measured 0.61% (3.8 mV) at 112.0 mW, the power of the testbench's workload run,
+with the block fed over the whole length of every M9 strap. The SoC's bump map is not known here,
+so the top's drop from its bumps to these straps is not included. The drops add, so the top must
+connect every strap along its length and keep its own share of the drop to what the chip allows
+beyond the block's. 72.1 mW of
 the power is in the SRAMs, from their typical views, so the power and the drop are estimates.

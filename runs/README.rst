@@ -108,3 +108,13 @@ violations.
      - 0
      - 38,215
      - 2026-12-20-clock-tree-slvt.rst
+   * - release 1.0, both revisions
+     - e2f859c
+     - GDS and sign-off (--release), every own check
+     - +3.6 (base), +5.4 (ECO)
+     - 0
+     - +10.6 (base), +16.6 (ECO)
+     - 4,579 tracks on 4,501 edges, 0 edges short of tracks
+     - 0
+     - 38,075 (base), 38,085 (ECO)
+     - 2026-12-20-release-1.0.rst
