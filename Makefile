@@ -105,7 +105,8 @@ early: $(CHECK_DIR)/placed.def
 
 # Floorplan and scan targets of the placed design
 check-layout: $(CHECK_DIR)/placed.def
-	scripts/check_layout --config $(FLOW_CONFIG) --floorplan $(RESULTS)/2_1_floorplan.def $(CHECK_DIR)/placed.def
+	scripts/check_layout --config $(FLOW_CONFIG) --floorplan $(RESULTS)/2_1_floorplan.def \
+	  --netlist $(RESULTS)/1_2_yosys.v --limits signoff/demod.limits.toml $(CHECK_DIR)/placed.def
 
 # Pictures of the placed layout for the documents
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

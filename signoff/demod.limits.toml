@@ -76,9 +76,10 @@ min = 320.0
 figure = "bench_sync_latency_cycles"
 max = 20
 
-# Outline, frozen with the RTL: the 3:2 die that 48% starting utilization gave the frozen
-# netlist (327.942 x 220.320 um). Both revisions keep it.
+# Outline, frozen with the RTL: the 3:2 die at which the netlist of the RTL freeze (commit e2f859c:
+# 9,471.6 um2 of cells with every flop counted as its scan flop, and 27,176.0 um2 of macros) starts
+# at 48% utilization, about 343.8 x 229.2 um. The bounds are 47.9% to 48.1%. Both revisions keep it.
 [[goal]]
 figure = "die_area_um2"
-min = 72251.5
-max = 72253.0
+min = 78640.0
+max = 78970.0
