@@ -1,7 +1,7 @@
 # Macro placement by master and instance name
 
 # Hooks run inside a procedure, so the values that place_at reads are made global.
-global block dbu core_x0 core_y0 core_x1 core_y1 grid_x grid_y halo_x halo_y
+global block dbu core_x0 core_y0 core_x1 core_y1 grid_x grid_y halo_x halo_y flip_offset_y
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
@@ -13,17 +13,23 @@ set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 
 # Macro origins go on the site grid in x and on a 2.16 um grid in y, the common multiple of
-# the row height (0.27) and the M4 pitch (0.048), so that every pin lies on an M4 track.
+# the row height (0.27) and the M4 pitch (0.048), so that every pin of an unflipped macro lies on
+# an M4 track.
 set grid_x 0.054
 set grid_y 2.16
+set flip_offset_y 0.024
 
 proc place_at {inst x y orient} {
-  global core_x0 core_y0 core_x1 core_y1 grid_x grid_y halo_x halo_y dbu
+  global core_x0 core_y0 core_x1 core_y1 grid_x grid_y halo_x halo_y dbu flip_offset_y
   set master [$inst getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set x [expr {$core_x0 + round(($x - $core_x0) / $grid_x) * $grid_x}]
   set y [expr {round($y / $grid_y) * $grid_y}]
+  # Flipped about the horizontal axis, the pins fall half an M4 pitch off the tracks.
+  if {$orient eq "MX"} {
+    set y [expr {$y + $flip_offset_y}]
+  }
   while {$x + $width > $core_x1 + 1e-6} { set x [expr {$x - $grid_x}] }
   while {$y + $height > $core_y1 + 1e-6} { set y [expr {$y - $grid_y}] }
   while {$x < $core_x0 - 1e-6} { set x [expr {$x + $grid_x}] }
@@ -74,45 +80,66 @@ set small_height [expr {[$small getHeight] / double($dbu)}]
 
 # Bands
 # West strip for the input stage, a pin channel west of every history macro, the east strip,
-# and the north band for the AHB slave, the reference macros and the tracker macro.
-set west_strip 25.0
-set pin_channel 20.0
-set north_band 50.0
+# and the north band for the AHB slave, the reference macros and the tracker macro. The bands
+# and the gaps between history rows are layout settings (pnr.mk).
+set west_strip $::env(MACRO_WEST_STRIP)
+set pin_channel $::env(MACRO_PIN_CHANNEL)
+set north_band $::env(MACRO_NORTH_BAND)
+set south_gap $::env(MACRO_SOUTH_GAP)
+set row_orient $::env(MACRO_ROW_ORIENT)
+if {[llength $row_orient] != 3 || [llength [lsearch -all -not -inline -regexp $row_orient {^(R0|MX)$}]] > 0} {
+  utl::error FLW 926 "Macros: MACRO_ROW_ORIENT must name R0 or MX for each of the three rows."
+}
 set row_end [expr {$core_x0 + $west_strip + 5 * ($pin_channel + $bank_width)}]
 set east_strip [expr {$core_x1 - $row_end}]
+# Three gaps share the height that the rows and the north band leave: above each row, or, with a
+# south gap, below each row.
 set row_gap [expr {($core_y1 - $core_y0 - $north_band - 3 * $bank_height) / 3.0}]
 if {$east_strip < 20.0 || $row_gap < 2.0 + 2 * $halo_y} {
   utl::error FLW 924 [format "Macros: core too small for the plan (east strip %.1f um,\
     row gap %.1f um)." $east_strip $row_gap]
 }
-utl::report [format "Macros: east strip %.2f um, row gap %.2f um" $east_strip $row_gap]
+utl::report [format "Macros: west strip %.2f um, pin channels %.2f um, east strip %.2f um,\
+  row gap %.2f um, south gap %s, rows %s" $west_strip $pin_channel $east_strip $row_gap \
+  $south_gap $row_orient]
 
 # History rows
 # Slice s is row s from the south, bank group g is column g from the west. Every bank keeps its
 # pins on the west edge, so bit j of a slice lies at one height along the whole row.
+set row_base [expr {$south_gap ? $core_y0 + $row_gap : $core_y0}]
 for {set slice 0} {$slice < 3} {incr slice} {
-  set y [expr {$core_y0 + $slice * ($bank_height + $row_gap)}]
+  set y [expr {$row_base + $slice * ($bank_height + $row_gap)}]
   for {set group 0} {$group < 5} {incr group} {
     set x [expr {$core_x0 + $west_strip + $pin_channel + $group * ($pin_channel + $bank_width)}]
-    place_at [dict get $history $group,$slice] $x $y R0
+    place_at [dict get $history $group,$slice] $x $y [lindex $row_orient $slice]
   }
 }
 
 # Row gaps
-# Soft blockages keep the placer out of the gaps between history rows. Below M5 the horizontal
-# wires can cross a row of macros only there, and filled with cells the gaps doubled the global
-# routing overflow at the pin channel mouths.
+# Soft blockages keep the placer out of the gaps between history rows, and out of the south gap.
+# Below M5 the horizontal wires can cross a row of macros only there, and filled with cells the
+# gaps doubled the global routing overflow at the pin channel mouths.
+set gaps {}
 for {set slice 0} {$slice < 2} {incr slice} {
   set below [[dict get $history 0,$slice] getBBox]
   set above [[dict get $history 0,[expr {$slice + 1}]] getBBox]
-  create_blockage -region [list [expr {$core_x0 + $west_strip}] [expr {[$below yMax] / double($dbu)}] \
-    $row_end [expr {[$above yMin] / double($dbu)}]] -soft
+  lappend gaps [list [expr {[$below yMax] / double($dbu)}] [expr {[$above yMin] / double($dbu)}]]
+}
+if {$south_gap} {
+  lappend gaps [list $core_y0 [expr {[[[dict get $history 0,0] getBBox] yMin] / double($dbu)}]]
+}
+foreach gap $gaps {
+  lassign $gap gap_low gap_high
+  create_blockage -region [list [expr {$core_x0 + $west_strip}] $gap_low $row_end $gap_high] -soft
 }
 
 # Reference macros
 # The pair sits at the north edge above the last history column and faces one shared channel,
 # which holds the read select and the write data fanout.
-set reference_east_x [expr {$row_end - $bank_width}]
+# The tracker macro in the north-east corner faces the east reference macro across its own pin
+# channel of 8 um, so the pair moves west of the last history column when the east strip is narrower.
+set tracker_channel 8.0
+set reference_east_x [expr {min($row_end, $core_x1 - $small_width - $tracker_channel) - $bank_width}]
 set reference_west_x [expr {$reference_east_x - 2 * $pin_channel - $bank_width}]
 set reference_y [expr {$core_y1 - $bank_height}]
 place_at [lindex $reference 0] $reference_west_x $reference_y MY

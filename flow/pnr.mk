@@ -5,14 +5,21 @@ PNR_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Floorplan
 # The outline is frozen with the RTL. The core keeps the margin on every side, and the floorplan
 # reports the utilization that the netlist starts at.
-export DIE_WIDTH = 327.942
-export DIE_HEIGHT = 220.320
+export DIE_WIDTH = 343.818
+export DIE_HEIGHT = 229.230
 export OUTLINE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(PNR_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PNR_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PNR_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
+# Bands and channels in um. The history rows are flipped about the horizontal axis, so that each
+# row's read data faces the free gap above it.
+export MACRO_WEST_STRIP = 20.0
+export MACRO_PIN_CHANNEL = 26.0
+export MACRO_NORTH_BAND = 50.0
+export MACRO_SOUTH_GAP = 0
+export MACRO_ROW_ORIENT = MX MX MX
 export PDN_TCL = $(PNR_DIR)/pdn.tcl
 
 # Placement
