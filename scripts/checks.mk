@@ -1,6 +1,6 @@
 # Checks of our own for the targets that sign-off does not measure
 
-.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-vt check-util check-clock check-scan
+.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-vt check-util check-clock check-scan hold-buffers
 
 # Limits
 SLVT_LIMIT_PCT = 32
@@ -70,6 +70,12 @@ check-xstate-netlist: $(XSTATE_DIR)/netlist_rvt.v
 # Vt mix and utilization
 check-vt: $(VT_DESIGN)
 	scripts/check_vt --limit $(SLVT_LIMIT_PCT) $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(VT_DESIGN)
+
+# Hold buffers by the endpoint class that each serves, a report
+HOLD_DEF ?= $(RESULTS)/6_final.def
+
+hold-buffers: $(HOLD_DEF)
+	scripts/hold_buffers --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(HOLD_DEF)
 
 check-util: $(UTIL_DEF)
 	scripts/check_util --min $(UTIL_MIN_PCT) --max $(UTIL_MAX_PCT) \
