@@ -12,8 +12,8 @@ symbol timing and slices GFSK or differential 8-PSK. Soft symbols and sync event
 48-bit valid/ready link, and a 32-bit AHB-Lite slave on the fabric clock lets software set each
 channel's mode and sync word.
 
-The block is one level, ``demod``, closed flat in ASAP7 at 1.0625 GHz. It holds about 50,000
-placed cells and 19 SRAM macros. The ports, words and registers are specified in the interface
+The block is one level, ``demod``, closed flat in ASAP7 at 1.0625 GHz. It holds about 70,000
+placed cells (planned at 50,000, see Bins) and 19 SRAM macros. The ports, words and registers are specified in the interface
 document. This document gives the arithmetic, the pipeline and the physical plan.
 
 We follow the pattern of the spread-spectrum baseband receiver in W. R. Davis et al., *An
@@ -389,13 +389,17 @@ default of four bins, at -60, -20, +20 and +60 kHz, covers plus or minus 80 kHz,
 the transmitter's initial tolerance of plus or minus 75 kHz. Drift builds up after the access
 code, where the tracker's carrier loop follows it. Three bins would cover only 60 kHz.
 
-``NUM_BINS`` is the sizing parameter, set to come nearest the planned 50,000 placed cells. With the
-signal-relative threshold the block placed 46,741 cells at four bins and 56,328 at five (the bins
-record in ``runs/``), so four bins became the default. The DC fit at the sync then added about
-23,000 placed cells: 69,889 at four bins and 61,850 at three. Three bins would come nearer the
-planned size, but the d8psk case then has 6 wrong 8-PSK decisions of 480, since more of its
-packets lie near a bin edge, and the flow's setup slack falls to -1.5 ps. Four bins stay the
-default, and the cell count is listed as open. Five bins would cover plus or minus 100 kHz.
+``NUM_BINS`` is the sizing parameter, set to come nearest the planned size. The plan estimated
+about 50,000 placed cells. With the signal-relative threshold the block placed 46,741 cells at
+four bins and 56,328 at five (the bins record in ``runs/``), so four bins became the default. The
+DC fit at the sync then added about 23,000 placed cells, and the planned size is corrected to
+the measured size of the frozen netlist (commit e2f859c) at four bins: 65,517 cells after
+synthesis, and 69,149 placed instances without taps (69,130 cells and 19 macros) on the outline
+below. At three bins the netlist placed 61,850 cells on the first outline, nearer the estimate,
+but the d8psk case then has 6 wrong 8-PSK decisions of 480, since more of its packets lie near a
+bin edge, and the flow's setup slack falls to -1.5 ps. Four bins stay the
+default, and the block is neither padded nor cut to meet the estimate. Five bins would cover plus
+or minus 100 kHz.
 
 We sum coherently over a pair of segments (16 symbols, 16 us) and add pairs by magnitude. At a
 bin edge the residual offset is 20 kHz, and the coherent loss over 16 us is
@@ -780,35 +784,38 @@ Utilization is counted as in sign-off, cells and macros over the core area.
    * - Standard cells, first estimate
      - 7,000
      - 50,000 cells, 10,000 of them scan flops at 0.36
-   * - Standard cells, synthesis with the signal-relative threshold
-     - 6,287
-     - 44,230 cells at 4 bins, every flop counted as ``SDFHx1`` (5,089 flops)
+   * - Standard cells, frozen netlist (commit e2f859c)
+     - 9,471.6
+     - 65,517 cells at 4 bins, every flop counted as ``SDFHx1`` (8,561 flops)
    * - Core at 48% utilization
-     - 69,713
-     - (6,287 + 27,176) / 0.48
-   * - Core outline, 3:2
-     - 323.6 x 215.5 um
-     - width sqrt(1.5 x 69,713) = 323.4, on the placement grid
+     - 76,350
+     - (9,471.6 + 27,176.0) / 0.48
+   * - Die, 3:2
+     - 343.818 x 229.230 um
+     - height sqrt(76,350 / 1.5) + 2 x 2.16, rounded to whole rows and sites
 
-The outline was computed from the synthesized netlist with this rule and frozen with the RTL:
-the die is 327.942 x 220.320 um, the core 323.622 x 216.000 um inside a margin of 2.16 um, with
-800 standard-cell rows of 0.27 um. The floorplan script now takes that outline and reports the
-utilization that the netlist starts at. The DC fit at the sync came after the freeze, and its
-netlist of 65,517 cells (8,561 flops, 9,472 um2 with every flop counted as ``SDFHx1``) starts at
-52.4%. The first synthesis at five bins, before the signal-relative threshold, had 47,142 cells
-and gave a die of 330.2 x 221.7 um.
+The die itself is the 3:2 rectangle, and the core lies inside it with a margin of 2.16 um on
+every side: 6,287 sites of 0.054 um by 833 rows of 0.27 um, 339.498 x 224.910 um. The netlist
+starts at 47.995% of that core, counted as above. The floorplan step reports the figure, and
+``make check-layout`` counts it again from the netlist and holds it to 47.9% to 48.1%, the die to
+3:2 within one site or one row, and the die area to the specification's goal of 78,640 to
+78,970 um2 (78,813.4 um2).
+
+The first outline (die 327.942 x 220.320 um, 3:2 in its core only) was frozen with the netlist of
+the signal-relative threshold (44,230 cells, 6,287 um2). The DC fit came after that freeze, and
+its netlist started at 52.4% there. The outline was computed again at the second RTL freeze, and
+both revisions use it.
 
 Regions
 -------
 
 The history macros are sliced by bit position. Slice s holds bits ``256 s`` to ``256 s + 255``
-of all five bank groups, so the five macros of one slice hold the same bits at the same heights. Each
-slice is a row of five macros, each with its pin channel on its west side, for a row length of
-5 x (20 + 33.25) = 266 um. Bit j of the five groups lies on one horizontal line, so the 5-to-1
-window select is a chain along the row: an AND gate in each pin channel and an OR carried east
-on M6, which passes over the macros (their obstructions stop at M4). The reduction logic at the
-east end of each row forms the products and partial segment sums of the 21 1/3 symbols in its
-slice, and only partial sums, a few hundred bits, leave a row.
+of all five bank groups, so the five macros of one slice hold the same bits at the same heights.
+A sample reads one bank group, three macros side by side in one column, one per slice. Each slice
+is a row of five macros, each with its pin channel on its west side, for a row length of
+5 x (26 + 33.25) = 296 um. Bit j of the five groups lies on one horizontal line, and the 5-to-1
+window select feeds one window register per slice. Only partial sums, a few hundred bits, leave
+a row.
 
 .. list-table::
    :header-rows: 1
@@ -818,25 +825,70 @@ slice, and only partial sums, a few hundred bits, leave a row.
      - Size
      - Contents
    * - West strip
-     - 25 x 218 um
-     - input port registers, input stage, carrier macro
-   * - Three rows, middle
-     - 266 x 168 um
-     - history slices 0, 1 and 2 from south to north, with their reduction logic at the east end
+     - 20 x 225 um
+     - input port registers, input stage, carrier macro at mid-height
+   * - Three rows, south
+     - 296 x 164 um
+     - history slices 0, 1 and 2 from south to north, each flipped so that its read data faces
+       the 11.5 um gap above it; the gaps are kept free of cells for wiring
    * - North band
-     - 327 x 50 um
-     - reference macros, AHB slave and its pins, clock and test pins, and the tracker with its
-       macro at the east end
+     - 339 x 61 um
+     - reference macros, AHB slave and its pins, clock and test pins, slice 2's window and the
+       correlator's final stages, and the tracker macro at the east end
    * - East strip
-     - 36 x 168 um
-     - row reductions, bin combiner, sync decision, and the output packer in the south-east corner
+     - 23 x 225 um
+     - tracker macro (north), link pins, and the output packer in the south-east corner
 
-The widths add up as 25 + 266 + 36 = 327 um. The three rows take 3 x 46.8 = 140.4 um of the
-168 um below the north band, which leaves about 7 um above and below each row for cell rows and
-the wiring that passes between rows. No region is planned above 50% cell density at first
-placement, because repair, the clock tree and scan grow the cell area by 8 to 24% on the way to
-routing. Part of each row's reduction can be placed in its pin channels, which otherwise hold only
-the select gates.
+The widths add up as 20 + 296 + 23 = 339.5 um. The three rows take 3 x 46.8 = 140.4 um, and the
+three gaps above them 3 x 11.5 um, which leaves 50 um of the north band above the top gap. No
+region is planned above 50% cell density at first placement, because repair, the clock tree and
+scan grow the cell area by 8 to 24% on the way to routing.
+
+The bands follow what release 1.0's layout showed on the first outline. Its global routing ended
+with 4,579 tracks over the adjusted capacity, 3,191 of them on M6 over the second macro column
+and in the channel east of it. The netlist's window select is not a chain along the row: each
+slice's window register was placed near the middle of its row (slice 0's at about x = 195 um), so
+the read data of the western groups crossed the macros east of them on M6, the only horizontal
+signal layer above their obstructions. Every macro had its read data at its south edge, and the
+southern row had no gap below it. The west strip north and south of the carrier macro, and the
+east strip below the tracker macro, held few cells, while the pin channels were full.
+
+So the new outline's width goes to the pin channels (20 to 26 um) and the strips shrink to what
+they hold (west 25 to 20 um, east 32 to 23 um), and its height goes to the three gaps (8.5 to
+11.5 um). The rows are flipped about the horizontal axis, so that each row's read data lies at its
+north edge beside a free gap, and the top row's read data faces the north band. We judged each
+step at global routing, on the same netlist and settings (run record for release 1.1 in
+``runs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Floorplan
+     - Overflow, tracks (M6)
+     - Setup slack at global route
+   * - Release 1.0, first outline
+     - 4,579 (3,191)
+     - -20.8 ps
+   * - New outline, wider channels and gaps, rows unflipped
+     - 1,863 (1,214)
+     - -42.4 ps
+   * - As above, with a fourth gap below the south row
+     - 193 (105)
+     - +11.5 ps
+   * - As above without the fourth gap, rows flipped
+     - 509 (365)
+     - +18.5 ps
+   * - Flipped rows with their pins on the M4 tracks and an 8 um channel for the tracker macro
+       (adopted)
+     - 299 (216)
+     - +16.1 ps
+
+The fourth gap routes best, but it takes 11.5 um from the north band, and its setup slack is
+below our aim of 15 ps. The flipped rows keep the north band and give the shortest wiring (1.92
+million global-route track units, against 1.99 million with the fourth gap). The first flipped
+trial put the pins half a track off the M4 grid, which only the detailed router refused, and
+squeezed the tracker macro's channel to 6.5 um. Both were mended in the adopted floorplan.
 
 Macro pins and orientation
 --------------------------
@@ -845,8 +897,10 @@ A ``fakeram7_64x256`` is 33.25 x 46.8 um and has all 521 signal pins on its west
 per 48 nm track. Read data takes the lowest 12.3 um (256 x 0.048), write data runs from 19.5 to
 31.8 um, and address and controls lie above. M4 runs east-west, so the macro can only be flipped
 about the vertical axis (pins east) or the horizontal axis. In the rows all macros keep their pins
-on the west. Each pin channel carries 512 data escapes on the vertical layers M3 (36 nm pitch) and
-M5 (48 nm pitch), which offer 555 + 416 = 971 tracks in 20 um, so the escapes use about half of
+on the west and are flipped about the horizontal axis, so read data takes the top 12.3 um. The
+flipped pins then lie half an M4 pitch off the tracks, so a flipped macro's origin sits 0.024 um
+above the 2.16 um grid. Each pin channel carries 512 data escapes on the vertical layers M3 (36 nm pitch) and
+M5 (48 nm pitch), which offer 722 + 541 = 1,263 tracks in 26 um, so the escapes use about 40% of
 them and the rest is left for the write-back shift, the select gates and power. The write-back
 shift stays inside the pin channel of each macro, apart from 12 bits that pass to the next slice.
 The placement scripts find macros by query on master and instance name.
@@ -944,7 +998,7 @@ Clock tree
 ==========
 
 ``clk_core`` enters at the centre of the north edge. The far corners of the core are
-324 / 2 + 216 = 378 um away in Manhattan distance. The cap is 350 ps of insertion delay and 80 ps
+340 / 2 + 225 = 395 um away in Manhattan distance. The cap is 350 ps of insertion delay and 80 ps
 of skew, measured at all flops, port registers and the 19 macro clock pins, so that the block
 balances with the channelizer and the link controller. The tree is built of SLVT buffers
 (``BUFx12f_ASAP7_75t_SL``) with a wire model on M5 and above. With the 8,025 core flops of the DC
@@ -1025,8 +1079,8 @@ through each chain.
 Vt
 ==
 
-Cells are LVT, with SLVT allowed on critical paths up to 32% of the cell count (about 16,000 of
-50,000 cells).
+Cells are LVT, with SLVT allowed on critical paths up to 32% of the cell count (about 22,000 of
+the 70,000 placed cells).
 
 
 Verification and sign-off
