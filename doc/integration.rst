@@ -2,16 +2,16 @@
 Sesia-DEMOD integration notes
 ==============================
 
-``demod`` is one flat hard block of 327.942 x 220.320 um in ASAP7, closed at 1.0625 GHz on
-``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and about 81,000 routed cells. We
+``demod`` is one flat hard block of 343.818 x 229.230 um in ASAP7, closed at 1.0625 GHz on
+``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and about 80,000 routed cells. We
 deliver two revisions. The base revision has the link to the link controller on the east edge. The
 ECO revision moves that link to the south edge for the B0 stepping and tightens the channelizer and
 link budgets, with the same function, the same clock tree and the same outline. Ports, words,
 registers and resets are specified in the interface document (Sesia-DEMOD interface), and the
 floorplan, clocking and budgets in the specification (Sesia-DEMOD specification).
 
-The figures below come from the views of both revisions built from commit 54aea18 with
-``make views``, and from the release runs recorded in ``runs/`` (Release 1.0).
+The figures below come from the views of both revisions built from a clean checkout of commit
+a63b615 with ``make views``, and from the release runs recorded in ``runs/`` (Release 1.1).
 
 
 Views
@@ -72,8 +72,9 @@ the netlist with its parasitics.
 Parasitics
 ----------
 
-The kit has one set of extraction rules, so the three SPEF files hold the same RC (90,611 nets and
-204.1 pF in all in the base revision, with equal totals for every net). Only the cells differ
+The kit has one set of extraction rules, so the three SPEF files hold the same RC (89,074 nets and
+202.3 pF in all in the base revision). The totals of every net agree between the corners, but for
+one net whose total differs in its last printed digit. Only the cells differ
 between the corners. The files are written by separate extractions, which can number the nodes of
 a net differently.
 
@@ -83,9 +84,9 @@ Mode constraints
 ``func.sdc`` and ``shift.sdc`` are the block's mode files read on the routed block and written out
 again. The port budgets count from the mean clock arrival at the registers, and the written files
 give that arrival as a reference register (``-reference_pin``). For ``clk_core`` this is
-``u_tracker.u_state_buffer.buffer_data[13]$_DFF_P_/CLK`` in the base revision and
-``u_input.carrier2[52]$_DFF_P_/CLK`` in the ECO revision, and for ``hclk``
-``u_ahb.g_stage[4].word[26]$_DFF_P_/CLK`` in both.
+``u_history.window[313]$_DFF_P_/CLK`` in the base revision and
+``u_correlator.g_slice[1].u_reduce.piece_sum[111]$_DFF_P_/CLK`` in the ECO revision, and for ``hclk``
+``u_ahb.u_counters.g_counter[6].u_sync.first_stage[6]$_DFF_P_/CLK`` in both.
 
 
 Pins
@@ -105,31 +106,36 @@ die's lower left corner, along the edge.
      - Position (um)
    * - West
      - M4
-     - ``in_q[9]`` to ``in_q[0]``, then ``in_i[9]`` to ``in_i[0]``, south to north
-     - y = 114.252 to 116.076
+     - ``in_i[9]`` to ``in_i[0]``, ``in_q[9]`` to ``in_q[0]``, then ``in_chan[6]`` to
+       ``in_chan[0]``, south to north
+     - y = 118.572 to 121.068
    * - West
      - M4
-     - ``in_valid``, then ``in_chan[6]`` to ``in_chan[0]``, south to north
-     - y = 153.420 to 154.092
+     - ``in_valid``
+     - y = 158.412
    * - East
      - M4
      - ``out_data[47]`` to ``out_data[0]``, south to north
-     - y = 23.148 to 27.660
+     - y = 21.804 to 26.316
    * - East
      - M4
      - ``out_valid``, ``out_ready``
-     - y = 27.948 to 28.332
+     - y = 28.812, 29.196
    * - North
      - M5
      - ``clk_core``, at the middle of the edge
-     - x = 163.980
+     - x = 171.900
    * - North
      - M5
-     - west to east: ``test_mode``, ``scan_en``, ``rst_core_n``, ``hwrite``, ``htrans[1]``,
-       ``hsize[2:0]``, ``hsel``, ``hresp``, ``hresetn``, ``hreadyout``, ``hready``, ``hclk``,
-       ``scan_out[7:0]``, ``scan_in[7:0]``, ``haddr[11:0]``, ``hrdata[31:0]``, ``hwdata[31:0]``,
-       each bus from its high bit
-     - x = 174.732 to 184.812
+     - ``scan_en``
+     - x = 181.068
+   * - North
+     - M5
+     - west to east: ``test_mode``, ``rst_core_n``, ``hwrite``, ``htrans[1]``, ``hsize[2:0]``,
+       ``hsel``, ``hresp``, ``hresetn``, ``hreadyout``, ``hready``, ``scan_in[7:0]``, ``hclk``,
+       ``scan_out[7:0]``, ``haddr[11:0]``, ``hrdata[31:0]``, ``hwdata[31:0]``, each bus from its
+       high bit
+     - x = 186.444 to 196.428
    * - North
      - M5
      - ``htrans[0]``, which the slave does not read
@@ -137,7 +143,7 @@ die's lower left corner, along the edge.
 
 In the ECO revision ``out_data``, ``out_valid`` and ``out_ready`` move to the south edge near its
 east end, on M5, in the link controller's order. The order is given in the interface document,
-section Link pins in the ECO revision. They span x = 296.700 to 324.924 um, ``out_data[0]`` in
+section Link pins in the ECO revision. They span x = 312.588 to 340.812 um, ``out_data[0]`` in
 the west and ``out_ready`` in the east, at a pitch of 0.576 um. Every other pin stays where it is
 in the base revision.
 
@@ -196,48 +202,49 @@ with its own extraction.
      - Setup, FF
      - Hold, FF
    * - Channelizer inputs, base
-     - +196.7 ps
-     - +78.0 ps
-     - +318.0 ps
-     - +26.2 ps
+     - +150.2 ps
+     - +101.6 ps
+     - +338.6 ps
+     - +43.4 ps
    * - ``out_ready``, base
-     - +154.0 ps
-     - +133.2 ps
-     - +330.9 ps
-     - +61.2 ps
-   * - Link outputs, base
-     - +322.0 ps
-     - +80.4 ps
-     - +424.7 ps
-     - +42.0 ps
-   * - Channelizer inputs, ECO (470 ps)
-     - +101.4 ps
+     - +200.6 ps
      - +76.8 ps
-     - +224.0 ps
-     - +26.2 ps
+     - +352.6 ps
+     - +29.9 ps
+   * - Link outputs, base
+     - +334.1 ps
+     - +72.2 ps
+     - +429.5 ps
+     - +34.6 ps
+   * - Channelizer inputs, ECO (470 ps)
+     - +56.1 ps
+     - +101.5 ps
+     - +244.1 ps
+     - +42.9 ps
    * - ``out_ready``, ECO (518 ps)
-     - +2.0 ps
-     - +141.0 ps
-     - +184.5 ps
-     - +65.2 ps
+     - +49.1 ps
+     - +85.0 ps
+     - +205.2 ps
+     - +33.9 ps
    * - Link outputs, ECO (518 ps)
-     - +167.4 ps
-     - +86.7 ps
-     - +276.4 ps
-     - +45.5 ps
+     - +179.6 ps
+     - +78.4 ps
+     - +280.2 ps
+     - +38.0 ps
    * - AHB inputs, both
-     - +711.2 ps
-     - +33.5 ps
-     - +810.4 ps
-     - +13.1 ps
+     - +599.5 ps
+     - +33.7 ps
+     - +748.0 ps
+     - +13.8 ps
    * - AHB outputs, both
-     - +1861.3 ps
-     - +104.2 ps
-     - +1963.5 ps
-     - +50.2 ps
+     - +1868.4 ps
+     - +105.9 ps
+     - +1966.4 ps
+     - +49.1 ps
 
-In the ECO revision ``out_ready`` is the tightest path of the block: 2.0 ps at SS here, and
-+5.4 ps, the block's worst setup slack, in the ECO's sign-off.
+In the ECO revision the tightest interface is ``out_ready`` at +49.1 ps on these parasitics, ahead
+of the channelizer inputs at +56.1 ps. Neither is among the five worst setup paths of the ECO's
+sign-off, which end at +37.0 ps.
 
 
 Clocks
@@ -260,31 +267,31 @@ insertion delay and 80 ps of skew (specification, section Clock tree).
    * - ``clk_core``
      - all, with the SRAMs
      - 8,044
-     - 230.3 ps
-     - 286.5 ps
-     - 56.2 ps
+     - 228.5 ps
+     - 301.4 ps
+     - 72.9 ps
    * - ``clk_core``
      - port registers
      - 79
-     - 263.0 ps
-     - 284.3 ps
-     - 21.3 ps
+     - 261.3 ps
+     - 287.3 ps
+     - 26.0 ps
    * - ``hclk``
      - all
      - 536
-     - 122.8 ps
-     - 132.7 ps
-     - 10.0 ps
+     - 133.3 ps
+     - 140.5 ps
+     - 7.2 ps
    * - ``hclk``
      - port registers
      - 38
-     - 131.2 ps
-     - 132.7 ps
-     - 1.6 ps
+     - 133.5 ps
+     - 139.1 ps
+     - 5.6 ps
 
-These figures come from the project's clock report on the routed layout of commit 54aea18 with
-the SS parasitics of its release sign-off run. The ECO revision reads the same, but for its port
-registers on ``clk_core`` (263.0 to 284.2 ps).
+These figures come from the project's clock report on the routed layout of commit a63b615 with
+the SS parasitics of its release sign-off run (``make signoff``). The ECO revision reads the same
+figures.
 
 The models give the latency that a top's timer sees, without derate and at the least slew on the
 clock pin:
@@ -300,33 +307,33 @@ clock pin:
      - Source
    * - ``clk_core``
      - SS
-     - 203.6 ps
-     - 272.5 ps
+     - 201.1 ps
+     - 283.8 ps
      - ``demod_SS.lib``
    * - ``clk_core``
      - TT
-     - 162.3 ps
-     - 213.8 ps
+     - 161.2 ps
+     - 224.3 ps
      - ``demod_TT.lib``
    * - ``clk_core``
      - FF
-     - 140.4 ps
-     - 183.8 ps
+     - 138.8 ps
+     - 195.6 ps
      - ``demod_FF.lib``
    * - ``hclk``
      - SS
-     - 93.8 ps
-     - 115.9 ps
+     - 107.0 ps
+     - 127.2 ps
      - ``demod_SS.lib``
    * - ``hclk``
      - TT
-     - 71.7 ps
-     - 89.8 ps
+     - 81.4 ps
+     - 101.5 ps
      - ``demod_TT.lib``
    * - ``hclk``
      - FF
-     - 59.8 ps
-     - 76.5 ps
+     - 67.6 ps
+     - 88.6 ps
      - ``demod_FF.lib``
 
 The ECO revision keeps the tree cell for cell, and its models give the same figures.
@@ -337,23 +344,23 @@ What the top must hold
 
 The port budgets only hold if the top clocks the channelizer and the link controller in step with
 the block's registers. The budgets count from the mean clock arrival at the block's registers, so
-the top should balance its ``clk_core`` tree to the block's port registers (263.0 to 284.3 ps after
+the top should balance its ``clk_core`` tree to the block's port registers (261.3 to 287.3 ps after
 the ``clk_core`` pin at SS). A neighbour clocked later than that mean loses setup time at the block's
 inputs and hold margin at its outputs by the same amount, and one clocked earlier the reverse.
 
 Hold at the ports is closed with minimum external delays of 0. The hold slack in the table above
 is the whole margin that the top has at FF. For example, in the base revision the channelizer's
-registers may be clocked at most 26.2 ps earlier than the block's mean arrival, less the top's own
-hold uncertainty, and the link controller's registers at most 42.0 ps later. On ``hclk`` the
-margins are 13.1 ps at the AHB inputs and 50.2 ps at its outputs.
+registers may be clocked at most 43.4 ps earlier than the block's mean arrival, less the top's own
+hold uncertainty, and the link controller's registers at most 34.6 ps later. On ``hclk`` the
+margins are 13.8 ps at the AHB inputs and 49.1 ps at its outputs.
 
 ``out_ready`` is not registered inside the block. It drives the load enable of the output register
 (``!out_valid | out_ready``) through one gate, because a sender that registers its receiver's ready
 can only lose or repeat words. The link controller must therefore deliver ``out_ready`` within the
 budget of the revision (376 or 518 ps after the mean clock arrival). In the base revision this path
-has +154.0 ps of setup slack at SS. The ECO revision leaves 395 ps inside the block for it, less
-the uncertainty, and its slack is +2.0 ps on the views' parasitics and +5.4 ps in sign-off, so a
-later ``out_ready`` than the budget fails at once.
+has +200.6 ps of setup slack at SS. The ECO revision leaves 395 ps inside the block for it, less
+the uncertainty, and its slack is +49.1 ps on the views' parasitics, so an ``out_ready`` up to
+about 49 ps later than the budget still meets the block's setup at SS, and no later.
 
 
 Resets and start-up
@@ -426,13 +433,13 @@ scan flops.
 Power
 =====
 
-The block has one supply, VDD and VSS at 0.63 V at SS. Its pins are the M9 straps, 30 for each
-net, 1.6 um wide at a pitch of 10.8 um, running north to south from y = 2.151 to 218.169 um. VDD
+The block has one supply, VDD and VSS at 0.63 V at SS. Its pins are the M9 straps, 32 for each
+net, 1.6 um wide at a pitch of 10.8 um, running north to south from y = 2.151 to 227.079 um. VDD
 straps start at x = 4.46 um and VSS straps at x = 1.86 um. M8 straps of the same width and pitch
 run east to west below them, and signals use M1 to M7 only.
 
 The static IR drop limit is 2% of the supply (12.6 mV) on each rail at SS. The release sign-off
-of both revisions measured 0.61% (3.8 mV) at 112.0 mW, the power of the testbench's workload run,
+of both revisions measured 0.54% (3.4 mV) at 110.5 mW, the power of the testbench's workload run,
 with the block fed over the whole length of every M9 strap. The SoC's bump map is not known here,
 so the top's drop from its bumps to these straps is not included. The drops add, so the top must
 connect every strap along its length and keep its own share of the drop to what the chip allows
