@@ -118,3 +118,23 @@ violations.
      - 0
      - 38,075 (base), 38,085 (ECO)
      - 2026-12-20-release-1.0.rst
+   * - floorplan trials on the 48% outline: wider channels and gaps; a fourth gap; flipped rows
+     - a89bbdc without its pin offset and tracker channel, settings varied on the command line
+     - global route
+     - -42.4, +11.5, +18.5
+     - not read
+     - not read
+     - 1,863, 193 and 509 tracks
+     - not routed
+     - 37,134 to 37,149 (flow, placement)
+     - 2026-12-20-release-1.1.rst
+   * - release 1.1, both revisions on the 48% outline
+     - a63b615
+     - GDS and sign-off (--release), make signoff end to end
+     - +32.2 (base), +32.2 (ECO)
+     - 0
+     - +14.8 (base), +15.4 (ECO)
+     - 299 tracks on 287 edges, 0 edges short of tracks
+     - 0
+     - 37,954 (base), 37,966 (ECO)
+     - 2026-12-20-release-1.1.rst
