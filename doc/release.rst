@@ -1,4 +1,62 @@
 ===========
+Release 1.1
+===========
+
+Release 1.1 of ``demod`` is commit a63b615. It is release 1.0's design on a new die: the RTL and
+the synthesis settings of commit e2f859c are unchanged, and both revisions are laid out again and
+signed off on the 3:2 die of 343.818 x 229.230 um, at which the frozen netlist starts at 48.0%
+utilization (52.4% on 1.0's die). ``make`` builds both revisions from a clean checkout,
+``make views`` their hand-off views, and ``make signoff`` signs both off.
+
+What changed
+============
+
+* The outline: a 3:2 die of 78,813.4 um2, which the specification's limits now hold, computed
+  from the netlist of the second RTL freeze. The layout check holds the ratio, the area and the
+  starting utilization (47.9% to 48.1%), counted as the floorplan step counts it.
+* The floorplan, planned again from release 1.0's layout: wider pin channels (26 um), narrower
+  west and east strips, taller gaps between the history rows, and the rows flipped so that each
+  row's read data faces the free gap above it. Global routing now ends with 299 tracks over
+  capacity, against 4,579.
+* The specification gives the measured size of the frozen netlist, 69,149 placed instances at
+  four bins, in place of the estimate of 50,000 (specification, Bins).
+* Timing: setup +32.2 ps in both revisions (+3.6 and +5.4 ps in 1.0), hold +14.8 ps (base) and
+  +15.4 ps (ECO) at FF. The ECO revision's ``out_ready`` path, 1.0's worst, is no longer among
+  the five worst.
+* The ECO script is unchanged. On the new base it adds 144 hold buffers and resizes 36 cells
+  (0.18% of the base's instances), and keeps the clock tree cell for cell.
+
+What was run
+============
+
+On a clean checkout of a63b615: ``make signoff`` end to end, which built both revisions, ran
+``signoff run`` on ``signoff/demod.toml`` and ``signoff/demod_eco.toml`` and every own check of
+each (the four-state reset runs, the Vt mix, the scan shift through every chain, the end-of-flow
+utilization and the clock report, and for the ECO revision the equivalence proof of its netlist
+against the RTL). Beside it, ``signoff run --release`` ran on both configurations, each in a
+folder of its own and started as soon as its layout was built. ``make views`` ran on another
+clean checkout of a63b615, and CI (``.ci/run``) on a third. The outcome of each is in
+``runs/2026-12-20-release-1.1.rst``.
+
+``make signoff`` ended with rc 0: SIGNOFF PASS on both configurations (29 checks for the base, 30
+for the ECO revision with its frozen check), and every own check passed on both layouts. Both
+``--release`` runs ended SIGNOFF PASS, with the recorded figures matched (18 of 18 each).
+
+What stays listed
+=================
+
+* Differential 8-PSK at bin edges: 3.58% of the decisions wrong in the model's sweep.
+* Random GFSK data reaches the threshold in 0.036% of samples at amplitude 58.
+* Five mutants survive (10, 15, 97, 99 and 110 in the release runs' numbering), argued
+  equivalent in the review table under earlier numbers, not killed.
+* 10,638 hold buffers in the base (8,841 on scan inputs) and 10,782 in the ECO revision.
+* 299 tracks of global-route overflow with no edge short of tracks, and 0 router violations.
+* The ECO's link pin order is the project's; the link controller's has not been given.
+* DRC is sampled, the SRAM views are typical only, and part of the RTL check's compare points
+  rest on random cycles, as the command notes.
+
+
+===========
 Release 1.0
 ===========
 
