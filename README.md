@@ -90,7 +90,7 @@ Both revisions pass their release run on the new outline. On a clean checkout of
 check of each), and `signoff run --release` gave SIGNOFF PASS on `signoff/demod.toml` and on
 `signoff/demod_eco.toml`. The release runs ran beside `make signoff`, each started once its layout
 was built. Release 1.1 is commit a63b615 ([doc/release.rst](doc/release.rst)); later commits
-change only documents and run records. signoff/pending is empty.
+change only documents and run records. No item is pending: there is no signoff/pending list.
 
 Release 1.1 keeps release 1.0's design, the RTL of the second RTL freeze (commit e2f859c) with
 its DC fit at each sync, and lays it out on the die at which that netlist starts at 48%
