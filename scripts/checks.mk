@@ -1,6 +1,7 @@
 # Checks of our own for the targets that sign-off does not measure
 
-.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-vt check-util check-clock check-scan hold-buffers
+.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-vt check-util check-clock check-scan hold-buffers \
+  hold-report
 
 # Limits
 SLVT_LIMIT_PCT = 32
@@ -76,6 +77,35 @@ HOLD_DEF ?= $(RESULTS)/6_final.def
 
 hold-buffers: $(HOLD_DEF)
 	scripts/hold_buffers --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach lef,$(CELL_LEFS),--lef $(lef)) $(HOLD_DEF)
+
+# Hold slack by endpoint class, a report: before repair, and the flow's estimates after global
+# routing and its own extraction against sign-off's at FF in both modes. It reads the timing facts
+# of the last sign-off run of the base, and the setup slack through each hold buffer at SS.
+HOLD_DIR = $(BUILD)/hold
+HOLD_SIGNOFF = build/signoff/demod
+HOLD_FACTS = $(HOLD_SIGNOFF)/timing/func/FF/sta.tsv $(HOLD_SIGNOFF)/timing/shift/FF/sta.tsv
+
+hold-report: $(RESULTS)/6_final.gds
+	rm -rf $(HOLD_DIR)
+	mkdir -p $(HOLD_DIR)
+	for parasitics in global_routing extracted; do \
+	  db=$$([ $$parasitics = extracted ] && echo 6_final.odb || echo 5_1_grt.odb); \
+	  HOLD_DB=$(abspath $(RESULTS))/$$db HOLD_SDC=$(abspath $(RESULTS))/5_1_grt.sdc \
+	    HOLD_PARASITICS=$$parasitics \
+	    HOLD_SPEF=$(abspath $(RESULTS))/6_final.spef HOLD_OUT=$(abspath $(HOLD_DIR))/$$parasitics.tsv \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_slack.tcl RUN_LOG_NAME_STEM=hold_$$parasitics \
+	    > $(HOLD_DIR)/$$parasitics.log 2>&1 || { tail -5 $(HOLD_DIR)/$$parasitics.log; exit 1; }; \
+	done
+	HOLD_DB=$(abspath $(RESULTS))/6_final.odb HOLD_SDC=$(abspath $(RESULTS))/6_final.sdc \
+	  HOLD_SPEF=$(abspath $(HOLD_SIGNOFF))/parasitics/SS.spef HOLD_OUT=$(abspath $(HOLD_DIR))/hold_setup.tsv \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_setup.tcl RUN_LOG_NAME_STEM=hold_setup \
+	  > $(HOLD_DIR)/hold_setup.log 2>&1 || { tail -5 $(HOLD_DIR)/hold_setup.log; exit 1; }
+	scripts/hold_gap --flow $(REPORTS)/hold_before_repair.tsv --netlist $(RESULTS)/6_final.v
+	for parasitics in global_routing extracted; do \
+	  echo "== $$parasitics"; \
+	  scripts/hold_gap --flow $(HOLD_DIR)/$$parasitics.tsv $(foreach facts,$(HOLD_FACTS),--signoff $(facts)) || exit 1; \
+	done
+	head -11 $(HOLD_DIR)/hold_setup.tsv
 
 check-util: $(UTIL_DEF)
 	scripts/check_util --min $(UTIL_MIN_PCT) --max $(UTIL_MAX_PCT) \
