@@ -42,11 +42,13 @@ endef
 $(STAMPS)/synth: FORCE
 	$(call hash_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,bins=$(NUM_BINS) vt=$(SYNTH_VT))
 
-# The clock-tree scripts are inputs of routing alone, so a change there keeps the placement.
-CTS_SCRIPTS = flow/cts.tcl scripts/repair_after_cts.tcl
+# The scripts of the clock tree and routing stages are inputs of routing alone, so a change there
+# keeps the placement.
+CTS_SCRIPTS = flow/cts.tcl flow/scan_leaves.tcl flow/hold_launch.tcl scripts/repair_after_cts.tcl \
+  scripts/hold_table.tcl
 
 $(STAMPS)/layout: FORCE
-	$(call hash_stamp,$(filter-out $(CTS_SCRIPTS),$(wildcard flow/*.mk flow/*.tcl)) $(FLOW_CONFIG) $(SDC_FILES) tools/tools.mk,cores=$(NUM_CORES))
+	$(call hash_stamp,$(filter-out $(CTS_SCRIPTS),$(wildcard flow/*.mk flow/*.tcl)) $(FLOW_CONFIG) $(SDC_FILES) tools/tools.mk tools/layout.mk tools/layout_hook.tcl,cores=$(NUM_CORES))
 
 $(STAMPS)/route: FORCE
 	$(call hash_stamp,$(CTS_SCRIPTS),)

@@ -16,7 +16,7 @@ read_db $::env(ECO_BASE)/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 
 # Base snapshot
@@ -152,10 +152,11 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 global_route -start_incremental
-# The base meets hold by 7 ps or more in this extraction, so a margin of 5 ps pads only the paths
-# that the ECO made faster. The flow's own margin would pad thousands of base paths again.
+# On the base of release 1.2 this extraction reads hold at most 7.7 ps better than sign-off's at
+# the endpoints under 40 ps, so the repair aims at 8 ps and takes on only the endpoints that miss
+# it. One endpoint of the base reads under 8 ps here, the head of chain 0 (6.4 ps).
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
 
 # Only new and resized cells move
 set changed_nets {}

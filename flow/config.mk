@@ -4,6 +4,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/tools/layout.mk
 export OPENROAD_EXE = $(PNR_EXE)
 
 export PLATFORM = asap7

@@ -46,7 +46,14 @@ export MACRO_CLOCK_LEAD = 30
 # Port budgets follow the tree, so repair waits for the hook that reads the constraints again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/scripts/repair_after_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# The hold margin covers the gap between the slack that repair sees after global routing and
+# sign-off's at the fast corner, over the endpoints that repair works on: 10.7 ps at worst and
+# 8.3 ps at the 0.1% quantile on release 1.1's base (specification, Hold repair).
+export HOLD_SLACK_MARGIN = 13
+# Hold buffers that leave a path under this setup slack, in ps, are moved to the short path after
+# the repair on global routes: the aim of 15 ps and two more hold buffers of about 22 ps each.
+export POST_GLOBAL_ROUTE_TCL = $(PNR_DIR)/hold_launch.tcl
+export HOLD_SETUP_GUARD = 60
 
 # Routing
 export MIN_ROUTING_LAYER = M2

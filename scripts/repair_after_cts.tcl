@@ -209,11 +209,16 @@ foreach entry $hung {
     [expr {[get_property $macro_pin arrival_min_rise] - $early_median}] $early_median]
 }
 
+# Scan links by leaf
+source [file join [file dirname [info script]] .. flow scan_leaves.tcl]
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
-# before the repair.
+# before the repair. The hold slack before repair is kept for the run records.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] hold_table.tcl]
+write_hold_table $::env(REPORTS_DIR)/hold_before_repair.tsv
 repair_timing_helper
 
 detailed_placement
