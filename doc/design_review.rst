@@ -224,20 +224,42 @@ specification and the model before the RTL.
        sits at the weakest true word's figure. The property stays listed.
      - The model's sweep, in the specification's Known properties.
    * - R17
-     - Mutants 2, 6, 13, 96, 98, 108 and 109 survived, and mutant 7 was called probably
-       equivalent without a proof.
+     - Mutants survived the testbench, and one was called probably equivalent without a proof. In
+       the numbering of the release runs of 1.1 the survivors are 10, 15, 97, 99 and 110.
      - medium
-     - Mutant 2 (floor bit 4) and 6 (a counter bit above 512) are killed by new checks. Mutant 7
-       is equivalent: the carrier step between two bins is 328 x 2 x (b_new - b_old) = 656 Δ and
-       656 = 16 x 41, so bits 0 to 3 of the difference are always 0, for every N and through the
-       16-bit wrap (also shown by a SAT proof on the RTL for N = 3 to 7, which fails on bit 4 as
-       it should). 13, 96 and 108 only load registers in cycles whose values are never read or
-       repeat a write of the same data; 109 differs only if the master changes ``hwdata`` during
-       wait states, which AHB-Lite forbids; 98 shows only under a one-edge core reset, which the
-       specification does not allow.
+     - Floor bit 4 (mutant 2) and a counter bit above 512 (mutant 8) are killed by new checks.
+       Bit 3 of the tracker's bin step is equivalent, because the step between two bins is
+       328 x 2 x (b_new - b_old) = 656 Δ and 656 = 16 x 41, so bits 0 to 3 of the difference are
+       always 0, for every N and through the 16-bit wrap. A SAT proof on the RTL for N = 3 to 7
+       shows the same and fails on bit 4 as it should. That mutant is not in the release draw.
+
+       Mutant 15 (``demod_clock_gate.sv:10``) inverts the clock of ``u_tracker.u_state_gate``. The
+       tracker word and the four products then load at the falling edge in cycle 12, with the
+       values they would take at its end. Of the registers that use them, only the stage-14 rank
+       clocks at the end of cycle 12, for the sample two cycles ahead and with ``live`` low, and
+       what it takes then is never read.
+
+       Mutant 97 (``demod_corr_slice.sv:61``) holds the clock gate of slice 2 open, and its piece
+       and energy registers load in every cycle. The correlator reads them only at the ends of
+       cycles 9 and 10, from the loads at the ends of cycles 8 and 9, which are unchanged.
+
+       Mutant 99 (``demod_input.sv:194``) drops the reset of ``recent_valid[25]``. Bit 24 still
+       resets and shifts into it, which clears it by the second reset edge, and ``rst_core_n``
+       must be held low for at least two cycles. The mutant shows only under a one-edge core
+       reset, which the specification does not allow.
+
+       Mutant 110 (``demod_ahb.sv:213``) sticks the state test of ``commit_load`` at 1. The
+       ``COMMIT`` register then also loads while the slave waits, in the same data phase, for the
+       core's acknowledge to fall. This differs only if the master changes ``hwdata`` during wait
+       states, which AHB-Lite forbids.
+
+       No argument covers mutant 10 (``demod_write_buffer.sv:49``). It enables the tracker macro
+       in every cycle, and each cycle without a read then writes what the write-back registers
+       hold. It needs a better test, which must wait until the testbench can be changed again.
      - ``d8psk`` replays a packet with the floor set at metrics it reaches and one above, over
        floor bits 0 to 10. ``errors`` runs a storm of sync words and 1,100 bursts of each drop
-       kind and compares all seven counters with counts from the specification.
+       kind and compares all seven counters with counts from the specification. Mutant 10 stays
+       open.
    * - R18
      - About 8,250 cells came between placement and routing, 8,407 of them hold buffers: 4,674 on
        scan inputs, 1,509 on functional D pins, 1,503 on the core reset's test-mode path and 690

@@ -1022,6 +1022,44 @@ input setup slack allows, so that the flops that launch into a macro meet its 50
 a buffer on every input. The project's clock report checks insertion delay and skew at SS with
 sign-off's parasitics over all flops, port registers and macro clock pins.
 
+Hold repair
+===========
+
+Hold is repaired twice in the flow, after the tree on placement estimates and after global
+routing on the router's estimates, and both repairs aim at the same margin. The margin must cover
+the gap between the slack that the last repair sees and the slack that sign-off finds at FF on
+the extracted layout. We measured that gap endpoint by endpoint on the routed base of release 1.1,
+over the endpoints that the repair works on (those that the flow reads under 40 ps). With the
+flow's estimates set from sign-off's extraction rules, sign-off read at most 10.7 ps less than the
+flow, and 8.3 ps less at the 0.1% quantile (10,542 endpoints in both modes).
+
+The margin is the larger of the worst gap and the 5 ps aim plus the 0.1% quantile, so every
+endpoint ends above 0 and all but one in a thousand above 5 ps:
+
+* margin = max(10.7, 5 + 8.3) = 13.3 ps, which the flow takes to the whole picosecond, 13 ps.
+
+Release 1.1 repaired to 20 ps on the platform's wire values, whose worst gap was 14.8 ps. A scan
+link on one leaf has about 18 ps of hold slack before repair, so at 20 ps nearly every link got a
+buffer, and at 13 ps only links that cross leaves with some skew need one. The repair adds
+buffers only at endpoints that miss the margin. The ECO repairs on its own extraction, which reads
+at most 7.7 ps better than sign-off's on the base of release 1.2, and aims at 8 ps.
+
+Hold repair puts its buffers in front of the endpoint, where they delay the long paths into the
+same pin too. After the repair on global routes, every chain of hold buffers that leaves a path
+under 60 ps of setup slack (the 15 ps aim and two more buffers) is taken out again. Its delay goes
+on a pin of the short path that carries at least 90 ps of setup slack, so that no long path is
+delayed. The pin with the most setup slack is taken, and an endpoint that finds none goes back to
+the ordinary repair.
+
+Two classes of hold buffers remain by design. The SRAMs check 50 ps of hold at every input, and
+their typical-only views carry twice the cell derate. A macro whose clock leads the median flop
+needs fewer buffers, but the lead is limited by the macro's input setup slack, and by the feeds
+that the tree offers. The carrier macro's address leaves it no lead, and the nearest feed of the
+tracker macro gives it about 10 ps of its 30 ps at SS and none at FF. The write data of these two
+macros comes straight from the write buffer registers, so it carries hold buffers. The channelizer and link ports have a minimum input delay of 0 ps from the mean clock
+arrival, and their port registers sit on leaves up to about 30 ps later, so those inputs carry
+buffers as well.
+
 Power grid
 ==========
 
@@ -1068,6 +1106,13 @@ chains invert). There are eight chains, stitched by placement. Chains 0 to 6 are
 and chain 7 on ``hclk``, so no chain crosses domains. At four bins the ``hclk`` domain has 536
 flops (mostly the staging buffer and the counter synchronizers), and the seven core chains hold
 1,146 or 1,147 flops each (8,023 in all). ``scan_en`` gets a separate buffer tree.
+
+Once the clock tree is built, each chain is ordered again by clock leaf. A chain keeps its flops
+and its first and last flop, so the chains stay balanced and both ends stay near the scan ports on
+the north edge. Between the ends, the flops of one leaf net and one half of the chain follow each
+other, and the groups run in the order of their mean place in the chain of the placement. A link
+then crosses leaves only where a group ends, and a link on one leaf has no skew to pay for. On the
+layout of release 1.2 this took the links that cross leaves from 4,926 to 945 of 8,551.
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths through the
 clock gates get hold repair. The timer passes no clock edge through a gate whose test enable is
