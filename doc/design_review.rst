@@ -225,7 +225,7 @@ specification and the model before the RTL.
      - The model's sweep, in the specification's Known properties.
    * - R17
      - Mutants survived the testbench, and one was called probably equivalent without a proof. In
-       the numbering of the release runs of 1.1 the survivors are 10, 15, 97, 99 and 110.
+       the numbering of the release runs of 1.1 and 1.2 the survivors are 10, 15, 97, 99 and 110.
      - medium
      - Floor bit 4 (mutant 2) and a counter bit above 512 (mutant 8) are killed by new checks.
        Bit 3 of the tracker's bin step is equivalent, because the step between two bins is

@@ -3,15 +3,17 @@ Sesia-DEMOD integration notes
 ==============================
 
 ``demod`` is one flat hard block of 343.818 x 229.230 um in ASAP7, closed at 1.0625 GHz on
-``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and about 80,000 routed cells. We
+``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and about 70,600 routed cells. We
 deliver two revisions. The base revision has the link to the link controller on the east edge. The
 ECO revision moves that link to the south edge for the B0 stepping and tightens the channelizer and
 link budgets, with the same function, the same clock tree and the same outline. Ports, words,
 registers and resets are specified in the interface document (Sesia-DEMOD interface), and the
 floorplan, clocking and budgets in the specification (Sesia-DEMOD specification).
 
-The figures below come from the views of both revisions built from a clean checkout of commit
-a63b615 with ``make views``, and from the release runs recorded in ``runs/`` (Release 1.1).
+The figures below come from the views of both revisions of release 1.2 (commit 51a2ee3), built
+with ``make views`` on layouts whose DEF and netlist equal those of the release run's clean
+checkout, and from the release runs recorded in ``runs/`` (Release 1.2: hold repair at its
+causes).
 
 
 Views
@@ -72,11 +74,10 @@ the netlist with its parasitics.
 Parasitics
 ----------
 
-The kit has one set of extraction rules, so the three SPEF files hold the same RC (89,074 nets and
-202.3 pF in all in the base revision). The totals of every net agree between the corners, but for
-one net whose total differs in its last printed digit. Only the cells differ
-between the corners. The files are written by separate extractions, which can number the nodes of
-a net differently.
+The kit has one set of extraction rules, so the three SPEF files hold the same RC (79,974 nets and
+200.2 pF in all in the base revision, 200.4 pF in the ECO revision). The totals of every net agree
+between the corners, and only the cells differ. The files are written by separate extractions,
+which can number the nodes of a net differently.
 
 Mode constraints
 ----------------
@@ -84,9 +85,9 @@ Mode constraints
 ``func.sdc`` and ``shift.sdc`` are the block's mode files read on the routed block and written out
 again. The port budgets count from the mean clock arrival at the registers, and the written files
 give that arrival as a reference register (``-reference_pin``). For ``clk_core`` this is
-``u_history.window[313]$_DFF_P_/CLK`` in the base revision and
-``u_correlator.g_slice[1].u_reduce.piece_sum[111]$_DFF_P_/CLK`` in the ECO revision, and for ``hclk``
-``u_ahb.u_counters.g_counter[6].u_sync.first_stage[6]$_DFF_P_/CLK`` in both.
+``u_tracker.state14[62]$_DFF_P_/CLK`` in the base revision and
+``u_tracker.u_dc_fit.moved14[0][0][11]$_DFF_P_/CLK`` in the ECO revision, and for ``hclk``
+``u_ahb.u_counters.g_counter[3].u_sync.first_stage[5]$_DFF_P_/CLK`` in both.
 
 
 Pins
@@ -202,49 +203,49 @@ with its own extraction.
      - Setup, FF
      - Hold, FF
    * - Channelizer inputs, base
-     - +150.2 ps
-     - +101.6 ps
-     - +338.6 ps
-     - +43.4 ps
+     - +175.0 ps
+     - +51.7 ps
+     - +335.5 ps
+     - +11.3 ps
    * - ``out_ready``, base
-     - +200.6 ps
-     - +76.8 ps
-     - +352.6 ps
-     - +29.9 ps
+     - +251.1 ps
+     - +61.5 ps
+     - +383.5 ps
+     - +22.4 ps
    * - Link outputs, base
-     - +334.1 ps
-     - +72.2 ps
-     - +429.5 ps
-     - +34.6 ps
+     - +309.5 ps
+     - +75.9 ps
+     - +418.0 ps
+     - +35.7 ps
    * - Channelizer inputs, ECO (470 ps)
-     - +56.1 ps
-     - +101.5 ps
-     - +244.1 ps
-     - +42.9 ps
+     - +80.3 ps
+     - +51.5 ps
+     - +241.5 ps
+     - +11.8 ps
    * - ``out_ready``, ECO (518 ps)
-     - +49.1 ps
-     - +85.0 ps
-     - +205.2 ps
-     - +33.9 ps
+     - +99.4 ps
+     - +68.8 ps
+     - +236.7 ps
+     - +26.6 ps
    * - Link outputs, ECO (518 ps)
-     - +179.6 ps
-     - +78.4 ps
-     - +280.2 ps
-     - +38.0 ps
+     - +154.7 ps
+     - +83.0 ps
+     - +269.3 ps
+     - +39.7 ps
    * - AHB inputs, both
-     - +599.5 ps
-     - +33.7 ps
-     - +748.0 ps
-     - +13.8 ps
+     - +590.2 ps
+     - +38.2 ps
+     - +745.9 ps
+     - +12.5 ps
    * - AHB outputs, both
-     - +1868.4 ps
-     - +105.9 ps
-     - +1966.4 ps
-     - +49.1 ps
+     - +1857.9 ps
+     - +112.8 ps
+     - +1962.8 ps
+     - +57.1 ps
 
-In the ECO revision the tightest interface is ``out_ready`` at +49.1 ps on these parasitics, ahead
-of the channelizer inputs at +56.1 ps. Neither is among the five worst setup paths of the ECO's
-sign-off, which end at +37.0 ps.
+In the ECO revision the channelizer inputs are the tightest interface at SS, at +80.3 ps on these
+parasitics, ahead of ``out_ready`` at +99.4 ps. Neither is among the five worst setup paths of the
+ECO's sign-off, which are internal and end at +21.7 to +27.4 ps.
 
 
 Clocks
@@ -267,31 +268,43 @@ insertion delay and 80 ps of skew (specification, section Clock tree).
    * - ``clk_core``
      - all, with the SRAMs
      - 8,044
-     - 228.5 ps
-     - 301.4 ps
-     - 72.9 ps
+     - 229.1 ps
+     - 293.5 ps
+     - 64.5 ps
+   * - ``clk_core``
+     - flops
+     - 8,025
+     - 248.5 ps
+     - 293.5 ps
+     - 45.0 ps
+   * - ``clk_core``
+     - SRAM clock pins
+     - 19
+     - 229.1 ps
+     - 264.4 ps
+     - 35.4 ps
    * - ``clk_core``
      - port registers
      - 79
-     - 261.3 ps
-     - 287.3 ps
-     - 26.0 ps
+     - 256.1 ps
+     - 272.6 ps
+     - 16.5 ps
    * - ``hclk``
      - all
      - 536
-     - 133.3 ps
-     - 140.5 ps
-     - 7.2 ps
+     - 133.0 ps
+     - 139.1 ps
+     - 6.1 ps
    * - ``hclk``
      - port registers
      - 38
-     - 133.5 ps
-     - 139.1 ps
-     - 5.6 ps
+     - 133.1 ps
+     - 138.0 ps
+     - 4.9 ps
 
-These figures come from the project's clock report on the routed layout of commit a63b615 with
-the SS parasitics of its release sign-off run (``make signoff``). The ECO revision reads the same
-figures.
+These figures come from the project's clock report on the routed layouts of release 1.2 (commit
+51a2ee3) with the SS parasitics of their sign-off runs. Both revisions give the same figures, since
+the ECO keeps the tree cell for cell.
 
 The models give the latency that a top's timer sees, without derate and at the least slew on the
 clock pin:
@@ -307,33 +320,33 @@ clock pin:
      - Source
    * - ``clk_core``
      - SS
-     - 201.1 ps
-     - 283.8 ps
+     - 199.3 ps
+     - 278.2 ps
      - ``demod_SS.lib``
    * - ``clk_core``
      - TT
-     - 161.2 ps
-     - 224.3 ps
+     - 156.9 ps
+     - 219.6 ps
      - ``demod_TT.lib``
    * - ``clk_core``
      - FF
-     - 138.8 ps
-     - 195.6 ps
+     - 134.7 ps
+     - 191.2 ps
      - ``demod_FF.lib``
    * - ``hclk``
      - SS
-     - 107.0 ps
-     - 127.2 ps
+     - 109.5 ps
+     - 124.3 ps
      - ``demod_SS.lib``
    * - ``hclk``
      - TT
-     - 81.4 ps
-     - 101.5 ps
+     - 84.3 ps
+     - 98.3 ps
      - ``demod_TT.lib``
    * - ``hclk``
      - FF
-     - 67.6 ps
-     - 88.6 ps
+     - 70.6 ps
+     - 84.8 ps
      - ``demod_FF.lib``
 
 The ECO revision keeps the tree cell for cell, and its models give the same figures.
@@ -344,23 +357,24 @@ What the top must hold
 
 The port budgets only hold if the top clocks the channelizer and the link controller in step with
 the block's registers. The budgets count from the mean clock arrival at the block's registers, so
-the top should balance its ``clk_core`` tree to the block's port registers (261.3 to 287.3 ps after
+the top should balance its ``clk_core`` tree to the block's port registers (256.1 to 272.6 ps after
 the ``clk_core`` pin at SS). A neighbour clocked later than that mean loses setup time at the block's
 inputs and hold margin at its outputs by the same amount, and one clocked earlier the reverse.
 
 Hold at the ports is closed with minimum external delays of 0. The hold slack in the table above
 is the whole margin that the top has at FF. For example, in the base revision the channelizer's
-registers may be clocked at most 43.4 ps earlier than the block's mean arrival, less the top's own
-hold uncertainty, and the link controller's registers at most 34.6 ps later. On ``hclk`` the
-margins are 13.8 ps at the AHB inputs and 49.1 ps at its outputs.
+registers may be clocked at most 11.3 ps earlier than the block's mean arrival, less the top's own
+hold uncertainty, and the link controller's registers at most 35.7 ps later. On ``hclk`` the
+margins are 12.5 ps at the AHB inputs and 57.1 ps at its outputs.
 
 ``out_ready`` is not registered inside the block. It drives the load enable of the output register
 (``!out_valid | out_ready``) through one gate, because a sender that registers its receiver's ready
 can only lose or repeat words. The link controller must therefore deliver ``out_ready`` within the
 budget of the revision (376 or 518 ps after the mean clock arrival). In the base revision this path
-has +200.6 ps of setup slack at SS. The ECO revision leaves 395 ps inside the block for it, less
-the uncertainty, and its slack is +49.1 ps on the views' parasitics, so an ``out_ready`` up to
-about 49 ps later than the budget still meets the block's setup at SS, and no later.
+has +251.1 ps of setup slack at SS. The ECO revision leaves 395 ps inside the block for it once the
+28 ps setup uncertainty is taken off, and its slack is +99.4 ps on the views' parasitics, so an
+``out_ready`` up to about 99 ps later than the budget still meets the block's setup at SS, and no
+later.
 
 
 Resets and start-up
@@ -439,9 +453,9 @@ straps start at x = 4.46 um and VSS straps at x = 1.86 um. M8 straps of the same
 run east to west below them, and signals use M1 to M7 only.
 
 The static IR drop limit is 2% of the supply (12.6 mV) on each rail at SS. The release sign-off
-of both revisions measured 0.54% (3.4 mV) at 110.5 mW, the power of the testbench's workload run,
-with the block fed over the whole length of every M9 strap. The SoC's bump map is not known here,
+of both revisions measured at most 0.54% (3.4 mV, on VSS; 0.47% on VDD) at 108.5 mW, the power of
+the testbench's workload run, with the block fed over the whole length of every M9 strap. The SoC's bump map is not known here,
 so the top's drop from its bumps to these straps is not included. The drops add, so the top must
 connect every strap along its length and keep its own share of the drop to what the chip allows
-beyond the block's. 72.1 mW of
-the power is in the SRAMs, from their typical views, so the power and the drop are estimates.
+beyond the block's. 72.1 mW of the power is in the SRAMs, from their typical views, so the
+power and the drop are estimates.

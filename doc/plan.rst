@@ -395,7 +395,8 @@ four bins and 56,328 at five (the bins record in ``runs/``), so four bins became
 DC fit at the sync then added about 23,000 placed cells, and the planned size is corrected to
 the measured size of the frozen netlist (commit e2f859c) at four bins: 65,517 cells after
 synthesis, and 69,149 placed instances without taps (69,130 cells and 19 macros) on the outline
-below. At three bins the netlist placed 61,850 cells on the first outline, nearer the estimate,
+below. Since release 1.2 the flow's estimates follow the extraction rules, and placement's repair
+leaves 68,539. At three bins the netlist placed 61,850 cells on the first outline, nearer the estimate,
 but the d8psk case then has 6 wrong 8-PSK decisions of 480, since more of its packets lie near a
 bin edge, and the flow's setup slack falls to -1.5 ps. Four bins stay the
 default, and the block is neither padded nor cut to meet the estimate. Five bins would cover plus

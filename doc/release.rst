@@ -1,4 +1,66 @@
 ===========
+Release 1.2
+===========
+
+Release 1.2 of ``demod`` is commit 51a2ee3. It keeps the RTL and the synthesis settings of commit
+e2f859c, the 3:2 die of release 1.1 and its floorplan, and repairs hold at its causes. Both
+revisions are laid out again and signed off. ``make`` builds both from a clean checkout,
+``make views`` their hand-off views, and ``make signoff`` signs both off.
+
+What changed
+============
+
+* The hold margin is set from the measured gap between the flow's hold slack and sign-off's at
+  FF: 13 ps in place of 20 (specification, Hold repair). The flow's wire estimates follow the
+  extraction rules that sign-off uses, which narrowed that gap, and repair takes on only the
+  endpoints that miss the margin.
+* Once the clock tree is built, each scan chain is ordered again by clock leaf between its
+  unchanged ends. Links across leaves fell from 4,926 to 945.
+* Hold buffers that would leave a path under 60 ps of setup slack are moved to the short path.
+* Hold buffers fell from 10,638 to 2,186 in the base (495 on scan inputs). Cells fell from 79,692
+  to 70,583, cell area from 10,778.0 to 10,000.2 um2, the utilization at the end from 50.07% to
+  49.06%, and the power at the workload from 110.5 to 108.5 mW.
+* Setup is +21.7 ps and hold +8.2 ps in both revisions (+32.2 and +14.8 ps in 1.1). clk_core
+  skew is 64.5 ps at SS (72.9 ps in 1.1).
+* The ECO script repairs to 8 ps on its own extraction and adds no hold buffer on the new base.
+* The testbench is locked to the specification's copy.
+* The review table's mutant numbers are matched to the release runs' numbering.
+
+What was run
+============
+
+On a clean checkout of 51a2ee3: ``make signoff`` end to end, which built both revisions, ran
+``signoff run`` on ``signoff/demod.toml`` and ``signoff/demod_eco.toml`` and every own check of
+each (the four-state reset runs, the Vt mix, the scan shift through every chain, the end-of-flow
+utilization and the clock report, and for the ECO revision the equivalence proof of its netlist
+against the RTL). ``signoff run --release`` ran on each configuration in a folder of its own,
+each started once its layout was built and while ``make signoff`` signed off the other parts.
+CI (``.ci/run``) passed on another clean checkout of 51a2ee3. The layouts of both revisions equal,
+in DEF and netlist, those on which ``make views`` built the hand-off views and the runs that
+renewed ``runs/signoff.csv``. The outcome of each run is in ``runs/2026-12-21-release-1.2.rst``.
+
+``make signoff`` ended with rc 0: SIGNOFF PASS on both configurations (29 checks for the base, 30
+for the ECO revision with its frozen check), and every own check passed on both layouts. Both
+``--release`` runs ended SIGNOFF PASS, with the recorded figures matched (18 of 18 each).
+
+What stays listed
+=================
+
+* Differential 8-PSK at bin edges: 3.58% of the decisions wrong in the model's sweep.
+* Random GFSK data reaches the threshold in 0.036% of samples at amplitude 58.
+* Five mutants survive (10, 15, 97, 99 and 110). Four are argued in the review table. Mutant 10,
+  the tracker write buffer's enable stuck at 1, has no argument and needs a better test, which
+  needs the locked testbench opened. The sign-off command refuses a pending row for it, since its
+  check passes, so it is listed here and in the README.
+* Global routing ends with 342 tracks over the adjusted capacity (299 in 1.1), none short.
+* The ECO's link pin order is the project's; the link controller's has not been given.
+* The write data of the carrier and tracker macros carries 409 hold buffers: the carrier macro's
+  clock gets no lead, and the tracker macro's feed gives only part of its lead.
+* DRC is sampled, the SRAM views are typical only, and part of the RTL check's compare points
+  rest on random cycles, as the command notes.
+
+
+===========
 Release 1.1
 ===========
 

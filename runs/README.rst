@@ -138,3 +138,23 @@ violations.
      - 0
      - 37,954 (base), 37,966 (ECO)
      - 2026-12-20-release-1.1.rst
+   * - hold trials on 1.1's netlist and floorplan: margin 13 ps with padding (A); without padding (B)
+     - working trees before cde4494: without the delay move (B), and also with the padding (A)
+     - GDS, sign-off slack
+     - +28.7 (A), +21.9 (B)
+     - 0
+     - +9.8 (A), +7.9 (B)
+     - 387 (A), 342 (B) tracks
+     - 0
+     - not read
+     - 2026-12-21-release-1.2.rst
+   * - release 1.2, hold repaired at its causes
+     - 51a2ee3
+     - GDS and sign-off (--release), make signoff end to end
+     - +21.7 (base), +21.7 (ECO)
+     - 0
+     - +8.2 (base), +8.2 (ECO)
+     - 342 tracks on 341 edges, 0 edges short of tracks
+     - 0
+     - 37,176 (base), 37,176 (ECO)
+     - 2026-12-21-release-1.2.rst
