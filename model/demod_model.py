@@ -13,6 +13,12 @@ PEAK_SEARCH_SAMPLES = 15
 DC_AVERAGE_SHIFT = 5
 DC_STEP = 128
 
+# Carrier loop rules: "released" is the loop of the base and ECO revisions, "pull_in" that of the
+# carrier revisions
+LOOP_RULES = ("released", "pull_in")
+PULL_IN_SYMBOLS = 8
+PULL_IN_GAIN_SHIFT = 7
+
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 
 COUNTER_NAMES = (
@@ -329,6 +335,19 @@ def psk_decision(re, im):
     return 3 if im >= 0 else 5
 
 
+def carrier_step(rule, modulation, error, re, im, symbol_index):
+    """Change of nco_freq on an on-time sample.
+
+    The released loop adds e >>> 6, which grows with the square of the signal level. The pull-in
+    rule divides e by a power of two near the larger of |re| and |im| for the first symbols of an
+    8-PSK packet, so that the residual carrier of a bin edge is pulled in at any level.
+    """
+    if rule == "pull_in" and modulation == 1 and symbol_index < PULL_IN_SYMBOLS:
+        level = max(max(abs(re), abs(im)).bit_length() - 1, 0)
+        return (error << PULL_IN_GAIN_SHIFT) >> level
+    return error >> 6
+
+
 def sync_word(chan, phase, bin_index, metric, timestamp, restart=0):
     return (WORD_SYNC << 46 | (chan & 0x7F) << 39 | (phase & 3) << 37
             | (bin_index & 7) << 34 | (metric & 0x1FFF) << 21 | (restart & 1) << 20
@@ -369,9 +388,12 @@ class Demodulator:
     before the next one is taken.
     """
 
-    def __init__(self, num_bins=NUM_BINS, macro_seed=1):
+    def __init__(self, num_bins=NUM_BINS, macro_seed=1, loop_rule="released"):
+        if loop_rule not in LOOP_RULES:
+            raise ValueError(f"loop_rule must be one of {LOOP_RULES}, got {loop_rule}")
         self.correlator = Correlator(num_bins)
         self.num_bins = num_bins
+        self.loop_rule = loop_rule
         rng = random.Random(macro_seed)
 
         self.enable = [False] * NUM_CHANNELS
@@ -537,7 +559,8 @@ class Demodulator:
                 step_i, step_q = new_i, new_q
             elif phase == p0:
                 word = symbol_word(chan, phase, modulation, decision, soft, symbol_index, timestamp)
-                nco_freq = to_signed(nco_freq + (error >> 6), 16)
+                nco_freq = to_signed(nco_freq + carrier_step(self.loop_rule, modulation, error, re, im,
+                                                             symbol_index), 16)
                 symbol_index = (symbol_index + 1) & 0xFFF
                 if symbol_index == reference["max_len"]:
                     # Clear the NCO so that the search windows hold the port DC unturned, as the

@@ -11,7 +11,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from demod_model import (COUNTER_NAMES, NUM_BINS, NUM_CHANNELS, Demodulator,  # noqa: E402
+from demod_model import (COUNTER_NAMES, LOOP_RULES, NUM_BINS, NUM_CHANNELS, Demodulator,  # noqa: E402
                          covered_hz, decode_word, nearest_bin)
 from reference import DEFAULT_THRESHOLD, reference_word, sync_bits  # noqa: E402
 from waveform import SYMBOL_RATE_HZ, Burst, port_samples, sample_times, to_port  # noqa: E402
@@ -37,6 +37,9 @@ FIRST_SYMBOL_LIMITS = (2, 5)
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
+
+# Carrier loop rule of the revision whose cases are written
+loop_rule = "released"
 
 
 class Channel:
@@ -132,7 +135,7 @@ class Case:
         self.description.append(line)
 
     def run_model(self, macro_seed=7):
-        model = Demodulator(NUM_BINS, macro_seed=macro_seed)
+        model = Demodulator(NUM_BINS, macro_seed=macro_seed, loop_rule=loop_rule)
         for chan, (enable, reference) in enumerate(self.config):
             if enable:
                 model.commit(chan, 1, reference)
@@ -288,6 +291,24 @@ def check_bursts(case, channels, origin):
             if word["decision"] != wanted:
                 errors_total += 1
     return errors_total, decisions_total, outside_total, false_syncs
+
+
+def sent_steps(case, channels, origin):
+    """One line for each expected word: the 8-PSK step sent in the symbol that the word decides,
+    or 8 for a word that decides none (sync words, words dropped by a restart, words outside the
+    payload)."""
+    by_chan = {c.chan: c for c in channels}
+    found, _ = packets(case, origin)
+    wanted = {}
+    for chan, channel_packets in found.items():
+        for sample, _ in channel_packets[0].symbols:
+            wanted[(chan, sample)] = expected_decision(by_chan[chan], sample)
+    lines = []
+    for index, word in case.words:
+        event = decode_word(word)
+        step = wanted.get((event["chan"], origin[index][1])) if event["kind"] == "symbol" else None
+        lines.append("8" if step is None else str(step))
+    return lines
 
 
 def false_sync_note(false_syncs):
@@ -626,6 +647,57 @@ def case_d8psk():
     return case
 
 
+def case_d8psk_edge():
+    rng = random.Random(0x5E51A009)
+    nrng = np.random.default_rng(9)
+    payload_symbols = 30
+    num_symbols = 6 + 5 + 64 + payload_symbols + 3
+    edges = list(range(-NUM_BINS + 2, NUM_BINS - 1, 2))
+    channels = []
+    for position in range(16):
+        chan = 5 * position
+        amplitude = WEAK_AMPLITUDE if position % 2 else AMPLITUDE
+        units = edges[(position // 2) % len(edges)]
+        prefix = random_bits(rng, rng.randint(2, 5))
+        steps = [rng.randrange(8) for _ in range(payload_symbols)]
+        channels.append(Channel(chan, rng, nrng, prefix, rng.getrandbits(64), psk_symbols=steps,
+                                offset_hz=units * 20.0e3, num_symbols=num_symbols, modulation=1,
+                                silence=rng.randint(0, 6), amplitude=amplitude))
+    stimulus, origin = frames(channels, [2])
+
+    edge_list = ", ".join(f"{20 * units:+d}" for units in edges)
+    case = Case("d8psk_edge", "Sixteen channels (0, 5, 10 to 75), gap 2, so 32 cycles a frame. Each "
+                "channel is silent for 0 to 6 symbols, sends 2 to 5 random GFSK symbols and its sync "
+                "word, then 30 differential 8-PSK symbols (modulation 1, max_len 30), at a bin edge "
+                f"({edge_list} kHz in turn, two channels each) with DC up to {DC_LIMIT:.0f} LSB and "
+                f"noise sigma {NOISE:.0f}. Even channels (0, 10 to 70) have port amplitude "
+                f"{AMPLITUDE:.0f}, odd ones (5, 15 to 75) {WEAK_AMPLITUDE:.0f}. The expected words "
+                f"follow the {loop_rule.replace('_', '-')} carrier loop.")
+    case.config = config_lines(channels)
+    case.stimulus = stimulus
+    case.run_model()
+    errors, total, outside, false_syncs = check_bursts(case, channels, origin)
+    check(total > 0, "d8psk_edge: no 8-PSK decision")
+    case.files["decisions.hex"] = sent_steps(case, channels, origin)
+
+    # The same stimulus under the other rule, for comparison
+    other_rule = "released" if loop_rule != "released" else "pull_in"
+    other = Demodulator(NUM_BINS, macro_seed=7, loop_rule=other_rule)
+    for chan, (enable, reference) in enumerate(case.config):
+        if enable:
+            other.commit(chan, 1, reference)
+    other_case = Case("d8psk_edge", "")
+    other_case.config = case.config
+    other_case.stimulus = stimulus
+    other_case.words = other.run(stimulus)
+    other_errors, other_total, _, _ = check_bursts(other_case, channels, origin)
+    case.note(f"{false_sync_note(false_syncs)} 8-PSK decisions: {errors} of {total} differ from the "
+              f"step sent ({outside} words fall before the first 8-PSK symbol); under the "
+              f"{other_rule.replace('_', '-')} rule {other_errors} of {other_total}.")
+    case.description += summarize_syncs(case, channels, origin)
+    return case
+
+
 def case_errors():
     rng = random.Random(0x5E51A005)
     nrng = np.random.default_rng(5)
@@ -864,6 +936,7 @@ CASES = {
     "order2": case_order2,
     "offsets": case_offsets,
     "d8psk": case_d8psk,
+    "d8psk_edge": case_d8psk_edge,
     "errors": case_errors,
     "commit": case_commit,
     "kill": case_kill,
@@ -874,7 +947,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", default=CASES_DIR)
+    parser.add_argument("--loop-rule", choices=LOOP_RULES, default="released",
+                        help="carrier loop rule of the revision (default: released)")
     args = parser.parse_args()
+
+    global loop_rule
+    loop_rule = args.loop_rule
 
     for name in args.names or CASES:
         if name not in CASES:

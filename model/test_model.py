@@ -735,3 +735,84 @@ def test_last_bit_stays_on_air_through_its_decision(jitter):
     samples = port_samples(burst, end + 8, None, jitter=jitter)
     for n in (end - 1, end, end + 1):
         assert abs(abs(complex(*samples[n])) - 200.0) < 1.0, n
+
+
+# Carrier loop rules
+
+def psk_edge_packet(loop_rule, seed=5010, units=0, amplitude=200.0, noise=4.0):
+    rng = random.Random(seed)
+    sync_word = rng.getrandbits(64)
+    steps = [rng.randrange(8) for _ in range(30)]
+    burst = Burst([1, 0, 1], sync_word, psk_symbols=steps)
+    samples = port_samples(burst, 4 * (math.ceil(burst.length()) + 3), np.random.default_rng(seed),
+                           offset_hz=units * 20.0e3, amplitude=amplitude, noise=noise,
+                           carrier_phase=rng.uniform(0, 6.28))
+    model = dm.Demodulator(loop_rule=loop_rule)
+    model.commit(0, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 30, modulation=1))
+    model.trace = []
+    words = model.run([(160, 0, i, q) for i, q in samples])
+    return model, words
+
+
+def test_released_rule_step():
+    for modulation in (0, 1):
+        for error in (-4000, -65, -64, -1, 0, 1, 63, 64, 4000):
+            for index in (0, 7, 8, 100):
+                assert dm.carrier_step("released", modulation, error, 300, -200, index) == error >> 6
+
+
+def test_pull_in_step_for_the_first_eight_psk_symbols():
+    # max(|re|, |im|) = 300 lies in [256, 512), so e is scaled by 2^7 / 2^8
+    assert dm.carrier_step("pull_in", 1, 100, 300, -200, 0) == 50
+    assert dm.carrier_step("pull_in", 1, -101, -120, 300, 7) == -51
+    assert dm.carrier_step("pull_in", 1, 100, 300, -200, 8) == 100 >> 6
+    assert dm.carrier_step("pull_in", 0, 100, 300, -200, 0) == 100 >> 6
+    # a small level scales e up
+    assert dm.carrier_step("pull_in", 1, 3, 5, 2, 0) == 3 * 128 // 4
+    assert dm.carrier_step("pull_in", 1, 0, 0, 0, 0) == 0
+
+
+def test_pull_in_step_stays_under_512():
+    # |e| <= |re| + |im| < 4 x 2^level, so the step stays within 9 bits and a sign
+    worst = 0
+    for re in range(-1922, 1923, 13):
+        for im in range(-1922, 1923, 17):
+            for error in (abs(re) + abs(im), -abs(re) - abs(im)):
+                worst = max(worst, abs(dm.carrier_step("pull_in", 1, error, re, im, 0)))
+    assert worst < 512
+
+
+def test_unknown_rule_is_refused():
+    with pytest.raises(ValueError):
+        dm.Demodulator(loop_rule="faster")
+
+
+def test_pull_in_moves_the_nco_toward_a_bin_edge():
+    # At a bin edge the sync takes a bin 20 kHz (328 units) away, and the loop should pull the NCO
+    # toward the true offset over the first eight symbols.
+    residual = {}
+    for rule in dm.LOOP_RULES:
+        total = 0
+        for units in (-2, 0, 2):
+            for seed in (5010, 1, 2):
+                model, _ = psk_edge_packet(rule, seed=seed, units=units)
+                symbols = [entry["nco_freq"] for entry in model.trace if entry["word"] is not None
+                           and dm.decode_word(entry["word"])["kind"] == "symbol"]
+                assert len(symbols) == 30
+                if rule == "released":
+                    assert abs(abs(symbols[0] - units * 327.68) - 328) < 10
+                total += abs(symbols[10] - units * 327.68)
+        residual[rule] = total / 9
+    assert residual["released"] > 300
+    assert residual["pull_in"] < 0.6 * residual["released"]
+
+
+def test_pull_in_leaves_gfsk_alone():
+    sync_word, burst, stimulus = burst_stream(0, 20.0e3, seed=12)
+    results = []
+    for rule in dm.LOOP_RULES:
+        model = dm.Demodulator(loop_rule=rule)
+        model.commit(0, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 12))
+        results.append(model.run(stimulus))
+    assert results[0] == results[1]
+    assert any(dm.decode_word(word)["kind"] == "symbol" for _, word in results[0])
