@@ -1129,6 +1129,91 @@ Cells are LVT, with SLVT allowed on critical paths up to 32% of the cell count (
 the 70,000 placed cells).
 
 
+Carrier revisions
+=================
+
+At a bin edge the sync leaves the carrier 20 kHz off, 7.2 degrees a symbol, and the released loop
+does not pull it in within a packet. It adds ``e >>> 6`` to ``nco_freq`` on each on-time sample,
+and ``e`` grows with the square of the signal level. At port amplitude 200 a bin edge gives an
+``e`` of about 58, so the NCO moves by about one unit a symbol against the 328 units of the
+residual. The carrier revisions change this loop for differential 8-PSK alone. They are made from
+the routed base and from the routed ECO revision by one script, so that either revision can take
+the change, and are named the carrier revision (from the base) and the ECO carrier revision.
+
+Pull-in rule
+------------
+
+For the first eight 8-PSK symbols of a packet (symbol index 0 to 7, counted from the last sync or
+restart) the step is normalized to the signal level:
+
+``step = (e x 2^7) >>> L``, where ``L`` is the position of the highest set bit of
+``|re| | |im|`` (0 when both are 0).
+
+From symbol 8 on, and for GFSK throughout, the step stays ``e >>> 6``. ``nco_freq`` wraps at 16
+bits, as in the base. ``|e|`` is at most ``|re| + |im|``, which is under ``2^(L+2)``, so the
+normalized step stays within ``+-511`` and the 16-bit sum cannot overflow in eight symbols.
+Since ``e`` is close to ``|c|^2 |c_d| sin(phi)`` for a phase error ``phi`` and a product ``c``,
+and ``2^L`` lies between ``|c|^2 / 2.8`` and ``|c|^2``, the loop takes 5 to 20% of the residual
+each symbol at any level, and about half of it over the eight symbols. A larger gain pulls in faster but follows the noise,
+which at port amplitude 200 and noise sigma 12 is worth about 300 units a symbol.
+
+For example, at ``re = 300`` and ``im = -200`` with ``e = 100``, ``L = 8`` and the step is
+``12800 >>> 8 = 50``, where the released loop adds 1.
+
+The rule is formed in cycle 14 beside the released step. ``|re|`` and ``|im|`` are the registered
+magnitudes of cycle 13 (12 bits each), so the priority encoder runs in parallel with the slicer
+and only the shift of ``e`` (signed 21 bits) and one select lie on the path to the ``nco_freq``
+adder. The symbol index of an on-time sample is ``index`` in the stage register and ``index + 1``
+in the state word, so ``index < 8`` is tested as bit 3 of the first and bits 11 to 4 of the
+second being clear. No register is added, and the tracker and carrier words keep their fields.
+
+Sweep of both rules
+-------------------
+
+The rules were judged on the 8-PSK sweep of the tracker section, at three amplitudes. The
+pull-in rule takes the wrong decisions at bin edges down by a tenth to a quarter at amplitudes
+200 and 233 and slightly at 58, and leaves the bin centres within 0.2 points.
+
+.. include:: generated/psk_rules.rst
+
+The target of 1.5% at bin edges is missed. The residual carrier is not the main cause. With the
+NCO set to the true offset from the second symbol on, the model still has 193 wrong decisions of
+8,600 at bin edges (2.24%), and with the released loop but the true DC written at the sync, only
+22 (0.26%). At a bin edge the fit at the sync leaves up to 60 LSB of DC (see Known properties),
+and the residual DC, turned by the NCO, costs most of the decisions. The following rules were
+tried on the same sweep at amplitude 200 (centres and edges in percent):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - Rule
+     - Centres
+     - Edges
+   * - Released, ``e >>> 6``
+     - 0.49
+     - 3.58
+   * - ``e >>> 1`` for every 8-PSK symbol
+     - 0.71
+     - 3.00
+   * - ``e`` unscaled for the first 8 symbols, then ``e >>> 6``
+     - 0.70
+     - 3.19
+   * - Normalized, ``(e x 2^7) >>> L``, for every 8-PSK symbol
+     - 0.71
+     - 2.92
+   * - Normalized, ``2^8``, for the first 8 symbols, then ``2^5``
+     - 0.62
+     - 2.83
+   * - Pull-in rule (chosen)
+     - 0.58
+     - 3.18
+
+The rules with more gain lower the edges further but raise the centres over 0.6%, and at
+amplitude 58, where the noise is worth more than the residual, a normalized gain of ``2^8``
+raised the centres by 2 points. The d8psk case has no wrong decision under either rule.
+
+
 Verification and sign-off
 =========================
 
