@@ -338,3 +338,85 @@ specification and the model before the RTL.
        it ends.
      - A model test with packet length 1 that fails on the old rule; the ``errors`` run's storm of
        one-symbol packets, whose sync count the testbench derives from the rule.
+
+
+Review of the carrier revisions
+===============================
+
+The pull-in rule of the carrier revisions was reviewed before the ECO by a reader who had not
+designed it, from the requirements, the specification with its new section, the model and the
+RTL change. It worked bin edges and centres at port amplitudes 58 to 290, restarts in the peak
+search, packet ends with ``max_len`` of 1 to 30 and 0, a commit in mid-packet, the wrap of
+``nco_freq``, the extreme products and the index test for every index from 0 to 4095, and ran
+every distinct product of two 6-bit symbols through the RTL's own lines in simulation against
+the model (no mismatch; two broken copies of the lines were caught). It reported six cases. Two
+of them (C1 and C2) are faults of the early-late loop of the base, which hit both loop rules
+alike. The carrier revisions reopen the tracker for the loop rule alone, so these two stay open
+and are listed in the specification's Known properties.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - When an early update moves ``p0`` onto the phase of the sample just handled as early, the
+       next on-time sample comes seven samples after the last, and a symbol is decided by no
+       word. In the workload case channel 4 loses payload bit 13 (words at samples 332 and 339),
+       and the case has five such skips, order2 two. In the 8-PSK sweep at amplitude 200, 68 of
+       576 packets lose a step under either rule. The testbench passes, since the RTL repeats
+       the model.
+     - high
+     - Open. Proposed: the sample that moves the phase earlier becomes the on-time sample, with
+       the move decided in cycle 13. Not made here, since the change is limited to the loop rule.
+     - The lost columns of the 8-PSK sweep and the step counts in the notes of the d8psk and
+       d8psk_edge cases. No test fails on it yet.
+   * - C2
+     - The early-late step ``E >> 4`` grows with the square of the level. Above port amplitude
+       of about 262 one 8-PSK sample reaches the limit of 64 and ``p0`` runs away: at 290, seed
+       5001 at a bin centre with noise 4 gives 21 words for 30 steps, and 529 of 576 sweep
+       packets lose steps (32% of them).
+     - high
+     - Open. Proposed: normalize the timing step by the level as the pull-in rule does, for
+       example ``(E << 3) >>> L``.
+     - None yet. The sweep does not run at 290.
+   * - C3
+     - The sweep that judged the rule, and the case generator's decision check, counted only
+       words inside the payload, so a skipped step was neither a decision nor an error. At
+       amplitude 290 the sweep read 0.02% wrong with 2,715 of 8,640 steps never decided, and the
+       specification said the d8psk case had no wrong decision under either rule, where the
+       pull-in rule leaves one step undecided.
+     - medium
+     - The sweep counts the steps that no decision covers in its own column, the case notes
+       give them, and the specification says so.
+     - The generated sweep tables; the note of the d8psk case under each rule (0 and 1 steps).
+   * - C4
+     - The carrier build applied a placeholder change (``e >>> 4`` on every symbol, GFSK too)
+       and copied the released rule's cases, so the d8psk run compared against released words
+       (423 errors) and d8psk_edge did not exist.
+     - medium
+     - The build applies the reviewed change and writes the copy's d8psk and d8psk_edge cases
+       under the pull-in rule.
+     - The carrier configuration's bench, which continuous integration runs: d8psk and
+       d8psk_edge under the pull-in rule, the GFSK runs unchanged.
+   * - C5
+     - The specification said the loop takes 5 to 20% of the residual each symbol at any level
+       and about half over eight symbols. At amplitude 58 a clean packet loses 26% of it, 9% with
+       the test noise, and at bin centres the rule moves the NCO about 117 units off, against 4.
+     - low
+     - The specification gives the measured figures: 42 to 51% from amplitude 120 to 290, 26%
+       at 58, and the noise's lead at 58.
+     - A model test at amplitude 200 that fails unless the residual after ten symbols is under
+       0.6 of the released loop's. The figures at 58 and 290 are the review's runs.
+   * - C6
+     - The bound of +-511 rested on ``|e| < 2^(L+2)``, which allows -512
+       (``e = -2046`` at ``re = im = 1023``), and its model test never reached that input.
+     - low
+     - After the slicer ``|e|`` is at most about 0.59 ``max(|re|, |im|)``, so the step stays
+       within +-150, and the specification says so.
+     - A model test over every distinct product of two 6-bit symbols, which fails on a gain of
+       ``2^8``.

@@ -655,8 +655,9 @@ held from the sync. The d8psk case has no wrong decision out of 480.
 Known properties
 ~~~~~~~~~~~~~~~~
 
-Three properties of the sync follow from the metric and the reference and are accepted. The
-figures are from the sweeps in the specification's generated tables, run on the bit-true model.
+Three properties of the sync follow from the metric and the reference and are accepted. A fourth,
+of the early-late loop, is a fault that is still open. The figures are from the sweeps in the
+specification's generated tables, run on the bit-true model.
 
 * The first sync word is early. The peak of a GFSK sync word is several samples wide, and the
   first sample that reaches the effective threshold lies 2 to 13 samples before the end of the
@@ -686,6 +687,14 @@ figures are from the sweeps in the specification's generated tables, run on the 
   up to 20 kHz off, 7.2 degrees a symbol, which the carrier loop does not pull in within a packet.
   Together they cost 2.8 to 4.5 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
   42 % with the running value held from the sync.
+* A move of the sampling phase can skip a symbol. When an early update moves ``p0`` onto the
+  phase of the sample just handled as early, the next on-time sample comes seven samples after
+  the last one, and one symbol is decided by no word. The workload case has five such skips and
+  order2 two. In the 8-PSK sweep at amplitude 200, 68 of 576 packets lose a step. At amplitudes
+  above about 262 one 8-PSK sample's ``E >> 4`` alone reaches the limit of 64, and ``p0`` can run
+  away (32% of the steps lost at 290). Both were found by the review of the carrier revisions
+  (design review C1 and C2) and are open. The sweep counts the lost steps apart from the wrong
+  decisions.
 
 Per-channel state
 -----------------
@@ -1150,12 +1159,17 @@ restart) the step is normalized to the signal level:
 ``|re| | |im|`` (0 when both are 0).
 
 From symbol 8 on, and for GFSK throughout, the step stays ``e >>> 6``. ``nco_freq`` wraps at 16
-bits, as in the base. ``|e|`` is at most ``|re| + |im|``, which is under ``2^(L+2)``, so the
-normalized step stays within ``+-511`` and the 16-bit sum cannot overflow in eight symbols.
+bits, as in the base. After the slicer ``|e|`` is at most about 0.59 ``max(|re|, |im|)``, so over
+every pair of 6-bit symbols the normalized step stays within +-150 (a model test covers all
+pairs). A packet takes at most 11 such steps (three on-time samples in the peak search, then
+eight after the last restart), so ``nco_freq`` stays under 3,700 and cannot wrap.
 Since ``e`` is close to ``|c|^2 |c_d| sin(phi)`` for a phase error ``phi`` and a product ``c``,
-and ``2^L`` lies between ``|c|^2 / 2.8`` and ``|c|^2``, the loop takes 5 to 20% of the residual
-each symbol at any level, and about half of it over the eight symbols. A larger gain pulls in faster but follows the noise,
-which at port amplitude 200 and noise sigma 12 is worth about 300 units a symbol.
+and ``2^L`` lies between ``|c|^2 / 2.8`` and ``|c|^2``, a clean packet loses 42 to 51% of its
+residual over the eight symbols from port amplitude 120 to 290, and 26% at 58, where the
+quantized symbols are small. A larger gain pulls in faster but follows the noise, which at port
+amplitude 200 and noise sigma 12 is worth about 300 units a symbol. At amplitude 58 the noise
+leads: with the test noise the residual falls by only 9%, and at bin centres the rule moves the
+NCO about 117 units off, against 4 with the released loop.
 
 For example, at ``re = 300`` and ``im = -200`` with ``e = 100``, ``L = 8`` and the step is
 ``12800 >>> 8 = 50``, where the released loop adds 1.
@@ -1211,7 +1225,10 @@ tried on the same sweep at amplitude 200 (centres and edges in percent):
 
 The rules with more gain lower the edges further but raise the centres over 0.6%, and at
 amplitude 58, where the noise is worth more than the residual, a normalized gain of ``2^8``
-raised the centres by 2 points. The d8psk case has no wrong decision under either rule.
+raised the centres by 2 points. The d8psk case has no wrong decision under either rule. Under
+the pull-in rule one of its 480 steps is decided by no word, because a move of the sampling phase
+skips it (see Known properties). The lost columns count such steps, and both rules lose about as
+many.
 
 
 Verification and sign-off

@@ -311,6 +311,23 @@ def sent_steps(case, channels, origin):
     return lines
 
 
+def lost_steps(case, channels, origin):
+    """8-PSK steps of the channels' first packets that no symbol word decides. A move of the
+    sampling phase to the sample just taken as early skips a symbol (design review C1)."""
+    by_chan = {c.chan: c for c in channels}
+    found, _ = packets(case, origin)
+    lost = 0
+    for chan, channel in by_chan.items():
+        decided = {expected_decision_step(channel, sample) for sample, _ in found[chan][0].symbols}
+        lost += sum(1 for step in range(len(channel.psk_symbols)) if step not in decided)
+    return lost
+
+
+def expected_decision_step(channel, sample):
+    t = sample_time(channel, sample)
+    return math.floor(t - channel.burst.psk_start)
+
+
 def false_sync_note(false_syncs):
     if not false_syncs:
         return "No channel syncs a second time."
@@ -640,9 +657,10 @@ def case_d8psk():
     errors, total, outside, false_syncs = check_bursts(case, channels, origin)
     # The signal is clean (noise sigma 4, amplitude 200), so a working slicer makes no error.
     check(errors == 0, f"d8psk: {errors} of {total} decisions differ from the steps sent")
+    lost = lost_steps(case, channels, origin)
     case.note(f"Every channel syncs on its sync word. {false_sync_note(false_syncs)} 8-PSK decisions: "
-              f"{errors} of {total} differ from the step sent ({outside} words fall before the "
-              "first 8-PSK symbol).")
+              f"{errors} of {total} differ from the step sent ({outside} words fall outside the "
+              f"8-PSK symbols, and {lost} steps are decided by no word).")
     case.description += summarize_syncs(case, channels, origin)
     return case
 
@@ -691,9 +709,12 @@ def case_d8psk_edge():
     other_case.stimulus = stimulus
     other_case.words = other.run(stimulus)
     other_errors, other_total, _, _ = check_bursts(other_case, channels, origin)
+    lost = lost_steps(case, channels, origin)
+    other_lost = lost_steps(other_case, channels, origin)
     case.note(f"{false_sync_note(false_syncs)} 8-PSK decisions: {errors} of {total} differ from the "
-              f"step sent ({outside} words fall before the first 8-PSK symbol); under the "
-              f"{other_rule.replace('_', '-')} rule {other_errors} of {other_total}.")
+              f"step sent ({outside} words fall outside the 8-PSK symbols, and {lost} steps are "
+              f"decided by no word). Under the {other_rule.replace('_', '-')} rule {other_errors} of "
+              f"{other_total} differ and {other_lost} steps are decided by no word.")
     case.description += summarize_syncs(case, channels, origin)
     return case
 

@@ -35,7 +35,8 @@ def points(num_bins):
 
 
 def psk_packet(job):
-    """Returns (errors, decisions, DC error in port LSB) for one packet, or None if it is lost."""
+    """Returns (errors, decisions, DC error in port LSB, steps never decided) for one packet, or
+    None if it is lost."""
     num_bins, seed, units, noise, dc_level, amplitude, rule = job
     rng = random.Random(seed)
     nrng = np.random.default_rng(seed)
@@ -72,15 +73,19 @@ def psk_packet(job):
     if not symbols:
         return None
 
+    # A move of the sampling phase can skip a step, which no word then decides.
     errors = 0
     decisions = 0
+    decided = set()
     for index, decision in symbols:
         step = math.floor((index - lead) / 4 + jitter - burst.psk_start)
         if 0 <= step < len(steps):
             decisions += 1
             errors += decision != steps[step]
+            decided.add(step)
     dc_i, dc_q = model.trace[last_sync]["dc"]
-    return errors, decisions, math.hypot(dc_i / 16 - dc[0], dc_q / 16 - dc[1])
+    return (errors, decisions, math.hypot(dc_i / 16 - dc[0], dc_q / 16 - dc[1]),
+            len(steps) - len(decided))
 
 
 def run(num_bins, workers, amplitude=AMPLITUDE, rule="released"):
@@ -98,7 +103,7 @@ def run(num_bins, workers, amplitude=AMPLITUDE, rule="released"):
     table = {}
     for (key, _), outcome in zip(jobs, outcomes):
         entry = table.setdefault(key, {"packets": 0, "synced": 0, "errors": 0, "decisions": 0,
-                                       "dc_errors": []})
+                                       "lost": 0, "dc_errors": []})
         entry["packets"] += 1
         if outcome is None:
             continue
@@ -106,6 +111,7 @@ def run(num_bins, workers, amplitude=AMPLITUDE, rule="released"):
         entry["errors"] += outcome[0]
         entry["decisions"] += outcome[1]
         entry["dc_errors"].append(outcome[2])
+        entry["lost"] += outcome[3]
     return table
 
 
@@ -130,8 +136,9 @@ def report(num_bins, table, amplitude=AMPLITUDE, rule="released"):
         "The DC has the magnitude given (port LSB) at a random angle, and the noise sigma is per "
         "component. The carrier offsets are the bin centres, or the edges between two bins, taken "
         "in turn. Errors count the 8-PSK decisions after the packet's last sync word that differ "
-        "from the step sent. The DC error is the distance between the estimate written at the "
-        "last sync word and the DC of the channel.",
+        "from the step sent, and lost counts the steps that no such decision covers, skipped when "
+        "the early-late loop moves the sampling phase. The DC error is the distance between the "
+        "estimate written at the last sync word and the DC of the channel.",
     ]
     if rule != "released":
         lines[-1] += f" The carrier loop follows the {rule.replace('_', '-')} rule."
@@ -144,9 +151,10 @@ def report(num_bins, table, amplitude=AMPLITUDE, rule="released"):
                      f"{entry['synced']} of {entry['packets']}",
                      f"{entry['errors']} of {decisions}",
                      f"{entry['errors'] / decisions * 100:.2f}" if decisions else "-",
+                     str(entry["lost"]),
                      f"{np.mean(dc_errors):.1f}" if dc_errors else "-",
                      f"{np.max(dc_errors):.1f}" if dc_errors else "-"))
-    lines += rst_table(("Point", "Noise", "DC", "Synced", "Errors", "Error rate (%)",
+    lines += rst_table(("Point", "Noise", "DC", "Synced", "Errors", "Error rate (%)", "Lost",
                         "DC error, mean", "DC error, max"), rows)
     return lines + [""]
 
@@ -154,7 +162,8 @@ def report(num_bins, table, amplitude=AMPLITUDE, rule="released"):
 def totals(table, kind):
     errors = sum(e["errors"] for (k, _, _), e in table.items() if k == kind)
     decisions = sum(e["decisions"] for (k, _, _), e in table.items() if k == kind)
-    return errors, decisions
+    lost = sum(e["lost"] for (k, _, _), e in table.items() if k == kind)
+    return errors, decisions, lost
 
 
 def rules_report(num_bins, results):
@@ -164,7 +173,8 @@ def rules_report(num_bins, results):
         f"Each amplitude runs the sweep above ({PACKETS} packets a row, noise sigma "
         f"{', '.join(f'{n:.0f}' for n in NOISES)} and DC {', '.join(f'{d:.0f}' for d in DC_LEVELS)}) "
         f"through the bit-true model with NUM_BINS = {num_bins} under each carrier loop rule. The "
-        "figures are the wrong 8-PSK decisions summed over the rows of each point.",
+        "figures are the wrong 8-PSK decisions summed over the rows of each point, and the steps "
+        "lost to a move of the sampling phase.",
         "",
     ]
     rows = []
@@ -173,11 +183,13 @@ def rules_report(num_bins, results):
             table = results[(amplitude, rule)]
             cells = [f"{amplitude:.0f}", rule.replace("_", "-")]
             for kind in ("centre", "edge"):
-                errors, decisions = totals(table, kind)
+                errors, decisions, lost = totals(table, kind)
                 cells.append(f"{errors} of {decisions}")
                 cells.append(f"{errors / decisions * 100:.2f}")
+                cells.append(str(lost))
             rows.append(cells)
-    lines += rst_table(("Amplitude", "Rule", "Centres", "Centres (%)", "Edges", "Edges (%)"), rows)
+    lines += rst_table(("Amplitude", "Rule", "Centres", "Centres (%)", "Lost", "Edges", "Edges (%)",
+                        "Lost"), rows)
     return lines + [""]
 
 

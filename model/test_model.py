@@ -772,14 +772,34 @@ def test_pull_in_step_for_the_first_eight_psk_symbols():
     assert dm.carrier_step("pull_in", 1, 0, 0, 0, 0) == 0
 
 
-def test_pull_in_step_stays_under_512():
-    # |e| <= |re| + |im| < 4 x 2^level, so the step stays within 9 bits and a sign
-    worst = 0
-    for re in range(-1922, 1923, 13):
-        for im in range(-1922, 1923, 17):
-            for error in (abs(re) + abs(im), -abs(re) - abs(im)):
-                worst = max(worst, abs(dm.carrier_step("pull_in", 1, error, re, im, 0)))
-    assert worst < 512
+def test_pull_in_step_over_every_symbol_pair():
+    # After the slicer |e| is at most about 0.59 max(|re|, |im|), so the step stays within 150
+    # for every pair of quantized symbols, well inside the 16-bit NCO.
+    values = np.arange(-31, 32, dtype=np.int32)
+    i0, q0, i1, q1 = np.meshgrid(values, values, values, values, indexing="ij", sparse=True)
+    re = (i0 * i1 + q0 * q1).ravel()
+    im = (q0 * i1 - i0 * q1).ravel()
+    pairs = np.unique(((re.astype(np.int64) + 4096) << 13) | (im + 4096))
+    re = (pairs >> 13).astype(np.int64) - 4096
+    im = (pairs & 8191).astype(np.int64) - 4096
+    a = np.abs(re)
+    b = np.abs(im)
+    on_re = 128 * b < 53 * a
+    on_im = ~on_re & (128 * a < 53 * b)
+    unit_re = np.where(on_re, np.sign(re) + (re == 0), np.where(on_im, 0, np.where(re >= 0, 1, -1)))
+    unit_im = np.where(on_re, 0, np.where(on_im, np.where(im >= 0, 1, -1), np.where(im >= 0, 1, -1)))
+    error = im * unit_re - re * unit_im
+    level = np.maximum(np.floor(np.log2(np.maximum(np.maximum(a, b), 1))).astype(np.int64), 0)
+    step = (error << dm.PULL_IN_GAIN_SHIFT) >> level
+    assert np.abs(step).max() <= 150
+
+    rng = random.Random(6)
+    for k in rng.sample(range(len(pairs)), 2000):
+        r, i = int(re[k]), int(im[k])
+        unit = dm.PSK_UNIT[dm.psk_decision(r, i)]
+        e = i * unit[0] - r * unit[1]
+        assert e == error[k]
+        assert dm.carrier_step("pull_in", 1, e, r, i, 0) == step[k]
 
 
 def test_unknown_rule_is_refused():
