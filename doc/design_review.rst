@@ -420,3 +420,23 @@ and are listed in the specification's Known properties.
        within +-150, and the specification says so.
      - A model test over every distinct product of two 6-bit symbols, which fails on a gain of
        ``2^8``.
+   * - C7
+     - Mutant 10 of the release runs (``ram_enable`` of the tracker macro's write buffer stuck
+       at 1) survives: the macro is written with ``state19`` at ``write_chan19`` in every cycle
+       without a read.
+     - low
+     - No traffic that the interface allows tells it apart, by this argument. The macro's word
+       reaches the tracker only through ``state``, which is 0 for a fresh sample. A sample is
+       fresh unless a live sample P of its channel passed cycle 13 with no commit or reset since.
+       Then P was not killed, and its real write in cycle 20 or 21 comes after the mutant's
+       pre-fit write in cycle 19. Rank 19 then holds P's final word until the next sample of any
+       channel enters it, and the next read of P's channel comes 32 cycles after P at the
+       earliest. Every other extra write (a killed sample's word, words written in reset, a
+       word in the buffer) lands on a channel whose state-valid flop is clear. The mutant does
+       show in ``out_data[19:16]`` while ``out_valid`` is 0, when the idle cycle's ``in_chan``
+       names a channel with state, and the interface leaves ``out_data`` undefined there. It
+       stays a survivor, argued.
+     - The kill run's commit storm on ten channels guards the argument's cases: commits that
+       kill a sample in cycle 19 (18 times) and in cycle 20 (5, none before), a commit while the
+       channel's word waits in the buffer (3, none before), and the next sample of each killed
+       channel 32 cycles later. The counts come from monitors in a copy of the testbench.

@@ -1818,6 +1818,173 @@ module demod_tb;
       fail($sformatf("kill: %0d commits, %0d resyncs, %0d channels not synced again at the end",
                      commits, resyncs, untracked));
     check_counters(1'b0);
+    check_write_back_commits();
+  endtask
+
+  // Commits at the write-back. Storm channels take a sample every 32 cycles, the closest spacing
+  // allowed, and stand 3 cycles apart, so some write-backs meet a tracker read and wait in the
+  // buffer. A commit that starts 4 to 8 cycles after the channel's last sample reaches the core
+  // about 14 cycles later, while that sample's words wait for their write-back. The distance
+  // moves on by one from channel to channel and from round to round.
+  localparam int WRITE_BACK_CHANNELS = 10;
+  localparam int WRITE_BACK_FIRST_CHANNEL = 64;
+  localparam int WRITE_BACK_STAGGER = 3;
+  localparam int WRITE_BACK_ROUNDS = 4;
+  localparam int WRITE_BACK_FIRST_OFFSET = 4;
+  localparam int WRITE_BACK_OFFSETS = 5;
+
+  int write_back_channel [$];
+  int write_back_start [$];
+  int write_back_end [$];
+
+  task automatic write_back_commits(input int last_line, output int hits [WRITE_BACK_OFFSETS]);
+    int channel;
+    int offset;
+    logic [31:0] unused;
+    bit error_response;
+    int waits;
+
+    foreach (hits[k]) hits[k] = 0;
+    for (int round = 0; round < WRITE_BACK_ROUNDS; round++)
+      for (int k = 0; k < WRITE_BACK_CHANNELS; k++) begin
+        channel = WRITE_BACK_FIRST_CHANNEL + k;
+        offset = (k + round) % WRITE_BACK_OFFSETS;
+
+        // Only a channel that has synced since its last commit
+        do @(negedge hclk);
+        while ((channel_accepted[channel] < SYNC_FILL + 2 ||
+                cycle - channel_last_capture[channel] != WRITE_BACK_FIRST_OFFSET + offset) &&
+               offered < last_line);
+        if (offered >= last_line) begin
+          fail($sformatf("write-back commits: the stream ended in round %0d", round));
+          return;
+        end
+
+        hits[offset]++;
+        restart_channel(channel);
+        packet_state[channel] = PACKET_SEARCH;
+        write_back_channel.push_back(channel);
+        write_back_start.push_back(cycle);
+        master.transfer(1'b1, COMMIT, 3'b010, {23'h0, 1'b1, 1'b0, 7'(channel)}, unused,
+                        error_response, waits);
+        if (error_response || waits == 0)
+          fail($sformatf("write-back commits: channel %0d: error %0d, %0d wait states", channel,
+                         error_response, waits));
+        write_back_end.push_back(cycle);
+      end
+  endtask
+
+  // After each commit the channel starts from zero state at one of the samples taken while the
+  // commit ran. Its first sync comes from the 253rd sample from there, later ones from every 16th
+  // sample, and no word comes from its samples between the end of the commit and that sync.
+  task automatic check_write_back_commits();
+    int first = num_samples;
+    int last;
+    int frames;
+    int hits [WRITE_BACK_OFFSETS];
+    int channel;
+    int sample;
+    int during;
+    int sync_sample;
+    int sync_ordinal;
+    int next_start;
+    int shortest = 1 << 30;
+    int longest = 0;
+    int previous_sync [CHANNELS];
+
+    reset_all();
+    for (int k = 0; k < WRITE_BACK_CHANNELS; k++)
+      commit_channel(WRITE_BACK_FIRST_CHANNEL + k, 1'b1, STORM_REFERENCE);
+
+    frames = (SYNC_FILL + 2 + CLOSE_CYCLES) * (WRITE_BACK_ROUNDS + 1) + 2 * STORM_SPACING;
+    last = first;
+    for (int frame = 0; frame < frames; frame++)
+      for (int k = 0; k < WRITE_BACK_CHANNELS; k++) begin
+        stimulus[last] = {1'b0, 8'(k > 0 ? WRITE_BACK_STAGGER :
+                                   CLOSE_CYCLES - WRITE_BACK_STAGGER * (WRITE_BACK_CHANNELS - 1)),
+                          1'b0, 7'(WRITE_BACK_FIRST_CHANNEL + k), 24'h0};
+        last++;
+      end
+
+    write_back_channel.delete();
+    write_back_start.delete();
+    write_back_end.delete();
+    begin_pass(first, last);
+    match_mode = MATCH_LOG;
+    fork
+      stream(first, last);
+      write_back_commits(last - WRITE_BACK_CHANNELS * (SYNC_FILL + 2 * STORM_SPACING), hits);
+    join
+    drain();
+
+    // First sync after each commit
+    foreach (write_back_channel[j]) begin
+      channel = write_back_channel[j];
+      during = 0;
+      sync_sample = -1;
+      next_start = 1 << 30;
+      for (int i = write_back_channel.size() - 1; i > j; i--)
+        if (write_back_channel[i] == channel)
+          next_start = write_back_start[i];
+      for (int n = first; n < last; n++)
+        if (int'(stimulus[n][30:24]) == channel && capture_edge[n] > write_back_start[j] &&
+            capture_edge[n] <= write_back_end[j])
+          during++;
+      for (int w = 0; w < log_count && sync_sample < 0; w++) begin
+        sample = log_samples[w];
+        if (int'(log_words[w][45:39]) != channel || sample < 0 ||
+            capture_edge[sample] <= write_back_start[j])
+          continue;
+        if (log_words[w][47:46] == KIND_SYNC && !log_words[w][RESTART_BIT])
+          sync_sample = sample;
+        else if (capture_edge[sample] > write_back_end[j])
+          fail($sformatf("write-back commits: %s from a sample after commit %0d, before a sync",
+                         describe(log_words[w]), j));
+      end
+      if (write_back_end[j] - write_back_start[j] < shortest)
+        shortest = write_back_end[j] - write_back_start[j];
+      if (write_back_end[j] - write_back_start[j] > longest)
+        longest = write_back_end[j] - write_back_start[j];
+      if (sync_sample < 0 || capture_edge[sync_sample] >= next_start) begin
+        fail($sformatf("write-back commits: channel %0d sent no sync after commit %0d", channel,
+                       j));
+        continue;
+      end
+      sync_ordinal = channel_ordinal[sync_sample];
+      if (sync_ordinal < SYNC_FILL || sync_ordinal > SYNC_FILL + during)
+        fail({$sformatf("write-back commits: channel %0d syncs on sample %0d after commit %0d,",
+                        channel, sync_ordinal + 1, j),
+              $sformatf(" expected %0d to %0d", SYNC_FILL + 1, SYNC_FILL + 1 + during)});
+    end
+
+    // Later syncs between two commits
+    foreach (previous_sync[c]) previous_sync[c] = -1;
+    for (int w = 0; w < log_count; w++) begin
+      sample = log_samples[w];
+      channel = int'(log_words[w][45:39]);
+      if (log_words[w][47:46] != KIND_SYNC || log_words[w][RESTART_BIT] || sample < 0 ||
+          channel >= CHANNELS)
+        continue;
+      foreach (write_back_channel[j])
+        if (write_back_channel[j] == channel && previous_sync[channel] >= 0 &&
+            write_back_start[j] >= capture_edge[previous_sync[channel]] &&
+            write_back_start[j] < capture_edge[sample])
+          previous_sync[channel] = -1;
+      if (previous_sync[channel] >= 0 &&
+          channel_ordinal[sample] - channel_ordinal[previous_sync[channel]] != STORM_SPACING)
+        fail($sformatf("write-back commits: channel %0d syncs %0d samples after its last sync",
+                       channel, channel_ordinal[sample] - channel_ordinal[previous_sync[channel]]));
+      previous_sync[channel] = sample;
+    end
+
+    $display("write-back commits: %0d on %0d storm channels, %0d to %0d cycles each, %0d syncs",
+             write_back_channel.size(), WRITE_BACK_CHANNELS, shortest, longest, sync_words);
+    $display("  commits by start %0d to %0d cycles after the last sample: %p",
+             WRITE_BACK_FIRST_OFFSET, WRITE_BACK_FIRST_OFFSET + WRITE_BACK_OFFSETS - 1, hits);
+    if (write_back_channel.size() != WRITE_BACK_ROUNDS * WRITE_BACK_CHANNELS)
+      fail($sformatf("write-back commits: %0d of %0d made", write_back_channel.size(),
+                     WRITE_BACK_ROUNDS * WRITE_BACK_CHANNELS));
+    check_counters(1'b0);
   endtask
 
   task automatic run_ready_drops();
