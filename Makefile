@@ -128,28 +128,49 @@ pictures-routed: $(RESULTS)/6_final.gds
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
+include eco/carrier/carrier.mk
 
-# Sign-off of the routed level, then the project's own checks; every step runs, and any failure
-# fails the target. Utilization at the end is held to at most the 24% growth that the plan allows
-# for repair, the tree and scan (48% to 59.5%). The floorplan reports the starting figure.
+# Sign-off of the four configurations, then the project's own checks of each. The layouts are
+# built first, the sign-off runs go SIGNOFF_PARALLEL at a time, and every step runs, so that any
+# failure fails the target. Utilization at the end is held to at most the 24% growth that the plan
+# allows for repair, the tree and scan (48% to 59.5%). The floorplan reports the starting figure.
 SIGNOFF_CORES ?= 8
+SIGNOFF_PARALLEL ?= 2
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS = demod demod_eco demod_carrier demod_eco_carrier
 SIGNOFF_PARASITICS = build/signoff/demod/parasitics
+SIGNOFF_LOGS = build/signoff-logs
 
-signoff: $(RESULTS)/6_final.gds
+.PHONY: layouts base-checks $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+layouts: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(CARRIER_RESULTS)/6_final.gds \
+  $(ECO_CARRIER_RESULTS)/6_final.gds $(CARRIER_DESIGN) $(CARRIER_NETLIST)
+
+$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1 \
+	  || status=1; tail -4 $(SIGNOFF_LOGS)/$*.log; exit $$status
+
+base-checks:
 	status=0; \
-	signoff run signoff/demod.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in check-xstate check-vt check-scan; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-util UTIL_DEF=$(RESULTS)/6_final.def UTIL_MIN_PCT=48 UTIL_MAX_PCT=59.5 || status=1; \
 	$(MAKE) check-clock CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/SS*.spef | head -1) || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+signoff: layouts
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
+	for checks in base-checks eco-checks carrier-checks eco-carrier-checks; do $(MAKE) $$checks || status=1; done; \
 	exit $$status
 
 # Continuous integration
 test:
 	python3 -m pytest -q model
 	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
+	$(MAKE) carrier-sources
+	signoff run signoff/demod_carrier.toml --only design,bench -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

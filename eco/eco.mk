@@ -1,6 +1,6 @@
 # ECO revision of demod: link on the south edge and the B0 port budgets, on the routed base
 
-.PHONY: eco eco-equivalence eco-check-scan eco-check-vt eco-check-util eco-check-clock eco-signoff
+.PHONY: eco eco-equivalence eco-check-scan eco-check-vt eco-check-util eco-check-clock eco-checks eco-signoff
 
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/demod/eco
 ECO_BUILD := $(BUILD)/eco
@@ -60,10 +60,15 @@ eco-check-clock: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) check-clock CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_DIR=$(ECO_BUILD)/clock CLOCK_SPEF=$$spef
 
 # Sign-off of the ECO revision, then its own checks
-eco-signoff: $(ECO_RESULTS)/6_final.gds
+eco-checks:
 	status=0; \
-	signoff run signoff/demod_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	for check in eco-equivalence eco-check-scan eco-check-vt eco-check-util eco-check-clock; do \
 	  $(MAKE) $$check || status=1; \
 	done; \
+	exit $$status
+
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/demod_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
