@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=base \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place route gds equivalence early check-layout pictures pictures-routed signoff test FORCE
+.PHONY: all synth floorplan place route gds equivalence early check-layout pictures pictures-routed pictures-carrier signoff test FORCE
 all: gds eco
 
 # Content stamps
@@ -129,6 +129,15 @@ include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
 include eco/carrier/carrier.mk
+
+# Cells added (red) and moved (blue) by the carrier ECO
+# The rule stands below the includes, which define its result folders.
+pictures-carrier: $(RESULTS)/6_final.def $(CARRIER_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
+  $(ECO_CARRIER_RESULTS)/6_final.def
+	scripts/eco_picture --start $(RESULTS)/6_final.def --final $(CARRIER_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --output doc/images/demod_carrier_eco.png
+	scripts/eco_picture --start $(ECO_RESULTS)/6_final.def --final $(ECO_CARRIER_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --output doc/images/demod_eco_carrier_eco.png
 
 # Sign-off of the four configurations, then the project's own checks of each. The layouts are
 # built first, the sign-off runs go SIGNOFF_PARALLEL at a time, and every step runs, so that any
