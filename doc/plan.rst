@@ -1230,6 +1230,68 @@ the pull-in rule one of its 480 steps is decided by no word, because a move of t
 skips it (see Known properties). The lost columns count such steps, and both rules lose about as
 many.
 
+The change as an ECO
+--------------------
+
+The released RTL, synthesis, scripts and routed revisions stay as they are. The change is kept
+as a patch of the tracker (``eco/carrier/rtl.patch``) and made on the routed databases by one
+script, as a late change is made on a block whose layout is closed:
+
+1. Make copies the sources, applies the RTL patch and the testbench patch with no fuzz, writes
+   the 8-PSK cases again under the pull-in rule (``d8psk`` and the bin-edge case ``d8psk_edge``),
+   and writes a design description for the patched copy.
+2. The patched RTL is synthesized with the base's recipe. The cone script compares this netlist
+   with the released synthesized netlist end point by end point (register and macro inputs and
+   output ports): a structural digest first, then random simulation of the two cones. Synthesis
+   rebuilds about 5,300 end points in another shape with the same function; 16 differ, the D
+   pins of ``carrier15[31:16]``, which is ``nco_freq``. Their cones in the new netlist (636
+   cells, read from 111 register outputs) are written out as netlist edits: new cells and nets,
+   each with a fixed prefix, and the 16 D pins moved onto them. A change that added a register,
+   an end point or a clock source, or that changed an output port, stops the script.
+3. The same edits on the released synthesized netlist, followed by a sweep of the gates that lost
+   their loads (126 cells), give the changed revisions' synthesized netlist: every register and
+   every gate outside the changed cone is as synthesis made it for release 1.2.
+4. On the routed base and on the routed ECO revision, the layout script makes the edits, sweeps
+   the old cone's dead gates, places each new cell at the mean of its drivers and loads and
+   legalizes the new cells with every other cell locked, repairs the new cone on global routes
+   with the rest held, and routes the changed nets again. It then extracts the layout, repairs
+   setup and hold with registers, macros and the clock tree untouched, routes, fills, and checks
+   its own rules: no clock-net instance and no flop changed, no pin moved, at most 2% of the
+   starting instances (fill and taps left out) added or moved, no router violation, no net left
+   unrouted, and setup and hold at least 0 on its own extraction.
+
+On release 1.2's layouts the script gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (the script's own extraction)
+     - Carrier revision
+     - ECO carrier revision
+   * - Instances added or moved, of 70,602 (bound 1,412)
+     - 1,277 added, 1 moved (1.81%)
+     - 1,114 added, 0 moved (1.58%)
+   * - Cells removed (the old cone's dead gates)
+     - 192
+     - 192
+   * - Hold buffers added
+     - 0
+     - 0
+   * - Flops, pins, clock-net instances changed
+     - 0, 0, 0 of 941
+     - 0, 0, 0 of 941
+   * - Setup, hold (func)
+     - +14.2 ps, +8.1 ps
+     - +14.2 ps, +8.2 ps
+
+The worst path through the new cone runs from ``im14`` through the error ``e``, its shift and
+the ``nco_freq`` adder to ``carrier15[31]``: 811 ps of data at SS on the script's extraction. The
+carrier revisions are signed off against their starting routed DEF with the clock tree, the
+outline and the pins frozen; the logic changes by design. Sign-off's ``equiv`` compares each
+routed netlist with the edited synthesized netlist, and its ``rtl`` check that netlist with the
+patched RTL.
+
 
 Verification and sign-off
 =========================
@@ -1238,6 +1300,8 @@ The bit-true model produces the test cases in ``tests/cases``, and the self-chec
 ``demod_tb`` compares each output word with them. Its workload run offers one sample every
 second cycle on all 80 channels and prints ``FIGURE input_msps`` (at least 320) and
 ``FIGURE sync_latency_cycles`` (at most 20, and the same for all events). Sign-off has one
-configuration for each revision: ``signoff/demod.toml`` for the base, and ``signoff/demod_eco.toml``
+configuration for each revision: ``signoff/demod.toml`` for the base, ``signoff/demod_eco.toml``
 for the ECO with the same limits, tighter port targets and a ``[frozen]`` table against the
-routed base. The findings of the plan review and their tests are listed in the design review.
+routed base, and ``signoff/demod_carrier.toml`` and ``signoff/demod_eco_carrier.toml`` for the
+carrier revisions, each with the limits of the revision it starts from and a ``[frozen]`` table
+against that revision's routed DEF. The findings of the plan review and their tests are listed in the design review.
