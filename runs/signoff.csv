@@ -15,6 +15,23 @@ demod,setup_slack_ns,0.021654
 demod,synth_cells,65517
 demod,timed_endpoints,43715
 demod,wire_length_um,1.10062e+06
+demod_carrier,bench_cycles,73044
+demod_carrier,bench_d8psk_edge_wrong,49
+demod_carrier,bench_input_msps,531.4
+demod_carrier,bench_sync_latency_cycles,15
+demod_carrier,cell_area_um2,10110.4
+demod_carrier,core_area_um2,76356.5
+demod_carrier,die_area_um2,78813.4
+demod_carrier,excepted_endpoints,2566
+demod_carrier,exceptions,18
+demod_carrier,hold_slack_ns,0.008188
+demod_carrier,max_delays_ns,7.623
+demod_carrier,period_ns,0.941
+demod_carrier,power_mw,108.785
+demod_carrier,setup_slack_ns,0.02158
+demod_carrier,synth_cells,66027
+demod_carrier,timed_endpoints,43715
+demod_carrier,wire_length_um,1.1115e+06
 demod_eco,bench_cycles,73044
 demod_eco,bench_input_msps,531.4
 demod_eco,bench_sync_latency_cycles,15
@@ -31,3 +48,20 @@ demod_eco,setup_slack_ns,0.021654
 demod_eco,synth_cells,65517
 demod_eco,timed_endpoints,43715
 demod_eco,wire_length_um,1.10218e+06
+demod_eco_carrier,bench_cycles,73044
+demod_eco_carrier,bench_d8psk_edge_wrong,49
+demod_eco_carrier,bench_input_msps,531.4
+demod_eco_carrier,bench_sync_latency_cycles,15
+demod_eco_carrier,cell_area_um2,10095.7
+demod_eco_carrier,core_area_um2,76356.5
+demod_eco_carrier,die_area_um2,78813.4
+demod_eco_carrier,excepted_endpoints,2566
+demod_eco_carrier,exceptions,18
+demod_eco_carrier,hold_slack_ns,0.008192
+demod_eco_carrier,max_delays_ns,7.623
+demod_eco_carrier,period_ns,0.941
+demod_eco_carrier,power_mw,108.76
+demod_eco_carrier,setup_slack_ns,0.021596
+demod_eco_carrier,synth_cells,66027
+demod_eco_carrier,timed_endpoints,43715
+demod_eco_carrier,wire_length_um,1.11249e+06
