@@ -67,7 +67,13 @@ if {[llength $gates]} {
 
 # The speed goal keeps the correlator's carry-save rows and the tracker's products fast enough
 # for placement without SLVT; the balanced goal left them 80 to 190 ps short after placement.
-synthesize -goal speed -stages [file join $out stages]
+# like=FILE builds the operators as the run that wrote FILE did, for a netlist that is to be proved
+# against an earlier one.
+set like {}
+if {[dict exists $options like]} {
+  set like [list -like [dict get $options like]]
+}
+synthesize -goal speed -stages [file join $out stages] {*}$like
 
 # Reports
 report_results > [file join $out results.txt]
@@ -75,6 +81,7 @@ report_estimate -path_count 4 > [file join $out estimate.txt]
 report_checks -path_count 20 -format end > [file join $out worst_ends.txt]
 report_checks > [file join $out worst_path.txt]
 report_cell_usage > [file join $out cells.txt]
+report_choices > [file join $out choices.txt]
 
 # Vt mix
 set total 0

@@ -28,8 +28,12 @@ comma := ,
 equivalence_reference = $(SYNTH_EXE) ref --top demod $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
   -G NUM_BINS=$(NUM_BINS) --remove-port scan_out --findings $(1).findings -o $(1) $(2) > $(1).log 2>&1
 
+# Reference from a synthesized netlist, for a proof between two netlists
+netlist_reference = $(SYNTH_EXE) ref --top demod $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+  --remove-port scan_out --findings $(1).findings -o $(1) $(2) > $(1).log 2>&1
+
 # Equivalence job
-# $(1) job folder. It must be a real path, and the inputs lie in its folder in/ (ref.v, ref.v.boxes,
+# The job must run in its real folder, and the inputs lie in its folder in/ (ref.v, ref.v.boxes,
 # net.v, stages/). Both clocks are listed, so the control rule is off and crossings are left to
 # sign-off. scan_en = 0 puts the scan flops and clock gates in functional mode. The resets are named,
 # because without them the netlist may start in a state that the RTL cannot reach.
@@ -48,7 +52,7 @@ control_rule: off
 constants: {scan_en: 0}
 reset: {rst_core_n: 0, hresetn: 0}
 reset_cycles: 4
-hints: ['in/stages']
+$(EQUIV_HINTS)
 threads: $(NUM_CORES)
 budget_wall_s: $(EQUIV_WALL_S)
 report_json: 'report.json'
@@ -56,6 +60,8 @@ log_file: 'eqcheck.log'
 endef
 space := $(empty) $(empty)
 EQUIV_WALL_S ?= 900
+# A proof between two netlists takes no stages.
+EQUIV_HINTS = hints: ['in/stages']
 prove_equivalence = cd $(1) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1
 
 # Simulator
