@@ -1,7 +1,7 @@
 # Carrier-loop change as a functional ECO on both routed revisions
 
 .PHONY: carrier-sources carrier-synth carrier-cone carrier-netlist carrier eco-carrier \
-  carrier-netlist-equivalence carrier-equivalence eco-carrier-equivalence carrier-checks eco-carrier-checks carrier-signoff \
+  carrier-rtl-equivalence carrier-netlist-equivalence carrier-equivalence eco-carrier-equivalence carrier-checks eco-carrier-checks carrier-signoff \
   eco-carrier-signoff
 
 CARRIER_DIR := eco/carrier
@@ -54,6 +54,20 @@ $(CARRIER_SYNTH_DIR)/demod.v: $(CARRIER_STAMPS)/synth
 	$(call synthesize,$(CARRIER_SYNTH_DIR),constraints/flow.sdc,$$(ls $(CARRIER_COPY)/rtl/*.sv | sort)) || \
 	  { tail -20 $(CARRIER_SYNTH_DIR)/synth.log; false; }
 	cat $(CARRIER_SYNTH_DIR)/estimate_note.txt $(CARRIER_SYNTH_DIR)/summary.txt
+
+# Synthesis of the patched RTL built like the released netlist
+# The proof of the changed revisions steps through this netlist. Its operators, the DC fit's
+# products among them, take the form that they have in the released netlist, where the plain
+# synthesis above builds some in another form that the proof between the two netlists can't
+# follow. The scan outputs are taken off a copy for the proof.
+CARRIER_LIKE_DIR := $(CARRIER_BUILD)/like
+
+$(CARRIER_LIKE_DIR)/demod.v: $(CARRIER_STAMPS)/synth $(SYNTH_DIR)/demod.v
+	rm -rf $(CARRIER_LIKE_DIR)
+	mkdir -p $(CARRIER_LIKE_DIR)
+	$(call synthesize,$(CARRIER_LIKE_DIR),constraints/flow.sdc,like=$(SYNTH_DIR)/choices.txt \
+	  $$(ls $(CARRIER_COPY)/rtl/*.sv | sort)) || { tail -20 $(CARRIER_LIKE_DIR)/synth.log; false; }
+	python3 $(CARRIER_DIR)/drop_port.py --port scan_out $@ $(CARRIER_LIKE_DIR)/demod_equivalence.v
 
 # Changed cones, as edits of the routed layout
 # The base's synthesized netlist is the old side for both revisions, since the ECO revision
@@ -126,40 +140,54 @@ $(ECO_CARRIER_RESULTS)/6_final.def $(ECO_CARRIER_RESULTS)/6_final.v $(ECO_CARRIE
   $(ECO_CARRIER_RESULTS)/6_carrier_equivalence.v $(ECO_CARRIER_RESULTS)/scan_chains.txt: $(ECO_CARRIER_RESULTS)/6_final.gds
 
 # Equivalence with the patched RTL
-# $(1) netlist, $(2) job folder, $(3) hints: the stages of a synthesis run.
+# The proof takes three steps: the patched RTL against the netlist built like the released one,
+# with the stages of that synthesis, then that netlist against the edited synthesized netlist, and
+# the edited netlist against each routed netlist.
 CARRIER_EQUIV_ROOT := $(shell mkdir -p build && realpath build)/demod/carrier
-CARRIER_HINTS ?= $(CARRIER_SYNTH_DIR)/stages
 
-define carrier_equivalence
-	rm -rf $(2)
-	mkdir -p $(2)/in
-	$(call equivalence_reference,$(2)/in/ref.v,$$(ls $(CARRIER_COPY)/rtl/*.sv | sort))
-	cp $(1) $(2)/in/net.v
-	cp -r $(3) $(2)/in/stages
-	printf '%s\n' "$$EQUIVALENCE_JOB" > $(2)/job.yaml
-	$(call prove_equivalence,$(2)) || { tail -5 $(2)/run.log; false; }
-	tail -1 $(2)/run.log
+# $(1) golden netlist, $(2) netlist, $(3) job folder
+define netlist_proof
+	rm -rf $(3)
+	mkdir -p $(3)/in
+	$(call netlist_reference,$(3)/in/ref.v,$(1))
+	cp $(2) $(3)/in/net.v
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(3)/job.yaml
+	$(call prove_equivalence,$(3)) || { tail -5 $(3)/run.log; false; }
+	tail -1 $(3)/run.log
 endef
 
-carrier-netlist-equivalence: $(CARRIER_NETLIST) $(CARRIER_SYNTH_DIR)/demod.v
-	$(call carrier_equivalence,$(CARRIER_BUILD)/netlist/demod_equivalence.v,$(CARRIER_EQUIV_ROOT)/netlist_equivalence,$(CARRIER_HINTS))
+carrier-rtl-equivalence: $(CARRIER_LIKE_DIR)/demod.v
+	rm -rf $(CARRIER_EQUIV_ROOT)/rtl_equivalence
+	mkdir -p $(CARRIER_EQUIV_ROOT)/rtl_equivalence/in
+	$(call equivalence_reference,$(CARRIER_EQUIV_ROOT)/rtl_equivalence/in/ref.v,$$(ls $(CARRIER_COPY)/rtl/*.sv | sort))
+	cp $(CARRIER_LIKE_DIR)/demod_equivalence.v $(CARRIER_EQUIV_ROOT)/rtl_equivalence/in/net.v
+	cp -r $(CARRIER_LIKE_DIR)/stages $(CARRIER_EQUIV_ROOT)/rtl_equivalence/in/stages
+	printf '%s\n' "$$EQUIVALENCE_JOB" > $(CARRIER_EQUIV_ROOT)/rtl_equivalence/job.yaml
+	$(call prove_equivalence,$(CARRIER_EQUIV_ROOT)/rtl_equivalence) || \
+	  { tail -5 $(CARRIER_EQUIV_ROOT)/rtl_equivalence/run.log; false; }
+	tail -1 $(CARRIER_EQUIV_ROOT)/rtl_equivalence/run.log
 
-carrier-equivalence: $(CARRIER_RESULTS)/6_carrier_equivalence.v $(CARRIER_SYNTH_DIR)/demod.v
-	$(call carrier_equivalence,$<,$(CARRIER_EQUIV_ROOT)/equivalence,$(CARRIER_HINTS))
+carrier-netlist-equivalence carrier-equivalence eco-carrier-equivalence: EQUIV_HINTS =
 
-eco-carrier-equivalence: $(ECO_CARRIER_RESULTS)/6_carrier_equivalence.v $(CARRIER_SYNTH_DIR)/demod.v
-	$(call carrier_equivalence,$<,$(CARRIER_EQUIV_ROOT)/eco_equivalence,$(CARRIER_HINTS))
+carrier-netlist-equivalence: $(CARRIER_LIKE_DIR)/demod.v $(CARRIER_NETLIST)
+	$(call netlist_proof,$<,$(CARRIER_BUILD)/netlist/demod_equivalence.v,$(CARRIER_EQUIV_ROOT)/netlist_equivalence)
+
+carrier-equivalence: $(CARRIER_NETLIST) $(CARRIER_RESULTS)/6_carrier_equivalence.v
+	$(call netlist_proof,$<,$(CARRIER_RESULTS)/6_carrier_equivalence.v,$(CARRIER_EQUIV_ROOT)/equivalence)
+
+eco-carrier-equivalence: $(CARRIER_NETLIST) $(ECO_CARRIER_RESULTS)/6_carrier_equivalence.v
+	$(call netlist_proof,$<,$(ECO_CARRIER_RESULTS)/6_carrier_equivalence.v,$(CARRIER_EQUIV_ROOT)/eco_equivalence)
 
 # Own checks of each changed revision
-# The four-state reset check runs once, with the carrier revision, since both revisions share the
-# patched RTL and its synthesized netlist.
+# The four-state reset check and the first two steps of the proof run once, with the carrier
+# revision, since both revisions share the patched RTL and its synthesized netlist.
 # The clock report reads the slow corner's parasitics of the revision's sign-off run, so that run
 # comes first.
 CARRIER_RTL_FILES = $$(ls $(CARRIER_COPY)/rtl/*.sv | sort)
 
 define carrier_checks
 	status=0; \
-	$(MAKE) $(3) || status=1; \
+	for proof in $(3); do $(MAKE) $$proof || status=1; done; \
 	if [ "$(1)" = carrier ]; then \
 	  $(MAKE) check-xstate RTL_FILES="$(CARRIER_RTL_FILES)" XSTATE_NETLIST=$(CARRIER_NETLIST) \
 	    XSTATE_DIR=$(CARRIER_BUILD)/xstate || status=1; \
@@ -176,7 +204,8 @@ define carrier_checks
 endef
 
 carrier-checks: $(CARRIER_RESULTS)/6_final.gds $(CARRIER_NETLIST)
-	$(call carrier_checks,carrier,$(CARRIER_RESULTS),carrier-equivalence)
+	$(call carrier_checks,carrier,$(CARRIER_RESULTS),carrier-rtl-equivalence carrier-netlist-equivalence \
+	  carrier-equivalence)
 
 eco-carrier-checks: $(ECO_CARRIER_RESULTS)/6_final.gds $(CARRIER_NETLIST)
 	$(call carrier_checks,eco_carrier,$(ECO_CARRIER_RESULTS),eco-carrier-equivalence)
