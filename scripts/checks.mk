@@ -12,6 +12,7 @@ CLOCK_MAX_SKEW_PS = 80
 CLOCK_MACRO_PINS = 19
 
 # Views
+XSTATE_RTL_FILES ?= $(RTL_FILES)
 XSTATE_NETLIST ?= $(SYNTH_DIR)/demod.v
 VT_DESIGN ?= $(RESULTS)/6_final.def
 UTIL_DEF ?= $(CHECK_DIR)/placed.def
@@ -50,7 +51,7 @@ check-xstate-rtl:
 	mkdir -p $(XSTATE_DIR)
 	for ready in 0 1; do \
 	  log=$(XSTATE_DIR)/rtl_ready$$ready.log; \
-	  $(call simulate,$$log,demod_xstate_tb,$(RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv \
+	  $(call simulate,$$log,demod_xstate_tb,$(XSTATE_RTL_FILES) $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv \
 	    $(XSTATE_TB) +out_ready=$$ready) || { tail -20 $$log; exit 1; }; \
 	  grep -q "^xstate out_ready=$$ready: [1-9][0-9]* checks, 0 failures" $$log || { tail -20 $$log; exit 1; }; \
 	  grep "^xstate" $$log; \

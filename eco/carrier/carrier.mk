@@ -183,13 +183,13 @@ eco-carrier-equivalence: $(CARRIER_NETLIST) $(ECO_CARRIER_RESULTS)/6_carrier_equ
 # revision, since both revisions share the patched RTL and its synthesized netlist.
 # The clock report reads the slow corner's parasitics of the revision's sign-off run, so that run
 # comes first.
-CARRIER_RTL_FILES = $$(ls $(CARRIER_COPY)/rtl/*.sv | sort)
+CARRIER_RTL_FILES = $(sort $(wildcard $(CARRIER_COPY)/rtl/*.sv))
 
 define carrier_checks
 	status=0; \
 	for proof in $(3); do $(MAKE) $$proof || status=1; done; \
 	if [ "$(1)" = carrier ]; then \
-	  $(MAKE) check-xstate RTL_FILES="$(CARRIER_RTL_FILES)" XSTATE_NETLIST=$(CARRIER_NETLIST) \
+	  $(MAKE) check-xstate XSTATE_RTL_FILES="$(CARRIER_RTL_FILES)" XSTATE_NETLIST=$(CARRIER_NETLIST) \
 	    XSTATE_DIR=$(CARRIER_BUILD)/xstate || status=1; \
 	fi; \
 	$(MAKE) check-scan SCAN_NETLIST=$(2)/6_final.v SCAN_CHAINS=$(2)/scan_chains.txt \
