@@ -1,3 +1,51 @@
+=====================
+Release 1.3, not made
+=====================
+
+Release 1.3 adds the carrier revisions: the base and the ECO revision of release 1.2 with the
+carrier loop's pull-in rule for differential 8-PSK, made by one ECO script on each routed database
+from an RTL patch (specification, Carrier revisions). Release 1.2's RTL, synthesis settings,
+floorplan and both routed revisions are unchanged. The release is not made yet: its release run
+has not been made, and the project's own equivalence proof of the change is not closed.
+
+What changed
+============
+
+* ``eco/carrier/`` holds the RTL patch, the testbench patch (the bin-edge case ``d8psk_edge``),
+  the cone script, the netlist edit and the layout ECO. ``make carrier`` and
+  ``make eco-carrier`` build the carrier revisions, ``make views`` their views, and
+  ``make signoff`` signs off the four configurations.
+* Wrong 8-PSK decisions at bin edges fall from 3.58% to 3.18% at port amplitude 200 in the
+  model's sweep, against a target of 1.5%; the centres go from 0.49% to 0.58%. GFSK is unchanged.
+* The ECO adds 1,277 instances to the base (1.81%) and 1,114 to the ECO revision (1.58%), no hold
+  buffer, and changes no flop, pin or clock-net instance.
+* Setup +21.6 ps and hold +8.2 ps in both carrier revisions; power +0.3 mW.
+* The testbench is no longer locked. Its kill run gains a commit storm that covers the argument
+  for mutant 10, which the review table now argues equivalent in function (C7).
+* The synthesis script writes its operator choices and takes ``like=`` for a build after them.
+  The released netlist is unchanged byte for byte.
+
+What was run
+============
+
+On the working tree, from an empty build folder: every layout, ``signoff run`` on
+``signoff/demod_carrier.toml`` and ``signoff/demod_eco_carrier.toml`` (SIGNOFF PASS, 29 checks
+each), on ``signoff/demod.toml`` and ``signoff/demod_eco.toml`` with the changed testbench, the
+own checks of the carrier revisions, and CI. The outcome is in
+``runs/2026-12-21-release-1.3.rst``. The release run, ``make signoff`` on a clean checkout and
+then ``signoff run --release`` on the four configurations, has not been made.
+
+What stays open
+===============
+
+* The own proof of the edited synthesized netlist against the patched RTL ends INCONCLUSIVE on
+  the DC fit's products, so ``make carrier-checks`` fails.
+* The bin-edge target of 1.5% is missed (3.18%), mostly from the DC that the fit leaves at a bin
+  edge.
+* Review findings C1 and C2, faults of the base's early-late loop.
+* The items of release 1.2 below, but for mutant 10, which is now argued.
+
+
 ===========
 Release 1.2
 ===========

@@ -158,3 +158,13 @@ violations.
      - 0
      - 37,176 (base), 37,176 (ECO)
      - 2026-12-21-release-1.2.rst
+   * - release 1.3 candidate, carrier pull-in by ECO on both revisions
+     - be8d8d9 to this record's commit, working tree
+     - ECO to GDS and sign-off (not --release)
+     - +21.6 (carrier), +21.6 (ECO carrier)
+     - 0
+     - +8.2 (both)
+     - not read (incremental global route)
+     - 0
+     - 37,286 (carrier), 37,272 (ECO carrier)
+     - 2026-12-21-release-1.3.rst

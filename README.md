@@ -13,7 +13,8 @@ leave on a 48-bit valid/ready link, and a 32-bit AHB-Lite slave writes each chan
 sync-word reference. It is one flat level, `demod`, in ASAP7 at 1.0625 GHz with 19 SRAM macros,
 delivered in two revisions: the base, with the link on the east edge, and the ECO revision, with
 the link on the south edge and tighter port budgets, made by a script on the base's routed
-database.
+database. Each has a carrier revision, made by a functional ECO on its routed database, in which
+the carrier loop pulls in a bin-edge residual during the first eight symbols of an 8-PSK packet.
 
 ![Routed layout](doc/images/demod_routed_small.png)
 
@@ -26,12 +27,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Targets and results
 -------------------
 
-Both revisions come from commit 51a2ee3, release 1.2, on the outline and floorplan of release
-1.1 (the RTL and synthesis of commit e2f859c are unchanged). The figures come from the release run
-on a clean checkout of 51a2ee3, recorded in
+The base and ECO revisions come from commit 51a2ee3, release 1.2, on the outline and floorplan of
+release 1.1 (the RTL and synthesis of commit e2f859c are unchanged). The figures come from the
+release run on a clean checkout of 51a2ee3, recorded in
 [runs/2026-12-21-release-1.2.rst](runs/2026-12-21-release-1.2.rst): `make signoff` end to end,
 then `signoff run --release` on `signoff/demod.toml` and on `signoff/demod_eco.toml` (all checks,
-both modes, SS, TT and FF). There is one level, so the flat timing is the level's own timing.
+both modes, SS, TT and FF). Both revisions rebuild byte for byte on this branch, and with its
+testbench `signoff run` gave SIGNOFF PASS on both configurations again, with every recorded figure
+matched (18 of 18). There is one level, so the flat timing is the level's own timing.
 [runs/](runs/) holds the run table and a record of each run that decided something.
 
 ### Base revision
@@ -84,33 +87,77 @@ link budgets tighten. Every other target is the base's.
 | Clock insertion delay and skew, SS | 350 ps, 80 ps | 229.1 to 293.5 ps, 64.5 ps (clk_core), as the base | own `make eco-check-clock` |
 | Scan shift | every chain | 8 chains, 0 failures | own `make eco-check-scan` |
 
+### Carrier revisions
+
+The carrier revisions keep every target of the revision they start from, and add those of the
+change. Their figures come from `signoff run` of `signoff/demod_carrier.toml` and
+`signoff/demod_eco_carrier.toml` and from the own checks, run on the working tree on layouts that
+the scripts of commit be8d8d9 built and that the later commits rebuild byte for byte, as recorded in
+[runs/2026-12-21-release-1.3.rst](runs/2026-12-21-release-1.3.rst). No release run has been made.
+
+| Target | Limit | Carrier | ECO carrier | Source |
+|---|---|---|---|---|
+| Wrong 8-PSK decisions at bin edges, amplitude 200 | at most 1.5% | 3.18% (3.58% released): missed | as carrier | model sweep, `doc/generated/psk_rules.rst` |
+| Wrong 8-PSK decisions at bin centres, amplitude 200 | at most 0.6% | 0.58% (0.49% released) | as carrier | model sweep |
+| Amplitudes 58 and 233 | edges lower, centres at most 0.2 points higher | edges 27.30 and 2.29% (27.69, 3.11); centres +0.18 and +0.12 points | as carrier | model sweep |
+| `d8psk` case | no wrong decision | 0 of 480 | 0 of 480 | sign-off `bench` |
+| `d8psk_edge` case | | 49 of 480 wrong (57 under the released rule, in the model) | 49 | sign-off `bench` |
+| Instances added or moved | at most 2% of the start (1,412 of 70,602) | 1,277 added, 1 moved (1.81%) | 1,114 added, 0 moved (1.58%) | `make carrier`, `make eco-carrier` |
+| Hold buffers added | | 0 | 0 | `make carrier`, `make eco-carrier` |
+| Clock tree, outline, pins against the start | frozen | 0 changes each | 0 changes each | sign-off `frozen` |
+| Setup, every mode and corner | at least 0 (aim +15 ps) | +21.6 ps (func, SS) | +21.6 ps (func, SS) | sign-off `slack` |
+| Worst path through the changed logic | | +45.2 ps (`im14[2]` to `carrier15[30]`, SS) | +25.4 ps (`im14[2]` to `carrier15[31]`) | sign-off timing |
+| Hold, every mode and corner | at least 0 | +8.2 ps (FF) | +8.2 ps (FF) | sign-off `slack` |
+| Power at the workload | | 108.8 mW (+0.3 mW) | 108.8 mW (+0.3 mW) | sign-off `power` |
+| Static IR drop, SS | at most 2% per rail | 0.54% (VSS) | 0.54% (VSS) | sign-off `ir` |
+| Port paths, worst at SS | the starting revision's budgets | output setup +343.3 ps, output hold +103.8 ps | output setup +190.5 ps, output hold +111.0 ps | sign-off `slack`, `sdc` |
+| Equivalence with the patched RTL | proved | sign-off `equiv` and `rtl` pass; own proof: routed netlist equals the edited netlist, but the edited netlist against the patched RTL is not closed | as carrier | sign-off `equiv`, `rtl`; own `make carrier-checks` |
+| SLVT share | at most 32% | 13.62% | 13.51% | own `check-vt` |
+| Utilization at the end | 48% to 59.5% | 49.20% | 49.18% | own `check-util` |
+| Clock insertion and skew, SS | 350 ps, 80 ps | 229.1 to 293.5 ps, 64.5 ps (clk_core), as the base | as the carrier revision | own `check-clock` |
+| Scan shift | every chain | 8 chains, 0 wrong | 8 chains, 0 wrong | own `check-scan` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | sign-off `mutants` |
+| Line and branch coverage | 90% | 98.7% lines, 96.4% branches | as carrier | sign-off `coverage` |
+| DRC, LVS | no marker beyond a stock block's | 0 violations; LVS passes | 0 violations; LVS passes | sign-off `drc`, `lvs` |
+
+![Cells of the carrier ECO](doc/images/demod_carrier_eco.png)
+
+The picture shows the cells that the ECO added (red) and moved (blue) on the base: most sit
+between the two eastern history columns of the middle row, beside the tracker.
+
 Status
 ------
 
-Both revisions pass their release run. On a clean checkout of commit 51a2ee3, `make signoff` ran
-end to end (both layouts, `signoff run` on both configurations and every own check of each), and
-then `signoff run --release` gave SIGNOFF PASS on `signoff/demod.toml` and on
-`signoff/demod_eco.toml`. Release 1.2 is commit 51a2ee3 ([doc/release.rst](doc/release.rst)).
-No item is pending: there is no signoff/pending or tb/pending list.
+Release 1.2 is commit 51a2ee3 ([doc/release.rst](doc/release.rst)): both of its revisions passed
+their release run (`make signoff` on a clean checkout, then `signoff run --release` on
+`signoff/demod.toml` and `signoff/demod_eco.toml`). It keeps the RTL, the synthesis settings, the
+outline and the floorplan of release 1.1, and repairs hold at its causes (specification, Hold
+repair).
 
-Release 1.2 keeps the RTL, the synthesis settings, the outline and the floorplan of release 1.1,
-and repairs hold at its causes (specification, Hold repair). The repair margin is set from the
-measured gap between the flow's hold slack and sign-off's at FF (13 ps, from 20), the flow's wire
-estimates follow sign-off's extraction rules, the scan chains are ordered by clock leaf once the
-tree is built, and hold delay is moved off setup-critical paths. Hold buffers fell from 10,638 to
-2,186, and cells, cell area, utilization and power with them. The testbench under `tb/` is locked
-to the specification's copy.
+Release 1.3, the carrier revisions, is not made yet. On this working tree both carrier
+configurations give SIGNOFF PASS, and the ECO meets its rules on both revisions, but:
+- the project's own proof of the edited synthesized netlist against the patched RTL is not closed:
+  its middle step ends INCONCLUSIVE on the DC fit's products, so `make carrier-checks` fails
+  ([tools/README.rst](tools/README.rst), Equivalence). Sign-off's `equiv` and `rtl` pass;
+- the release run (`make signoff` on a clean checkout, then `signoff run --release` on the four
+  configurations) has not been made;
+- the bin-edge target of 1.5% is missed (3.18% at amplitude 200, from 3.58%), after five rules
+  were tried: most of the loss comes from the DC that the fit leaves at a bin edge, not from the
+  carrier (specification, Carrier revisions).
+
+The testbench under `tb/` is no longer locked, since the carrier change adds tests. No item is
+pending: there is no signoff/pending or tb/pending list.
 
 Open:
-- 8-PSK at bin edges: the model's sweep has 3.58% of the decisions wrong at bin edges (0.49% at
-  centres), from the residual carrier of up to 20 kHz and the fit's DC error.
+- Review findings C1 and C2 (design review, Review of the carrier revisions): when the early-late
+  loop moves the sampling phase earlier a symbol can be decided by no word, and above port
+  amplitude 262 the early-late step lets `p0` run away. Both are faults of the base's timing
+  loop, which hit both carrier rules alike.
 - Random GFSK data still reaches the threshold in 0.036% of samples at amplitude 58; a floor on
   the weakest segment cut that 4.5 times, not ten, and was not adopted.
-- Mutants: five survive in the release runs, 10 and 15 of the whole draw and 97, 99 and 110 of
-  the control draw. The review table (R17) argues 15, 97, 99 and 110, matched by place and change
-  to its earlier numbers. No argument covers mutant 10 (the tracker write buffer's enable stuck at
-  1): it needs a better test, which waits for the testbench to be opened. The sign-off command
-  refuses a pending row under a check that passes, so it is listed here.
+- Mutants: five survive in every configuration's draw, 10 and 15 of the whole draw and 97, 99 and
+  110 of the control draw. The review table argues 15, 97, 99 and 110 (R17) and mutant 10 (C7,
+  the tracker write buffer's enable stuck at 1, equivalent in function by the buffer's rule).
 - Hold buffers at the SRAM write data: 409, because the carrier macro's clock gets no lead (its
   address has no setup slack to give) and the tracker macro's feed gives only part of its lead.
 - Global routing ends with 342 tracks over the adjusted capacity (299 in 1.1), along the second
@@ -126,7 +173,8 @@ Building and testing
 --------------------
 
 The test command is `make test`. It runs the model's tests, the sign-off command's `lock`,
-`design`, `bench`, `mutants` and `coverage` checks, the flow through placement with its own
+`design`, `bench`, `mutants` and `coverage` checks, the carrier patches and the carrier
+configuration's `design` and `bench` checks, the flow through placement with its own
 checks (unconstrained endpoints, constraints that match nothing, macro legality, unconnected
 supplies), the equivalence proof of the placed netlist against the RTL, `signoff run --early`
 on the placed DEF, and the layout check against the floorplan and scan targets.
@@ -137,14 +185,18 @@ on the placed DEF, and the layout check against the floorplan and scan targets.
 | `make place` | floorplan, scan swap, placement, scan stitching and placement checks |
 | `make route`, `make gds` | clock tree, routing and the merged GDS |
 | `make eco` | the ECO revision, by `eco/eco.tcl` on the routed base, to its GDS |
-| `make views` | the hand-off views of both revisions in `build/views` (see [doc/integration.rst](doc/integration.rst)) |
+| `make carrier`, `make eco-carrier` | the carrier revisions, by `eco/carrier/eco.tcl` on the routed base and ECO revision, to their GDS |
+| `make carrier-sources`, `make carrier-netlist` | the patched copy of the sources in `build/carrier/src`, and the edited synthesized netlist |
+| `make carrier-checks`, `make eco-carrier-checks` | the own checks of each carrier revision, its equivalence proof among them |
+| `make pictures-carrier` | the pictures of the carrier ECO's cells in `doc/images` |
+| `make views` | the hand-off views of the four revisions in `build/views` (see [doc/integration.rst](doc/integration.rst)) |
 | `make equivalence`, `make eco-equivalence` | proof of the placed netlist, or of the ECO netlist, against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check-layout` | outline, starting utilization, pin, macro, scan and layer targets of the placed design |
 | `make hold-buffers` | the hold buffers of the routed base by endpoint class (`HOLD_DEF=` for another layout) |
 | `make hold-report` | hold slack by endpoint class before repair, the flow's estimates against the last sign-off run's at FF, and the setup slack through each hold buffer |
 | `make pictures`, `make pictures-routed` | the layout pictures in `doc/images` |
-| `make signoff` | both revisions to GDS, then `signoff run` on `signoff/demod.toml` and `signoff/demod_eco.toml` and every own check of each; fails if any fails |
+| `make signoff` | the four revisions to GDS, then `signoff run` on the four configurations, two at a time, and every own check of each; fails if any fails |
 | `make check-xstate`, `check-vt`, `check-util`, `check-clock`, `check-scan` | the project's own checks of targets that sign-off does not measure |
 
 Stages are redone when the content of their inputs changes. `build/` may be a link to a cache
@@ -162,14 +214,14 @@ Repository
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` the SRAM simulation models |
-| `tb/` | the self-checking testbench (twelve runs) and the clock-gate model for own simulations, locked to the specification's copy |
+| `tb/` | the self-checking testbench (twelve runs) and the clock-gate model for own simulations |
 | `model/` | the bit-true reference model, the case generator, and the sync-metric and 8-PSK sweeps |
 | `tests/cases/` | test inputs and expected outputs generated by `model/gen_cases.py` |
 | `tests/scan/`, `tests/xstate/` | scan shift and four-state reset simulations |
 | `constraints/` | SDC of modes `func` and `shift`, the flow's own set, and the ECO revision's in `constraints/eco/` |
 | `flow/` | layout settings and scripts by stage (floorplan, macros, pins, power grid, scan, clock tree) |
-| `eco/` | the ECO script, the link pin order and the ECO's make targets |
+| `eco/` | the ECO script, the link pin order and the ECO's make targets; `eco/carrier/` the carrier change's RTL and testbench patches, its scripts and make targets |
 | `scripts/` | placement checks, own checks, hand-off views and layout pictures |
-| `signoff/` | the sign-off configurations of both revisions, the ECO's port limits and the locked limits |
+| `signoff/` | the sign-off configurations of the four revisions, the ECO's port limits and the locked limits |
 | `tools/` | everything that names the team's tools |
 | `doc/`, `runs/` | specification, interface, reviews, integration notes and release note; run table and records |
