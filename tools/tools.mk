@@ -16,6 +16,9 @@ LAYOUT_VT = LVT,SLVT
 synthesize = $(SYNTH_EXE) --run-record $(1)/run.json $(TOOLS_DIR)/synth.tcl \
   out=$(1) bins=$(NUM_BINS) threads=$(NUM_CORES) vt=$(SYNTH_VT) sdc=$(2) $(3) > $(1)/synth.log 2>&1 \
   && grep -h '\[FLOW-040\]' $(1)/synth.log > $(1)/estimate_note.txt
+# The same, built like an earlier run whose folder is $(4), for a netlist that is to be proved against
+# that run's netlist
+synthesize_like = $(call synthesize,$(1),$(2),like=$(4)/choices.txt $(3))
 
 # Equivalence reference from the RTL
 # $(1) output file, $(2) sources. The scan outputs are tied low in the RTL and driven by the chains in
