@@ -65,8 +65,8 @@ CARRIER_LIKE_DIR := $(CARRIER_BUILD)/like
 $(CARRIER_LIKE_DIR)/demod.v: $(CARRIER_STAMPS)/synth $(SYNTH_DIR)/demod.v
 	rm -rf $(CARRIER_LIKE_DIR)
 	mkdir -p $(CARRIER_LIKE_DIR)
-	$(call synthesize,$(CARRIER_LIKE_DIR),constraints/flow.sdc,like=$(SYNTH_DIR)/choices.txt \
-	  $$(ls $(CARRIER_COPY)/rtl/*.sv | sort)) || { tail -20 $(CARRIER_LIKE_DIR)/synth.log; false; }
+	$(call synthesize_like,$(CARRIER_LIKE_DIR),constraints/flow.sdc,$$(ls $(CARRIER_COPY)/rtl/*.sv | sort),$(SYNTH_DIR)) \
+	  || { tail -20 $(CARRIER_LIKE_DIR)/synth.log; false; }
 	python3 $(CARRIER_DIR)/drop_port.py --port scan_out $@ $(CARRIER_LIKE_DIR)/demod_equivalence.v
 
 # Changed cones, as edits of the routed layout
