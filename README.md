@@ -134,11 +134,14 @@ their release run (`make signoff` on a clean checkout, then `signoff run --relea
 outline and the floorplan of release 1.1, and repairs hold at its causes (specification, Hold
 repair).
 
-Release 1.3, the carrier revisions, is not made yet. On this working tree both carrier
-configurations give SIGNOFF PASS, and the ECO meets its rules on both revisions, but:
+Release 1.3, the carrier revisions, is not made yet. In the runs recorded in
+[runs/2026-12-21-release-1.3.rst](runs/2026-12-21-release-1.3.rst) both carrier configurations
+give SIGNOFF PASS, the ECO meets its rules on both revisions, and both released configurations pass
+again with the changed testbench, but:
 - the project's own proof of the edited synthesized netlist against the patched RTL is not closed:
-  its middle step ends INCONCLUSIVE on the DC fit's products, so `make carrier-checks` fails
-  ([tools/README.rst](tools/README.rst), Equivalence). Sign-off's `equiv` and `rtl` pass;
+  its middle step ends INCONCLUSIVE on the DC fit's products, so `make carrier-checks`, and with
+  it `make signoff`, fails ([tools/README.rst](tools/README.rst), Equivalence). Sign-off's `equiv`
+  and `rtl` pass;
 - the release run (`make signoff` on a clean checkout, then `signoff run --release` on the four
   configurations) has not been made;
 - the bin-edge target of 1.5% is missed (3.18% at amplitude 200, from 3.58%), after five rules
