@@ -17,10 +17,12 @@
      require_file({folder, "config.hex"});
      require_file({folder, "stimulus.hex"});
      require_file({folder, "expected.hex"});
-@@ -1118,6 +1119,60 @@
+@@ -1118,6 +1119,62 @@
      if (psk_symbols == 0)
        fail("no differential 8-PSK symbol word in the case");
      check_floor_exactness();
++    // The run's summary names the case loaded last, so the errors of this case are counted here
++    $display("case %s: %0d errors", case_name, errors + master.errors);
 +    run_d8psk_edge();
 +  endtask
 +
