@@ -32,14 +32,18 @@ On the working tree, from an empty build folder: every layout, ``signoff run`` o
 ``signoff/demod_carrier.toml`` and ``signoff/demod_eco_carrier.toml`` (SIGNOFF PASS, 29 checks
 each), on ``signoff/demod.toml`` and ``signoff/demod_eco.toml`` with the changed testbench, the
 own checks of the carrier revisions, and CI. The outcome is in
-``runs/2026-12-21-release-1.3.rst``. The release run, ``make signoff`` on a clean checkout and
-then ``signoff run --release`` on the four configurations, has not been made.
+``runs/2026-12-21-release-1.3.rst``. Both carrier configurations were signed off again on commit
+7c9e2cc, whose testbench counts the d8psk case's errors on a line of its own (SIGNOFF PASS, 30
+checks each, the record check included). The release run, ``make signoff`` on a clean checkout
+and then ``signoff run --release`` on the four configurations, has not been made.
 
 What stays open
 ===============
 
 * The own proof of the edited synthesized netlist against the patched RTL ends INCONCLUSIVE on
-  the DC fit's products, so ``make carrier-checks`` fails.
+  the DC fit's products, so ``make carrier-checks`` fails. The released synthesis's stages carry
+  a direct proof everywhere but through the 16 changed bits; no job tried closed it (run record,
+  Later proof jobs).
 * The bin-edge target of 1.5% is missed (3.18%), mostly from the DC that the fit leaves at a bin
   edge.
 * Review findings C1 and C2, faults of the base's early-late loop.

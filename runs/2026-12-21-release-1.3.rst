@@ -232,6 +232,77 @@ Before and after
 
 The change costs 0.3 mW of power and about 100 um2 of cell area on either revision.
 
+Later proof jobs
+----------------
+
+A second round of jobs tried to close the proof; none did. The verdict lines are in
+``tools/logs/carrier_equivalence.txt`` and the jobs in ``tools/README.rst`` (Equivalence). All ran
+with 7 threads on the same netlists as above.
+
+::
+
+    job                                                               budget   verdict, open points
+    released RTL -> released synthesized netlist, released stages     2,400 s  EQUIVALENT in 52 s
+    patched RTL (reference renumbered) -> edited netlist,
+      released stages                                                 2,400 s  INCONCLUSIVE, 142
+      released and plain stages                                       2,400 s  INCONCLUSIVE, 106
+      released and plain stages, middle netlists named apart         3,600 s  INCONCLUSIVE, 157
+    like-built netlist -> edited netlist, no stages                   5,400 s  INCONCLUSIVE, 39
+      stages of the like-built and of the released synthesis          5,400 s  INCONCLUSIVE, 39
+
+The first line is a control: with the released reference and netlist the released stages carry the
+whole proof. With the patched reference, whose internal names a trial script renumbered to those of
+the released reference, the same stages decide every compare point but 16, the bits of the changed
+cone (``u_tracker.carrier15[31:16]``, 636 cells that read 111 registers); the search that then
+takes over does not finish the DC fit's products. Adding the stages of the plain synthesis, which
+built the cone, does not help: the equivalence tool takes a second stage set only once its middle
+netlists are named apart, and then leaves the same 16 points to the search. The middle step of the
+chain leaves the same 39 points of ``scaled16`` open after 5,400 s as after 1,800 s. An earlier
+reading of this record's jobs, that the numbering of the patched reference kept registers of the DC
+fit from their partners, was wrong: the same registers are listed without a partner after the
+renumbering too.
+
+Two other routes were tried outside the flow and are not part of the project:
+
+* Open tools as a stand-in for the middle step, which the equivalence tool was seen to fail at: a
+  miter of the like-built and the edited netlist with every register, clock gate and SRAM cut to
+  ports by name (Yosys), checked combinationally by ABC. ``&cec`` reduced the miter from 353,415 to
+  about 11,800 AND nodes, the DC fit's products, and had not decided them when its 1,800 s ran
+  out; ``iprove`` ran out at 2,400 s; the arithmetic checker ``&acec`` stopped on an assertion on
+  the miter with one output for each compared bit.
+* A proof in two parts, cut at the data inputs of the 16 changed bits: the whole design with those
+  inputs taken from a new port and the registers that the cone reads shown on another, and the cone
+  alone. The equivalence tool then leaves its stages out, because the stage netlists lack the new
+  ports, so the first part would rest on the search alone, which did not finish the DC fit in the
+  jobs above. It was stopped after about 90 s.
+
+So the project's own proof stays open. The released stages carry it everywhere but through the
+changed cone; a stage set that leads through the edited netlist's cone, or stage netlists with
+the cut's ports, would be the next step.
+
+Testbench summary
+-----------------
+
+Commit 7c9e2cc makes the carrier testbench's d8psk run print the errors of its own case
+(``case d8psk: 0 errors``) before it loads the bin-edge case, since the run's summary line names
+the case loaded last. ``signoff run signoff/demod_carrier.toml --only design,bench`` passed with
+the change (``FIGURE d8psk_edge_wrong 49``), and both carrier configurations were signed off again
+on that commit:
+
+::
+
+    make signoff-run-demod_carrier SIGNOFF_CORES=4 and make signoff-run-demod_eco_carrier
+    SIGNOFF_CORES=4, side by side, working tree of 7c9e2cc
+      SIGNOFF PASS demod_carrier: 30 passed; not applicable: antenna, rebuilt, levels, faults
+      SIGNOFF PASS demod_eco_carrier: 30 passed; not applicable: antenna, rebuilt, levels, faults
+      PASS  record       19 of 19 items passed (both, against runs/signoff.csv)
+      setup +21.6 ps, hold +8.2 ps, power 108.78 and 108.76 mW, FIGURE d8psk_edge_wrong 49
+      mutants: survivors 10 and 15 of the whole draw, 97, 99 and 110 of the control draw
+
+The figures equal those recorded before the change; the record check, which the first runs of these
+configurations could not make since they wrote its rows, now passes on both. CI (``.ci/run``,
+empty HOME) passed on a clean clone of 7c9e2cc in 33 minutes.
+
 Status
 ------
 
@@ -243,8 +314,6 @@ Not run or not met here:
   not closed by the project's own tool; sign-off's ``equiv`` and ``rtl`` pass.
 * The 1.5% edge target (3.18% at amplitude 200), for the cause above.
 * Review findings C1 and C2, faults of the base's early-late loop.
-* In the carrier testbench the d8psk run loads the case d8psk_edge last, so its summary line
-  names that case even where the errors came from d8psk. The run still ends BENCH FAIL then.
 * The first sign-off run of the carrier configuration was ended from outside after 13 minutes
   and run again in full; the figures are those of the second run.
 * An error in the first version of the carrier checks synthesized the base again from the patched

@@ -168,3 +168,13 @@ violations.
      - 0
      - 37,286 (carrier), 37,272 (ECO carrier)
      - 2026-12-21-release-1.3.rst
+   * - carrier configurations signed off again with the testbench's per-case error line
+     - 7c9e2cc
+     - sign-off (not --release) of both carrier configurations
+     - +21.6 (carrier), +21.6 (ECO carrier)
+     - 0
+     - +8.2 (both)
+     - not read (incremental global route)
+     - 0
+     - 37,286 (carrier), 37,272 (ECO carrier)
+     - 2026-12-21-release-1.3.rst

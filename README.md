@@ -93,7 +93,10 @@ The carrier revisions keep every target of the revision they start from, and add
 change. Their figures come from `signoff run` of `signoff/demod_carrier.toml` and
 `signoff/demod_eco_carrier.toml` and from the own checks, run on the working tree on layouts that
 the scripts of commit be8d8d9 built and that the later commits rebuild byte for byte, as recorded in
-[runs/2026-12-21-release-1.3.rst](runs/2026-12-21-release-1.3.rst). No release run has been made.
+[runs/2026-12-21-release-1.3.rst](runs/2026-12-21-release-1.3.rst). Both configurations were signed
+off again on commit 7c9e2cc, whose testbench patch counts the d8psk case's errors on a line of its
+own: SIGNOFF PASS with 30 checks each, the record check included, and the same figures. No release
+run has been made.
 
 | Target | Limit | Carrier | ECO carrier | Source |
 |---|---|---|---|---|
@@ -140,7 +143,9 @@ give SIGNOFF PASS, the ECO meets its rules on both revisions, and both released 
 again with the changed testbench, but:
 - the project's own proof of the edited synthesized netlist against the patched RTL is not closed:
   its middle step ends INCONCLUSIVE on the DC fit's products, so `make carrier-checks`, and with
-  it `make signoff`, fails ([tools/README.rst](tools/README.rst), Equivalence). Sign-off's `equiv`
+  it `make signoff`, fails ([tools/README.rst](tools/README.rst), Equivalence). Later jobs showed
+  that the released synthesis's stages carry a direct proof everywhere but through the 16 changed
+  bits, after which the search does not finish the DC fit; no job closed it. Sign-off's `equiv`
   and `rtl` pass;
 - the release run (`make signoff` on a clean checkout, then `signoff run --release` on the four
   configurations) has not been made;
