@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_WORK)) FLOW_VARIANT=base \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place route gds equivalence early check-layout pictures pictures-routed pictures-carrier signoff test FORCE
+.PHONY: all synth floorplan place route gds equivalence early check-layout pictures pictures-routed signoff test FORCE
 all: gds eco
 
 # Content stamps
@@ -128,18 +128,8 @@ pictures-routed: $(RESULTS)/6_final.gds
 include scripts/checks.mk
 include scripts/views.mk
 include eco/eco.mk
-include eco/carrier/carrier.mk
 
-# Cells added (red) and moved (blue) by the carrier ECO
-# The rule stands below the includes, which define its result folders.
-pictures-carrier: $(RESULTS)/6_final.def $(CARRIER_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def \
-  $(ECO_CARRIER_RESULTS)/6_final.def
-	scripts/eco_picture --start $(RESULTS)/6_final.def --final $(CARRIER_RESULTS)/6_final.def \
-	  $(addprefix --lef ,$(PICTURE_LEFS)) --output doc/images/demod_carrier_eco.png
-	scripts/eco_picture --start $(ECO_RESULTS)/6_final.def --final $(ECO_CARRIER_RESULTS)/6_final.def \
-	  $(addprefix --lef ,$(PICTURE_LEFS)) --output doc/images/demod_eco_carrier_eco.png
-
-# Sign-off of the four configurations, then the project's own checks of each. The layouts are
+# Sign-off of both revisions, then the project's own checks of each. The layouts are
 # built first, the sign-off runs go SIGNOFF_PARALLEL at a time, and every step runs, so that any
 # failure fails the target. Utilization at the end is held to at most the 24% growth that the plan
 # allows for repair, the tree and scan (48% to 59.5%). The floorplan reports the starting figure.
@@ -147,14 +137,13 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_PARALLEL ?= 2
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-SIGNOFF_CONFIGS = demod demod_eco demod_carrier demod_eco_carrier
+SIGNOFF_CONFIGS = demod demod_eco
 SIGNOFF_PARASITICS = build/signoff/demod/parasitics
 SIGNOFF_LOGS = build/signoff-logs
 
 .PHONY: layouts base-checks $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
 
-layouts: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(CARRIER_RESULTS)/6_final.gds \
-  $(ECO_CARRIER_RESULTS)/6_final.gds $(CARRIER_DESIGN) $(CARRIER_NETLIST)
+layouts: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 
 $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 	mkdir -p $(SIGNOFF_LOGS)
@@ -171,15 +160,13 @@ base-checks:
 signoff: layouts
 	status=0; \
 	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) || status=1; \
-	for checks in base-checks eco-checks carrier-checks eco-carrier-checks; do $(MAKE) $$checks || status=1; done; \
+	for checks in base-checks eco-checks; do $(MAKE) $$checks || status=1; done; \
 	exit $$status
 
 # Continuous integration
 test:
 	python3 -m pytest -q model
 	signoff run signoff/demod.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES)
-	$(MAKE) carrier-sources
-	signoff run signoff/demod_carrier.toml --only design,bench -j $(NUM_CORES)
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early

@@ -13,9 +13,9 @@ PEAK_SEARCH_SAMPLES = 15
 DC_AVERAGE_SHIFT = 5
 DC_STEP = 128
 
-# Carrier loop rules: "released" is the loop of the base and ECO revisions, "pull_in" that of the
-# carrier revisions
-LOOP_RULES = ("released", "pull_in")
+# Carrier loop rules: "pull_in" is the loop of the design; "fixed_gain" adds e >>> 6 on every
+# symbol and is kept for comparison
+LOOP_RULES = ("fixed_gain", "pull_in")
 PULL_IN_SYMBOLS = 8
 PULL_IN_GAIN_SHIFT = 7
 
@@ -338,7 +338,7 @@ def psk_decision(re, im):
 def carrier_step(rule, modulation, error, re, im, symbol_index):
     """Change of nco_freq on an on-time sample.
 
-    The released loop adds e >>> 6, which grows with the square of the signal level. The pull-in
+    The fixed-gain loop adds e >>> 6, which grows with the square of the signal level. The pull-in
     rule divides e by a power of two near the larger of |re| and |im| for the first symbols of an
     8-PSK packet, so that the residual carrier of a bin edge is pulled in at any level.
     """
@@ -388,7 +388,7 @@ class Demodulator:
     before the next one is taken.
     """
 
-    def __init__(self, num_bins=NUM_BINS, macro_seed=1, loop_rule="released"):
+    def __init__(self, num_bins=NUM_BINS, macro_seed=1, loop_rule="pull_in"):
         if loop_rule not in LOOP_RULES:
             raise ValueError(f"loop_rule must be one of {LOOP_RULES}, got {loop_rule}")
         self.correlator = Correlator(num_bins)

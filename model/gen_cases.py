@@ -39,7 +39,7 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(REPOSITORY, "tests", "cases")
 
 # Carrier loop rule of the revision whose cases are written
-loop_rule = "released"
+loop_rule = "pull_in"
 
 
 class Channel:
@@ -699,7 +699,7 @@ def case_d8psk_edge():
     case.files["decisions.hex"] = sent_steps(case, channels, origin)
 
     # The same stimulus under the other rule, for comparison
-    other_rule = "released" if loop_rule != "released" else "pull_in"
+    other_rule = "fixed_gain" if loop_rule != "fixed_gain" else "pull_in"
     other = Demodulator(NUM_BINS, macro_seed=7, loop_rule=other_rule)
     for chan, (enable, reference) in enumerate(case.config):
         if enable:
@@ -968,8 +968,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", default=CASES_DIR)
-    parser.add_argument("--loop-rule", choices=LOOP_RULES, default="released",
-                        help="carrier loop rule of the revision (default: released)")
+    parser.add_argument("--loop-rule", choices=LOOP_RULES, default="pull_in",
+                        help="carrier loop rule of the revision (default: pull_in)")
     args = parser.parse_args()
 
     global loop_rule

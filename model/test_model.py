@@ -758,7 +758,7 @@ def test_released_rule_step():
     for modulation in (0, 1):
         for error in (-4000, -65, -64, -1, 0, 1, 63, 64, 4000):
             for index in (0, 7, 8, 100):
-                assert dm.carrier_step("released", modulation, error, 300, -200, index) == error >> 6
+                assert dm.carrier_step("fixed_gain", modulation, error, 300, -200, index) == error >> 6
 
 
 def test_pull_in_step_for_the_first_eight_psk_symbols():
@@ -819,12 +819,12 @@ def test_pull_in_moves_the_nco_toward_a_bin_edge():
                 symbols = [entry["nco_freq"] for entry in model.trace if entry["word"] is not None
                            and dm.decode_word(entry["word"])["kind"] == "symbol"]
                 assert len(symbols) == 30
-                if rule == "released":
+                if rule == "fixed_gain":
                     assert abs(abs(symbols[0] - units * 327.68) - 328) < 10
                 total += abs(symbols[10] - units * 327.68)
         residual[rule] = total / 9
-    assert residual["released"] > 300
-    assert residual["pull_in"] < 0.6 * residual["released"]
+    assert residual["fixed_gain"] > 300
+    assert residual["pull_in"] < 0.6 * residual["fixed_gain"]
 
 
 def test_pull_in_leaves_gfsk_alone():

@@ -1,6 +1,6 @@
-# Hand-off views of the base and ECO revisions, and of their carrier revisions
+# Hand-off views of the base and ECO revisions
 
-.PHONY: views views-base views-eco views-carrier views-eco_carrier
+.PHONY: views views-base views-eco
 
 VIEWS_DIR = build/views
 VIEWS_CORNERS = SS TT FF
@@ -8,16 +8,10 @@ VIEWS_CORNERS = SS TT FF
 # Routed results and mode constraints of each revision
 VIEWS_RESULTS_base ?= $(RESULTS)
 VIEWS_RESULTS_eco ?= $(FLOW_WORK)/results/asap7/demod/eco
-VIEWS_RESULTS_carrier ?= $(FLOW_WORK)/results/asap7/demod/carrier
-VIEWS_RESULTS_eco_carrier ?= $(FLOW_WORK)/results/asap7/demod/eco_carrier
 VIEWS_SDC_base_func ?= constraints/func.sdc
 VIEWS_SDC_base_shift ?= constraints/shift.sdc
 VIEWS_SDC_eco_func ?= constraints/eco/func.sdc
 VIEWS_SDC_eco_shift ?= constraints/shift.sdc
-VIEWS_SDC_carrier_func ?= constraints/func.sdc
-VIEWS_SDC_carrier_shift ?= constraints/shift.sdc
-VIEWS_SDC_eco_carrier_func ?= constraints/eco/func.sdc
-VIEWS_SDC_eco_carrier_shift ?= constraints/shift.sdc
 
 # Liberty of each corner
 # The SRAMs have a typical view only, which serves every corner. The RVT buffers are read only for
@@ -38,7 +32,7 @@ view_session = echo "views $(1): $(3)"; $(4) $(ORFS) run RUN_SCRIPT=$(CURDIR)/sc
 view_kit_check = test $(words $(call view_libs,SS)) -eq 13 -a $(words $(call view_libs,TT)) -eq 13 \
   -a $(words $(call view_libs,FF)) -eq 13 || { echo "views: the kit lacks some of the Liberty files"; false; }
 
-views: views-base views-eco views-carrier views-eco_carrier
+views: views-base views-eco
 
 # Rules of one revision
 # $(1) revision. Each corner is written in a session of its own, since with several corners loaded
@@ -90,5 +84,3 @@ endef
 
 $(eval $(call view_rules,base))
 $(eval $(call view_rules,eco))
-$(eval $(call view_rules,carrier))
-$(eval $(call view_rules,eco_carrier))

@@ -1,4 +1,6 @@
 # Carrier-loop change as a functional ECO on both routed revisions
+# The build no longer includes this file: the RTL carries the pull-in rule since the carrier loop
+# and four repairs were laid out together. It runs as it stands at commit 04ebb8f.
 
 .PHONY: carrier-sources carrier-synth carrier-cone carrier-netlist carrier eco-carrier \
   carrier-rtl-equivalence carrier-netlist-equivalence carrier-equivalence eco-carrier-equivalence carrier-checks eco-carrier-checks carrier-signoff \
