@@ -836,3 +836,13 @@ def test_pull_in_leaves_gfsk_alone():
         results.append(model.run(stimulus))
     assert results[0] == results[1]
     assert any(dm.decode_word(word)["kind"] == "symbol" for _, word in results[0])
+
+
+def test_bluetooth_sync_word_of_the_general_inquiry_lap():
+    from sync_word import bluetooth_sync_word
+
+    # GIAC, LAP 0x9E8B33: 0x475C58CC73345E72 written in the order sent, first bit leftmost
+    word = bluetooth_sync_word(0x9E8B33)
+    assert int(f"{word:064b}"[::-1], 2) == 0x475C58CC73345E72
+    with pytest.raises(ValueError):
+        bluetooth_sync_word(1 << 24)
