@@ -357,7 +357,8 @@ Register map
      - ``STATUS``
      - RO
      - see content
-     - [0] core in reset (synchronized into ``hclk``), [1] commit in progress, other bits 0
+     - [0] core in reset (synchronized into ``hclk``), [1] commit handshake still clearing after
+       ``hresetn`` abandoned a COMMIT (see Commit), other bits 0
    * - 0x00C
      - ``COMMIT``
      - RW
@@ -393,8 +394,8 @@ Register map
      - ``SYNC_EVENTS``
      - RO
      - 0
-     - [15:0] syncs declared in search, including dropped words. Restart sync words are not
-       counted.
+     - [15:0] syncs declared in search, counted when the sync word is formed, also if the FIFO
+       then drops it. Restart sync words are not counted.
    * - 0x094
      - ``FIFO_DROP_SYNC``
      - RO
@@ -407,8 +408,9 @@ Register map
      - [15:0] symbol words dropped at a full FIFO
 
 Unused bits read as 0. The counters run in ``clk_core``, are cleared by the core reset and wrap at
-65536. A read returns a value that the counter held a few ``hclk`` cycles earlier, never a mix of
-two values.
+65536. A read returns a value that the counter held at most three ``hclk`` cycles before the
+read's address phase, never a mix of two values, except in the ``hclk`` cycles in which a core
+reset clears the counter, when a read can return any value.
 
 Error responses
 ---------------
@@ -422,6 +424,9 @@ The following transfers get a two-cycle ERROR response (first cycle ``hreadyout`
 * a COMMIT write with a channel (``hwdata[6:0]``) of 80 or higher,
 * a COMMIT write while ``STATUS[0]`` is 1 in its data phase.
 
+A COMMIT write that gets ERROR for one of the last two reasons has one wait state (``hreadyout``
+0, ``hresp`` 0) before it.
+
 A COMMIT write that has started also ends in ERROR if the core enters reset while it waits. The
 reset has then disabled all channels, whether or not the commit reached the core, so software must
 commit the channel again after the reset. ``hrdata`` is not defined in an ERROR response.
@@ -434,7 +439,9 @@ A commit writes a channel's reference word and enable bit into the core. Softwar
 bit. The COMMIT write holds ``hreadyout`` low while the ``hclk`` side and the core complete a
 four-phase handshake through two-flop synchronizers in each direction, and ends with OKAY. The
 number of wait states depends on the phase of the two clocks and is about 8 to 12 ``hclk``
-cycles. ``STATUS[1]`` is 1 while the handshake runs. The staging registers keep their values
+cycles. No read can see ``STATUS[1]`` at 1 during a COMMIT, because the slave holds the bus for
+the whole handshake. It reads 1 only in the ``hclk`` cycles after ``hresetn`` has abandoned a
+COMMIT, while the core clears its half. The staging registers keep their values
 after a commit, so a second channel with a similar reference needs only the changed words
 written again.
 
@@ -445,6 +452,8 @@ In the core, a commit to channel c does the following in one ``clk_core`` cycle:
 * clears the state-valid flop of c, so the channel restarts its search from zero carrier and
   tracker state,
 * kills the samples of c in the pipeline, which then writes nothing back and emits no word.
+
+Words of c already formed, in the output register or the FIFO, are still delivered.
 
 A commit with enable 0 disables the channel, and it also writes the staged word.
 
@@ -477,7 +486,7 @@ Software builds one 256-bit reference word per channel. ``model/reference.py`` b
      - reserved, stored as written and ignored
 
 The phase path is the sync word's GFSK phase at the end of each symbol, rounded to the
-eight-phase grid. A constant phase added to all ``r(k)`` does not change the metric. The default
+eight-phase grid. A multiple of pi/2 added to all ``r(k)`` does not change the metric. The default
 ratio and floor are the ones derived in the specification from the bit-true sweep.
 
 For example, ``r(10)`` occupies bits 32 to 30, so its two low bits are ``STAGE0[31:30]`` and its
@@ -510,6 +519,10 @@ A reset of one domain alone affects the ports as follows.
        commit handshake is cleared two ``clk_core`` edges later.
      - The slave registers take their reset values. ``hreadyout`` is 1 and ``hresp`` 0, and no
        transfer is accepted.
+
+The core enters reset at the second ``clk_core`` edge after ``rst_core_n`` falls. At the next edge
+``out_valid`` falls and the pipeline and FIFO empty, so a word offered before that edge can still
+be taken at it.
 
 ``rst_core_n`` is asserted and released through two ``clk_core`` edges. It must be held low for
 at least two ``clk_core`` cycles. Let E1 be the first ``clk_core`` edge after ``rst_core_n``
@@ -548,10 +561,11 @@ Requests that meet
      - The sample is killed. Its acceptance was decided with the old enable, and it is still
        counted in ``ACCEPTED``.
    * - Commit to a channel that is tracking
-     - Its in-flight samples are killed and no further symbol words come from the old packet. The
-       next accepted sample starts a new search with zero carrier and tracker state. No sync is
-       declared before the 253rd accepted sample after the commit, when the window of the deciding
-       phase holds 64 symbols received since the commit, so a stale history cannot cause a sync.
+     - Its in-flight samples are killed and emit no word. Words of the channel already formed, in
+       the output register or the FIFO, are still delivered. The next accepted sample starts a new
+       search with zero carrier and tracker state. No sync is declared before the 253rd accepted
+       sample after the commit, when the window of the deciding phase holds 64 symbols received
+       since the commit, so a stale history cannot cause a sync.
    * - Commit while the core is in reset
      - ERROR, nothing is applied.
    * - Core reset while a commit waits
@@ -567,4 +581,5 @@ Requests that meet
    * - Sync word and symbol word from one sample
      - Cannot happen. A sample produces at most one word.
    * - Counter read while the counter changes
-     - The read returns either value. Order is free.
+     - The read returns either value, except while a core reset clears the counter (see Register
+       map). Order is free.

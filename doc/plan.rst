@@ -90,7 +90,8 @@ without a qualifier passes through ``demod_sync`` (two flops).
   can step in consecutive core cycles, so two successive bit changes may be only 941 ps apart. The
   constraints must therefore hold the crossing wires of one counter within one ``clk_core`` period
   of each other (a maximum delay on those paths). A read then sees a value that the counter
-  actually held.
+  actually held, except in the ``hclk`` cycles in which a core reset clears the counter, when a
+  read can return any value.
 * The synchronized core reset drives ``STATUS[0]`` and aborts a waiting commit.
 
 
@@ -520,10 +521,10 @@ The slicer depends on the modulation bit:
   error ``e`` are ``im``.
 * Differential 8-PSK: with ``a = |re|`` and ``b = |im|``, the decision ``d`` is 0 or 4 (by the
   sign of ``re``) when ``128 b < 53 a``, 2 or 6 (by the sign of ``im``) when ``128 a < 53 b``, and
-  otherwise the odd phase of the quadrant (1, 3, 5 or 7 counter-clockwise from the first). 53/128
-  approximates tan(22.5 degrees). The unit vector ``c_d`` of the decision has components in
-  {-1, 0, 1}, and the error is ``e = im c_re - re c_im`` (signed 14 bits), the soft value being
-  ``e`` saturated to 13 bits.
+  otherwise the odd phase of the quadrant, 1, 3, 5 or 7 counter-clockwise from the first (the zero
+  vector gives 1). 53/128 approximates tan(22.5 degrees). The unit vector ``c_d`` of the decision
+  has components in {-1, 0, 1}, and the error is ``e = im c_re - re c_im`` (signed 14 bits), the
+  soft value being ``e`` saturated to 13 bits.
 
 The tracker writes back the tracker word and the carrier word by the edge that starts cycle 21
 (22 through the buffer), after the DC fit, each through a one-entry buffer that waits for the first cycle without a read
@@ -646,9 +647,10 @@ The terms are formed as follows:
 
 The sync word and ``out_valid`` do not wait for the fit, so the latency stays at 15 cycles.
 
-The table below gives the 8-PSK symbol errors of the bit-true model over noise and DC. At bin
-centres at most 1.3 % of the decisions are wrong, against about a third with the running value
-held from the sync. The d8psk case has no wrong decision out of 480.
+The table below gives the 8-PSK symbol errors of the bit-true model over noise and DC. The 8-PSK
+payload is ideal phase steps without pulse shaping. The figures do not cover the raised-cosine
+pulses of Bluetooth EDR. At bin centres at most 1.3 % of the decisions are wrong, against about a
+third with the running value held from the sync. The d8psk case has no wrong decision out of 480.
 
 .. include:: generated/psk_sweep.rst
 

@@ -78,7 +78,7 @@ reason = "staging buffer and COMMIT register are held while the request is high,
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_counters.g_counter*.gray"]
-reason = "Gray-coded status counters, so at most one bit changes between two samples"
+reason = "Gray-coded status counters, so at most one bit changes between two samples, except in the hclk cycles in which a core reset clears a counter, when a read can return any value"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -63,7 +63,7 @@ matched (18 of 18). There is one level, so the flat timing is the level's own ti
 | Line and branch coverage | 90% | 98.7% lines, 96.3% branches | sign-off `coverage` |
 | Scan | 8 chains, chain 7 on hclk | 1,146 or 1,147 flops on chains 0 to 6, 536 on chain 7; shift passes | own `make check-scan` |
 | No unknown control output after each reset | | passes on RTL and netlist | own `make check-xstate` |
-| Differential 8-PSK, clean d8psk case | no wrong decision | 0 of 480 | sign-off `bench`, run `d8psk` |
+| Differential 8-PSK, clean d8psk case (unshaped phase steps) | no wrong decision | 0 of 480 | sign-off `bench`, run `d8psk` |
 | Power at the workload | under 1.1's 110.5 mW | 108.5 mW (72.1 mW of it in the SRAMs) | sign-off `power` |
 
 ### ECO revision
@@ -96,7 +96,8 @@ the scripts of commit be8d8d9 built and that the later commits rebuild byte for 
 [runs/2026-12-21-release-1.3.rst](runs/2026-12-21-release-1.3.rst). Both configurations were signed
 off again on commit 7c9e2cc, whose testbench patch counts the d8psk case's errors on a line of its
 own: SIGNOFF PASS with 30 checks each, the record check included, and the same figures. No release
-run has been made.
+run has been made. The 8-PSK figures below, of the model sweep and the cases, use ideal phase steps
+without pulse shaping and do not cover the raised-cosine pulses of Bluetooth EDR.
 
 | Target | Limit | Carrier | ECO carrier | Source |
 |---|---|---|---|---|
