@@ -1140,16 +1140,15 @@ Cells are LVT, with SLVT allowed on critical paths up to 32% of the cell count (
 the 70,000 placed cells).
 
 
-Carrier revisions
-=================
+Carrier pull-in
+===============
 
-At a bin edge the sync leaves the carrier 20 kHz off, 7.2 degrees a symbol, and the released loop
-does not pull it in within a packet. It adds ``e >>> 6`` to ``nco_freq`` on each on-time sample,
-and ``e`` grows with the square of the signal level. At port amplitude 200 a bin edge gives an
-``e`` of about 58, so the NCO moves by about one unit a symbol against the 328 units of the
-residual. The carrier revisions change this loop for differential 8-PSK alone. They are made from
-the routed base and from the routed ECO revision by one script, so that either revision can take
-the change, and are named the carrier revision (from the base) and the ECO carrier revision.
+At a bin edge the sync leaves the carrier 20 kHz off, 7.2 degrees a symbol. A fixed loop gain
+does not pull that in within a packet: adding ``e >>> 6`` to ``nco_freq`` on each on-time sample
+moves the NCO by about one unit a symbol at port amplitude 200, where a bin edge gives an ``e`` of
+about 58, against the 328 units of the residual, because ``e`` grows with the square of the
+signal level. For differential 8-PSK the tracker therefore normalizes the first steps of a
+packet to the level.
 
 Pull-in rule
 ------------
@@ -1161,7 +1160,7 @@ restart) the step is normalized to the signal level:
 ``|re| | |im|`` (0 when both are 0).
 
 From symbol 8 on, and for GFSK throughout, the step stays ``e >>> 6``. ``nco_freq`` wraps at 16
-bits, as in the base. After the slicer ``|e|`` is at most about 0.59 ``max(|re|, |im|)``, so over
+bits. After the slicer ``|e|`` is at most about 0.59 ``max(|re|, |im|)``, so over
 every pair of 6-bit symbols the normalized step stays within +-150 (a model test covers all
 pairs). A packet takes at most 11 such steps (three on-time samples in the peak search, then
 eight after the last restart), so ``nco_freq`` stays under 3,700 and cannot wrap.
@@ -1171,20 +1170,20 @@ residual over the eight symbols from port amplitude 120 to 290, and 26% at 58, w
 quantized symbols are small. A larger gain pulls in faster but follows the noise, which at port
 amplitude 200 and noise sigma 12 is worth about 300 units a symbol. At amplitude 58 the noise
 leads: with the test noise the residual falls by only 9%, and at bin centres the rule moves the
-NCO about 117 units off, against 4 with the released loop.
+NCO about 117 units off, against 4 with the fixed gain.
 
 For example, at ``re = 300`` and ``im = -200`` with ``e = 100``, ``L = 8`` and the step is
-``12800 >>> 8 = 50``, where the released loop adds 1.
+``12800 >>> 8 = 50``, where the fixed gain adds 1.
 
-The rule is formed in cycle 14 beside the released step. ``|re|`` and ``|im|`` are the registered
+The rule is formed in cycle 14 beside the fixed-gain step. ``|re|`` and ``|im|`` are the registered
 magnitudes of cycle 13 (12 bits each), so the priority encoder runs in parallel with the slicer
 and only the shift of ``e`` (signed 21 bits) and one select lie on the path to the ``nco_freq``
 adder. The symbol index of an on-time sample is ``index`` in the stage register and ``index + 1``
 in the state word, so ``index < 8`` is tested as bit 3 of the first and bits 11 to 4 of the
 second being clear. No register is added, and the tracker and carrier words keep their fields.
 
-Sweep of both rules
--------------------
+Sweep of the rules
+------------------
 
 The rules were judged on the 8-PSK sweep of the tracker section, at three amplitudes. The
 pull-in rule takes the wrong decisions at bin edges down by a tenth to a quarter at amplitudes
@@ -1194,7 +1193,7 @@ pull-in rule takes the wrong decisions at bin edges down by a tenth to a quarter
 
 The target of 1.5% at bin edges is missed. The residual carrier is not the main cause. With the
 NCO set to the true offset from the second symbol on, the model still has 193 wrong decisions of
-8,600 at bin edges (2.24%), and with the released loop but the true DC written at the sync, only
+8,600 at bin edges (2.24%), and with the fixed gain but the true DC written at the sync, only
 22 (0.26%). At a bin edge the fit at the sync leaves up to 60 LSB of DC (see Known properties),
 and the residual DC, turned by the NCO, costs most of the decisions. The following rules were
 tried on the same sweep at amplitude 200 (centres and edges in percent):
@@ -1206,7 +1205,7 @@ tried on the same sweep at amplitude 200 (centres and edges in percent):
    * - Rule
      - Centres
      - Edges
-   * - Released, ``e >>> 6``
+   * - Fixed gain, ``e >>> 6``
      - 0.49
      - 3.58
    * - ``e >>> 1`` for every 8-PSK symbol
@@ -1232,68 +1231,6 @@ the pull-in rule one of its 480 steps is decided by no word, because a move of t
 skips it (see Known properties). The lost columns count such steps, and both rules lose about as
 many.
 
-The change as an ECO
---------------------
-
-The released RTL, synthesis, scripts and routed revisions stay as they are. The change is kept
-as a patch of the tracker (``eco/carrier/rtl.patch``) and made on the routed databases by one
-script, as a late change is made on a block whose layout is closed:
-
-1. Make copies the sources, applies the RTL patch and the testbench patch with no fuzz, writes
-   the 8-PSK cases again under the pull-in rule (``d8psk`` and the bin-edge case ``d8psk_edge``),
-   and writes a design description for the patched copy.
-2. The patched RTL is synthesized with the base's recipe. The cone script compares this netlist
-   with the released synthesized netlist end point by end point (register and macro inputs and
-   output ports): a structural digest first, then random simulation of the two cones. Synthesis
-   rebuilds about 5,300 end points in another shape with the same function; 16 differ, the D
-   pins of ``carrier15[31:16]``, which is ``nco_freq``. Their cones in the new netlist (636
-   cells, read from 111 register outputs) are written out as netlist edits: new cells and nets,
-   each with a fixed prefix, and the 16 D pins moved onto them. A change that added a register,
-   an end point or a clock source, or that changed an output port, stops the script.
-3. The same edits on the released synthesized netlist, followed by a sweep of the gates that lost
-   their loads (126 cells), give the changed revisions' synthesized netlist: every register and
-   every gate outside the changed cone is as synthesis made it for release 1.2.
-4. On the routed base and on the routed ECO revision, the layout script makes the edits, sweeps
-   the old cone's dead gates, places each new cell at the mean of its drivers and loads and
-   legalizes the new cells with every other cell locked, repairs the new cone on global routes
-   with the rest held, and routes the changed nets again. It then extracts the layout, repairs
-   setup and hold with registers, macros and the clock tree untouched, routes, fills, and checks
-   its own rules: no clock-net instance and no flop changed, no pin moved, at most 2% of the
-   starting instances (fill and taps left out) added or moved, no router violation, no net left
-   unrouted, and setup and hold at least 0 on its own extraction.
-
-On release 1.2's layouts the script gives:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure (the script's own extraction)
-     - Carrier revision
-     - ECO carrier revision
-   * - Instances added or moved, of 70,602 (bound 1,412)
-     - 1,277 added, 1 moved (1.81%)
-     - 1,114 added, 0 moved (1.58%)
-   * - Cells removed (the old cone's dead gates)
-     - 192
-     - 192
-   * - Hold buffers added
-     - 0
-     - 0
-   * - Flops, pins, clock-net instances changed
-     - 0, 0, 0 of 941
-     - 0, 0, 0 of 941
-   * - Setup, hold (func)
-     - +14.2 ps, +8.1 ps
-     - +14.2 ps, +8.2 ps
-
-The worst path through the new cone runs from ``im14`` through the error ``e``, its shift and
-the ``nco_freq`` adder to ``carrier15[31]``: 811 ps of data at SS on the script's extraction. The
-carrier revisions are signed off against their starting routed DEF with the clock tree, the
-outline and the pins frozen; the logic changes by design. Sign-off's ``equiv`` compares each
-routed netlist with the edited synthesized netlist, and its ``rtl`` check that netlist with the
-patched RTL.
-
 
 Verification and sign-off
 =========================
@@ -1302,8 +1239,6 @@ The bit-true model produces the test cases in ``tests/cases``, and the self-chec
 ``demod_tb`` compares each output word with them. Its workload run offers one sample every
 second cycle on all 80 channels and prints ``FIGURE input_msps`` (at least 320) and
 ``FIGURE sync_latency_cycles`` (at most 20, and the same for all events). Sign-off has one
-configuration for each revision: ``signoff/demod.toml`` for the base, ``signoff/demod_eco.toml``
+configuration for each revision: ``signoff/demod.toml`` for the base and ``signoff/demod_eco.toml``
 for the ECO with the same limits, tighter port targets and a ``[frozen]`` table against the
-routed base, and ``signoff/demod_carrier.toml`` and ``signoff/demod_eco_carrier.toml`` for the
-carrier revisions, each with the limits of the revision it starts from and a ``[frozen]`` table
-against that revision's routed DEF. The findings of the plan review and their tests are listed in the design review.
+routed base. The findings of the plan review and their tests are listed in the design review.
