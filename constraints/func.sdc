@@ -81,10 +81,10 @@ if {![info exists scan_free]} {
 }
 
 # Clock domain crossings
-# Every hclk to clk_core path ends in a synchronizer (commit request, hresetn) or in commit data that
-# the synchronized request qualifies. Every clk_core to hclk path ends in a synchronizer (Gray counts,
-# commit acknowledge, core reset status). One core period keeps the bits of a Gray count and of the
-# commit data within one core cycle of each other.
+# Every hclk to clk_core path ends in a synchronizer (commit request, returned reset report, hresetn)
+# or in commit data that the synchronized request qualifies. Every clk_core to hclk path ends in a
+# synchronizer (Gray counts, commit acknowledge, core reset report). One core period keeps the bits of
+# a Gray count and of the commit data within one core cycle of each other.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_core]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks hclk]
 # Hold across the asynchronous boundary is not defined

@@ -426,13 +426,24 @@ A COMMIT write that has started also ends in ERROR if the core enters reset whil
 reset has then disabled all channels, whether or not the commit reached the core, so software must
 commit the channel again after the reset. ``hrdata`` is not defined in an ERROR response.
 
+The exception is a core reset that enters in the last three ``hclk`` cycles and one ``clk_core``
+cycle of the transfer, counted back from the edge that ends it. The slave decides the response at
+the edge before the end from its synchronized copy of the reset report, which shows the report as
+it stood two edges earlier, and the report rises one ``clk_core`` cycle after the core enters
+reset. Such a reset can end the COMMIT with OKAY. The commit had then been applied before the
+reset, because the core acknowledges only a commit that it has applied, and the reset has disabled
+the channel again like every other channel. ``STATUS[0]`` reads 1 after such a transfer, so
+software learns of the reset there.
+
 Commit
 ------
 
 A commit writes a channel's reference word and enable bit into the core. Software writes
 ``STAGE0`` to ``STAGE7`` in any order and then writes ``COMMIT`` with the channel and the enable
 bit. The COMMIT write holds ``hreadyout`` low while the ``hclk`` side and the core complete a
-four-phase handshake through two-flop synchronizers in each direction, and ends with OKAY. The
+four-phase handshake through two-flop synchronizers in each direction, and ends with OKAY. After a
+core reset the core takes no request until the slave has seen that reset, so a commit that the
+slave aborts with ERROR is never applied after the reset. The
 number of wait states depends on the phase of the two clocks and is about 8 to 12 ``hclk``
 cycles. ``STATUS[1]`` is 1 while the handshake runs. The staging registers keep their values
 after a commit, so a second channel with a similar reference needs only the changed words
@@ -503,24 +514,42 @@ A reset of one domain alone affects the ports as follows.
      - Samples are ignored and count nothing. The pipeline empties, ``out_valid`` falls (also with
        ``out_ready`` low and a word held), the FIFO empties, all channels are disabled and its state
        marked invalid, and the timestamp and status counters clear. Macro contents are kept.
-     - Registers keep working. ``STATUS[0]`` reads 1 two ``hclk`` edges after the core enters
-       reset. A COMMIT write gets ERROR. Counters read 0 once their cleared value has crossed.
+     - Registers keep working. ``STATUS[0]`` reads 1 (see below). A COMMIT write gets ERROR.
+       Counters read 0 once their cleared value has crossed.
    * - ``hresetn`` low
      - The core keeps demodulating with the enables and references it has. The core half of the
-       commit handshake is cleared two ``clk_core`` edges later.
+       commit handshake and the core reset report are cleared two ``clk_core`` edges later.
      - The slave registers take their reset values. ``hreadyout`` is 1 and ``hresp`` 0, and no
        transfer is accepted.
 
 ``rst_core_n`` is asserted and released through two ``clk_core`` edges. It must be held low for
-at least two ``clk_core`` cycles. Let E1 be the first ``clk_core`` edge after ``rst_core_n``
+at least two ``clk_core`` cycles. The core enters reset at the second ``clk_core`` edge at which
+``rst_core_n`` is sampled low. Let E1 be the first ``clk_core`` edge after ``rst_core_n``
 rises. The core leaves reset after E2, and the first sample that can be accepted is the one
 captured at E3, that is offered in the cycle that ends with E3. A sample captured at E2 is
 ignored. When ``test_mode`` is 1 the synchronizer is bypassed, and a sample captured at E1 can be
 accepted.
 
+The core reports each reset to the slave through a register that rises at the ``clk_core`` edge
+after the core enters reset and stays high until the slave has seen it. A read whose address phase
+is sampled at the fourth ``hclk`` edge after that ``clk_core`` edge returns ``STATUS[0]`` = 1,
+because the first ``hclk`` edge may miss the change, the next two pass it through the
+synchronizer, and the read samples it at the fourth. If a read of ``STATUS`` in every cycle has
+already returned 1 after the core entered reset, the later ones may return 0, since a reset that
+enters while the previous one is still reported is reported together with it. ``STATUS[0]``
+returns to 0 once the core has left reset and the slave's copy of the report has gone back to the
+core. A reset that enters in the few ``hclk`` cycles after that, while the copy is still falling,
+is reported when it has fallen, at most three ``hclk`` cycles and three ``clk_core`` cycles later
+than above.
+
 ``hresetn`` is sampled at ``hclk`` edges. The first transfer accepted after it is the one whose
 address phase is sampled at the first ``hclk`` edge at which ``hresetn`` is 1, so a master can
-start a transfer in the first cycle after release.
+start a transfer in the first cycle after release. ``hresetn`` low at a single ``hclk`` edge is a
+full bus reset. A read in the first cycle after it returns 0 from ``STAGE0`` to ``STAGE7`` and
+``COMMIT``, although the core can still apply a commit that the reset interrupted from the values
+staged before it. The bus reset also drops the report of a core reset that has already ended, so
+``STATUS[0]`` shows a core reset after a bus reset only if the core is still in reset after the
+second ``clk_core`` edge at which ``hresetn`` is sampled high.
 
 After a core reset software must commit every channel it wants enabled, once ``STATUS[0]`` reads
 0. The references stored before the reset can be kept by committing with the same staged word.
@@ -555,7 +584,12 @@ Requests that meet
    * - Commit while the core is in reset
      - ERROR, nothing is applied.
    * - Core reset while a commit waits
-     - ERROR. The channel is disabled by the reset in any case.
+     - ERROR, or OKAY if the reset enters in the last three ``hclk`` cycles and one ``clk_core``
+       cycle of the transfer (see Error responses). The channel is disabled by the reset in any
+       case.
+   * - COMMIT in the first ``hclk`` cycle after ``hresetn`` while the core leaves reset
+     - ERROR with nothing applied, if the slave sees the core's reset report during the commit.
+       Otherwise OKAY, with the commit applied after the core reset. The transfer never hangs.
    * - ``hresetn`` during a commit
      - The AHB transfer is abandoned. The commit is applied in the core once, with the values
        staged before the reset, or not at all.

@@ -84,14 +84,51 @@ without a qualifier passes through ``demod_sync`` (two flops).
   then. The last write that the core can make under the old request reaches the macro within
   the 941 ps bound on the request wire plus three ``clk_core`` cycles (one of them for a
   metastable first stage), 3.76 ns after that edge, and the staging data change no earlier than
-  4 ns after it.
+  4 ns after it. A read in that cycle returns the reset value, so ``hresetn`` low at a single
+  edge is a full bus reset as seen from the bus.
 * The seven status counters count in Gray code in ``clk_core``, each bit is synchronized into
   ``hclk``, and the value is converted back to binary there. ``DROP_CHANNEL`` and ``DROP_CLOSE``
   can step in consecutive core cycles, so two successive bit changes may be only 941 ps apart. The
   constraints must therefore hold the crossing wires of one counter within one ``clk_core`` period
   of each other (a maximum delay on those paths). A read then sees a value that the counter
   actually held.
-* The synchronized core reset drives ``STATUS[0]`` and aborts a waiting commit.
+* The core reset reaches the ``hclk`` side as a report, which drives ``STATUS[0]`` and aborts a
+  waiting commit. A two-cycle reset lasts 1.88 ns, less than an ``hclk`` period, so a plain level
+  can fall between two ``hclk`` edges. ``reset_report`` in ``demod_commit_rx`` rises one
+  ``clk_core`` cycle after the core enters reset and stays high until the slave's copy has come
+  back (``reset_seen``, registered on ``hclk`` and synchronized into the core), the core has left
+  reset and the request is low. From its reset until that cycle the core takes no request
+  (``ready_for_request`` is low). The slave aborts every request that it raised before it saw the
+  report and starts no commit while it shows it, so the core refuses only requests that the slave
+  drops, and the next request it sees comes from a commit that started after the core left reset.
+
+  We worked the states through against both resets and every order of edges:
+
+  - ``reset_seen`` rises at the ``hclk`` edge at which a request raised on the old status falls.
+    That request rose an ``hclk`` period earlier, and the crossing wires are bounded by one
+    ``clk_core`` period, so the core has seen the request before it takes the report as seen.
+  - A reset while the report is high extends it. The slave has then shown 1 from before the new
+    reset until after it, so no commit passes its check in between.
+  - A reset while ``reset_seen`` is still high after the report fell must not raise the report at
+    once. That stale copy would clear it after two cycles, perhaps between two ``hclk`` edges,
+    while the slave already starts commits again. It waits in ``report_queued`` until the copy
+    has fallen, at most three ``hclk`` and three ``clk_core`` cycles. No commit can have been
+    applied by then, so the late report cannot turn an ERROR into OKAY.
+  - The core's copy of ``hresetn`` clears the report and the queue. The slave has dropped its
+    commits, and the status it still shows can only fall until a new report rises, so a commit
+    checked after the bus reset is never aborted by the old one. A core reset still in progress is
+    reported again. The report loop through both domains needs this reset to start from known
+    values in the four-state simulation, and clearing is the value that needs no knowledge of the
+    other side.
+  - A COMMIT in the first ``hclk`` cycle after ``hresetn`` while the core leaves reset either sees
+    the report and gets ERROR, with the core refusing its request, or finds the report dropped and
+    the core out of reset, and the core takes the request once it has seen it low. In no order of
+    edges does the core wait for a request to fall that the slave keeps high.
+  - The response is decided one edge before the end of the transfer from the synchronized report,
+    which shows the report as it stood two edges earlier. A reset that enters less than three
+    ``hclk`` cycles and one ``clk_core`` cycle before the end can therefore end in OKAY. The core
+    acknowledges only after it has applied the commit, so the reset then disables the channel
+    again.
 
 
 Units and pipeline

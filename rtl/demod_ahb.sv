@@ -82,19 +82,22 @@ module demod_ahb #(
   end
 
   // Crossings from the core
-  logic core_reset_launch;
-
-  // The core reset is a mux output in test mode, so it is registered before it
-  // crosses to hclk.
-  always_ff @(posedge clk_core) begin
-    core_reset_launch <= core_reset;
-  end
+  logic reset_report;
+  logic reset_seen;
 
   demod_sync u_core_reset_sync (
     .clk     (hclk),
-    .data_in (core_reset_launch),
+    .data_in (reset_report),
     .data_out(core_reset_hclk)
   );
+
+  // The report goes back to the core one edge after the state machine has
+  // acted on it, at the edge where a request raised on the old status falls.
+  // That request rose an hclk period earlier, so the core has seen it by the
+  // time it takes the report as seen and starts to take requests again.
+  always_ff @(posedge hclk) begin
+    reset_seen <= core_reset_hclk;
+  end
 
   demod_sync u_acknowledge_sync (
     .clk     (hclk),
@@ -283,12 +286,16 @@ module demod_ahb #(
 
   // Read data
   logic [31:0] stage_value;
+  logic [31:0] commit_value;
   logic [31:0] read_value;
   logic        read_clk;
 
   // A read right behind a write to the same staging word returns the new
-  // word, which is still on hwdata in this cycle.
+  // word, which is still on hwdata in this cycle. In the cycle after a bus
+  // reset the staging words and COMMIT still hold their old values for the
+  // core, so a read returns their reset value instead.
   assign stage_value = (stage_write && stage_write_index == word_index) ? hwdata : stage[word_index];
+  assign commit_value = {23'd0, commit_channel_enable, 1'b0, commit_channel};
 
   always_comb begin
     read_value = '0;
@@ -301,10 +308,10 @@ module demod_ahb #(
     if (sel_status) begin
       read_value = {30'd0, request | acknowledge_synced, core_reset_hclk};
     end
-    if (sel_commit) begin
-      read_value = {23'd0, commit_channel_enable, 1'b0, commit_channel};
+    if (sel_commit && !data_reset) begin
+      read_value = commit_value;
     end
-    if (sel_stage) begin
+    if (sel_stage && !data_reset) begin
       read_value = stage_value;
     end
     if (sel_counter) begin
@@ -333,6 +340,8 @@ module demod_ahb #(
     .request_chan  (commit_channel),
     .request_enable(commit_channel_enable),
     .read_busy     (ref_read_valid),
+    .reset_seen    (reset_seen),
+    .reset_report  (reset_report),
     .acknowledge   (acknowledge),
     .commit_valid  (commit_valid),
     .commit_chan   (commit_chan),

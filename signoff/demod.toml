@@ -62,6 +62,11 @@ from = ["u_ahb.u_commit_rx.acknowledge"]
 reason = "commit acknowledge, a register held until the request falls"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.reset_seen"]
+reason = "bus side's copy of the core reset report, returned so that the core holds the report and refuses requests until the slave has aborted the ones it raised before"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb.g_stage*.word", "u_ahb.commit_channel", "u_ahb.commit_channel_enable"]
 reason = "staging buffer and COMMIT register are held while the request is high, and the core loads or writes them only after its synchronized copy of the request has risen"
@@ -74,8 +79,8 @@ reason = "Gray-coded status counters, so at most one bit changes between two sam
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.core_reset_launch"]
-reason = "core reset status for STATUS and for aborting a waiting commit"
+from = ["u_ahb.u_commit_rx.reset_report"]
+reason = "core reset report for STATUS and for aborting a waiting commit, a register that stays high until the bus side's copy has come back, so that a two-cycle core reset reaches an hclk edge"
 
 # Structure
 [[allow]]
