@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from demod_model import (COUNTER_NAMES, LOOP_RULES, NUM_BINS, NUM_CHANNELS, Demodulator,  # noqa: E402
                          covered_hz, decode_word, nearest_bin)
 from reference import DEFAULT_THRESHOLD, reference_word, sync_bits  # noqa: E402
+from sync_word import bluetooth_sync_word  # noqa: E402
 from waveform import SYMBOL_RATE_HZ, Burst, port_samples, sample_times, to_port  # noqa: E402
 
 COVERED_HZ = covered_hz(NUM_BINS)
@@ -952,6 +953,205 @@ def case_kill():
     return case
 
 
+# Sync and symbol timing
+
+class TimedChannel(Channel):
+    """A packet sampled at a set instant, `instant` samples (0 to 1) after the symbol boundaries.
+
+    The instant is kept within half a sample of the boundaries by moving the lead, so that the
+    sample at sync_sample() stays the one nearest to the end of the access code.
+    """
+
+    def __init__(self, chan, rng, nrng, sync_word, instant, offset_hz, amplitude, payload_bits=(),
+                 psk_symbols=(), modulation=0, noise=0.0, dc_limit=0.0, silence=0):
+        self.chan = chan
+        self.sync_word = sync_word
+        self.payload_bits = list(payload_bits)
+        self.psk_symbols = list(psk_symbols)
+        self.modulation = modulation
+        self.burst = Burst(random_bits(rng, 4), sync_word, payload_bits, psk_symbols)
+        self.offset_hz = offset_hz
+        self.instant = instant
+        self.amplitude = amplitude
+        self.noise = noise
+        shift = instant if instant < 0.5 else instant - 1.0
+        self.lead = 4 * silence + 1 + rng.randrange(4) - (1 if instant >= 0.5 else 0)
+        self.jitter = shift / 4
+        self.dc = (rng.uniform(-dc_limit, dc_limit), rng.uniform(-dc_limit, dc_limit))
+        self.max_len = len(self.payload_bits) + len(self.psk_symbols)
+        self.reference = reference_word(sync_word, DEFAULT_THRESHOLD, self.max_len, modulation)
+        self.num_symbols = silence + math.ceil(self.burst.length()) + 4
+        self.samples = port_samples(self.burst, self.num_symbols * 4, nrng, lead=self.lead,
+                                    jitter=self.jitter, offset_hz=offset_hz, dc=self.dc,
+                                    amplitude=amplitude, noise=noise,
+                                    carrier_phase=rng.uniform(0.0, 2.0 * math.pi))
+
+    def clean(self):
+        return self.noise == 0.0 and self.dc == (0.0, 0.0)
+
+    def sent_symbols(self):
+        return self.psk_symbols if self.modulation else self.payload_bits
+
+
+def timed_frames(channels):
+    """Frames of every channel with gap 2. Shorter channels are padded with zero samples."""
+    longest = max(len(c.samples) for c in channels)
+    for channel in channels:
+        channel.samples = channel.samples + [(0, 0)] * (longest - len(channel.samples))
+    return frames(channels, [2])
+
+
+def timed_case(name, description, channels, num_bins=NUM_BINS):
+    """Stimulus and packet files of a timing case. The words are checked at the ports against the
+    packets, so expected.hex holds the model's words for reference only."""
+    stimulus, origin = timed_frames(channels)
+    case = Case(name, description)
+    case.config = config_lines(channels)
+    case.stimulus = stimulus
+    model = Demodulator(num_bins, macro_seed=7, loop_rule=loop_rule)
+    for chan, (enable, reference) in enumerate(case.config):
+        if enable:
+            model.commit(chan, 1, reference)
+    case.words = model.run(stimulus)
+    case.counts = model.counter_values()
+
+    index_of = stimulus_index(origin)
+    listed = sorted((index_of[(c.chan, c.sync_sample())], c) for c in channels)
+    case.files["packets.hex"] = [f"{c.chan << 24 | index:08x}" for index, c in listed]
+    lines = []
+    for _, channel in listed:
+        symbols = channel.sent_symbols()
+        check(len(symbols) <= 80, f"{name}: channel {channel.chan} sends more than 80 symbols")
+        value = sum(symbol << (3 * k) for k, symbol in enumerate(symbols))
+        lines.append(f"{int(channel.clean()) << 255 | value:064x}")
+    case.files["symbols.hex"] = lines
+    case.note("packets.hex lists each channel's packet by the stimulus line of the channel sample "
+              "nearest to the end of its access code, as in the offsets case. symbols.hex has one "
+              "line for each of them: bit 255 is 1 for a clean signal (no noise, no DC), and bits "
+              "3k + 2 to 3k hold symbol k of the packet, the bit sent for GFSK or the phase step "
+              "for differential 8-PSK.")
+
+    rows = ["", "chan  word              offset_kHz  amplitude  instant  noise  modulation  length"]
+    for channel in sorted(channels, key=lambda c: c.chan):
+        rows.append(f"{channel.chan:4d}  {channel.sync_word:016x}  {channel.offset_hz / 1e3:10.1f}  "
+                    f"{channel.amplitude:9.0f}  {channel.instant:7.3f}  {channel.noise:5.1f}  "
+                    f"{channel.modulation:10d}  {channel.max_len:6d}")
+    case.description += rows
+    if num_bins == NUM_BINS:
+        case.description += summarize_syncs(case, channels, origin)
+    return case
+
+
+def bin_points(num_bins):
+    """Carrier offsets of the bin centres and edges, in units of 20 kHz."""
+    return list(range(-num_bins, num_bins + 1))
+
+
+def case_sync_timing():
+    rng = random.Random(0x5E51A00A)
+    nrng = np.random.default_rng(10)
+    channels = []
+
+    def add(word, instant, offset_hz, amplitude):
+        channels.append(TimedChannel(len(channels), rng, nrng, word, instant, offset_hz, amplitude,
+                                     random_bits(rng, 8), silence=rng.randint(0, 2)))
+
+    # Words that synced early or not at all. Whether they do depends on the random symbols ahead
+    # and on the carrier phase, so each point is sent four times.
+    for _ in range(4):
+        for instant in (0.0, 0.5, 0.75, 0.875):
+            add(bluetooth_sync_word(0x10083D), instant, 40.0e3, 233.0)
+        for instant in (0.25, 0.75):
+            add(bluetooth_sync_word(0x6BF933), instant, 0.0, 200.0)
+        for instant in (0.0, 0.25, 0.5, 0.75):
+            add(bluetooth_sync_word(0x610E52), instant, -20.0e3, 233.0)
+    reported = len(channels)
+
+    # Other Bluetooth and random words at every bin centre and edge
+    points = bin_points(NUM_BINS)
+    while len(channels) < NUM_CHANNELS:
+        position = len(channels) - reported
+        word = bluetooth_sync_word(rng.getrandbits(24)) if position % 2 == 0 else rng.getrandbits(64)
+        amplitude = STRONG_AMPLITUDE if position // 2 % 2 == 0 else WEAK_AMPLITUDE
+        add(word, rng.random(), points[position % len(points)] * 20.0e3, amplitude)
+
+    return timed_case("sync_timing", f"All 80 channels, gap 2, 160 cycles a frame, GFSK with h 0.32 "
+                      f"and BT 0.5, no noise and no DC. Each channel is silent for 0 to 2 symbols, "
+                      f"then sends 4 random symbols, its sync word and 8 random symbols (max_len 8), "
+                      f"sampled at the instant listed below, in samples after the symbol "
+                      f"boundaries. Channels 0 to {reported - 1} carry the Bluetooth sync words of "
+                      f"LAPs 0x10083d (+40 kHz, amplitude 233), 0x6bf933 (0 kHz, amplitude 200) and "
+                      f"0x610e52 (-20 kHz, amplitude 233), each point four times. The others "
+                      f"alternate between the sync word of a random LAP and a random 64-bit "
+                      f"word, at every bin centre and edge for NUM_BINS = {NUM_BINS} in turn, at "
+                      f"amplitudes {STRONG_AMPLITUDE:.0f} and {WEAK_AMPLITUDE:.0f}, and at random "
+                      f"instants.", channels)
+
+
+def case_sync_timing_bins7():
+    rng = random.Random(0x5E51A00B)
+    nrng = np.random.default_rng(11)
+    channels = []
+    for _ in range(2):
+        for amplitude in (120.0, 233.0):
+            for instant in (0.0, 0.25, 0.5, 0.75):
+                channels.append(TimedChannel(2 * len(channels), rng, nrng,
+                                             bluetooth_sync_word(0x610E52), instant, 0.0, amplitude,
+                                             random_bits(rng, 8), silence=rng.randint(0, 2)))
+    points = bin_points(7)
+    while len(channels) < 32:
+        position = len(channels) - 16
+        channels.append(TimedChannel(2 * len(channels), rng, nrng,
+                                     bluetooth_sync_word(rng.getrandbits(24)), rng.random(),
+                                     points[position % len(points)] * 20.0e3, STRONG_AMPLITUDE,
+                                     random_bits(rng, 8), silence=rng.randint(0, 2)))
+    return timed_case("sync_timing_bins7", "For NUM_BINS = 7. 32 channels (0, 2, 4 to 62), gap 2, "
+                      "so 64 cycles a frame, GFSK with h 0.32 and BT 0.5, no noise and no DC. Each "
+                      "channel is silent for 0 to 2 symbols, then sends 4 random symbols, its sync "
+                      "word and 8 random symbols (max_len 8). Channels 0 to 30 carry the Bluetooth "
+                      "sync word of LAP 0x610e52 at 0 kHz (a bin centre), at amplitudes 120 and 233 "
+                      "and instants 0, 0.25, 0.5 and 0.75 sample after the symbol boundaries, each "
+                      "point twice. Channels 32 to 62 carry the sync words of random LAPs at the bin "
+                      "centres and edges for seven bins, amplitude 233, at random instants.",
+                      channels, num_bins=7)
+
+
+def case_symbol_timing():
+    rng = random.Random(0x5E51A00C)
+    nrng = np.random.default_rng(12)
+    length = 40
+    channels = []
+
+    def add(instant, offset_hz, amplitude, modulation, noise, dc_limit):
+        payload = random_bits(rng, length) if modulation == 0 else ()
+        steps = [rng.randrange(8) for _ in range(length)] if modulation else ()
+        channels.append(TimedChannel(len(channels), rng, nrng, rng.getrandbits(64), instant,
+                                     offset_hz, amplitude, payload, steps, modulation, noise,
+                                     dc_limit, silence=rng.randint(0, 2)))
+
+    for _ in range(8):
+        add(0.31, -60.0e3, 200.0, 0, NOISE, 0.0)
+    for modulation in (0, 1):
+        for _ in range(24):
+            add(rng.random(), 0.9 * rng.uniform(-COVERED_HZ, COVERED_HZ), AMPLITUDE, modulation,
+                NOISE, DC_LIMIT)
+    centres = bin_points(NUM_BINS)[1::2]
+    for position in range(24):
+        add(rng.random(), centres[position % len(centres)] * 20.0e3, 285.0, 1, 0.0, 0.0)
+
+    return timed_case("symbol_timing", f"All 80 channels, gap 2, 160 cycles a frame, packets of "
+                      f"{length} symbols after the sync word (max_len {length}). Each channel is "
+                      f"silent for 0 to 2 symbols and sends 4 random GFSK symbols before its random "
+                      f"sync word. Channels 0 to 7: GFSK at -60 kHz (a bin centre), amplitude 200, "
+                      f"noise sigma {NOISE:.0f}, no DC, sampled 0.31 sample after the symbol "
+                      f"boundaries. Channels 8 to 31: GFSK, and channels 32 to 55: differential "
+                      f"8-PSK, both at amplitude 200, random offsets within "
+                      f"{0.9 * COVERED_HZ / 1e3:.0f} kHz, noise sigma {NOISE:.0f}, DC up to "
+                      f"{DC_LIMIT:.0f} and random sampling instants. Channels 56 to 79: clean "
+                      f"differential 8-PSK at the bin centres, amplitude 285, random instants.",
+                      channels)
+
+
 CASES = {
     "workload": case_workload,
     "order2": case_order2,
@@ -961,6 +1161,9 @@ CASES = {
     "errors": case_errors,
     "commit": case_commit,
     "kill": case_kill,
+    "sync_timing": case_sync_timing,
+    "sync_timing_bins7": case_sync_timing_bins7,
+    "symbol_timing": case_symbol_timing,
 }
 
 

@@ -993,6 +993,11 @@ module demod_tb;
       if (bin_syncs[b] != 0)
         $display("  bin %0d: %0d packets", b, bin_syncs[b]);
     check_packet_timing();
+
+    // Sign-off takes twelve runs at most, so the sync timing case follows here
+    $display("case %s: %0d errors", case_name, errors + master.errors);
+    load_case("sync_timing");
+    run_timed_case("sync_timing");
   endtask
 
   // Packets on the link, each with the stimulus line of the sync word that gives its timing. A
@@ -1122,6 +1127,11 @@ module demod_tb;
     // The run's summary names the case loaded last, so the errors of this case are counted here
     $display("case %s: %0d errors", case_name, errors + master.errors);
     run_d8psk_edge();
+
+    // Symbol timing of GFSK and 8-PSK packets, in this run for the same reason as sync timing
+    $display("case %s: %0d errors", case_name, errors + master.errors);
+    load_case("symbol_timing");
+    run_timed_case("symbol_timing");
   endtask
 
   // Bin-edge 8-PSK case
@@ -1175,6 +1185,198 @@ module demod_tb;
     $display("FIGURE d8psk_edge_wrong %0d", wrong);
     if (decided == 0)
       fail("d8psk_edge: no decision compared with a step sent");
+  endtask
+
+  // Timing cases. Each enabled channel carries one packet, listed in packets.hex by the stimulus
+  // line nearest to the end of its access code. symbols.hex gives, for each, whether the signal
+  // is clean and the symbols sent. The words are checked against these, not against the model.
+  localparam int SYNC_NEAR_SAMPLES = 1;
+  localparam int SYNC_BOUND_SAMPLES = 3;
+  localparam int FIRST_SYMBOL_EARLIEST = 2;
+  localparam int FIRST_SYMBOL_LATEST = 5;
+  localparam int SAMPLES_PER_SYMBOL = 4;
+  localparam int MAX_SENT_SYMBOLS = 80;
+  localparam int CLEAN_BIT = 255;
+
+  logic [256:0] sent_symbols [MAX_PACKETS];
+  int timing_spread [int];
+  int psk_decided;
+  int psk_wrong;
+  int gfsk_decided;
+  int gfsk_wrong;
+
+  task automatic load_sent_symbols();
+    string path = {CASE_ROOT, case_name, "/symbols.hex"};
+    int lines = 0;
+
+    if (num_packets == 0)
+      fail($sformatf("case %s lists no packets", case_name));
+    if (!file_exists(path)) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    foreach (sent_symbols[k]) sent_symbols[k] = {1'b1, 256'h0};
+    $readmemh(path, sent_symbols);
+    while (lines < MAX_PACKETS && !sent_symbols[lines][256])
+      lines++;
+    if (lines != num_packets)
+      fail($sformatf("%s holds %0d lines for %0d packets", path, lines, num_packets));
+  endtask
+
+  function automatic int samples_from_end(input int sample, input int end_line);
+    return channel_sequence[sample] - channel_sequence[end_line];
+  endfunction
+
+  // One listed packet as the link controller takes it: the channel's first sync word and the
+  // restarts that replace it, then the symbol words after the last of them up to the next sync
+  // word. Returns 1 if the packet is received whole and on time.
+  function automatic bit check_timed_packet(input int k);
+    int channel = int'(packets[k][30:24]);
+    int end_line = int'(packets[k][23:0]);
+    bit clean = sent_symbols[k][CLEAN_BIT];
+    int length = int'(config_lines[channel][219:208]);
+    bit psk = config_lines[channel][220];
+    string name = $sformatf("packet of channel %0d", channel);
+    int last_sync = -1;
+    int packet_end = log_count;
+    int symbols = 0;
+    int distance;
+    logic [2:0] sent;
+    logic [2:0] decided;
+    bit on_time = 1'b1;
+
+    if (length > MAX_SENT_SYMBOLS) begin
+      fail($sformatf("%s: packet length %0d, symbols.hex holds at most %0d", name, length,
+                     MAX_SENT_SYMBOLS));
+      return 1'b0;
+    end
+
+    // Last sync word of the packet
+    for (int w = 0; w < log_count; w++) begin
+      if (int'(log_words[w][45:39]) != channel || log_words[w][47:46] != KIND_SYNC)
+        continue;
+      if (last_sync >= 0 && !log_words[w][RESTART_BIT]) begin
+        packet_end = w;
+        $display("  channel %0d syncs again after its packet: %s", channel, describe(log_words[w]));
+        break;
+      end
+      last_sync = w;
+    end
+    if (last_sync < 0) begin
+      fail($sformatf("%s, access code ends at stimulus line %0d: no sync word", name, end_line));
+      return 1'b0;
+    end
+    if (log_samples[last_sync] < 0)
+      return 1'b0;
+
+    distance = samples_from_end(log_samples[last_sync], end_line);
+    if (timing_spread.exists(distance))
+      timing_spread[distance]++;
+    else
+      timing_spread[distance] = 1;
+    if (distance < -SYNC_BOUND_SAMPLES || distance > SYNC_BOUND_SAMPLES) begin
+      fail($sformatf("%s: last sync word %0d samples from the end of the access code, beyond %0d: %s",
+                     name, distance, SYNC_BOUND_SAMPLES, describe(log_words[last_sync])));
+      on_time = 1'b0;
+    end else if (clean && (distance < -SYNC_NEAR_SAMPLES || distance > SYNC_NEAR_SAMPLES)) begin
+      fail($sformatf("%s, clean signal: last sync word %0d samples from the end of the access code: %s",
+                     name, distance, describe(log_words[last_sync])));
+      on_time = 1'b0;
+    end
+
+    // Symbol k of the packet must come from a sample within its own symbol
+    for (int w = last_sync + 1; w < packet_end; w++) begin
+      if (int'(log_words[w][45:39]) != channel)
+        continue;
+      if (log_samples[w] < 0)
+        return 1'b0;
+      distance = samples_from_end(log_samples[w], end_line);
+      if (symbols >= length) begin
+        fail($sformatf("%s: symbol word beyond the packet length %0d: %s", name, length,
+                       describe(log_words[w])));
+        return 1'b0;
+      end
+      if (on_time && (int'(log_words[w][19:16]) != symbols % 16 ||
+                      distance < SAMPLES_PER_SYMBOL * symbols + FIRST_SYMBOL_EARLIEST ||
+                      distance > SAMPLES_PER_SYMBOL * symbols + FIRST_SYMBOL_LATEST)) begin
+        fail({$sformatf("%s: symbol %0d is due %0d to %0d samples after the access code, ", name,
+                        symbols, SAMPLES_PER_SYMBOL * symbols + FIRST_SYMBOL_EARLIEST,
+                        SAMPLES_PER_SYMBOL * symbols + FIRST_SYMBOL_LATEST),
+              $sformatf("word %0d samples after it is %s", distance, describe(log_words[w]))});
+        on_time = 1'b0;
+      end
+      sent = sent_symbols[k][3 * symbols +: 3];
+      decided = psk ? log_words[w][35:33] : {2'b00, log_words[w][33]};
+      if (psk) begin
+        psk_decided++;
+        psk_wrong += int'(decided != sent);
+      end else begin
+        gfsk_decided++;
+        gfsk_wrong += int'(decided != sent);
+      end
+      symbols++;
+    end
+    if (symbols != length) begin
+      fail($sformatf("%s: %0d symbol words after its last sync word, packet length %0d", name,
+                     symbols, length));
+      on_time = 1'b0;
+    end
+    return on_time;
+  endfunction
+
+  task automatic check_timed_packets(input string label);
+    int whole = 0;
+    string spread = "";
+
+    load_sent_symbols();
+    timing_spread.delete();
+    psk_decided = 0;
+    psk_wrong = 0;
+    gfsk_decided = 0;
+    gfsk_wrong = 0;
+    for (int k = 0; k < num_packets; k++)
+      whole += check_timed_packet(k);
+    // In order of distance, since the order of an associative array's keys differs by simulator
+    for (int d = -4 * 64; d <= 4 * 64; d++)
+      if (timing_spread.exists(d))
+        spread = {spread, $sformatf(" %0d:%0d", d, timing_spread[d])};
+    $display("%s: last sync word from the end of the access code, samples:packets:%s", label, spread);
+    $display("  %0d of %0d packets synced on time with every symbol once and in place", whole,
+             num_packets);
+    if (gfsk_decided > 0)
+      $display("  GFSK: %0d of %0d decisions differ from the bits sent", gfsk_wrong, gfsk_decided);
+    if (psk_decided > 0) begin
+      $display("  differential 8-PSK: %0d of %0d decisions differ from the steps sent", psk_wrong,
+               psk_decided);
+      $display("FIGURE %s_psk_wrong %0d", label, psk_wrong);
+    end
+  endtask
+
+  task automatic run_timed_case(input string label);
+    reset_all();
+    configure();
+    begin_pass(0, num_samples);
+    match_mode = MATCH_LOG;
+    stream(0, num_samples);
+    drain();
+    check_counters(1'b0);
+    check_every_channel_synced();
+    check_timed_packets(label);
+  endtask
+
+  // The bins7 case needs the design elaborated with NUM_BINS = 7. The bench overrides no parameter
+  // of the design, so this run is made on a copy of the RTL with that default and is not one of
+  // sign-off's runs.
+  task automatic run_sync_timing_bins7();
+    logic [31:0] config_word;
+
+    reset_all();
+    master.read(CONFIG, config_word);
+    if (config_word[2:0] != 3'd7) begin
+      fail($sformatf("sync_timing_bins7 needs NUM_BINS = 7, CONFIG reads %0d bins", config_word[2:0]));
+      return;
+    end
+    run_timed_case("sync_timing_bins7");
   endtask
 
   task automatic run_errors();
@@ -2550,6 +2752,9 @@ module demod_tb;
       "commit": return "commit";
       "kill": return "kill";
       "offsets": return "offsets";
+      "sync_timing": return "sync_timing";
+      "sync_timing_bins7": return "sync_timing_bins7";
+      "symbol_timing": return "symbol_timing";
       default: return "";
     endcase
   endfunction
@@ -2592,6 +2797,9 @@ module demod_tb;
       "kill": run_kill();
       "offsets": run_offsets();
       "d8psk": run_d8psk();
+      "sync_timing": run_timed_case("sync_timing");
+      "sync_timing_bins7": run_sync_timing_bins7();
+      "symbol_timing": run_timed_case("symbol_timing");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
