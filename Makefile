@@ -152,7 +152,7 @@ $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)): signoff-run-%:
 
 base-checks:
 	status=0; \
-	for check in check-xstate check-vt check-scan; do $(MAKE) $$check || status=1; done; \
+	for check in check-bins7 check-xstate check-vt check-scan; do $(MAKE) $$check || status=1; done; \
 	$(MAKE) check-util UTIL_DEF=$(RESULTS)/6_final.def UTIL_MIN_PCT=48 UTIL_MAX_PCT=59.5 || status=1; \
 	$(MAKE) check-clock CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$$(ls $(SIGNOFF_PARASITICS)/SS*.spef | head -1) || status=1; \
 	exit $$status
@@ -171,3 +171,4 @@ test:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-layout
+	$(MAKE) check-bins7

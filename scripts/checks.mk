@@ -1,6 +1,6 @@
 # Checks of our own for the targets that sign-off does not measure
 
-.PHONY: check-xstate check-xstate-rtl check-xstate-netlist check-vt check-util check-clock check-scan hold-buffers \
+.PHONY: check-bins7 check-xstate check-xstate-rtl check-xstate-netlist check-vt check-util check-clock check-scan hold-buffers \
   hold-report
 
 # Limits
@@ -39,6 +39,22 @@ define rvt_copy
 	mkdir -p $(@D)
 	{ echo '`timescale 1ns/1ps'; sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1); } > $@
 endef
+
+# Sync timing at seven bins
+# Sign-off's bench runs the design at its default of four bins, so this run elaborates a copy
+# of the top with the default set to seven.
+BINS7_DIR = $(BUILD)/bins7
+
+check-bins7:
+	rm -rf $(BINS7_DIR)
+	mkdir -p $(BINS7_DIR)
+	sed 's/parameter int NUM_BINS = 4$$/parameter int NUM_BINS = 7/' rtl/demod.sv > $(BINS7_DIR)/demod.sv
+	grep -q 'parameter int NUM_BINS = 7$$' $(BINS7_DIR)/demod.sv || { echo "no NUM_BINS default found in rtl/demod.sv"; false; }
+	$(call simulate,$(BINS7_DIR)/bench.log,demod_tb,$(filter-out rtl/demod.sv,$(RTL_FILES)) $(BINS7_DIR)/demod.sv \
+	  $(MACRO_MODELS) tb/models/ICGx1_ASAP7_75t_L.sv tb/demod_tb_ahb_master.sv tb/demod_tb.sv \
+	  +test=sync_timing_bins7) || { tail -20 $(BINS7_DIR)/bench.log; false; }
+	tail -4 $(BINS7_DIR)/bench.log
+	grep -q '^BENCH PASS' $(BINS7_DIR)/bench.log
 
 # Four-state reset
 # Each run starts from all X, once with out_ready low and once with it high.
