@@ -10,6 +10,8 @@ FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
 NCO_STEP_PER_BIN_UNIT = 328
 PEAK_SEARCH_SAMPLES = 15
+MOVE_LIMIT = 64
+TIMING_STEP_LIMIT = 32
 DC_AVERAGE_SHIFT = 5
 DC_STEP = 128
 
@@ -348,6 +350,12 @@ def carrier_step(rule, modulation, error, re, im, symbol_index):
     return error >> 6
 
 
+def timing_step(strength):
+    """Change of el on an early or late sample. The bound keeps one sample from reaching the move
+    limit from a cleared el, which a strong 8-PSK sample would do alone from amplitude 262 on."""
+    return min(strength >> 4, TIMING_STEP_LIMIT)
+
+
 def sync_word(chan, phase, bin_index, metric, timestamp, restart=0):
     return (WORD_SYNC << 46 | (chan & 0x7F) << 39 | (phase & 3) << 37
             | (bin_index & 7) << 34 | (metric & 0x1FFF) << 21 | (restart & 1) << 20
@@ -559,6 +567,11 @@ class Demodulator:
                 step_i, step_q = new_i, new_q
             elif phase == p0:
                 word = symbol_word(chan, phase, modulation, decision, soft, symbol_index, timestamp)
+                # An earlier phase takes effect only once this symbol has its word, so the next
+                # on-time sample comes three samples later and no symbol is passed over.
+                if el <= -MOVE_LIMIT:
+                    p0 = (p0 - 1) & 3
+                    el = 0
                 nco_freq = to_signed(nco_freq + carrier_step(self.loop_rule, modulation, error, re, im,
                                                              symbol_index), 16)
                 symbol_index = (symbol_index + 1) & 0xFFF
@@ -572,16 +585,16 @@ class Demodulator:
             elif searching:
                 pass
             elif phase in ((p0 - 1) & 3, (p0 + 1) & 3):
+                step = timing_step(strength)
                 if phase == (p0 - 1) & 3:
-                    el = saturate(el - (strength >> 4), -128, 127)
+                    el = saturate(el - step, -128, 127)
                 else:
-                    el = saturate(el + (strength >> 4), -128, 127)
-                if el >= 64:
-                    p0 = (p0 + 1) & 3
-                    el = 0
-                elif el <= -64:
-                    p0 = (p0 - 1) & 3
-                    el = 0
+                    el = saturate(el + step, -128, 127)
+                    # This sample becomes the on-time phase, and the next on-time sample comes
+                    # five samples after the last.
+                    if el >= MOVE_LIMIT:
+                        p0 = (p0 + 1) & 3
+                        el = 0
 
         if track == 0:
             step_i = 0

@@ -312,8 +312,7 @@ def sent_steps(case, channels, origin):
 
 
 def lost_steps(case, channels, origin):
-    """8-PSK steps of the channels' first packets that no symbol word decides. A move of the
-    sampling phase to the sample just taken as early skips a symbol (design review C1)."""
+    """8-PSK steps of the channels' first packets that no symbol word decides."""
     by_chan = {c.chan: c for c in channels}
     found, _ = packets(case, origin)
     lost = 0

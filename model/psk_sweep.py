@@ -73,7 +73,6 @@ def psk_packet(job):
     if not symbols:
         return None
 
-    # A move of the sampling phase can skip a step, which no word then decides.
     errors = 0
     decisions = 0
     decided = set()
@@ -136,9 +135,9 @@ def report(num_bins, table, amplitude=AMPLITUDE, rule="pull_in"):
         "The DC has the magnitude given (port LSB) at a random angle, and the noise sigma is per "
         "component. The carrier offsets are the bin centres, or the edges between two bins, taken "
         "in turn. Errors count the 8-PSK decisions after the packet's last sync word that differ "
-        "from the step sent, and lost counts the steps that no such decision covers, skipped when "
-        "the early-late loop moves the sampling phase. The DC error is the distance between the "
-        "estimate written at the last sync word and the DC of the channel.",
+        "from the step sent, and lost counts the steps that no such decision covers. The DC error "
+        "is the distance between the estimate written at the last sync word and the DC of the "
+        "channel.",
     ]
     if rule != "pull_in":
         lines[-1] += f" The carrier loop follows the {rule.replace('_', '-')} rule."
@@ -174,7 +173,7 @@ def rules_report(num_bins, results):
         f"{', '.join(f'{n:.0f}' for n in NOISES)} and DC {', '.join(f'{d:.0f}' for d in DC_LEVELS)}) "
         f"through the bit-true model with NUM_BINS = {num_bins} under each carrier loop rule. The "
         "figures are the wrong 8-PSK decisions summed over the rows of each point, and the steps "
-        "lost to a move of the sampling phase.",
+        "that no decision covers.",
         "",
     ]
     rows = []

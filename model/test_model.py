@@ -218,6 +218,79 @@ def test_psk_decision_sectors():
             assert dm.psk_decision(round(600 * math.cos(angle)), round(600 * math.sin(angle))) == step
 
 
+# Early-late loop
+
+def port_symbol(x, y):
+    return dm.input_stage(x, y, dm.pack_carrier(0, 0, 0, 0, 0, dc_hold=1))[0]
+
+
+def tracking_channel(p0, el, modulation, stored, first_phase, index=20):
+    """Channel 6 in track after its peak search, every stored symbol set to `stored`, the DC
+    estimate held at 0 and the NCO still."""
+    model = dm.Demodulator()
+    model.commit(6, 1, reference_word(0x1234_5678_9ABC_DEF0, 1000, 40, modulation=modulation))
+    model.state_valid[6] = True
+    model.tracker[6] = dm.pack_tracker(1, 256, p0, index, 0, el)
+    model.carrier[6] = dm.pack_carrier(0, 0, 0, 0, first_phase, dc_hold=1)
+    for phase in range(4):
+        model.history[6 * 4 + phase] = [stored] * 64
+    return model
+
+
+def drive(model, samples):
+    results = []
+    for n, (x, y) in enumerate(samples):
+        cycle = 40 * (n + 1)
+        word = model.sample(cycle, cycle, 6, x, y)
+        results.append((word, dm.unpack_tracker(model.tracker[6])))
+    return results
+
+
+def test_early_move_waits_for_the_on_time_sample():
+    # GFSK, im = 21 x 21 on every sample, so an early update takes el from -60 past -64
+    model = tracking_channel(2, -60, 0, port_symbol(200, 0), first_phase=1)
+    results = drive(model, [(0, 200)] * 5)
+
+    word, state = results[0]
+    assert word is None and state["p0"] == 2 and state["el"] <= -64
+
+    # the on-time sample still sends its word, and then the phase moves one earlier
+    word, state = results[1]
+    assert dm.decode_word(word)["kind"] == "symbol" and dm.decode_word(word)["index"] == 20 & 15
+    assert (state["p0"], state["el"]) == (1, 0)
+
+    symbols = [n for n, (w, _) in enumerate(results) if w is not None]
+    assert symbols == [1, 4]
+    assert dm.decode_word(results[4][0])["index"] == 21 & 15
+
+
+def test_one_sample_cannot_move_the_phase():
+    # 8-PSK at full scale on a diagonal step: |re| + |im| = 2 x 31 x 22, far past 64 x 16
+    stored = port_symbol(212, 212)
+    strong = port_symbol(300, 0)
+    re, im = (dm.symbol_iq(strong)[0] * dm.symbol_iq(stored)[0],
+              -dm.symbol_iq(strong)[0] * dm.symbol_iq(stored)[1])
+    assert (abs(re) + abs(im)) >> 4 >= 64
+
+    late = drive(tracking_channel(2, 0, 1, stored, first_phase=3), [(300, 0)])
+    assert late[0][0] is None and (late[0][1]["p0"], late[0][1]["el"]) == (2, 32)
+    early = drive(tracking_channel(2, 0, 1, stored, first_phase=1), [(300, 0), (300, 0)])
+    assert (early[0][1]["p0"], early[0][1]["el"]) == (2, -32)
+    assert early[1][0] is not None and early[1][1]["p0"] == 2
+
+
+@pytest.mark.parametrize("modulation, amplitude, noise, instant", [
+    ("GFSK", 200.0, 4.0, 0.31 / 4), ("GFSK", 285.0, 4.0, None), ("8-PSK", 285.0, 0.0, None),
+    ("8-PSK", 300.0, 4.0, None)])
+def test_every_symbol_gets_one_word(modulation, amplitude, noise, instant):
+    from loop_sweep import packet_outcome
+
+    for seed in range(6):
+        units = (-3, -1, 1, 3)[seed % 4]
+        synced, lost, gap, _, _, _ = packet_outcome((modulation, seed, amplitude, noise, instant, units))
+        assert synced and not lost and gap <= 5, (seed, gap)
+
+
 # Whole block
 
 def packet_symbols(events, sync_index):
