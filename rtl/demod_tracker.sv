@@ -239,6 +239,11 @@ module demod_tracker #(
   assign axis_re = lifted_im < scaled_re;
   assign axis_im = lifted_re < scaled_im;
 
+  // Stage 13: early-late move on the on-time sample
+  logic early_move;
+
+  assign early_move = $signed(early_late) <= -8'sd64;
+
   // Stage 14 registers
   logic                    stage14_valid;
   logic                    emit_sync;
@@ -259,6 +264,7 @@ module demod_tracker #(
   logic [11:0]             size_im14;
   logic                    axis_re14;
   logic                    axis_im14;
+  logic                    early_move14;
   logic                    on_time14;
   logic                    early14;
   logic                    late14;
@@ -303,6 +309,7 @@ module demod_tracker #(
     size_im14 <= size_im;
     axis_re14 <= axis_re;
     axis_im14 <= axis_im;
+    early_move14 <= early_move;
     on_time14 <= on_time;
     early14 <= early;
     late14 <= late;
@@ -379,6 +386,7 @@ module demod_tracker #(
   assign count_sync = emit_sync & ~emit_restart;
 
   // Stage 14: early-late loop and carrier update
+  // The step is bounded to 32, so that one strong sample cannot carry el from 0 to a move.
   logic [12:0]             timing_error;
   logic signed [9:0]       timing_step;
   logic signed [7:0]       early_late14;
@@ -390,7 +398,7 @@ module demod_tracker #(
   logic [15:0]             freq_next;
 
   assign timing_error = modulation14 ? 13'(size_re14) + 13'(size_im14) : 13'(size_im14);
-  assign timing_step = 10'(timing_error[12:4]);
+  assign timing_step = (timing_error[12:9] != 4'd0) ? 10'sd32 : 10'(timing_error[8:4]);
   assign early_late14 = state14[34:27];
   assign moved = early14 ? 10'(early_late14) - timing_step : 10'(early_late14) + timing_step;
 
@@ -403,17 +411,20 @@ module demod_tracker #(
       limited = moved[7:0];
   end
 
+  // An earlier phase is taken on the on-time sample, after its word, so the next on-time sample
+  // comes three samples later. A later phase is taken on the late sample itself, five samples
+  // after the last on-time one. Either way no symbol is left without a word.
   always_comb begin
     on_phase_next = state14[11:10];
     early_late_next = early_late14;
-    if (early14 | late14) begin
+    if (on_time14 & early_move14) begin
+      on_phase_next = state14[11:10] - 2'd1;
+      early_late_next = 8'd0;
+    end
+    else if (early14 | late14) begin
       early_late_next = limited;
-      if (limited >= 8'sd64) begin
+      if (late14 & (limited >= 8'sd64)) begin
         on_phase_next = state14[11:10] + 2'd1;
-        early_late_next = 8'd0;
-      end
-      else if (limited <= -8'sd64) begin
-        on_phase_next = state14[11:10] - 2'd1;
         early_late_next = 8'd0;
       end
     end
