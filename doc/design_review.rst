@@ -351,8 +351,7 @@ search, packet ends with ``max_len`` of 1 to 30 and 0, a commit in mid-packet, t
 every distinct product of two 6-bit symbols through the RTL's own lines in simulation against
 the model (no mismatch; two broken copies of the lines were caught). It reported six cases. Two
 of them (C1 and C2) are faults of the early-late loop of the base, which hit both loop rules
-alike. The carrier revisions reopen the tracker for the loop rule alone, so these two stay open
-and are listed in the specification's Known properties.
+alike. Both are fixed by the early-late rule of the specification's Tracker section.
 
 .. list-table::
    :header-rows: 1
@@ -371,19 +370,28 @@ and are listed in the specification's Known properties.
        576 packets lose a step under either rule. The testbench passes, since the RTL repeats
        the model.
      - high
-     - Open. Proposed: the sample that moves the phase earlier becomes the on-time sample, with
-       the move decided in cycle 13. Not made here, since the change is limited to the loop rule.
-     - The lost columns of the 8-PSK sweep and the step counts in the notes of the d8psk and
-       d8psk_edge cases. No test fails on it yet.
+     - An earlier phase is taken on the on-time sample, after its word, so the next on-time
+       sample comes three samples later. A later phase is taken on the late sample, five samples
+       after the last on-time one. The test of ``el`` against -64 is made in cycle 13 and
+       registered, so cycle 14 gains only a mux.
+     - Model tests of an early move and of whole GFSK packets at amplitude 200 sampled 0.31 of a
+       sample after the symbol boundaries, which fail on the old rule. The loop sweep and the
+       lost columns of the 8-PSK sweep. The testbench run for symbol timing, and the workload
+       and order2 runs, which compare every word with the model through 5 and 1 earlier moves.
    * - C2
      - The early-late step ``E >> 4`` grows with the square of the level. Above port amplitude
        of about 262 one 8-PSK sample reaches the limit of 64 and ``p0`` runs away: at 290, seed
        5001 at a bin centre with noise 4 gives 21 words for 30 steps, and 529 of 576 sweep
        packets lose steps (32% of them).
      - high
-     - Open. Proposed: normalize the timing step by the level as the pull-in rule does, for
-       example ``(E << 3) >>> L``.
-     - None yet. The sweep does not run at 290.
+     - The step of one early or late sample is ``min(E >> 4, 32)``, so one sample cannot carry a
+       cleared ``el`` to a move. A step normalized by the level was not needed: with the bound no
+       packet of the loop sweep loses a symbol up to amplitude 320, and the GFSK pull-in at 285
+       and 300 keeps its speed.
+     - A model test with a full-scale 8-PSK sample and whole-packet tests at amplitudes 285 and
+       300, which fail on the old rule. The loop sweep at 262 to 320. The testbench run for symbol
+       timing, and the d8psk and d8psk_edge runs, whose early and late samples hit the bound 446
+       and 408 times.
    * - C3
      - The sweep that judged the rule, and the case generator's decision check, counted only
        words inside the payload, so a skipped step was neither a decision nor an error. At

@@ -495,8 +495,9 @@ packet only.
 In track after the peak search, the sample phase ``p`` decides the work:
 
 * On time (``p = p0``): emit a symbol word, add ``e >>> 6`` to ``nco_freq`` and increment
-  ``index``. When ``index`` reaches the packet length the channel returns to search with ``fill``
-  kept, so it can sync on the next access code without waiting. This also clears ``dc_hold``,
+  ``index``. If ``el <= -64``, ``p0`` then moves one phase earlier and ``el`` is cleared. When
+  ``index`` reaches the packet length the channel returns to search with ``fill`` kept, so it can
+  sync on the next access code without waiting. This also clears ``dc_hold``,
   ``nco_phase``, ``nco_freq`` and the DC step, even inside the peak search. The NCO is cleared
   because the fit at the next sync expects the search windows to hold the port DC without a turn.
   ``search`` is not cleared. It is decremented as on any sample of the peak search and then goes
@@ -505,14 +506,40 @@ In track after the peak search, the sample phase ``p`` decides the work:
   the first on-time sample after the sync ends the packet, the next sample is still on the
   correlation peak with ``fill`` above 252, and it would start a second packet. The channel can
   sync again from the 16th sample after the first sync word of the packet.
-* Early (``p = p0 - 1`` mod 4): ``el = sat8(el - (E >> 4))``.
-* Late (``p = p0 + 1`` mod 4): ``el = sat8(el + (E >> 4))``.
+* Early (``p = p0 - 1`` mod 4): ``el = sat8(el - s)``.
+* Late (``p = p0 + 1`` mod 4): ``el = sat8(el + s)``. If then ``el >= 64``, ``p0`` moves one phase
+  later, to the phase of this sample, and ``el`` is cleared.
 * The remaining phase updates only ``fill``.
 
-``E`` is ``|im|`` for GFSK and ``|re| + |im|`` for 8-PSK, and ``sat8`` limits to [-128, 127].
-After an early or late update, ``el >= 64`` moves ``p0`` one phase later and ``el <= -64`` one
-phase earlier, and either clears ``el``. This removes the quarter-symbol timing error that the
+The step is ``s = min(E >> 4, 32)``, where ``E`` is ``|im|`` for GFSK and ``|re| + |im|`` for
+8-PSK, and ``sat8`` limits to [-128, 127]. This removes the quarter-symbol timing error that the
 coarse sync leaves.
+
+A move never leaves a symbol without a word. An earlier phase waits for the on-time sample, which
+sends its word first, so the next on-time sample comes three samples later. A later phase is
+taken on the late sample, and the next on-time sample comes five samples after the last one.
+Taking the earlier phase on the early sample itself would put the next on-time sample seven
+samples after the last and skip a symbol. For example, with ``p0 = 2`` and ``el = -60``, an early
+sample (phase 1) with ``E >> 4 = 27`` leaves ``el = -87`` and ``p0 = 2``. The sample of phase 2
+then sends its word, with ``p0 = 1`` and ``el = 0`` written back, and the next word comes from
+the sample of phase 1, three samples later.
+
+The bound on ``s`` keeps one sample from carrying a cleared ``el`` to a move. ``E >> 4`` grows
+with the square of the level, and from about port amplitude 262 a single 8-PSK sample reaches
+64. Without the bound ``p0`` then moves on single samples and runs away. A GFSK sample reaches 32
+from about port amplitude 240, and an 8-PSK sample from about 185 on a diagonal step and 220 on
+an axis step. A bound of 63 still let the 8-PSK data alone move ``p0`` at 262 and above, and 16
+made the GFSK pull-in at 285 and 300 about three times slower. A step scaled by the level of each
+sample, as in the carrier pull-in, was not taken. The power of two at or below
+``max(|re|, |im|)`` can differ by a factor of two between an axis and a diagonal 8-PSK step of
+the same magnitude, so the step would follow the data, and the tracker word has no spare bits
+for a level per channel.
+
+The sweep below runs whole packets through the bit-true model at port amplitudes from 58 to 320,
+past the saturation of the 6-bit symbols near 300, and at random sampling instants. No packet
+has a symbol without a word or with two.
+
+.. include:: generated/loop_sweep.rst
 
 The slicer depends on the modulation bit:
 
@@ -535,6 +562,12 @@ bin step for the carrier is registered there, so cycle 14 still has a single add
 ``nco_freq``. At the speed goal, synthesis of the tracker alone at SS gives 2,888 cells and a
 worst slack of +90 ps, which is on the cycle-12 products. The new cycle-13 logic has at least
 230 ps of slack.
+
+The early-late update is made in cycle 14 beside the carrier add: the step with its bound, the
+saturating add into ``el`` and the test against 64. The test of the stored ``el`` against -64 is
+made in cycle 13 and registered, so the earlier move adds only a mux to cycle 14. In a synthesis
+of the tracker alone at SS (LVT, no layout) the early-late path into the write-back register has
++77 ps of slack and the carrier add +62 ps.
 
 DC fit at the sync
 ~~~~~~~~~~~~~~~~~~
@@ -655,9 +688,8 @@ held from the sync. The d8psk case has no wrong decision out of 480.
 Known properties
 ~~~~~~~~~~~~~~~~
 
-Three properties of the sync follow from the metric and the reference and are accepted. A fourth,
-of the early-late loop, is a fault that is still open. The figures are from the sweeps in the
-specification's generated tables, run on the bit-true model.
+Three properties of the sync follow from the metric and the reference and are accepted. The
+figures are from the sweeps in the specification's generated tables, run on the bit-true model.
 
 * The first sync word is early. The peak of a GFSK sync word is several samples wide, and the
   first sample that reaches the effective threshold lies 2 to 13 samples before the end of the
@@ -685,16 +717,8 @@ specification's generated tables, run on the bit-true model.
   DC of the channel on average, whatever the DC, and up to 40 LSB at bin centres and 60 LSB at
   bin edges. The step of 8 port LSB adds up to 4 LSB per part. At a bin edge the carrier is also
   up to 20 kHz off, 7.2 degrees a symbol, which the carrier loop does not pull in within a packet.
-  Together they cost 2.8 to 4.5 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
+  Together they cost 2.4 to 4.0 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
   42 % with the running value held from the sync.
-* A move of the sampling phase can skip a symbol. When an early update moves ``p0`` onto the
-  phase of the sample just handled as early, the next on-time sample comes seven samples after
-  the last one, and one symbol is decided by no word. The workload case has five such skips and
-  order2 two. In the 8-PSK sweep at amplitude 200, 68 of 576 packets lose a step. At amplitudes
-  above about 262 one 8-PSK sample's ``E >> 4`` alone reaches the limit of 64, and ``p0`` can run
-  away (32% of the steps lost at 290). Both were found by the review of the carrier revisions
-  (design review C1 and C2) and are open. The sweep counts the lost steps apart from the wrong
-  decisions.
 
 Per-channel state
 -----------------
@@ -1205,7 +1229,7 @@ tried on the same sweep at amplitude 200 (centres and edges in percent):
      - Centres
      - Edges
    * - Released, ``e >>> 6``
-     - 0.49
+     - 0.50
      - 3.58
    * - ``e >>> 1`` for every 8-PSK symbol
      - 0.71
@@ -1220,15 +1244,16 @@ tried on the same sweep at amplitude 200 (centres and edges in percent):
      - 0.62
      - 2.83
    * - Pull-in rule (chosen)
-     - 0.58
-     - 3.18
+     - 0.59
+     - 3.16
 
 The rules with more gain lower the edges further but raise the centres over 0.6%, and at
 amplitude 58, where the noise is worth more than the residual, a normalized gain of ``2^8``
-raised the centres by 2 points. The d8psk case has no wrong decision under either rule. Under
-the pull-in rule one of its 480 steps is decided by no word, because a move of the sampling phase
-skips it (see Known properties). The lost columns count such steps, and both rules lose about as
-many.
+raised the centres by 2 points. The d8psk case has no wrong decision under either rule, and
+every one of its 480 steps is decided by one word. The lost columns count the steps that no word
+decides. The four at amplitude 58 are the first step of one packet at a bin edge with noise sigma
+8, once at each DC level. Its last sync word comes two samples after the end of the access code,
+so the symbol words start one step late.
 
 The change as an ECO
 --------------------

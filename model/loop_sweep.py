@@ -98,8 +98,8 @@ def packet_outcome(job):
     lost = (any(b - a != 1 for a, b in zip(decided_symbols, decided_symbols[1:]))
             or indices != [n & 15 for n in range(len(indices))]
             or len(symbols) != PACKET_LENGTH)
-    first = samples[0]
-    moves = sum(1 for a, b in zip(trace[first:], trace[first + 1:]) if a["p0"] != b["p0"])
+    span = trace[samples[0]:samples[-1] + 1]
+    moves = sum(1 for a, b in zip(span, span[1:]) if a["p0"] != b["p0"])
     errors = 0
     total = 0
     for symbol, (_, event) in zip(decided_symbols, symbols):
@@ -153,13 +153,12 @@ def report(table, packets=PACKETS):
         f"Each row runs {packets} packets through the bit-true model with NUM_BINS = {NUM_BINS}, "
         "each on a fresh channel. A packet is 0 to 6 symbols of silence, 2 to 5 random GFSK "
         f"symbols, a random sync word and {PACKET_LENGTH} random symbols (GFSK bits, or 8-PSK "
-        "steps with rectangular pulses), at a random bin centre or edge with its own carrier phase. The "
-        "first sample after each symbol boundary comes at a random instant between 0 and a "
-        f"quarter of a symbol after it. The packet length is {PACKET_LENGTH}. A packet is lost "
-        "when a symbol of it has no word or two words, or when its indices do not count the "
-        "symbols. Gap is the largest distance in samples between two symbol words, moves the "
-        "most moves of the sampling phase in one packet, and errors the wrong decisions of the "
-        "words that decide a symbol.",
+        "steps with rectangular pulses), at a random bin centre or edge with its own carrier "
+        "phase. The first sample after each symbol boundary comes at a random instant between 0 "
+        "and a quarter of a symbol after it. A packet is lost when a symbol of it has no word or "
+        "two words, or when its indices do not count the symbols. Gap is the largest distance in "
+        "samples between two symbol words, moves the most moves of the sampling phase within one "
+        "packet, and errors the wrong decisions of the words that decide a symbol.",
         "",
     ]
     rows = []
