@@ -448,3 +448,47 @@ alike. Both are fixed by the early-late rule of the specification's Tracker sect
        kill a sample in cycle 19 (18 times) and in cycle 20 (5, none before), a commit while the
        channel's word waits in the buffer (3, none before), and the next sample of each killed
        channel 32 cycles later. The counts come from monitors in a copy of the testbench.
+
+
+Review of the symbol-timing repair
+==================================
+
+The early-late rule of the specification's Tracker section was reviewed by a reader who had not
+designed it, from the requirements, the specification, the interface document's Words section,
+the model and the RTL change. It worked an early move on the last sample of the peak search, a
+restart and a packet end on the sample that moves, a late move followed by an early one, packets
+of length 1 and the bound at the 6-bit extremes. ``el`` stays within -95 to 95, so its
+saturation is never reached. The cycle-13 test and the cycle-14 mux of the RTL follow the model
+line by line. A synthesis of the tracker alone at SS (941 ps, 28 ps uncertainty, inputs 100 ps
+and outputs 150 ps after the clock) left +110 ps on the early-late path, +106 ps on the carrier
+add and +72 ps on the axis test, against +115, +98 and +77 ps before the change. The loop sweep
+was run again with longer packets. GFSK lost no symbol, in 600 packets of 40 symbols at each of
+five amplitudes from 58 to 300 with noise 4 (and at 58 with noise 8), and in 24 packets of 2,000
+symbols at each of them. It found one fault, in 8-PSK.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 8-PSK ``E`` follows the data and not the timing. At amplitude 200 a diagonal step
+       gives ``s = 32`` and an axis step 25 to 28, and the rectangular steps give the same ``E``
+       at any instant inside a step. Once the late sample falls into the next step, ``el`` walks
+       with the data and ``p0`` moves either way. A clean packet of 1,000 steps at amplitude 200
+       (loop sweep packet, seed 9068, -60 kHz, instant 0.23) has its on-time sample 0.85 of a
+       step into step 939 when a late sample takes ``el`` from 32 to 64 (sample 4057). The next
+       word (sample 4061) decides step 941, step 940 has no word, and every later word carries
+       the step after its index. An early move 0.10 of a step into a step gives two words for
+       one step (seed 9016, 0 kHz, noise 4, samples 3525 and 3528 both decide step 808). The
+       sweep's own 120 packets made 1,000 steps long lose 2 at amplitude 200 and 15 with noise 4,
+       and 3 and 5 at 120. At 233 and above both steps hit the bound and ``p0`` never moves. The
+       loop sweep runs 40 steps, where no move happens, while ``max_len`` reaches 4095 and an
+       EDR payload about 2,700 steps. The RTL applies the same rule.
+     - high
+     - Open.
+     - None yet. The loop sweep with packets of 1,000 steps fails on it.
