@@ -2164,6 +2164,8 @@ module demod_tb;
       commit_channel(spare_channel, 1'b0, 256'h0);
     else
       $display("no disabled channel, commit after hresetn not tried");
+
+    read_after_short_bus_reset();
   endtask
 
   task automatic expect_taken(input string what, input int accepted, input int wrong_channel);
@@ -2452,6 +2454,7 @@ module demod_tb;
     report_latency("core_reset", 1'b0);
 
     check_test_mode_flight();
+    check_commit_core_reset();
   endtask
 
   task automatic run_ahb_map();
@@ -2527,6 +2530,472 @@ module demod_tb;
     master.idle_cycle(2'b01);
     for (int k = 0; k < 7; k++)
       master.expect_read(ACCEPTED + 12'(4 * k), 32'h0, "counter without traffic");
+  endtask
+
+  // Core reset against a waiting COMMIT. A reset enters at the clk_core edge from which the core is
+  // in reset, the second edge that samples rst_core_n low. It may still end in OKAY if it enters no
+  // more than LATE_RESET_HCLK_CYCLES hclk cycles and LATE_RESET_CORE_CYCLES clk_core cycles before
+  // the hclk edge that ends the transfer, because the slave cannot see it in time. An earlier one
+  // must end in ERROR.
+  localparam int LATE_RESET_HCLK_CYCLES = 3;
+  localparam int LATE_RESET_CORE_CYCLES = 1;
+
+  // Reset points in hclk cycles after the COMMIT address phase
+  localparam real COMMIT_RESET_FIRST = 0.7;
+  localparam real COMMIT_RESET_LAST = 5.0;
+  localparam real COMMIT_RESET_END = 13.0;
+  localparam int SHORT_RESET_CYCLES = 2;
+  localparam int SHORT_RESET_PHASES = 4;
+  localparam int TAIL_RESET_PHASES = 2;
+  localparam int LONG_RESET_CYCLES = 10;
+  localparam int LONG_RESET_PHASES = 2;
+  localparam logic [6:0] COMMIT_CHANNEL = 7'd7;
+  localparam logic [6:0] RUNNING_FIRST = 7'd1;
+  localparam int RUNNING_CHANNELS = 2;
+  localparam int RUNNING_GAP = 17;
+  localparam int PROBE_SAMPLES = 2;
+  localparam int PROBE_SPACING = 40;
+  localparam int STATUS_RESETS = 24;
+  localparam int STATUS_READS = 16;
+  localparam int BOTH_RESET_POINTS = 40;
+  localparam int BUS_WAIT_LIMIT = 64;
+
+  real core_rise_time = 0.0;
+  real core_period_seen = 0.941;
+  bit running_on = 1'b0;
+  int reset_trials;
+  int reset_okay;
+  int reset_error;
+  int reset_in_wait;
+  int reset_must_error;
+  int reset_early_okay;
+  int reset_enabled;
+
+  always @(posedge clk_core) begin
+    if (core_rise_time > 0.0)
+      core_period_seen = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
+  function automatic real late_reset_ns();
+    return LATE_RESET_HCLK_CYCLES * HCLK_PERIOD_NS + LATE_RESET_CORE_CYCLES * core_period_seen;
+  endfunction
+
+  // Fraction of a clk_core period from the last rising edge, for times up to one hclk period ahead
+  function automatic real core_fraction(input real t);
+    real since = t - core_rise_time;
+
+    return (since - core_period_seen * $floor(since / core_period_seen)) / core_period_seen;
+  endfunction
+
+  // Keeps a reset edge clear of the clk_core edges, so that the synchronizer samples it one way
+  task automatic clear_core_edge();
+    real since = $realtime - core_rise_time;
+
+    if (since < 0.05 || since > core_period_seen - 0.05)
+      #(0.1);
+  endtask
+
+  // Next point a quarter period after or before a rising clk_core edge
+  task automatic wait_core_quarter();
+    real since = $realtime - core_rise_time;
+    real quarter = core_period_seen / 4.0;
+
+    if (since < quarter)
+      #(quarter - since);
+    else if (since < 3.0 * quarter)
+      #(3.0 * quarter - since);
+    else
+      #(5.0 * quarter - since);
+  endtask
+
+  // rst_core_n low from now for width clk_core periods
+  task automatic pulse_core_reset(input int width, output real entry);
+    real fall = $realtime;
+
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    @(posedge clk_core);
+    entry = $realtime;
+    #(fall + width * core_period_seen - $realtime);
+    rst_core_n = 1'b1;
+  endtask
+
+  // COMMIT of the staged word. Stops the run if the bus hangs.
+  task automatic commit_staged(input logic [6:0] channel, input bit enable, input string what,
+                               output bit error_response, output int waits);
+    logic [31:0] unused;
+
+    master.transfer(1'b1, COMMIT, 3'b010, {23'h0, enable, 1'b0, channel}, unused, error_response,
+                    waits);
+    if (waits > BUS_WAIT_LIMIT) begin
+      fail($sformatf("%s: COMMIT of channel %0d got no response, the bus hangs", what, channel));
+      finish_run();
+    end
+  endtask
+
+  task automatic enable_running_channels();
+    bit error_response;
+    int waits;
+
+    for (int k = 0; k < RUNNING_CHANNELS; k++) begin
+      @(negedge hclk);
+      commit_staged(RUNNING_FIRST + 7'(2 * k), 1'b1, "running channel", error_response, waits);
+      if (error_response || waits == 0)
+        fail($sformatf("commit of running channel %0d: error %0d, %0d wait states",
+                       RUNNING_FIRST + 7'(2 * k), error_response, waits));
+    end
+  endtask
+
+  // Each running channel gets a sample every RUNNING_CHANNELS x RUNNING_GAP cycles
+  task automatic running_samples();
+    int slot = 0;
+
+    while (running_on) begin
+      @(negedge clk_core);
+      if (slot % RUNNING_GAP == 0)
+        offer_sample(RUNNING_FIRST + 7'(2 * ((slot / RUNNING_GAP) % RUNNING_CHANNELS)));
+      else
+        drive_idle();
+      slot++;
+    end
+    @(negedge clk_core);
+    drive_idle();
+  endtask
+
+  task automatic read_acceptance(output int values [4]);
+    logic [31:0] data;
+
+    for (int k = 0; k < 4; k++) begin
+      master.read(ACCEPTED + 12'(4 * k), data);
+      values[k] = int'(data[15:0]);
+    end
+  endtask
+
+  // The COMMIT channel gets PROBE_SAMPLES samples PROBE_SPACING cycles apart and the first running
+  // channel one sample between them. Returns ACCEPTED before them and its rise.
+  task automatic probe_commit_channel(input string what, output int first_accepted,
+                                      output int taken);
+    int earlier [4];
+    int later [4];
+
+    repeat (16) @(negedge hclk);
+    read_acceptance(earlier);
+    for (int c = 0; c < PROBE_SAMPLES * PROBE_SPACING; c++) begin
+      @(negedge clk_core);
+      if (c % PROBE_SPACING == 0)
+        offer_sample(COMMIT_CHANNEL);
+      else if (c == PROBE_SPACING / 2)
+        offer_sample(RUNNING_FIRST);
+      else
+        drive_idle();
+    end
+    @(negedge clk_core);
+    drive_idle();
+    repeat (16) @(negedge hclk);
+    read_acceptance(later);
+
+    first_accepted = earlier[0];
+    taken = later[0] - earlier[0];
+    for (int k = 1; k < 4; k++)
+      if (later[k] != earlier[k])
+        fail($sformatf("%s: drop counter at 0x%03h went from %0d to %0d", what,
+                       ACCEPTED + 12'(4 * k), earlier[k], later[k]));
+  endtask
+
+  function automatic string response_name(input bit error_response);
+    if (error_response)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  // One COMMIT = 0x107 with rst_core_n low for width cycles from delay_ns after its address phase
+  // (moved on to the next quarter point of the clk_core period), the address-phase edge in the
+  // given quarter of the clk_core period. The running channels take samples meanwhile.
+  task automatic commit_meets_core_reset(input int quarter, input real delay_ns, input int width);
+    bit error_response;
+    int waits;
+    int attempts = 0;
+    real address_time;
+    real fall;
+    real end_time;
+    real entry;
+    real before_end;
+    int first_accepted;
+    int taken;
+    string label;
+    string faults = "";
+
+    enable_running_channels();
+    running_on = 1'b1;
+    fork
+      running_samples();
+      begin
+        do begin
+          @(negedge hclk);
+          attempts++;
+        end while (int'($floor(core_fraction($realtime + HCLK_PERIOD_NS / 2.0) * 4.0)) != quarter &&
+                   attempts < 16);
+        if (attempts == 16)
+          fail($sformatf("no hclk edge in quarter %0d of the clk_core period", quarter));
+        fork
+          begin
+            commit_staged(COMMIT_CHANNEL, 1'b1, "COMMIT meeting a core reset", error_response,
+                          waits);
+            end_time = $realtime;
+          end
+          begin
+            @(posedge hclk);
+            address_time = $realtime;
+            #(delay_ns);
+            wait_core_quarter();
+            fall = $realtime;
+            pulse_core_reset(width, entry);
+          end
+        join
+        running_on = 1'b0;
+      end
+    join
+
+    before_end = end_time - entry;
+    label = $sformatf("%0d-cycle core reset from %.2f hclk cycles after the COMMIT address phase (at %0d/4 of clk_core), entering %.2f ns before the end",
+                      width, (fall - address_time) / HCLK_PERIOD_NS, quarter, before_end);
+    reset_trials++;
+    if (error_response)
+      reset_error++;
+    else
+      reset_okay++;
+    if (before_end > 0.0)
+      reset_in_wait++;
+    if (before_end > late_reset_ns())
+      reset_must_error++;
+    if (!error_response && before_end > late_reset_ns()) begin
+      reset_early_okay++;
+      faults = $sformatf(" (allowed only within %.2f ns of the end)", late_reset_ns());
+    end
+
+    wait_core_ready();
+    clear_acceptance();
+    probe_commit_channel(label, first_accepted, taken);
+    if (first_accepted != 0)
+      faults = {faults, $sformatf(", ACCEPTED %0d before the probe", first_accepted)};
+    if (taken >= PROBE_SAMPLES)
+      reset_enabled++;
+    if (taken != 0)
+      faults = {faults, $sformatf(", then ACCEPTED rose by %0d for %0d samples of channel %0d and one of channel %0d, all disabled by the reset",
+                                  taken, PROBE_SAMPLES, COMMIT_CHANNEL, RUNNING_FIRST)};
+    if (faults != "")
+      fail($sformatf("%s: %s%s", label, response_name(error_response), faults));
+  endtask
+
+  // Two-cycle core resets at every phase against hclk, with STATUS read in every hclk cycle
+  task automatic status_after_short_resets();
+    real fall;
+    real entry;
+    real read_time;
+    real first_seen;
+    real earliest = 1.0e9;
+    real latest = 0.0;
+    int shown = 0;
+    int ones;
+    int reads_after;
+
+    for (int k = 0; k < STATUS_RESETS; k++) begin
+      wait_core_ready();
+      @(negedge hclk);
+      fall = 1.0e12;
+      ones = 0;
+      reads_after = 0;
+      fork
+        begin
+          for (int c = 0; c < STATUS_READS; c++) begin
+            master.drive(1'b1, 1'b0, STATUS, 32'h0);
+            @(posedge hclk);
+            read_time = $realtime;
+            @(negedge hclk);
+            if (hreadyout !== 1'b1 || hresp !== 1'b0 || $isunknown(hrdata))
+              fail($sformatf("STATUS read %0d around core reset %0d: hreadyout %b hresp %b hrdata 0x%08h",
+                             c, k, hreadyout, hresp, hrdata));
+            else if (read_time > fall) begin
+              reads_after++;
+              if (hrdata[0] && ones == 0)
+                first_seen = read_time - entry;
+              if (hrdata[0])
+                ones++;
+            end
+          end
+          master.drive(1'b0, 1'b0, 12'h0, 32'h0);
+        end
+        begin
+          repeat (2) @(posedge hclk);
+          #(k * HCLK_PERIOD_NS / STATUS_RESETS);
+          clear_core_edge();
+          fall = $realtime;
+          pulse_core_reset(SHORT_RESET_CYCLES, entry);
+        end
+      join
+      if (ones == 0)
+        fail($sformatf("two-cycle core reset %0d/%0d of an hclk period after an hclk edge: STATUS[0] read 0 in all %0d reads after it",
+                       k, STATUS_RESETS, reads_after));
+      else begin
+        shown++;
+        if (first_seen < earliest)
+          earliest = first_seen;
+        if (first_seen > latest)
+          latest = first_seen;
+      end
+    end
+    wait_core_ready();
+    $display("STATUS[0] read 1 after %0d of %0d two-cycle core resets, first read %.2f to %.2f ns after the core entered reset",
+             shown, STATUS_RESETS, earliest, latest);
+  endtask
+
+  // COMMIT in the first hclk cycle after hresetn, with rst_core_n released from three hclk cycles
+  // before its address phase to two after. The commit either ends in ERROR and leaves the channel
+  // disabled, or ends in OKAY and enables it.
+  task automatic commit_after_both_resets();
+    real offset;
+    real address_time;
+    real release_time;
+    bit error_response;
+    int waits;
+    int first_accepted;
+    int taken;
+    int okay = 0;
+    string label;
+
+    for (int k = 0; k < BOTH_RESET_POINTS; k++) begin
+      offset = (-3.0 + 5.0 * k / BOTH_RESET_POINTS) * HCLK_PERIOD_NS;
+      @(negedge hclk);
+      rst_core_n = 1'b0;
+      hresetn = 1'b0;
+      fork
+        begin
+          repeat (4) @(negedge hclk);
+          hresetn = 1'b1;
+          commit_staged(COMMIT_CHANNEL, 1'b1, "COMMIT in the first cycle after hresetn",
+                        error_response, waits);
+        end
+        begin
+          #(4.5 * HCLK_PERIOD_NS + offset);
+          clear_core_edge();
+          rst_core_n = 1'b1;
+          release_time = $realtime;
+        end
+        begin
+          @(posedge hresetn);
+          @(posedge hclk);
+          address_time = $realtime;
+        end
+      join
+
+      label = $sformatf("COMMIT in the first cycle after hresetn, rst_core_n released %.2f hclk cycles from its address phase",
+                        (release_time - address_time) / HCLK_PERIOD_NS);
+      wait_core_ready();
+      clear_acceptance();
+      probe_commit_channel(label, first_accepted, taken);
+      if (!error_response)
+        okay++;
+      if (taken != (error_response ? 0 : PROBE_SAMPLES))
+        fail($sformatf("%s: %s, then ACCEPTED rose by %0d for %0d samples of channel %0d and one of the disabled channel %0d",
+                       label, response_name(error_response), taken, PROBE_SAMPLES, COMMIT_CHANNEL,
+                       RUNNING_FIRST));
+    end
+    $display("COMMIT in the first cycle after hresetn: %0d OKAY, %0d ERROR over %0d core releases",
+             okay, BOTH_RESET_POINTS - okay, BOTH_RESET_POINTS);
+  endtask
+
+  task automatic check_commit_core_reset();
+    int short_points = int'($floor((COMMIT_RESET_LAST - COMMIT_RESET_FIRST) * HCLK_PERIOD_NS /
+                                   (period_ns / 2.0))) + 1;
+    int tail_points = int'($floor((COMMIT_RESET_END - COMMIT_RESET_LAST) * HCLK_PERIOD_NS /
+                                  period_ns));
+    int long_points = int'($floor((COMMIT_RESET_END - COMMIT_RESET_FIRST) * HCLK_PERIOD_NS /
+                                  period_ns)) + 1;
+    bit error_response;
+    int waits;
+    int first_accepted;
+    int taken;
+
+    reset_all();
+    status_after_short_resets();
+    commit_after_both_resets();
+
+    // The bus reset cleared the staging registers
+    for (int w = 0; w < 8; w++)
+      master.write(STAGE0 + 12'(4 * w), SILENT_REFERENCE[32 * w +: 32]);
+    reset_trials = 0;
+    reset_okay = 0;
+    reset_error = 0;
+    reset_in_wait = 0;
+    reset_must_error = 0;
+    reset_early_okay = 0;
+    reset_enabled = 0;
+
+    // Two-cycle resets every half clk_core period early in the wait and every period later on,
+    // ten-cycle resets every period
+    for (int quarter = 0; quarter < SHORT_RESET_PHASES; quarter++)
+      for (int k = 0; k < short_points; k++)
+        commit_meets_core_reset(quarter, COMMIT_RESET_FIRST * HCLK_PERIOD_NS + k * period_ns / 2.0,
+                                SHORT_RESET_CYCLES);
+    for (int phase = 0; phase < TAIL_RESET_PHASES; phase++)
+      for (int k = 1; k <= tail_points; k++)
+        commit_meets_core_reset(2 * phase, COMMIT_RESET_LAST * HCLK_PERIOD_NS + k * period_ns,
+                                SHORT_RESET_CYCLES);
+    for (int phase = 0; phase < LONG_RESET_PHASES; phase++)
+      for (int k = 0; k < long_points; k++)
+        commit_meets_core_reset(2 * phase + 1, COMMIT_RESET_FIRST * HCLK_PERIOD_NS + k * period_ns,
+                                LONG_RESET_CYCLES);
+    $display("COMMIT with a core reset: %0d resets, %0d in the wait, %0d of them more than %.2f ns before the end",
+             reset_trials, reset_in_wait, reset_must_error, late_reset_ns());
+    $display("  %0d OKAY, %0d ERROR, %0d OKAY too early, channel %0d enabled after %0d",
+             reset_okay, reset_error, reset_early_okay, COMMIT_CHANNEL, reset_enabled);
+    if (reset_must_error == 0 || reset_in_wait == reset_must_error)
+      fail("COMMIT with a core reset: the resets did not reach both parts of the wait");
+
+    // The probe sees an enabled channel
+    @(negedge hclk);
+    commit_staged(COMMIT_CHANNEL, 1'b1, "COMMIT without a core reset", error_response, waits);
+    probe_commit_channel("COMMIT without a core reset", first_accepted, taken);
+    if (error_response || taken != PROBE_SAMPLES)
+      fail($sformatf("COMMIT without a core reset: %s, then ACCEPTED rose by %0d for %0d samples of channel %0d and one of the disabled channel %0d",
+                     response_name(error_response), taken, PROBE_SAMPLES, COMMIT_CHANNEL,
+                     RUNNING_FIRST));
+  endtask
+
+  // STAGE0 or COMMIT read in the first cycle after hresetn low at one or two edges
+  task automatic read_after_short_bus_reset();
+    logic [11:0] addresses [2] = '{STAGE0, COMMIT};
+    string names [2] = '{"STAGE0", "COMMIT"};
+    string widths [2] = '{"one hclk edge", "two hclk edges"};
+    logic [31:0] data;
+    bit error_response;
+    int waits;
+    string label;
+
+    for (int edges = 1; edges <= 2; edges++)
+      for (int r = 0; r < 2; r++) begin
+        master.write(STAGE0, 32'h1234_5678);
+        @(negedge hclk);
+        commit_staged(7'd3, 1'b1, "COMMIT before hresetn", error_response, waits);
+        if (error_response)
+          fail("COMMIT of channel 3 before hresetn got ERROR");
+        master.expect_read(STAGE0, 32'h1234_5678, "STAGE0 before hresetn");
+        master.expect_read(COMMIT, 32'h0000_0103, "COMMIT before hresetn");
+
+        @(negedge hclk);
+        hresetn = 1'b0;
+        repeat (edges) @(negedge hclk);
+        hresetn = 1'b1;
+        master.transfer(1'b0, addresses[r], 3'b010, 32'h0, data, error_response, waits);
+        label = $sformatf("%s read in the first cycle after hresetn low at %s", names[r],
+                          widths[edges - 1]);
+        if (error_response || waits != 0)
+          fail($sformatf("%s: error %0d, %0d wait states", label, error_response, waits));
+        else if (data !== 32'h0)
+          fail($sformatf("%s: 0x%08h, expected 0", label, data));
+        master.expect_read(addresses[r], 32'h0, $sformatf("%s, second read", label));
+      end
   endtask
 
   // Summary
