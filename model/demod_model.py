@@ -9,7 +9,8 @@ CLOSE_CYCLES = 32
 FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
 NCO_STEP_PER_BIN_UNIT = 328
-PEAK_SEARCH_SAMPLES = 15
+PEAK_SEARCH_SAMPLES = FILL_FOR_SYNC
+FIT_HELD_LIMIT = 4
 DC_AVERAGE_SHIFT = 5
 DC_STEP = 128
 
@@ -78,21 +79,19 @@ def unpack_tracker(word):
         "index": (word >> 12) & 0xFFF,
         "bin": (word >> 24) & 7,
         "el": to_signed(word >> 27, 8),
-        "search": (word >> 35) & 0xF,
         "peak": (word >> 39) & 0x1FFF,
         "dc_step_i": to_signed(word >> 52, 6),
         "dc_step_q": to_signed(word >> 58, 6),
     }
 
 
-def pack_tracker(track, fill, p0, index, bin_index, el, search=0, peak=0, dc_step_i=0, dc_step_q=0):
+def pack_tracker(track, fill, p0, index, bin_index, el, peak=0, dc_step_i=0, dc_step_q=0):
     return ((track & 1)
             | (fill & 0x1FF) << 1
             | (p0 & 3) << 10
             | (index & 0xFFF) << 12
             | (bin_index & 7) << 24
             | (el & 0xFF) << 27
-            | (search & 0xF) << 35
             | (peak & 0x1FFF) << 39
             | (dc_step_i & 0x3F) << 52
             | (dc_step_q & 0x3F) << 58)
@@ -480,7 +479,6 @@ class Demodulator:
         symbol_index = state["index"]
         bin_index = state["bin"]
         el = state["el"]
-        search = 0
         peak = 0
         dc_hold = carrier["dc_hold"]
         dc_i = carrier["dc_i"]
@@ -490,8 +488,10 @@ class Demodulator:
         step_q = state["dc_step_q"]
         word = None
 
-        need_metric = ((track == 0 and state["fill"] >= FILL_FOR_SYNC and state["search"] == 0)
-                       or (track == 1 and state["search"] > 0))
+        # A sync sets fill to 0, so that in track it counts the samples since the first sync
+        # word, and the peak search lasts until the count reaches the fill that a sync needs.
+        full = state["fill"] >= FILL_FOR_SYNC
+        need_metric = (track == 0 and full) or (track == 1 and not full)
         if need_metric or self.trace_all_metrics:
             best_bin, best_metric, metrics = self._correlate(chan, window)
             energy = window_energy(window)
@@ -502,17 +502,16 @@ class Demodulator:
 
         units = self.correlator.units
         if track == 0:
-            # A packet that ended inside its peak search leaves the count running, and the
-            # channel may not sync again before it runs out. Otherwise the same access code,
+            # A packet that ended inside its peak search leaves fill below the sync limit, and the
+            # channel may not sync again before it gets there. Otherwise the same access code,
             # still on its correlation peak, would start a second packet.
-            search = max(state["search"] - 1, 0)
-            if state["search"] == 0 and state["fill"] >= FILL_FOR_SYNC and best_metric >= threshold:
+            if full and best_metric >= threshold:
                 track = 1
                 p0 = phase
                 symbol_index = 0
                 bin_index = best_bin
                 el = 0
-                search = PEAK_SEARCH_SAMPLES
+                fill = 0
                 peak = best_metric
                 dc_hold = 1
                 nco_freq = to_signed(nco_freq + NCO_STEP_PER_BIN_UNIT * units[best_bin], 16)
@@ -522,8 +521,7 @@ class Demodulator:
                 word = sync_word(chan, phase, best_bin, best_metric, timestamp)
                 self._count("SYNC_EVENTS")
         else:
-            searching = state["search"] > 0
-            search = max(state["search"] - 1, 0)
+            searching = not full
             peak = state["peak"]
 
             modulation = reference["modulation"]
@@ -551,8 +549,8 @@ class Demodulator:
 
                 # replace the step taken at the sync or the last restart
                 # The estimate has stood still since the first sync word, so the symbols of this
-                # phase taken after it did not move it.
-                held = (19 - state["search"]) >> 2
+                # phase taken after it did not move it. The fit takes at most four of them out.
+                held = min((state["fill"] + 4) >> 2, FIT_HELD_LIMIT)
                 new_i, new_q = dc_step(window, self._references(chan)[best_bin], held)
                 dc_i = saturate(dc_i + DC_STEP * (new_i - step_i), -8192, 8191)
                 dc_q = saturate(dc_q + DC_STEP * (new_q - step_q), -8192, 8191)
@@ -569,8 +567,6 @@ class Demodulator:
                     dc_hold = 0
                     nco_freq = 0
                     nco_phase = 0
-            elif searching:
-                pass
             elif phase in ((p0 - 1) & 3, (p0 + 1) & 3):
                 if phase == (p0 - 1) & 3:
                     el = saturate(el - (strength >> 4), -128, 127)
@@ -586,7 +582,7 @@ class Demodulator:
         if track == 0:
             step_i = 0
             step_q = 0
-        self.tracker[chan] = pack_tracker(track, fill, p0, symbol_index, bin_index, el, search, peak,
+        self.tracker[chan] = pack_tracker(track, fill, p0, symbol_index, bin_index, el, peak,
                                           step_i, step_q)
         self.carrier[chan] = pack_carrier(nco_phase, nco_freq, dc_i, dc_q, carrier["sphase"], dc_hold)
         self.state_valid[chan] = True
@@ -596,7 +592,7 @@ class Demodulator:
                 "cycle": cycle, "chan": chan, "phase": phase, "fresh": fresh,
                 "symbol": symbol, "metrics": metrics, "bin": best_bin, "metric": best_metric,
                 "energy": energy, "threshold": threshold,
-                "track": track, "p0": p0, "el": el, "search": search, "peak": peak,
+                "track": track, "p0": p0, "el": el, "fill": fill, "peak": peak,
                 "nco_freq": nco_freq, "dc": (dc_i, dc_q), "dc_hold": dc_hold,
                 "dc_step": (step_i, step_q),
                 "word": word,

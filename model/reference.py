@@ -6,10 +6,10 @@ MODULATION_INDEX = 0.32
 GAUSSIAN_BT = 0.5
 
 # From sweep.py: the lowest clean 32 x metric / isqrt(E2) within the covered offsets, less the drop from test noise and DC
-DEFAULT_RATIO = 197
+DEFAULT_RATIO = 189
 
 # From sweep.py: the floor, twice the highest metric of noise alone at the test noise
-DEFAULT_THRESHOLD = 102
+DEFAULT_THRESHOLD = 110
 
 
 def _gaussian_ramp(x, sigma):

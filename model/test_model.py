@@ -14,7 +14,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import demod_model as dm  # noqa: E402
 from reference import (DEFAULT_RATIO, DEFAULT_THRESHOLD, pack_reference,  # noqa: E402
                        reference_word, sync_phase_indices)
-from waveform import Burst, port_samples  # noqa: E402
+from sync_word import bluetooth_sync_word  # noqa: E402
+from waveform import Burst, port_samples, sample_times, to_port  # noqa: E402
 
 COVERED_HZ = dm.covered_hz(dm.NUM_BINS)
 
@@ -435,34 +436,64 @@ def test_peak_search_moves_to_a_later_peak():
 
     word, state, carrier = results[0]
     assert dm.decode_word(word)["kind"] == "sync" and dm.decode_word(word)["restart"] == 0
-    assert (state["track"], state["p0"], state["search"], state["peak"]) == (1, 1, 15, 1000)
+    assert (state["track"], state["p0"], state["fill"], state["peak"]) == (1, 1, 0, 1000)
     units = model.correlator.units
     assert carrier["nco_freq"] == 100 + 328 * units[1] and carrier["dc_hold"] == 1
 
-    # phase 2 is worse: nothing, and no early-late update
+    # phase 2 is worse: no word, and fill counts on from the sync
     word, state, carrier = results[1]
-    assert word is None and state["el"] == 0 and state["search"] == 14
+    assert word is None and state["fill"] == 1
 
     # phase 3 is better: timing, bin and carrier move to it, with a restart sync word
     word, state, carrier = results[2]
     assert word == dm.sync_word(6, 3, 3, 1200, 120, restart=1)
     assert (word >> 16) & 0x1F == 0b10000
     assert dm.decode_word(word)["restart"] == 1
-    assert (state["p0"], state["index"], state["bin"], state["peak"], state["search"]) == (3, 0, 3, 1200, 13)
+    assert (state["p0"], state["index"], state["bin"], state["peak"], state["fill"]) == (3, 0, 3, 1200, 2)
     assert carrier["nco_freq"] == 100 + 328 * units[3]
 
     # an equal or lower metric leaves the peak, so symbols follow at phase 3
     symbols = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results)
                if w is not None and w >> 46 == dm.WORD_SYMBOL]
-    assert [n for n, _ in symbols] == [6, 10, 14, 18]
-    assert [e["index"] for _, e in symbols] == [0, 1, 2, 3]
+    assert [n for n, _ in symbols] == [6, 10, 14]
+    assert [e["index"] for _, e in symbols] == [0, 1, 2]
     assert all(e["phase"] == 3 for _, e in symbols)
-    assert results[15][1]["search"] == 0 and results[15][1]["peak"] == 1200
+    assert results[15][1]["peak"] == 1200
 
-    # once the search has ended, a higher metric changes nothing
-    assert results[19][1]["bin"] == 3 and results[19][1]["p0"] == 3
-    assert all(w is None or w >> 46 == dm.WORD_SYMBOL for w, _, _ in results[3:])
+    # the search is still on at sample 16: a higher metric restarts the packet again
+    assert dm.decode_word(results[16][0])["restart"] == 1 and results[16][1]["peak"] == 4000
     assert model.counters["SYNC_EVENTS"] == 1
+
+
+@pytest.mark.parametrize("distance, restarts", [(252, True), (253, False)])
+def test_peak_search_lasts_until_fill_reaches_the_sync_limit(distance, restarts):
+    # A shoulder of some sync words reaches the threshold up to about 30 symbols ahead of the
+    # correlation peak, so the search spans a whole window: the last sample that can restart is
+    # the 252nd after the sync.
+    pairs = [(1, 1000)] + [(1, 900)] * (distance - 1) + [(3, 1200)] + [(2, 0)] * 4
+    model = searching_channel(pairs, max_len=0)
+    results = run_samples(model, distance + 2)
+    assert results[distance - 1][1]["fill"] == distance - 1
+    word = results[distance][0]
+    if restarts:
+        assert dm.decode_word(word) == dm.decode_word(dm.sync_word(6, (1 + distance) & 3, 3, 1200,
+                                                                    40 * (distance + 1), restart=1))
+        assert results[distance][1]["bin"] == 3
+    else:
+        assert word is None or word >> 46 == dm.WORD_SYMBOL
+        assert results[distance][1]["bin"] == 1 and results[distance][1]["peak"] == 1000
+    assert model.counters["SYNC_EVENTS"] == 1
+
+
+def test_early_late_runs_in_the_peak_search():
+    # the symbols turn by 40 degrees a sample, so the late and early samples move el while the
+    # search is on
+    model = searching_channel([(2, 1000)] + [(2, 900)] * 8)
+    model.carrier[6] = dm.pack_carrier(0, 7282, 0, 0, 1)
+    results = run_samples(model, 9)
+    el = [state["el"] for _, state, _ in results]
+    assert el[1] > 0 and el[3] < el[1]
+    assert all(state["fill"] < dm.FILL_FOR_SYNC for _, state, _ in results[1:])
 
 
 def test_every_higher_peak_sends_a_restart():
@@ -523,23 +554,23 @@ def test_packet_end_during_peak_search_releases_dc():
     results = run_samples(searching_channel(pairs, max_len=1), 9)
     word, state, carrier = results[4]
     assert dm.decode_word(word)["kind"] == "symbol"
-    assert (state["track"], state["search"], carrier["dc_hold"]) == (0, 11, 0)
+    assert (state["track"], state["fill"], carrier["dc_hold"]) == (0, 4, 0)
     assert results[5][1]["peak"] == 0
 
 
 def test_packet_end_during_peak_search_blocks_a_second_sync():
     # A one-symbol packet ends on its first on-time sample while the access code is still on
     # its correlation peak. The channel must stay quiet until the peak search would have ended.
-    model = searching_channel([(2, 1000)] * 20, max_len=1)
-    results = run_samples(model, 20)
+    model = searching_channel([(2, 1000)] * 256, max_len=1)
+    results = run_samples(model, 256)
     kinds = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
-    assert kinds == [(0, "sync"), (4, "symbol"), (16, "sync")]
-    assert [state["search"] for _, state, _ in results[4:17]] == list(range(11, -1, -1)) + [15]
+    assert kinds == [(0, "sync"), (4, "symbol"), (253, "sync")]
+    assert [state["fill"] for _, state, _ in results[4:254]] == list(range(4, 253)) + [0]
     assert model.counters["SYNC_EVENTS"] == 2
 
 
 def test_symbol_index_wraps_in_four_bits():
-    pairs = [(2, 1000)] + [(2, 0)] * 15
+    pairs = [(2, 1000)] + [(2, 0)] * 251
     model = searching_channel(pairs, max_len=0)
     results = run_samples(model, 81)
     indices = [dm.decode_word(w)["index"] for w, _, _ in results[1:] if w is not None]
@@ -561,7 +592,8 @@ def test_ratio_does_not_depend_on_level(seed, offset_hz):
         end = burst.sync_end * 4
         near = model.trace[end - 3:end + 2]
         found[amplitude] = max(32 * e["metric"] / math.isqrt(e["energy"]) for e in near)
-        assert max(e["metric"] for e in near) > 3 * DEFAULT_THRESHOLD
+        # the floor is twice the metric of noise alone, and a weak packet clears it twice again
+        assert max(e["metric"] for e in near) > 2 * DEFAULT_THRESHOLD
     assert abs(found[58.0] / found[233.0] - 1) < 0.08
     assert min(found.values()) >= DEFAULT_RATIO
 
@@ -666,10 +698,11 @@ def test_restart_fit_skips_the_held_positions():
 
 
 def test_tracker_word_keeps_the_dc_step():
-    word = dm.pack_tracker(1, 256, 2, 7, 3, -5, 9, 1234, dc_step_i=-32, dc_step_q=31)
+    word = dm.pack_tracker(1, 256, 2, 7, 3, -5, 1234, dc_step_i=-32, dc_step_q=31)
     fields = dm.unpack_tracker(word)
-    assert (fields["dc_step_i"], fields["dc_step_q"], fields["peak"], fields["search"]) == (-32, 31, 1234, 9)
+    assert (fields["dc_step_i"], fields["dc_step_q"], fields["peak"], fields["fill"]) == (-32, 31, 1234, 256)
     assert word >> 52 == (31 << 6) | 32
+    assert (word >> 35) & 0xF == 0
 
 
 def fresh_packet_dc(dc, offset_hz, seed, amplitude=200.0):
@@ -846,3 +879,71 @@ def test_bluetooth_sync_word_of_the_general_inquiry_lap():
     assert int(f"{word:064b}"[::-1], 2) == 0x475C58CC73345E72
     with pytest.raises(ValueError):
         bluetooth_sync_word(1 << 24)
+
+
+# Sync timing of Bluetooth sync words
+
+def bluetooth_packet(lap, offset_hz, amplitude, instant, prefix_seed=0, carrier_phase=None):
+    """Port samples of a clean packet after 64 symbols of silence, and the sample that ends its
+    sync word. The instant is in channel samples after the symbol boundaries."""
+    rng = random.Random(prefix_seed)
+    sync_word = bluetooth_sync_word(lap)
+    burst = Burst([rng.getrandbits(1) for _ in range(4)], sync_word,
+                  [rng.getrandbits(1) for _ in range(40)])
+    if carrier_phase is None:
+        carrier_phase = rng.uniform(0.0, 2.0 * math.pi)
+    lead = 64
+    end = (lead + burst.sync_end) * 4
+    times = sample_times(end + 48, 0, instant / 4.0) - lead
+    phases = np.array([burst.phase(t) for t in times])
+    samples = to_port(phases, times, None, offset_hz=offset_hz, amplitude=amplitude,
+                      carrier_phase=carrier_phase, gates=[(0.0, burst.length())])
+    return sync_word, burst, samples, end
+
+
+# The first four as seen on the released design: a shoulder syncs 19 samples early and the
+# search ends before the peak, or the word stays under the ratio. The last has a shoulder
+# 18 symbols ahead of its peak.
+@pytest.mark.parametrize("num_bins, lap, offset_hz, amplitude, instant, prefix_seed, carrier_phase", [
+    (4, 0x10083D, 40.0e3, 233.0, 0.0, 4, None),
+    (4, 0x10083D, 40.0e3, 233.0, 0.5, 4, None),
+    (4, 0x10083D, 40.0e3, 233.0, 0.75, 4, None),
+    (4, 0x10083D, 40.0e3, 233.0, 0.875, 4, None),
+    (4, 0x6BF933, 0.0, 200.0, 0.25, 3, 1.25 * math.pi),
+    (4, 0x6BF933, 0.0, 200.0, 0.75, 3, 1.25 * math.pi),
+    (4, 0x610E52, -20.0e3, 233.0, 0.5, 3, None),
+    (7, 0x610E52, 0.0, 120.0, 0.25, 3, None),
+    (7, 0x610E52, 0.0, 233.0, 0.5, 5, None),
+    (4, 0x5E9984, -20.0e3, 58.0, 0.0, 0, None),
+])
+def test_bluetooth_word_syncs_at_its_peak(num_bins, lap, offset_hz, amplitude, instant, prefix_seed,
+                                          carrier_phase):
+    sync_word, burst, samples, end = bluetooth_packet(lap, offset_hz, amplitude, instant, prefix_seed,
+                                                      carrier_phase)
+    stimulus = [(160, 9, i, q) for i, q in samples]
+
+    # correlation peak of the same packet on a channel that never syncs
+    quiet = dm.Demodulator(num_bins)
+    quiet.commit(9, 1, reference_word(sync_word, 0xFFFF, 40))
+    quiet.trace = []
+    quiet.trace_all_metrics = True
+    quiet.run(stimulus)
+    peak = max(range(end - 8, end + 4), key=lambda n: (quiet.trace[n]["metric"], -n))
+
+    model = dm.Demodulator(num_bins)
+    model.commit(9, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 40))
+    model.trace = []
+    model.trace_all_metrics = True
+    events = [(index, dm.decode_word(word)) for index, word in model.run(stimulus)]
+    syncs = [index for index, e in events if e["kind"] == "sync"]
+    assert syncs, "no sync"
+
+    # The sync turns the NCO and moves the DC, which can move the peak by a sample. The search
+    # must still end on the highest metric that the packet reaches.
+    highest = max(range(syncs[0], end + 8), key=lambda n: (model.trace[n]["metric"], -n))
+    packet = packet_symbols(events, syncs[0])
+    last = last_sync_before(events, packet[0][0])
+    assert last == highest and abs(last - peak) <= 1
+    assert -3 <= last - end <= 1
+    assert end + 2 <= packet[0][0] <= end + 5
+

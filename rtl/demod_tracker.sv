@@ -1,9 +1,9 @@
 // Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
 // declares sync when its history is full and the best bin's metric reaches the threshold,
 // and a tracking channel slices the on-time sample and runs the carrier and early-late
-// loops on the others. For 15 samples after a sync the tracker looks for a higher metric
-// and, when it finds one, restarts the packet on that sample and bin and sends a second
-// sync word, marked as a restart. The correlator hands over the two newest symbols in
+// loops on the others. Until fill, which a sync clears, reaches the sync limit again, the
+// tracker looks for a higher metric and, when it finds one, restarts the packet on that
+// sample and bin and sends a second sync word, marked as a restart. The correlator hands over the two newest symbols in
 // cycle 12, where their four real products are formed and registered with the tracker
 // word. Cycle 13 adds them into the complex product and its magnitudes, and the slicer
 // finishes in cycle 14, in front of the packer's registers. On a sync or a restart the
@@ -51,7 +51,6 @@ module demod_tracker #(
 );
 
   localparam int STATE_BITS = 64;
-  localparam logic [3:0] PEAK_SEARCH_SAMPLES = 4'd15;
 
   // Bin offset applied to the NCO at sync, 328 per 20 kHz step
   function automatic logic [15:0] bin_offset(input logic [2:0] bin);
@@ -126,7 +125,6 @@ module demod_tracker #(
   logic [11:0]             index;
   logic [2:0]              sync_bin;
   logic [7:0]              early_late;
-  logic [3:0]              search;
   logic [12:0]             peak;
   logic [11:0]             dc_step;
 
@@ -137,7 +135,6 @@ module demod_tracker #(
   assign index = state[23:12];
   assign sync_bin = state[26:24];
   assign early_late = state[34:27];
-  assign search = state[38:35];
   assign peak = state[51:39];
   assign dc_step = state[63:52];
 
@@ -145,6 +142,7 @@ module demod_tracker #(
   logic        live;
   logic [8:0]  fill_next;
   logic [11:0] index_next;
+  logic        full;
   logic        sync;
   logic        searching;
   logic        new_peak;
@@ -153,7 +151,6 @@ module demod_tracker #(
   logic        late;
   logic        packet_end;
   logic        track_next;
-  logic [3:0]  search_count;
   logic [12:0] peak_next;
   logic        dc_hold_next;
   logic [15:0] bin_step;
@@ -163,20 +160,21 @@ module demod_tracker #(
   assign live = s13_valid & s13_live;
   assign fill_next = (fill == 9'd256) ? fill : fill + 9'd1;
   assign index_next = index + 12'd1;
-  // A packet that ended inside its peak search leaves the count running, and no sync is
-  // declared before it runs out, so the same access code cannot start a second packet.
-  assign sync = ~track & (search == 4'd0) & (fill >= 9'd252) & ({3'b000, corr_metric} >= corr_threshold);
+  // A sync clears fill, so in track it counts the samples since the first sync word, and the
+  // peak search lasts until it reaches the sync limit. A packet that ends earlier leaves the
+  // count running in search, and the same access code cannot start a second packet.
+  assign full = fill >= 9'd252;
+  assign sync = ~track & full & ({3'b000, corr_metric} >= corr_threshold);
 
   // Peak search and timing
-  assign searching = track & (search != 4'd0);
+  assign searching = track & ~full;
   assign new_peak = searching & (corr_metric > peak);
   assign on_time = track & ~new_peak & (s13_phase == on_phase);
-  assign early = track & ~searching & (s13_phase == on_phase - 2'd1);
-  assign late = track & ~searching & (s13_phase == on_phase + 2'd1);
+  assign early = track & ~new_peak & (s13_phase == on_phase - 2'd1);
+  assign late = track & ~new_peak & (s13_phase == on_phase + 2'd1);
   assign packet_end = on_time & (index_next == corr_max_len);
   assign track_next = track & ~packet_end;
 
-  assign search_count = (search != 4'd0) ? search - 4'd1 : 4'd0;
   assign peak_next = (track & ~new_peak) ? peak : 13'd0;
   assign dc_hold_next = sync | (s13_carrier[62] & ~packet_end);
 
@@ -184,11 +182,12 @@ module demod_tracker #(
   assign bin_step = new_peak ? bin_offset(corr_bin) - bin_offset(sync_bin) : bin_offset(corr_bin);
 
   // Positions of this phase taken since the first sync word, for a restart's fit
-  logic [4:0] search_left;
+  // The fit can leave out at most the newest four positions, so a later restart takes four.
+  logic [2:0] held_count;
   logic [2:0] held;
 
-  assign search_left = 5'd19 - 5'(search);
-  assign held = searching ? 3'(search_left[4:2]) : 3'd0;
+  assign held_count = (fill[8:4] == 5'd0 && fill[3:2] != 2'b11) ? 3'(fill[3:2]) + 3'd1 : 3'd4;
+  assign held = searching ? held_count : 3'd0;
 
   // The DC step field carries the step to be replaced (0 on a sync) until the fit's step
   // takes its place in cycle 18. Out of track it is 0.
@@ -196,13 +195,13 @@ module demod_tracker #(
 
   always_comb begin
     if (sync)
-      state_next = {dc_step_next, corr_metric, PEAK_SEARCH_SAMPLES, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+      state_next = {dc_step_next, corr_metric, 4'd0, 8'd0, corr_bin, 12'd0, s13_phase, 9'd0, 1'b1};
     else if (new_peak)
-      state_next = {dc_step_next, corr_metric, search_count, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+      state_next = {dc_step_next, corr_metric, 4'd0, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
     else if (on_time)
-      state_next = {dc_step_next, peak_next, search_count, early_late, sync_bin, index_next, on_phase, fill_next, track_next};
+      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, fill_next, track_next};
     else
-      state_next = {dc_step_next, peak_next, search_count, early_late, sync_bin, index, on_phase, fill_next, track};
+      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index, on_phase, fill_next, track};
   end
 
   // Stage 13: complex product and magnitudes

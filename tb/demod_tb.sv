@@ -11,7 +11,7 @@ module demod_tb;
   localparam int LATENCY_LIMIT = 20;
   localparam int WORD_LATENCY = 15;
   localparam int SYNC_FILL = 252;
-  localparam int PEAK_SEARCH_LIMIT = 15;
+  localparam int PEAK_SEARCH_LIMIT = 252;
   localparam int CLOSE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 48;
   localparam int HELD_WORDS = 5;
@@ -1235,9 +1235,9 @@ module demod_tb;
 
   // Status counters past 512. With a floor and ratio of 0 every full-window sample in search
   // syncs. A packet ends on its on-time sample 4 x length samples after the sync, and the channel
-  // syncs again on the next sample, but not before the 15 samples of its peak search have passed.
+  // syncs again on the next sample, but not before the 252 samples of its peak search have passed.
   // Each channel of all-zero samples therefore sends a sync word from its 253rd sample on, every
-  // 16th sample with a packet length of 1.
+  // 253rd sample with a packet length of 1.
   // A burst then repeats one sample of each acceptance outcome in four consecutive cycles.
   localparam int STORM_CHANNELS = 16;
   localparam int STORM_LENGTH = 1;
@@ -1612,6 +1612,7 @@ module demod_tb;
   localparam int FLOOR_FIRST_CHANNEL = 40;
   localparam int FLOOR_LEAD = 4 * 64;
   localparam int FLOOR_PAIRS = 8;
+  localparam int FLOOR_TAIL = 15;
 
   function automatic logic [255:0] with_floor(input logic [255:0] reference, input int floor);
     logic [255:0] word = reference;
@@ -1700,7 +1701,7 @@ module demod_tb;
     for (int n = 0; n < num_samples; n++)
       if (int'(stimulus[n][30:24]) == source) begin
         if (n == sync_line)
-          last_frame = source_lines.size() + PEAK_SEARCH_LIMIT;
+          last_frame = source_lines.size() + FLOOR_TAIL;
         source_lines.push_back(n);
       end
     if (last_frame >= source_lines.size()) begin
