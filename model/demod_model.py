@@ -12,6 +12,7 @@ NCO_STEP_PER_BIN_UNIT = 328
 PEAK_SEARCH_SAMPLES = 15
 MOVE_LIMIT = 64
 TIMING_STEP_LIMIT = 32
+TIMING_LEAK_SHIFT = 4
 DC_AVERAGE_SHIFT = 5
 DC_STEP = 128
 
@@ -350,9 +351,26 @@ def carrier_step(rule, modulation, error, re, im, symbol_index):
     return error >> 6
 
 
+def timing_strength(modulation, re, im):
+    """Early-late error of a sample. GFSK takes |im|. For 8-PSK max(a, b) + 3/8 min(a, b), with
+    a = |re| and b = |im|, follows |z| = |sym0| |sym1| within 2.8% at every step angle, so on
+    steps of a constant envelope the early and late samples cancel whatever the data."""
+    if modulation == 0:
+        return abs(im)
+    a = abs(re)
+    b = abs(im)
+    return max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)
+
+
+def timing_leak(modulation, el):
+    """Taken off el on each 8-PSK early or late sample, so that noise and the 6-bit ripple of the
+    envelope cannot walk el to a move where the steps carry no timing."""
+    return el >> TIMING_LEAK_SHIFT if modulation == 1 and TIMING_LEAK_SHIFT else 0
+
+
 def timing_step(strength):
     """Change of el on an early or late sample. The bound keeps one sample from reaching the move
-    limit from a cleared el, which a strong 8-PSK sample would do alone from amplitude 262 on."""
+    limit from a cleared el, which a strong sample would otherwise do alone."""
     return min(strength >> 4, TIMING_STEP_LIMIT)
 
 
@@ -539,13 +557,11 @@ class Demodulator:
                 decision = 1 if im >= 0 else 0
                 soft = im
                 error = im
-                strength = abs(im)
             else:
                 decision = psk_decision(re, im)
                 unit_re, unit_im = PSK_UNIT[decision]
                 error = im * unit_re - re * unit_im
                 soft = saturate(error, -4096, 4095)
-                strength = abs(re) + abs(im)
 
             if searching and best_metric > peak:
                 # a later sample of the sync word correlates better: restart the packet there
@@ -585,11 +601,12 @@ class Demodulator:
             elif searching:
                 pass
             elif phase in ((p0 - 1) & 3, (p0 + 1) & 3):
-                step = timing_step(strength)
+                step = timing_step(timing_strength(modulation, re, im))
+                held_el = el - timing_leak(modulation, el)
                 if phase == (p0 - 1) & 3:
-                    el = saturate(el - step, -128, 127)
+                    el = saturate(held_el - step, -128, 127)
                 else:
-                    el = saturate(el + step, -128, 127)
+                    el = saturate(held_el + step, -128, 127)
                     # This sample becomes the on-time phase, and the next on-time sample comes
                     # five samples after the last.
                     if el >= MOVE_LIMIT:

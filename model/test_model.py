@@ -291,6 +291,35 @@ def test_every_symbol_gets_one_word(modulation, amplitude, noise, instant):
         assert synced and not lost and gap <= 5, (seed, gap)
 
 
+def test_psk_timing_error_follows_the_envelope():
+    # the same |z| on an axis step and on a diagonal one, to within 3.5% after truncation
+    for size in (150, 424, 860, 2000):
+        axis = dm.timing_strength(1, size, 0)
+        diagonal = dm.timing_strength(1, round(size / math.sqrt(2)), round(size / math.sqrt(2)))
+        assert abs(diagonal - axis) <= 0.035 * axis, size
+        assert dm.timing_strength(1, -size, 0) == dm.timing_strength(1, 0, size) == axis
+
+
+def test_psk_steps_without_timing_information_leave_el_alone():
+    # early and late samples on the same step cancel, and the leak takes el back towards 0 until
+    # it swings between about 0 after an early sample and one step (27) after a late one
+    model = tracking_channel(2, 40, 1, port_symbol(200, 0), first_phase=1)
+    results = drive(model, [(200, 0)] * 48)
+    assert all(state["p0"] == 2 for _, state in results)
+    late = [state["el"] for n, (_, state) in enumerate(results) if n % 4 == 2]
+    assert late[0] > 30 and late[-1] <= 28 and late == sorted(late, reverse=True)
+
+
+@pytest.mark.parametrize("seed, amplitude, noise", [
+    (9068, 200.0, 0.0), (9016, 200.0, 4.0), (9031, 120.0, 0.0), (9001, 200.0, 4.0)])
+def test_long_psk_packet_keeps_every_step(seed, amplitude, noise):
+    from loop_sweep import packet_outcome
+
+    synced, lost, gap, moves, _, _ = packet_outcome(("8-PSK", seed, amplitude, noise, None, None,
+                                                     dm.NUM_BINS, 1000))
+    assert synced and not lost and gap <= 5, (seed, gap, moves)
+
+
 # Whole block
 
 def packet_symbols(events, sync_index):
