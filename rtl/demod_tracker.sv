@@ -6,9 +6,9 @@
 // sync word, marked as a restart. The correlator hands over the two newest symbols in
 // cycle 12, where their four real products are formed and registered with the tracker
 // word. Cycle 13 adds them into the complex product and its magnitudes, and the slicer
-// finishes in cycle 14, in front of the packer's registers. On a sync or a restart the
-// DC step of the fit is added to the estimate in cycle 19, and the tracker and carrier
-// words are written back from cycle 20.
+// finishes in cycle 14, in front of the packer's registers. The early-late update follows in
+// cycle 15. On a sync or a restart the DC step of the fit is added to the estimate in cycle
+// 19, and the tracker and carrier words are written back from cycle 20.
 
 module demod_tracker #(
   parameter int NUM_BINS = 4
@@ -385,52 +385,24 @@ module demod_tracker #(
   // Restarts are not counted as sync events
   assign count_sync = emit_sync & ~emit_restart;
 
-  // Stage 14: early-late loop and carrier update
-  // The step is bounded to 32, so that one strong sample cannot carry el from 0 to a move.
-  logic [12:0]             timing_error;
-  logic signed [9:0]       timing_step;
-  logic signed [7:0]       early_late14;
-  logic signed [9:0]       moved;
-  logic signed [7:0]       limited;
-  logic [1:0]              on_phase_next;
-  logic [7:0]              early_late_next;
-  logic [STATE_BITS - 1:0] state_write;
-  logic [15:0]             freq_next;
+  // Stage 14: early-late step and carrier update
+  // For 8-PSK the error is max(a, b) + 3/8 min(a, b) of a = |re| and b = |im|, which follows
+  // |z| at every step angle, so early and late samples on a constant envelope cancel. The step
+  // is bounded to 32, so that one strong sample cannot carry el from 0 to a move.
+  logic              re_larger;
+  logic [11:0]       size_max;
+  logic [11:0]       size_min;
+  logic [12:0]       envelope;
+  logic [12:0]       timing_error;
+  logic [5:0]        timing_step;
+  logic [15:0]       freq_next;
 
-  assign timing_error = modulation14 ? 13'(size_re14) + 13'(size_im14) : 13'(size_im14);
-  assign timing_step = (timing_error[12:9] != 4'd0) ? 10'sd32 : 10'(timing_error[8:4]);
-  assign early_late14 = state14[34:27];
-  assign moved = early14 ? 10'(early_late14) - timing_step : 10'(early_late14) + timing_step;
-
-  always_comb begin
-    if (moved > 10'sd127)
-      limited = 8'sd127;
-    else if (moved < -10'sd128)
-      limited = -8'sd128;
-    else
-      limited = moved[7:0];
-  end
-
-  // An earlier phase is taken on the on-time sample, after its word, so the next on-time sample
-  // comes three samples later. A later phase is taken on the late sample itself, five samples
-  // after the last on-time one. Either way no symbol is left without a word.
-  always_comb begin
-    on_phase_next = state14[11:10];
-    early_late_next = early_late14;
-    if (on_time14 & early_move14) begin
-      on_phase_next = state14[11:10] - 2'd1;
-      early_late_next = 8'd0;
-    end
-    else if (early14 | late14) begin
-      early_late_next = limited;
-      if (late14 & (limited >= 8'sd64)) begin
-        on_phase_next = state14[11:10] + 2'd1;
-        early_late_next = 8'd0;
-      end
-    end
-  end
-
-  assign state_write = {state14[63:35], early_late_next, state14[26:12], on_phase_next, state14[9:0]};
+  assign re_larger = size_re14 >= size_im14;
+  assign size_max = re_larger ? size_re14 : size_im14;
+  assign size_min = re_larger ? size_im14 : size_re14;
+  assign envelope = 13'(size_max) + 13'(size_min[11:2]) + 13'(size_min[11:3]);
+  assign timing_error = modulation14 ? envelope : 13'(size_im14);
+  assign timing_step = (timing_error[12:9] != 4'd0) ? 6'd32 : 6'(timing_error[8:4]);
 
   // Carrier pull-in
   // For the first eight 8-PSK symbols of a packet the loop step is e scaled by 2^7 over the power
@@ -495,6 +467,11 @@ module demod_tracker #(
   logic                    fit15;
   logic [STATE_BITS - 1:0] state15;
   logic [62:0]             carrier15;
+  logic [5:0]              timing_step15;
+  logic                    early15;
+  logic                    late15;
+  logic                    early_move15;
+  logic                    leak15;
   logic                    kill14;
   logic                    kill15;
   logic                    gate15_enable;
@@ -521,10 +498,62 @@ module demod_tracker #(
     if (stage14_valid) begin
       write_chan15 <= chan14;
       fit15 <= fit14;
-      state15 <= state_write;
+      state15 <= state14;
       carrier15 <= {carrier14[62:32], nco_next};
+      timing_step15 <= timing_step;
+      early15 <= early14;
+      late15 <= late14;
+      early_move15 <= on_time14 & early_move14;
+      leak15 <= modulation14;
     end
   end
+
+  // Stage 15: early-late update
+  // The update waits for cycle 15, where it has a cycle of its own, because the word is written
+  // back only from cycle 20. For 8-PSK each early or late sample first takes el >>> 4 off el, so
+  // that steps without timing information (unshaped ones, or noise) cannot walk el to a move.
+  logic signed [7:0]       early_late15;
+  logic signed [7:0]       leak;
+  logic signed [9:0]       moved;
+  logic signed [7:0]       limited;
+  logic [1:0]              on_phase_next;
+  logic [7:0]              early_late_next;
+  logic [STATE_BITS - 1:0] state_write;
+
+  assign early_late15 = state15[34:27];
+  assign leak = leak15 ? early_late15 >>> 4 : 8'sd0;
+  assign moved = early15 ? 10'(early_late15) - 10'(leak) - 10'(timing_step15)
+                         : 10'(early_late15) - 10'(leak) + 10'(timing_step15);
+
+  always_comb begin
+    if (moved > 10'sd127)
+      limited = 8'sd127;
+    else if (moved < -10'sd128)
+      limited = -8'sd128;
+    else
+      limited = moved[7:0];
+  end
+
+  // An earlier phase is taken on the on-time sample, after its word, so the next on-time sample
+  // comes three samples later. A later phase is taken on the late sample itself, five samples
+  // after the last on-time one. Either way no symbol is left without a word.
+  always_comb begin
+    on_phase_next = state15[11:10];
+    early_late_next = early_late15;
+    if (early_move15) begin
+      on_phase_next = state15[11:10] - 2'd1;
+      early_late_next = 8'd0;
+    end
+    else if (early15 | late15) begin
+      early_late_next = limited;
+      if (late15 & (limited >= 8'sd64)) begin
+        on_phase_next = state15[11:10] + 2'd1;
+        early_late_next = 8'd0;
+      end
+    end
+  end
+
+  assign state_write = {state15[63:35], early_late_next, state15[26:12], on_phase_next, state15[9:0]};
 
   logic                    live17;
   logic [6:0]              write_chan17;
@@ -555,7 +584,7 @@ module demod_tracker #(
     if (write_valid16) begin
       write_chan17 <= write_chan15;
       fit17 <= fit15;
-      state17 <= state15;
+      state17 <= state_write;
       carrier17 <= carrier15;
     end
   end
