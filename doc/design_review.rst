@@ -490,5 +490,18 @@ symbols at each of them. It found one fault, in 8-PSK.
        loop sweep runs 40 steps, where no move happens, while ``max_len`` reaches 4095 and an
        EDR payload about 2,700 steps. The RTL applies the same rule.
      - high
-     - Open.
-     - None yet. The loop sweep with packets of 1,000 steps fails on it.
+     - The 8-PSK ``E`` is now ``max(a, b) + 3/8 min(a, b)`` of ``a = |re|``, ``b = |im|``, which
+       follows ``|z|`` within 2.8% at every step angle, so early and late samples on a constant
+       envelope cancel. A leak of ``el >>> 4`` on each 8-PSK early or late sample takes back the
+       walk that noise and the 6-bit ripple leave (2.7% at amplitude 200). The envelope alone
+       still lost 11 of 40 packets of 1,000 steps at 200 with noise 4, a leak of ``el >>> 6`` 25,
+       ``el >>> 5`` one with noise 8, and ``el >>> 4`` none up to noise 12. Holding ``p0`` for
+       8-PSK loses nothing either but tracks no timing at all, and on raised-cosine steps
+       (roll-off 0.4, a model run outside the sweeps) it left 3.6% of the decisions wrong at 200
+       against 1.7% with the leak. The step is formed in cycle 14 and the update of ``el`` and
+       ``p0`` moved to cycle 15.
+     - Model tests: the review's seeds 9068 and 9016 with two more long packets, the envelope at
+       axis and diagonal steps, and the leak on matching samples, all of which fail on the
+       previous rule. The loop sweep's packets of 1,000 steps (8-PSK before: 11 of 640 lost,
+       after: none). The testbench's ``symbol_timing`` case under the ``d8psk`` run checks the
+       RTL against the model on this rule, but its 40-step packets do not reach the fault.

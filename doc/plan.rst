@@ -544,14 +544,29 @@ In track after the peak search, the sample phase ``p`` decides the work:
   the first on-time sample after the sync ends the packet, the next sample is still on the
   correlation peak with ``fill`` above 252, and it would start a second packet. The channel can
   sync again from the 16th sample after the first sync word of the packet.
-* Early (``p = p0 - 1`` mod 4): ``el = sat8(el - s)``.
-* Late (``p = p0 + 1`` mod 4): ``el = sat8(el + s)``. If then ``el >= 64``, ``p0`` moves one phase
-  later, to the phase of this sample, and ``el`` is cleared.
+* Early (``p = p0 - 1`` mod 4): ``el = sat8(el - l - s)``.
+* Late (``p = p0 + 1`` mod 4): ``el = sat8(el - l + s)``. If then ``el >= 64``, ``p0`` moves one
+  phase later, to the phase of this sample, and ``el`` is cleared.
 * The remaining phase updates only ``fill``.
 
-The step is ``s = min(E >> 4, 32)``, where ``E`` is ``|im|`` for GFSK and ``|re| + |im|`` for
-8-PSK, and ``sat8`` limits to [-128, 127]. This removes the quarter-symbol timing error that the
-coarse sync leaves.
+The step is ``s = min(E >> 4, 32)`` and ``sat8`` limits to [-128, 127]. For GFSK ``E = |im|`` and
+the leak ``l`` is 0. For 8-PSK, with ``a = |re|`` and ``b = |im|``,
+``E = max(a, b) + (min(a, b) >> 2) + (min(a, b) >> 3)``, about ``max + 3/8 min``, and
+``l = el >>> 4``. This removes the quarter-symbol timing error that the coarse sync leaves.
+
+The 8-PSK error measures the envelope and not the data. ``|z| = |sym0| |sym1|`` is the same for
+every step of a constant-envelope signal, and ``E`` follows ``|z|`` within 2.8% at every step
+angle (an axis step gives ``E = |z|``, a diagonal one 0.972 ``|z|``). The 6-bit symbols add more
+than that. Over all carrier phases and the eight steps, ``E`` spreads by 2.7% (standard deviation)
+at port amplitude 200 and 2.0% at 285, against 2.4% and 1.6% for the exact ``|z|``. The former
+``|re| + |im|`` spread by 17% and was 41% larger on a diagonal step than on an axis step, so on
+unshaped steps ``el`` walked with the data. With the envelope, early and late samples on the same
+step cancel, and ``el`` still moves where the envelope dips between shaped symbols. The leak takes
+back the walk that noise and the 6-bit ripple leave. It holds ``el`` to a few steps when early
+and late samples match on average, while late steps that exceed the early ones by more than about
+8 per symbol still reach 64. For example, with ``p0 = 2``, ``el = 40`` and a step of 27 on every sample of
+an unchanging 8-PSK signal at amplitude 200, ``el`` after each late sample goes 38, 36, 34 and so
+on down to 27, and ``p0`` never moves.
 
 A move never leaves a symbol without a word. An earlier phase waits for the on-time sample, which
 sends its word first, so the next on-time sample comes three samples later. A later phase is
@@ -565,17 +580,16 @@ the sample of phase 1, three samples later.
 The bound on ``s`` keeps one sample from carrying a cleared ``el`` to a move. ``E >> 4`` grows
 with the square of the level, and from about port amplitude 262 a single 8-PSK sample reaches
 64. Without the bound ``p0`` then moves on single samples and runs away. A GFSK sample reaches 32
-from about port amplitude 240, and an 8-PSK sample from about 185 on a diagonal step and 220 on
-an axis step. A bound of 63 still let the 8-PSK data alone move ``p0`` at 262 and above, and 16
-made the GFSK pull-in at 285 and 300 about three times slower. A step scaled by the level of each
+from about port amplitude 240, and an 8-PSK sample from about 220. A bound of 16 made the GFSK
+pull-in at 285 and 300 about three times slower. A step scaled by the level of each
 sample, as in the carrier pull-in, was not taken. The power of two at or below
 ``max(|re|, |im|)`` can differ by a factor of two between an axis and a diagonal 8-PSK step of
 the same magnitude, so the step would follow the data, and the tracker word has no spare bits
 for a level per channel.
 
 The sweep below runs whole packets through the bit-true model at port amplitudes from 58 to 320,
-past the saturation of the 6-bit symbols near 300, and at random sampling instants. No packet
-has a symbol without a word or with two.
+past the saturation of the 6-bit symbols near 300, and at random sampling instants, and packets
+of 1,000 symbols at 120 to 285. No packet has a symbol without a word or with two.
 
 .. include:: generated/loop_sweep.rst
 
@@ -601,11 +615,14 @@ bin step for the carrier is registered there, so cycle 14 still has a single add
 worst slack of +90 ps, which is on the cycle-12 products. The new cycle-13 logic has at least
 230 ps of slack.
 
-The early-late update is made in cycle 14 beside the carrier add: the step with its bound, the
-saturating add into ``el`` and the test against 64. The test of the stored ``el`` against -64 is
-made in cycle 13 and registered, so the earlier move adds only a mux to cycle 14. In a synthesis
-of the tracker alone at SS (LVT, no layout) the early-late path into the write-back register has
-+77 ps of slack and the carrier add +62 ps.
+The early-late step is formed in cycle 14 beside the carrier add, from the magnitudes that cycle
+13 registers: the compare of ``a`` and ``b``, the three-input add of ``E`` and the bound. It is
+registered with the early, late and move flags into the first write-back rank. The update of
+``el`` and ``p0`` (the leak, the saturating add and the test against 64) is made in cycle 15,
+between that rank and the next, since the word is written back only from cycle 20. The test of
+the stored ``el`` against -64 is made in cycle 13 and registered. In a synthesis of the tracker
+alone at SS (LVT, speed goal), timed without wires, the step into its register has +195 ps of
+slack, the cycle-15 update +205 ps, the carrier add +172 ps and the 8-PSK axis test +164 ps.
 
 DC fit at the sync
 ~~~~~~~~~~~~~~~~~~
@@ -758,6 +775,19 @@ figures are from the sweeps in the specification's generated tables, run on the 
   up to 20 kHz off, 7.2 degrees a symbol, which the carrier loop does not pull in within a packet.
   Together they cost 2.4 to 4.0 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
   42 % with the running value held from the sync.
+
+Two properties of the early-late loop are accepted as well.
+
+* Unshaped 8-PSK steps carry no timing information. With rectangular phase steps every sample
+  inside a step sees the same envelope, so there is no best phase to find. The early and late
+  errors then cancel, the leak holds ``el`` near 0, and ``p0`` stays where the sync put it. No
+  8-PSK packet of 1,000 steps in the loop sweep moved ``p0``, and neither did 40 packets of 1,000
+  steps with noise sigma 12 or 12 packets of 2,700 steps with sigma 8 at amplitudes 120 to 233.
+  The loop follows 8-PSK timing only where the envelope dips between shaped symbols.
+* The loop is slow on weak signals. At port amplitude 58 the GFSK step is about 1, and a
+  quarter-symbol error put into the tracker after the peak search was not pulled in within the
+  96 symbols left of any of 12 packets (noise sigma 4). The same error took a median of 42 symbols
+  at amplitude 120 and 14 at 200.
 
 Per-channel state
 -----------------
