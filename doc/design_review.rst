@@ -440,3 +440,103 @@ and are listed in the specification's Known properties.
        kill a sample in cycle 19 (18 times) and in cycle 20 (5, none before), a commit while the
        channel's word waits in the buffer (3, none before), and the next sample of each killed
        channel 32 cycles later. The counts come from monitors in a copy of the testbench.
+
+
+Review of the sync-timing repair
+================================
+
+The peak search that lasts until ``fill`` reaches the sync limit, with the default ratio of 189
+and floor of 110, was reviewed by a reader who had not designed it, from the requirements, the
+specification, the interface document, the change to the model, the RTL and the testbench, and
+its commit message. Cases were run on the bit-true model at ``NUM_BINS`` = 4 against the released
+model, with Bluetooth sync words (clean unless noise is named, 64 symbols of silence ahead, payload
+run to its end). They were: the commit's ten test packets with ``max_len`` of 1, 2, 4, 10 and 40,
+a scan of 2,592 packets (24 random LAPs at every bin centre and edge, port amplitudes 58, 200 and
+233, four sampling instants, 60-bit payload, ``max_len`` 80), the sweep's random-data,
+noise and foreign-packet runs at both defaults, the 8-PSK sweep, and the sweep itself. The
+cycle-13 decision was read in the RTL. It uses the same ``fill >= 252`` compare as the sync, and
+the held count is a 5-bit test on ``fill`` in place of ``19 - search``, so no deeper path was
+found. It was not synthesized, and the testbench was not run. The model tests of the change pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A restart compares the metric with ``peak`` alone and not with the effective threshold,
+       and the window has been turned by the tracker's NCO and DC since the first sync word.
+       The packet's own payload then restarts it late in the search. LAP 0x79eaa7 at -40 kHz,
+       amplitude 200, sampled at the symbol ends, ``max_len`` 80: sync at -2, peak 1075 at 0,
+       then a payload sample at +227 with metric 1090, below its effective threshold of 1093,
+       restarts the packet. The link controller drops 56 symbol words and takes the timing 227
+       samples late, ``nco_freq`` moves to -307 (the signal needs -655) and the DC estimate to
+       156 port LSB with no DC at the port. The commit's own case LAP 0x6bf933 (0 kHz, 200, a
+       quarter sample late, carrier phase 1.25 pi) restarts at +149 to +151 once its stimulus
+       runs 40 payload symbols instead of the test's 12, and drops 37 symbols. The scan has 12
+       such packets (last sync 202 to 227 samples after the access code), and the released
+       model none.
+     - high
+     - Open.
+     - None yet. The Bluetooth-word model test stops its stimulus 48 samples after the access
+       code, so it cannot see a restart later in the search.
+   * - S2
+     - A packet that ends inside the search blocks every sync until ``fill`` reaches 252, and
+       with a short ``max_len`` it now ends before its own peak. LAP 0x5e9984 at -20 kHz,
+       amplitude 58, sampled at the symbol ends, ``max_len`` 10: sync at -75, restarts to -72,
+       the packet ends at -32, and no sync word comes at the peak, so the packet's timing is
+       18 symbols early. The released model syncs again at -7 and ends at -1. With
+       ``max_len`` 1, LAP 0x10083d (+40 kHz, 233) ends at -14 against -1, and LAP 0x610e52 at
+       ``NUM_BINS`` 7 (0 kHz, 233, half a sample late) keeps its sync at -20 against -1.
+     - high
+     - Open.
+     - None yet. The model tests of the blocked second sync use scripted metrics only.
+   * - S3
+     - The ratio of 189 raises false syncs several times over, and the documents keep the
+       figures of 197. With the sweep's own runs at ``NUM_BINS`` 4, random GFSK data reaches
+       the threshold in 0.125 % of samples at amplitude 58 (24 of 19,200), 0.061 % at 200 (35
+       of 57,600) and 0.052 % at 233 (10 of 19,200), against 0.036, 0.016 and 0.005 % at 197
+       and 102. Strong foreign packets sync falsely in 25 of 240 (10.4 %) against 3 (1.2 %).
+       The specification's Known properties and the interface's "once in 2,800 samples" still
+       give the old figures. With S2 a false sync now also blinds the channel for up to 252
+       samples.
+     - high
+     - Open.
+     - None yet. The false-sync figures are the review's runs.
+   * - S4
+     - A restart more than 15 samples after the first sync word leaves only four of its held
+       positions out of the fit, and the estimate is far off for clean packets whose first
+       sync word comes from a shoulder. LAP 0x5e9984 at -20 kHz (a bin centre), amplitude 200,
+       noise sigma 4, no DC, 40 8-PSK steps: first sync at -74, last restart at -1 or 0. The
+       estimate at the last sync word is (94, -129), (-14, -153) and (-99, 80) port LSB for
+       three noise seeds, against at most 14 LSB with every held position left out. The
+       specification bounds the fit's error at 40 LSB at bin centres, and the commit's own
+       mean of 69 LSB is above it too.
+     - medium
+     - Open.
+     - None yet. The 8-PSK sweep puts at most six symbols of silence ahead of a packet and no
+       late restart occurs in it.
+   * - S5
+     - The defaults come from no committed derivation. ``model/sweep.py`` was not changed,
+       still uses 32 random words at the symbol boundaries, and exits with "DEFAULT_RATIO and
+       DEFAULT_THRESHOLD are 189 and 110, the sweep gives 197 and 102". The specification's
+       generated tables still give 197 and 102 and the 15-sample timing. The model tests do not
+       run the sweep, so continuous integration passes.
+     - medium
+     - Open.
+     - None yet.
+   * - S6
+     - The link controller is built to the interface, which allows four symbol words before a
+       restart and a 15-sample block after a short packet. A clean packet now sends up to 18
+       symbol words before its last restart (LAP 0x5e9984 above), and up to 57 with S1, where
+       the released model sent at most 2 in the scan. The interface's Words section, and
+       the specification's tracker word (bits 38 to 35), sync rule, peak search, held count
+       ``(19 - search) >> 2``, the rule of no early-late update in the search and the first of
+       the Known properties still describe the 15-sample search.
+     - medium
+     - Open.
+     - None yet.
