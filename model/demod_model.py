@@ -9,7 +9,10 @@ CLOSE_CYCLES = 32
 FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
 NCO_STEP_PER_BIN_UNIT = 328
-PEAK_SEARCH_SAMPLES = FILL_FOR_SYNC
+# The peak search outlasts the earliest shoulder ahead of a peak (167 samples measured, 180 at
+# most), and ends before the payload, turned by the NCO and DC step of the sync, can beat a weak
+# peak (from 204 samples on in a longer search).
+PEAK_SEARCH_SAMPLES = 192
 FIT_HELD_LIMIT = 4
 MOVE_LIMIT = 64
 TIMING_STEP_LIMIT = 32
@@ -515,9 +518,10 @@ class Demodulator:
         word = None
 
         # A sync sets fill to 0, so that in track it counts the samples since the first sync
-        # word, and the peak search lasts until the count reaches the fill that a sync needs.
+        # word, and the peak search lasts for PEAK_SEARCH_SAMPLES of them.
         full = state["fill"] >= FILL_FOR_SYNC
-        need_metric = (track == 0 and full) or (track == 1 and not full)
+        searching = state["fill"] < PEAK_SEARCH_SAMPLES
+        need_metric = (track == 0 and full) or (track == 1 and searching)
         if need_metric or self.trace_all_metrics:
             best_bin, best_metric, metrics = self._correlate(chan, window)
             energy = window_energy(window)
@@ -547,7 +551,6 @@ class Demodulator:
                 word = sync_word(chan, phase, best_bin, best_metric, timestamp)
                 self._count("SYNC_EVENTS")
         else:
-            searching = not full
             peak = state["peak"]
 
             modulation = reference["modulation"]

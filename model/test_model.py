@@ -567,14 +567,16 @@ def test_peak_search_moves_to_a_later_peak():
     assert model.counters["SYNC_EVENTS"] == 1
 
 
-@pytest.mark.parametrize("distance, restarts", [(252, True), (253, False)])
-def test_peak_search_lasts_until_fill_reaches_the_sync_limit(distance, restarts):
-    # A shoulder of some sync words reaches the threshold up to about 30 symbols ahead of the
-    # correlation peak, so the search spans a whole window: the last sample that can restart is
-    # the 252nd after the sync.
-    pairs = [(1, 1000)] + [(1, 900)] * (distance - 1) + [(3, 1200)] + [(2, 0)] * 4
+@pytest.mark.parametrize("distance, restarts", [(192, True), (193, False)])
+def test_peak_search_lasts_a_fixed_span_after_the_first_sync(distance, restarts):
+    # A shoulder of some sync words reaches the threshold up to about 42 symbols ahead of the
+    # correlation peak. The last sample that can restart is the 192nd after the first sync word,
+    # also after a restart in between.
+    pairs = ([(1, 1000)] + [(1, 900)] * 39 + [(2, 1100)] + [(1, 900)] * (distance - 41)
+             + [(3, 1200)] + [(2, 0)] * 4)
     model = searching_channel(pairs, max_len=0)
     results = run_samples(model, distance + 2)
+    assert dm.decode_word(results[40][0])["restart"] == 1 and results[40][1]["fill"] == 40
     assert results[distance - 1][1]["fill"] == distance - 1
     word = results[distance][0]
     if restarts:
@@ -583,7 +585,7 @@ def test_peak_search_lasts_until_fill_reaches_the_sync_limit(distance, restarts)
         assert results[distance][1]["bin"] == 3
     else:
         assert word is None or word >> 46 == dm.WORD_SYMBOL
-        assert results[distance][1]["bin"] == 1 and results[distance][1]["peak"] == 1000
+        assert results[distance][1]["bin"] == 2 and results[distance][1]["peak"] == 1100
     assert model.counters["SYNC_EVENTS"] == 1
 
 
@@ -985,13 +987,14 @@ def test_bluetooth_sync_word_of_the_general_inquiry_lap():
 
 # Sync timing of Bluetooth sync words
 
-def bluetooth_packet(lap, offset_hz, amplitude, instant, prefix_seed=0, carrier_phase=None):
+def bluetooth_packet(lap, offset_hz, amplitude, instant, prefix_seed=0, carrier_phase=None,
+                     payload=40):
     """Port samples of a clean packet after 64 symbols of silence, and the sample that ends its
     sync word. The instant is in channel samples after the symbol boundaries."""
     rng = random.Random(prefix_seed)
     sync_word = bluetooth_sync_word(lap)
     burst = Burst([rng.getrandbits(1) for _ in range(4)], sync_word,
-                  [rng.getrandbits(1) for _ in range(40)])
+                  [rng.getrandbits(1) for _ in range(payload)])
     if carrier_phase is None:
         carrier_phase = rng.uniform(0.0, 2.0 * math.pi)
     lead = 64
@@ -1049,3 +1052,63 @@ def test_bluetooth_word_syncs_at_its_peak(num_bins, lap, offset_hz, amplitude, i
     assert -3 <= last - end <= 1
     assert end + 2 <= packet[0][0] <= end + 5
 
+
+# Shoulders that reach the threshold far ahead of the peak, with the longest gaps between sync
+# words at NUM_BINS 7 and 4 in the measurement of the search span. Each packet is just long
+# enough to reach its peak.
+@pytest.mark.parametrize("num_bins, lap, offset_hz, amplitude, instant, prefix_seed, max_len", [
+    (7, 0xD76D43, 80.0e3, 58.0, 0.5, 0x6A47, 32),
+    (4, 0x87B0B1, -60.0e3, 58.0, 0.875, 0xB4B6, 24),
+])
+def test_far_shoulder_keeps_its_peak(num_bins, lap, offset_hz, amplitude, instant, prefix_seed,
+                                     max_len):
+    sync_word, burst, samples, end = bluetooth_packet(lap, offset_hz, amplitude, instant,
+                                                      prefix_seed, payload=8)
+    model = dm.Demodulator(num_bins)
+    model.commit(9, 1, reference_word(sync_word, DEFAULT_THRESHOLD, max_len))
+    stimulus = [(160, 9, i, q) for i, q in samples]
+    events = [(index, dm.decode_word(word)) for index, word in model.run(stimulus)]
+    syncs = [index for index, e in events if e["kind"] == "sync"]
+    packet = packet_symbols(events, syncs[0])
+    last = last_sync_before(events, packet[0][0])
+    assert syncs[0] - end < -90
+    assert -3 <= last - end <= 1
+
+
+def whole_packet(lap, offset_hz, amplitude, instant, payload=60):
+    """A clean packet after 64 symbols of silence, sampled to its end, and the sample that ends
+    its sync word."""
+    rng = random.Random(lap & 0xFF)
+    sync_word = bluetooth_sync_word(lap)
+    bits = [rng.getrandbits(1) for _ in range(payload)]
+    burst = Burst([rng.getrandbits(1) for _ in range(4)], sync_word, bits)
+    carrier_phase = rng.uniform(0.0, 2.0 * math.pi)
+    lead = 64
+    end = (lead + burst.sync_end) * 4
+    times = sample_times((lead + burst.gfsk_end) * 4 + 48, 0, instant / 4.0) - lead
+    phases = np.array([burst.phase(t) for t in times])
+    samples = to_port(phases, times, None, offset_hz=offset_hz, amplitude=amplitude,
+                      carrier_phase=carrier_phase, gates=[(0.0, burst.length())])
+    return sync_word, bits, samples, end
+
+
+# Late in a search of 252 samples the payload of these packets, turned by the NCO and the DC
+# step of the sync, beat the peak of the sync word and restarted the packet 200 to 230 samples
+# after the end of the access code.
+@pytest.mark.parametrize("lap, offset_hz, amplitude, instant", [
+    (0x79EAA7, -40.0e3, 200.0, 0.0),
+    (0x79EAA7, -40.0e3, 58.0, 0.0),
+    (0xF3FAA8, 40.0e3, 58.0, 0.25),
+    (0x253D9E, -40.0e3, 58.0, 0.0),
+])
+def test_payload_does_not_restart_the_packet(lap, offset_hz, amplitude, instant):
+    sync_word, bits, samples, end = whole_packet(lap, offset_hz, amplitude, instant)
+    model = dm.Demodulator()
+    model.commit(9, 1, reference_word(sync_word, DEFAULT_THRESHOLD, len(bits) + 20))
+    stimulus = [(160, 9, i, q) for i, q in samples]
+    events = [(index, dm.decode_word(word)) for index, word in model.run(stimulus)]
+    syncs = [index - end for index, e in events if e["kind"] == "sync"]
+    assert max(syncs) <= 3, syncs
+    packet = packet_symbols(events, syncs[0] + end)
+    assert -3 <= last_sync_before(events, packet[0][0]) - end <= 1
+    assert len(packet) >= len(bits)
