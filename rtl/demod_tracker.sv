@@ -1,14 +1,15 @@
 // Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
 // declares sync when its history is full and the best bin's metric reaches the threshold,
 // and a tracking channel slices the on-time sample and runs the carrier and early-late
-// loops on the others. Until fill, which a sync clears, reaches the sync limit again, the
+// loops on the others. For 192 samples after the first sync word, counted by fill, the
 // tracker looks for a higher metric and, when it finds one, restarts the packet on that
-// sample and bin and sends a second sync word, marked as a restart. The correlator hands over the two newest symbols in
-// cycle 12, where their four real products are formed and registered with the tracker
-// word. Cycle 13 adds them into the complex product and its magnitudes, and the slicer
-// finishes in cycle 14, in front of the packer's registers. The early-late update follows in
-// cycle 15. On a sync or a restart the DC step of the fit is added to the estimate in cycle
-// 19, and the tracker and carrier words are written back from cycle 20.
+// sample and bin and sends a second sync word, marked as a restart. The correlator hands
+// over the two newest symbols in cycle 12, where their four real products are formed and
+// registered with the tracker word. Cycle 13 adds them into the complex product and its
+// magnitudes, and the slicer finishes in cycle 14, in front of the packer's registers. The
+// early-late update follows in cycle 15. On a sync or a restart the DC step of the fit is
+// added to the estimate in cycle 19, and the tracker and carrier words are written back from
+// cycle 20.
 
 module demod_tracker #(
   parameter int NUM_BINS = 4
@@ -51,6 +52,7 @@ module demod_tracker #(
 );
 
   localparam int STATE_BITS = 64;
+  localparam logic [8:0] PEAK_SEARCH_SAMPLES = 9'd192;
 
   // Bin offset applied to the NCO at sync, 328 per 20 kHz step
   function automatic logic [15:0] bin_offset(input logic [2:0] bin);
@@ -160,14 +162,16 @@ module demod_tracker #(
   assign live = s13_valid & s13_live;
   assign fill_next = (fill == 9'd256) ? fill : fill + 9'd1;
   assign index_next = index + 12'd1;
-  // A sync clears fill, so in track it counts the samples since the first sync word, and the
-  // peak search lasts until it reaches the sync limit. A packet that ends earlier leaves the
-  // count running in search, and the same access code cannot start a second packet.
+  // A sync clears fill, so in track it counts the samples since the first sync word. A packet
+  // that ends inside the peak search leaves the count running in search, and the same access
+  // code cannot start a second packet before it reaches the sync limit.
   assign full = fill >= 9'd252;
   assign sync = ~track & full & ({3'b000, corr_metric} >= corr_threshold);
 
   // Peak search and timing
-  assign searching = track & ~full;
+  // The search ends well before the sync limit. Later in the window the payload, turned by the
+  // NCO and the DC step of the sync, can correlate above a weak peak and restart the packet.
+  assign searching = track & (fill < PEAK_SEARCH_SAMPLES);
   assign new_peak = searching & (corr_metric > peak);
   assign on_time = track & ~new_peak & (s13_phase == on_phase);
   assign early = track & ~new_peak & (s13_phase == on_phase - 2'd1);
