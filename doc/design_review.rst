@@ -546,9 +546,16 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        such packets (last sync 202 to 227 samples after the access code), and the released
        model none.
      - high
-     - Open.
-     - None yet. The Bluetooth-word model test stops its stimulus 48 samples after the access
-       code, so it cannot see a restart later in the search.
+     - The peak search ends 192 samples after the first sync word. The scan's 13 payload
+       restarts came 204 to 240 samples after it, and the largest span from a first sync word on
+       a shoulder to its last restart was 166 samples in 5,060 clean packets at ``NUM_BINS`` 3
+       to 7. A restart that must reach the threshold was tried first and left 6 of the 13, and
+       it kept 11 of the 5,060 packets on their shoulder.
+     - Model tests of the search span (a restart at the 192nd sample after the first sync word
+       and none at the 193rd) and of four scan packets run to their end (LAPs 0x79eaa7,
+       0xf3faa8 and 0x253d9e), which fail on the search of 252 samples, and of the two earliest
+       shoulders of the span measurement. The scan gives no last sync word outside -3 to +1
+       samples.
    * - S2
      - A packet that ends inside the search blocks every sync until ``fill`` reaches 252, and
        with a short ``max_len`` it now ends before its own peak. LAP 0x5e9984 at -20 kHz,
@@ -558,8 +565,14 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        ``max_len`` 1, LAP 0x10083d (+40 kHz, 233) ends at -14 against -1, and LAP 0x610e52 at
        ``NUM_BINS`` 7 (0 kHz, 233, half a sample late) keeps its sync at -20 against -1.
      - high
-     - Open.
-     - None yet. The model tests of the blocked second sync use scripted metrics only.
+     - Not changed, and stated in the specification's Known properties. A packet reaches its
+       peak when ``4 max_len`` reaches the largest gap between its sync words. Measured gaps
+       reach 127 samples at ``NUM_BINS`` 7 and 95 at 4, so a packet length of 32 symbols (24 at
+       ``NUM_BINS`` 4) keeps every measured peak, and a Bluetooth packet with a header has at
+       least 54. A second sync above ``peak`` after the packet end would report the access
+       code twice.
+     - The far-shoulder model tests run the two largest gaps with packet lengths of 32 and 24,
+       which fail with 31 and 23.
    * - S3
      - The ratio of 189 raises false syncs several times over, and the documents keep the
        figures of 197. With the sweep's own runs at ``NUM_BINS`` 4, random GFSK data reaches
@@ -582,9 +595,11 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        specification bounds the fit's error at 40 LSB at bin centres, and the commit's own
        mean of 69 LSB is above it too.
      - medium
-     - Open.
-     - None yet. The 8-PSK sweep puts at most six symbols of silence ahead of a packet and no
-       late restart occurs in it.
+     - Not changed, and stated in the specification's Known properties with its figures (87 LSB
+       on average and up to 155 LSB over 14 such packets). Leaving out more than four held
+       positions needs the fit's window terms for every position, not only the newest four.
+     - None. The figures are from a model run of 48 8-PSK packets that is not part of the
+       tests.
    * - S5
      - The defaults come from no committed derivation. ``model/sweep.py`` was not changed,
        still uses 32 random words at the symbol boundaries, and exits with "DEFAULT_RATIO and

@@ -508,10 +508,11 @@ In search, a sample that does not sync writes ``peak`` as 0 and ``search`` as
 ``max(search - 1, 0)``. ``search`` is only non-zero in search after a packet that ended inside its
 peak search, as described below.
 
-The sync is declared on the first sample that reaches the threshold, which is on the rising edge
-of a wide correlation peak (see `Known properties`_). For the next 15 samples (almost four symbols)
-the tracker therefore goes on comparing metrics. Each of these samples decrements ``search``, and
-then:
+The sync is declared on the first sample that reaches the threshold. That sample lies on the
+rising edge of a wide correlation peak, and for some words on a shoulder of the correlation well
+ahead of the peak (see `Known properties`_). The tracker therefore goes on comparing metrics in
+track while ``fill`` is below 192, which is for the 192 samples (48 symbols) after the first sync
+word, and a restart does not clear ``fill``. Each of these samples is handled as follows:
 
 * If its metric is higher than ``peak``, the packet restarts on it. ``peak`` takes the metric,
   ``p0`` the sample phase, the bin the best bin, ``index`` and ``el`` are cleared, and the carrier
@@ -529,6 +530,31 @@ sync word for phase 3, bin 3 and metric 1200. The first symbol word then comes f
 of phase 3, with index 0. The link controller drops symbol words that came before a restart, by the
 rule in the interface document. The ``SYNC_EVENTS`` counter counts the first sync word of each
 packet only.
+
+The span of 192 samples passes every shoulder with a margin and ends before the payload can take
+the search over. A shoulder of a word that follows silence has fewer than 64 symbols of signal in
+its window. With k of them its ratio is at most ``sqrt(k / 64)`` of the best matched ratio of
+316, so at the default ratio of 189 it needs k >= 23 and lies at most 180 samples ahead of the end
+of the word. We measured 5,060 clean packets with 64 symbols of silence ahead: 17 Bluetooth words
+and 6 random words, ``NUM_BINS`` 3 to 7, every bin centre and edge, four of eight sampling
+instants per word and offset, and port amplitudes 58, 200 and 233 in turn. The first sync word
+came up to 167 samples ahead of the end of the access code (``NUM_BINS`` = 7, 102 at
+``NUM_BINS`` = 4), and the last restart at most 166 samples after the first sync word. Later in the window the payload can
+beat a weak peak. The NCO turn and the DC step of the sync leave a residual that correlates with
+the reference once the window holds mostly samples taken after the sync. In the scan of 2,592
+packets of the design review (24 Bluetooth words at ``NUM_BINS`` = 4, payload of 60 symbols),
+a search of 252 samples restarted 13 packets on their payload, 204 to 240 samples after the first
+sync word, and with 192 samples none restarts later than one sample after the end of the access
+code.
+
+Two other rules were tried in the model and rejected. A search that starts again at each restart
+needs nearly as long a span, because a shoulder is a local maximum and the metric falls below it
+before the peak. The largest gap between successive sync words of a packet was 127 samples, so a
+packet whose first sync word is at its peak would search about as long after it as it does now.
+A restart that must also reach the effective threshold keeps some packets on their shoulder.
+After a sync far ahead in the wrong bin, the NCO turn and the DC step keep the window at the peak
+under the threshold, and 11 of the 5,060 packets (``NUM_BINS`` 5 to 7) kept a last sync word 58
+to 146 samples early.
 
 In track after the peak search, the sample phase ``p`` decides the work:
 
@@ -744,7 +770,7 @@ third with the running value held from the sync. The d8psk case has no wrong dec
 Known properties
 ~~~~~~~~~~~~~~~~
 
-Three properties of the sync follow from the metric and the reference and are accepted. The
+Five properties of the sync follow from the metric and the reference and are accepted. The
 figures are from the sweeps in the specification's generated tables, run on the bit-true model.
 
 * The first sync word is early. The peak of a GFSK sync word is several samples wide, and the
@@ -775,6 +801,26 @@ figures are from the sweeps in the specification's generated tables, run on the 
   up to 20 kHz off, 7.2 degrees a symbol, which the carrier loop does not pull in within a packet.
   Together they cost 2.4 to 4.0 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
   42 % with the running value held from the sync.
+* A short packet can end before its own peak. Each sync word clears ``index``, so a packet ends
+  at the on-time sample ``4 max_len`` samples after its last sync word (give or take a move of
+  ``p0``). When a sync on a shoulder is followed by a longer gap before the next higher metric,
+  the packet ends first, its last sync word stays on the shoulder, and the channel cannot sync
+  again until ``fill`` reaches 252, after the peak. For example, LAP 0x5e9984 at -20 kHz, port
+  amplitude 58, sampled at the symbol ends, with ``max_len`` 10 syncs 75 samples before the end
+  of the access code, restarts at -72 and ends at -32, so its timing is 18 symbols early. The
+  largest gap in the packets of the span measurement above was 127 samples at ``NUM_BINS`` = 7
+  and 95 at ``NUM_BINS`` = 4, so every word measured reaches its peak with a packet length of at
+  least 32 symbols, or 24 at ``NUM_BINS`` = 4. A Bluetooth packet with a header carries at least
+  54 symbols after its access code.
+* The DC fit is worse after a late restart. The fit can leave out only the newest four of the
+  positions taken with the estimate held (see `DC fit at the sync`_), so a restart more than 15
+  samples after the first sync word, which follows a sync on a shoulder, treats the older ones as
+  moving. On 48 8-PSK packets at ``NUM_BINS`` = 4, port amplitude 200, noise sigma 4 and no DC
+  (LAPs 0x5e9984, 0x87b0b1 and 0x10083d at bin centres and edges), the 14 packets with such a
+  restart had the estimate 87 LSB from the port DC on average and up to 155 LSB, against 10 and
+  19 LSB with every held position left out. LAP 0x5e9984 at -20 kHz, a bin centre, syncs 74
+  samples before the end of the access code and was 112 to 155 LSB off. The 34 packets whose
+  last restart came within 15 samples had 26 LSB on average and up to 50 LSB.
 
 Two properties of the early-late loop are accepted as well.
 
