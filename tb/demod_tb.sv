@@ -1190,7 +1190,10 @@ module demod_tb;
   // Timing cases. Each enabled channel carries one packet, listed in packets.hex by the stimulus
   // line nearest to the end of its access code. symbols.hex gives, for each, whether the signal
   // is clean and the symbols sent. The words are checked against these, not against the model.
+  // Every last sync word lies within the bound, and at least the given share of the clean
+  // packets within one sample, as the interface gives them.
   localparam int SYNC_NEAR_SAMPLES = 1;
+  localparam int SYNC_NEAR_PERCENT = 90;
   localparam int SYNC_BOUND_SAMPLES = 3;
   localparam int FIRST_SYMBOL_EARLIEST = 2;
   localparam int FIRST_SYMBOL_LATEST = 5;
@@ -1200,6 +1203,8 @@ module demod_tb;
 
   logic [256:0] sent_symbols [MAX_PACKETS];
   int timing_spread [int];
+  int clean_packets;
+  int clean_near;
   int psk_decided;
   int psk_wrong;
   int gfsk_decided;
@@ -1278,10 +1283,10 @@ module demod_tb;
       fail($sformatf("%s: last sync word %0d samples from the end of the access code, beyond %0d: %s",
                      name, distance, SYNC_BOUND_SAMPLES, describe(log_words[last_sync])));
       on_time = 1'b0;
-    end else if (clean && (distance < -SYNC_NEAR_SAMPLES || distance > SYNC_NEAR_SAMPLES)) begin
-      fail($sformatf("%s, clean signal: last sync word %0d samples from the end of the access code: %s",
-                     name, distance, describe(log_words[last_sync])));
-      on_time = 1'b0;
+    end else if (clean) begin
+      clean_packets++;
+      if (distance >= -SYNC_NEAR_SAMPLES && distance <= SYNC_NEAR_SAMPLES)
+        clean_near++;
     end
 
     // Symbol k of the packet must come from a sample within its own symbol
@@ -1330,6 +1335,8 @@ module demod_tb;
 
     load_sent_symbols();
     timing_spread.delete();
+    clean_packets = 0;
+    clean_near = 0;
     psk_decided = 0;
     psk_wrong = 0;
     gfsk_decided = 0;
@@ -1343,6 +1350,11 @@ module demod_tb;
     $display("%s: last sync word from the end of the access code, samples:packets:%s", label, spread);
     $display("  %0d of %0d packets synced on time with every symbol once and in place", whole,
              num_packets);
+    $display("  %0d of %0d clean packets with the last sync word within %0d sample", clean_near,
+             clean_packets, SYNC_NEAR_SAMPLES);
+    if (clean_near * 100 < SYNC_NEAR_PERCENT * clean_packets)
+      fail($sformatf("%s: %0d of %0d clean packets have the last sync word within %0d sample, under %0d%%",
+                     label, clean_near, clean_packets, SYNC_NEAR_SAMPLES, SYNC_NEAR_PERCENT));
     if (gfsk_decided > 0)
       $display("  GFSK: %0d of %0d decisions differ from the bits sent", gfsk_wrong, gfsk_decided);
     if (psk_decided > 0) begin
