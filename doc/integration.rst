@@ -6,9 +6,7 @@ Sesia-DEMOD integration notes
 ``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and about 70,600 routed cells. We
 deliver two revisions. The base revision has the link to the link controller on the east edge. The
 ECO revision moves that link to the south edge for the B0 stepping and tightens the channelizer and
-link budgets, with the same function, the same clock tree and the same outline. Each comes in a
-carrier revision too, which changes the carrier loop of differential 8-PSK and nothing at the pins
-(section Carrier revisions). Ports, words,
+link budgets, with the same function, the same clock tree and the same outline. Ports, words,
 registers and resets are specified in the interface document (Sesia-DEMOD interface), and the
 floorplan, clocking and budgets in the specification (Sesia-DEMOD specification).
 
@@ -461,64 +459,3 @@ so the top's drop from its bumps to these straps is not included. The drops add,
 connect every strap along its length and keep its own share of the drop to what the chip allows
 beyond the block's. 72.1 mW of the power is in the SRAMs, from their typical views, so the
 power and the drop are estimates.
-
-
-Carrier revisions
-=================
-
-The carrier revisions change the carrier loop of the tracker for differential 8-PSK: for the first
-eight symbols of a packet its step is normalized to the signal level, so that the NCO pulls in a
-residual carrier of up to 20 kHz at a bin edge (specification, Carrier revisions). The carrier
-revision is made from the routed base and the ECO carrier revision from the routed ECO revision,
-by one script on each routed database, so the top can take the change with either revision.
-
-For the top nothing changes at the pins. The outline, the pins and their order, the power straps,
-the clock tree, the scan chains and their lengths, the register map, the latency and the port
-budgets are those of the revision each starts from. On a channel in 8-PSK mode the symbol words
-differ from release 1.2 for the same input: the decision and the soft value follow the corrected
-carrier, and so can the sample phase and the timestamps of the on-time samples, and a restart word
-in the peak search. GFSK channels give the same words as before. Software reads no new register.
-
-``make views-carrier`` and ``make views-eco_carrier`` build the views into ``build/views/carrier``
-and ``build/views/eco_carrier``, with the same files as the other revisions. Their port slack is
-within 0.7 ps of that of the revisions they start from (section Port budgets). The tightest
-interface at SS is the channelizer input, at +175.3 ps in the carrier revision and +81.0 ps in the
-ECO carrier revision, and hold at FF is at least +11.7 ps at every interface of both.
-
-The ECO changes these counts against the revision it starts from:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Carrier revision
-     - ECO carrier revision
-   * - Instances added (fill and taps left out)
-     - 1,277
-     - 1,114
-   * - Instances moved
-     - 1 (a hold buffer, 54 nm)
-     - 0
-   * - Instances removed (the old cone)
-     - 192
-     - 192
-   * - Hold buffers added
-     - 0
-     - 0
-   * - Flops, pins and clock-net instances changed
-     - 0
-     - 0
-   * - Cell area
-     - 10,110.4 um2 (+110.2)
-     - 10,095.7 um2 (+95.5)
-   * - Power at the workload
-     - 108.8 mW (+0.3)
-     - 108.8 mW (+0.3)
-   * - Setup and hold slack (sign-off)
-     - +21.6 ps at SS, +8.2 ps at FF
-     - +21.6 ps at SS, +8.2 ps at FF
-
-The figures come from the ECO's logs and the sign-off runs recorded in ``runs/`` (Release 1.3
-candidate).
-
