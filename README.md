@@ -13,8 +13,8 @@ leave on a 48-bit valid/ready link, and a 32-bit AHB-Lite slave writes each chan
 sync-word reference. It is one flat level, `demod`, in ASAP7 at 1.0625 GHz with 19 SRAM macros,
 delivered in two revisions: the base, with the link on the east edge, and the ECO revision, with
 the link on the south edge and tighter port budgets, made by a script on the base's routed
-database. Each has a carrier revision, made by a functional ECO on its routed database, in which
-the carrier loop pulls in a bin-edge residual during the first eight symbols of an 8-PSK packet.
+database. The carrier loop pulls in a bin-edge residual during the first eight symbols of an
+8-PSK packet.
 
 ![Routed layout](doc/images/demod_routed_small.png)
 
@@ -26,6 +26,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Targets and results
 -------------------
+
+Current state (commit bc6a223): the RTL carries the carrier pull-in rule and four repairs (the
+core reset report to the bus side, reads after a one-edge bus reset, the peak search of the sync,
+and the early-late loop). A clean checkout of bc6a223 ran `make signoff SIGNOFF_FLAGS=--record`:
+SIGNOFF PASS demod (28 checks) and SIGNOFF PASS demod_eco (29 checks), with every own check of
+both passing (rc 0, 64 minutes). Its figures: setup +18.8 ps (func, SS), hold +8.8 ps (FF),
+power 109.2 mW, cell area 10,116 um2, 66,342 cells after synthesis, sync latency 15 cycles,
+531.4 Msps, d8psk_edge 54 of 480 wrong. The `record` check was not applicable in that run
+(`--record`), and runs/signoff.csv was not renewed in the repository. The starting utilization
+is 48.1004% against the bound of 48.1%, listed in `signoff/pending`. The tables below are
+release 1.2's and are not yet renewed.
+
 
 The base and ECO revisions come from commit 51a2ee3, release 1.2, on the outline and floorplan of
 release 1.1 (the RTL and synthesis of commit e2f859c are unchanged). The figures come from the
