@@ -991,6 +991,9 @@ class TimedChannel(Channel):
     def sent_symbols(self):
         return self.psk_symbols if self.modulation else self.payload_bits
 
+    def packets(self):
+        return [(self.sync_sample(), self.sent_symbols())]
+
 
 def timed_frames(channels):
     """Frames of every channel with gap 2. Shorter channels are padded with zero samples."""
@@ -1015,11 +1018,11 @@ def timed_case(name, description, channels, num_bins=NUM_BINS):
     case.counts = model.counter_values()
 
     index_of = stimulus_index(origin)
-    listed = sorted((index_of[(c.chan, c.sync_sample())], c) for c in channels)
-    case.files["packets.hex"] = [f"{c.chan << 24 | index:08x}" for index, c in listed]
+    listed = sorted(((index_of[(c.chan, end)], c, symbols) for c in channels
+                     for end, symbols in c.packets()), key=lambda entry: entry[0])
+    case.files["packets.hex"] = [f"{c.chan << 24 | index:08x}" for index, c, _ in listed]
     lines = []
-    for _, channel in listed:
-        symbols = channel.sent_symbols()
+    for _, channel, symbols in listed:
         check(len(symbols) <= 80, f"{name}: channel {channel.chan} sends more than 80 symbols")
         value = sum(symbol << (3 * k) for k, symbol in enumerate(symbols))
         lines.append(f"{int(channel.clean()) << 255 | value:064x}")
@@ -1151,6 +1154,36 @@ def case_symbol_timing():
                       channels)
 
 
+def case_short_packets(name="short_packets", num_bins=NUM_BINS, copies=1):
+    rng = random.Random(0x5E51A00D if num_bins == NUM_BINS else 0x5E51A00E)
+    nrng = np.random.default_rng(13 if num_bins == NUM_BINS else 14)
+    word = bluetooth_sync_word(0x5E9984)
+    channels = []
+    for length in (1, 10):
+        for amplitude in (WEAK_AMPLITUDE, 120.0, AMPLITUDE):
+            for instant in (0.0, 0.25, 0.5, 0.75):
+                for _ in range(copies):
+                    channels.append(TimedChannel(len(channels), rng, nrng, word, instant, -20.0e3,
+                                                 amplitude, random_bits(rng, length),
+                                                 silence=rng.randint(70, 72)))
+    count = len(channels)
+    copy_note = "" if copies == 1 else f", each point {copies} times with its own random symbols and carrier phase"
+    return timed_case(name, f"For NUM_BINS = {num_bins}. {count} channels (0 to {count - 1}), gap 2, "
+                      f"{2 * count} cycles a frame, GFSK with h 0.32 and BT 0.5, no noise and no DC. "
+                      f"Each channel is silent for 70 to 72 symbols, then sends 4 random symbols, the "
+                      f"Bluetooth sync word of LAP 0x5e9984 at -20 kHz and a packet of 1 symbol "
+                      f"(channels 0 to {count // 2 - 1}) or 10 symbols (channels {count // 2} to "
+                      f"{count - 1}), at port amplitudes 58, 120 and 200 and instants 0, 0.25, 0.5 "
+                      f"and 0.75 sample after the symbol boundaries{copy_note}. The silence lets the "
+                      f"first sync word come on a shoulder of the correlation well ahead of the peak, "
+                      f"and the packet ends before the peak arrives.",
+                      channels, num_bins=num_bins)
+
+
+def case_short_packets_bins7():
+    return case_short_packets("short_packets_bins7", 7, copies=2)
+
+
 CASES = {
     "workload": case_workload,
     "order2": case_order2,
@@ -1163,6 +1196,8 @@ CASES = {
     "sync_timing": case_sync_timing,
     "sync_timing_bins7": case_sync_timing_bins7,
     "symbol_timing": case_symbol_timing,
+    "short_packets": case_short_packets,
+    "short_packets_bins7": case_short_packets_bins7,
 }
 
 

@@ -632,16 +632,27 @@ module demod_tb;
       fail($sformatf("cannot read %s", path));
   endtask
 
+  // Errors of the case loaded last, for runs that load several
+  int errors_at_load = 0;
+
+  function automatic int case_errors();
+    return errors + master.errors - errors_at_load;
+  endfunction
+
+  // A run that loads several cases goes on after a case that failed, and stops only when the
+  // files of the case being loaded are at fault.
   task automatic load_case(input string name);
     string folder;
+    int errors_before = errors;
 
+    errors_at_load = errors + master.errors;
     case_name = name;
     folder = {CASE_ROOT, name, "/"};
     require_file({folder, "config.hex"});
     require_file({folder, "stimulus.hex"});
     require_file({folder, "expected.hex"});
     require_file({folder, "counts.hex"});
-    if (errors != 0)
+    if (errors != errors_before)
       finish_run();
 
     foreach (config_lines[c]) config_lines[c] = {1'b1, 260'h0};
@@ -707,7 +718,7 @@ module demod_tb;
 
     $display("case %s: %0d samples, %0d expected words, %0d commits, %0d packets", name,
              num_samples, num_words, num_commits, num_packets);
-    if (errors != 0)
+    if (errors != errors_before)
       finish_run();
   endtask
 
@@ -994,10 +1005,9 @@ module demod_tb;
         $display("  bin %0d: %0d packets", b, bin_syncs[b]);
     check_packet_timing();
 
-    // Sign-off takes twelve runs at most, so the sync timing case follows here
-    $display("case %s: %0d errors", case_name, errors + master.errors);
-    load_case("sync_timing");
-    run_timed_case("sync_timing");
+    // Sign-off takes twelve runs at most, so the sync timing cases follow here
+    run_more_timed_case("sync_timing", 1'b0);
+    run_more_timed_case("short_packets", 1'b1);
   endtask
 
   // Packets on the link, each with the stimulus line of the sync word that gives its timing. A
@@ -1125,13 +1135,11 @@ module demod_tb;
       fail("no differential 8-PSK symbol word in the case");
     check_floor_exactness();
     // The run's summary names the case loaded last, so the errors of this case are counted here
-    $display("case %s: %0d errors", case_name, errors + master.errors);
+    $display("case %s: %0d errors", case_name, case_errors());
     run_d8psk_edge();
 
     // Symbol timing of GFSK and 8-PSK packets, in this run for the same reason as sync timing
-    $display("case %s: %0d errors", case_name, errors + master.errors);
-    load_case("symbol_timing");
-    run_timed_case("symbol_timing");
+    run_more_timed_case("symbol_timing", 1'b0);
   endtask
 
   // Bin-edge 8-PSK case
@@ -1232,10 +1240,44 @@ module demod_tb;
     return channel_sequence[sample] - channel_sequence[end_line];
   endfunction
 
+  // Cases with noise ahead of the packets, or with several packets on a channel, take each listed
+  // packet as the packet on the link whose last sync word is nearest to the end of its access
+  // code, among those within 64 symbols of it. A packet on the link runs from a first sync word,
+  // through the restarts that replace it, to the channel's next first sync word. A packet started
+  // by a false sync is passed over if it keeps out of that span, and fails the listed packet if it
+  // is the nearest and not on time.
+  function automatic void find_listed_packet(input int k, output int last_sync, output int packet_end);
+    int channel = int'(packets[k][30:24]);
+    int end_line = int'(packets[k][23:0]);
+    int group_last = -1;
+    int distance;
+    int best = 0;
+    bit first_sync;
+
+    last_sync = -1;
+    packet_end = log_count;
+    for (int w = 0; w <= log_count; w++) begin
+      first_sync = w < log_count && int'(log_words[w][45:39]) == channel &&
+                   log_words[w][47:46] == KIND_SYNC && !log_words[w][RESTART_BIT];
+      if ((w == log_count || first_sync) && group_last >= 0 && log_samples[group_last] >= 0) begin
+        distance = samples_from_end(log_samples[group_last], end_line);
+        if (distance > -4 * 64 && distance < 4 * 64 &&
+            (last_sync < 0 || (distance < 0 ? -distance : distance) < (best < 0 ? -best : best))) begin
+          last_sync = group_last;
+          packet_end = w;
+          best = distance;
+        end
+      end
+      if (first_sync || (w < log_count && group_last >= 0 && int'(log_words[w][45:39]) == channel &&
+                         log_words[w][47:46] == KIND_SYNC))
+        group_last = w;
+    end
+  endfunction
+
   // One listed packet as the link controller takes it: the channel's first sync word and the
   // restarts that replace it, then the symbol words after the last of them up to the next sync
   // word. Returns 1 if the packet is received whole and on time.
-  function automatic bit check_timed_packet(input int k);
+  function automatic bit check_timed_packet(input int k, input bit nearest);
     int channel = int'(packets[k][30:24]);
     int end_line = int'(packets[k][23:0]);
     bit clean = sent_symbols[k][CLEAN_BIT];
@@ -1250,6 +1292,8 @@ module demod_tb;
     logic [2:0] decided;
     bit on_time = 1'b1;
 
+    if (nearest)
+      name = $sformatf("packet of channel %0d ending at stimulus line %0d", channel, end_line);
     if (length > MAX_SENT_SYMBOLS) begin
       fail($sformatf("%s: packet length %0d, symbols.hex holds at most %0d", name, length,
                      MAX_SENT_SYMBOLS));
@@ -1257,19 +1301,27 @@ module demod_tb;
     end
 
     // Last sync word of the packet
-    for (int w = 0; w < log_count; w++) begin
-      if (int'(log_words[w][45:39]) != channel || log_words[w][47:46] != KIND_SYNC)
-        continue;
-      if (last_sync >= 0 && !log_words[w][RESTART_BIT]) begin
-        packet_end = w;
-        $display("  channel %0d syncs again after its packet: %s", channel, describe(log_words[w]));
-        break;
+    if (nearest) begin
+      find_listed_packet(k, last_sync, packet_end);
+      if (last_sync < 0) begin
+        fail($sformatf("%s: no sync word within 64 symbols of the end of the access code", name));
+        return 1'b0;
       end
-      last_sync = w;
-    end
-    if (last_sync < 0) begin
-      fail($sformatf("%s, access code ends at stimulus line %0d: no sync word", name, end_line));
-      return 1'b0;
+    end else begin
+      for (int w = 0; w < log_count; w++) begin
+        if (int'(log_words[w][45:39]) != channel || log_words[w][47:46] != KIND_SYNC)
+          continue;
+        if (last_sync >= 0 && !log_words[w][RESTART_BIT]) begin
+          packet_end = w;
+          $display("  channel %0d syncs again after its packet: %s", channel, describe(log_words[w]));
+          break;
+        end
+        last_sync = w;
+      end
+      if (last_sync < 0) begin
+        fail($sformatf("%s, access code ends at stimulus line %0d: no sync word", name, end_line));
+        return 1'b0;
+      end
     end
     if (log_samples[last_sync] < 0)
       return 1'b0;
@@ -1329,7 +1381,7 @@ module demod_tb;
     return on_time;
   endfunction
 
-  task automatic check_timed_packets(input string label);
+  task automatic check_timed_packets(input string label, input bit nearest);
     int whole = 0;
     string spread = "";
 
@@ -1342,7 +1394,7 @@ module demod_tb;
     gfsk_decided = 0;
     gfsk_wrong = 0;
     for (int k = 0; k < num_packets; k++)
-      whole += check_timed_packet(k);
+      whole += check_timed_packet(k, nearest);
     // In order of distance, since the order of an associative array's keys differs by simulator
     for (int d = -4 * 64; d <= 4 * 64; d++)
       if (timing_spread.exists(d))
@@ -1364,7 +1416,7 @@ module demod_tb;
     end
   endtask
 
-  task automatic run_timed_case(input string label);
+  task automatic run_timed_case(input string label, input bit nearest = 1'b0);
     reset_all();
     configure();
     begin_pass(0, num_samples);
@@ -1373,7 +1425,15 @@ module demod_tb;
     drain();
     check_counters(1'b0);
     check_every_channel_synced();
-    check_timed_packets(label);
+    check_timed_packets(label, nearest);
+  endtask
+
+  // Further timing cases in a run that has others before them. The run's summary names the case
+  // loaded last, so the errors so far are counted first.
+  task automatic run_more_timed_case(input string name, input bit nearest);
+    $display("case %s: %0d errors", case_name, case_errors());
+    load_case(name);
+    run_timed_case(name, nearest);
   endtask
 
   // The bins7 case needs the design elaborated with NUM_BINS = 7. The bench overrides no parameter
@@ -1389,6 +1449,7 @@ module demod_tb;
       return;
     end
     run_timed_case("sync_timing_bins7");
+    run_more_timed_case("short_packets_bins7", 1'b1);
   endtask
 
   task automatic run_errors();
@@ -3237,6 +3298,7 @@ module demod_tb;
       "sync_timing": return "sync_timing";
       "sync_timing_bins7": return "sync_timing_bins7";
       "symbol_timing": return "symbol_timing";
+      "short_packets": return "short_packets";
       default: return "";
     endcase
   endfunction
@@ -3282,6 +3344,7 @@ module demod_tb;
       "sync_timing": run_timed_case("sync_timing");
       "sync_timing_bins7": run_sync_timing_bins7();
       "symbol_timing": run_timed_case("symbol_timing");
+      "short_packets": run_timed_case("short_packets", 1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
