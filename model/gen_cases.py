@@ -1184,6 +1184,29 @@ def case_short_packets_bins7():
     return case_short_packets("short_packets_bins7", 7, copies=2)
 
 
+def case_restart_dc_fit():
+    rng = random.Random(0x5E51A00F)
+    nrng = np.random.default_rng(15)
+    length = 40
+    channels = []
+    for lap in (0x5E9984, 0x9E8B33):
+        for step in range(8):
+            steps = [rng.randrange(8) for _ in range(length)]
+            channels.append(TimedChannel(len(channels), rng, nrng, bluetooth_sync_word(lap), step / 8,
+                                         -20.0e3, AMPLITUDE, psk_symbols=steps, modulation=1,
+                                         noise=NOISE, silence=rng.randint(70, 80)))
+    return timed_case("restart_dc_fit", f"16 channels (0 to 15), gap 2, 32 cycles a frame. Each "
+                      f"channel sends 70 to 80 symbols of noise (sigma {NOISE:.0f}, no DC), 4 random "
+                      f"GFSK symbols, a Bluetooth sync word and {length} differential 8-PSK steps "
+                      f"(ideal phase steps, max_len {length}) at -20 kHz, a bin centre, and port "
+                      f"amplitude {AMPLITUDE:.0f}, with noise throughout. Channels 0 to 7 carry LAP "
+                      f"0x5e9984, which syncs on a shoulder about 74 samples ahead of the end of the "
+                      f"access code, so its last restart comes late in the peak search and the DC fit "
+                      f"there sets the estimate for the payload. Channels 8 to 15 carry LAP 0x9e8b33, "
+                      f"which syncs near the peak. The instants are 0 to 0.875 sample after the "
+                      f"symbol boundaries in steps of 0.125.", channels)
+
+
 CASES = {
     "workload": case_workload,
     "order2": case_order2,
@@ -1198,6 +1221,7 @@ CASES = {
     "symbol_timing": case_symbol_timing,
     "short_packets": case_short_packets,
     "short_packets_bins7": case_short_packets_bins7,
+    "restart_dc_fit": case_restart_dc_fit,
 }
 
 

@@ -1006,8 +1006,8 @@ module demod_tb;
     check_packet_timing();
 
     // Sign-off takes twelve runs at most, so the sync timing cases follow here
-    run_more_timed_case("sync_timing", 1'b0);
-    run_more_timed_case("short_packets", 1'b1);
+    run_more_timed_case("sync_timing", 1'b0, 1'b0);
+    run_more_timed_case("short_packets", 1'b1, 1'b0);
   endtask
 
   // Packets on the link, each with the stimulus line of the sync word that gives its timing. A
@@ -1139,7 +1139,8 @@ module demod_tb;
     run_d8psk_edge();
 
     // Symbol timing of GFSK and 8-PSK packets, in this run for the same reason as sync timing
-    run_more_timed_case("symbol_timing", 1'b0);
+    run_more_timed_case("symbol_timing", 1'b0, 1'b0);
+    run_more_timed_case("restart_dc_fit", 1'b1, 1'b1);
   endtask
 
   // Bin-edge 8-PSK case
@@ -1217,6 +1218,8 @@ module demod_tb;
   int psk_wrong;
   int gfsk_decided;
   int gfsk_wrong;
+  int packet_decided [MAX_PACKETS];
+  int packet_wrong [MAX_PACKETS];
 
   task automatic load_sent_symbols();
     string path = {CASE_ROOT, case_name, "/symbols.hex"};
@@ -1292,6 +1295,8 @@ module demod_tb;
     logic [2:0] decided;
     bit on_time = 1'b1;
 
+    packet_decided[k] = 0;
+    packet_wrong[k] = 0;
     if (nearest)
       name = $sformatf("packet of channel %0d ending at stimulus line %0d", channel, end_line);
     if (length > MAX_SENT_SYMBOLS) begin
@@ -1367,6 +1372,8 @@ module demod_tb;
       if (psk) begin
         psk_decided++;
         psk_wrong += int'(decided != sent);
+        packet_decided[k]++;
+        packet_wrong[k] += int'(decided != sent);
       end else begin
         gfsk_decided++;
         gfsk_wrong += int'(decided != sent);
@@ -1381,7 +1388,48 @@ module demod_tb;
     return on_time;
   endfunction
 
-  task automatic check_timed_packets(input string label, input bit nearest);
+  // The specification gives at most 1.3 % wrong 8-PSK decisions at bin centres, at the test noise
+  // and DC. A case that asks for it holds the packets of each sync word to that share.
+  localparam int PSK_WRONG_PER_MILLE = 13;
+
+  task automatic check_psk_share(input string label);
+    int channel;
+    int first_channel;
+    int word_channel;
+    int decided;
+    int wrong;
+    bit counted [MAX_PACKETS];
+
+    foreach (counted[k]) counted[k] = 1'b0;
+    for (int k = 0; k < num_packets; k++) begin
+      if (counted[k])
+        continue;
+      first_channel = int'(packets[k][30:24]);
+      word_channel = first_channel;
+      decided = 0;
+      wrong = 0;
+      for (int j = k; j < num_packets; j++) begin
+        channel = int'(packets[j][30:24]);
+        if (config_lines[channel][191:0] != config_lines[first_channel][191:0])
+          continue;
+        counted[j] = 1'b1;
+        decided += packet_decided[j];
+        wrong += packet_wrong[j];
+        if (channel < word_channel)
+          word_channel = channel;
+      end
+      if (!config_lines[first_channel][220])
+        continue;
+      $display("  sync word of channel %0d: %0d of %0d 8-PSK decisions differ from the steps sent",
+               word_channel, wrong, decided);
+      if (decided == 0 || wrong * 1000 > PSK_WRONG_PER_MILLE * decided)
+        fail($sformatf("%s: %0d of %0d 8-PSK decisions wrong on the sync word of channel %0d, over %0d.%0d%%",
+                       label, wrong, decided, word_channel, PSK_WRONG_PER_MILLE / 10,
+                       PSK_WRONG_PER_MILLE % 10));
+    end
+  endtask
+
+  task automatic check_timed_packets(input string label, input bit nearest, input bit psk_share);
     int whole = 0;
     string spread = "";
 
@@ -1414,9 +1462,11 @@ module demod_tb;
                psk_decided);
       $display("FIGURE %s_psk_wrong %0d", label, psk_wrong);
     end
+    if (psk_share)
+      check_psk_share(label);
   endtask
 
-  task automatic run_timed_case(input string label, input bit nearest = 1'b0);
+  task automatic run_timed_case(input string label, input bit nearest = 1'b0, input bit psk_share = 1'b0);
     reset_all();
     configure();
     begin_pass(0, num_samples);
@@ -1425,15 +1475,15 @@ module demod_tb;
     drain();
     check_counters(1'b0);
     check_every_channel_synced();
-    check_timed_packets(label, nearest);
+    check_timed_packets(label, nearest, psk_share);
   endtask
 
   // Further timing cases in a run that has others before them. The run's summary names the case
   // loaded last, so the errors so far are counted first.
-  task automatic run_more_timed_case(input string name, input bit nearest);
+  task automatic run_more_timed_case(input string name, input bit nearest, input bit psk_share);
     $display("case %s: %0d errors", case_name, case_errors());
     load_case(name);
-    run_timed_case(name, nearest);
+    run_timed_case(name, nearest, psk_share);
   endtask
 
   // The bins7 case needs the design elaborated with NUM_BINS = 7. The bench overrides no parameter
@@ -1449,7 +1499,7 @@ module demod_tb;
       return;
     end
     run_timed_case("sync_timing_bins7");
-    run_more_timed_case("short_packets_bins7", 1'b1);
+    run_more_timed_case("short_packets_bins7", 1'b1, 1'b0);
   endtask
 
   task automatic run_errors();
@@ -3299,6 +3349,7 @@ module demod_tb;
       "sync_timing_bins7": return "sync_timing_bins7";
       "symbol_timing": return "symbol_timing";
       "short_packets": return "short_packets";
+      "restart_dc_fit": return "restart_dc_fit";
       default: return "";
     endcase
   endfunction
@@ -3345,6 +3396,7 @@ module demod_tb;
       "sync_timing_bins7": run_sync_timing_bins7();
       "symbol_timing": run_timed_case("symbol_timing");
       "short_packets": run_timed_case("short_packets", 1'b1);
+      "restart_dc_fit": run_timed_case("restart_dc_fit", 1'b1, 1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
