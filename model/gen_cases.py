@@ -995,15 +995,80 @@ class TimedChannel(Channel):
         return [(self.sync_sample(), self.sent_symbols())]
 
 
+class TrainChannel:
+    """Packets of one channel at the test level, each after 70 to 80 symbols of noise.
+
+    The seed draws what stays with the channel: the LAP, a bin centre or edge within the covered
+    range, the port amplitude, the sampling instant, the DC and the modulation. Packet n of the
+    train has its own seed, derived from the channel's, for its noise, symbols and carrier phase,
+    so any run of packets can be built without those before it.
+    """
+
+    def __init__(self, chan, seed, first, count, length, num_bins=NUM_BINS):
+        rng = random.Random(seed)
+        self.chan = chan
+        self.seed = seed
+        self.lap = rng.getrandbits(24)
+        self.sync_word = bluetooth_sync_word(self.lap)
+        self.offset_hz = rng.randint(-num_bins, num_bins) * 20.0e3
+        self.amplitude = rng.choice((WEAK_AMPLITUDE, AMPLITUDE, STRONG_AMPLITUDE))
+        self.instant = rng.random()
+        self.dc = (rng.uniform(-DC_LIMIT, DC_LIMIT), rng.uniform(-DC_LIMIT, DC_LIMIT))
+        self.modulation = rng.randrange(2)
+        self.max_len = length
+        self.noise = NOISE
+        self.reference = reference_word(self.sync_word, DEFAULT_THRESHOLD, self.max_len,
+                                        self.modulation)
+        self.first = first
+        self.samples = []
+        self.ends = []
+        self.symbols = []
+        for number in range(first, first + count):
+            self._add_packet(number)
+
+    def _add_packet(self, number):
+        rng = random.Random(self.seed * 1000 + number)
+        nrng = np.random.default_rng([self.seed, number])
+        silence = rng.randint(70, 80)
+        sent = [rng.randrange(8) if self.modulation else rng.getrandbits(1)
+                for _ in range(self.max_len)]
+        burst = Burst(random_bits(rng, 4), self.sync_word, () if self.modulation else sent,
+                      sent if self.modulation else ())
+        shift = self.instant if self.instant < 0.5 else self.instant - 1.0
+        lead = 4 * silence + 1 + rng.randrange(4) - (1 if self.instant >= 0.5 else 0)
+        num_samples = 4 * (silence + math.ceil(burst.length()) + 4)
+        self.ends.append(len(self.samples) + burst.sync_end * 4 + lead)
+        self.symbols.append(sent)
+        self.samples += port_samples(burst, num_samples, nrng, lead=lead, jitter=shift / 4,
+                                     offset_hz=self.offset_hz, dc=self.dc,
+                                     amplitude=self.amplitude, noise=self.noise,
+                                     carrier_phase=rng.uniform(0.0, 2.0 * math.pi))
+
+    def pad(self, num_samples):
+        """Noise and DC after the last packet up to num_samples, rather than the port going to 0."""
+        count = num_samples - len(self.samples)
+        if count > 0:
+            nrng = np.random.default_rng([self.seed, self.first, num_samples])
+            self.samples += to_port(np.zeros(count), sample_times(count), nrng, dc=self.dc,
+                                    noise=self.noise, gates=[])
+
+    def clean(self):
+        return False
+
+    def packets(self):
+        return list(zip(self.ends, self.symbols))
+
+
 def timed_frames(channels):
-    """Frames of every channel with gap 2. Shorter channels are padded with zero samples."""
+    """Frames of every channel with gap 2, or wider where fewer than 16 channels would bring a
+    channel's samples closer than 32 cycles. Shorter channels are padded with zero samples."""
     longest = max(len(c.samples) for c in channels)
     for channel in channels:
         channel.samples = channel.samples + [(0, 0)] * (longest - len(channel.samples))
-    return frames(channels, [2])
+    return frames(channels, [max(2, math.ceil(32 / len(channels)))])
 
 
-def timed_case(name, description, channels, num_bins=NUM_BINS):
+def timed_case(name, description, channels, num_bins=NUM_BINS, summary=summarize_syncs):
     """Stimulus and packet files of a timing case. The words are checked at the ports against the
     packets, so expected.hex holds the model's words for reference only."""
     stimulus, origin = timed_frames(channels)
@@ -1040,7 +1105,7 @@ def timed_case(name, description, channels, num_bins=NUM_BINS):
                     f"{channel.modulation:10d}  {channel.max_len:6d}")
     case.description += rows
     if num_bins == NUM_BINS:
-        case.description += summarize_syncs(case, channels, origin)
+        case.description += summary(case, channels, origin)
     return case
 
 
@@ -1154,6 +1219,30 @@ def case_symbol_timing():
                       channels)
 
 
+def train_rows(case, channels, origin):
+    """Each listed packet of a train case with its channel's conditions, and the packet on the link
+    whose last sync word is nearest to the end of its access code in the model's words."""
+    found, _ = packets(case, origin)
+    lines = ["", "Listed packets. Seed and number give the packet as TrainChannel builds it. First "
+             "and last sync are those of the packet on the link whose last sync word is nearest to "
+             "the end of the access code, in channel samples from it; other gives the first and "
+             "last sync word of any further packet within 64 symbols of it.", "",
+             "chan  seed  number  LAP     offset_kHz  amplitude  instant  dc_i   dc_q   modulation  "
+             "length  first_sync  restarts  last_sync  other"]
+    for channel in channels:
+        for number, end in enumerate(channel.ends, channel.first):
+            near = [p for p in found.get(channel.chan, []) if -256 < p.sample - end < 256]
+            best = min(near, key=lambda p: abs(p.sample - end)) if near else None
+            other = " ".join(f"{p.first - end}/{p.sample - end}" for p in near if p is not best)
+            timing = (f"{best.first - end:10d}  {best.restarts:8d}  {best.sample - end:9d}" if best
+                      else f"{'no sync':>10}  {'-':>8}  {'-':>9}")
+            lines.append(f"{channel.chan:4d}  {channel.seed:4d}  {number:6d}  {channel.lap:06x}  "
+                         f"{channel.offset_hz / 1e3:10.1f}  {channel.amplitude:9.0f}  "
+                         f"{channel.instant:7.3f}  {channel.dc[0]:5.1f}  {channel.dc[1]:5.1f}  "
+                         f"{channel.modulation:10d}  {channel.max_len:6d}  {timing}  {other or '-'}")
+    return lines
+
+
 def case_short_packets(name="short_packets", num_bins=NUM_BINS, copies=1):
     rng = random.Random(0x5E51A00D if num_bins == NUM_BINS else 0x5E51A00E)
     nrng = np.random.default_rng(13 if num_bins == NUM_BINS else 14)
@@ -1207,6 +1296,32 @@ def case_restart_dc_fit():
                       f"symbol boundaries in steps of 0.125.", channels)
 
 
+# Test-level packets that the model of the design with a 192-sample peak search restarted on their
+# payload, as (seed, packet number, packet length) of TrainChannel. Each is sent alone after its
+# 70 to 80 symbols of noise.
+PAYLOAD_RESTARTS = ((1018, 1, 40), (1018, 3, 40), (1394, 2, 40), (1394, 7, 40), (8111, 7, 35),
+                    (8155, 6, 26), (8171, 1, 38), (9239, 2, 20), (9296, 0, 39), (9948, 4, 39),
+                    (10364, 6, 33), (10602, 2, 37))
+
+
+def case_payload_restarts():
+    channels = [TrainChannel(2 * position, seed, number, 1, length)
+                for position, (seed, number, length) in enumerate(PAYLOAD_RESTARTS)]
+    for channel in channels:
+        channel.pad(max(len(c.samples) for c in channels))
+    description = (f"{len(channels)} channels (0, 2 to {2 * len(channels) - 2}), one sample every "
+                   f"{math.ceil(32 / len(channels))} cycles. Each sends one test-level packet as "
+                   f"TrainChannel builds it: 70 to 80 symbols of noise (sigma {NOISE:.0f}), 4 "
+                   f"random symbols, the Bluetooth sync word of a random LAP and a payload of GFSK "
+                   f"bits or differential 8-PSK steps, with noise throughout, DC up to "
+                   f"{DC_LIMIT:.0f} per part, at a bin centre or edge and at port amplitude 58, 200 "
+                   f"or 233. They were found by running test-level trains through the model of the "
+                   f"design whose peak search lasted 192 samples after the first sync word. There "
+                   f"each of them restarted on its payload, 58 to 160 samples after the end of the "
+                   f"access code, and the link controller took that restart as the packet's timing.")
+    return timed_case("payload_restarts", description, channels, summary=train_rows)
+
+
 CASES = {
     "workload": case_workload,
     "order2": case_order2,
@@ -1222,6 +1337,7 @@ CASES = {
     "short_packets": case_short_packets,
     "short_packets_bins7": case_short_packets_bins7,
     "restart_dc_fit": case_restart_dc_fit,
+    "payload_restarts": case_payload_restarts,
 }
 
 

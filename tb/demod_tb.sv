@@ -1140,6 +1140,7 @@ module demod_tb;
 
     // Symbol timing of GFSK and 8-PSK packets, in this run for the same reason as sync timing
     run_more_timed_case("symbol_timing", 1'b0, 1'b0);
+    run_more_timed_case("payload_restarts", 1'b1, 1'b0);
     run_more_timed_case("restart_dc_fit", 1'b1, 1'b1);
   endtask
 
@@ -3349,6 +3350,7 @@ module demod_tb;
       "sync_timing_bins7": return "sync_timing_bins7";
       "symbol_timing": return "symbol_timing";
       "short_packets": return "short_packets";
+      "payload_restarts": return "payload_restarts";
       "restart_dc_fit": return "restart_dc_fit";
       default: return "";
     endcase
@@ -3396,6 +3398,7 @@ module demod_tb;
       "sync_timing_bins7": run_sync_timing_bins7();
       "symbol_timing": run_timed_case("symbol_timing");
       "short_packets": run_timed_case("short_packets", 1'b1);
+      "payload_restarts": run_timed_case("payload_restarts", 1'b1);
       "restart_dc_fit": run_timed_case("restart_dc_fit", 1'b1, 1'b1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
