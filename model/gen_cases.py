@@ -1322,6 +1322,32 @@ def case_payload_restarts():
     return timed_case("payload_restarts", description, channels, summary=train_rows)
 
 
+# Trains in which that model synced far ahead of a word and kept the packet off its peak, as
+# (seed, number of the packet that failed, packet length). The packet before it is sent as well,
+# since the state that it leaves decides where the channel syncs.
+NOISE_SYNCS = ((8029, 7, 40), (8131, 8, 38), (9066, 7, 26), (9296, 2, 39), (9296, 8, 39),
+               (10251, 3, 40))
+
+
+def case_noise_syncs():
+    channels = [TrainChannel(2 * position, seed, number - 1, 2, length)
+                for position, (seed, number, length) in enumerate(NOISE_SYNCS)]
+    for channel in channels:
+        channel.pad(max(len(c.samples) for c in channels))
+    description = (f"{len(channels)} channels (0, 2 to {2 * len(channels) - 2}), one sample every "
+                   f"{math.ceil(32 / len(channels))} cycles. Each sends two test-level packets as "
+                   f"TrainChannel builds them, each after 70 to 80 symbols of noise (sigma "
+                   f"{NOISE:.0f}), with 4 random symbols, the Bluetooth sync word of the channel's "
+                   f"LAP and a payload, with noise throughout, DC up to {DC_LIMIT:.0f} per part, at "
+                   f"a bin centre or edge and at port amplitude 58, 200 or 233. They were found by "
+                   f"running test-level trains with packet lengths of 20 to 40 through the model of "
+                   f"the design whose peak search lasted 192 samples after the first sync word. "
+                   f"There the second packet of each train synced 166 to 256 samples before the end "
+                   f"of its access code, on noise and the first symbols of the word, and had no "
+                   f"packet on the link with its last sync word within 3 samples of that end.")
+    return timed_case("noise_syncs", description, channels, summary=train_rows)
+
+
 CASES = {
     "workload": case_workload,
     "order2": case_order2,
@@ -1338,6 +1364,7 @@ CASES = {
     "short_packets_bins7": case_short_packets_bins7,
     "restart_dc_fit": case_restart_dc_fit,
     "payload_restarts": case_payload_restarts,
+    "noise_syncs": case_noise_syncs,
 }
 
 

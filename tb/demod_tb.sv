@@ -1008,6 +1008,7 @@ module demod_tb;
     // Sign-off takes twelve runs at most, so the sync timing cases follow here
     run_more_timed_case("sync_timing", 1'b0, 1'b0);
     run_more_timed_case("short_packets", 1'b1, 1'b0);
+    run_more_timed_case("noise_syncs", 1'b1, 1'b0);
   endtask
 
   // Packets on the link, each with the stimulus line of the sync word that gives its timing. A
@@ -3350,6 +3351,7 @@ module demod_tb;
       "sync_timing_bins7": return "sync_timing_bins7";
       "symbol_timing": return "symbol_timing";
       "short_packets": return "short_packets";
+      "noise_syncs": return "noise_syncs";
       "payload_restarts": return "payload_restarts";
       "restart_dc_fit": return "restart_dc_fit";
       default: return "";
@@ -3398,6 +3400,7 @@ module demod_tb;
       "sync_timing_bins7": run_sync_timing_bins7();
       "symbol_timing": run_timed_case("symbol_timing");
       "short_packets": run_timed_case("short_packets", 1'b1);
+      "noise_syncs": run_timed_case("noise_syncs", 1'b1);
       "payload_restarts": run_timed_case("payload_restarts", 1'b1);
       "restart_dc_fit": run_timed_case("restart_dc_fit", 1'b1, 1'b1);
       default: fail($sformatf("unknown test %s", test_name));
