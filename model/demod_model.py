@@ -9,10 +9,17 @@ CLOSE_CYCLES = 32
 FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
 NCO_STEP_PER_BIN_UNIT = 328
-# The peak search outlasts the earliest shoulder ahead of a peak (167 samples measured, 180 at
-# most), and ends before the payload, turned by the NCO and DC step of the sync, can beat a weak
-# peak (from 204 samples on in a longer search).
-PEAK_SEARCH_SAMPLES = 192
+# The peak search lasts until 12 symbols have passed since the last restart, which outlasts the
+# gap from a shoulder to the peak of a window full of signal (up to 43 samples seen) and ends before
+# the payload fills enough of the window to beat a weak peak.
+PEAK_SEARCH_SYMBOLS = 12
+# A sync or restart needs the best bin's oldest segment to reach 1/16 of the metric, and a sync
+# also its newest to reach 1/32, so that a window with silence at either end cannot start a packet.
+# The newest positions take the most of the running average's movement, so their limit is lower.
+OLDEST_SHIFT = 4
+NEWEST_SHIFT = 5
+# A restart 16 or more samples after the first sync word keeps the DC step of the sync word.
+FIT_LATE_FILL = 16
 FIT_HELD_LIMIT = 4
 MOVE_LIMIT = 64
 TIMING_STEP_LIMIT = 32
@@ -221,6 +228,17 @@ def magnitude(re, im):
     a = abs(re)
     b = abs(im)
     return max(a, b) + (min(a, b) >> 1)
+
+
+def segment_magnitude(window, refs, segment):
+    """Magnitude of the correlation sum of one segment of the window against one bin's reference."""
+    total_re = 0
+    total_im = 0
+    for k in range(8 * segment, 8 * segment + 8):
+        re, im = product(*symbol_iq(window[k]), refs[k])
+        total_re += re
+        total_im += im
+    return magnitude(total_re, total_im)
 
 
 def window_energy(window):
@@ -471,6 +489,11 @@ class Demodulator:
             self.bin_refs[chan] = self.correlator.bin_references(phases)
         return self.bin_refs[chan]
 
+    def _end_segments(self, chan, window, best_bin):
+        """Correlation magnitudes of the newest and the oldest segment in the best bin."""
+        refs = self._references(chan)[best_bin]
+        return segment_magnitude(window, refs, 0), segment_magnitude(window, refs, 7)
+
     def _correlate(self, chan, window):
         metrics = self.correlator.metrics(window, self._references(chan))
         best_bin, best_metric = Correlator.best(metrics)
@@ -517,25 +540,28 @@ class Demodulator:
         step_q = state["dc_step_q"]
         word = None
 
-        # A sync sets fill to 0, so that in track it counts the samples since the first sync
-        # word, and the peak search lasts for PEAK_SEARCH_SAMPLES of them.
+        # A sync sets fill to 0, so that in track it counts the samples since the first sync word.
+        # The peak search runs while fewer than PEAK_SEARCH_SYMBOLS symbols have passed since the
+        # last sync word.
         full = state["fill"] >= FILL_FOR_SYNC
-        searching = state["fill"] < PEAK_SEARCH_SAMPLES
-        need_metric = (track == 0 and full) or (track == 1 and searching)
+        searching = track == 1 and symbol_index < PEAK_SEARCH_SYMBOLS
+        need_metric = (track == 0 and full) or searching
         if need_metric or self.trace_all_metrics:
             best_bin, best_metric, metrics = self._correlate(chan, window)
             energy = window_energy(window)
             threshold = effective_threshold(reference["threshold"], reference["ratio"], energy)
+            newest, oldest = self._end_segments(chan, window, best_bin)
+            oldest_ok = oldest >= best_metric >> OLDEST_SHIFT
+            newest_ok = newest >= best_metric >> NEWEST_SHIFT
         else:
             best_bin, best_metric, metrics = None, None, None
             energy, threshold = None, None
+            oldest_ok = newest_ok = False
 
         units = self.correlator.units
+        length = reference["max_len"] or 4096
         if track == 0:
-            # A packet that ended inside its peak search leaves fill below the sync limit, and the
-            # channel may not sync again before it gets there. Otherwise the same access code,
-            # still on its correlation peak, would start a second packet.
-            if full and best_metric >= threshold:
+            if full and best_metric >= threshold and oldest_ok and newest_ok:
                 track = 1
                 p0 = phase
                 symbol_index = 0
@@ -564,7 +590,7 @@ class Demodulator:
                 error = im * unit_re - re * unit_im
                 soft = saturate(error, -4096, 4095)
 
-            if searching and best_metric > peak:
+            if searching and best_metric > peak and oldest_ok:
                 # a later sample of the sync word correlates better: restart the packet there
                 word = sync_word(chan, phase, best_bin, best_metric, timestamp, restart=1)
                 peak = best_metric
@@ -576,14 +602,17 @@ class Demodulator:
 
                 # replace the step taken at the sync or the last restart
                 # The estimate has stood still since the first sync word, so the symbols of this
-                # phase taken after it did not move it. The fit takes at most four of them out.
-                held = min((state["fill"] + 4) >> 2, FIT_HELD_LIMIT)
-                new_i, new_q = dc_step(window, self._references(chan)[best_bin], held)
-                dc_i = saturate(dc_i + DC_STEP * (new_i - step_i), -8192, 8191)
-                dc_q = saturate(dc_q + DC_STEP * (new_q - step_q), -8192, 8191)
-                step_i, step_q = new_i, new_q
+                # phase taken after it did not move it. The fit leaves out up to four of them, and
+                # a later restart keeps the step that it has.
+                if state["fill"] < FIT_LATE_FILL:
+                    held = min((state["fill"] + 4) >> 2, FIT_HELD_LIMIT)
+                    new_i, new_q = dc_step(window, self._references(chan)[best_bin], held)
+                    dc_i = saturate(dc_i + DC_STEP * (new_i - step_i), -8192, 8191)
+                    dc_q = saturate(dc_q + DC_STEP * (new_q - step_q), -8192, 8191)
+                    step_i, step_q = new_i, new_q
             elif phase == p0:
-                word = symbol_word(chan, phase, modulation, decision, soft, symbol_index, timestamp)
+                if symbol_index < length:
+                    word = symbol_word(chan, phase, modulation, decision, soft, symbol_index, timestamp)
                 # An earlier phase takes effect only once this symbol has its word, so the next
                 # on-time sample comes three samples later and no symbol is passed over.
                 if el <= -MOVE_LIMIT:
@@ -591,14 +620,17 @@ class Demodulator:
                     el = 0
                 nco_freq = to_signed(nco_freq + carrier_step(self.loop_rule, modulation, error, re, im,
                                                              symbol_index), 16)
-                symbol_index = (symbol_index + 1) & 0xFFF
-                if symbol_index == reference["max_len"]:
+                symbol_index += 1
+                if symbol_index >= max(length, PEAK_SEARCH_SYMBOLS):
                     # Clear the NCO so that the search windows hold the port DC unturned, as the
-                    # fit at the next sync expects.
+                    # fit at the next sync expects. The history is full, so the channel can sync
+                    # again at once.
                     track = 0
+                    fill = FILL_LIMIT
                     dc_hold = 0
                     nco_freq = 0
                     nco_phase = 0
+                symbol_index &= 0xFFF
             elif phase in ((p0 - 1) & 3, (p0 + 1) & 3):
                 step = timing_step(timing_strength(modulation, re, im))
                 held_el = el - timing_leak(modulation, el)

@@ -518,6 +518,7 @@ def searching_channel(pairs, threshold=1000, max_len=40, ratio=0):
     model.tracker[6] = dm.pack_tracker(0, 256, 0, 0, 0, 0)
     model.carrier[6] = dm.pack_carrier(0, 100, 0, 0, 1)
     model._correlate = ScriptedMetrics(pairs)
+    model._end_segments = lambda chan, window, best_bin: (4095, 4095)
     return model
 
 
@@ -567,17 +568,15 @@ def test_peak_search_moves_to_a_later_peak():
     assert model.counters["SYNC_EVENTS"] == 1
 
 
-@pytest.mark.parametrize("distance, restarts", [(192, True), (193, False)])
-def test_peak_search_lasts_a_fixed_span_after_the_first_sync(distance, restarts):
-    # A shoulder of some sync words reaches the threshold up to about 42 symbols ahead of the
-    # correlation peak. The last sample that can restart is the 192nd after the first sync word,
-    # also after a restart in between.
-    pairs = ([(1, 1000)] + [(1, 900)] * 39 + [(2, 1100)] + [(1, 900)] * (distance - 41)
-             + [(3, 1200)] + [(2, 0)] * 4)
+@pytest.mark.parametrize("distance, restarts", [(49, True), (50, False)])
+def test_peak_search_lasts_twelve_symbols_after_the_last_sync(distance, restarts):
+    # A restart at sample 1 starts the search again. Its on-time samples are 5, 9 and so on, and
+    # the one at sample 49 is the 12th, so sample 49 can still restart and sample 50 cannot.
+    pairs = [(1, 1000), (2, 1100)] + [(1, 900)] * (distance - 2) + [(3, 1200)] + [(2, 0)] * 4
     model = searching_channel(pairs, max_len=0)
     results = run_samples(model, distance + 2)
-    assert dm.decode_word(results[40][0])["restart"] == 1 and results[40][1]["fill"] == 40
-    assert results[distance - 1][1]["fill"] == distance - 1
+    assert dm.decode_word(results[1][0])["restart"] == 1
+    assert results[distance - 1][1]["index"] == (distance - 2) // 4
     word = results[distance][0]
     if restarts:
         assert dm.decode_word(word) == dm.decode_word(dm.sync_word(6, (1 + distance) & 3, 3, 1200,
@@ -653,24 +652,46 @@ def test_peak_search_symbol_on_the_sync_phase():
     assert [e["index"] for _, e in words[1:]] == [0, 1, 2]
 
 
-def test_packet_end_during_peak_search_releases_dc():
-    pairs = [(2, 1000)] + [(2, 900)] * 4 + [(2, 100)] * 4
-    results = run_samples(searching_channel(pairs, max_len=1), 9)
-    word, state, carrier = results[4]
-    assert dm.decode_word(word)["kind"] == "symbol"
-    assert (state["track"], state["fill"], carrier["dc_hold"]) == (0, 4, 0)
-    assert results[5][1]["peak"] == 0
+def test_short_packet_ends_with_its_peak_search():
+    # A one-symbol packet sends its word and stays in track, without words, until 12 symbols
+    # have passed since its sync. It then releases the DC and the NCO.
+    pairs = [(2, 1000)] + [(2, 900)] * 48 + [(2, 100)] * 4
+    results = run_samples(searching_channel(pairs, max_len=1), 53)
+    words = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
+    assert words == [(0, "sync"), (4, "symbol")]
+    assert all(state["track"] == 1 for _, state, _ in results[:48])
+    word, state, carrier = results[48]
+    assert (state["track"], state["fill"], carrier["dc_hold"]) == (0, 256, 0)
+    assert results[49][1]["peak"] == 0
 
 
-def test_packet_end_during_peak_search_blocks_a_second_sync():
-    # A one-symbol packet ends on its first on-time sample while the access code is still on
-    # its correlation peak. The channel must stay quiet until the peak search would have ended.
-    model = searching_channel([(2, 1000)] * 256, max_len=1)
-    results = run_samples(model, 256)
+def test_short_packet_reaches_a_late_peak():
+    # the peak comes 40 samples after the sync of a one-symbol packet
+    pairs = [(2, 1000)] + [(2, 900)] * 39 + [(1, 1300)] + [(1, 900)] * 52
+    results = run_samples(searching_channel(pairs, max_len=1), 93)
+    words = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results) if w is not None]
+    assert [(n, e["kind"]) for n, e in words] == [(0, "sync"), (4, "symbol"), (40, "sync"), (44, "symbol")]
+    assert words[2][1]["restart"] == 1 and words[3][1]["index"] == 0
+    assert results[87][1]["track"] == 1 and results[88][1]["track"] == 0
+
+
+def test_channel_syncs_again_after_its_packet():
+    # The packet ends with its peak search, 12 symbols after the sync, and the history is full,
+    # so the next sample can start a packet.
+    model = searching_channel([(2, 1000)] * 60, max_len=1)
+    results = run_samples(model, 60)
     kinds = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
-    assert kinds == [(0, "sync"), (4, "symbol"), (253, "sync")]
-    assert [state["fill"] for _, state, _ in results[4:254]] == list(range(4, 253)) + [0]
+    assert kinds == [(0, "sync"), (4, "symbol"), (49, "sync"), (53, "symbol")]
     assert model.counters["SYNC_EVENTS"] == 2
+
+
+@pytest.mark.parametrize("max_len, words", [(12, 12), (13, 13), (0, 20)])
+def test_packet_length_counts_words(max_len, words):
+    pairs = [(2, 1000)] + [(2, 0)] * 83
+    results = run_samples(searching_channel(pairs, max_len=max_len), 84)
+    symbols = [n for n, (w, _, _) in enumerate(results) if w is not None and w >> 46 == dm.WORD_SYMBOL]
+    assert len(symbols) == words
+    assert results[4 * max(max_len, 12)][1]["track"] == (0 if max_len else 1)
 
 
 def test_symbol_index_wraps_in_four_bits():
@@ -853,13 +874,13 @@ def test_restart_replaces_the_step():
 
 
 def test_packet_end_clears_the_nco():
-    pairs = [(3, 1000)] + [(3, 900)] * 4 + [(3, 100)] * 4
-    results = run_samples(searching_channel(pairs, max_len=1), 9)
-    word, state, carrier = results[4]
-    assert dm.decode_word(word)["kind"] == "symbol"
+    pairs = [(3, 1000)] + [(3, 900)] * 47 + [(3, 100)] * 4
+    results = run_samples(searching_channel(pairs, max_len=1), 52)
+    word, state, carrier = results[48]
+    assert word is None and state["track"] == 0
     assert (carrier["nco_freq"], carrier["nco_phase"], carrier["dc_hold"]) == (0, 0, 0)
     assert (state["dc_step_i"], state["dc_step_q"]) == (0, 0)
-    assert results[3][2]["nco_freq"] != 0
+    assert results[47][2]["nco_freq"] != 0
 
 
 # Test signal
@@ -1053,26 +1074,36 @@ def test_bluetooth_word_syncs_at_its_peak(num_bins, lap, offset_hz, amplitude, i
     assert end + 2 <= packet[0][0] <= end + 5
 
 
-# Shoulders that reach the threshold far ahead of the peak, with the longest gaps between sync
-# words at NUM_BINS 7 and 4 in the measurement of the search span. Each packet is just long
-# enough to reach its peak.
-@pytest.mark.parametrize("num_bins, lap, offset_hz, amplitude, instant, prefix_seed, max_len", [
-    (7, 0xD76D43, 80.0e3, 58.0, 0.5, 0x6A47, 32),
-    (4, 0x87B0B1, -60.0e3, 58.0, 0.875, 0xB4B6, 24),
+# Shoulders that reached the threshold far ahead of the peak, with the longest gaps between sync
+# words at NUM_BINS 7 and 4 in an earlier measurement. Their windows hold silence in the oldest
+# segment, so they no longer start a packet, and a packet of one symbol still gets its timing.
+@pytest.mark.parametrize("num_bins, lap, offset_hz, amplitude, instant, prefix_seed", [
+    (7, 0xD76D43, 80.0e3, 58.0, 0.5, 0x6A47),
+    (4, 0x87B0B1, -60.0e3, 58.0, 0.875, 0xB4B6),
+    (4, 0x5E9984, -20.0e3, 58.0, 0.0, 0x5E99),
 ])
-def test_far_shoulder_keeps_its_peak(num_bins, lap, offset_hz, amplitude, instant, prefix_seed,
-                                     max_len):
+def test_far_shoulder_does_not_start_a_packet(num_bins, lap, offset_hz, amplitude, instant,
+                                              prefix_seed):
     sync_word, burst, samples, end = bluetooth_packet(lap, offset_hz, amplitude, instant,
                                                       prefix_seed, payload=8)
     model = dm.Demodulator(num_bins)
-    model.commit(9, 1, reference_word(sync_word, DEFAULT_THRESHOLD, max_len))
+    model.commit(9, 1, reference_word(sync_word, DEFAULT_THRESHOLD, 1))
     stimulus = [(160, 9, i, q) for i, q in samples]
     events = [(index, dm.decode_word(word)) for index, word in model.run(stimulus)]
     syncs = [index for index, e in events if e["kind"] == "sync"]
+    assert syncs[0] - end >= -48
     packet = packet_symbols(events, syncs[0])
-    last = last_sync_before(events, packet[0][0])
-    assert syncs[0] - end < -90
-    assert -3 <= last - end <= 1
+    assert -3 <= last_sync_before(events, packet[0][0]) - end <= 1
+
+
+def test_segment_limits():
+    # Metric 1000: the oldest segment needs 62 and the newest 31, as (newest, oldest) below.
+    model = searching_channel([(2, 1000)] * 3)
+    limits = iter([(62, 61), (30, 62), (31, 62)])
+    model._end_segments = lambda chan, window, best_bin: next(limits)
+    results = run_samples(model, 3)
+    assert results[0][0] is None and results[1][0] is None
+    assert dm.decode_word(results[2][0])["kind"] == "sync"
 
 
 def whole_packet(lap, offset_hz, amplitude, instant, payload=60):

@@ -1,9 +1,9 @@
 // Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
 // declares sync when its history is full and the best bin's metric reaches the threshold,
 // and a tracking channel slices the on-time sample and runs the carrier and early-late
-// loops on the others. For 192 samples after the first sync word, counted by fill, the
-// tracker looks for a higher metric and, when it finds one, restarts the packet on that
-// sample and bin and sends a second sync word, marked as a restart. The correlator hands
+// loops on the others. Until 12 symbols have passed since the last sync word the tracker
+// looks for a higher metric and, when it finds one, restarts the packet on that sample and
+// bin and sends a second sync word, marked as a restart. The correlator hands
 // over the two newest symbols in cycle 12, where their four real products are formed and
 // registered with the tracker word. Cycle 13 adds them into the complex product and its
 // magnitudes, and the slicer finishes in cycle 14, in front of the packer's registers. The
@@ -52,7 +52,7 @@ module demod_tracker #(
 );
 
   localparam int STATE_BITS = 64;
-  localparam logic [8:0] PEAK_SEARCH_SAMPLES = 9'd192;
+  localparam logic [11:0] PEAK_SEARCH_SYMBOLS = 12'd12;
 
   // Bin offset applied to the NCO at sync, 328 per 20 kHz step
   function automatic logic [15:0] bin_offset(input logic [2:0] bin);
@@ -144,6 +144,9 @@ module demod_tracker #(
   logic        live;
   logic [8:0]  fill_next;
   logic [11:0] index_next;
+  logic [12:0] index_count;
+  logic [12:0] packet_length;
+  logic        word_due;
   logic        full;
   logic        sync;
   logic        searching;
@@ -162,21 +165,43 @@ module demod_tracker #(
   assign live = s13_valid & s13_live;
   assign fill_next = (fill == 9'd256) ? fill : fill + 9'd1;
   assign index_next = index + 12'd1;
-  // A sync clears fill, so in track it counts the samples since the first sync word. A packet
-  // that ends inside the peak search leaves the count running in search, and the same access
-  // code cannot start a second packet before it reaches the sync limit.
+  assign index_count = 13'(index) + 13'd1;
+  assign packet_length = {corr_max_len == 12'd0, corr_max_len};
+  // A sync clears fill, so in track it counts the samples since the first sync word.
   assign full = fill >= 9'd252;
-  assign sync = ~track & full & ({3'b000, corr_metric} >= corr_threshold);
+
+  // Segment tests
+  // A window with silence at its old end (a packet arriving) or its new end (a packet leaving)
+  // can reach the energy-relative threshold on a sidelobe. The best bin's oldest segment must
+  // reach 1/16 of the metric, and for a sync its newest 1/32, since the newest positions carry
+  // most of the running average's movement. After a sync the newest positions are turned by the
+  // NCO, so a restart tests the oldest segment alone.
+  function automatic logic [10:0] segment_magnitude(input logic [19:0] sums);
+    logic [9:0] size_re;
+    logic [9:0] size_im;
+    size_re = sums[9] ? 10'(-$signed(sums[9:0])) : sums[9:0];
+    size_im = sums[19] ? 10'(-$signed(sums[19:10])) : sums[19:10];
+    return (size_re >= size_im) ? 11'(size_re) + 11'(size_im[9:1]) : 11'(size_im) + 11'(size_re[9:1]);
+  endfunction
+
+  logic oldest_ok;
+  logic newest_ok;
+
+  assign oldest_ok = segment_magnitude(fit_segment_sums[159:140]) >= 11'(corr_metric[12:4]);
+  assign newest_ok = segment_magnitude(fit_segment_sums[19:0]) >= 11'(corr_metric[12:5]);
+  assign sync = ~track & full & ({3'b000, corr_metric} >= corr_threshold) & oldest_ok & newest_ok;
 
   // Peak search and timing
-  // The search ends well before the sync limit. Later in the window the payload, turned by the
-  // NCO and the DC step of the sync, can correlate above a weak peak and restart the packet.
-  assign searching = track & (fill < PEAK_SEARCH_SAMPLES);
-  assign new_peak = searching & (corr_metric > peak);
+  // The search runs for 12 symbols after the last sync word, and a packet never ends inside it.
+  // Later in the window the payload, turned by the NCO and the DC step of the sync, could
+  // correlate above a weak peak and restart the packet.
+  assign searching = track & (index < PEAK_SEARCH_SYMBOLS);
+  assign new_peak = searching & (corr_metric > peak) & oldest_ok;
   assign on_time = track & ~new_peak & (s13_phase == on_phase);
   assign early = track & ~new_peak & (s13_phase == on_phase - 2'd1);
   assign late = track & ~new_peak & (s13_phase == on_phase + 2'd1);
-  assign packet_end = on_time & (index_next == corr_max_len);
+  assign word_due = {1'b0, index} < packet_length;
+  assign packet_end = on_time & (index_count >= packet_length) & (index_next >= PEAK_SEARCH_SYMBOLS);
   assign track_next = track & ~packet_end;
 
   assign peak_next = (track & ~new_peak) ? peak : 13'd0;
@@ -186,12 +211,17 @@ module demod_tracker #(
   assign bin_step = new_peak ? bin_offset(corr_bin) - bin_offset(sync_bin) : bin_offset(corr_bin);
 
   // Positions of this phase taken since the first sync word, for a restart's fit
-  // The fit can leave out at most the newest four positions, so a later restart takes four.
+  // The fit can leave out at most the newest four positions. A restart 16 or more samples after
+  // the first sync word would leave more, so it keeps the step that the packet has.
   logic [2:0] held_count;
   logic [2:0] held;
+  logic       late_restart;
+  logic       fit;
 
-  assign held_count = (fill[8:4] == 5'd0 && fill[3:2] != 2'b11) ? 3'(fill[3:2]) + 3'd1 : 3'd4;
+  assign held_count = 3'(fill[3:2]) + 3'd1;
   assign held = searching ? held_count : 3'd0;
+  assign late_restart = fill[8:4] != 5'd0;
+  assign fit = sync | (new_peak & ~late_restart);
 
   // The DC step field carries the step to be replaced (0 on a sync) until the fit's step
   // takes its place in cycle 18. Out of track it is 0.
@@ -202,8 +232,10 @@ module demod_tracker #(
       state_next = {dc_step_next, corr_metric, 4'd0, 8'd0, corr_bin, 12'd0, s13_phase, 9'd0, 1'b1};
     else if (new_peak)
       state_next = {dc_step_next, corr_metric, 4'd0, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+    else if (packet_end)
+      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, 9'd256, 1'b0};
     else if (on_time)
-      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, fill_next, track_next};
+      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, fill_next, track};
     else
       state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index, on_phase, fill_next, track};
   end
@@ -297,7 +329,7 @@ module demod_tracker #(
       stage14_valid <= live;
       emit_sync <= live & (sync | new_peak);
       emit_restart <= live & new_peak;
-      emit_symbol <= live & on_time;
+      emit_symbol <= live & on_time & word_due;
     end
     chan14 <= s13_chan;
     phase14 <= s13_phase;
@@ -316,7 +348,7 @@ module demod_tracker #(
     on_time14 <= on_time;
     early14 <= early;
     late14 <= late;
-    fit14 <= sync | new_peak;
+    fit14 <= fit;
     packet_end14 <= packet_end;
     state14 <= state_next;
     carrier14 <= {dc_hold_next, s13_carrier[61:0]};
