@@ -65,15 +65,17 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-# The speed goal keeps the correlator's carry-save rows and the tracker's products fast enough
-# for placement without SLVT; the balanced goal left them 80 to 190 ps short after placement.
+# The speed build keeps the correlator's carry-save rows and the tracker's products fast enough
+# for placement without SLVT; the balanced build left them 80 to 190 ps short after placement. The
+# speed goal also builds balanced and keeps it where its own estimate rates it better, so the
+# trade-off of the speed goal is named alone.
 # like=FILE builds the operators as the run that wrote FILE did, for a netlist that is to be proved
 # against an earlier one.
 set like {}
 if {[dict exists $options like]} {
   set like [list -like [dict get $options like]]
 }
-synthesize -goal speed -stages [file join $out stages] {*}$like
+synthesize -tradeoff 3 -stages [file join $out stages] {*}$like
 
 # Reports
 report_results > [file join $out results.txt]
