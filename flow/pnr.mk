@@ -5,8 +5,8 @@ PNR_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # Floorplan
 # The outline is frozen with the RTL. The core keeps the margin on every side, and the floorplan
 # reports the utilization that the netlist starts at.
-export DIE_WIDTH = 343.818
-export DIE_HEIGHT = 229.230
+export DIE_WIDTH = 344.088
+export DIE_HEIGHT = 229.5
 export OUTLINE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(PNR_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PNR_DIR)/scan_swap.tcl
