@@ -11,7 +11,10 @@ module demod_tb;
   localparam int LATENCY_LIMIT = 20;
   localparam int WORD_LATENCY = 15;
   localparam int SYNC_FILL = 252;
-  localparam int PEAK_SEARCH_LIMIT = 252;
+  // The peak search ends at the 12th on-time sample after the last sync word. Late moves of the
+  // early-late loop can stretch every symbol after the first to 5 samples, so 59 at most.
+  localparam int PEAK_SEARCH_SYMBOLS = 12;
+  localparam int PEAK_SEARCH_LIMIT = 4 + 5 * (PEAK_SEARCH_SYMBOLS - 1);
   localparam int CLOSE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 48;
   localparam int HELD_WORDS = 5;
@@ -414,9 +417,10 @@ module demod_tb;
     return sample_at_edge[capture];
   endfunction
 
-  // Packets as the link controller follows them. A restart sync word comes from the peak search
-  // after a sync and replaces that sync, and the symbol words sent since then are dropped, so the
-  // symbol index counts from the last sync word of either kind.
+  // Packets as the link controller follows them. A restart sync word comes from the peak search,
+  // before 12 symbols have passed since the last sync word of either kind, and replaces that
+  // word. The symbol words sent since then are dropped, so the symbol index counts from the last
+  // sync word.
   function automatic void follow_packet(input logic [47:0] word, input int sample);
     int channel = int'(word[45:39]);
     int ordinal = sample >= 0 ? channel_ordinal[sample] : -1;
@@ -437,17 +441,20 @@ module demod_tb;
                  (ordinal < 0 || packet_sync_ordinal[channel] < 0))
           fail($sformatf("restart sync word or its sync without a sample of the channel: %s",
                          describe(word)));
-        else if (match_mode != MATCH_SUBSEQUENCE && (distance < 1 || distance > PEAK_SEARCH_LIMIT))
-          fail($sformatf("restart sync word %0d samples of channel %0d after its sync: %s",
-                         distance, channel, describe(word)));
+        else if (match_mode != MATCH_SUBSEQUENCE &&
+                 (distance < 1 || distance > PEAK_SEARCH_LIMIT ||
+                  packet_symbols[channel] >= PEAK_SEARCH_SYMBOLS))
+          fail({$sformatf("restart sync word %0d samples and %0d symbol words of channel %0d",
+                          distance, packet_symbols[channel], channel),
+                $sformatf(" after its last sync word: %s", describe(word))});
         else
           bin_syncs[packet_bin[channel]]--;
       end else begin
         sync_words++;
         channel_syncs[channel]++;
         packet_state[channel] = PACKET_TRACK;
-        packet_sync_ordinal[channel] = ordinal;
       end
+      packet_sync_ordinal[channel] = ordinal;
       packet_symbols[channel] = 0;
       packet_bin[channel] = int'(word[36:34]);
       bin_syncs[word[36:34]]++;
@@ -1049,7 +1056,8 @@ module demod_tb;
 
   // Every listed packet must be found, with its timing within one channel sample of the sample
   // that completes its access code. The nearest packet of the channel whose sync word lies between
-  // the start of the access code and the end of the peak search is taken as the one found.
+  // the start of the access code and the end of a peak search begun at its end is taken as the one
+  // found.
   task automatic check_packet_timing();
     int distances [int];
     int used [MAX_PACKETS];
@@ -1448,15 +1456,14 @@ module demod_tb;
   endtask
 
   // Status counters past 512. With a floor and ratio of 0 every full-window sample in search
-  // syncs. A packet ends on its on-time sample 4 x length samples after the sync, and the channel
-  // syncs again on the next sample, but not before the 252 samples of its peak search have passed.
-  // Each channel of all-zero samples therefore sends a sync word from its 253rd sample on, every
-  // 253rd sample with a packet length of 1.
+  // syncs. A packet ends on its on-time sample 4 x max(length, 12) samples after the sync, and the
+  // channel syncs again on the next sample. All-zero samples never move the symbol timing, so each
+  // channel sends a sync word on its 253rd sample and every 49th sample after it.
   // A burst then repeats one sample of each acceptance outcome in four consecutive cycles.
   localparam int STORM_CHANNELS = 16;
   localparam int STORM_LENGTH = 1;
-  localparam int STORM_SPACING = 4 * STORM_LENGTH + 1 > PEAK_SEARCH_LIMIT + 1 ?
-                                 4 * STORM_LENGTH + 1 : PEAK_SEARCH_LIMIT + 1;
+  localparam int STORM_SPACING = STORM_LENGTH > PEAK_SEARCH_SYMBOLS ? 4 * STORM_LENGTH + 1 :
+                                 4 * PEAK_SEARCH_SYMBOLS + 1;
   localparam int STORM_SYNCS = 512 / STORM_CHANNELS + 1;
   localparam int STORM_FRAMES = SYNC_FILL + STORM_SPACING * STORM_SYNCS;
   localparam int BURST_GROUPS = 1100;
@@ -1526,6 +1533,14 @@ module demod_tb;
     if (sync_words != storm_syncs_expected())
       fail($sformatf("after the burst: %0d sync words, expected %0d", sync_words,
                      storm_syncs_expected()));
+
+    // With the count above, a sync word on every place of the grid and nowhere else
+    for (int w = 0; w < log_count; w++)
+      if (log_words[w][47:46] == KIND_SYNC && log_samples[w] >= 0 &&
+          (channel_ordinal[log_samples[w]] < SYNC_FILL ||
+           (channel_ordinal[log_samples[w]] - SYNC_FILL) % STORM_SPACING != 0))
+        fail($sformatf("storm: sync word from the %0d. sample of its channel: %s",
+                       channel_ordinal[log_samples[w]] + 1, describe(log_words[w])));
     check_counters(1'b0);
   endtask
 
@@ -2146,8 +2161,27 @@ module demod_tb;
       end
   endtask
 
+  // The next sync of a storm channel is due STORM_SPACING samples after a sync, unless a commit
+  // starts first. It is only required when one more sample of the channel comes before that
+  // commit, because the commit kills the samples in the pipeline.
+  function automatic bit storm_sync_due(input int sync_sample, input int last);
+    int channel = int'(stimulus[sync_sample][30:24]);
+    int next_start = 1 << 30;
+
+    foreach (write_back_channel[j])
+      if (write_back_channel[j] == channel && write_back_start[j] >= capture_edge[sync_sample] &&
+          write_back_start[j] < next_start)
+        next_start = write_back_start[j];
+    for (int n = sync_sample + 1; n < last; n++)
+      if (int'(stimulus[n][30:24]) == channel && capture_edge[n] >= 0 &&
+          capture_edge[n] < next_start &&
+          channel_ordinal[n] == channel_ordinal[sync_sample] + STORM_SPACING + 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // After each commit the channel starts from zero state at one of the samples taken while the
-  // commit ran. Its first sync comes from the 253rd sample from there, later ones from every 16th
+  // commit ran. Its first sync comes from the 253rd sample from there, later ones from every 49th
   // sample, and no word comes from its samples between the end of the commit and that sync.
   task automatic check_write_back_commits();
     int first = num_samples;
@@ -2163,6 +2197,7 @@ module demod_tb;
     int shortest = 1 << 30;
     int longest = 0;
     int previous_sync [CHANNELS];
+    int spaced = 0;
 
     reset_all();
     for (int k = 0; k < WRITE_BACK_CHANNELS; k++)
@@ -2240,17 +2275,29 @@ module demod_tb;
       foreach (write_back_channel[j])
         if (write_back_channel[j] == channel && previous_sync[channel] >= 0 &&
             write_back_start[j] >= capture_edge[previous_sync[channel]] &&
-            write_back_start[j] < capture_edge[sample])
+            write_back_start[j] < capture_edge[sample]) begin
+          if (storm_sync_due(previous_sync[channel], last))
+            fail($sformatf("write-back commits: channel %0d sends no sync %0d samples after one",
+                           channel, STORM_SPACING));
           previous_sync[channel] = -1;
+        end
       if (previous_sync[channel] >= 0 &&
           channel_ordinal[sample] - channel_ordinal[previous_sync[channel]] != STORM_SPACING)
-        fail($sformatf("write-back commits: channel %0d syncs %0d samples after its last sync",
-                       channel, channel_ordinal[sample] - channel_ordinal[previous_sync[channel]]));
+        fail({$sformatf("write-back commits: channel %0d syncs %0d samples after its last sync,",
+                        channel, channel_ordinal[sample] - channel_ordinal[previous_sync[channel]]),
+              $sformatf(" expected %0d", STORM_SPACING)});
+      else if (previous_sync[channel] >= 0)
+        spaced++;
       previous_sync[channel] = sample;
     end
+    foreach (previous_sync[c])
+      if (previous_sync[c] >= 0 && storm_sync_due(previous_sync[c], last))
+        fail($sformatf("write-back commits: channel %0d sends no sync %0d samples after its last",
+                       c, STORM_SPACING));
 
     $display("write-back commits: %0d on %0d storm channels, %0d to %0d cycles each, %0d syncs",
              write_back_channel.size(), WRITE_BACK_CHANNELS, shortest, longest, sync_words);
+    $display("  %0d syncs %0d samples after the one before", spaced, STORM_SPACING);
     $display("  commits by start %0d to %0d cycles after the last sample: %p",
              WRITE_BACK_FIRST_OFFSET, WRITE_BACK_FIRST_OFFSET + WRITE_BACK_OFFSETS - 1, hits);
     if (write_back_channel.size() != WRITE_BACK_ROUNDS * WRITE_BACK_CHANNELS)
