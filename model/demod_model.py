@@ -18,7 +18,8 @@ PEAK_SEARCH_SYMBOLS = 12
 # The newest positions take the most of the running average's movement, so their limit is lower.
 OLDEST_SHIFT = 4
 NEWEST_SHIFT = 5
-# A restart 16 or more samples after the first sync word keeps the DC step of the sync word.
+# A restart 17 or more samples after the first sync word, which reads fill >= 16, keeps the DC step
+# that the packet has.
 FIT_LATE_FILL = 16
 FIT_HELD_LIMIT = 4
 MOVE_LIMIT = 64

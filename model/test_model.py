@@ -1143,3 +1143,20 @@ def test_payload_does_not_restart_the_packet(lap, offset_hz, amplitude, instant)
     packet = packet_symbols(events, syncs[0] + end)
     assert -3 <= last_sync_before(events, packet[0][0]) - end <= 1
     assert len(packet) >= len(bits)
+
+
+@pytest.mark.parametrize("distance, fits", [(16, True), (17, False)])
+def test_late_restart_keeps_the_dc_step(distance, fits):
+    # A restart 17 or more samples after the first sync word would hold more positions than the
+    # fit can leave out (four), so it keeps the step and the estimate that the packet has.
+    pairs = [(2, 1000)] + [(2, 900)] * (distance - 1) + [(1, 1100)]
+    model = searching_channel(pairs)
+    model.history[6 * 4 + 1] = [iq_symbol(20, -9)] * 64
+    model.history[6 * 4 + 2] = [iq_symbol(-14, 23)] * 64
+    results = run_samples(model, distance + 1)
+    before = results[distance - 1]
+    word, state, carrier = results[distance]
+    assert dm.decode_word(word)["restart"] == 1 and before[1]["fill"] == distance - 1
+    kept = ((state["dc_step_i"], state["dc_step_q"], carrier["dc_i"], carrier["dc_q"]) ==
+            (before[1]["dc_step_i"], before[1]["dc_step_q"], before[2]["dc_i"], before[2]["dc_q"]))
+    assert kept != fits

@@ -211,7 +211,7 @@ module demod_tracker #(
   assign bin_step = new_peak ? bin_offset(corr_bin) - bin_offset(sync_bin) : bin_offset(corr_bin);
 
   // Positions of this phase taken since the first sync word, for a restart's fit
-  // The fit can leave out at most the newest four positions. A restart 16 or more samples after
+  // The fit can leave out at most the newest four positions. A restart 17 or more samples after
   // the first sync word would leave more, so it keeps the step that the packet has.
   logic [2:0] held_count;
   logic [2:0] held;
