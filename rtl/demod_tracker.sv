@@ -201,7 +201,7 @@ module demod_tracker #(
   assign early = track & ~new_peak & (s13_phase == on_phase - 2'd1);
   assign late = track & ~new_peak & (s13_phase == on_phase + 2'd1);
   assign word_due = {1'b0, index} < packet_length;
-  assign packet_end = on_time & (index_count >= packet_length) & (index_next >= PEAK_SEARCH_SYMBOLS);
+  assign packet_end = on_time & (index_count >= packet_length) & (index_count >= 13'(PEAK_SEARCH_SYMBOLS));
   assign track_next = track & ~packet_end;
 
   assign peak_next = (track & ~new_peak) ? peak : 13'd0;
