@@ -546,16 +546,15 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        such packets (last sync 202 to 227 samples after the access code), and the released
        model none.
      - high
-     - The peak search ends 192 samples after the first sync word. The scan's 13 payload
-       restarts came 204 to 240 samples after it, and the largest span from a first sync word on
-       a shoulder to its last restart was 166 samples in 5,060 clean packets at ``NUM_BINS`` 3
-       to 7. A restart that must reach the threshold was tried first and left 6 of the 13, and
-       it kept 11 of the 5,060 packets on their shoulder.
-     - Model tests of the search span (a restart at the 192nd sample after the first sync word
-       and none at the 193rd) and of four scan packets run to their end (LAPs 0x79eaa7,
-       0xf3faa8 and 0x253d9e), which fail on the search of 252 samples, and of the two earliest
-       shoulders of the span measurement. The scan gives no last sync word outside -3 to +1
-       samples.
+     - The peak search now runs while fewer than 12 symbols have passed since the last sync word,
+       so after a peak at the end of the access code it ends within 48 samples. The scan's 13
+       payload restarts came 204 to 240 samples after the first sync word. A restart must also
+       pass the oldest-segment test of the sync.
+     - Model tests of the search span (a restart on the 12th on-time sample after the last sync
+       word and none after it) and of four scan packets run to their end (LAPs 0x79eaa7,
+       0xf3faa8 and 0x253d9e). The testbench checks that every restart comes 1 to 59 samples and
+       fewer than 12 symbol words after the sync word before it, and its payload_restarts case
+       holds packets that restarted on their payload under the earlier search.
    * - S2
      - A packet that ends inside the search blocks every sync until ``fill`` reaches 252, and
        with a short ``max_len`` it now ends before its own peak. LAP 0x5e9984 at -20 kHz,
@@ -565,14 +564,13 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        ``max_len`` 1, LAP 0x10083d (+40 kHz, 233) ends at -14 against -1, and LAP 0x610e52 at
        ``NUM_BINS`` 7 (0 kHz, 233, half a sample late) keeps its sync at -20 against -1.
      - high
-     - Not changed, and stated in the specification's Known properties. A packet reaches its
-       peak when ``4 max_len`` reaches the largest gap between its sync words. Measured gaps
-       reach 127 samples at ``NUM_BINS`` 7 and 95 at 4, so a packet length of 32 symbols (24 at
-       ``NUM_BINS`` 4) keeps every measured peak, and a Bluetooth packet with a header has at
-       least 54. A second sync above ``peak`` after the packet end would report the access
-       code twice.
-     - The far-shoulder model tests run the two largest gaps with packet lengths of 32 and 24,
-       which fail with 31 and 23.
+     - A packet never ends inside its peak search: it ends at the on-time sample where its
+       symbol count reaches the larger of its length and 12, and sends symbol words only up to
+       its length. The channel can then sync on the next sample.
+     - Model tests of one-symbol packets that reach a peak 40 samples after their sync and of
+       three far shoulders with a packet length of 1. The testbench's short_packets runs at
+       ``NUM_BINS`` 4 and 7 (LAP 0x5e9984 at -20 kHz, lengths 1 and 10), which fail on the
+       earlier search.
    * - S3
      - The ratio of 189 raises false syncs several times over, and the documents keep the
        figures of 197. With the sweep's own runs at ``NUM_BINS`` 4, random GFSK data reaches
@@ -583,8 +581,11 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        give the old figures. With S2 a false sync now also blinds the channel for up to 252
        samples.
      - high
-     - Open.
-     - None yet. The false-sync figures are the review's runs.
+     - Not changed. The ratio of 189 keeps every clean word at the covered offsets synced. The
+       sync sweep gives the random-data and foreign-packet figures at 189 and 110, and the
+       interface and the specification's Known properties state them. A false sync now costs
+       no more than the packet that it starts.
+     - The sync sweep (specification, generated table).
    * - S4
      - A restart more than 15 samples after the first sync word leaves only four of its held
        positions out of the fit, and the estimate is far off for clean packets whose first
@@ -595,11 +596,13 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        specification bounds the fit's error at 40 LSB at bin centres, and the commit's own
        mean of 69 LSB is above it too.
      - medium
-     - Not changed, and stated in the specification's Known properties with its figures (87 LSB
-       on average and up to 155 LSB over 14 such packets). Leaving out more than four held
-       positions needs the fit's window terms for every position, not only the newest four.
-     - None. The figures are from a model run of 48 8-PSK packets that is not part of the
-       tests.
+     - A restart up to the 16th sample after the first sync word fits again with its held
+       positions left out, and a later one keeps the DC step that the packet has. Sync words on
+       far shoulders no longer come, because their windows fail the oldest-segment test, so the
+       late restarts of this case are gone (P5 gives what is left).
+     - A model test of a restart on the 16th and 17th sample. The testbench's restart_dc_fit
+       case (LAP 0x5e9984 at -20 kHz, 8-PSK at amplitude 200, noise 4), which fails on the
+       earlier fit.
    * - S5
      - The defaults come from no committed derivation. ``model/sweep.py`` was not changed,
        still uses 32 random words at the symbol boundaries, and exits with "DEFAULT_RATIO and
@@ -607,8 +610,10 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        generated tables still give 197 and 102 and the 15-sample timing. The model tests do not
        run the sweep, so continuous integration passes.
      - medium
-     - Open.
-     - None yet.
+     - ``model/sweep.py`` now measures Bluetooth sync words at sampling instants across the
+       symbol for every ``NUM_BINS`` from 3 to 7, and its generated table derives the figures that
+       the documents give.
+     - The generated sync sweep.
    * - S6
      - The link controller is built to the interface, which allows four symbol words before a
        restart and a 15-sample block after a short packet. A clean packet now sends up to 18
@@ -618,5 +623,88 @@ found. It was not synthesized, and the testbench was not run. The model tests of
        ``(19 - search) >> 2``, the rule of no early-late update in the search and the first of
        the Known properties still describe the 15-sample search.
      - medium
-     - Open.
-     - None yet.
+     - The interface's Words section and the specification's Tracker section state the search
+       of 12 symbols, the words that can come before a restart and the packet end.
+     - Reading.
+
+
+Review of the peak-search repair
+================================
+
+The peak search of 12 symbols after the last sync word, the segment tests of the sync, the packet
+end at the larger of the length and 12 symbols, and the late restart that keeps its DC step were
+reviewed by a reader who had not designed them, from the requirements, the specification and a
+description of the change, with the bit-true model and the RTL read. Cases were run on the model
+against the 192-sample search at the test level (noise 4, DC up to 40, amplitudes 58 to 233,
+``NUM_BINS`` 3 to 7, bin centres and edges), with silence, random GFSK bits or a foreign packet
+ahead of each word, and lengths 0, 1, 4, 11, 12 and 40. The tracker was also run alone in
+Verilator and synthesized alone. Nothing failed for packets after silence (660 GFSK and 216
+8-PSK packets), for the segment tests at the true peak (880 packets), for lengths 1 to 12, or for
+a commit during the search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A packet of length 0 never ends in the RTL. The end test compared the 12-bit
+       ``index_next`` with 12, and it wraps to 0 after index 4095. The tracker run alone sends
+       4,145 symbol words and no new sync, and its search opens again every 4096 symbols.
+     - high
+     - The end test uses the 13-bit count, as the length test does. The tracker run alone now
+       ends the packet after 4096 symbols and syncs on the next sample, as the model does.
+     - The testbench's directed run of a packet of length 0.
+   * - P2
+     - A threshold crossing more than 48 samples ahead of the peak in a window full of signal
+       ends the search before the peak. ``NUM_BINS`` 4, LAP 0x2ad9a4, +60 kHz, amplitude 200,
+       half a sample late, 80 random bits straight ahead: sync at -90, restarts to -87, and the
+       peak at 0 is not taken. Of 660 such packets 26 are lost this way (first crossings 58 to
+       222 samples ahead). The 192-sample search lost 43 of the 660 in all, this rule 41.
+     - medium
+     - Not changed, and stated in the specification's Known properties. A restart that meets the
+       whole sync rule until 192 samples after the first sync word lost 28 of the 660, and
+       brought back a payload restart on a packet after silence.
+     - The review's runs.
+   * - P3
+     - A packet shorter than 12 symbols sends its last word before its timing is final, and a
+       restart can still follow. ``NUM_BINS`` 7, LAP 0xd96c9b, +60 kHz, amplitude 58,
+       ``max_len`` 4: words at -35 to -23, then restarts from -5 to 0 and the packet again.
+     - medium
+     - Stated in the interface: a packet's timing is final 12 symbol periods after its last
+       sync word, which for a length of 12 or more is its word of index 11. The link controller
+       holds one sync word and up to 11 symbol words per channel.
+     - The testbench's short_packets runs.
+   * - P4
+     - The channel syncs again on the sample after a packet ends, while the window still holds
+       that packet. A weak access code alone (``NUM_BINS`` 6, LAP 0xbce887, 0 Hz, amplitude 58,
+       ``max_len`` 1) gives a false packet at +53, 6 of 440 such packets in all, none under the
+       192-sample search. A packet that syncs right after a false packet can take a wrong bin
+       (``NUM_BINS`` 7, LAP 0xe2e645, +60 kHz, 8-PSK: bin 1 for 5, 52 of 60 decisions wrong).
+     - medium
+     - Not changed, and stated in the specification's Known properties. Waiting for ``fill``
+       after a packet removes most of these false packets but makes a false sync cost more than
+       the packet that it starts.
+     - The review's runs.
+   * - P5
+     - A restart after the 16th sample keeps its step and can leave a large DC error.
+       ``NUM_BINS`` 5, LAP 0x3a0965, +20 kHz, amplitude 200, 80 random bits ahead, 8-PSK: last
+       restart 34 samples after the first sync word, estimate 105 LSB off, 35 of 60 decisions
+       wrong. 6 of about 760 8-PSK packets restart so late, 69 LSB off on average.
+     - low
+     - Not changed, and stated in the specification's Known properties. Leaving out every held
+       position needs the fit's window terms for each position, and leaving out whole segments
+       was worse.
+     - The review's runs.
+   * - P6
+     - The specification gave at least 230 ps of slack for the cycle-13 logic. The segment test
+       from ``fit_segment`` to ``state14`` has +28.4 ps in the routed base at SS (the design's
+       worst +25.7 ps), and misses by 87 ps in a synthesis of the tracker alone.
+     - low
+     - The specification gives the routed figure.
+     - Sign-off's slack on every layout.
+
