@@ -1,7 +1,7 @@
 # Build and check targets of demod
 
 NUM_BINS ?= 4
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CONFIG ?= flow/config.mk
 
