@@ -3260,6 +3260,191 @@ module demod_tb;
       end
   endtask
 
+  // Directed packet runs
+  // Each channel takes one sample in a frame of 32 cycles, zero unless the run sets it, with a
+  // floor and ratio of 0, so every full window in search syncs. Every word of these channels is
+  // compared with a list drawn from the packet rules, by the accepted sample that it comes from.
+  localparam int DIRECTED_CHANNELS = 4;
+  localparam int LONGEST_PACKET = 4096;
+  localparam real ZERO_LENGTH_WATCHDOG_US = 600.0;
+
+  typedef struct {
+    int ordinal;
+    bit sync;
+    bit restart;
+    int index;
+  } directed_word_t;
+
+  int directed_count;
+  int directed_channel [DIRECTED_CHANNELS];
+  int directed_last [DIRECTED_CHANNELS];
+  int directed_line [DIRECTED_CHANNELS][$];
+  directed_word_t directed_words [DIRECTED_CHANNELS][$];
+  logic [47:0] seen_words [DIRECTED_CHANNELS][$];
+  int seen_ordinals [DIRECTED_CHANNELS][$];
+
+  task automatic add_directed(input int channel, input int length, input int last_ordinal);
+    directed_channel[directed_count] = channel;
+    directed_last[directed_count] = last_ordinal;
+    directed_line[directed_count].delete();
+    directed_words[directed_count].delete();
+    seen_words[directed_count].delete();
+    seen_ordinals[directed_count].delete();
+    directed_count++;
+    commit_channel(channel, 1'b1, {35'h0, 1'b0, 12'(length), 16'd0, 192'h0});
+  endtask
+
+  function automatic int directed_slot(input int channel);
+    for (int k = 0; k < directed_count; k++)
+      if (directed_channel[k] == channel)
+        return k;
+    return -1;
+  endfunction
+
+  // A channel past its last sample leaves its slot idle
+  function automatic int directed_stimulus();
+    int last = 0;
+    int gap = 0;
+    int frames = 0;
+
+    for (int k = 0; k < directed_count; k++)
+      if (directed_last[k] >= frames)
+        frames = directed_last[k] + 1;
+    for (int frame = 0; frame < frames; frame++)
+      for (int k = 0; k < directed_count; k++) begin
+        gap += CLOSE_CYCLES / directed_count;
+        if (frame <= directed_last[k]) begin
+          stimulus[last] = {1'b0, 8'(gap), 1'b0, 7'(directed_channel[k]), 24'h0};
+          directed_line[k].push_back(last);
+          last++;
+          gap = 0;
+        end
+      end
+    return last;
+  endfunction
+
+  function automatic void expect_word(input int k, input int ordinal, input bit sync,
+                                     input bit restart, input int index);
+    directed_word_t word;
+
+    word.ordinal = ordinal;
+    word.sync = sync;
+    word.restart = restart;
+    word.index = index;
+    directed_words[k].push_back(word);
+  endfunction
+
+  // Symbol words on the on-time samples of a packet without timing moves, up to the last sample
+  function automatic void expect_symbols(input int k, input int sync_ordinal, input int count);
+    for (int s = 0; s < count && sync_ordinal + 4 * (s + 1) <= directed_last[k]; s++)
+      expect_word(k, sync_ordinal + 4 * (s + 1), 1'b0, 1'b0, s);
+  endfunction
+
+  // Packets of zero samples: a sync on the 253rd sample, and the next on the sample after the
+  // on-time one that ends max(length, 12) symbols
+  function automatic void expect_zero_packets(input int k, input int length);
+    int symbols = length == 0 ? LONGEST_PACKET : length;
+    int span = symbols > PEAK_SEARCH_SYMBOLS ? symbols : PEAK_SEARCH_SYMBOLS;
+
+    for (int start = SYNC_FILL; start <= directed_last[k]; start += 4 * span + 1) begin
+      expect_word(k, start, 1'b1, 1'b0, 0);
+      expect_symbols(k, start, symbols);
+    end
+  endfunction
+
+  function automatic string describe_expected(input directed_word_t word);
+    if (!word.sync)
+      return $sformatf("SYMBOL index %0d from its %0d. sample", word.index % 16, word.ordinal + 1);
+    return $sformatf("%s from its %0d. sample", word.restart ? "RESTART SYNC" : "SYNC",
+                     word.ordinal + 1);
+  endfunction
+
+  function automatic bit directed_match(input directed_word_t word, input logic [47:0] seen,
+                                        input int ordinal);
+    if (ordinal != word.ordinal)
+      return 1'b0;
+    if (word.sync)
+      return seen[47:46] == KIND_SYNC && seen[RESTART_BIT] == word.restart;
+    return seen[47:46] == KIND_SYMBOL && seen[19:16] == 4'(word.index);
+  endfunction
+
+  task automatic stream_directed(input string label, input int last);
+    int k;
+    int count;
+    int w;
+
+    begin_pass(0, last);
+    match_mode = MATCH_LOG;
+    stream(0, last);
+    drain();
+
+    for (int n = 0; n < log_count; n++) begin
+      k = directed_slot(int'(log_words[n][45:39]));
+      if (k < 0) begin
+        fail($sformatf("%s: word of a channel outside the run: %s", label, describe(log_words[n])));
+        continue;
+      end
+      seen_words[k].push_back(log_words[n]);
+      seen_ordinals[k].push_back(log_samples[n] >= 0 ? channel_ordinal[log_samples[n]] : -1);
+    end
+
+    // First difference of each channel
+    for (k = 0; k < directed_count; k++) begin
+      count = seen_words[k].size() < directed_words[k].size() ? seen_words[k].size() :
+              directed_words[k].size();
+      w = 0;
+      while (w < count && directed_match(directed_words[k][w], seen_words[k][w], seen_ordinals[k][w]))
+        w++;
+      if (w < count)
+        fail($sformatf("%s: word %0d of channel %0d is %s from its %0d. sample, expected %s", label,
+                       w, directed_channel[k], describe(seen_words[k][w]), seen_ordinals[k][w] + 1,
+                       describe_expected(directed_words[k][w])));
+      else if (seen_words[k].size() > count)
+        fail($sformatf("%s: channel %0d sends %0d words, %0d expected, the first extra %s from its %0d. sample",
+                       label, directed_channel[k], seen_words[k].size(), count,
+                       describe(seen_words[k][count]), seen_ordinals[k][count] + 1));
+      else if (directed_words[k].size() > count)
+        fail($sformatf("%s: channel %0d sends %0d words, %0d expected, the first missing %s", label,
+                       directed_channel[k], count, directed_words[k].size(),
+                       describe_expected(directed_words[k][count])));
+    end
+    check_counters(1'b0);
+  endtask
+
+  // Packet length 0 stands for 4096 symbols, so the 12-bit index wraps at the end. Two channels of
+  // length 0 must end after exactly 4096 symbol words and sync again, one of length 4095 a symbol
+  // earlier, and one of length 1 syncs every 49 samples meanwhile.
+  localparam int ZERO_LENGTH_CHANNELS [DIRECTED_CHANNELS] = '{8, 9, 10, 11};
+  localparam int ZERO_LENGTH_LENGTHS [DIRECTED_CHANNELS] = '{0, 4095, 0, 1};
+
+  task automatic run_zero_length();
+    int syncs;
+    int symbols;
+    int last;
+
+    reset_all();
+    directed_count = 0;
+    for (int k = 0; k < DIRECTED_CHANNELS; k++)
+      add_directed(ZERO_LENGTH_CHANNELS[k], ZERO_LENGTH_LENGTHS[k],
+                   SYNC_FILL + 4 * LONGEST_PACKET + 9);
+    for (int k = 0; k < DIRECTED_CHANNELS; k++)
+      expect_zero_packets(k, ZERO_LENGTH_LENGTHS[k]);
+    last = directed_stimulus();
+    stream_directed("zero_length", last);
+
+    for (int k = 0; k < DIRECTED_CHANNELS; k++) begin
+      syncs = 0;
+      symbols = 0;
+      for (int w = 0; w < seen_words[k].size(); w++)
+        if (seen_words[k][w][47:46] == KIND_SYNC)
+          syncs++;
+        else if (syncs == 1)
+          symbols++;
+      $display("channel %0d, length %0d: %0d sync words, %0d symbol words after the first",
+               ZERO_LENGTH_CHANNELS[k], ZERO_LENGTH_LENGTHS[k], syncs, symbols);
+    end
+  endtask
+
   // Summary
   task automatic finish_run();
     errors += master.errors;
@@ -3297,6 +3482,8 @@ module demod_tb;
       fail("no +test=NAME given");
       finish_run();
     end
+    if (test_name == "zero_length")
+      watchdog_us = ZERO_LENGTH_WATCHDOG_US;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     case_name = default_case(test_name);
     void'($value$plusargs("case=%s", case_name));
@@ -3308,7 +3495,7 @@ module demod_tb;
       end
     join_none
 
-    if (test_name != "ahb_map")
+    if (test_name != "ahb_map" && test_name != "zero_length")
       load_case(case_name);
     else
       case_name = "none";
@@ -3329,6 +3516,7 @@ module demod_tb;
       "sync_timing": run_timed_case("sync_timing");
       "sync_timing_bins7": run_sync_timing_bins7();
       "symbol_timing": run_timed_case("symbol_timing");
+      "zero_length": run_zero_length();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
