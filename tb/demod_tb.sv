@@ -3323,6 +3323,10 @@ module demod_tb;
     return last;
   endfunction
 
+  function automatic void set_sample(input int k, input int ordinal, input int i);
+    stimulus[directed_line[k][ordinal]][21:12] = 10'(i);
+  endfunction
+
   function automatic void expect_word(input int k, input int ordinal, input bit sync,
                                      input bit restart, input int index);
     directed_word_t word;
@@ -3411,6 +3415,14 @@ module demod_tb;
     check_counters(1'b0);
   endtask
 
+  // Metric of the sync word from an accepted sample, -1 without one
+  function automatic int directed_metric(input int k, input int ordinal);
+    for (int w = 0; w < seen_words[k].size(); w++)
+      if (seen_ordinals[k][w] == ordinal && seen_words[k][w][47:46] == KIND_SYNC)
+        return int'(seen_words[k][w][33:21]);
+    return -1;
+  endfunction
+
   // Packet length 0 stands for 4096 symbols, so the 12-bit index wraps at the end. Two channels of
   // length 0 must end after exactly 4096 symbol words and sync again, one of length 4095 a symbol
   // earlier, and one of length 1 syncs every 49 samples meanwhile.
@@ -3443,6 +3455,82 @@ module demod_tb;
       $display("channel %0d, length %0d: %0d sync words, %0d symbol words after the first",
                ZERO_LENGTH_CHANNELS[k], ZERO_LENGTH_LENGTHS[k], syncs, symbols);
     end
+  endtask
+
+  // End of the peak search
+  // A lone (1, 0) symbol gives a metric of 1 in every bin, and in the oldest segment it passes the
+  // test of any metric below 32. Every channel has one on its 49th sample, so it syncs on its
+  // 253rd with metric 1, and its later windows of that phase hold metric 1.
+  // Channel 20 gets a strong symbol on the 12th on-time sample after the sync (index 11), with a
+  // lone one at the oldest position of that window, and restarts there. It gets a stronger one
+  // again on its first sample with index 12 since the restart, and channel 22 on its first sample
+  // with index 12 since the sync, which must not restart. Channels 21 and 23 take the same samples
+  // with length 1, so their packets end before index 12, and their syncs on those samples show
+  // the higher metrics at the ports. The strong symbols give metrics of 16 to 31, so they cannot
+  // restart a packet from a later window, whose oldest segment is empty.
+  localparam int LONE_LEVEL = 10;
+  localparam int RESTART_LEVEL = 150;
+  localparam int LATE_LEVEL = 219;
+  localparam int SEARCH_LONG_LENGTH = 40;
+  localparam int SEARCH_LAST = SYNC_FILL + 4 * PEAK_SEARCH_SYMBOLS;
+  localparam int AFTER_SYNC = SEARCH_LAST + 1;
+  localparam int AFTER_RESTART = SEARCH_LAST + 4 * PEAK_SEARCH_SYMBOLS + 1;
+
+  task automatic run_search_end();
+    int last;
+    int restart_metric;
+    int late_metric;
+    int after_sync_metric;
+
+    reset_all();
+    directed_count = 0;
+    add_directed(20, SEARCH_LONG_LENGTH, AFTER_RESTART + 11);
+    add_directed(21, 1, AFTER_RESTART);
+    add_directed(22, SEARCH_LONG_LENGTH, AFTER_SYNC + 11);
+    add_directed(23, 1, AFTER_SYNC);
+    last = directed_stimulus();
+    for (int k = 0; k < 4; k++)
+      set_sample(k, SEARCH_LAST - SYNC_FILL, LONE_LEVEL);
+    for (int k = 0; k < 2; k++) begin
+      set_sample(k, SEARCH_LAST, RESTART_LEVEL);
+      set_sample(k, AFTER_RESTART - SYNC_FILL, LONE_LEVEL);
+      set_sample(k, AFTER_RESTART, LATE_LEVEL);
+    end
+    for (int k = 2; k < 4; k++) begin
+      set_sample(k, AFTER_SYNC - SYNC_FILL, LONE_LEVEL);
+      set_sample(k, AFTER_SYNC, LATE_LEVEL);
+    end
+
+    expect_word(0, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(0, SYNC_FILL, PEAK_SEARCH_SYMBOLS - 1);
+    expect_word(0, SEARCH_LAST, 1'b1, 1'b1, 0);
+    expect_symbols(0, SEARCH_LAST, SEARCH_LONG_LENGTH);
+    expect_word(1, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(1, SYNC_FILL, 1);
+    expect_word(1, SEARCH_LAST, 1'b1, 1'b1, 0);
+    expect_symbols(1, SEARCH_LAST, 1);
+    expect_word(1, AFTER_RESTART, 1'b1, 1'b0, 0);
+    expect_word(2, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(2, SYNC_FILL, SEARCH_LONG_LENGTH);
+    expect_word(3, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(3, SYNC_FILL, 1);
+    expect_word(3, AFTER_SYNC, 1'b1, 1'b0, 0);
+    stream_directed("search_end", last);
+
+    for (int k = 0; k < 4; k++)
+      if (directed_metric(k, SYNC_FILL) != 1)
+        fail($sformatf("search_end: channel %0d syncs with metric %0d, expected 1 from its lone symbol",
+                       directed_channel[k], directed_metric(k, SYNC_FILL)));
+    restart_metric = directed_metric(0, SEARCH_LAST);
+    late_metric = directed_metric(1, AFTER_RESTART);
+    after_sync_metric = directed_metric(3, AFTER_SYNC);
+    $display("search_end: restart on the sample with index 11 at metric %0d, then metrics %0d and %0d on the first samples with index 12",
+             restart_metric, late_metric, after_sync_metric);
+    if (restart_metric < 16 || directed_metric(1, SEARCH_LAST) != restart_metric)
+      fail($sformatf("search_end: restarts at metrics %0d and %0d, expected one metric from 16 up",
+                     restart_metric, directed_metric(1, SEARCH_LAST)));
+    if (late_metric <= restart_metric || after_sync_metric <= 1)
+      fail("search_end: the samples with index 12 carry no higher metric, so the run shows nothing");
   endtask
 
   // Summary
@@ -3495,7 +3583,7 @@ module demod_tb;
       end
     join_none
 
-    if (test_name != "ahb_map" && test_name != "zero_length")
+    if (test_name != "ahb_map" && test_name != "zero_length" && test_name != "search_end")
       load_case(case_name);
     else
       case_name = "none";
@@ -3517,6 +3605,7 @@ module demod_tb;
       "sync_timing_bins7": run_sync_timing_bins7();
       "symbol_timing": run_timed_case("symbol_timing");
       "zero_length": run_zero_length();
+      "search_end": run_search_end();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
