@@ -7,6 +7,14 @@ synth = "build/flow/results/asap7/demod/base/1_2_yosys.v"
 def = "build/flow/results/asap7/demod/base/6_final.def"
 gds = "build/flow/results/asap7/demod/base/6_final.gds"
 
+# Directed runs
+# design.json holds the twelve runs that a bench may have, so these go in a second bench of the
+# same top. Coverage and mutants run them, the bench check and a release do not.
+[[extra_bench]]
+top = "demod_tb"
+files = ["tb/demod_tb_ahb_master.sv", "tb/demod_tb.sv"]
+plusargs = ["+test=zero_length", "+test=search_end"]
+
 # Modes
 [[mode]]
 name = "func"
