@@ -3373,6 +3373,279 @@ module demod_tb;
       end
   endtask
 
+  // Directed packet runs
+  // Each channel takes one sample in a frame of 32 cycles, zero unless the run sets it, with a
+  // floor and ratio of 0, so every full window in search syncs. Every word of these channels is
+  // compared with a list drawn from the packet rules, by the accepted sample that it comes from.
+  localparam int DIRECTED_CHANNELS = 4;
+  localparam int LONGEST_PACKET = 4096;
+  localparam real ZERO_LENGTH_WATCHDOG_US = 600.0;
+
+  typedef struct {
+    int ordinal;
+    bit sync;
+    bit restart;
+    int index;
+  } directed_word_t;
+
+  int directed_count;
+  int directed_channel [DIRECTED_CHANNELS];
+  int directed_last [DIRECTED_CHANNELS];
+  int directed_line [DIRECTED_CHANNELS][$];
+  directed_word_t directed_words [DIRECTED_CHANNELS][$];
+  logic [47:0] seen_words [DIRECTED_CHANNELS][$];
+  int seen_ordinals [DIRECTED_CHANNELS][$];
+
+  task automatic add_directed(input int channel, input int length, input int last_ordinal);
+    directed_channel[directed_count] = channel;
+    directed_last[directed_count] = last_ordinal;
+    directed_line[directed_count].delete();
+    directed_words[directed_count].delete();
+    seen_words[directed_count].delete();
+    seen_ordinals[directed_count].delete();
+    directed_count++;
+    commit_channel(channel, 1'b1, {35'h0, 1'b0, 12'(length), 16'd0, 192'h0});
+  endtask
+
+  function automatic int directed_slot(input int channel);
+    for (int k = 0; k < directed_count; k++)
+      if (directed_channel[k] == channel)
+        return k;
+    return -1;
+  endfunction
+
+  // A channel past its last sample leaves its slot idle
+  function automatic int directed_stimulus();
+    int last = 0;
+    int gap = 0;
+    int frames = 0;
+
+    for (int k = 0; k < directed_count; k++)
+      if (directed_last[k] >= frames)
+        frames = directed_last[k] + 1;
+    for (int frame = 0; frame < frames; frame++)
+      for (int k = 0; k < directed_count; k++) begin
+        gap += CLOSE_CYCLES / directed_count;
+        if (frame <= directed_last[k]) begin
+          stimulus[last] = {1'b0, 8'(gap), 1'b0, 7'(directed_channel[k]), 24'h0};
+          directed_line[k].push_back(last);
+          last++;
+          gap = 0;
+        end
+      end
+    return last;
+  endfunction
+
+  function automatic void set_sample(input int k, input int ordinal, input int i);
+    stimulus[directed_line[k][ordinal]][21:12] = 10'(i);
+  endfunction
+
+  function automatic void expect_word(input int k, input int ordinal, input bit sync,
+                                     input bit restart, input int index);
+    directed_word_t word;
+
+    word.ordinal = ordinal;
+    word.sync = sync;
+    word.restart = restart;
+    word.index = index;
+    directed_words[k].push_back(word);
+  endfunction
+
+  // Symbol words on the on-time samples of a packet without timing moves, up to the last sample
+  function automatic void expect_symbols(input int k, input int sync_ordinal, input int count);
+    for (int s = 0; s < count && sync_ordinal + 4 * (s + 1) <= directed_last[k]; s++)
+      expect_word(k, sync_ordinal + 4 * (s + 1), 1'b0, 1'b0, s);
+  endfunction
+
+  // Packets of zero samples: a sync on the 253rd sample, and the next on the sample after the
+  // on-time one that ends max(length, 12) symbols
+  function automatic void expect_zero_packets(input int k, input int length);
+    int symbols = length == 0 ? LONGEST_PACKET : length;
+    int span = symbols > PEAK_SEARCH_SYMBOLS ? symbols : PEAK_SEARCH_SYMBOLS;
+
+    for (int start = SYNC_FILL; start <= directed_last[k]; start += 4 * span + 1) begin
+      expect_word(k, start, 1'b1, 1'b0, 0);
+      expect_symbols(k, start, symbols);
+    end
+  endfunction
+
+  function automatic string describe_expected(input directed_word_t word);
+    if (!word.sync)
+      return $sformatf("SYMBOL index %0d from its %0d. sample", word.index % 16, word.ordinal + 1);
+    return $sformatf("%s from its %0d. sample", word.restart ? "RESTART SYNC" : "SYNC",
+                     word.ordinal + 1);
+  endfunction
+
+  function automatic bit directed_match(input directed_word_t word, input logic [47:0] seen,
+                                        input int ordinal);
+    if (ordinal != word.ordinal)
+      return 1'b0;
+    if (word.sync)
+      return seen[47:46] == KIND_SYNC && seen[RESTART_BIT] == word.restart;
+    return seen[47:46] == KIND_SYMBOL && seen[19:16] == 4'(word.index);
+  endfunction
+
+  task automatic stream_directed(input string label, input int last);
+    int k;
+    int count;
+    int w;
+
+    begin_pass(0, last);
+    match_mode = MATCH_LOG;
+    stream(0, last);
+    drain();
+
+    for (int n = 0; n < log_count; n++) begin
+      k = directed_slot(int'(log_words[n][45:39]));
+      if (k < 0) begin
+        fail($sformatf("%s: word of a channel outside the run: %s", label, describe(log_words[n])));
+        continue;
+      end
+      seen_words[k].push_back(log_words[n]);
+      seen_ordinals[k].push_back(log_samples[n] >= 0 ? channel_ordinal[log_samples[n]] : -1);
+    end
+
+    // First difference of each channel
+    for (k = 0; k < directed_count; k++) begin
+      count = seen_words[k].size() < directed_words[k].size() ? seen_words[k].size() :
+              directed_words[k].size();
+      w = 0;
+      while (w < count && directed_match(directed_words[k][w], seen_words[k][w], seen_ordinals[k][w]))
+        w++;
+      if (w < count)
+        fail($sformatf("%s: word %0d of channel %0d is %s from its %0d. sample, expected %s", label,
+                       w, directed_channel[k], describe(seen_words[k][w]), seen_ordinals[k][w] + 1,
+                       describe_expected(directed_words[k][w])));
+      else if (seen_words[k].size() > count)
+        fail($sformatf("%s: channel %0d sends %0d words, %0d expected, the first extra %s from its %0d. sample",
+                       label, directed_channel[k], seen_words[k].size(), count,
+                       describe(seen_words[k][count]), seen_ordinals[k][count] + 1));
+      else if (directed_words[k].size() > count)
+        fail($sformatf("%s: channel %0d sends %0d words, %0d expected, the first missing %s", label,
+                       directed_channel[k], count, directed_words[k].size(),
+                       describe_expected(directed_words[k][count])));
+    end
+    check_counters(1'b0);
+  endtask
+
+  // Metric of the sync word from an accepted sample, -1 without one
+  function automatic int directed_metric(input int k, input int ordinal);
+    for (int w = 0; w < seen_words[k].size(); w++)
+      if (seen_ordinals[k][w] == ordinal && seen_words[k][w][47:46] == KIND_SYNC)
+        return int'(seen_words[k][w][33:21]);
+    return -1;
+  endfunction
+
+  // Packet length 0 stands for 4096 symbols, so the 12-bit index wraps at the end. Two channels of
+  // length 0 must end after exactly 4096 symbol words and sync again, one of length 4095 a symbol
+  // earlier, and one of length 1 syncs every 49 samples meanwhile.
+  localparam int ZERO_LENGTH_CHANNELS [DIRECTED_CHANNELS] = '{8, 9, 10, 11};
+  localparam int ZERO_LENGTH_LENGTHS [DIRECTED_CHANNELS] = '{0, 4095, 0, 1};
+
+  task automatic run_zero_length();
+    int syncs;
+    int symbols;
+    int last;
+
+    reset_all();
+    directed_count = 0;
+    for (int k = 0; k < DIRECTED_CHANNELS; k++)
+      add_directed(ZERO_LENGTH_CHANNELS[k], ZERO_LENGTH_LENGTHS[k],
+                   SYNC_FILL + 4 * LONGEST_PACKET + 9);
+    for (int k = 0; k < DIRECTED_CHANNELS; k++)
+      expect_zero_packets(k, ZERO_LENGTH_LENGTHS[k]);
+    last = directed_stimulus();
+    stream_directed("zero_length", last);
+
+    for (int k = 0; k < DIRECTED_CHANNELS; k++) begin
+      syncs = 0;
+      symbols = 0;
+      for (int w = 0; w < seen_words[k].size(); w++)
+        if (seen_words[k][w][47:46] == KIND_SYNC)
+          syncs++;
+        else if (syncs == 1)
+          symbols++;
+      $display("channel %0d, length %0d: %0d sync words, %0d symbol words after the first",
+               ZERO_LENGTH_CHANNELS[k], ZERO_LENGTH_LENGTHS[k], syncs, symbols);
+    end
+  endtask
+
+  // End of the peak search
+  // A lone (1, 0) symbol gives a metric of 1 in every bin, and in the oldest segment it passes the
+  // test of any metric below 32. Every channel has one on its 49th sample, so it syncs on its
+  // 253rd with metric 1, and its later windows of that phase hold metric 1.
+  // Channel 20 gets a strong symbol on the 12th on-time sample after the sync (index 11), with a
+  // lone one at the oldest position of that window, and restarts there. It gets a stronger one
+  // again on its first sample with index 12 since the restart, and channel 22 on its first sample
+  // with index 12 since the sync, which must not restart. Channels 21 and 23 take the same samples
+  // with length 1, so their packets end before index 12, and their syncs on those samples show
+  // the higher metrics at the ports. The strong symbols give metrics of 16 to 31, so they cannot
+  // restart a packet from a later window, whose oldest segment is empty.
+  localparam int LONE_LEVEL = 10;
+  localparam int RESTART_LEVEL = 150;
+  localparam int LATE_LEVEL = 219;
+  localparam int SEARCH_LONG_LENGTH = 40;
+  localparam int SEARCH_LAST = SYNC_FILL + 4 * PEAK_SEARCH_SYMBOLS;
+  localparam int AFTER_SYNC = SEARCH_LAST + 1;
+  localparam int AFTER_RESTART = SEARCH_LAST + 4 * PEAK_SEARCH_SYMBOLS + 1;
+
+  task automatic run_search_end();
+    int last;
+    int restart_metric;
+    int late_metric;
+    int after_sync_metric;
+
+    reset_all();
+    directed_count = 0;
+    add_directed(20, SEARCH_LONG_LENGTH, AFTER_RESTART + 11);
+    add_directed(21, 1, AFTER_RESTART);
+    add_directed(22, SEARCH_LONG_LENGTH, AFTER_SYNC + 11);
+    add_directed(23, 1, AFTER_SYNC);
+    last = directed_stimulus();
+    for (int k = 0; k < 4; k++)
+      set_sample(k, SEARCH_LAST - SYNC_FILL, LONE_LEVEL);
+    for (int k = 0; k < 2; k++) begin
+      set_sample(k, SEARCH_LAST, RESTART_LEVEL);
+      set_sample(k, AFTER_RESTART - SYNC_FILL, LONE_LEVEL);
+      set_sample(k, AFTER_RESTART, LATE_LEVEL);
+    end
+    for (int k = 2; k < 4; k++) begin
+      set_sample(k, AFTER_SYNC - SYNC_FILL, LONE_LEVEL);
+      set_sample(k, AFTER_SYNC, LATE_LEVEL);
+    end
+
+    expect_word(0, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(0, SYNC_FILL, PEAK_SEARCH_SYMBOLS - 1);
+    expect_word(0, SEARCH_LAST, 1'b1, 1'b1, 0);
+    expect_symbols(0, SEARCH_LAST, SEARCH_LONG_LENGTH);
+    expect_word(1, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(1, SYNC_FILL, 1);
+    expect_word(1, SEARCH_LAST, 1'b1, 1'b1, 0);
+    expect_symbols(1, SEARCH_LAST, 1);
+    expect_word(1, AFTER_RESTART, 1'b1, 1'b0, 0);
+    expect_word(2, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(2, SYNC_FILL, SEARCH_LONG_LENGTH);
+    expect_word(3, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(3, SYNC_FILL, 1);
+    expect_word(3, AFTER_SYNC, 1'b1, 1'b0, 0);
+    stream_directed("search_end", last);
+
+    for (int k = 0; k < 4; k++)
+      if (directed_metric(k, SYNC_FILL) != 1)
+        fail($sformatf("search_end: channel %0d syncs with metric %0d, expected 1 from its lone symbol",
+                       directed_channel[k], directed_metric(k, SYNC_FILL)));
+    restart_metric = directed_metric(0, SEARCH_LAST);
+    late_metric = directed_metric(1, AFTER_RESTART);
+    after_sync_metric = directed_metric(3, AFTER_SYNC);
+    $display("search_end: restart on the sample with index 11 at metric %0d, then metrics %0d and %0d on the first samples with index 12",
+             restart_metric, late_metric, after_sync_metric);
+    if (restart_metric < 16 || directed_metric(1, SEARCH_LAST) != restart_metric)
+      fail($sformatf("search_end: restarts at metrics %0d and %0d, expected one metric from 16 up",
+                     restart_metric, directed_metric(1, SEARCH_LAST)));
+    if (late_metric <= restart_metric || after_sync_metric <= 1)
+      fail("search_end: the samples with index 12 carry no higher metric, so the run shows nothing");
+  endtask
+
   // Summary
   task automatic finish_run();
     errors += master.errors;
@@ -3414,6 +3687,8 @@ module demod_tb;
       fail("no +test=NAME given");
       finish_run();
     end
+    if (test_name == "zero_length")
+      watchdog_us = ZERO_LENGTH_WATCHDOG_US;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     case_name = default_case(test_name);
     void'($value$plusargs("case=%s", case_name));
@@ -3425,7 +3700,7 @@ module demod_tb;
       end
     join_none
 
-    if (test_name != "ahb_map")
+    if (test_name != "ahb_map" && test_name != "zero_length" && test_name != "search_end")
       load_case(case_name);
     else
       case_name = "none";
@@ -3450,6 +3725,8 @@ module demod_tb;
       "noise_syncs": run_timed_case("noise_syncs", 1'b1);
       "payload_restarts": run_timed_case("payload_restarts", 1'b1);
       "restart_dc_fit": run_timed_case("restart_dc_fit", 1'b1, 1'b1);
+      "zero_length": run_zero_length();
+      "search_end": run_search_end();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
