@@ -234,31 +234,43 @@ the number of cycles between the capture edges of their samples.
      - timestamp
 
 A channel in search emits nothing until it syncs. The sample that syncs emits one sync word, and
-from then on each on-time sample emits one symbol word, until the packet length from the
-reference word has been reached. The channel then searches again. A packet that ends within the
-15 samples after its first sync word (a packet length of 1, for example) gives no new sync word
-before those 15 samples have passed, so its access code is never reported twice. Kind values
-``2'b00`` and ``2'b11`` are not used.
+from then on each on-time sample emits one symbol word until the packet length from the reference
+word has been reached. Kind values ``2'b00`` and ``2'b11`` are not used.
 
 The first sync word comes from the first sample whose metric reaches the effective threshold,
-which is usually a few samples before the end of the access code. For the 15 samples after it the
-tracker keeps looking for a higher metric. A sample with a higher metric restarts the packet on its
-own sample phase and bin and sends a restart sync word (bit 20 set) with its phase, bin, metric and
-timestamp. A restart sync word replaces the channel's previous sync word, and the link controller
-must drop the symbol words of that channel sent since the previous sync word. Up to four symbol
-words can come before a restart. The last sync word before the packet's symbol words gives the
-packet's timing. For a clean signal it lies within one channel sample of the end of the access
-code for nearly every word, as the specification's sweep shows. The packet length counts from
-the last restart. For example, a channel may send a sync word, symbol
-words with index 0 and 1, a restart sync word, and then symbol words with index 0, 1, 2 and onwards
-at another phase. The packet consists of the restart sync word and the second run. The first symbol
-word of the packet is the first symbol after the access code, and its sample is taken 2 to 5
-samples after the end of the access code.
+which is usually a few samples before the end of the access code. Until 12 symbols have passed
+since the last sync word, the tracker keeps looking for a higher metric. A sample with a higher
+metric restarts the packet on its own sample phase and bin and sends a restart sync word (bit 20
+set) with its phase, bin, metric and timestamp. A restart sync word replaces the channel's
+previous sync word, and the link controller must drop the symbol words of that channel sent since
+the previous sync word. A restart comes before the symbol word with index 11, so at most 11
+symbol words (index 0 to 10) are dropped, and the link controller must be able to hold that many
+for each channel. For example, a channel may send a sync word, symbol words with index 0 and 1, a
+restart sync word, and then symbol words with index 0, 1, 2 and onwards at another phase. The
+packet consists of the restart sync word and the second run, and its length counts from the
+restart.
 
-At the default ratio a channel can also sync falsely on random data, about once in 2,800
-samples of random GFSK data at a port amplitude of 58 and more rarely at higher levels, for example
-on another packet or on the tail of its own packet after the packet length has been reached. Such
-a sync starts a packet like any other.
+The last sync word before the packet's symbol words gives the packet's timing. In the sync sweep
+of the specification (Bluetooth sync words at every bin centre and edge with the test noise and
+DC, ``NUM_BINS`` 3 to 7), it lies within one channel sample of the sample nearest to the end of
+the access code for 96 % of the packets (7,710 of 8,000) and never more than 2 samples from it.
+The first symbol word of the packet is the first symbol after the access code. Its sample is
+taken 4 samples after the last sync word, that is 2 to 6 samples after the end of the access
+code.
+
+A packet ends at the on-time sample at which the number of symbols since its last sync word
+reaches the packet length, or 12 if the packet length is shorter, so a packet never ends while a
+restart can still come. A packet shorter than 12 symbols sends its symbol words and then nothing
+until it ends. The channel searches again from the next sample and can sync on it, that is from
+12 symbols after the last sync word at the earliest.
+
+At the default ratio a channel can also sync falsely. With ``NUM_BINS`` = 4, random GFSK data
+syncs a searching channel about once in 900 samples at a port amplitude of 58 and once in 2,000 at
+200 and 233, and more bins sync more often (once in 180 samples at 58 with ``NUM_BINS`` = 7). A
+strong packet with another sync word syncs it in 7 % of the cases (5 to 17 % over ``NUM_BINS`` 3
+to 7). A channel can also sync on the tail of its own packet, since it searches again at once:
+one packet in 80 in the sweep was followed by such a false packet, most of them within 30
+samples after the packet end. Such a sync starts a packet like any other.
 
 Latency and order
 -----------------
@@ -531,17 +543,14 @@ A reset of one domain alone affects the ports as follows.
      - The slave registers take their reset values. ``hreadyout`` is 1 and ``hresp`` 0, and no
        transfer is accepted.
 
-The core enters reset at the second ``clk_core`` edge after ``rst_core_n`` falls. At the next edge
-``out_valid`` falls and the pipeline and FIFO empty, so a word offered before that edge can still
-be taken at it.
-
 ``rst_core_n`` is asserted and released through two ``clk_core`` edges. It must be held low for
 at least two ``clk_core`` cycles. The core enters reset at the second ``clk_core`` edge at which
-``rst_core_n`` is sampled low. Let E1 be the first ``clk_core`` edge after ``rst_core_n``
-rises. The core leaves reset after E2, and the first sample that can be accepted is the one
-captured at E3, that is offered in the cycle that ends with E3. A sample captured at E2 is
-ignored. When ``test_mode`` is 1 the synchronizer is bypassed, and a sample captured at E1 can be
-accepted.
+``rst_core_n`` is sampled low. At the next edge ``out_valid`` falls and the pipeline and FIFO
+empty, so a word offered before that edge can still be taken at it. Let E1 be the first
+``clk_core`` edge after ``rst_core_n`` rises. The core leaves reset after E2, and the first
+sample that can be accepted is the one captured at E3, that is offered in the cycle that ends
+with E3. A sample captured at E2 is ignored. When ``test_mode`` is 1 the synchronizer is
+bypassed, and a sample captured at E1 can be accepted.
 
 The core reports each reset to the slave through a register that rises at the ``clk_core`` edge
 after the core enters reset and stays high until the slave has seen it. A read whose address phase
