@@ -2,52 +2,59 @@
 Release 1.3, not made
 =====================
 
-Release 1.3 adds the carrier revisions: the base and the ECO revision of release 1.2 with the
-carrier loop's pull-in rule for differential 8-PSK, made by one ECO script on each routed database
-from an RTL patch (specification, Carrier revisions). Release 1.2's RTL, synthesis settings,
-floorplan and both routed revisions are unchanged. The release is not made yet: its release run
-has not been made, and the project's own equivalence proof of the change is not closed.
+Release 1.3 is the base and the ECO revision laid out again from RTL that carries the carrier
+loop's pull-in rule for differential 8-PSK and the repairs made since release 1.2. The base is
+built from the RTL and the ECO revision by ``eco/eco.tcl`` on the base's routed database, as in
+release 1.2, and each netlist is proved against the RTL. No functional ECO is part of the
+release. The carrier revisions, which applied the pull-in rule by an ECO to the routed databases
+of release 1.2, are no longer built. Their scripts, patches and sign-off configurations stay in
+``eco/carrier/`` and run at commit 04ebb8f. The release is not made yet: the layouts of the
+current RTL and the release run are still to come.
 
 What changed
 ============
 
-* ``eco/carrier/`` holds the RTL patch, the testbench patch (the bin-edge case ``d8psk_edge``),
-  the cone script, the netlist edit and the layout ECO. ``make carrier`` and
-  ``make eco-carrier`` build the carrier revisions, ``make views`` their views, and
-  ``make signoff`` signs off the four configurations.
-* Wrong 8-PSK decisions at bin edges fall from 3.58% to 3.18% at port amplitude 200 in the
-  model's sweep, against a target of 1.5%; the centres go from 0.49% to 0.58%. GFSK is unchanged.
-* The ECO adds 1,277 instances to the base (1.81%) and 1,114 to the ECO revision (1.58%), no hold
-  buffer, and changes no flop, pin or clock-net instance.
-* Setup +21.6 ps and hold +8.2 ps in both carrier revisions; power +0.3 mW.
-* The testbench is no longer locked. Its kill run gains a commit storm that covers the argument
-  for mutant 10, which the review table now argues equivalent in function (C7).
-* The synthesis script writes its operator choices and takes ``like=`` for a build after them.
-  The released netlist is unchanged byte for byte.
+* The carrier loop pulls in the residual of a bin edge during the first eight 8-PSK symbols
+  after each sync word (specification, Carrier pull-in). The d8psk and d8psk_edge cases are
+  written under this rule, and ``make signoff`` and continuous integration cover the base and
+  ECO configurations only.
+* The early-late loop is repaired (design review, C1 and C2). An earlier phase is taken on the
+  on-time sample after its symbol word and a later one on the late sample, so every symbol gets
+  one word. The step of one sample is ``min(E >> 4, 32)``, so no single sample moves the phase.
+  For 8-PSK, ``E = max + 3/8 min`` of the differential product's parts follows the envelope, and
+  ``el`` leaks by ``el >>> 4`` on each early or late sample.
+* The sync is repaired. The peak search runs until 12 symbols after the last sync word, a sync
+  needs the window's oldest and newest segments to reach 1/16 and 1/32 of the metric, a restart
+  16 or more samples after the first sync word keeps its DC step, and a packet ends no earlier
+  than 12 symbols after its last sync word, after which the channel can sync at once
+  (interface, Words). The default ratio is 189 and the floor 110.
+* Every core reset is reported to the bus side, and a read in the first cycle after a one-edge
+  bus reset returns the reset values (interface, Resets).
+* Synthesis builds the speed netlist alone, and the outline grows by one row to 344.088 x
+  229.5 um so that the larger netlist starts within the utilization bound.
+* In the model's sweeps at port amplitude 200 (specification, Tracker), 0.47 % of the 8-PSK
+  decisions are wrong at bin centres and 3.30 % at bin edges. In the sync sweep the last sync
+  word lies within one channel sample of the end of the access code for 96 % of 8,000 packets
+  and within 2 samples for all that synced.
 
 What was run
 ============
 
-On the working tree, from an empty build folder: every layout, ``signoff run`` on
-``signoff/demod_carrier.toml`` and ``signoff/demod_eco_carrier.toml`` (SIGNOFF PASS, 29 checks
-each), on ``signoff/demod.toml`` and ``signoff/demod_eco.toml`` with the changed testbench, the
-own checks of the carrier revisions, and CI. The outcome is in
-``runs/2026-12-21-release-1.3.rst``. Both carrier configurations were signed off again on commit
-7c9e2cc, whose testbench counts the d8psk case's errors on a line of its own (SIGNOFF PASS, 30
-checks each, the record check included). The release run, ``make signoff`` on a clean checkout
-and then ``signoff run --release`` on the four configurations, has not been made.
+The model's tests and the sync, 8-PSK and early-late sweeps of the specification, on the RTL's
+rules as the model holds them. ``runs/2026-12-21-release-1.3.rst`` records the layouts and
+sign-off of the carrier revisions, which the build no longer makes. No layout of the current RTL
+and no release run are recorded here.
 
 What stays open
 ===============
 
-* The own proof of the edited synthesized netlist against the patched RTL ends INCONCLUSIVE on
-  the DC fit's products, so ``make carrier-checks`` fails. The released synthesis's stages carry
-  a direct proof everywhere but through the 16 changed bits; no job tried closed it (run record,
-  Later proof jobs).
-* The bin-edge target of 1.5% is missed (3.18%), mostly from the DC that the fit leaves at a bin
-  edge.
-* Review findings C1 and C2, faults of the base's early-late loop.
-* The items of release 1.2 below, but for mutant 10, which is now argued.
+* The bin-edge target of 1.5 % for 8-PSK is missed (3.30 % in the model's sweep), mostly from
+  the DC that the fit leaves at a bin edge.
+* False syncs at the default ratio: random GFSK data syncs a searching channel on 0.112 % of
+  samples at amplitude 58 (``NUM_BINS`` = 4), and a false sync can cost the next packet
+  (specification, Known properties). The sync sweep's derivation gives a ratio of 188 and a floor
+  of 126 against the defaults of 189 and 110.
+* The link controller's pin order for the ECO revision has not been given.
 
 
 ===========
