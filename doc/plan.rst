@@ -532,7 +532,7 @@ whose oldest segment passes its test restarts the packet:
 * ``peak`` takes the metric, ``p0`` the sample phase, the bin the best bin, ``index`` and ``el``
   are cleared, and the carrier moves from the old bin to the new one by
   ``nco_freq + 328 (m_new - m_old)``. ``fill`` is not cleared.
-* A restart fewer than 16 samples after the first sync word (``fill < 16`` before the increment)
+* A restart on one of the 16 samples after the first sync word (``fill`` below 16 as read)
   fits the DC step again on this window, and the new step replaces the one taken before. A later
   restart keeps the step that the packet has (see `DC fit at the sync`_).
 * The sample emits a restart sync word, a sync word with bit 20 set, which carries its phase, bin,
@@ -640,9 +640,11 @@ the channel's next sample, so the later write needs no forwarding.
 The peak comparison and the new state are formed in cycle 13 next to the sync decision, and the
 bin step for the carrier is registered there, so cycle 14 still has a single add into
 ``nco_freq``. At the speed goal, synthesis of the tracker alone at SS gave 2,888 cells and a
-worst slack of +90 ps, which is on the cycle-12 products, and at least 230 ps of slack on the
-cycle-13 peak comparison. The segment tests (two magnitudes and two compares in cycle 13) came
-later and have no synthesis figure of their own.
+worst slack of +90 ps, which is on the cycle-12 products. The segment tests (two magnitudes and
+two compares in cycle 13) are the tightest logic of that cycle. In the routed base the path from
+the best bin's oldest segment sum to the state register has +28.4 ps at SS, against +38.5 ps from
+the metric, with the design's worst path at +25.7 ps (layout of commit 1da6ef6 with placement
+estimates).
 
 The early-late step is formed in cycle 14 beside the carrier add, from the magnitudes that cycle
 13 registers: the compare of ``a`` and ``b``, the three-input add of ``E`` and the bound. It is
@@ -728,9 +730,9 @@ them (1 to 4, with ``fill`` as read from the tracker word, below 16), at positio
 the sum over positions ``h`` to 7, in place of ``W_0``, and with ``(I_0, Q_0)`` taken as 0. The
 ``12 W_m`` term keeps the full ``W_0``. Without this the fit corrects for movement that never
 happened, and the 8-PSK sweep had 427 wrong decisions at bin edges instead of 308 (4.96 % instead
-of 3.58 %), with no change at bin centres beyond a few decisions either way. A restart 16 or more
-samples after the first sync word would need more held positions left out than the newest
-segment holds, so it keeps the step of the fit before it. Such a restart follows a first sync
+of 3.58 %), with no change at bin centres beyond a few decisions either way. A restart from the
+17th sample after the first sync word on would need more held positions left out than the four
+that the fit can leave out, so it keeps the step of the fit before it. Such a restart follows a first sync
 word on a shoulder, and 71 of the 7,990 packets that synced in the trains of the sync sweep
 had one.
 
@@ -946,24 +948,30 @@ Utilization is counted as in sign-off, cells and macros over the core area.
    * - Standard cells, frozen netlist (commit e2f859c)
      - 9,471.6
      - 65,517 cells at 4 bins, every flop counted as ``SDFHx1`` (8,561 flops)
+   * - Standard cells, repaired netlist (commit 1da6ef6)
+     - 9,628.5
+     - 66,630 cells at 4 bins, every flop counted as ``SDFHx1`` (8,572 flops)
    * - Core at 48% utilization
-     - 76,350
-     - (9,471.6 + 27,176.0) / 0.48
+     - 76,680
+     - (9,628.5 + 27,176.0) / 0.48
    * - Die, 3:2
-     - 343.818 x 229.230 um
-     - height sqrt(76,350 / 1.5) + 2 x 2.16, rounded to whole rows and sites
+     - 344.088 x 229.500 um
+     - the largest die within the goal of 78,970 um2 with whole rows and sites in the core
 
-The die itself is the 3:2 rectangle, and the core lies inside it with a margin of 2.16 um on
-every side: 6,287 sites of 0.054 um by 833 rows of 0.27 um, 339.498 x 224.910 um. The netlist
-starts at 47.995% of that core, counted as above. The floorplan step reports the figure, and
-``make check-layout`` counts it again from the netlist and holds it to 47.9% to 48.1%, the die to
-3:2 within one site or one row, and the die area to the specification's goal of 78,640 to
-78,970 um2 (78,813.4 um2).
+The die is the 3:2 rectangle, its height within one row of two thirds of its width, and the core
+lies inside it with a margin of 2.025 um on every side: 6,297 sites of 0.054 um by 835 rows of
+0.27 um, 340.038 x 225.450 um (76,557.6 um2). The netlist starts at 48.07% of that core, counted
+as above. The floorplan step reports the figure, and ``make check-layout`` counts it again from
+the netlist and holds it to 47.9% to 48.1%, the die to 3:2 within one site or one row, and the
+die area to the specification's goal of 78,640 to 78,970 um2 (78,968.2 um2). A core at exactly
+48% would need a die of about 79,100 um2, above the goal, so the die takes the goal's largest
+area and the margin the smallest step that keeps the core on whole rows and sites.
 
 The first outline (die 327.942 x 220.320 um, 3:2 in its core only) was frozen with the netlist of
 the signal-relative threshold (44,230 cells, 6,287 um2). The DC fit came after that freeze, and
-its netlist started at 52.4% there. The outline was computed again at the second RTL freeze, and
-both revisions use it.
+its netlist started at 52.4% there. The outline was computed again at the second RTL freeze
+(343.818 x 229.230 um, margin 2.16 um), and a third time for the repaired netlist, which started at
+48.10% on the second. Both revisions use the third.
 
 Regions
 -------
