@@ -261,7 +261,9 @@ code.
 A packet ends at the on-time sample at which the number of symbols since its last sync word
 reaches the packet length, or 12 if the packet length is shorter, so a packet never ends while a
 restart can still come. A packet shorter than 12 symbols sends its symbol words and then nothing
-until it ends. The channel searches again from the next sample and can sync on it, that is from
+until it ends. Its timing is therefore final only 12 symbol periods (48 channel samples) after its
+last sync word, and a restart can follow its last symbol word. For a packet of 12 symbols or
+more the symbol word with index 11 marks that point. The channel searches again from the next sample and can sync on it, that is from
 12 symbols after the last sync word at the earliest.
 
 At the default ratio a channel can also sync falsely. With ``NUM_BINS`` = 4, random GFSK data
