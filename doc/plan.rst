@@ -825,6 +825,23 @@ at every bin centre and edge, for ``NUM_BINS`` 3 to 7.
   within 30 samples after the packet end. In the clean scan of LAP 0x5e9984 at -20 kHz with
   packet lengths 1 and 10, 43 to 49 of 144 packets were followed by one, for every ``NUM_BINS``.
   The link controller receives it as a packet like any other.
+* A crossing far ahead of the peak in a window full of signal can end the search early. A window
+  whose oldest segment holds signal passes the segment test, so a sidelobe of a word that follows
+  other signal without silence can start the packet more than 12 symbols before the peak. With
+  80 random GFSK bits straight ahead of the preamble, 26 of 660 packets (``NUM_BINS`` 3 to 7,
+  amplitudes 58 to 233) kept a last sync word 58 to 222 samples early, for example LAP 0x2ad9a4
+  at +60 kHz and amplitude 200 at ``NUM_BINS`` = 4, with its sync at -90 and its peak at 0. The
+  192-sample search of the earlier design lost about as many of these packets in all (43 of the
+  660, against 41), and a longer search brings back restarts on the payload.
+* A packet that syncs right after a packet end can take a wrong bin. The window then still holds
+  samples turned by the NCO of the packet before, and the bin decision follows them. In a review
+  case at ``NUM_BINS`` = 7 (LAP 0xe2e645, +60 kHz, 8-PSK) a packet that followed a false packet
+  took bin 1 for 5, and 52 of its 60 decisions were wrong.
+* A restart from the 17th sample after the first sync word on keeps the DC step of the fit
+  before it. Without silence ahead of the word such restarts come in about 1 of 130 8-PSK
+  packets, and their estimate was 69 LSB from the port DC on average and up to 143 LSB (for
+  example ``NUM_BINS`` = 5, LAP 0x3a0965, +20 kHz, amplitude 200: 105 LSB and 35 of 60 decisions
+  wrong).
 * The DC fit leaves an error. The reference is rounded to the eight-phase grid and the window is
   sampled up to half a sample from the symbol ends, so the model does not fit the signal exactly,
   and some of the signal leaks into ``c``. At amplitude 200 the estimate is 20 to 25 LSB from the
