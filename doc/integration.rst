@@ -2,18 +2,19 @@
 Sesia-DEMOD integration notes
 ==============================
 
-``demod`` is one flat hard block of 343.818 x 229.230 um in ASAP7, closed at 1.0625 GHz on
-``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and about 70,600 routed cells. We
+``demod`` is one flat hard block of 344.088 x 229.500 um in ASAP7, closed at 1.0625 GHz on
+``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and about 70,000 routed cells. We
 deliver two revisions. The base revision has the link to the link controller on the east edge. The
 ECO revision moves that link to the south edge for the B0 stepping and tightens the channelizer and
 link budgets, with the same function, the same clock tree and the same outline. Ports, words,
 registers and resets are specified in the interface document (Sesia-DEMOD interface), and the
 floorplan, clocking and budgets in the specification (Sesia-DEMOD specification).
 
-The figures below come from the views of both revisions of release 1.2 (commit 51a2ee3), built
-with ``make views`` on layouts whose DEF and netlist equal those of the release run's clean
-checkout, and from the release runs recorded in ``runs/`` (Release 1.2: hold repair at its
-causes).
+The port slack below comes from the views of both revisions of commit 1fcdd39, built with
+``make views`` on layouts that the clean-checkout sign-off of that commit rebuilt (runs/, Peak
+search and outline of the repaired RTL). The other figures of these notes (pin positions, clock
+tree and power) are still those of release 1.2 (commit 51a2ee3, outline 343.818 x 229.230 um) and
+have not been renewed from the new views.
 
 
 Views
@@ -203,49 +204,48 @@ with its own extraction.
      - Setup, FF
      - Hold, FF
    * - Channelizer inputs, base
-     - +175.0 ps
-     - +51.7 ps
-     - +335.5 ps
-     - +11.3 ps
+     - +188.7 ps
+     - +56.7 ps
+     - +355.5 ps
+     - +15.2 ps
    * - ``out_ready``, base
-     - +251.1 ps
-     - +61.5 ps
-     - +383.5 ps
-     - +22.4 ps
+     - +207.8 ps
+     - +55.5 ps
+     - +355.5 ps
+     - +19.2 ps
    * - Link outputs, base
-     - +309.5 ps
-     - +75.9 ps
-     - +418.0 ps
-     - +35.7 ps
+     - +349.3 ps
+     - +62.8 ps
+     - +438.8 ps
+     - +28.2 ps
    * - Channelizer inputs, ECO (470 ps)
-     - +80.3 ps
-     - +51.5 ps
-     - +241.5 ps
-     - +11.8 ps
-   * - ``out_ready``, ECO (518 ps)
-     - +99.4 ps
-     - +68.8 ps
-     - +236.7 ps
-     - +26.6 ps
-   * - Link outputs, ECO (518 ps)
-     - +154.7 ps
-     - +83.0 ps
-     - +269.3 ps
-     - +39.7 ps
-   * - AHB inputs, both
-     - +590.2 ps
-     - +38.2 ps
-     - +745.9 ps
-     - +12.5 ps
-   * - AHB outputs, both
-     - +1857.9 ps
-     - +112.8 ps
-     - +1962.8 ps
+     - +95.0 ps
      - +57.1 ps
+     - +261.1 ps
+     - +14.9 ps
+   * - ``out_ready``, ECO (518 ps)
+     - +55.3 ps
+     - +66.0 ps
+     - +207.5 ps
+     - +23.7 ps
+   * - Link outputs, ECO (518 ps)
+     - +199.0 ps
+     - +72.3 ps
+     - +295.7 ps
+     - +35.4 ps
+   * - AHB inputs, both
+     - +685.5 ps
+     - +38.4 ps
+     - +785.8 ps
+     - +12.6 ps
+   * - AHB outputs, both
+     - +1811.3 ps
+     - +118.3 ps
+     - +1955.2 ps
+     - +63.7 ps
 
-In the ECO revision the channelizer inputs are the tightest interface at SS, at +80.3 ps on these
-parasitics, ahead of ``out_ready`` at +99.4 ps. Neither is among the five worst setup paths of the
-ECO's sign-off, which are internal and end at +21.7 to +27.4 ps.
+In the ECO revision ``out_ready`` is the tightest interface at SS, at +55.3 ps on these
+parasitics, ahead of the channelizer inputs at +95.0 ps.
 
 
 Clocks

@@ -306,11 +306,11 @@ other pins keep their base positions.
 
 The pins are on M5, the vertical layer that the north edge uses as well, and are 24 nm wide and
 84 nm deep. They stand one every 0.576 um (12 M5 tracks) from west to east in the order below,
-with x the pin centre from the west edge of the 343.818 um die. The row spans 28.2 um and ends
-3 um from the east edge. The southern history row ends at 318.424 um, so the eleven western pins
-(``out_data[0]`` to ``out_data[10]``) lie south of its last macro. On their way to the output
-registers in the south-east corner, six of their wires pass over that macro on M5 to M7, above
-its M4 obstructions, and the rest go round it. The M5 straps of the power grid stop at the core edge, 2.16 um inside the die,
+with x the pin centre from the west edge of the 344.088 um die. The row spans 28.2 um and ends
+3 um from the east edge. The southern history row ends at 318.316 um, so the ten western pins
+(``out_data[0]`` to ``out_data[9]``) lie south of its last macro. On their way to the output
+registers in the south-east corner their wires may pass over that macro on M5 to M7, above its
+M4 obstructions. The M5 straps of the power grid stop at the core edge, 2.025 um inside the die,
 and stay clear of the pins.
 
 .. list-table::
@@ -324,15 +324,15 @@ and stay clear of the pins.
    * - 1 to 48
      - ``out_data[0]`` to ``out_data[47]``
      - out
-     - 312.588 + 0.576 k for ``out_data[k]``, up to 339.660
+     - 312.876 + 0.576 k for ``out_data[k]``, up to 339.948
    * - 49
      - ``out_valid``
      - out
-     - 340.236
+     - 340.524
    * - 50
      - ``out_ready``
      - in
-     - 340.812
+     - 341.100
 
 The ECO script reads the order from ``eco/link_pins.txt`` and fails if that file does not name
 every link port exactly once.
