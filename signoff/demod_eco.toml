@@ -98,5 +98,5 @@ reason = "the slave has no bursts, so SEQ is taken as NONSEQ and BUSY as IDLE, a
 # Outline, frozen with the RTL: the specification's limits hold the area, and the width keeps it 3:2
 [[goal]]
 figure = "die_width_um"
-min = 343.81
-max = 343.82
+min = 344.08
+max = 344.09
