@@ -8,8 +8,10 @@ built from the RTL and the ECO revision by ``eco/eco.tcl`` on the base's routed 
 release 1.2, and each netlist is proved against the RTL. No functional ECO is part of the
 release. The carrier revisions, which applied the pull-in rule by an ECO to the routed databases
 of release 1.2, are no longer built. Their scripts, patches and sign-off configurations stay in
-``eco/carrier/`` and run at commit 04ebb8f. The release is not made yet: the layouts of the
-current RTL and the release run are still to come.
+``eco/carrier/`` and run at commit 04ebb8f. The release is not made yet. Both revisions
+were laid out at commit 1fcdd39 on a die of 344.088 x 229.500 um, and a clean-checkout ``make
+signoff`` passed every check but the configurations' own die-width goal, corrected in bf9d028
+(runs/, Peak search and outline of the repaired RTL); no release run has been made.
 
 What changed
 ============
@@ -25,7 +27,8 @@ What changed
   ``el`` leaks by ``el >>> 4`` on each early or late sample.
 * The sync is repaired. The peak search runs until 12 symbols after the last sync word, a sync
   needs the window's oldest and newest segments to reach 1/16 and 1/32 of the metric, a restart
-  16 or more samples after the first sync word keeps its DC step, and a packet ends no earlier
+  from the 17th sample after the first sync word on keeps its DC step, a packet of length 0 ends
+  after 4096 symbols, and a packet ends no earlier
   than 12 symbols after its last sync word, after which the channel can sync at once
   (interface, Words). The default ratio is 189 and the floor 110.
 * Every core reset is reported to the bus side, and a read in the first cycle after a one-edge
@@ -40,10 +43,12 @@ What changed
 What was run
 ============
 
-The model's tests and the sync, 8-PSK and early-late sweeps of the specification, on the RTL's
-rules as the model holds them. ``runs/2026-12-21-release-1.3.rst`` records the layouts and
-sign-off of the carrier revisions, which the build no longer makes. No layout of the current RTL
-and no release run are recorded here.
+The model's tests and the sync, 8-PSK and early-late sweeps of the specification. On a clean
+checkout of 1fcdd39, ``make signoff``: SIGNOFF FAIL on both configurations on ``goals`` alone
+(the own die-width goal), every other check and every own check passing, with setup +15.6 ps at
+SS, hold +6.9 ps at FF, a start at 48.0743% and 66,630 cells after synthesis. The sign-off of
+bf9d028 with the corrected goal was started on the same layouts. ``runs/2026-12-21-release-1.3.rst``
+records the carrier revisions, which the build no longer makes.
 
 What stays open
 ===============

@@ -178,3 +178,13 @@ violations.
      - 0
      - 37,286 (carrier), 37,272 (ECO carrier)
      - 2026-12-21-release-1.3.rst
+   * - peak search of 12 symbols and the outline of the repaired RTL (clean checkout)
+     - 1fcdd39
+     - GDS and sign-off (make signoff; goals failed on the own die-width goal, corrected in bf9d028)
+     - +15.6 (base), +15.6 (ECO)
+     - 0
+     - +6.9 (both)
+     - 94 tracks on 91 edges
+     - 0
+     - 37,337 (cells 10,161 and macros 27,176)
+     - 2026-12-22-peak-search.rst
