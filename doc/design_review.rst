@@ -253,13 +253,13 @@ specification and the model before the RTL.
        core's acknowledge to fall. This differs only if the master changes ``hwdata`` during wait
        states, which AHB-Lite forbids.
 
-       No argument covers mutant 10 (``demod_write_buffer.sv:49``). It enables the tracker macro
-       in every cycle, and each cycle without a read then writes what the write-back registers
-       hold. It needs a better test, which must wait until the testbench can be changed again.
+       Mutant 10 (``demod_write_buffer.sv:49``) enables the tracker macro in every cycle, and
+       each cycle without a read then writes what the write-back registers hold. Finding C7
+       argues it; in the draw of the current RTL it is mutant 11.
      - ``d8psk`` replays a packet with the floor set at metrics it reaches and one above, over
        floor bits 0 to 10. ``errors`` runs a storm of sync words and 1,100 bursts of each drop
        kind and compares all seven counters with counts from the specification. Mutant 10 stays
-       open.
+       a survivor (C7).
    * - R18
      - About 8,250 cells came between placement and routing, 8,407 of them hold buffers: 4,674 on
        scan inputs, 1,509 on functional D pins, 1,503 on the core reset's test-mode path and 690
@@ -430,8 +430,9 @@ alike. Both are fixed by the early-late rule of the specification's Tracker sect
        ``2^8``.
    * - C7
      - Mutant 10 of the release runs (``ram_enable`` of the tracker macro's write buffer stuck
-       at 1) survives: the macro is written with ``state19`` at ``write_chan19`` in every cycle
-       without a read.
+       at 1; mutant 11 in the draw of the current RTL, ``write_valid`` stuck at 1 in the same
+       expression) survives: the macro is written with ``state19`` at ``write_chan19`` in every
+       cycle without a read.
      - low
      - No traffic that the interface allows tells it apart, by this argument. The macro's word
        reaches the tracker only through ``state``, which is 0 for a fresh sample. A sample is

@@ -118,8 +118,11 @@ Open:
 - The directed runs `zero_length` and `search_end` run as a second bench of `demod_tb`
   (`signoff/demod.toml`), which coverage and mutants use but the `bench` check and a release do
   not, because the design may list at most 12 runs.
-- Mutant survivors 11, 15, 97 and 99 (11 is new: the carrier write buffer's `write_valid` stuck
-  at 1); 15, 97 and 99 are argued in the design review (R17), 11 is not argued yet.
+- Mutant survivors 11, 15, 97 and 99 stay, argued without a test that kills them. Mutant 11
+  (`write_valid` stuck at 1 in the tracker macro's enable, `demod_write_buffer.sv:49`) is the
+  same change as mutant 10 of the releases, and the design review argues it in C7: each extra
+  write lands on a channel whose state is unused or rewrites the word already there. 15, 97 and
+  99 are argued in R17. The arguments are reasoning on the RTL, not proofs.
 - The bin-edge target of 1.5% for 8-PSK is missed (3.30% in the model's sweep at amplitude 200).
 - The integration notes' pin, clock-tree and power figures are still release 1.2's; their port
   slack is renewed.
