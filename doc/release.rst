@@ -9,9 +9,9 @@ release 1.2, and each netlist is proved against the RTL. No functional ECO is pa
 release. The carrier revisions, which applied the pull-in rule by an ECO to the routed databases
 of release 1.2, are no longer built. Their scripts, patches and sign-off configurations stay in
 ``eco/carrier/`` and run at commit 04ebb8f. The release is not made yet. Both revisions
-were laid out at commit 1fcdd39 on a die of 344.088 x 229.500 um, and a clean-checkout ``make
-signoff`` passed every check but the configurations' own die-width goal, corrected in bf9d028
-(runs/, Peak search and outline of the repaired RTL); no release run has been made.
+were laid out from the inputs of commit 1fcdd39 on a die of 344.088 x 229.500 um, and a
+clean-checkout ``make signoff`` of commit 28b2613 ended SIGNOFF PASS on both configurations (runs/,
+Peak search and outline of the repaired RTL); no release run has been made.
 
 What changed
 ============
@@ -45,10 +45,12 @@ What was run
 
 The model's tests and the sync, 8-PSK and early-late sweeps of the specification. On a clean
 checkout of 1fcdd39, ``make signoff``: SIGNOFF FAIL on both configurations on ``goals`` alone
-(the own die-width goal), every other check and every own check passing, with setup +15.6 ps at
-SS, hold +6.9 ps at FF, a start at 48.0743% and 66,630 cells after synthesis. The sign-off of
-bf9d028 with the corrected goal was started on the same layouts. ``runs/2026-12-21-release-1.3.rst``
-records the carrier revisions, which the build no longer makes.
+(the own die-width goal, corrected in bf9d028), every other check and every own check passing.
+On a clean checkout of 28b2613, ``make signoff`` with the same layouts rebuilt: SIGNOFF PASS on
+both configurations (28 checks for the base, 29 for the ECO revision), every own check passing,
+with setup +15.6 ps at SS, hold +6.9 ps at FF, power 108.0 mW, a start at 48.0743% and 66,630
+cells after synthesis. ``runs/2026-12-21-release-1.3.rst`` records the carrier revisions, which
+the build no longer makes.
 
 What stays open
 ===============

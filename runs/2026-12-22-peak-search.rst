@@ -92,23 +92,38 @@ of both revisions; 50 minutes to the end of the sign-off runs):
       utilization 49.14%, clock clk_core 250.1 to 297.3 ps (skew 47.2), hclk 159.4 to 168.3 ps,
       ECO proof EQUIVALENT, ECO 0 instances added or moved
 
-The only failed item is the configurations' own goal on the die width, which still held the
-outline of release 1.2. Commit bf9d028 moves it to 344.08 to 344.09 um, and both configurations
-were started again with ``--record`` on that commit's clean checkout, on the same layouts.
-``runs/signoff.csv`` holds the figures of the first run. ``make views`` ran on the working tree
-on layouts of the same inputs, and ``make hold-buffers`` there gave 1,612 hold buffers (407 scan,
-434 SRAM, 69 port, 702 functional). Continuous integration (``.ci/run``, empty HOME) passed on a
-clean clone of 1fcdd39 in 17 minutes. Global routing ends with 94 tracks over on 91 gcell edges.
+The only failed item was the configurations' own goal on the die width, which still held the
+outline of release 1.2. Commit bf9d028 moves it to 344.08 to 344.09 um. A clean checkout of
+commit 28b2613 (that goal and documents since 1fcdd39) then ran ``make signoff
+SIGNOFF_FLAGS=--record`` end to end again, the layout rebuilt from scratch at eight threads and
+the two sign-off runs at seven threads side by side, in 69 minutes:
+
+::
+
+    SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demod_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  goals        6 of 6 items passed
+    PASS  drc          3 of 3 items passed (161 of the die's 805 windows)
+    PASS  mutants      all: 93.3%, control: 90.0% by the design's own bench alone
+    PASS  coverage     lines 98.8%, branches 96.9% by the design's own bench alone
+    ECO instances: 0 added, 0 moved, 0 in all, 0.00% of 71297 base instances (bound 2%, 1425)
+    ECO proof: Verdict: EQUIVALENT (exit 0)
+    make: exit status 0
+
+Its figures in ``runs/signoff.csv`` are the same, figure for figure, as those of the run on
+1fcdd39 above, and so are the own checks. ``make views`` and ``make hold-buffers`` ran on the
+same checkout after the sign-off: 1,612 hold buffers (407 scan, 434 SRAM, 69 port, 702
+functional), and views whose check reports and abstracts equal those made earlier on a working
+tree of the same inputs. Continuous integration (``.ci/run``, empty HOME) passed on a clean clone
+of 1fcdd39 in 17 minutes and on 28b2613 in 18 minutes. Global routing ends with 94 tracks over on
+91 gcell edges.
 
 Not run or not closed
 ---------------------
 
-* The second sign-off of both configurations (on bf9d028) had not ended when this record was
-  written.
 * No ``signoff run --release`` was made.
 * A full sign-off of 287c704's working tree was stopped before its ECO configuration, after the
   base had passed every check it reached, when the length-0 fault was found.
-* The DEF of the working-tree layouts on which ``make views`` and ``make hold-buffers`` ran was
-  not compared with the clean checkout's.
-* Mutant survivor 11 (carrier write buffer ``write_valid`` stuck at 1) is new and not argued.
+* Mutant survivor 11 (``write_valid`` stuck at 1 in the tracker macro's enable) is release
+  mutant 10, argued in the design review (C7) and not killed by a test.
 * The review's cases P2 to P5 stay as known properties (specification, Known properties).

@@ -27,15 +27,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Targets and results
 -------------------
 
-The figures come from a clean checkout of commit 1fcdd39, which ran `make signoff
-SIGNOFF_FLAGS=--record` end to end (layout at eight threads, recorded in
-[runs/2026-12-22-peak-search.rst](runs/2026-12-22-peak-search.rst)). Every check of both
-configurations passed but one: the configurations' own die-width goal still held the old outline
-(at most 343.82 um against 344.09 um), so both runs ended SIGNOFF FAIL on `goals` alone, and the
-make target failed with them. Every own check of both revisions passed. Commit bf9d028 corrects
-the goal, and `signoff run` of both configurations was started again on that commit's clean
-checkout, on the same layouts; its result is given under Status. Later commits change only
-documents and run records. There is one level, so the flat timing is the level's own timing.
+The figures come from a clean checkout of commit 28b2613, which ran `make signoff
+SIGNOFF_FLAGS=--record` end to end in 69 minutes (layout at eight threads, recorded in
+[runs/2026-12-22-peak-search.rst](runs/2026-12-22-peak-search.rst)): SIGNOFF PASS on both
+configurations (`demod` 28 checks passed, `demod_eco` 29), every own check of both revisions
+passing, and make's exit status 0. The layouts are those of commit 1fcdd39's inputs; later commits
+changed the die-width goal and documents only, and the recorded figures (`runs/signoff.csv`) came
+out the same as those of the clean checkout of 1fcdd39. There is one level, so the flat timing is
+the level's own timing.
 
 ### Base revision
 
@@ -43,7 +42,7 @@ documents and run records. There is one level, so the flat timing is the level's
 |---|---|---|---|
 | clk_core setup, every mode and corner | slack at least 0 (aim +15 ps) | +15.6 ps (func, SS) | sign-off `slack` |
 | Hold, every mode and corner | slack at least 0 (aim +5 ps) | +6.9 ps (FF) | sign-off `slack` |
-| Hold buffers | at most 3,000, at most 1,000 on scan inputs | 1,612: 407 scan, 434 SRAM, 69 port, 702 functional (working-tree layout of the same inputs) | own `make hold-buffers` |
+| Hold buffers | at most 3,000, at most 1,000 on scan inputs | 1,612: 407 scan, 434 SRAM, 69 port, 702 functional | own `make hold-buffers` |
 | Input rate, workload | at least 320 Msps | 531.4 Msps | sign-off `bench`, run `workload` |
 | Sync latency | at most 20 cycles, equal for every event | 15 cycles, every event | sign-off `bench` |
 | Clock insertion delay, SS | at most 350 ps | 297.3 ps (clk_core), 168.3 ps (hclk) | own `make check-clock` |
@@ -92,16 +91,16 @@ read after a one-edge bus reset, the early-late loop and the sync's peak search 
 Release 1.2 (commit 51a2ee3) is the last release; no `signoff run --release` has been made of the
 current layouts.
 
-The sign-off of both configurations on the clean checkout of bf9d028, started after the goal was
-corrected, had not ended when this README was written; the first run's checks other than `goals`
-all passed on the same layouts.
+Both configurations are signed off on the clean checkout of 28b2613 (SIGNOFF PASS). The figures
+of `make views` and `make hold-buffers` in the tables come from the same checkout, run after the
+sign-off on its routed layouts.
 
 Closed in this layout: the peak search of 12 symbols after the last sync word with the window's
 end-segment tests, so that short packets, payload restarts and far false syncs no longer move a
 packet's timing (specification, Tracker; design review, S1, S2, S4, P1); the DC step kept at a
 late restart; a packet of length 0 that never ended; the starting utilization, now 48.0743%
 with no pending item. Continuous integration (`.ci/run`, empty HOME) passed on a clean clone of
-1fcdd39 in 17 minutes.
+28b2613 in 18 minutes.
 
 Open:
 - Known properties of the sync (specification, Known properties; design review, P2 to P5): a
