@@ -1,17 +1,16 @@
-=====================
-Release 1.3, not made
-=====================
+===========
+Release 1.3
+===========
 
-Release 1.3 is the base and the ECO revision laid out again from RTL that carries the carrier
-loop's pull-in rule for differential 8-PSK and the repairs made since release 1.2. The base is
-built from the RTL and the ECO revision by ``eco/eco.tcl`` on the base's routed database, as in
-release 1.2, and each netlist is proved against the RTL. No functional ECO is part of the
-release. The carrier revisions, which applied the pull-in rule by an ECO to the routed databases
-of release 1.2, are no longer built. Their scripts, patches and sign-off configurations stay in
-``eco/carrier/`` and run at commit 04ebb8f. The release is not made yet. Both revisions
-were laid out from the inputs of commit 1fcdd39 on a die of 344.088 x 229.500 um, and a
-clean-checkout ``make signoff`` of commit 28b2613 ended SIGNOFF PASS on both configurations (runs/,
-Peak search and outline of the repaired RTL); no release run has been made.
+Release 1.3 of ``demod`` is commit 92b2445. It is the base and the ECO revision laid out again
+from RTL that carries the carrier loop's pull-in rule for differential 8-PSK and the repairs made
+since release 1.2, on a die of 344.088 x 229.500 um. The base is built from the RTL and the ECO
+revision by ``eco/eco.tcl`` on the base's routed database, as in release 1.2, and each netlist
+is proved against the RTL. No functional ECO is part of the release. The carrier revisions,
+which applied the pull-in rule by an ECO to the routed databases of release 1.2, are no longer
+built. Their scripts, patches and sign-off configurations stay in ``eco/carrier/`` and run at
+commit 04ebb8f. The layouts are built from the inputs of commit 1fcdd39; later commits changed
+the die-width goal and documents only.
 
 What changed
 ============
@@ -46,11 +45,15 @@ What was run
 The model's tests and the sync, 8-PSK and early-late sweeps of the specification. On a clean
 checkout of 1fcdd39, ``make signoff``: SIGNOFF FAIL on both configurations on ``goals`` alone
 (the own die-width goal, corrected in bf9d028), every other check and every own check passing.
-On a clean checkout of 28b2613, ``make signoff`` with the same layouts rebuilt: SIGNOFF PASS on
-both configurations (28 checks for the base, 29 for the ECO revision), every own check passing,
-with setup +15.6 ps at SS, hold +6.9 ps at FF, power 108.0 mW, a start at 48.0743% and 66,630
-cells after synthesis. ``runs/2026-12-21-release-1.3.rst`` records the carrier revisions, which
-the build no longer makes.
+On a clean checkout of 28b2613, ``make signoff SIGNOFF_FLAGS=--record`` with the layouts rebuilt:
+SIGNOFF PASS on both configurations (28 checks for the base, 29 for the ECO revision), every own
+check passing, with setup +15.6 ps at SS, hold +6.9 ps at FF, power 108.0 mW, a start at
+48.0743% and 66,630 cells after synthesis. The same checkout, pulled to 92b2445 (documents
+only, so no stage was redone), then ran ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS on
+both configurations (29 checks for the base, 30 for the ECO revision, each with its recorded
+figures matched, 23 of 23), every own check passing, make's exit status 0, in 62 minutes.
+``runs/2026-12-21-release-1.3.rst`` records the carrier revisions, which the build no longer
+makes.
 
 What stays open
 ===============

@@ -118,10 +118,20 @@ tree of the same inputs. Continuous integration (``.ci/run``, empty HOME) passed
 of 1fcdd39 in 17 minutes and on 28b2613 in 18 minutes. Global routing ends with 94 tracks over on
 91 gcell edges.
 
+The same checkout, pulled to 92b2445 (documents only, so make redid no stage), ran ``make signoff
+SIGNOFF_FLAGS=--release`` for release 1.3 in 62 minutes:
+
+::
+
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       23 of 23 items passed
+    SIGNOFF PASS demod_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    make: exit status 0
+
 Not run or not closed
 ---------------------
 
-* No ``signoff run --release`` was made.
 * A full sign-off of 287c704's working tree was stopped before its ECO configuration, after the
   base had passed every check it reached, when the length-0 fault was found.
 * Mutant survivor 11 (``write_valid`` stuck at 1 in the tracker macro's enable) is release

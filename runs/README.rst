@@ -179,9 +179,10 @@ violations.
      - 37,286 (carrier), 37,272 (ECO carrier)
      - 2026-12-21-release-1.3.rst
    * - peak search of 12 symbols and the outline of the repaired RTL (clean checkouts)
-     - 1fcdd39, 28b2613
+     - 1fcdd39, 28b2613, 92b2445
      - GDS and sign-off (make signoff; on 1fcdd39 goals failed on the own die-width goal, corrected
-       in bf9d028; on 28b2613 SIGNOFF PASS on both configurations)
+       in bf9d028; on 28b2613 SIGNOFF PASS on both configurations; on 92b2445 the release run,
+       SIGNOFF PASS on both)
      - +15.6 (base), +15.6 (ECO)
      - 0
      - +6.9 (both)

@@ -88,12 +88,11 @@ Status
 
 The RTL carries the carrier pull-in rule and the repairs of the core reset report, the first
 read after a one-edge bus reset, the early-late loop and the sync's peak search (release note).
-Release 1.2 (commit 51a2ee3) is the last release; no `signoff run --release` has been made of the
-current layouts.
-
-Both configurations are signed off on the clean checkout of 28b2613 (SIGNOFF PASS). The figures
-of `make views` and `make hold-buffers` in the tables come from the same checkout, run after the
-sign-off on its routed layouts.
+Release 1.3 is commit 92b2445 ([doc/release.rst](doc/release.rst)). Both configurations are
+signed off on the clean checkout of 28b2613 (SIGNOFF PASS), and the same checkout, pulled to
+92b2445 with no stage redone, passed `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS on both
+configurations, recorded figures matched 23 of 23). The figures of `make views` and `make
+hold-buffers` in the tables come from the same checkout, run on its routed layouts.
 
 Closed in this layout: the peak search of 12 symbols after the last sync word with the window's
 end-segment tests, so that short packets, payload restarts and far false syncs no longer move a
@@ -160,8 +159,8 @@ run at seven bins.
 Stages are redone when the content of their inputs changes. `build/` may be a link to a cache
 folder; a clean checkout rebuilds everything from the committed files.
 
-The carrier revisions of the 1.3 candidate, an ECO of the carrier loop on both routed revisions,
-are no longer built, since the RTL carries the pull-in rule. Their scripts and patches stay in
+The carrier revisions of an earlier candidate for release 1.3, an ECO of the carrier loop on
+both routed revisions, are no longer built, since the RTL carries the pull-in rule. Their scripts and patches stay in
 `eco/carrier/` outside the build and continuous integration, and run as they stand at commit
 04ebb8f (`eco/carrier/carrier.mk`).
 
