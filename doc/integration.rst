@@ -3,18 +3,22 @@ Sesia-DEMOD integration notes
 ==============================
 
 ``demod`` is one flat hard block of 344.088 x 229.500 um in ASAP7, closed at 1.0625 GHz on
-``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and about 70,000 routed cells. We
-deliver two revisions. The base revision has the link to the link controller on the east edge. The
-ECO revision moves that link to the south edge for the B0 stepping and tightens the channelizer and
-link budgets, with the same function, the same clock tree and the same outline. Ports, words,
-registers and resets are specified in the interface document (Sesia-DEMOD interface), and the
-floorplan, clocking and budgets in the specification (Sesia-DEMOD specification).
+``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and 71,278 routed standard cells,
+not counting fill, decap and tap cells. We deliver two revisions. The base revision has the link to
+the link controller on the east edge. The ECO revision moves that link to the south edge for the B0
+stepping and tightens the channelizer and link budgets, with the same function, the same clock tree
+and the same outline. Ports, words, registers and resets are specified in the interface document
+(Sesia-DEMOD interface), and the floorplan, clocking and budgets in the specification (Sesia-DEMOD
+specification).
 
-The port slack below comes from the views of both revisions of commit 1fcdd39, built with
-``make views`` on layouts that the clean-checkout sign-off of that commit rebuilt (runs/, Peak
-search and outline of the repaired RTL). The other figures of these notes (pin positions, clock
-tree and power) are still those of release 1.2 (commit 51a2ee3, outline 343.818 x 229.230 um) and
-have not been renewed from the new views.
+The figures of these notes come from a clean checkout of commit 28b2613. It rebuilt both layouts
+from the inputs of commit 1fcdd39, since later commits changed no input of the layout, ran ``make
+signoff SIGNOFF_FLAGS=--record`` to SIGNOFF PASS on both revisions with the project's own checks,
+and then ``make views`` on the same layouts (runs/, Peak search and outline of the repaired RTL).
+The IR drop and the SRAM share of the power are read from the sign-off that ran next on the same
+checkout and layouts, ``make signoff SIGNOFF_FLAGS=--release`` at commit 92b2445 (documents only),
+because that run cleared the first run's reports before they were read. It also ended SIGNOFF PASS
+on both revisions, with the same recorded figures, 108.0 mW of power among them.
 
 
 Views
@@ -75,10 +79,14 @@ the netlist with its parasitics.
 Parasitics
 ----------
 
-The kit has one set of extraction rules, so the three SPEF files hold the same RC (79,974 nets and
-200.2 pF in all in the base revision, 200.4 pF in the ECO revision). The totals of every net agree
-between the corners, and only the cells differ. The files are written by separate extractions,
-which can number the nodes of a net differently.
+The kit has one set of extraction rules, so the three SPEF files hold the same RC up to rounding
+(80,720 nets and 197.3 pF in all at SS in the base revision, 197.4 pF in the ECO revision), and the
+corners differ only in the cells. The files are written by separate extractions, which round and
+split a few nets differently. In both revisions the total of one net at TT and of two nets at FF
+differs from SS in the last printed digit, by at most 0.001 fF, which is why the check of the views
+reports the TT and FF totals as different from SS. Within 78 nets at TT and 85 at FF the same total
+is shared out differently between the nodes (over a different set of nodes in 3 and 10 of them), and
+the sum of each such net's resistances moves by at most 0.0014 ohm.
 
 Mode constraints
 ----------------
@@ -86,9 +94,9 @@ Mode constraints
 ``func.sdc`` and ``shift.sdc`` are the block's mode files read on the routed block and written out
 again. The port budgets count from the mean clock arrival at the registers, and the written files
 give that arrival as a reference register (``-reference_pin``). For ``clk_core`` this is
-``u_tracker.state14[62]$_DFF_P_/CLK`` in the base revision and
-``u_tracker.u_dc_fit.moved14[0][0][11]$_DFF_P_/CLK`` in the ECO revision, and for ``hclk``
-``u_ahb.u_counters.g_counter[3].u_sync.first_stage[5]$_DFF_P_/CLK`` in both.
+``u_tracker.carrier19[19]$_DFFE_PP_/CLK`` in the base revision and
+``u_tracker.carrier15[36]$_DFFE_PP_/CLK`` in the ECO revision, and for ``hclk``
+``u_ahb.g_stage[0].word[7]$_DFF_P_/CLK`` in both.
 
 
 Pins
@@ -108,17 +116,13 @@ die's lower left corner, along the edge.
      - Position (um)
    * - West
      - M4
-     - ``in_i[9]`` to ``in_i[0]``, ``in_q[9]`` to ``in_q[0]``, then ``in_chan[6]`` to
-       ``in_chan[0]``, south to north
-     - y = 118.572 to 121.068
-   * - West
-     - M4
-     - ``in_valid``
-     - y = 158.412
+     - ``in_i[9]`` to ``in_i[0]``, ``in_q[9]`` to ``in_q[0]``, ``in_chan[6]`` to
+       ``in_chan[0]``, then ``in_valid``, south to north
+     - y = 118.572 to 121.164
    * - East
      - M4
      - ``out_data[47]`` to ``out_data[0]``, south to north
-     - y = 21.804 to 26.316
+     - y = 9.132 to 13.644
    * - East
      - M4
      - ``out_valid``, ``out_ready``
@@ -126,18 +130,18 @@ die's lower left corner, along the edge.
    * - North
      - M5
      - ``clk_core``, at the middle of the edge
-     - x = 171.900
+     - x = 172.044
    * - North
      - M5
      - ``scan_en``
-     - x = 181.068
+     - x = 184.428
    * - North
      - M5
      - west to east: ``test_mode``, ``rst_core_n``, ``hwrite``, ``htrans[1]``, ``hsize[2:0]``,
-       ``hsel``, ``hresp``, ``hresetn``, ``hreadyout``, ``hready``, ``scan_in[7:0]``, ``hclk``,
+       ``hsel``, ``hresp``, ``hresetn``, ``hreadyout``, ``hready``, ``hclk``, ``scan_in[7:0]``,
        ``scan_out[7:0]``, ``haddr[11:0]``, ``hrdata[31:0]``, ``hwdata[31:0]``, each bus from its
        high bit
-     - x = 186.444 to 196.428
+     - x = 186.828 to 196.812
    * - North
      - M5
      - ``htrans[0]``, which the slave does not read
@@ -145,7 +149,7 @@ die's lower left corner, along the edge.
 
 In the ECO revision ``out_data``, ``out_valid`` and ``out_ready`` move to the south edge near its
 east end, on M5, in the link controller's order. The order is given in the interface document,
-section Link pins in the ECO revision. They span x = 312.588 to 340.812 um, ``out_data[0]`` in
+section Link pins in the ECO revision. They span x = 312.876 to 341.100 um, ``out_data[0]`` in
 the west and ``out_ready`` in the east, at a pitch of 0.576 um. Every other pin stays where it is
 in the base revision.
 
@@ -267,44 +271,46 @@ insertion delay and 80 ps of skew (specification, section Clock tree).
      - Skew
    * - ``clk_core``
      - all, with the SRAMs
-     - 8,044
-     - 229.1 ps
-     - 293.5 ps
-     - 64.5 ps
+     - 8,054
+     - 250.1 ps
+     - 297.3 ps
+     - 47.2 ps
    * - ``clk_core``
      - flops
-     - 8,025
-     - 248.5 ps
-     - 293.5 ps
-     - 45.0 ps
+     - 8,035
+     - 271.4 ps
+     - 297.3 ps
+     - 25.9 ps
    * - ``clk_core``
      - SRAM clock pins
      - 19
-     - 229.1 ps
-     - 264.4 ps
-     - 35.4 ps
+     - 250.1 ps
+     - 276.2 ps
+     - 26.1 ps
    * - ``clk_core``
      - port registers
      - 79
-     - 256.1 ps
-     - 272.6 ps
-     - 16.5 ps
+     - 274.1 ps
+     - 287.8 ps
+     - 13.6 ps
    * - ``hclk``
      - all
-     - 536
-     - 133.0 ps
-     - 139.1 ps
-     - 6.1 ps
+     - 537
+     - 159.4 ps
+     - 168.3 ps
+     - 8.9 ps
    * - ``hclk``
      - port registers
      - 38
-     - 133.1 ps
-     - 138.0 ps
-     - 4.9 ps
+     - 159.4 ps
+     - 166.6 ps
+     - 7.2 ps
 
-These figures come from the project's clock report on the routed layouts of release 1.2 (commit
-51a2ee3) with the SS parasitics of their sign-off runs. Both revisions give the same figures, since
-the ECO keeps the tree cell for cell.
+These figures come from the project's clock report (``make check-clock`` and ``make
+eco-check-clock``) in the clean-checkout run, on the routed layouts with the SS parasitics of their
+own sign-off runs. The ECO keeps the tree cell for cell, and its report gives the same figures,
+except that the skew of the port registers prints as 13.7 ps between the same earliest and latest
+arrivals.
 
 The models give the latency that a top's timer sees, without derate and at the least slew on the
 clock pin:
@@ -320,33 +326,33 @@ clock pin:
      - Source
    * - ``clk_core``
      - SS
-     - 199.3 ps
-     - 278.2 ps
+     - 218.0 ps
+     - 281.6 ps
      - ``demod_SS.lib``
    * - ``clk_core``
      - TT
-     - 156.9 ps
-     - 219.6 ps
+     - 172.4 ps
+     - 224.6 ps
      - ``demod_TT.lib``
    * - ``clk_core``
      - FF
-     - 134.7 ps
-     - 191.2 ps
+     - 147.6 ps
+     - 195.0 ps
      - ``demod_FF.lib``
    * - ``hclk``
      - SS
-     - 109.5 ps
-     - 124.3 ps
+     - 135.3 ps
+     - 156.3 ps
      - ``demod_SS.lib``
    * - ``hclk``
      - TT
-     - 84.3 ps
-     - 98.3 ps
+     - 105.1 ps
+     - 124.7 ps
      - ``demod_TT.lib``
    * - ``hclk``
      - FF
-     - 70.6 ps
-     - 84.8 ps
+     - 88.7 ps
+     - 108.3 ps
      - ``demod_FF.lib``
 
 The ECO revision keeps the tree cell for cell, and its models give the same figures.
@@ -357,23 +363,23 @@ What the top must hold
 
 The port budgets only hold if the top clocks the channelizer and the link controller in step with
 the block's registers. The budgets count from the mean clock arrival at the block's registers, so
-the top should balance its ``clk_core`` tree to the block's port registers (256.1 to 272.6 ps after
+the top should balance its ``clk_core`` tree to the block's port registers (274.1 to 287.8 ps after
 the ``clk_core`` pin at SS). A neighbour clocked later than that mean loses setup time at the block's
 inputs and hold margin at its outputs by the same amount, and one clocked earlier the reverse.
 
 Hold at the ports is closed with minimum external delays of 0. The hold slack in the table above
 is the whole margin that the top has at FF. For example, in the base revision the channelizer's
-registers may be clocked at most 11.3 ps earlier than the block's mean arrival, less the top's own
-hold uncertainty, and the link controller's registers at most 35.7 ps later. On ``hclk`` the
-margins are 12.5 ps at the AHB inputs and 57.1 ps at its outputs.
+registers may be clocked at most 15.2 ps earlier than the block's mean arrival, less the top's own
+hold uncertainty, and the link controller's registers at most 28.2 ps later. On ``hclk`` the
+margins are 12.6 ps at the AHB inputs and 63.7 ps at its outputs.
 
 ``out_ready`` is not registered inside the block. It drives the load enable of the output register
 (``!out_valid | out_ready``) through one gate, because a sender that registers its receiver's ready
 can only lose or repeat words. The link controller must therefore deliver ``out_ready`` within the
 budget of the revision (376 or 518 ps after the mean clock arrival). In the base revision this path
-has +251.1 ps of setup slack at SS. The ECO revision leaves 395 ps inside the block for it once the
-28 ps setup uncertainty is taken off, and its slack is +99.4 ps on the views' parasitics, so an
-``out_ready`` up to about 99 ps later than the budget still meets the block's setup at SS, and no
+has +207.8 ps of setup slack at SS. The ECO revision leaves 395 ps inside the block for it once the
+28 ps setup uncertainty is taken off, and its slack is +55.3 ps on the views' parasitics, so an
+``out_ready`` up to about 55 ps later than the budget still meets the block's setup at SS, and no
 later.
 
 
@@ -426,36 +432,38 @@ flop is an ``SDFHx1``, which drives only QN, so a chain of odd length delivers e
      - Clock
      - Flops
      - Output
-   * - 0 to 5
+   * - 0, 2, 4
      - ``clk_core``
-     - 1,146 each
-     - as shifted in
-   * - 6
-     - ``clk_core``
-     - 1,147
+     - 1,147 each
      - inverted
+   * - 1, 3, 5, 6
+     - ``clk_core``
+     - 1,148 each
+     - as shifted in
    * - 7
      - ``hclk``
-     - 536
-     - as shifted in
+     - 537
+     - inverted
 
-The lengths are those of the base revision, 8,559 flops in all. The ECO keeps every flop on its
-chain, and its lengths are the same. The two flops of the core reset synchronizer are not
-scan flops.
+These are the lengths of both revisions, 8,570 flops in all, since the ECO keeps every flop on its
+chain. The scan shift simulation of each revision's netlist passed 128 bits through every chain with
+none wrong, each chain's output compared as in the table. The two flops of the core reset
+synchronizer are not scan flops.
 
 
 Power
 =====
 
 The block has one supply, VDD and VSS at 0.63 V at SS. Its pins are the M9 straps, 32 for each
-net, 1.6 um wide at a pitch of 10.8 um, running north to south from y = 2.151 to 227.079 um. VDD
-straps start at x = 4.46 um and VSS straps at x = 1.86 um. M8 straps of the same width and pitch
+net, 1.6 um wide at a pitch of 10.8 um, running north to south from y = 2.151 to 227.349 um. VDD
+straps start at x = 4.352 um and VSS straps at x = 1.752 um. M8 straps of the same width and pitch
 run east to west below them, and signals use M1 to M7 only.
 
-The static IR drop limit is 2% of the supply (12.6 mV) on each rail at SS. The release sign-off
-of both revisions measured at most 0.54% (3.4 mV, on VSS; 0.47% on VDD) at 108.5 mW, the power of
-the testbench's workload run, with the block fed over the whole length of every M9 strap. The SoC's bump map is not known here,
-so the top's drop from its bumps to these straps is not included. The drops add, so the top must
-connect every strap along its length and keep its own share of the drop to what the chip allows
-beyond the block's. 72.1 mW of the power is in the SRAMs, from their typical views, so the
-power and the drop are estimates.
+The static IR drop limit is 2% of the supply (12.6 mV) on each rail at SS. Sign-off of both
+revisions measured at most 0.53% (3.4 mV, on VSS; 0.48% on VDD) at 108.0 mW, the power of the
+testbench's workload run, with the block fed over the whole length of every M9 strap. The SoC's bump
+map is not known here, so the top's drop from its bumps to these straps is not included. The drops
+add, so the top must connect every strap along its length and keep its own share of the drop to what
+the chip allows beyond the block's. 72.2 mW of the power is in the SRAMs: 57.8 mW from their typical
+views, and 14.4 mW that the sign-off configuration adds as 0.8 mW for each 64x256 macro and 0.4 mW
+for each 128x64. The power and the drop are therefore estimates.
