@@ -122,8 +122,6 @@ Open:
   write lands on a channel whose state is unused or rewrites the word already there. 15, 97 and
   99 are argued in R17. The arguments are reasoning on the RTL, not proofs.
 - The bin-edge target of 1.5% for 8-PSK is missed (3.30% in the model's sweep at amplitude 200).
-- The integration notes' pin, clock-tree and power figures are still release 1.2's; their port
-  slack is renewed.
 - The ECO's link pin order is the project's; the link controller's own order has not been given.
 - As the command notes: DRC ran on a sample of the die's windows, the SRAM timing views are
   typical only (so SRAM paths, power and IR drop are estimates), and part of the RTL check's
