@@ -65,6 +65,13 @@ What stays open
   (specification, Known properties). The sync sweep's derivation gives a ratio of 188 and a floor
   of 126 against the defaults of 189 and 110.
 * The link controller's pin order for the ECO revision has not been given.
+* Four mutants survive (11, 15, 97 and 99), each argued in the design review (C7 and R17) by
+  reasoning on the RTL, not killed by a test.
+* The directed runs ``zero_length`` and ``search_end`` are a second bench, which a release run
+  does not count. The release's coverage (98.8 % of lines, 96.9 % of branches) and mutant scores
+  (93.3 % of the whole draw, 90.0 % of the control draw) are those of the main bench alone.
+* The testbench allows the first symbol word 2 to 5 samples after the access code, where the
+  interface gives 2 to 6.
 
 
 ===========
