@@ -68,8 +68,8 @@ What stays open
 * Four mutants survive (11, 15, 97 and 99), each argued in the design review (C7 and R17) by
   reasoning on the RTL, not killed by a test.
 * The directed runs ``zero_length`` and ``search_end`` are a second bench, which a release run
-  does not count. The release's coverage (98.8 % of lines, 96.9 % of branches) and mutant scores
-  (93.3 % of the whole draw, 90.0 % of the control draw) are those of the main bench alone.
+  does not count. By the main bench alone, the sign-off of 28b2613 gave 98.8 % of lines, 96.9 %
+  of branches, and 93.3 % of the whole mutant draw and 90.0 % of the control draw killed.
 * The testbench allows the first symbol word 2 to 5 samples after the access code, where the
   interface gives 2 to 6.
 
