@@ -511,8 +511,9 @@ Software builds one 256-bit reference word per channel. ``model/reference.py`` b
      - reserved, stored as written and ignored
 
 The phase path is the sync word's GFSK phase at the end of each symbol, rounded to the
-eight-phase grid. A multiple of pi/2 added to all ``r(k)`` does not change the metric. The default
-ratio and floor are the ones derived in the specification from the bit-true sweep.
+eight-phase grid. A multiple of pi/2 added to all ``r(k)`` does not change the metric. The
+reference builder's defaults are a ratio of 189 and a floor of 110 (specification, Signal-relative
+threshold).
 
 For example, ``r(10)`` occupies bits 32 to 30, so its two low bits are ``STAGE0[31:30]`` and its
 high bit is ``STAGE1[0]``. The threshold is ``STAGE6[15:0]``, the packet length

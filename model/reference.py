@@ -5,10 +5,11 @@ import math
 MODULATION_INDEX = 0.32
 GAUSSIAN_BT = 0.5
 
-# From sweep.py: the lowest clean 32 x metric / isqrt(E2) within the covered offsets, less the drop from test noise and DC
+# Lowest clean 32 x metric / isqrt(E2) within the covered offsets, less the drop from test noise
+# and DC, from a first run of the sweep's rule (the sweep now gives 188)
 DEFAULT_RATIO = 189
 
-# From sweep.py: the floor, twice the highest metric of noise alone at the test noise
+# Twice the highest metric of noise alone at the test noise, from the same run (now 126)
 DEFAULT_THRESHOLD = 110
 
 
