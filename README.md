@@ -32,8 +32,8 @@ SIGNOFF_FLAGS=--record` end to end in 69 minutes (layout at eight threads, recor
 [runs/2026-12-22-peak-search.rst](runs/2026-12-22-peak-search.rst)): SIGNOFF PASS on both
 configurations (`demod` 28 checks passed, `demod_eco` 29), every own check of both revisions
 passing, and make's exit status 0. The layouts are those of commit 1fcdd39's inputs; later commits
-changed the die-width goal and documents only, and the recorded figures (`runs/signoff.csv`) came
-out the same as those of the clean checkout of 1fcdd39. There is one level, so the flat timing is
+changed the die-width goal, documents and comments of the model only, and the recorded figures
+(`runs/signoff.csv`) came out the same as those of the clean checkout of 1fcdd39. There is one level, so the flat timing is
 the level's own timing.
 
 ### Base revision
