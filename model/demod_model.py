@@ -8,10 +8,15 @@ NUM_BINS = 4
 CLOSE_CYCLES = 32
 FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
+# After a packet end a sync waits 61 samples, so that the newest 15 symbols of the window are
+# search samples and a sidelobe of the packet's own access code cannot start a packet.
+FILL_AFTER_PACKET = 192
 NCO_STEP_PER_BIN_UNIT = 328
 # The peak search lasts until 12 symbols have passed since the last restart, which outlasts the
 # gap from a shoulder to the peak of a window full of signal (up to 43 samples seen) and ends before
-# the payload fills enough of the window to beat a weak peak.
+# the payload fills enough of the window to beat a weak peak. Restarts also stop once the window
+# holds no sample from before the first sync word, since a later peak cannot belong to the word
+# that started the packet.
 PEAK_SEARCH_SYMBOLS = 12
 # A sync or restart needs the best bin's oldest segment to reach 1/16 of the metric, and a sync
 # also its newest to reach 1/32, so that a window with silence at either end cannot start a packet.
@@ -66,7 +71,8 @@ def saturate(value, low, high):
 def unpack_carrier(word):
     return {
         "nco_phase": word & 0xFFFF,
-        "nco_freq": to_signed(word >> 16, 16),
+        "nco_freq": to_signed(word >> 16, 13),
+        "bin": (word >> 29) & 7,
         "dc_i": to_signed(word >> 32, 14),
         "dc_q": to_signed(word >> 46, 14),
         "sphase": (word >> 60) & 3,
@@ -74,9 +80,10 @@ def unpack_carrier(word):
     }
 
 
-def pack_carrier(nco_phase, nco_freq, dc_i, dc_q, sphase, dc_hold=0):
+def pack_carrier(nco_phase, nco_freq, dc_i, dc_q, sphase, dc_hold=0, bin_index=0):
     return ((nco_phase & 0xFFFF)
-            | (nco_freq & 0xFFFF) << 16
+            | (nco_freq & 0x1FFF) << 16
+            | (bin_index & 7) << 29
             | (dc_i & 0x3FFF) << 32
             | (dc_q & 0x3FFF) << 46
             | (sphase & 3) << 60
@@ -155,7 +162,7 @@ def quantize(value):
 
 
 def input_stage(x, y, carrier_word):
-    """Returns (symbol, phase, updated carrier word C')."""
+    """Returns (symbol, phase, updated carrier word C', CORDIC output at 1/8 of the symbol's LSB)."""
     carrier = unpack_carrier(carrier_word)
     dc_i = carrier["dc_i"]
     dc_q = carrier["dc_q"]
@@ -179,8 +186,8 @@ def input_stage(x, y, carrier_word):
     symbol = (q6 & 0x3F) << 6 | (i6 & 0x3F)
 
     updated = pack_carrier(next_phase, carrier["nco_freq"], next_dc_i, next_dc_q,
-                           (sample_phase + 1) & 3, carrier["dc_hold"])
-    return symbol, sample_phase, updated
+                           (sample_phase + 1) & 3, carrier["dc_hold"], carrier["bin"])
+    return symbol, sample_phase, updated, (big_x >> 3, big_y >> 3)
 
 
 def symbol_iq(symbol):
@@ -203,6 +210,24 @@ def nearest_bin(offset_hz, num_bins):
     upper bin, and one outside the covered range the outer bin."""
     index = math.floor((offset_hz / 20.0e3 + num_bins - 1) / 2 + 0.5)
     return max(0, min(num_bins - 1, index))
+
+
+def bin_turn(units):
+    """cos and sin in 1/256 of the turn that a bin's offset gives over one symbol (four samples
+    at 328 NCO units a sample for each unit)."""
+    angle = 2.0 * math.pi * 4 * NCO_STEP_PER_BIN_UNIT * units / 65536.0
+    return round(256 * math.cos(angle)), round(256 * math.sin(angle))
+
+
+def turn_symbol(fine, units):
+    """The new symbol turned back by the bin's offset over one symbol, for the tracker. The
+    differential product then has the bin's turn taken out, as an NCO at the bin's offset would
+    have done, while the history keeps the symbols without it. The turn takes the CORDIC output
+    at 1/8 of the symbol's LSB and rounds once, as the symbol itself is rounded."""
+    i, q = fine
+    c, s = bin_turn(units)
+    return (saturate((i * c + q * s + 1024) >> 11, -31, 31),
+            saturate((q * c - i * s + 1024) >> 11, -31, 31))
 
 
 def bin_offset(units, position):
@@ -509,7 +534,7 @@ class Demodulator:
         carrier_word = 0 if fresh else self.carrier[chan]
         tracker_word = 0 if fresh else self.tracker[chan]
 
-        symbol, phase, carrier_next = input_stage(x, y, carrier_word)
+        symbol, phase, carrier_next, fine = input_stage(x, y, carrier_word)
 
         # history write-back
         history_index = chan * 4 + phase
@@ -521,7 +546,8 @@ class Demodulator:
         carrier = unpack_carrier(carrier_next)
         nco_freq = carrier["nco_freq"]
 
-        i0, q0 = symbol_iq(window[0])
+        # The tracker takes the new symbol turned back by the bin of the packet
+        i0, q0 = turn_symbol(fine, self.correlator.units[carrier["bin"]])
         i1, q1 = symbol_iq(window[1])
         re = i0 * i1 + q0 * q1
         im = q0 * i1 - i0 * q1
@@ -537,6 +563,7 @@ class Demodulator:
         dc_i = carrier["dc_i"]
         dc_q = carrier["dc_q"]
         nco_phase = carrier["nco_phase"]
+        carrier_bin = carrier["bin"]
         step_i = state["dc_step_i"]
         step_q = state["dc_step_q"]
         word = None
@@ -545,7 +572,7 @@ class Demodulator:
         # The peak search runs while fewer than PEAK_SEARCH_SYMBOLS symbols have passed since the
         # last sync word.
         full = state["fill"] >= FILL_FOR_SYNC
-        searching = track == 1 and symbol_index < PEAK_SEARCH_SYMBOLS
+        searching = track == 1 and symbol_index < PEAK_SEARCH_SYMBOLS and not full
         need_metric = (track == 0 and full) or searching
         if need_metric or self.trace_all_metrics:
             best_bin, best_metric, metrics = self._correlate(chan, window)
@@ -571,7 +598,7 @@ class Demodulator:
                 fill = 0
                 peak = best_metric
                 dc_hold = 1
-                nco_freq = to_signed(nco_freq + NCO_STEP_PER_BIN_UNIT * units[best_bin], 16)
+                carrier_bin = best_bin
                 step_i, step_q = dc_step(window, self._references(chan)[best_bin])
                 dc_i = saturate(dc_i + DC_STEP * step_i, -8192, 8191)
                 dc_q = saturate(dc_q + DC_STEP * step_q, -8192, 8191)
@@ -598,8 +625,8 @@ class Demodulator:
                 p0 = phase
                 symbol_index = 0
                 el = 0
-                nco_freq = to_signed(nco_freq + NCO_STEP_PER_BIN_UNIT * (units[best_bin] - units[bin_index]), 16)
                 bin_index = best_bin
+                carrier_bin = best_bin
 
                 # replace the step taken at the sync or the last restart
                 # The estimate has stood still since the first sync word, so the symbols of this
@@ -619,18 +646,19 @@ class Demodulator:
                 if el <= -MOVE_LIMIT:
                     p0 = (p0 - 1) & 3
                     el = 0
-                nco_freq = to_signed(nco_freq + carrier_step(self.loop_rule, modulation, error, re, im,
-                                                             symbol_index), 16)
+                # 13 bits reach +-250 kHz, far past any residual, so the loop saturates there
+                nco_freq = saturate(nco_freq + carrier_step(self.loop_rule, modulation, error, re, im,
+                                                            symbol_index), -4096, 4095)
                 symbol_index += 1
                 if symbol_index >= max(length, PEAK_SEARCH_SYMBOLS):
                     # Clear the NCO so that the search windows hold the port DC unturned, as the
-                    # fit at the next sync expects. The history is full, so the channel can sync
-                    # again at once.
+                    # fit at the next sync expects.
                     track = 0
-                    fill = FILL_LIMIT
+                    fill = FILL_AFTER_PACKET
                     dc_hold = 0
                     nco_freq = 0
                     nco_phase = 0
+                    carrier_bin = 0
                 symbol_index &= 0xFFF
             elif phase in ((p0 - 1) & 3, (p0 + 1) & 3):
                 step = timing_step(timing_strength(modulation, re, im))
@@ -650,7 +678,8 @@ class Demodulator:
             step_q = 0
         self.tracker[chan] = pack_tracker(track, fill, p0, symbol_index, bin_index, el, peak,
                                           step_i, step_q)
-        self.carrier[chan] = pack_carrier(nco_phase, nco_freq, dc_i, dc_q, carrier["sphase"], dc_hold)
+        self.carrier[chan] = pack_carrier(nco_phase, nco_freq, dc_i, dc_q, carrier["sphase"], dc_hold,
+                                          carrier_bin)
         self.state_valid[chan] = True
 
         if self.trace is not None:
@@ -659,7 +688,7 @@ class Demodulator:
                 "symbol": symbol, "metrics": metrics, "bin": best_bin, "metric": best_metric,
                 "energy": energy, "threshold": threshold,
                 "track": track, "p0": p0, "el": el, "fill": fill, "peak": peak,
-                "nco_freq": nco_freq, "dc": (dc_i, dc_q), "dc_hold": dc_hold,
+                "nco_freq": nco_freq, "nco_bin": carrier_bin, "dc": (dc_i, dc_q), "dc_hold": dc_hold,
                 "dc_step": (step_i, step_q),
                 "word": word,
             })

@@ -61,7 +61,7 @@ def test_cordic_stays_in_15_bits():
 
 def test_input_gain():
     carrier = dm.pack_carrier(12000, 0, 0, 0, 2)
-    symbol, phase, updated = dm.input_stage(200, 0, carrier)
+    symbol, phase, updated, _ = dm.input_stage(200, 0, carrier)
     i6, q6 = dm.symbol_iq(symbol)
     assert phase == 2
     assert dm.unpack_carrier(updated)["sphase"] == 3
@@ -227,12 +227,13 @@ def port_symbol(x, y):
 
 def tracking_channel(p0, el, modulation, stored, first_phase, index=20):
     """Channel 6 in track after its peak search, every stored symbol set to `stored`, the DC
-    estimate held at 0 and the NCO still."""
-    model = dm.Demodulator()
+    estimate held at 0 and the NCO still. The packet is in the middle one of five bins, whose
+    turn is zero, so the tracker takes the symbols as they come."""
+    model = dm.Demodulator(num_bins=5)
     model.commit(6, 1, reference_word(0x1234_5678_9ABC_DEF0, 1000, 40, modulation=modulation))
     model.state_valid[6] = True
-    model.tracker[6] = dm.pack_tracker(1, 256, p0, index, 0, el)
-    model.carrier[6] = dm.pack_carrier(0, 0, 0, 0, first_phase, dc_hold=1)
+    model.tracker[6] = dm.pack_tracker(1, 256, p0, index, 2, el)
+    model.carrier[6] = dm.pack_carrier(0, 0, 0, 0, first_phase, dc_hold=1, bin_index=2)
     for phase in range(4):
         model.history[6 * 4 + phase] = [stored] * 64
     return model
@@ -540,8 +541,9 @@ def test_peak_search_moves_to_a_later_peak():
     word, state, carrier = results[0]
     assert dm.decode_word(word)["kind"] == "sync" and dm.decode_word(word)["restart"] == 0
     assert (state["track"], state["p0"], state["fill"], state["peak"]) == (1, 1, 0, 1000)
-    units = model.correlator.units
-    assert carrier["nco_freq"] == 100 + 328 * units[1] and carrier["dc_hold"] == 1
+    # The NCO keeps its frequency, and the carrier word takes the bin whose turn the tracker
+    # takes out
+    assert (carrier["nco_freq"], carrier["bin"], carrier["dc_hold"]) == (100, 1, 1)
 
     # phase 2 is worse: no word, and fill counts on from the sync
     word, state, carrier = results[1]
@@ -553,7 +555,7 @@ def test_peak_search_moves_to_a_later_peak():
     assert (word >> 16) & 0x1F == 0b10000
     assert dm.decode_word(word)["restart"] == 1
     assert (state["p0"], state["index"], state["bin"], state["peak"], state["fill"]) == (3, 0, 3, 1200, 2)
-    assert carrier["nco_freq"] == 100 + 328 * units[3]
+    assert (carrier["nco_freq"], carrier["bin"]) == (100, 3)
 
     # an equal or lower metric leaves the peak, so symbols follow at phase 3
     symbols = [(n, dm.decode_word(w)) for n, (w, _, _) in enumerate(results)
@@ -589,10 +591,10 @@ def test_peak_search_lasts_twelve_symbols_after_the_last_sync(distance, restarts
 
 
 def test_early_late_runs_in_the_peak_search():
-    # the symbols turn by 40 degrees a sample, so the late and early samples move el while the
+    # the symbols turn by 20 degrees a sample, so the late and early samples move el while the
     # search is on
     model = searching_channel([(2, 1000)] + [(2, 900)] * 8)
-    model.carrier[6] = dm.pack_carrier(0, 7282, 0, 0, 1)
+    model.carrier[6] = dm.pack_carrier(0, 3641, 0, 0, 1)
     results = run_samples(model, 9)
     el = [state["el"] for _, state, _ in results]
     assert el[1] > 0 and el[3] < el[1]
@@ -661,7 +663,7 @@ def test_short_packet_ends_with_its_peak_search():
     assert words == [(0, "sync"), (4, "symbol")]
     assert all(state["track"] == 1 for _, state, _ in results[:48])
     word, state, carrier = results[48]
-    assert (state["track"], state["fill"], carrier["dc_hold"]) == (0, 256, 0)
+    assert (state["track"], state["fill"], carrier["dc_hold"]) == (0, 192, 0)
     assert results[49][1]["peak"] == 0
 
 
@@ -675,13 +677,14 @@ def test_short_packet_reaches_a_late_peak():
     assert results[87][1]["track"] == 1 and results[88][1]["track"] == 0
 
 
-def test_channel_syncs_again_after_its_packet():
-    # The packet ends with its peak search, 12 symbols after the sync, and the history is full,
-    # so the next sample can start a packet.
-    model = searching_channel([(2, 1000)] * 60, max_len=1)
-    results = run_samples(model, 60)
+def test_channel_syncs_again_61_samples_after_its_packet():
+    # The packet ends with its peak search, 12 symbols after the sync, at sample 48, and fill
+    # starts again from 192 there. Sample 109 is the first that reads 252.
+    model = searching_channel([(2, 1000)] * 120, max_len=1)
+    results = run_samples(model, 120)
     kinds = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
-    assert kinds == [(0, "sync"), (4, "symbol"), (49, "sync"), (53, "symbol")]
+    assert kinds == [(0, "sync"), (4, "symbol"), (109, "sync"), (113, "symbol")]
+    assert (results[108][1]["track"], results[108][1]["fill"]) == (0, 252)
     assert model.counters["SYNC_EVENTS"] == 2
 
 
@@ -757,7 +760,7 @@ def test_strong_random_data_stays_under_the_ratio():
 
 def test_dc_hold_keeps_the_estimate():
     held = dm.pack_carrier(0, 0, 480, -320, 0, dc_hold=1)
-    symbol, _, updated = dm.input_stage(230, 10, held)
+    symbol, _, updated, _ = dm.input_stage(230, 10, held)
     fields = dm.unpack_carrier(updated)
     assert (fields["dc_i"], fields["dc_q"], fields["dc_hold"]) == (480, -320, 1)
     i6, q6 = dm.symbol_iq(symbol)
@@ -974,7 +977,10 @@ def test_pull_in_moves_the_nco_toward_a_bin_edge():
         for units in (-2, 0, 2):
             for seed in (5010, 1, 2):
                 model, _ = psk_edge_packet(rule, seed=seed, units=units)
-                symbols = [entry["nco_freq"] for entry in model.trace if entry["word"] is not None
+                # the frequency taken out is the NCO's and the bin's together
+                units_of = model.correlator.units
+                symbols = [entry["nco_freq"] + dm.NCO_STEP_PER_BIN_UNIT * units_of[entry["nco_bin"]]
+                           for entry in model.trace if entry["word"] is not None
                            and dm.decode_word(entry["word"])["kind"] == "symbol"]
                 assert len(symbols) == 30
                 if rule == "fixed_gain":
@@ -1160,3 +1166,47 @@ def test_late_restart_keeps_the_dc_step(distance, fits):
     kept = ((state["dc_step_i"], state["dc_step_q"], carrier["dc_i"], carrier["dc_q"]) ==
             (before[1]["dc_step_i"], before[1]["dc_step_q"], before[2]["dc_i"], before[2]["dc_q"]))
     assert kept != fits
+
+
+def test_restarts_end_when_the_window_is_new():
+    # A metric that grows on every sample restarts the packet each time. Sample k after the
+    # first sync word reads fill k - 1, so sample 252 is the last that can restart it.
+    pairs = [(2, 1000 + n) for n in range(300)]
+    model = searching_channel(pairs, max_len=0)
+    results = run_samples(model, 300)
+    restarts = [n for n, (w, _, _) in enumerate(results)
+                if w is not None and w >> 46 == dm.WORD_SYNC and dm.decode_word(w)["restart"]]
+    assert restarts == list(range(1, 253))
+    symbols = [n for n, (w, _, _) in enumerate(results) if w is not None and w >> 46 == dm.WORD_SYMBOL]
+    assert symbols[:3] == [256, 260, 264]
+    assert results[299][1]["peak"] == 1252
+    assert model.counters["SYNC_EVENTS"] == 1
+
+
+def test_tracker_takes_the_bin_turn_out_of_the_product():
+    # A tone at the centre of the top bin of seven (+120 kHz, 43.2 degrees a symbol) and an NCO
+    # at rest: the history keeps the turning symbols, and the tracker's product, turned back by
+    # the bin, has no step, so every 8-PSK decision is 0.
+    model = dm.Demodulator(num_bins=7)
+    model.commit(6, 1, reference_word(0x1234_5678_9ABC_DEF0, 1000, 40, modulation=1))
+    model.state_valid[6] = True
+    model.tracker[6] = dm.pack_tracker(1, 256, 1, 20, 6, 0)
+    model.carrier[6] = dm.pack_carrier(0, 0, 0, 0, 0, dc_hold=1, bin_index=6)
+    words = []
+    for n in range(24):
+        angle = 2 * math.pi * 120.0e3 * n / 4.0e6
+        word = model.sample(40 * (n + 1), 40 * (n + 1), 6, round(200 * math.cos(angle)),
+                            round(200 * math.sin(angle)))
+        if word is not None:
+            words.append(dm.decode_word(word))
+    decisions = [w["decision"] for w in words if w["kind"] == "symbol"]
+    assert len(decisions) >= 4 and all(d == 0 for d in decisions[1:])
+
+
+def test_nco_frequency_saturates_at_13_bits():
+    # The loop's step on an on-time sample cannot carry nco_freq past +4095
+    model = tracking_channel(2, 0, 0, port_symbol(200, 0), first_phase=2)
+    model.carrier[6] = dm.pack_carrier(0, 4094, 0, 0, 2, dc_hold=1, bin_index=2)
+    angle = 2 * math.pi * 0.2
+    model.sample(40, 40, 6, round(200 * math.cos(angle)), round(200 * math.sin(angle)))
+    assert dm.unpack_carrier(model.carrier[6])["nco_freq"] == 4095

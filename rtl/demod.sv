@@ -74,6 +74,7 @@ module demod #(
   logic        s7_valid;
   logic        s7_live;
   logic [11:0] s7_symbol;
+  logic [11:0] s12_turned_symbol;
   logic        s11_valid;
   logic [6:0]  s11_chan;
   logic        s13_valid;
@@ -93,7 +94,9 @@ module demod #(
   logic count_fifo_drop_sync;
   logic count_fifo_drop_symbol;
 
-  demod_input u_input (
+  demod_input #(
+    .NUM_BINS (NUM_BINS)
+  ) u_input (
     .clk                (clk_core),
     .reset              (core_reset),
     .scan_en            (scan_en),
@@ -114,6 +117,7 @@ module demod #(
     .s7_valid           (s7_valid),
     .s7_live            (s7_live),
     .s7_symbol          (s7_symbol),
+    .s12_turned_symbol  (s12_turned_symbol),
     .s11_valid          (s11_valid),
     .s11_chan           (s11_chan),
     .s13_valid          (s13_valid),
@@ -151,7 +155,6 @@ module demod #(
   logic [255:0] ref_data;
   logic [12:0]  corr_metric;
   logic [2:0]   corr_bin;
-  logic [11:0]  corr_symbol0;
   logic [11:0]  corr_symbol1;
   logic [15:0]  corr_threshold;
   logic [11:0]  corr_max_len;
@@ -176,7 +179,6 @@ module demod #(
     .ref_data       (ref_data),
     .corr_metric    (corr_metric),
     .corr_bin       (corr_bin),
-    .corr_symbol0   (corr_symbol0),
     .corr_symbol1   (corr_symbol1),
     .corr_threshold (corr_threshold),
     .corr_max_len   (corr_max_len),
@@ -195,9 +197,7 @@ module demod #(
   logic        word_valid;
   logic [47:0] word_data;
 
-  demod_tracker #(
-    .NUM_BINS(NUM_BINS)
-  ) u_tracker (
+  demod_tracker u_tracker (
     .clk                (clk_core),
     .reset              (core_reset),
     .scan_en            (scan_en),
@@ -212,7 +212,7 @@ module demod #(
     .s13_carrier        (s13_carrier),
     .corr_metric        (corr_metric),
     .corr_bin           (corr_bin),
-    .corr_symbol0       (corr_symbol0),
+    .turned_symbol0     (s12_turned_symbol),
     .corr_symbol1       (corr_symbol1),
     .corr_threshold     (corr_threshold),
     .corr_max_len       (corr_max_len),

@@ -20,7 +20,6 @@ module demod_correlator #(
   input  logic [255:0] ref_data,
   output logic [12:0]  corr_metric,
   output logic [2:0]   corr_bin,
-  output logic [11:0]  corr_symbol0,
   output logic [11:0]  corr_symbol1,
   output logic [15:0]  corr_threshold,
   output logic [11:0]  corr_max_len,
@@ -475,7 +474,6 @@ module demod_correlator #(
   always_ff @(posedge early_clk) begin
     early_metric <= early_candidate[early_choice];
     early_bin <= 3'(early_choice);
-    corr_symbol0 <= symbol0;
     corr_symbol1 <= symbol1;
     floor_threshold <= held_threshold;
     level_ratio <= held_ratio;

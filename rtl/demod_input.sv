@@ -1,10 +1,14 @@
 // Input stage. Port samples are checked against the acceptance rules, and an accepted
 // sample reads its channel's carrier word, has its DC estimate removed and is turned by
 // the channel's NCO phase in a 12-iteration CORDIC, then quantized to a 6-bit symbol.
-// A control pipeline carries every accepted sample on to cycle 13 for the tracker, and a
-// commit kills the in-flight samples of its channel so that none of them writes back.
+// The history keeps that symbol, and the tracker gets a copy turned back by the bin of
+// the channel's packet. A control pipeline carries every accepted sample on to cycle 13
+// for the tracker, and a commit kills the in-flight samples of its channel so that none
+// of them writes back.
 
-module demod_input (
+module demod_input #(
+  parameter int NUM_BINS = 4
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -25,6 +29,7 @@ module demod_input (
   output logic        s7_valid,
   output logic        s7_live,
   output logic [11:0] s7_symbol,
+  output logic [11:0] s12_turned_symbol,
   output logic        s11_valid,
   output logic [6:0]  s11_chan,
   output logic        s13_valid,
@@ -87,6 +92,7 @@ module demod_input (
   logic [1:0] stage_phase [3:LAST_STAGE];
   logic       stage_live_now [1:LAST_STAGE];
   logic       stage_clock [1:LAST_STAGE];
+  logic [2:0] stage_bin [3:7];
 
   logic       accept;
   logic       entry_live;
@@ -159,6 +165,19 @@ module demod_input (
       end
 
       assign stage_phase[k] = phase;
+    end
+
+    if (k >= 3 && k <= 7) begin : g_bin
+      logic [2:0] packet_bin;
+
+      always_ff @(posedge stage_clock[k]) begin
+        if (k == 3)
+          packet_bin <= carrier2[31:29];
+        else
+          packet_bin <= stage_bin[k - 1];
+      end
+
+      assign stage_bin[k] = packet_bin;
     end
   end
 
@@ -358,7 +377,7 @@ module demod_input (
   end
 
   logic [15:0]        nco_phase;
-  logic [15:0]        nco_freq;
+  logic [12:0]        nco_freq;
   logic signed [13:0] dc_i;
   logic signed [13:0] dc_q;
   logic               dc_hold;
@@ -378,7 +397,7 @@ module demod_input (
   logic [62:0]        carrier_next;
 
   assign nco_phase = carrier2[15:0];
-  assign nco_freq = carrier2[31:16];
+  assign nco_freq = carrier2[28:16];
   assign dc_i = carrier2[45:32];
   assign dc_q = carrier2[59:46];
   assign sample_phase = carrier2[61:60];
@@ -396,8 +415,8 @@ module demod_input (
   assign dc_i_next = 16'(dc_i) + (error_i >>> 5);
   assign dc_q_next = 16'(dc_q) + (error_q >>> 5);
 
-  assign carrier_next[15:0] = nco_phase + nco_freq;
-  assign carrier_next[31:16] = nco_freq;
+  assign carrier_next[15:0] = nco_phase + {{3{nco_freq[12]}}, nco_freq};
+  assign carrier_next[31:16] = carrier2[31:16];
   // The tracker sets dc_hold from sync to the end of the packet, so that the estimate
   // does not follow the slow phasor of the payload.
   assign carrier_next[45:32] = dc_hold ? dc_i : dc_i_next[13:0];
@@ -533,6 +552,73 @@ module demod_input (
   always_ff @(posedge stage_clock[7]) begin
     s7_symbol <= {quantize(rounded_y), quantize(rounded_x)};
   end
+
+  // Stages 7 to 12: symbol turned back by the packet's bin
+  // The NCO carries no bin offset, so that the history keeps the search's view of the signal.
+  // The tracker's differential product needs the offset taken out, and turning the new symbol
+  // back by the bin's turn over one symbol does that. The turn takes the CORDIC output at 1/8 of
+  // the symbol's LSB and rounds once, as the symbol itself is rounded. cos and sin are in 1/256.
+  localparam logic [8:0] TURN_COS [0:6] = '{9'd256, 9'd254, 9'd248, 9'd238, 9'd224, 9'd207, 9'd186};
+  localparam logic [7:0] TURN_SIN [0:6] = '{8'd0, 8'd32, 8'd64, 8'd94, 8'd123, 8'd151, 8'd175};
+
+  function automatic logic [5:0] saturate6(input logic signed [23:0] value);
+    logic signed [12:0] scaled;
+    scaled = value[23:11];
+    if (scaled > 13'sd31)
+      return 6'd31;
+    else if (scaled < -13'sd31)
+      return 6'h21;
+    else
+      return scaled[5:0];
+  endfunction
+
+  logic signed [12:0] fine_x7;
+  logic signed [12:0] fine_y7;
+
+  always_ff @(posedge stage_clock[7]) begin
+    fine_x7 <= 13'((rounded_x - 16'sd32) >>> 3);
+    fine_y7 <= 13'((rounded_y - 16'sd32) >>> 3);
+  end
+
+  logic signed [3:0]  bin_units7;
+  logic [2:0]         bin_size7;
+  logic signed [9:0]  turn_cos7;
+  logic signed [8:0]  turn_sin7;
+  logic signed [23:0] product_ic7;
+  logic signed [23:0] product_qs7;
+  logic signed [23:0] product_qc7;
+  logic signed [23:0] product_is7;
+  logic signed [23:0] turned_i7;
+  logic signed [23:0] turned_q7;
+  logic [11:0]        turned [9:12];
+  logic [11:0]        turned8;
+
+  assign bin_units7 = 4'(2 * int'(stage_bin[7]) - (NUM_BINS - 1));
+  assign bin_size7 = bin_units7[3] ? 3'(-bin_units7) : 3'(bin_units7);
+  assign turn_cos7 = $signed({1'b0, TURN_COS[bin_size7]});
+  assign turn_sin7 = bin_units7[3] ? -$signed({1'b0, TURN_SIN[bin_size7]}) : $signed({1'b0, TURN_SIN[bin_size7]});
+  assign product_ic7 = fine_x7 * turn_cos7;
+  assign product_qs7 = fine_y7 * turn_sin7;
+  assign product_qc7 = fine_y7 * turn_cos7;
+  assign product_is7 = fine_x7 * turn_sin7;
+  assign turned_i7 = product_ic7 + product_qs7 + 24'sd1024;
+  assign turned_q7 = product_qc7 - product_is7 + 24'sd1024;
+
+  always_ff @(posedge stage_clock[8]) begin
+    turned8 <= {saturate6(turned_q7), saturate6(turned_i7)};
+  end
+
+  for (genvar k = 9; k <= 12; k++) begin : g_turned
+    logic [11:0] symbol;
+
+    always_ff @(posedge stage_clock[k]) begin
+      symbol <= (k == 9) ? turned8 : turned[k - 1];
+    end
+
+    assign turned[k] = symbol;
+  end
+
+  assign s12_turned_symbol = turned[12];
 
   // Carrier word delay slots
 

@@ -1,19 +1,18 @@
 // Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
 // declares sync when its history is full and the best bin's metric reaches the threshold,
 // and a tracking channel slices the on-time sample and runs the carrier and early-late
-// loops on the others. Until 12 symbols have passed since the last sync word the tracker
-// looks for a higher metric and, when it finds one, restarts the packet on that sample and
-// bin and sends a second sync word, marked as a restart. The correlator hands
-// over the two newest symbols in cycle 12, where their four real products are formed and
-// registered with the tracker word. Cycle 13 adds them into the complex product and its
+// loops on the others. Until 12 symbols have passed since the last sync word, and while the
+// window still holds samples from before the first one, the tracker looks for a higher metric
+// and, when it finds one, restarts the packet on that sample and bin and sends a second sync
+// word, marked as a restart. The NCO carries no bin offset. The input stage hands over the new
+// symbol turned back by the packet's bin and the correlator the previous one in cycle 12, where
+// their four real products are formed and registered with the tracker word. Cycle 13 adds them into the complex product and its
 // magnitudes, and the slicer finishes in cycle 14, in front of the packer's registers. The
 // early-late update follows in cycle 15. On a sync or a restart the DC step of the fit is
 // added to the estimate in cycle 19, and the tracker and carrier words are written back from
 // cycle 20.
 
-module demod_tracker #(
-  parameter int NUM_BINS = 4
-) (
+module demod_tracker (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -28,7 +27,7 @@ module demod_tracker #(
   input  logic [63:0] s13_carrier,
   input  logic [12:0] corr_metric,
   input  logic [2:0]  corr_bin,
-  input  logic [11:0] corr_symbol0,
+  input  logic [11:0] turned_symbol0,
   input  logic [11:0] corr_symbol1,
   input  logic [15:0] corr_threshold,
   input  logic [11:0] corr_max_len,
@@ -53,13 +52,9 @@ module demod_tracker #(
 
   localparam int STATE_BITS = 64;
   localparam logic [11:0] PEAK_SEARCH_SYMBOLS = 12'd12;
-
-  // Bin offset applied to the NCO at sync, 328 per 20 kHz step
-  function automatic logic [15:0] bin_offset(input logic [2:0] bin);
-    int step;
-    step = 2 * int'(bin) - (NUM_BINS - 1);
-    return 16'(328 * step);
-  endfunction
+  // After a packet end a sync waits 61 samples, so that a sidelobe of the packet's own access
+  // code, still in the window, cannot start a packet.
+  localparam logic [8:0] AFTER_PACKET_FILL = 9'd192;
 
   // Stage 12: tracker word read
   logic                    read_pending;
@@ -106,8 +101,8 @@ module demod_tracker #(
   logic signed [11:0] product_qi;
   logic signed [11:0] product_iq;
 
-  assign i0 = corr_symbol0[5:0];
-  assign q0 = corr_symbol0[11:6];
+  assign i0 = turned_symbol0[5:0];
+  assign q0 = turned_symbol0[11:6];
   assign i1 = corr_symbol1[5:0];
   assign q1 = corr_symbol1[11:6];
 
@@ -158,7 +153,6 @@ module demod_tracker #(
   logic        track_next;
   logic [12:0] peak_next;
   logic        dc_hold_next;
-  logic [15:0] bin_step;
   logic [11:0] dc_step_next;
   logic [STATE_BITS - 1:0] state_next;
 
@@ -167,7 +161,8 @@ module demod_tracker #(
   assign index_next = index + 12'd1;
   assign index_count = 13'(index) + 13'd1;
   assign packet_length = {corr_max_len == 12'd0, corr_max_len};
-  // A sync clears fill, so in track it counts the samples since the first sync word.
+  // A sync clears fill, so in track it counts the samples since the first sync word. A packet
+  // end sets it to 192.
   assign full = fill >= 9'd252;
 
   // Segment tests
@@ -193,9 +188,10 @@ module demod_tracker #(
 
   // Peak search and timing
   // The search runs for 12 symbols after the last sync word, and a packet never ends inside it.
-  // Later in the window the payload, turned by the NCO and the DC step of the sync, could
-  // correlate above a weak peak and restart the packet.
-  assign searching = track & (index < PEAK_SEARCH_SYMBOLS);
+  // Later in the window the payload, taken with the DC step of the sync, could correlate above a
+  // weak peak and restart the packet. Once the window holds only samples taken after the first
+  // sync word, no later peak can belong to that word, so a full fill count also ends the search.
+  assign searching = track & (index < PEAK_SEARCH_SYMBOLS) & ~full;
   assign new_peak = searching & (corr_metric > peak) & oldest_ok;
   assign on_time = track & ~new_peak & (s13_phase == on_phase);
   assign early = track & ~new_peak & (s13_phase == on_phase - 2'd1);
@@ -206,9 +202,6 @@ module demod_tracker #(
 
   assign peak_next = (track & ~new_peak) ? peak : 13'd0;
   assign dc_hold_next = sync | (s13_carrier[62] & ~packet_end);
-
-  // A new peak moves the NCO from the old bin's offset to the new one's.
-  assign bin_step = new_peak ? bin_offset(corr_bin) - bin_offset(sync_bin) : bin_offset(corr_bin);
 
   // Positions of this phase taken since the first sync word, for a restart's fit
   // The fit can leave out at most the newest four positions. A restart 17 or more samples after
@@ -233,7 +226,7 @@ module demod_tracker #(
     else if (new_peak)
       state_next = {dc_step_next, corr_metric, 4'd0, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
     else if (packet_end)
-      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, 9'd256, 1'b0};
+      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, AFTER_PACKET_FILL, 1'b0};
     else if (on_time)
       state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, fill_next, track};
     else
@@ -307,7 +300,6 @@ module demod_tracker #(
   logic                    packet_end14;
   logic [STATE_BITS - 1:0] state14;
   logic [62:0]             carrier14;
-  logic [15:0]             bin_step14;
 
   assign gate14_enable = live | stage14_valid | reset;
 
@@ -351,8 +343,8 @@ module demod_tracker #(
     fit14 <= fit;
     packet_end14 <= packet_end;
     state14 <= state_next;
-    carrier14 <= {dc_hold_next, s13_carrier[61:0]};
-    bin_step14 <= (sync | new_peak) ? bin_step : 16'd0;
+    carrier14 <= {dc_hold_next, s13_carrier[61:32], (sync | new_peak) ? corr_bin : s13_carrier[31:29],
+                  s13_carrier[28:0]};
   end
 
   // Stage 14: slicer
@@ -430,7 +422,7 @@ module demod_tracker #(
   logic [12:0]       envelope;
   logic [12:0]       timing_error;
   logic [5:0]        timing_step;
-  logic [15:0]       freq_next;
+  logic [12:0]       freq_next;
 
   assign re_larger = size_re14 >= size_im14;
   assign size_max = re_larger ? size_re14 : size_im14;
@@ -464,12 +456,17 @@ module demod_tracker #(
   assign scaled_error = {error, 7'd0};
   assign pulled_error = scaled_error >>> level;
   assign loop_step = pull_in ? 16'(pulled_error) : 16'(error >>> 6);
-  assign freq_next = carrier14[31:16] + (on_time14 ? loop_step : bin_step14);
+  // 13 bits reach +-250 kHz, far past any residual, so the loop saturates there
+  logic signed [16:0] freq_sum;
 
-  // A packet end clears the NCO, so that the next search holds the port DC unturned.
+  assign freq_sum = 17'($signed(carrier14[28:16])) + 17'($signed(on_time14 ? loop_step : 16'd0));
+  assign freq_next = (freq_sum > 17'sd4095) ? 13'h0fff : (freq_sum < -17'sd4096) ? 13'h1000 : freq_sum[12:0];
+
+  // A packet end clears the NCO and the packet's bin, so that the next search holds the port DC
+  // unturned.
   logic [31:0] nco_next;
 
-  assign nco_next = packet_end14 ? 32'd0 : {freq_next, carrier14[15:0]};
+  assign nco_next = packet_end14 ? 32'd0 : {carrier14[31:29], freq_next, carrier14[15:0]};
 
   // Stages 15 to 18: words wait for the DC fit
   // Each rank holds its sample for two cycles. A commit to the sample's channel in any of them
