@@ -15,6 +15,15 @@ module demod_tb;
   // early-late loop can stretch every symbol after the first to 5 samples, so 59 at most.
   localparam int PEAK_SEARCH_SYMBOLS = 12;
   localparam int PEAK_SEARCH_LIMIT = 4 + 5 * (PEAK_SEARCH_SYMBOLS - 1);
+  // After a packet end a channel syncs again 61 samples after the sample that ended it at the
+  // earliest, and a restart comes at most 252 samples after the first sync word of its packet.
+  localparam int RESYNC_SAMPLES = 61;
+  localparam int RESTART_REACH = 252;
+  // A packet shorter than 12 symbols ends on an on-time sample that sends no word. Its first
+  // symbol takes 4 samples and a later one at least 3, since a move to an earlier phase shortens
+  // one symbol by a sample and two moves never come on neighbouring symbols.
+  localparam int SHORT_PACKET_END = 4 + 3 * (PEAK_SEARCH_SYMBOLS - 1);
+  localparam int LONGEST_PACKET = 4096;
   localparam int CLOSE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 48;
   localparam int HELD_WORDS = 5;
@@ -269,6 +278,16 @@ module demod_tb;
   int resyncs;
   int words_in_commit;
 
+  // Packet bounds, over the whole run
+  int channel_length [CHANNELS] = '{default: -1};
+  int packet_first_ordinal [CHANNELS];
+  int packet_last_symbol [CHANNELS];
+  bit packet_since_commit [CHANNELS];
+  int guarded_syncs = 0;
+  int least_resync_margin = 1 << 30;
+  int bounded_restarts = 0;
+  int latest_restart = -1;
+
   // Every received word, with the stimulus line of its sample as its timestamp gives it
   logic [47:0] log_words [MAX_WORDS];
   int log_samples [MAX_WORDS];
@@ -277,9 +296,12 @@ module demod_tb;
   logic [15:0] anchor_stamp;
   int anchor_edge;
 
+  // Words still in flight keep the ordinals from before the commit, so the packet bounds are
+  // checked again only from the next first sync word.
   function automatic void restart_channel(input int channel);
     channel_restarted[channel] = 1'b1;
     channel_accepted[channel] = 0;
+    packet_since_commit[channel] = 1'b0;
   endfunction
 
   function automatic void clear_scoreboard();
@@ -303,6 +325,9 @@ module demod_tb;
       packet_symbols[c] = 0;
       packet_sync_ordinal[c] = -1;
       packet_bin[c] = 0;
+      packet_first_ordinal[c] = -1;
+      packet_last_symbol[c] = -1;
+      packet_since_commit[c] = 1'b0;
     end
     foreach (channel_syncs[c]) channel_syncs[c] = 0;
     foreach (bin_syncs[b]) bin_syncs[b] = 0;
@@ -417,6 +442,57 @@ module demod_tb;
     return sample_at_edge[capture];
   endfunction
 
+  // A first sync word comes at least 61 samples after the sample that ended the channel's packet
+  // before. A packet of 12 symbols or more ends on the sample of its last symbol word, which gives
+  // the bound exactly. A shorter one ends on the 12th on-time sample after its last sync word, which
+  // sends no word, so only its earliest place is known. A packet cut by a commit has no end.
+  function automatic void check_resync(input logic [47:0] word, input int ordinal);
+    int channel = int'(word[45:39]);
+    int length = channel_length[channel];
+    int ending;
+    int earliest;
+
+    if (match_mode == MATCH_SUBSEQUENCE || packet_state[channel] == PACKET_SEARCH ||
+        !packet_since_commit[channel] || ordinal < 0 || length < 0 ||
+        packet_sync_ordinal[channel] < 0)
+      return;
+    if (packet_symbols[channel] != length) begin
+      fail($sformatf("first sync word after %0d of the %0d symbol words of the packet before: %s",
+                     packet_symbols[channel], length, describe(word)));
+      return;
+    end
+    ending = length >= PEAK_SEARCH_SYMBOLS ? packet_last_symbol[channel] :
+             packet_sync_ordinal[channel] + SHORT_PACKET_END;
+    earliest = ending + RESYNC_SAMPLES;
+    guarded_syncs++;
+    if (ordinal - earliest < least_resync_margin)
+      least_resync_margin = ordinal - earliest;
+    if (ordinal < earliest && length >= PEAK_SEARCH_SYMBOLS)
+      fail($sformatf("first sync word %0d samples after the packet end, before %0d: %s",
+                     ordinal - ending, RESYNC_SAMPLES, describe(word)));
+    else if (ordinal < earliest)
+      fail({$sformatf("first sync word %0d samples after the last sync word of a packet of length %0d, ",
+                      ordinal - packet_sync_ordinal[channel], length),
+            $sformatf("which ends %0d samples after it at the earliest, so not before %0d: %s",
+                      SHORT_PACKET_END, SHORT_PACKET_END + RESYNC_SAMPLES, describe(word))});
+  endfunction
+
+  function automatic void check_restart_reach(input logic [47:0] word, input int ordinal);
+    int channel = int'(word[45:39]);
+    int distance;
+
+    if (match_mode == MATCH_SUBSEQUENCE || !packet_since_commit[channel] || ordinal < 0 ||
+        packet_first_ordinal[channel] < 0)
+      return;
+    distance = ordinal - packet_first_ordinal[channel];
+    bounded_restarts++;
+    if (distance > latest_restart)
+      latest_restart = distance;
+    if (distance > RESTART_REACH)
+      fail($sformatf("restart sync word %0d samples after the first sync word of its packet, beyond %0d: %s",
+                     distance, RESTART_REACH, describe(word)));
+  endfunction
+
   // Packets as the link controller follows them. A restart sync word comes from the peak search,
   // before 12 symbols have passed since the last sync word of either kind, and replaces that
   // word. The symbol words sent since then are dropped, so the symbol index counts from the last
@@ -431,6 +507,7 @@ module demod_tb;
         fail($sformatf("sync word with bits 19 to 16 set: %s", describe(word)));
       if (word[RESTART_BIT]) begin
         restarts++;
+        check_restart_reach(word, ordinal);
         distance = ordinal - packet_sync_ordinal[channel];
         // Words dropped at a full FIFO can take the sync word before a restart with them
         if (match_mode == MATCH_SUBSEQUENCE && packet_state[channel] == PACKET_SEARCH)
@@ -450,9 +527,12 @@ module demod_tb;
         else
           bin_syncs[packet_bin[channel]]--;
       end else begin
+        check_resync(word, ordinal);
         sync_words++;
         channel_syncs[channel]++;
         packet_state[channel] = PACKET_TRACK;
+        packet_first_ordinal[channel] = ordinal;
+        packet_since_commit[channel] = 1'b1;
       end
       packet_sync_ordinal[channel] = ordinal;
       packet_symbols[channel] = 0;
@@ -466,6 +546,7 @@ module demod_tb;
         packet_symbols[channel] = int'(word[19:16]);
       end
       packet_symbols[channel]++;
+      packet_last_symbol[channel] = ordinal;
     end
   endfunction
 
@@ -781,6 +862,7 @@ module demod_tb;
     if (waits == 0)
       fail($sformatf("commit of channel %0d ended without wait states", channel));
     channel_enable[channel] = enable;
+    channel_length[channel] = reference[219:208] == 12'd0 ? LONGEST_PACKET : int'(reference[219:208]);
     restart_channel(channel);
   endtask
 
@@ -1519,6 +1601,7 @@ module demod_tb;
     check_close_distances(7'd50);
     check_enable_isolation(7'd60, 7'd61);
     check_busy_counters();
+    check_packet_bounds();
   endtask
 
   // Rule 3 at every distance, with a pause after each pair that clears the window
@@ -1570,13 +1653,15 @@ module demod_tb;
 
   // Status counters past 512. With a floor and ratio of 0 every full-window sample in search
   // syncs. A packet ends on its on-time sample 4 x max(length, 12) samples after the sync, and the
-  // channel syncs again on the next sample. All-zero samples never move the symbol timing, so each
-  // channel sends a sync word on its 253rd sample and every 49th sample after it.
+  // channel syncs again 61 samples later. All-zero samples never move the symbol timing, so each
+  // channel sends a sync word on its 253rd sample and every 109th sample after it.
   // A burst then repeats one sample of each acceptance outcome in four consecutive cycles.
+  // Sixteen channels at one sample every second cycle is the densest storm, so the run needs
+  // about 513 x 109 samples whatever the number of channels.
   localparam int STORM_CHANNELS = 16;
   localparam int STORM_LENGTH = 1;
-  localparam int STORM_SPACING = STORM_LENGTH > PEAK_SEARCH_SYMBOLS ? 4 * STORM_LENGTH + 1 :
-                                 4 * PEAK_SEARCH_SYMBOLS + 1;
+  localparam int STORM_SPACING = RESYNC_SAMPLES + (STORM_LENGTH > PEAK_SEARCH_SYMBOLS ?
+                                 4 * STORM_LENGTH : 4 * PEAK_SEARCH_SYMBOLS);
   localparam int STORM_SYNCS = 512 / STORM_CHANNELS + 1;
   localparam int STORM_FRAMES = SYNC_FILL + STORM_SPACING * STORM_SYNCS;
   localparam int BURST_GROUPS = 1100;
@@ -2294,7 +2379,7 @@ module demod_tb;
   endfunction
 
   // After each commit the channel starts from zero state at one of the samples taken while the
-  // commit ran. Its first sync comes from the 253rd sample from there, later ones from every 49th
+  // commit ran. Its first sync comes from the 253rd sample from there, later ones from every 109th
   // sample, and no word comes from its samples between the end of the commit and that sync.
   task automatic check_write_back_commits();
     int first = num_samples;
@@ -3378,7 +3463,6 @@ module demod_tb;
   // floor and ratio of 0, so every full window in search syncs. Every word of these channels is
   // compared with a list drawn from the packet rules, by the accepted sample that it comes from.
   localparam int DIRECTED_CHANNELS = 4;
-  localparam int LONGEST_PACKET = 4096;
   localparam real ZERO_LENGTH_WATCHDOG_US = 600.0;
 
   typedef struct {
@@ -3396,7 +3480,8 @@ module demod_tb;
   logic [47:0] seen_words [DIRECTED_CHANNELS][$];
   int seen_ordinals [DIRECTED_CHANNELS][$];
 
-  task automatic add_directed(input int channel, input int length, input int last_ordinal);
+  task automatic add_directed(input int channel, input int length, input int last_ordinal,
+                              input int floor = 0, input logic [191:0] phases = '0);
     directed_channel[directed_count] = channel;
     directed_last[directed_count] = last_ordinal;
     directed_line[directed_count].delete();
@@ -3404,7 +3489,7 @@ module demod_tb;
     seen_words[directed_count].delete();
     seen_ordinals[directed_count].delete();
     directed_count++;
-    commit_channel(channel, 1'b1, {35'h0, 1'b0, 12'(length), 16'd0, 192'h0});
+    commit_channel(channel, 1'b1, {35'h0, 1'b0, 12'(length), 16'(floor), phases});
   endtask
 
   function automatic int directed_slot(input int channel);
@@ -3457,13 +3542,13 @@ module demod_tb;
       expect_word(k, sync_ordinal + 4 * (s + 1), 1'b0, 1'b0, s);
   endfunction
 
-  // Packets of zero samples: a sync on the 253rd sample, and the next on the sample after the
+  // Packets of zero samples: a sync on the 253rd sample, and the next 61 samples after the
   // on-time one that ends max(length, 12) symbols
   function automatic void expect_zero_packets(input int k, input int length);
     int symbols = length == 0 ? LONGEST_PACKET : length;
     int span = symbols > PEAK_SEARCH_SYMBOLS ? symbols : PEAK_SEARCH_SYMBOLS;
 
-    for (int start = SYNC_FILL; start <= directed_last[k]; start += 4 * span + 1) begin
+    for (int start = SYNC_FILL; start <= directed_last[k]; start += 4 * span + RESYNC_SAMPLES) begin
       expect_word(k, start, 1'b1, 1'b0, 0);
       expect_symbols(k, start, symbols);
     end
@@ -3538,7 +3623,7 @@ module demod_tb;
 
   // Packet length 0 stands for 4096 symbols, so the 12-bit index wraps at the end. Two channels of
   // length 0 must end after exactly 4096 symbol words and sync again, one of length 4095 a symbol
-  // earlier, and one of length 1 syncs every 49 samples meanwhile.
+  // earlier, and one of length 1 syncs every 109 samples meanwhile.
   localparam int ZERO_LENGTH_CHANNELS [DIRECTED_CHANNELS] = '{8, 9, 10, 11};
   localparam int ZERO_LENGTH_LENGTHS [DIRECTED_CHANNELS] = '{0, 4095, 0, 1};
 
@@ -3551,7 +3636,7 @@ module demod_tb;
     directed_count = 0;
     for (int k = 0; k < DIRECTED_CHANNELS; k++)
       add_directed(ZERO_LENGTH_CHANNELS[k], ZERO_LENGTH_LENGTHS[k],
-                   SYNC_FILL + 4 * LONGEST_PACKET + 9);
+                   SYNC_FILL + 4 * LONGEST_PACKET + RESYNC_SAMPLES + 8);
     for (int k = 0; k < DIRECTED_CHANNELS; k++)
       expect_zero_packets(k, ZERO_LENGTH_LENGTHS[k]);
     last = directed_stimulus();
@@ -3572,18 +3657,21 @@ module demod_tb;
 
   // End of the peak search
   // A lone (1, 0) symbol gives a metric of 1 in every bin, and in the oldest segment it passes the
-  // test of any metric below 32. Every channel has one on its 49th sample, so it syncs on its
-  // 253rd with metric 1, and its later windows of that phase hold metric 1.
+  // test of any metric below 32. Channels 20 and 22 have one on their 49th sample, so they sync on
+  // their 253rd with metric 1, and their later windows of that phase hold metric 1.
   // Channel 20 gets a strong symbol on the 12th on-time sample after the sync (index 11), with a
   // lone one at the oldest position of that window, and restarts there. It gets a stronger one
   // again on its first sample with index 12 since the restart, and channel 22 on its first sample
-  // with index 12 since the sync, which must not restart. Channels 21 and 23 take the same samples
-  // with length 1, so their packets end before index 12, and their syncs on those samples show
-  // the higher metrics at the ports. The strong symbols give metrics of 16 to 31, so they cannot
-  // restart a packet from a later window, whose oldest segment is empty.
+  // with index 12 since the sync, which must not restart. The strong symbols give metrics of 16 to
+  // 31, so they cannot restart a packet from a later window, whose oldest segment is empty.
+  // Channels 21 and 23 take the samples of those two windows alone, with a floor of 2 that keeps
+  // them in search on the lone symbols. Each syncs on its window, and its metric shows at the
+  // ports. Their own windows were taken in search, with the DC estimate running, so their metrics
+  // stand for those of channels 20 and 22 within a few units.
   localparam int LONE_LEVEL = 10;
   localparam int RESTART_LEVEL = 150;
   localparam int LATE_LEVEL = 219;
+  localparam int WITNESS_FLOOR = 2;
   localparam int SEARCH_LONG_LENGTH = 40;
   localparam int SEARCH_LAST = SYNC_FILL + 4 * PEAK_SEARCH_SYMBOLS;
   localparam int AFTER_SYNC = SEARCH_LAST + 1;
@@ -3598,14 +3686,14 @@ module demod_tb;
     reset_all();
     directed_count = 0;
     add_directed(20, SEARCH_LONG_LENGTH, AFTER_RESTART + 11);
-    add_directed(21, 1, AFTER_RESTART);
+    add_directed(21, 1, AFTER_RESTART, WITNESS_FLOOR);
     add_directed(22, SEARCH_LONG_LENGTH, AFTER_SYNC + 11);
-    add_directed(23, 1, AFTER_SYNC);
+    add_directed(23, 1, AFTER_SYNC, WITNESS_FLOOR);
     last = directed_stimulus();
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k += 2)
       set_sample(k, SEARCH_LAST - SYNC_FILL, LONE_LEVEL);
+    set_sample(0, SEARCH_LAST, RESTART_LEVEL);
     for (int k = 0; k < 2; k++) begin
-      set_sample(k, SEARCH_LAST, RESTART_LEVEL);
       set_sample(k, AFTER_RESTART - SYNC_FILL, LONE_LEVEL);
       set_sample(k, AFTER_RESTART, LATE_LEVEL);
     end
@@ -3618,19 +3706,13 @@ module demod_tb;
     expect_symbols(0, SYNC_FILL, PEAK_SEARCH_SYMBOLS - 1);
     expect_word(0, SEARCH_LAST, 1'b1, 1'b1, 0);
     expect_symbols(0, SEARCH_LAST, SEARCH_LONG_LENGTH);
-    expect_word(1, SYNC_FILL, 1'b1, 1'b0, 0);
-    expect_symbols(1, SYNC_FILL, 1);
-    expect_word(1, SEARCH_LAST, 1'b1, 1'b1, 0);
-    expect_symbols(1, SEARCH_LAST, 1);
     expect_word(1, AFTER_RESTART, 1'b1, 1'b0, 0);
     expect_word(2, SYNC_FILL, 1'b1, 1'b0, 0);
     expect_symbols(2, SYNC_FILL, SEARCH_LONG_LENGTH);
-    expect_word(3, SYNC_FILL, 1'b1, 1'b0, 0);
-    expect_symbols(3, SYNC_FILL, 1);
     expect_word(3, AFTER_SYNC, 1'b1, 1'b0, 0);
     stream_directed("search_end", last);
 
-    for (int k = 0; k < 4; k++)
+    for (int k = 0; k < 4; k += 2)
       if (directed_metric(k, SYNC_FILL) != 1)
         fail($sformatf("search_end: channel %0d syncs with metric %0d, expected 1 from its lone symbol",
                        directed_channel[k], directed_metric(k, SYNC_FILL)));
@@ -3639,15 +3721,80 @@ module demod_tb;
     after_sync_metric = directed_metric(3, AFTER_SYNC);
     $display("search_end: restart on the sample with index 11 at metric %0d, then metrics %0d and %0d on the first samples with index 12",
              restart_metric, late_metric, after_sync_metric);
-    if (restart_metric < 16 || directed_metric(1, SEARCH_LAST) != restart_metric)
-      fail($sformatf("search_end: restarts at metrics %0d and %0d, expected one metric from 16 up",
-                     restart_metric, directed_metric(1, SEARCH_LAST)));
+    if (restart_metric < 16)
+      fail($sformatf("search_end: restart at metric %0d, expected 16 or more", restart_metric));
     if (late_metric <= restart_metric || after_sync_metric <= 1)
       fail("search_end: the samples with index 12 carry no higher metric, so the run shows nothing");
   endtask
 
+  // Packet end and restart bound
+  // Channels 30 to 32 take zero samples with lengths 1, 12 and 20, so every full window in search
+  // syncs, and each must wait 61 samples after every packet end. Channel 33 takes rectangular
+  // symbols of alternating sign against a reference of phases 0 and 4, with an amplitude that
+  // rises by one port LSB a symbol. The window of each new symbol then correlates higher than the
+  // one before, so its first sample restarts the packet, up to 252 samples after the sync word.
+  // Its 12 symbols follow, and it syncs again 61 samples after the last of them.
+  localparam int BOUND_CHANNELS [DIRECTED_CHANNELS] = '{30, 31, 32, 33};
+  localparam int BOUND_LENGTHS [DIRECTED_CHANNELS] = '{1, 12, 20, 12};
+  localparam int BOUND_LAST = 700;
+  localparam int RAMP_BASE = 60;
+  localparam int RAMP_LAST = SYNC_FILL + RESTART_REACH + 4 * PEAK_SEARCH_SYMBOLS + RESYNC_SAMPLES;
+
+  task automatic check_packet_bounds();
+    logic [191:0] alternating = '0;
+    int last;
+    int level;
+    int ramp_restarts = 0;
+    int previous_metric = -1;
+    int guarded_before = guarded_syncs;
+    int bounded_before = bounded_restarts;
+
+    reset_all();
+    directed_count = 0;
+    for (int k = 1; k < 64; k += 2)
+      alternating[3 * k + 2] = 1'b1;
+    for (int k = 0; k < 3; k++)
+      add_directed(BOUND_CHANNELS[k], BOUND_LENGTHS[k], BOUND_LAST);
+    add_directed(BOUND_CHANNELS[3], BOUND_LENGTHS[3], RAMP_LAST, 0, alternating);
+    last = directed_stimulus();
+    for (int n = 0; n <= RAMP_LAST; n++) begin
+      level = RAMP_BASE + n / 4;
+      set_sample(3, n, (n / 4) % 2 == 0 ? level : -level);
+    end
+
+    for (int k = 0; k < 3; k++)
+      expect_zero_packets(k, BOUND_LENGTHS[k]);
+    expect_word(3, SYNC_FILL, 1'b1, 1'b0, 0);
+    for (int n = SYNC_FILL + 4; n <= SYNC_FILL + RESTART_REACH; n += 4)
+      expect_word(3, n, 1'b1, 1'b1, 0);
+    expect_symbols(3, SYNC_FILL + RESTART_REACH, PEAK_SEARCH_SYMBOLS);
+    expect_word(3, RAMP_LAST, 1'b1, 1'b0, 0);
+    stream_directed("packet bounds", last);
+
+    for (int w = 0; w < seen_words[3].size(); w++)
+      if (seen_words[3][w][47:46] == KIND_SYNC && seen_words[3][w][RESTART_BIT]) begin
+        ramp_restarts++;
+        if (int'(seen_words[3][w][33:21]) <= previous_metric)
+          fail($sformatf("packet bounds: %s does not raise the metric of %0d", describe(seen_words[3][w]),
+                         previous_metric));
+        previous_metric = int'(seen_words[3][w][33:21]);
+      end else if (seen_words[3][w][47:46] == KIND_SYNC && previous_metric < 0) begin
+        previous_metric = int'(seen_words[3][w][33:21]);
+      end
+    $display("packet bounds: %0d syncs after a packet end, %0d restarts on channel %0d, the last at metric %0d",
+             guarded_syncs - guarded_before, ramp_restarts, BOUND_CHANNELS[3], previous_metric);
+    if (guarded_syncs == guarded_before || bounded_restarts == bounded_before)
+      fail("packet bounds: no sync after a packet end or no restart was checked");
+  endtask
+
   // Summary
   task automatic finish_run();
+    $display("packet bounds: %0d first sync words after a packet end, %0d restarts checked",
+             guarded_syncs, bounded_restarts);
+    if (guarded_syncs > 0)
+      $display("  least margin after a packet end %0d samples", least_resync_margin);
+    if (bounded_restarts > 0)
+      $display("  latest restart %0d samples after the first sync word", latest_restart);
     errors += master.errors;
     $display("run %s on case %s: %0d words received, %0d matched, %0d errors, %0d clk_core cycles",
              test_name, case_name, received, matched, errors, cycle);
