@@ -709,3 +709,129 @@ a commit during the search.
      - The specification gives the routed figure.
      - Sign-off's slack on every layout.
 
+
+
+Review of the bin turn in the tracker
+=====================================
+
+The change that takes the bin's turn out in the tracker instead of the NCO, bounds the restarts
+at 252 samples after the first sync word and makes a sync wait 61 samples after a packet end was
+reviewed by two readers who had not designed it, from the requirements, the specification, the
+interface document, the model and the RTL. The first read an earlier version, which waited a
+whole window after every packet end. Cases were run on the bit-true model, old against new, at
+the test level (noise sigma 4, DC up to 40 per part): trains of four packets after noise at
+``NUM_BINS`` 4 and 7 (1,584 packets), words with 80 random GFSK bits straight ahead (396),
+packets after packets at legal and tight spacings, scans of a packet's own tail (288), and runs
+that drive the carrier loop hard. The RTL was read for agreement with the model, widths, signs
+and the cycle in which each value is valid, and the bench's ``d8psk`` run and the bins7 timing
+case were simulated. The failing cases that led to the change come first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - After a first sync word the NCO turned the newest symbols by the bin's offset while the
+       correlator still applied the bin's ramp to them, so the metric fell before the true peak.
+       A window that still held the packet before chose its bin and fitted its DC on turned
+       samples: ``NUM_BINS`` 4, LAP 0xbc19ee, +60 kHz, 8-PSK, amplitude 200, 80 random bits
+       ahead, a false packet ending 24 samples before the access code, then 30 of 40 decisions
+       wrong; ``NUM_BINS`` 7, LAP 0x3deaa2 at -80 kHz synced in bin 4 (+40 kHz).
+     - high
+     - The NCO follows the carrier loop alone. The carrier word holds the packet's bin and the
+       input stage turns the tracker's copy of the new symbol back by it, so the history keeps
+       the search's view of the signal (specification, Input stage and Tracker).
+     - Model tests of the turn (a tone at +120 kHz in the top bin of seven decides no step) and
+       of the carrier word's bin at a sync and a restart. Every stream case of the testbench
+       compares the RTL with the model on the new rule.
+   * - T2
+     - Each restart clears ``index``, so nothing bounded a chain of restarts after a sync on a
+       shoulder: ``NUM_BINS`` 4, LAP 0x84a0a8, -60 kHz, amplitude 58, 37 restarts up to +142.
+     - high
+     - A restart also needs ``fill < 252``, so restarts stop once the window holds only samples
+       taken after the first sync word. The wrong DC step that drives such a chain is not
+       mended (T6).
+     - Model test of a metric that grows on every sample (the last restart 252 samples after
+       the first sync word). The testbench checks that no restart comes more than 252 samples
+       after the first sync word of its packet.
+   * - T3
+     - The channel searched again on the sample after a packet end, while its window still held
+       the packet's own access code, and a sidelobe of it started false packets. With the bin
+       turn out of the NCO the tail correlates better, and false packets rose from 10 to 18 in
+       200 trains at ``NUM_BINS`` 4 and from 3 to 18 at 7.
+     - medium
+     - After a packet end ``fill`` starts from 192, so a sync waits 61 samples. The trains then
+       had no false packet and no miss (400 trains).
+     - Model test of the first sync 61 samples after a packet end. The testbench's short_packets
+       cases and its check that no first sync word comes within 61 samples of a packet end.
+   * - T4
+     - The first version waited a whole window after every packet end. A false packet then cost
+       the true packet after it: ``NUM_BINS`` 4, LAP 0x3622ff, -60 kHz, amplitude 200, 80 random
+       bits ahead, a false packet ending at -115 blocked the sync at -4. 107 of 2,034 packets were
+       missed or mis-timed against 62.
+     - high
+     - Replaced by the wait of 61 samples (T3).
+     - The review's runs.
+   * - T5
+     - The wait of 61 samples still loses a packet whose access code ends within it: a packet
+       of 10 symbols with a length of 120, followed by a packet whose access code ends 0 to 50
+       samples after the first one's end, is found by the old design and missed by the new one
+       (LAPs 0x3622ff, 0xa7deff, 0x84a0a8). With 80 random bits ahead at ``NUM_BINS`` 7, 24 of
+       180 packets were missed against 20. A wait of 29 samples found some of them again but left
+       10 false packets (4 on a packet's tail) and 2 misses in 200 trains at ``NUM_BINS`` 4.
+     - medium
+     - Not changed, and stated in the specification's Known properties and the interface. On
+       one channel a legal access code can end that soon after a packet end only when the
+       length field exceeds the packet or after a false packet.
+     - The review's runs.
+   * - T6
+     - A restart from the 17th sample after the first sync word keeps the DC step of the fit
+       before it, which was made on the window of a shoulder: ``NUM_BINS`` 7, LAP 0x92a32d,
+       -80 kHz, 8-PSK, 80 random bits ahead, first sync -31, last -1, 67 LSB. With the window no
+       longer turned, the first sync of a packet that follows another comes earlier (-19 or -20
+       for LAP 0x84a0a8 in the tight spacing of T5), more restarts come late, and their
+       estimates were 219 and 240 LSB off against 98 and 85.
+     - high
+     - Not mended. A fit that takes every held position and the step it was taken with out of
+       the movement brings such estimates to 2 to 18 LSB in the model, but the fit has only the
+       newest four positions at hand in cycle 13, and whole segments in their place were worse
+       (runs record of this change). Stated in Known properties.
+     - The review's runs.
+   * - T7
+     - A crossing far ahead of the peak in a window full of signal ends the 12-symbol search
+       before the peak: ``NUM_BINS`` 4, LAP 0xf6d95f, +20 kHz, amplitude 120, after a packet of
+       the same word, sync at -131 and no restart.
+     - high
+     - Not mended. A search over the whole window restarted packets on their payload up to 181
+       samples after the access code (runs record). Stated in Known properties.
+     - The review's runs.
+   * - T8
+     - At some bin edges the metric of the word itself peaks before the end of the access code,
+       so the last sync word lies 3 samples early even with the NCO turn gone: LAP 0xa7deff at
+       +40 kHz, sampled 0.45 of a sample late, 1438 at -3 against 1430 at -2 with no sync at all.
+     - medium
+     - Not mended, and stated in Known properties. The early-late loop moves the timing after
+       the sync.
+     - The review's runs.
+   * - T9
+     - ``nco_freq`` has 13 bits, and the specification still argued that it could not wrap at
+       16. Pull-in steps of up to 150 units reach 4095 in 27 steps, that is after three restarts
+       in the worst case. The runs reached 815 at most.
+     - low
+     - ``nco_freq`` saturates at +-4095 (+-250 kHz), and the specification states the bound.
+     - Model test of the saturation.
+   * - T10
+     - The extra bench's zero_length and search_end runs, and the storm and write-back commits
+       of the errors and kill runs, expected a sync on the sample after a packet end.
+     - medium
+     - The testbench takes the wait of 61 samples.
+     - The four runs, which fail on the earlier RTL.
+
+The 8-PSK sweep gives 258 wrong decisions of 8,640 at bin edges (2.99 %, 285 before) and 48 at
+centres (41 before). The clean d8psk case has 2 wrong decisions of 480 (0 before), both on a
+channel whose fitted DC is 36 LSB off in both designs, within the fit's bound at bin centres.

@@ -239,7 +239,8 @@ word has been reached. Kind values ``2'b00`` and ``2'b11`` are not used.
 
 The first sync word comes from the first sample whose metric reaches the effective threshold,
 which is usually a few samples before the end of the access code. Until 12 symbols have passed
-since the last sync word, the tracker keeps looking for a higher metric. A sample with a higher
+since the last sync word, and for no more than 252 channel samples after the first sync word of
+the packet, the tracker keeps looking for a higher metric. A sample with a higher
 metric restarts the packet on its own sample phase and bin and sends a restart sync word (bit 20
 set) with its phase, bin, metric and timestamp. A restart sync word replaces the channel's
 previous sync word, and the link controller must drop the symbol words of that channel sent since
@@ -253,8 +254,10 @@ restart.
 The last sync word before the packet's symbol words gives the packet's timing. In the sync sweep
 of the specification (Bluetooth sync words at every bin centre and edge with the test noise and
 DC, ``NUM_BINS`` 3 to 7), it lies within one channel sample of the sample nearest to the end of
-the access code for 96 % of the packets (7,710 of 8,000) and never more than 2 samples from it.
-The first symbol word of the packet is the first symbol after the access code. Its sample is
+the access code for 97 % of the packets (7,725 of 8,000) and never more than 2 samples from it.
+Outside the sweep a word can lie further off: one whose metric peaks early at a bin edge 3
+samples before the end, and one that follows other signal can keep a crossing far ahead of its
+peak (specification, Known properties). The first symbol word of the packet is the first symbol after the access code. Its sample is
 taken 4 samples after the last sync word, that is 2 to 6 samples after the end of the access
 code.
 
@@ -263,16 +266,18 @@ reaches the packet length, or 12 if the packet length is shorter, so a packet ne
 restart can still come. A packet shorter than 12 symbols sends its symbol words and then nothing
 until it ends. Its timing is therefore final only 12 symbol periods (48 channel samples) after its
 last sync word, and a restart can follow its last symbol word. For a packet of 12 symbols or
-more the symbol word with index 11 marks that point. The channel searches again from the next sample and can sync on it, that is from
-12 symbols after the last sync word at the earliest.
+more the symbol word with index 11 marks that point. The channel then searches again, and its
+first sync can come 61 channel samples after the sample that ended the packet, so that a sidelobe
+of the packet's own access code cannot start a false packet. An access code that ends earlier is
+missed. For example, a packet of length 1 with no restart and no timing move sends its sync word,
+one symbol word 4 samples later, and ends 48 samples after its sync word, and the channel can sync
+again 109 samples after that sync word.
 
 At the default ratio a channel can also sync falsely. With ``NUM_BINS`` = 4, random GFSK data
 syncs a searching channel about once in 900 samples at a port amplitude of 58 and once in 2,000 at
 200 and 233, and more bins sync more often (once in 180 samples at 58 with ``NUM_BINS`` = 7). A
 strong packet with another sync word syncs it in 7 % of the cases (5 to 17 % over ``NUM_BINS`` 3
-to 7). A channel can also sync on the tail of its own packet, since it searches again at once:
-one packet in 80 in the sweep was followed by such a false packet, most of them within 30
-samples after the packet end. Such a sync starts a packet like any other.
+to 7). Such a sync starts a packet like any other.
 
 Latency and order
 -----------------

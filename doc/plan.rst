@@ -256,8 +256,10 @@ A sample whose channel state is not valid (see `Per-channel state`_) uses a carr
      - Carrier word field
    * - [15:0]
      - ``nco_phase``, unsigned, 65536 is one turn
-   * - [31:16]
+   * - [28:16]
      - ``nco_freq``, signed, in turns/65536 per channel sample
+   * - [31:29]
+     - ``bin``: the bin of the packet's last sync word, written by the tracker, 0 in search
    * - [45:32]
      - ``dc_i``, signed, 4 fractional bits
    * - [59:46]
@@ -275,11 +277,12 @@ With ``x`` and ``y`` the signed 10-bit port values, the input stage computes:
 * ``dc_i' = dc_i + (((x <<< 4) - dc_i) >>> 5)`` and the same for ``dc_q'``. This is a first-order
   average over about 32 samples of the channel. While ``dc_hold`` is 1 the estimate is kept
   instead (``dc_i' = dc_i``, ``dc_q' = dc_q``), and it is still subtracted.
-* ``theta = nco_phase`` and ``nco_phase' = (nco_phase + nco_freq) mod 65536``.
+* ``theta = nco_phase`` and ``nco_phase' = (nco_phase + nco_freq) mod 65536``, with ``nco_freq``
+  sign-extended.
 * The sample phase is ``p = sphase`` and ``sphase' = (sphase + 1) mod 4``.
 
-The updated word ``C' = {1'b0, dc_hold, sphase', dc_q', dc_i', nco_freq, nco_phase'}`` travels
-down the pipeline to the tracker, which may change every field but ``sphase`` before it is
+The updated word ``C' = {1'b0, dc_hold, sphase', dc_q', dc_i', bin, nco_freq, nco_phase'}``
+travels down the pipeline to the tracker, which may change every field but ``sphase`` before it is
 written back.
 
 In search the average removes the DC well enough for the sync decision, but it also follows the
@@ -314,6 +317,24 @@ The CORDIC gain over 12 iterations is 1.6468, so a port amplitude ``A`` comes ou
 
 Each channel simply counts its samples modulo 4 to get the sample phase. The block never knows
 which sample of a symbol is on time until the tracker has found it.
+
+The NCO follows the carrier loop alone and never takes the bin's offset, so the history holds the
+same view of the signal in track as in search, and the correlator's bin ramps stay valid for every
+position of the window. The tracker needs the offset out of its differential product, so the
+input stage also hands it the new symbol turned back by the bin's turn over one symbol,
+``phi_b = 2 pi x 4 x 328 m_b / 65536`` (7.2 degrees for each unit of ``m_b``). With
+``(c, s) = round(256 (cos phi_b, sin phi_b))`` from a table over ``|m_b|`` and the CORDIC output
+taken at 1/8 of the symbol's LSB, ``Xf = X >>> 3`` and ``Yf = Y >>> 3``:
+
+* ``I0t = sat((Xf c + Yf s + 1024) >>> 11)`` and ``Q0t = sat((Yf c - Xf s + 1024) >>> 11)``,
+  saturated to [-31, 31] as the symbol is.
+
+The turn is formed in cycle 7 from the registered ``Xf`` and ``Yf`` and the ``bin`` of the
+carrier word, which travels down the control pipeline, and the turned symbol is carried to cycle
+12 for the tracker's products. Rounding once from the finer CORDIC output keeps the turned symbol
+as close to the signal as the symbol itself. For example, with ``m_b = 3`` the table gives
+``(238, 94)``, 21.6 degrees, and a symbol ``(20, 0)`` with ``Xf = 160`` and ``Yf = 0`` becomes
+``((38080 + 1024) >>> 11, (-15040 + 1024) >>> 11) = (19, -7)``.
 
 History store
 -------------
@@ -507,9 +528,10 @@ over the oldest (56 to 63), the tests are ``mag(S_7) >= metric >> 4`` and
 ``mag(S_0) >= metric >> 5``, with ``mag`` as in the correlator. With 252 earlier samples the
 window of the current phase holds 64 symbols received since the commit, so stale history cannot
 cause a sync. On a sync the tracker sets ``track``, takes ``p0`` from the current phase, clears
-``index``, ``el`` and ``fill``, stores the bin, and corrects the carrier by ``nco_freq + 328 m_b``.
-One bin step of 20 kHz over one channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units.
-It also sets ``peak`` to the metric and ``dc_hold`` to 1, and it adds the DC step of
+``index``, ``el`` and ``fill``, and stores the bin in the tracker word and the carrier word, from
+which the input stage turns the tracker's symbols back by it (see `Input stage`_). One bin step
+of 20 kHz over one channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units, taken as
+328. It also sets ``peak`` to the metric and ``dc_hold`` to 1, and it adds the DC step of
 `DC fit at the sync`_ to the estimate. The sync sample emits a sync word and no symbol word. In
 search, a sample that does not sync writes ``peak`` as 0.
 
@@ -525,13 +547,15 @@ The segment sums are those that the correlator hands to the DC fit.
 
 The first sync word comes from the first sample that reaches the threshold. That sample lies on
 the rising edge of a wide correlation peak, and for some words on a shoulder ahead of the peak.
-The tracker therefore goes on comparing metrics in track while ``index < 12``, that is until 12
-symbols have passed since the last sync word. A sample whose metric is higher than ``peak`` and
-whose oldest segment passes its test restarts the packet:
+The tracker therefore goes on comparing metrics in track while ``index < 12`` and ``fill < 252``,
+that is until 12 symbols have passed since the last sync word, or until the window holds only
+samples taken after the first sync word if that comes sooner. A later peak cannot belong to the
+word that started the packet. A sample whose metric is higher than ``peak`` and whose oldest
+segment passes its test restarts the packet:
 
-* ``peak`` takes the metric, ``p0`` the sample phase, the bin the best bin, ``index`` and ``el``
-  are cleared, and the carrier moves from the old bin to the new one by
-  ``nco_freq + 328 (m_new - m_old)``. ``fill`` is not cleared.
+* ``peak`` takes the metric, ``p0`` the sample phase, the bin the best bin in the tracker word
+  and the carrier word, and ``index`` and ``el`` are cleared. ``nco_freq`` is kept, and ``fill``
+  is not cleared.
 * A restart on one of the 16 samples after the first sync word (``fill`` below 16 as read)
   fits the DC step again on this window, and the new step replaces the one taken before. A later
   restart keeps the step that the packet has (see `DC fit at the sync`_).
@@ -539,15 +563,15 @@ whose oldest segment passes its test restarts the packet:
   metric and timestamp. The link controller takes its timing from the last sync word of a packet,
   which is the peak of the correlation and not the first sample that crossed the threshold.
 
-After a sync the newest positions of the window are taken with the NCO turned by the bin, so
-they no longer follow the bin's reference, and a restart tests the oldest segment alone. A restart
-needs a higher metric but not the effective threshold, because the NCO turn and the DC step of a
-sync in another bin can hold the window at the peak under it. Any other sample of the peak search
-is handled as in track below, with the early-late loop running.
+After a sync the newest positions of the window are taken with the estimate held and the DC step
+of the sync, which the running average of the search would not have given them, so a restart
+tests the oldest segment alone. A restart needs a higher metric but not the effective threshold,
+because the DC step of a sync on a shoulder can hold the window at the peak under it. Any other
+sample of the peak search is handled as in track below, with the early-late loop running.
 
 For example, a sync at phase 1 in bin 1 with metric 1000, followed by metrics 990 at phase 2 and
-1200 at phase 3 in bin 3, moves ``p0`` to 3, adds 4 x 328 to ``nco_freq`` and sends a restart
-sync word for phase 3, bin 3 and metric 1200. The first symbol word then comes from the next sample
+1200 at phase 3 in bin 3, moves ``p0`` to 3 and the bin to 3, leaves ``nco_freq`` as it was and
+sends a restart sync word for phase 3, bin 3 and metric 1200. The first symbol word then comes from the next sample
 of phase 3, with index 0. The link controller drops symbol words that came before a restart, by the
 rule in the interface document, at most 11 of them. The ``SYNC_EVENTS`` counter counts the first
 sync word of each packet only.
@@ -555,10 +579,13 @@ sync word of each packet only.
 The search of 12 symbols outlasts the gap from a shoulder to the peak in a window full of
 signal, at most 42 samples between two sync words of a packet in the sync sweep, and ends before
 the payload fills enough of the window to beat a weak peak. Once the window holds mostly samples
-taken after the sync, the NCO turn and the DC step leave a residual that correlates with the
-reference. A search of 252 samples restarted 13 of 2,592 packets on their payload, 204 to 240
-samples after the first sync word. Because a restart clears ``index``, the search ends 12
-symbols after the last sync word, and a packet never ends inside it.
+taken after the sync, the DC step leaves a residual that correlates with the reference. A search
+of 252 samples restarted 13 of 2,592 packets on their payload, 204 to 240 samples after the first
+sync word, on the design that still turned the NCO by the bin. Because a restart clears
+``index``, the search ends 12 symbols after the last sync word unless ``fill`` ends it first, and
+a packet never ends inside it. The bound on ``fill`` stops a chain of restarts that a wrong DC
+step can drive, since the error held in the newest positions raises the metric as it fills the
+window.
 
 In track, a sample that does not restart the packet is handled by its sample phase ``p``, in the
 peak search as after it:
@@ -567,12 +594,14 @@ peak search as after it:
   ``e >>> 6`` to ``nco_freq`` and increment ``index``. If ``el <= -64``, ``p0`` then moves one
   phase earlier and ``el`` is cleared. When ``index`` reaches the packet length, or 12 if the
   packet length is shorter (a length of 0 counts as 4096), the packet ends. The channel returns to
-  search with ``fill`` set to 256, and ``dc_hold``, ``nco_phase``, ``nco_freq`` and the DC step
-  are cleared. The NCO is cleared because the fit at the next sync expects the search windows to
-  hold the port DC without a turn. The history is full, so the channel can sync on the next
-  sample. For example, a packet of length 1 whose ``p0`` does not move sends its one symbol word
-  4 samples after its last sync word and ends 48 samples after it, and the channel can sync again
-  49 samples after it.
+  search with ``fill`` set to 192, and ``dc_hold``, ``nco_phase``, ``nco_freq``, the carrier
+  word's ``bin`` and the DC step are cleared. The NCO is cleared because the fit at the next sync
+  expects the search windows to hold the port DC without a turn. A sync then waits 61 samples, so
+  that the newest 15 symbols of the window are search samples. The window still holds the end of
+  the packet's own access code, and without the wait a sidelobe of it could start a false packet.
+  For example, a packet of length 1 whose ``p0`` does not move sends its one symbol word 4 samples
+  after its last sync word and ends 48 samples after it, and the channel can sync again 109
+  samples after it.
 * Early (``p = p0 - 1`` mod 4): ``el = sat8(el - l - s)``.
 * Late (``p = p0 + 1`` mod 4): ``el = sat8(el - l + s)``. If then ``el >= 64``, ``p0`` moves one
   phase later, to the phase of this sample, and ``el`` is cleared.
@@ -772,8 +801,9 @@ The sync word and ``out_valid`` do not wait for the fit, so the latency stays at
 
 The table below gives the 8-PSK symbol errors of the bit-true model over noise and DC. The 8-PSK
 payload is ideal phase steps without pulse shaping. The figures do not cover the raised-cosine
-pulses of Bluetooth EDR. At bin centres at most 1.1 % of the decisions are wrong, against about a
-third with the running value held from the sync. The d8psk case has no wrong decision out of 480.
+pulses of Bluetooth EDR. At bin centres at most 1.7 % of the decisions are wrong, against about a
+third with the running value held from the sync. The d8psk case has 2 wrong decisions out of 480
+(see Known properties).
 
 .. include:: generated/psk_sweep.rst
 
@@ -788,9 +818,14 @@ at every bin centre and edge, for ``NUM_BINS`` 3 to 7.
 * The first sync word is early. The peak of a GFSK sync word is several samples wide, and the
   first sample that reaches the effective threshold lies up to 44 samples before the end of the
   access code (26 at ``NUM_BINS`` = 4). The restart sync words of the peak search bring the last
-  sync word within one channel sample of the end for 96 % of the packets and within 2 samples for
-  all that synced. A packet had up to 11 restarts, at most 42 samples apart, and one restart
-  dropped up to 10 symbol words.
+  sync word within one channel sample of the end for 97 % of the packets (7,725 of 8,000) and
+  within 2 samples for all that synced. A packet had up to 12 restarts, at most 40 samples apart,
+  and one restart dropped up to 9 symbol words.
+* At some bin edges the metric of the word itself peaks before the end of the access code. For
+  LAP 0xa7deff at +40 kHz, sampled 0.45 of a sample late, the clean metric is 1438 at -3 against
+  1430 at -2, so the last sync word can lie 3 samples early (8 of 24 runs with the test noise and
+  DC after noise), the first symbol word comes 1 sample after the access code, and the first
+  8-PSK step has no word. The early-late loop moves the timing afterwards.
 * The ratio overlaps random data. At the default ratio and ``NUM_BINS`` = 4, random GFSK data
   syncs a searching channel on 0.112 % of samples at a port amplitude of 58, 0.055 % at 200 and
   0.047 % at 233, and on 0.56 % at 58 with ``NUM_BINS`` = 7. Random data fills the whole window,
@@ -804,52 +839,50 @@ at every bin centre and edge, for ``NUM_BINS`` 3 to 7.
   all four packets of its train were missed. One packet (LAP 0x7d01fd at ``NUM_BINS`` = 7,
   -80 kHz, amplitude 233) was missed because its oldest segment reached 99 against a limit of 103.
 * A false sync can cost the next packet. A false packet lasts at least 12 symbols after its last
-  sync word, or its packet length, and an access code that ends inside it is missed unless its
-  peak comes within the peak search and restarts the false packet. 2 of the 8,000 access codes
-  were missed this way. A false sync
-  also fits the DC step on a window that does not hold the sync word, and the estimate can be far
-  off until the running average has followed the port again after the packet end. The window
-  energy that this error adds raised the threshold over the next access code for 3 packets. Each
-  restart clears ``index``, so the peak search has no bound of its own: with a constant DC error
-  in the window the metric grows as the error fills it, and restart follows restart. The longest
-  false packets lasted 282 samples from the first to the last sync word (41 restarts,
-  ``NUM_BINS`` = 5) and 253 samples (81 restarts, ``NUM_BINS`` = 3). For example, at
-  ``NUM_BINS`` = 3 (LAP 0x69aa2d, amplitude 58) a packet was followed by a false packet on its
-  tail and then by a false sync on noise, which left the estimate 127 LSB from the port DC. Its
-  restarts and a further false packet held the channel for 434 samples, until 67 samples before
-  the next access code ended, and that packet was missed.
-* A packet can be followed by a false packet on its own tail. The channel searches again from the
-  sample after the packet end, while the window still holds the end of the access code, and a
-  sidelobe of the word can reach the threshold. In the trains 100 of the 8,000 packets were
-  followed by a false packet that started within 256 samples of their access code, most of them
-  within 30 samples after the packet end. In the clean scan of LAP 0x5e9984 at -20 kHz with
-  packet lengths 1 and 10, 43 to 49 of 144 packets were followed by one, for every ``NUM_BINS``.
-  The link controller receives it as a packet like any other.
+  sync word, or its packet length, and a sync then waits 61 samples, so an access code that ends
+  inside it or within 61 samples of its end is missed unless its peak comes within the peak
+  search and restarts the false packet. No access code of the trains was missed this way, but
+  words that follow other signal are: with 80 random GFSK bits straight ahead, 24 of 180 packets
+  at ``NUM_BINS`` = 7 were missed (design review, T5). The wait costs a true packet in the same
+  way when its access code ends within 61 samples of the end of a packet whose length field
+  exceeds its own. A false sync also fits the DC step on a window that does not hold the sync
+  word, and the estimate can be far off until the running average has followed the port again
+  after the packet end. Restarts stop 252 samples after the first sync word, so a chain of
+  restarts that a wrong step drives ends there. The longest false packet of the trains lasted 5
+  samples from its first to its last sync word.
+* A packet can still be followed by a false packet on its own tail, once the wait of 61 samples
+  has passed and the window still holds the end of the access code. In the trains 3 of the
+  8,000 packets were followed by a false packet that started within 256 samples of their access
+  code, and the clean scan of LAP 0x5e9984 at -20 kHz with lengths 1 and 10 had none.
 * A crossing far ahead of the peak in a window full of signal can end the search early. A window
   whose oldest segment holds signal passes the segment test, so a sidelobe of a word that follows
   other signal without silence can start the packet more than 12 symbols before the peak. With
-  80 random GFSK bits straight ahead of the preamble, 26 of 660 packets (``NUM_BINS`` 3 to 7,
-  amplitudes 58 to 233) kept a last sync word 58 to 222 samples early, for example LAP 0x2ad9a4
-  at +60 kHz and amplitude 200 at ``NUM_BINS`` = 4, with its sync at -90 and its peak at 0. The
-  192-sample search of the earlier design lost about as many of these packets in all (43 of the
-  660, against 41), and a longer search brings back restarts on the payload.
-* A packet that syncs right after a packet end can take a wrong bin. The window then still holds
-  samples turned by the NCO of the packet before, and the bin decision follows them. In a review
-  case at ``NUM_BINS`` = 7 (LAP 0xe2e645, +60 kHz, 8-PSK) a packet that followed a false packet
-  took bin 1 for 5, and 52 of its 60 decisions were wrong.
+  80 random GFSK bits straight ahead of the preamble, 35 of 600 packets (``NUM_BINS`` 4 and 7,
+  GFSK at amplitudes 58 to 233 and 8-PSK at 200) kept a last sync word more than 2 samples from
+  the end, up to 213 samples early. After a packet of the same word that ended 10 to 20 symbols
+  earlier, LAP 0xf6d95f at +20 kHz and amplitude 120 (``NUM_BINS`` = 4) kept a last sync word
+  120 to 130 samples early in 10 of 24 runs, on the word's own sidelobe. A search over the whole
+  window reaches more of these peaks but restarts packets on their payload.
+* A packet that syncs soon after a packet end fits its DC on a window that still holds samples
+  taken with the estimate held, and the fit models the running average for all of them. After
+  a packet of the same word that ended 10 to 20 symbols earlier, 7 of 300 8-PSK packets at
+  amplitude 200 (``NUM_BINS`` 4 and 7) were left more than 60 LSB from the port DC, up to
+  342 LSB.
 * A restart from the 17th sample after the first sync word on keeps the DC step of the fit
-  before it. Without silence ahead of the word such restarts come in about 1 of 130 8-PSK
-  packets, and their estimate was 69 LSB from the port DC on average and up to 143 LSB (for
-  example ``NUM_BINS`` = 5, LAP 0x3a0965, +20 kHz, amplitude 200: 105 LSB and 35 of 60 decisions
-  wrong).
+  before it, which was made on the window of a shoulder or of other signal. With 80 random GFSK
+  bits ahead 3 of 300 8-PSK packets restarted so late. For ``NUM_BINS`` = 7, LAP 0x92a32d at
+  -80 kHz, amplitude 200 and DC (31, -23), sampled 0.39 of a sample late, 11 of 24 runs did,
+  and their estimates were 95 LSB from the port DC on average, with 191 of 440 decisions wrong.
 * The DC fit leaves an error. The reference is rounded to the eight-phase grid and the window is
   sampled up to half a sample from the symbol ends, so the model does not fit the signal exactly,
   and some of the signal leaks into ``c``. At amplitude 200 the estimate is 20 to 25 LSB from the
-  DC of the channel on average, whatever the DC, and up to 40 LSB at bin centres and 60 LSB at
+  DC of the channel on average, whatever the DC, and up to 40 LSB at bin centres and 53 LSB at
   bin edges. The step of 8 port LSB adds up to 4 LSB per part. At a bin edge the carrier is also
   up to 20 kHz off, 7.2 degrees a symbol, which the carrier loop does not pull in within a packet.
-  Together they cost 2.5 to 4.6 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
-  42 % with the running value held from the sync.
+  Together they cost 2.4 to 4.0 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
+  42 % with the running value held from the sync. A DC error near the bound can tip a step near
+  a decision edge: the clean d8psk case has 2 wrong decisions of 480, on a channel at +55 kHz
+  whose estimate is 36 LSB off.
 
 Two properties of the early-late loop are accepted as well.
 
@@ -1331,14 +1364,14 @@ restart) the step is normalized to the signal level:
 ``step = (e x 2^7) >>> L``, where ``L`` is the position of the highest set bit of
 ``|re| | |im|`` (0 when both are 0).
 
-From symbol 8 on, and for GFSK throughout, the step stays ``e >>> 6``. ``nco_freq`` wraps at 16
-bits. After the slicer ``|e|`` is at most about 0.59 ``max(|re|, |im|)``, so over
-every pair of 6-bit symbols the normalized step stays within +-150 (a model test covers all
-pairs). The symbol index counts from the last sync word, so each sync word of a packet allows
-eight such steps, and a packet with r restarts takes at most 8 (r + 1). With the bin offset of at
-most 6 x 328, ``nco_freq`` cannot wrap in a packet of up to 24 restarts. The packets of the
-sync sweep had at most 11. Longer chains came only after a false sync (see Known properties), and
-a wrap there affects that false packet alone, since the packet end clears ``nco_freq``.
+From symbol 8 on, and for GFSK throughout, the step stays ``e >>> 6``. ``nco_freq`` saturates at
+13 bits, +-4095 units or +-250 kHz, far past any residual that the bins leave. After the slicer
+``|e|`` is at most about 0.59 ``max(|re|, |im|)``, so over every pair of 6-bit symbols the
+normalized step stays within +-150 (a model test covers all pairs). The symbol index counts from
+the last sync word, so each sync word of a packet allows eight such steps, and a packet with r
+restarts moves ``nco_freq`` by at most 1,200 (r + 1) units. A clean packet pulls in toward its
+residual, at most 328 units, and saturation can only come in a long chain of restarts after a
+false sync, where it affects that false packet alone, since the packet end clears ``nco_freq``.
 Since ``e`` is close to ``|c|^2 |c_d| sin(phi)`` for a phase error ``phi`` and a product ``c``,
 and ``2^L`` lies between ``|c|^2 / 2.8`` and ``|c|^2``, a clean packet loses 42 to 51% of its
 residual over the eight symbols from port amplitude 120 to 290, and 26% at 58, where the
@@ -1355,23 +1388,25 @@ magnitudes of cycle 13 (12 bits each), so the priority encoder runs in parallel 
 and only the shift of ``e`` (signed 21 bits) and one select lie on the path to the ``nco_freq``
 adder. The symbol index of an on-time sample is ``index`` in the stage register and ``index + 1``
 in the state word, so ``index < 8`` is tested as bit 3 of the first and bits 11 to 4 of the
-second being clear. No register is added, and the tracker and carrier words keep their fields.
+second being clear. No register is added.
 
 Sweep of the rules
 ------------------
 
 The rules were judged on the 8-PSK sweep of the tracker section, at three amplitudes. The
-pull-in rule takes the wrong decisions at bin edges down by a tenth to a quarter at amplitudes
-200 and 233 and slightly at 58, and leaves the bin centres within 0.2 points.
+pull-in rule takes the wrong decisions at bin edges down by about a quarter at amplitudes 200
+and 233 and leaves them as they were at 58. At the bin centres it moves them by 0.1 points at 200
+and 233 and by 0.7 points at 58, where the noise leads.
 
 .. include:: generated/psk_rules.rst
 
-The target of 1.5% at bin edges is missed. The residual carrier is not the main cause. With the
-NCO set to the true offset from the second symbol on, the model still has 193 wrong decisions of
-8,600 at bin edges (2.24%), and with the fixed gain but the true DC written at the sync, only
-22 (0.26%). At a bin edge the fit at the sync leaves up to 60 LSB of DC (see Known properties),
-and the residual DC, turned by the NCO, costs most of the decisions. The following rules were
-tried on the same sweep at amplitude 200 (centres and edges in percent):
+The target of 1.5% at bin edges is missed (2.99%). The residual carrier is not the main cause.
+In runs made before the bin's turn moved from the NCO to the tracker, with the NCO set to the
+true offset from the second symbol on, the model still had 193 wrong decisions of 8,600 at bin
+edges (2.24%), and with the fixed gain but the true DC written at the sync, only 22 (0.26%). At a
+bin edge the fit at the sync leaves up to 53 LSB of DC (see Known properties), and the residual
+DC costs most of the decisions. The following rules were tried on the same sweep at amplitude
+200 in those runs (centres and edges in percent):
 
 .. list-table::
    :header-rows: 1
@@ -1401,8 +1436,9 @@ tried on the same sweep at amplitude 200 (centres and edges in percent):
 
 The rules with more gain lower the edges further but raise the centres over 0.6%, and at
 amplitude 58, where the noise is worth more than the residual, a normalized gain of ``2^8``
-raised the centres by 2 points. The d8psk case has no wrong decision under either rule, and
-every one of its 480 steps is decided by one word. The lost columns count the steps that no word
+raised the centres by 2 points. Under the pull-in rule the d8psk case has 2 wrong decisions of
+480 (see Known properties), and every one of its 480 steps is decided by one word. The lost
+columns count the steps that no word
 decides. The four at amplitude 58 are the first step of one packet at a bin edge with noise sigma
 8, once at each DC level. Its last sync word comes two samples after the end of the access code,
 so the symbol words start one step late.
