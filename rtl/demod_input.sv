@@ -93,6 +93,7 @@ module demod_input #(
   logic       stage_live_now [1:LAST_STAGE];
   logic       stage_clock [1:LAST_STAGE];
   logic [2:0] stage_bin [3:7];
+  logic [62:0] carrier2;
 
   logic       accept;
   logic       entry_live;
@@ -368,7 +369,6 @@ module demod_input #(
   // Stage 2: DC removal, NCO and pre-rotation
   logic signed [9:0]  sample_x2;
   logic signed [9:0]  sample_y2;
-  logic [62:0]        carrier2;
 
   always_ff @(posedge stage_clock[2]) begin
     sample_x2 <= sample_x1;
@@ -558,8 +558,10 @@ module demod_input #(
   // The tracker's differential product needs the offset taken out, and turning the new symbol
   // back by the bin's turn over one symbol does that. The turn takes the CORDIC output at 1/8 of
   // the symbol's LSB and rounds once, as the symbol itself is rounded. cos and sin are in 1/256.
-  localparam logic [8:0] TURN_COS [0:6] = '{9'd256, 9'd254, 9'd248, 9'd238, 9'd224, 9'd207, 9'd186};
-  localparam logic [7:0] TURN_SIN [0:6] = '{8'd0, 8'd32, 8'd64, 8'd94, 8'd123, 8'd151, 8'd175};
+  // No bin reaches 7 units, but the table has an entry for it, so that every value of the bin
+  // register reads a defined turn in synthesis and in the equivalence reference.
+  localparam logic [8:0] TURN_COS [0:7] = '{9'd256, 9'd254, 9'd248, 9'd238, 9'd224, 9'd207, 9'd186, 9'd163};
+  localparam logic [7:0] TURN_SIN [0:7] = '{8'd0, 8'd32, 8'd64, 8'd94, 8'd123, 8'd151, 8'd175, 8'd197};
 
   function automatic logic [5:0] saturate6(input logic signed [23:0] value);
     logic signed [12:0] scaled;
