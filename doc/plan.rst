@@ -1001,26 +1001,26 @@ Utilization is counted as in sign-off, cells and macros over the core area.
    * - Standard cells, repaired netlist (commit 1da6ef6)
      - 9,628.5
      - 66,630 cells at 4 bins, every flop counted as ``SDFHx1`` (8,572 flops)
-   * - Standard cells, netlist with the tracker's turn (commit 6f3369e)
-     - 9,743.9
-     - 67,291 cells at 4 bins, every flop counted as ``SDFHx1`` (8,645 flops)
+   * - Standard cells, netlist with the tracker's turn (commit 2356fc1)
+     - 9,805.1
+     - 67,894 cells at 4 bins, every flop counted as ``SDFHx1`` (8,645 flops)
    * - Core at 48% utilization
-     - 76,917
-     - (9,743.9 + 27,176.0) / 0.48
+     - 77,044
+     - (9,805.1 + 27,176.0) / 0.48
    * - Die, 3:2
      - 344.088 x 229.500 um
      - the largest die within the goal of 78,970 um2 with whole rows and sites in the core
 
 The die is the 3:2 rectangle, its height within one row of two thirds of its width, and the core
-lies inside it with a margin of 1.755 um on every side: 6,307 sites of 0.054 um by 837 rows of
-0.27 um, 340.578 x 225.990 um, whose rows cover 76,863.1 um2. The netlist starts at 48.03% of
+lies inside it with a margin of 1.62 um on every side: 6,312 sites of 0.054 um by 838 rows of
+0.27 um, 340.848 x 226.260 um, whose rows cover 77,120.3 um2. The netlist starts at 47.95% of
 that core, counted as above. The floorplan step reports the figure, and ``make check-layout`` counts it again from
 the netlist and holds it to 47.9% to 48.1%, the die to 3:2 within one site or one row, and the
 die area to the specification's goal of 78,640 to 78,970 um2 (78,968.2 um2). A core at exactly
 48% would need a die of about 79,100 um2, above the goal, so the die takes the goal's largest
 area and the margin a step that keeps the core on whole rows and sites (twice the margin a
 multiple of 0.27 um). The margin of 2.025 um of the repaired netlist left the netlist with the
-tracker's turn at 48.23%, and 1.89 um would leave it at about 48.13%.
+tracker's turn at 48.23%, and the margin of 1.755 um left it at 48.11%.
 
 The first outline (die 327.942 x 220.320 um, 3:2 in its core only) was frozen with the netlist of
 the signal-relative threshold (44,230 cells, 6,287 um2). The DC fit came after that freeze, and
