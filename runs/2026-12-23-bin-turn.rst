@@ -78,3 +78,66 @@ The 8-PSK sweep (288 packets, 8,640 decisions at bin edges) now has 258 wrong de
 edges (2.99 %, 285 before) and 48 at centres (0.56 %, 41 before). The clean d8psk case has 2
 wrong decisions of 480 (0 before), on channel 15 at +55 kHz, whose fitted DC is 36 LSB off in
 both designs. d8psk_edge has 43 of 480 (54 before).
+
+Layout and sign-off
+-------------------
+
+A first clean clone built both layouts from the RTL of 6ced97c on the outline of release 1.3
+(core margin 2.025 um) and ran ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS on both
+configurations, with every own check passing but the start utilization, 48.2250 % (67,291 cells,
+9,743.9 um2, rows 76,557.6 um2) against at most 48.1 %. In the same run the equivalence proof of
+the placed netlist (``make equivalence``, as continuous integration runs it) ended without an
+answer: "no relation between the registers was found", 192 registers of the reference unknown,
+at budgets of 900 s and 1,800 s and with unset registers chosen after reset, while sign-off's own
+``equiv`` and ``rtl`` checks passed.
+
+The cause was the turn table of the input stage. It had 7 entries for a 3-bit index, and the
+reference builder warned that a read can pass its end (demod_input.sv, the ``TURN_COS`` and
+``TURN_SIN`` reads): the reference then takes any value there, and synthesis took its own. No bin
+reaches 7 units, but the bin register of a free start state can, and the proof found no relation
+between the two designs' registers. Commit 2356fc1 gives the table an eighth entry, the turn of 7
+units as the model computes it (163, 197), and declares ``carrier2`` ahead of its first use, which
+synthesis also warned of. The proof of the placed netlist then ended EQUIVALENT in under a minute.
+The eighth entry costs 603 cells (67,894), which start the core of the 1.755 um margin at
+48.1129 %. Commit 87331be sets the margin to 1.62 um, 838 rows by 6,312 sites (77,120.3 um2),
+which starts the netlist at 47.9525 %.
+
+A clean clone of 87331be then built both layouts (``make layouts``, 6 minutes at eight threads)
+and ran ``make signoff SIGNOFF_CORES=7 SIGNOFF_FLAGS=--record`` (62 minutes)::
+
+  SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS demod_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  ECO instances: 1 added, 0 moved, 1 in all, 0.00% of 73430 base instances (bound 2%, 1468)
+  clk_core  all sinks             8127     231.1     298.5     67.4  PASS
+  PASS: utilization 49.10%, within 48% to 59.5%
+  PASS: SLVT share 15.88%, limit 32%
+
+Every own check of both revisions passed, both equivalence proofs among them, and make ended with
+status 0. ``make views``, ``make hold-buffers`` and ``make pictures-routed`` ran in the same clone.
+
+============================= ===================== =====================
+Figure                        release 1.3 (28b2613) this RTL (87331be)
+============================= ===================== =====================
+cells after synthesis         66,630                67,894
+setup at SS (func)            +15.6 ps              +27.2 ps
+hold at FF, base and ECO      +6.9 ps               +7.4 ps, +8.4 ps
+power at the workload         108.0 mW              109.7 mW
+cell area                     10,161 um2            10,409 um2
+clk_core insertion, skew      250.1 to 297.3, 47.2  231.1 to 298.5, 67.4
+hclk insertion, skew          159.4 to 168.3, 8.9   135.8 to 144.2, 8.3
+SLVT share                    11.07 %               15.88 %
+utilization at the end        49.14 %               49.10 %
+hold buffers                  1,612                 1,929
+global-route overflow         94 tracks             416 tracks on 401 edges
+ECO instances                 0 added, 0 moved      1 added, 0 moved
+ECO channelizer setup (views) +95.0 ps              +48.3 ps
+ECO ``out_ready`` setup       +55.3 ps              +67.7 ps
+mutants, control survivors    97, 99                97, 99, 102
+branch coverage               96.9 %                96.4 %
+============================= ===================== =====================
+
+The overflow of global routing is four times that of release 1.3, and the router still finished
+with no violation. It was not looked into. The testbench's 8-PSK error counts grew in three runs
+(noise syncs 1 to 3, payload restarts 21 to 24, restart DC fit 1 to 2), and the clean d8psk case
+has 2 wrong decisions where the target is none; the model's figures above give the causes. Mutant
+102 survives in the control draw, which release 1.3 had set aside by rule, and has no test.
