@@ -3,22 +3,19 @@ Sesia-DEMOD integration notes
 ==============================
 
 ``demod`` is one flat hard block of 344.088 x 229.500 um in ASAP7, closed at 1.0625 GHz on
-``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and 71,278 routed standard cells,
-not counting fill, decap and tap cells. We deliver two revisions. The base revision has the link to
-the link controller on the east edge. The ECO revision moves that link to the south edge for the B0
-stepping and tightens the channelizer and link budgets, with the same function, the same clock tree
-and the same outline. Ports, words, registers and resets are specified in the interface document
-(Sesia-DEMOD interface), and the floorplan, clocking and budgets in the specification (Sesia-DEMOD
-specification).
+``clk_core`` and 250 MHz on ``hclk``. It contains 19 SRAM macros and 73,411 routed standard cells
+(73,412 in the ECO revision), not counting fill, decap and tap cells. We deliver two revisions. The
+base revision has the link to the link controller on the east edge. The ECO revision moves that link
+to the south edge for the B0 stepping and tightens the channelizer and link budgets, with the same
+function, the same clock tree and the same outline. Ports, words, registers and resets are specified
+in the interface document (Sesia-DEMOD interface), and the floorplan, clocking and budgets in the
+specification (Sesia-DEMOD specification).
 
-The figures of these notes come from a clean checkout of commit 28b2613. It rebuilt both layouts
-from the inputs of commit 1fcdd39, since later commits changed no input of the layout, ran ``make
-signoff SIGNOFF_FLAGS=--record`` to SIGNOFF PASS on both revisions with the project's own checks,
-and then ``make views`` on the same layouts (runs/, Peak search and outline of the repaired RTL).
-The IR drop and the SRAM share of the power are read from the sign-off that ran next on the same
-checkout and layouts, ``make signoff SIGNOFF_FLAGS=--release`` at commit 92b2445 (documents only),
-because that run cleared the first run's reports before they were read. It also ended SIGNOFF PASS
-on both revisions, with the same recorded figures, 108.0 mW of power among them.
+The figures of these notes come from a clean clone that built both layouts from the inputs of
+commit 87331be and ran ``make signoff SIGNOFF_FLAGS=--record`` there, which ended SIGNOFF PASS on
+both revisions with the project's own checks passing, and then ``make views`` on the same layouts
+(runs/2026-12-23-bin-turn.rst, section Layout and sign-off). The power and the IR drop are those of
+the same sign-off.
 
 
 Views
@@ -80,13 +77,14 @@ Parasitics
 ----------
 
 The kit has one set of extraction rules, so the three SPEF files hold the same RC up to rounding
-(80,720 nets and 197.3 pF in all at SS in the base revision, 197.4 pF in the ECO revision), and the
-corners differ only in the cells. The files are written by separate extractions, which round and
-split a few nets differently. In both revisions the total of one net at TT and of two nets at FF
-differs from SS in the last printed digit, by at most 0.001 fF, which is why the check of the views
-reports the TT and FF totals as different from SS. Within 78 nets at TT and 85 at FF the same total
-is shared out differently between the nodes (over a different set of nodes in 3 and 10 of them), and
-the sum of each such net's resistances moves by at most 0.0014 ohm.
+(83,093 nets and 193.6 pF in all at SS in the base revision, 83,094 nets and 193.8 pF in the ECO
+revision), and the corners differ only in the cells. The files are written by separate extractions,
+which round and split a few nets differently. In both revisions the totals of the same two nets at
+TT and at FF differ from SS in the last printed digit, by at most 0.00001 fF, which is why the check
+of the views reports the TT and FF totals as different from SS. Within 76 nets at TT and 77 at FF
+the same total is shared out differently between the nodes or the resistors (over a different set
+of nodes in 6 of them at each corner), and the sum of each such net's resistances moves by at most
+0.026 ohm at TT and 0.062 ohm at FF.
 
 Mode constraints
 ----------------
@@ -94,9 +92,9 @@ Mode constraints
 ``func.sdc`` and ``shift.sdc`` are the block's mode files read on the routed block and written out
 again. The port budgets count from the mean clock arrival at the registers, and the written files
 give that arrival as a reference register (``-reference_pin``). For ``clk_core`` this is
-``u_tracker.carrier19[19]$_DFFE_PP_/CLK`` in the base revision and
-``u_tracker.carrier15[36]$_DFFE_PP_/CLK`` in the ECO revision, and for ``hclk``
-``u_ahb.g_stage[0].word[7]$_DFF_P_/CLK`` in both.
+``u_ahb.u_counters.g_counter[4].gray[1]$_DFF_P_/CLK`` in the base revision and
+``u_packer.g_entry[1].entry_word[28]$_DFF_P_/CLK`` in the ECO revision, and for ``hclk``
+``u_ahb.g_stage[2].word[19]$_DFF_P_/CLK`` in both.
 
 
 Pins
@@ -116,17 +114,20 @@ die's lower left corner, along the edge.
      - Position (um)
    * - West
      - M4
-     - ``in_i[9]`` to ``in_i[0]``, ``in_q[9]`` to ``in_q[0]``, ``in_chan[6]`` to
-       ``in_chan[0]``, then ``in_valid``, south to north
-     - y = 118.572 to 121.164
+     - ``in_i[9]`` to ``in_i[0]``, then ``in_q[9]`` to ``in_q[0]``, south to north
+     - y = 118.572 to 120.396
+   * - West
+     - M4
+     - ``in_valid``, then ``in_chan[6]`` to ``in_chan[0]``, south to north
+     - y = 157.740 to 158.412
    * - East
      - M4
      - ``out_data[47]`` to ``out_data[0]``, south to north
-     - y = 9.132 to 13.644
+     - y = 21.996 to 26.508
    * - East
      - M4
      - ``out_valid``, ``out_ready``
-     - y = 28.812, 29.196
+     - y = 28.716, 29.004
    * - North
      - M5
      - ``clk_core``, at the middle of the edge
@@ -134,14 +135,14 @@ die's lower left corner, along the edge.
    * - North
      - M5
      - ``scan_en``
-     - x = 184.428
+     - x = 181.260
    * - North
      - M5
      - west to east: ``test_mode``, ``rst_core_n``, ``hwrite``, ``htrans[1]``, ``hsize[2:0]``,
        ``hsel``, ``hresp``, ``hresetn``, ``hreadyout``, ``hready``, ``hclk``, ``scan_in[7:0]``,
        ``scan_out[7:0]``, ``haddr[11:0]``, ``hrdata[31:0]``, ``hwdata[31:0]``, each bus from its
        high bit
-     - x = 186.828 to 196.812
+     - x = 187.212 to 197.196
    * - North
      - M5
      - ``htrans[0]``, which the slave does not read
@@ -208,48 +209,54 @@ with its own extraction.
      - Setup, FF
      - Hold, FF
    * - Channelizer inputs, base
-     - +188.7 ps
-     - +56.7 ps
-     - +355.5 ps
-     - +15.2 ps
+     - +142.0 ps
+     - +57.7 ps
+     - +325.0 ps
+     - +13.8 ps
    * - ``out_ready``, base
-     - +207.8 ps
-     - +55.5 ps
-     - +355.5 ps
-     - +19.2 ps
+     - +217.9 ps
+     - +49.8 ps
+     - +364.2 ps
+     - +17.7 ps
    * - Link outputs, base
-     - +349.3 ps
-     - +62.8 ps
-     - +438.8 ps
-     - +28.2 ps
+     - +355.0 ps
+     - +63.6 ps
+     - +441.2 ps
+     - +30.7 ps
    * - Channelizer inputs, ECO (470 ps)
-     - +95.0 ps
-     - +57.1 ps
-     - +261.1 ps
-     - +14.9 ps
+     - +48.3 ps
+     - +58.1 ps
+     - +231.1 ps
+     - +13.9 ps
    * - ``out_ready``, ECO (518 ps)
-     - +55.3 ps
-     - +66.0 ps
-     - +207.5 ps
-     - +23.7 ps
+     - +67.7 ps
+     - +58.5 ps
+     - +217.7 ps
+     - +21.8 ps
    * - Link outputs, ECO (518 ps)
-     - +199.0 ps
-     - +72.3 ps
-     - +295.7 ps
-     - +35.4 ps
-   * - AHB inputs, both
-     - +685.5 ps
-     - +38.4 ps
-     - +785.8 ps
-     - +12.6 ps
+     - +212.2 ps
+     - +84.1 ps
+     - +290.8 ps
+     - +34.3 ps
+   * - AHB inputs, base
+     - +700.8 ps
+     - +31.1 ps
+     - +804.6 ps
+     - +9.2 ps
+   * - AHB inputs, ECO
+     - +700.8 ps
+     - +33.2 ps
+     - +804.6 ps
+     - +10.6 ps
    * - AHB outputs, both
-     - +1811.3 ps
-     - +118.3 ps
-     - +1955.2 ps
-     - +63.7 ps
+     - +1865.1 ps
+     - +104.0 ps
+     - +1965.7 ps
+     - +53.4 ps
 
-In the ECO revision ``out_ready`` is the tightest interface at SS, at +55.3 ps on these
-parasitics, ahead of the channelizer inputs at +95.0 ps.
+In the ECO revision the channelizer inputs are the tightest interface at SS, at +48.3 ps on these
+parasitics, ahead of ``out_ready`` at +67.7 ps. At FF the order is reversed, and ``out_ready``
+is the tighter at +217.7 ps against +231.1 ps for the channelizer inputs.
 
 
 Clocks
@@ -271,49 +278,50 @@ insertion delay and 80 ps of skew (specification, section Clock tree).
      - Skew
    * - ``clk_core``
      - all, with the SRAMs
-     - 8,054
-     - 250.1 ps
-     - 297.3 ps
-     - 47.2 ps
+     - 8,127
+     - 231.1 ps
+     - 298.5 ps
+     - 67.4 ps
    * - ``clk_core``
      - flops
-     - 8,035
-     - 271.4 ps
-     - 297.3 ps
-     - 25.9 ps
+     - 8,108
+     - 256.4 ps
+     - 298.5 ps
+     - 42.2 ps
    * - ``clk_core``
      - SRAM clock pins
      - 19
-     - 250.1 ps
-     - 276.2 ps
-     - 26.1 ps
+     - 231.1 ps
+     - 269.2 ps
+     - 38.1 ps
    * - ``clk_core``
      - port registers
      - 79
-     - 274.1 ps
-     - 287.8 ps
-     - 13.6 ps
+     - 268.6 ps
+     - 283.8 ps
+     - 15.1 ps
    * - ``hclk``
      - all
      - 537
-     - 159.4 ps
-     - 168.3 ps
-     - 8.9 ps
+     - 135.8 ps
+     - 144.2 ps
+     - 8.3 ps
    * - ``hclk``
      - port registers
      - 38
-     - 159.4 ps
-     - 166.6 ps
-     - 7.2 ps
+     - 136.4 ps
+     - 142.5 ps
+     - 6.1 ps
 
 These figures come from the project's clock report (``make check-clock`` and ``make
-eco-check-clock``) in the clean-checkout run, on the routed layouts with the SS parasitics of their
-own sign-off runs. The ECO keeps the tree cell for cell, and its report gives the same figures,
-except that the skew of the port registers prints as 13.7 ps between the same earliest and latest
-arrivals.
+eco-check-clock``) in the clean-clone run, on the routed layouts with the SS parasitics of their own
+sign-off runs. The skews are taken before rounding, so they can differ by 0.1 ps from the printed
+arrivals. The ECO keeps the tree cell for cell, and its report gives the same figures, except that
+the earliest port register prints as 268.7 ps, with the same latest arrival and skew.
 
-The models give the latency that a top's timer sees, without derate and at the least slew on the
-clock pin:
+The models give the latency of a rising clock edge that a top's timer sees, without derate and at
+the least slew on the clock pin. The check of the views prints the later of the rising and falling
+edges as the maximum (280.1 ps for ``clk_core`` at SS), so its figures can be larger than these.
 
 .. list-table:: Clock tree paths of the models
    :header-rows: 1
@@ -326,33 +334,33 @@ clock pin:
      - Source
    * - ``clk_core``
      - SS
-     - 218.0 ps
-     - 281.6 ps
+     - 200.0 ps
+     - 273.0 ps
      - ``demod_SS.lib``
    * - ``clk_core``
      - TT
-     - 172.4 ps
-     - 224.6 ps
+     - 158.9 ps
+     - 213.5 ps
      - ``demod_TT.lib``
    * - ``clk_core``
      - FF
-     - 147.6 ps
-     - 195.0 ps
+     - 137.6 ps
+     - 183.2 ps
      - ``demod_FF.lib``
    * - ``hclk``
      - SS
-     - 135.3 ps
-     - 156.3 ps
+     - 88.8 ps
+     - 103.6 ps
      - ``demod_SS.lib``
    * - ``hclk``
      - TT
-     - 105.1 ps
-     - 124.7 ps
+     - 69.0 ps
+     - 79.4 ps
      - ``demod_TT.lib``
    * - ``hclk``
      - FF
-     - 88.7 ps
-     - 108.3 ps
+     - 57.9 ps
+     - 66.7 ps
      - ``demod_FF.lib``
 
 The ECO revision keeps the tree cell for cell, and its models give the same figures.
@@ -363,24 +371,23 @@ What the top must hold
 
 The port budgets only hold if the top clocks the channelizer and the link controller in step with
 the block's registers. The budgets count from the mean clock arrival at the block's registers, so
-the top should balance its ``clk_core`` tree to the block's port registers (274.1 to 287.8 ps after
+the top should balance its ``clk_core`` tree to the block's port registers (268.6 to 283.8 ps after
 the ``clk_core`` pin at SS). A neighbour clocked later than that mean loses setup time at the block's
 inputs and hold margin at its outputs by the same amount, and one clocked earlier the reverse.
 
 Hold at the ports is closed with minimum external delays of 0. The hold slack in the table above
 is the whole margin that the top has at FF. For example, in the base revision the channelizer's
-registers may be clocked at most 15.2 ps earlier than the block's mean arrival, less the top's own
-hold uncertainty, and the link controller's registers at most 28.2 ps later. On ``hclk`` the
-margins are 12.6 ps at the AHB inputs and 63.7 ps at its outputs.
+registers may be clocked at most 13.8 ps earlier than the block's mean arrival, less the top's own
+hold uncertainty, and the link controller's registers at most 30.7 ps later. On ``hclk`` the
+margins are 9.2 ps at the AHB inputs (10.6 ps in the ECO revision) and 53.4 ps at its outputs.
 
 ``out_ready`` is not registered inside the block. It drives the load enable of the output register
 (``!out_valid | out_ready``) through one gate, because a sender that registers its receiver's ready
 can only lose or repeat words. The link controller must therefore deliver ``out_ready`` within the
 budget of the revision (376 or 518 ps after the mean clock arrival). In the base revision this path
-has +207.8 ps of setup slack at SS. The ECO revision leaves 395 ps inside the block for it once the
-28 ps setup uncertainty is taken off, and its slack is +55.3 ps on the views' parasitics, so an
-``out_ready`` up to about 55 ps later than the budget still meets the block's setup at SS, and no
-later.
+has +217.9 ps of setup slack at SS. The ECO revision leaves 395 ps inside the block for it once the
+28 ps setup uncertainty is taken off, and its slack is +67.7 ps on the views' parasitics, so an
+``out_ready`` that arrives up to 67.7 ps after its budget still meets the block's setup at SS.
 
 
 Resets and start-up
@@ -432,20 +439,16 @@ flop is an ``SDFHx1``, which drives only QN, so a chain of odd length delivers e
      - Clock
      - Flops
      - Output
-   * - 0, 2, 4
+   * - 0 to 6
      - ``clk_core``
-     - 1,147 each
-     - inverted
-   * - 1, 3, 5, 6
-     - ``clk_core``
-     - 1,148 each
+     - 1,158 each
      - as shifted in
    * - 7
      - ``hclk``
      - 537
      - inverted
 
-These are the lengths of both revisions, 8,570 flops in all, since the ECO keeps every flop on its
+These are the lengths of both revisions, 8,643 flops in all, since the ECO keeps every flop on its
 chain. The scan shift simulation of each revision's netlist passed 128 bits through every chain with
 none wrong, each chain's output compared as in the table. The two flops of the core reset
 synchronizer are not scan flops.
@@ -455,15 +458,15 @@ Power
 =====
 
 The block has one supply, VDD and VSS at 0.63 V at SS. Its pins are the M9 straps, 32 for each
-net, 1.6 um wide at a pitch of 10.8 um, running north to south from y = 2.151 to 227.349 um. VDD
-straps start at x = 4.352 um and VSS straps at x = 1.752 um. M8 straps of the same width and pitch
+net, 1.6 um wide at a pitch of 10.8 um, running north to south from y = 1.611 to 227.889 um. VDD
+straps start at x = 3.92 um and VSS straps at x = 1.32 um. M8 straps of the same width and pitch
 run east to west below them, and signals use M1 to M7 only.
 
 The static IR drop limit is 2% of the supply (12.6 mV) on each rail at SS. Sign-off of both
-revisions measured at most 0.53% (3.4 mV, on VSS; 0.48% on VDD) at 108.0 mW, the power of the
-testbench's workload run, with the block fed over the whole length of every M9 strap. The SoC's bump
-map is not known here, so the top's drop from its bumps to these straps is not included. The drops
-add, so the top must connect every strap along its length and keep its own share of the drop to what
-the chip allows beyond the block's. 72.2 mW of the power is in the SRAMs: 57.8 mW from their typical
-views, and 14.4 mW that the sign-off configuration adds as 0.8 mW for each 64x256 macro and 0.4 mW
-for each 128x64. The power and the drop are therefore estimates.
+revisions measured at most 0.495% (3.12 mV) on each rail, 0.4952% on VDD and 0.4951% on VSS, at
+109.7 mW, the power of the testbench's workload run, with the block fed over the whole length of
+every M9 strap. The SoC's bump map is not known here, so the top's drop from its bumps to these
+straps is not included. The drops add, so the top must connect every strap along its length and keep
+its own share of the drop to what the chip allows beyond the block's. 72.1 mW of the power is in the
+SRAMs: 57.7 mW from their typical views, and 14.4 mW that the sign-off configuration adds as 0.8 mW
+for each 64x256 macro and 0.4 mW for each 128x64. The power and the drop are therefore estimates.

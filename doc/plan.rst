@@ -1327,14 +1327,14 @@ All flops except those of the reset synchronizer are scan flops (``SDFHx1``, whi
 chains invert). There are eight chains, stitched by placement. Chains 0 to 6 are on ``clk_core``
 and chain 7 on ``hclk``, so no chain crosses domains. At four bins the ``hclk`` domain has 537
 flops (mostly the staging buffer and the counter synchronizers), and the seven core chains hold
-1,147 or 1,148 flops each (8,033 in all). ``scan_en`` gets a separate buffer tree.
+1,158 flops each (8,106 in all). ``scan_en`` gets a separate buffer tree.
 
 Once the clock tree is built, each chain is ordered again by clock leaf. A chain keeps its flops
 and its first and last flop, so the chains stay balanced and both ends stay near the scan ports on
 the north edge. Between the ends, the flops of one leaf net and one half of the chain follow each
 other, and the groups run in the order of their mean place in the chain of the placement. A link
 then crosses leaves only where a group ends, and a link on one leaf has no skew to pay for. On the
-layout of release 1.3 this took the links that cross leaves from 4,801 to 905 of 8,562.
+layout of 87331be this took the links that cross leaves from 4,807 to 995 of 8,635.
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths through the
 clock gates get hold repair. The timer passes no clock edge through a gate whose test enable is

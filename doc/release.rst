@@ -1,3 +1,72 @@
+=====================
+Release 1.4, not made
+=====================
+
+Release 1.4 is the base and the ECO revision laid out again from RTL that takes the bin's turn
+out in the tracker, bounds the restarts of the peak search and waits after a packet end before
+the next sync. The base is built from the RTL and the ECO revision by ``eco/eco.tcl`` on the
+base's routed database, as in release 1.3, and each netlist is proved against the RTL. Both
+revisions were laid out from the inputs of commit 87331be on the die of release 1.3 with a core
+margin of 1.62 um, and a clean-clone ``make signoff`` of that commit ended SIGNOFF PASS on both
+configurations (runs/, Bin turn in the tracker). No release run has been made yet.
+
+What changed
+============
+
+* The NCO no longer carries the bin's offset, so the history keeps the search's view of the
+  signal and the metric no longer falls before the true peak once a packet has synced. The
+  carrier word holds the packet's bin, and the input stage turns a copy of each new symbol back
+  by the bin's turn over one symbol for the tracker's differential product (specification, Input
+  stage and Tracker; design review, T1).
+* Restarts stop 252 samples after the first sync word, so a chain of restarts that a wrong DC
+  step drives ends there (T2).
+* After a packet end a sync waits 61 samples, so that a sidelobe of the packet's own access code
+  cannot start a packet on its tail (T3 to T5).
+* The turn table has an entry for each value of its 3-bit index, which the equivalence proof of
+  the placed netlist needs. The core margin is 1.62 um, so the larger netlist starts at 47.95 %.
+* In the model's sweeps at port amplitude 200, 0.56 % of the 8-PSK decisions are wrong at bin
+  centres and 2.99 % at bin edges (0.47 % and 3.30 % in release 1.3). In the trains of the sync
+  sweep, false packets fell from 110 to 4 and those on a packet's own tail from 100 to 3.
+* Setup is +27.2 ps at SS in both revisions, hold +7.4 ps (base) and +8.4 ps (ECO) at FF, and the
+  power at the workload 109.7 mW. The synthesized netlist has 67,894 cells.
+
+What was run
+============
+
+The model's tests and the sync, 8-PSK and early-late sweeps of the specification. On a clean
+clone of 87331be, ``make layouts`` and then ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF PASS
+on both configurations (28 checks for the base, 29 for the ECO revision), every own check passing,
+make's exit status 0, and then ``make views``, ``make hold-buffers`` and ``make pictures-routed``
+on the same layouts. An earlier clean clone of the same RTL on the core margin of 2.025 um also
+ended SIGNOFF PASS, but its start utilization (48.2250 %) and its equivalence proof failed, which
+2356fc1 and 87331be mend.
+
+What stays open
+===============
+
+* A crossing far ahead of the peak in a window full of signal still ends the search early (35 of
+  600 packets with random bits straight ahead kept a last sync word more than 2 samples early).
+* A restart from the 17th sample after the first sync word keeps the DC step of the fit before
+  it, and a sync soon after a packet end fits its DC on samples taken with the estimate held.
+* The wait of 61 samples misses an access code that ends inside it, after a false packet or a
+  packet whose length field exceeds it. At some bin edges the word's own metric peaks 3 samples
+  early.
+* The bin-edge target of 1.5 % for 8-PSK is missed (2.99 % in the model's sweep).
+* The clean d8psk case has 2 wrong decisions of 480 (0 in release 1.3), on a channel whose fitted
+  DC is 36 LSB off in both designs.
+* False syncs at the default ratio, as in release 1.3. The sync sweep's derivation gives a ratio
+  of 188 and a floor of 126 against the defaults of 189 and 110.
+* Five mutants survive (11, 15, 97, 99 and 102), argued by reasoning on the RTL (design review,
+  C7 and R17, and the README for 102), not killed by a test.
+* The directed runs ``zero_length`` and ``search_end`` are a second bench, which a release run
+  does not count. The testbench allows the first symbol word 2 to 5 samples after the access
+  code, where the interface gives 2 to 6.
+* Global routing ends with 416 tracks over capacity on 401 edges (94 in release 1.3), routed with
+  no violation.
+* The link controller's pin order for the ECO revision has not been given. DRC is sampled and the
+  SRAM views are typical only, as the command notes.
+
+
 ===========
 Release 1.3
 ===========

@@ -9,12 +9,13 @@ history with the channel's sync word under four frequency-offset bins, and compa
 metric with a threshold that follows the window's energy. At a sync the tracker fits the window
 to the reference to correct the channel's DC estimate, then slices GFSK or differential 8-PSK.
 For 12 symbols after each sync word a peak search sends a restart sync word at every better
-sample, and the carrier loop pulls in a bin-edge residual during the first eight symbols of an
-8-PSK packet. Sync events and soft symbols leave on a 48-bit valid/ready link, and a 32-bit
-AHB-Lite slave writes each channel's mode and sync-word reference. It is one flat level, `demod`,
-in ASAP7 at 1.0625 GHz with 19 SRAM macros, delivered in two revisions: the base, with the link on
-the east edge, and the ECO revision, with the link on the south edge and tighter port budgets,
-made by a script on the base's routed database.
+sample. The tracker takes the bin's offset out of its own copy of each symbol, so the history
+keeps the search's view of the signal, and the carrier loop pulls in a bin-edge residual during
+the first eight symbols of an 8-PSK packet. Sync events and soft symbols leave on a 48-bit
+valid/ready link, and a 32-bit AHB-Lite slave writes each channel's mode and sync-word
+reference. It is one flat level, `demod`, in ASAP7 at 1.0625 GHz with 19 SRAM macros, delivered
+in two revisions: the base, with the link on the east edge, and the ECO revision, with the link
+on the south edge and tighter port budgets, made by a script on the base's routed database.
 
 ![Routed layout](doc/images/demod_routed_small.png)
 
@@ -27,42 +28,42 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Targets and results
 -------------------
 
-The figures come from a clean checkout of commit 28b2613, which ran `make signoff
-SIGNOFF_FLAGS=--record` end to end in 69 minutes (layout at eight threads, recorded in
-[runs/2026-12-22-peak-search.rst](runs/2026-12-22-peak-search.rst)): SIGNOFF PASS on both
+The figures come from a clean clone of commit 87331be, which built both layouts (`make layouts`,
+6 minutes at eight threads) and ran `make signoff SIGNOFF_FLAGS=--record` (62 minutes), recorded
+in [runs/2026-12-23-bin-turn.rst](runs/2026-12-23-bin-turn.rst): SIGNOFF PASS on both
 configurations (`demod` 28 checks passed, `demod_eco` 29), every own check of both revisions
-passing, and make's exit status 0. The layouts are those of commit 1fcdd39's inputs; later commits
-changed the die-width goal, documents and comments of the model only, and the recorded figures
-(`runs/signoff.csv`) came out the same as those of the clean checkout of 1fcdd39. There is one level, so the flat timing is
-the level's own timing.
+passing, and make's exit status 0. `make views`, `make hold-buffers` and `make pictures-routed`
+ran in the same clone on its routed layouts. Later commits changed documents, pictures and the
+recorded figures (`runs/signoff.csv`) only. There is one level, so the flat timing is the level's
+own timing.
 
 ### Base revision
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, every mode and corner | slack at least 0 (aim +15 ps) | +15.6 ps (func, SS) | sign-off `slack` |
-| Hold, every mode and corner | slack at least 0 (aim +5 ps) | +6.9 ps (FF) | sign-off `slack` |
-| Hold buffers | at most 3,000, at most 1,000 on scan inputs | 1,612: 407 scan, 434 SRAM, 69 port, 702 functional | own `make hold-buffers` |
+| clk_core setup, every mode and corner | slack at least 0 (aim +15 ps) | +27.2 ps (func, SS) | sign-off `slack` |
+| Hold, every mode and corner | slack at least 0 (aim +5 ps) | +7.4 ps (FF) | sign-off `slack` |
+| Hold buffers | at most 3,000, at most 1,000 on scan inputs | 1,929: 510 scan, 380 SRAM, 67 port, 972 functional | own `make hold-buffers` |
 | Input rate, workload | at least 320 Msps | 531.4 Msps | sign-off `bench`, run `workload` |
 | Sync latency | at most 20 cycles, equal for every event | 15 cycles, every event | sign-off `bench` |
-| Clock insertion delay, SS | at most 350 ps | 297.3 ps (clk_core), 168.3 ps (hclk) | own `make check-clock` |
-| Clock skew, SS | at most 80 ps | 47.2 ps (clk_core), 8.9 ps (hclk) | own `make check-clock` |
+| Clock insertion delay, SS | at most 350 ps | 298.5 ps (clk_core), 144.2 ps (hclk) | own `make check-clock` |
+| Clock skew, SS | at most 80 ps | 67.4 ps (clk_core), 8.3 ps (hclk) | own `make check-clock` |
 | Static IR drop | at most 2% per rail | passes | sign-off `ir` |
-| SLVT share | at most 32% | 11.07% | own `make check-vt` |
-| Outline | 3:2 die, 78,640 to 78,970 um2 | die 344.088 x 229.500 um (78,968.2 um2), core 340.038 x 225.450 um (margin 2.025 um) | sign-off `placement`, `goals`; `make check-layout` |
-| Utilization at the start | 48% (47.9% to 48.1%) | 48.0743% | floorplan step, `make check-layout` |
-| Utilization at the end | 48% to 59.5% | 49.14% | own `make check-util` |
-| Cells | about 50,000, corrected to the measured size | 66,630 after synthesis, 71,297 placed instances in the base (ECO count) | synthesis, `make eco` |
-| Cell area | | 10,161 um2 | sign-off `placement` |
+| SLVT share | at most 32% | 15.88% | own `make check-vt` |
+| Outline | 3:2 die, 78,640 to 78,970 um2 | die 344.088 x 229.500 um (78,968.2 um2), core 340.848 x 226.260 um (margin 1.62 um) | sign-off `placement`, `goals`; `make check-layout` |
+| Utilization at the start | 48% (47.9% to 48.1%) | 47.9525% | floorplan step, `make check-layout` |
+| Utilization at the end | 48% to 59.5% | 49.10% | own `make check-util` |
+| Cells | about 50,000, corrected to the measured size | 67,894 after synthesis, 73,430 placed instances in the base (ECO count) | synthesis, `make eco` |
+| Cell area | | 10,409 um2 | sign-off `placement` |
 | `NUM_BINS` | 3 to 7, nearest the planned size | 4 (+-80 kHz); 3 would be nearer but fails `d8psk` | runs/2026-12-20-dc-fit-bins.rst |
-| Global-route overflow | | 94 tracks on 91 gcell edges (342 in release 1.2) | `make pictures-routed` |
+| Global-route overflow | | 416 tracks on 401 gcell edges (94 in release 1.3), routed with no violation | `make pictures-routed` |
 | DRC, LVS | no marker beyond a stock block's | pass | sign-off `drc`, `lvs` |
-| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 11 and 15 of the whole draw, 97 and 99 of the control draw | sign-off `mutants` |
-| Line and branch coverage | 90% | 98.8% lines, 96.9% branches | sign-off `coverage` |
-| Scan | 8 chains, chain 7 on hclk | 1,147 or 1,148 flops on chains 0 to 6, 537 on chain 7; shift passes | own `make check-scan` |
+| Mutants | 85% of 30, 70% of 20 in control | pass; 93.3% and 85.0%; survivors 11 and 15 of the whole draw, 97, 99 and 102 of the control draw | sign-off `mutants` |
+| Line and branch coverage | 90% | 98.8% lines, 96.4% branches | sign-off `coverage` |
+| Scan | 8 chains, chain 7 on hclk | 1,158 flops on each of chains 0 to 6, 537 on chain 7; shift passes | own `make check-scan` |
 | No unknown control output after each reset | | passes on RTL and netlist | own `make check-xstate` |
-| Differential 8-PSK, clean d8psk case (unshaped phase steps) | no wrong decision | 0 of 480 (d8psk_edge: 54 of 480) | sign-off `bench` |
-| Power at the workload | | 108.0 mW | sign-off `power` |
+| Differential 8-PSK, clean d8psk case (unshaped phase steps) | no wrong decision | missed: 2 of 480 (d8psk_edge: 43 of 480) | case generator, sign-off `bench` |
+| Power at the workload | | 109.7 mW | sign-off `power` |
 
 ### ECO revision
 
@@ -72,11 +73,11 @@ link budgets tighten. Every other target is the base's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Channelizer input delay | 470 ps | +95.0 ps setup at SS, +14.9 ps hold at FF (views' parasitics) | `make views`; sign-off `slack`, `sdc` |
-| Link output and `out_ready` input delay | 518 ps | outputs +199.0 ps setup, +35.4 ps hold; `out_ready` +55.3 ps setup, +23.7 ps hold (views' parasitics) | `make views`; sign-off `slack`, `sdc` |
-| Setup, every mode and corner | slack at least 0 | +15.6 ps (func, SS) | sign-off `slack` |
-| Hold, every mode and corner | slack at least 0 | +6.9 ps (FF) | sign-off `slack` |
-| Instances added or moved | at most 2% of the base's | 0 added, 0 moved | `make eco` |
+| Channelizer input delay | 470 ps | +48.3 ps setup at SS, +13.9 ps hold at FF (views' parasitics) | `make views`; sign-off `slack`, `sdc` |
+| Link output and `out_ready` input delay | 518 ps | outputs +212.2 ps setup, +34.3 ps hold; `out_ready` +67.7 ps setup, +21.8 ps hold (views' parasitics) | `make views`; sign-off `slack`, `sdc` |
+| Setup, every mode and corner | slack at least 0 | +27.2 ps (func, SS) | sign-off `slack` |
+| Hold, every mode and corner | slack at least 0 | +8.4 ps (FF) | sign-off `slack` |
+| Instances added or moved | at most 2% of the base's | 1 added, 0 moved (of 73,430) | `make eco` |
 | Logic, clock tree and outline against the routed base | frozen | passes | sign-off `frozen` |
 | Equivalence with the RTL | proved | sign-off `equiv` and `rtl` pass; own proof EQUIVALENT | sign-off `equiv`, `rtl`; own `make eco-equivalence` |
 | DRC, LVS | no marker beyond a stock block's | pass | sign-off `drc`, `lvs` |
@@ -86,42 +87,55 @@ link budgets tighten. Every other target is the base's.
 Status
 ------
 
-The RTL carries the carrier pull-in rule and the repairs of the core reset report, the first
-read after a one-edge bus reset, the early-late loop and the sync's peak search (release note).
-Release 1.3 is commit 92b2445 ([doc/release.rst](doc/release.rst)). Both configurations are
-signed off on the clean checkout of 28b2613 (SIGNOFF PASS), and the same checkout, pulled to
-92b2445 with no stage redone, passed `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS on both
-configurations, recorded figures matched 23 of 23). The figures of `make views` and `make
-hold-buffers` in the tables come from the same checkout, run on its routed layouts.
+The RTL carries the carrier pull-in rule, the repairs of the core reset report, the first read
+after a one-edge bus reset and the early-late loop, the 12-symbol peak search of release 1.3, and
+since then the bin's turn taken out in the tracker instead of the NCO, a bound on restarts of 252
+samples after the first sync word, and a wait of 61 samples after a packet end before the next
+sync (specification, Input stage and Tracker; design review, T1 to T10). Both configurations
+are signed off on the clean clone of 87331be (SIGNOFF PASS). Release 1.4
+([doc/release.rst](doc/release.rst)) is not made yet: its release run has not been made. Release
+1.3 is commit 92b2445.
 
-Closed in this layout: the peak search of 12 symbols after the last sync word with the window's
-end-segment tests, so that short packets, payload restarts and far false syncs no longer move a
-packet's timing (specification, Tracker; design review, S1, S2, S4, P1); the DC step kept at a
-late restart; a packet of length 0 that never ended; the starting utilization, now 48.0743%
-with no pending item. Continuous integration (`.ci/run`, empty HOME) passed on a clean clone of
-28b2613 in 18 minutes.
+Closed in this layout: the metric that fell before the true peak once the NCO turned the newest
+symbols (the search that settled early), chained restarts without a bound after a shoulder sync,
+a sync on the sample after a packet end on a sidelobe of the packet's own access code, and the
+8-PSK bin-edge error, now 2.99% in the model's sweep against 3.30% in release 1.3. The proof of
+the placed netlist against the RTL (`make equivalence`) is EQUIVALENT again, once the tracker's
+turn table has an entry for every value of its 3-bit index (runs/2026-12-23-bin-turn.rst).
 
 Open:
-- Known properties of the sync (specification, Known properties; design review, P2 to P5): a
-  crossing more than 12 symbols ahead of the peak in a window full of signal (26 of 660 packets
-  with random bits straight ahead); false packets on the tail of a short packet and a possible
-  wrong bin right after one; a late restart's DC error (about 1 in 130 8-PSK packets without
-  silence ahead); no overall bound on chained restarts after a false sync; false syncs at the
-  default ratio (random data at amplitude 58 once in about 900 samples at four bins).
-- The sync sweep's rule now derives a ratio of 188 and a floor of 126, against the defaults of
-  189 and 110, so `model/sweep.py` ends with an error on that comparison; the defaults were not
+- Known properties of the sync (specification, Known properties; design review, T5 to T8): a
+  crossing far ahead of the peak in a window full of signal ends the search early (35 of 600
+  packets with random bits straight ahead kept a last sync word more than 2 samples early); a
+  restart from the 17th sample after the first sync word keeps the DC step of the fit before it;
+  a sync soon after a packet end fits its DC on samples taken with the estimate held; the wait of
+  61 samples misses an access code that ends inside it, after a false packet or a packet whose
+  length field exceeds it; at some bin edges the word's own metric peaks 3 samples early; false
+  syncs at the default ratio (random data at amplitude 58 once in about 900 samples at four
+  bins).
+- The clean d8psk case has 2 wrong decisions of 480, where the target is none (0 in release 1.3).
+  Both are on a channel whose fitted DC is 36 LSB off in both designs, within the fit's bound, and
+  the case generator reports the count instead of refusing the case. The testbench's 8-PSK error
+  counts of three runs grew as well (noise syncs 1 to 3, payload restarts 21 to 24, restart DC fit
+  1 to 2 wrong decisions; `runs/signoff.csv`).
+- The sync sweep's rule derives a ratio of 188 and a floor of 126, against the defaults of 189
+  and 110, so `model/sweep.py` ends with an error on that comparison; the defaults were not
   changed.
 - The testbench allows the first symbol word 2 to 5 samples after the access code, where the
-  interface now gives 2 to 6 (noisy sweep packets reach 6). The runs pass.
+  interface gives 2 to 6 (noisy sweep packets reach 6). The runs pass.
 - The directed runs `zero_length` and `search_end` run as a second bench of `demod_tb`
   (`signoff/demod.toml`), which coverage and mutants use but the `bench` check and a release do
   not, because the design may list at most 12 runs.
-- Mutant survivors 11, 15, 97 and 99 stay, argued without a test that kills them. Mutant 11
-  (`write_valid` stuck at 1 in the tracker macro's enable, `demod_write_buffer.sv:49`) is the
-  same change as mutant 10 of the releases, and the design review argues it in C7: each extra
-  write lands on a channel whose state is unused or rewrites the word already there. 15, 97 and
-  99 are argued in R17. The arguments are reasoning on the RTL, not proofs.
-- The bin-edge target of 1.5% for 8-PSK is missed (3.30% in the model's sweep at amplitude 200).
+- Mutant survivors 11, 15, 97, 99 and 102 stay without a test that kills them. Mutant 11
+  (`write_valid` stuck at 1 in the tracker macro's enable, `demod_write_buffer.sv:49`) is argued
+  in the design review, C7, and 15, 97 and 99 in R17, by reasoning on the RTL, not by proof.
+  Mutant 102 (`valid[16]` stuck at 1 as the load condition of the DC fit's divisor,
+  `demod_dc_fit.sv:400`) is new in the control draw of this RTL (release 1.3 set it aside by
+  rule). It also loads the divisor at the end of cycle 17, from the register of cycle 16, which
+  still holds the same fit's divisor unless another fit left cycle 15 one cycle after it. Fits
+  are at least two cycles apart, since the input stage drops back-to-back samples, so the
+  mutant changes no step. This too is reasoning on the RTL, not a proof.
+- The bin-edge target of 1.5% for 8-PSK is missed (2.99% in the model's sweep at amplitude 200).
 - The ECO's link pin order is the project's; the link controller's own order has not been given.
 - As the command notes: DRC ran on a sample of the die's windows, the SRAM timing views are
   typical only (so SRAM paths, power and IR drop are estimates), and part of the RTL check's
