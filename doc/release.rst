@@ -1,14 +1,14 @@
-=====================
-Release 1.4, not made
-=====================
+===========
+Release 1.4
+===========
 
-Release 1.4 is the base and the ECO revision laid out again from RTL that takes the bin's turn
+Release 1.4 of ``demod`` is commit 953950a. It is the base and the ECO revision laid out again from RTL that takes the bin's turn
 out in the tracker, bounds the restarts of the peak search and waits after a packet end before
 the next sync. The base is built from the RTL and the ECO revision by ``eco/eco.tcl`` on the
 base's routed database, as in release 1.3, and each netlist is proved against the RTL. Both
 revisions were laid out from the inputs of commit 87331be on the die of release 1.3 with a core
 margin of 1.62 um, and a clean-clone ``make signoff`` of that commit ended SIGNOFF PASS on both
-configurations (runs/, Bin turn in the tracker). No release run has been made yet.
+configurations (runs/, Bin turn in the tracker). Later commits changed documents only.
 
 What changed
 ============
@@ -39,7 +39,11 @@ on both configurations (28 checks for the base, 29 for the ECO revision), every 
 make's exit status 0, and then ``make views``, ``make hold-buffers`` and ``make pictures-routed``
 on the same layouts. An earlier clean clone of the same RTL on the core margin of 2.025 um also
 ended SIGNOFF PASS, but its start utilization (48.2250 %) and its equivalence proof failed, which
-2356fc1 and 87331be mend.
+2356fc1 and 87331be mend. The clone of 87331be, pulled to 953950a (documents only, so no stage
+was redone), then ran ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS on both
+configurations (29 checks for the base, 30 for the ECO revision, each with its recorded figures
+matched, 23 of 23), every own check passing, make's exit status 0, in 62 minutes. Continuous
+integration (``.ci/run`` with an empty HOME) passed on another clean clone of 953950a.
 
 What stays open
 ===============

@@ -141,3 +141,14 @@ with no violation. It was not looked into. The testbench's 8-PSK error counts gr
 (noise syncs 1 to 3, payload restarts 21 to 24, restart DC fit 1 to 2), and the clean d8psk case
 has 2 wrong decisions where the target is none; the model's figures above give the causes. Mutant
 102 survives in the control draw, which release 1.3 had set aside by rule, and has no test.
+
+The same clone, pulled to 953950a (documents only, no stage redone), ran ``make signoff
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`` in 62 minutes, which makes release 1.4::
+
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS demod_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed again and make ended with status 0. ``.ci/run`` with an empty HOME passed
+on another clean clone of 953950a while the release run was going, in 54 minutes on the shared
+cores.

@@ -191,10 +191,10 @@ violations.
      - 37,337 (cells 10,161 and macros 27,176)
      - 2026-12-22-peak-search.rst
    * - bin turn in the tracker, restart bound, wait after a packet end (clean clones)
-     - 6ced97c (margin 2.025 um), 87331be (margin 1.62 um)
+     - 6ced97c (margin 2.025 um), 87331be (margin 1.62 um), 953950a
      - GDS and sign-off (make signoff; SIGNOFF PASS on both configurations in both clones; on
        6ced97c the start utilization and the equivalence proof failed, mended in 2356fc1 and
-       87331be)
+       87331be; on 953950a the release run, SIGNOFF PASS on both)
      - +27.2 (base), +27.2 (ECO)
      - 0
      - +7.4 (base), +8.4 (ECO)

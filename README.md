@@ -33,8 +33,8 @@ The figures come from a clean clone of commit 87331be, which built both layouts 
 in [runs/2026-12-23-bin-turn.rst](runs/2026-12-23-bin-turn.rst): SIGNOFF PASS on both
 configurations (`demod` 28 checks passed, `demod_eco` 29), every own check of both revisions
 passing, and make's exit status 0. `make views`, `make hold-buffers` and `make pictures-routed`
-ran in the same clone on its routed layouts. Later commits changed documents, pictures and the
-recorded figures (`runs/signoff.csv`) only. There is one level, so the flat timing is the level's
+ran in the same clone on its routed layouts. Later commits changed documents, pictures, the
+recorded figures (`runs/signoff.csv`) and the tools' notes only. There is one level, so the flat timing is the level's
 own timing.
 
 ### Base revision
@@ -92,9 +92,11 @@ after a one-edge bus reset and the early-late loop, the 12-symbol peak search of
 since then the bin's turn taken out in the tracker instead of the NCO, a bound on restarts of 252
 samples after the first sync word, and a wait of 61 samples after a packet end before the next
 sync (specification, Input stage and Tracker; design review, T1 to T10). Both configurations
-are signed off on the clean clone of 87331be (SIGNOFF PASS). Release 1.4
-([doc/release.rst](doc/release.rst)) is not made yet: its release run has not been made. Release
-1.3 is commit 92b2445.
+are signed off on the clean clone of 87331be (SIGNOFF PASS). Release 1.4 is commit 953950a
+([doc/release.rst](doc/release.rst)): the same clone, pulled to 953950a with no stage redone,
+passed `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS on both configurations, recorded
+figures matched 23 of 23, every own check passing). Continuous integration (`.ci/run`, empty
+HOME) passed on a clean clone of 953950a.
 
 Closed in this layout: the metric that fell before the true peak once the NCO turned the newest
 symbols (the search that settled early), chained restarts without a bound after a shoulder sync,
