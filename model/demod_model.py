@@ -6,27 +6,30 @@ import random
 NUM_CHANNELS = 80
 NUM_BINS = 4
 CLOSE_CYCLES = 32
+# fill counts the samples since the commit, and from a packet's first sync word on the samples
+# since that word; a packet end leaves it counting. With 252 earlier samples the window holds no
+# sample from before the word.
 FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
-# After a packet end a sync waits 61 samples, so that the newest 15 symbols of the window are
-# search samples and a sidelobe of the packet's own access code cannot start a packet.
-FILL_AFTER_PACKET = 192
+# In search the index field counts down from 255 at a packet end, so that the fit at the next sync
+# knows which positions of the window were taken with the estimate held.
+END_COUNT = 255
 NCO_STEP_PER_BIN_UNIT = 328
-# The peak search lasts until 12 symbols have passed since the last restart, which outlasts the
-# gap from a shoulder to the peak of a window full of signal (up to 43 samples seen) and ends before
-# the payload fills enough of the window to beat a weak peak. Restarts also stop once the window
-# holds no sample from before the first sync word, since a later peak cannot belong to the word
-# that started the packet.
+# The near search lasts until 12 symbols have passed since the last sync word: a higher metric
+# with the oldest-segment test restarts the packet, which follows the rising edge and shoulders of
+# the peak. Later in the packet a restart needs the whole sync rule and a metric 1/8 above the
+# peak, so that the access code of a word that a false packet covers still restarts it while the
+# payload of a true packet rarely does.
 PEAK_SEARCH_SYMBOLS = 12
+FAR_MARGIN_SHIFT = 3
 # A sync or restart needs the best bin's oldest segment to reach 1/16 of the metric, and a sync
 # also its newest to reach 1/32, so that a window with silence at either end cannot start a packet.
 # The newest positions take the most of the running average's movement, so their limit is lower.
 OLDEST_SHIFT = 4
 NEWEST_SHIFT = 5
-# A restart 17 or more samples after the first sync word, which reads fill >= 16, keeps the DC step
-# that the packet has.
-FIT_LATE_FILL = 16
-FIT_HELD_LIMIT = 4
+# moved: the window positions, in fours, whose samples moved the estimate before the first sync
+# word of the packet (15 for all of them), kept in the tracker word for the fit of a restart
+MOVED_ALL = 15
 MOVE_LIMIT = 64
 TIMING_STEP_LIMIT = 32
 TIMING_LEAK_SHIFT = 4
@@ -100,19 +103,21 @@ def unpack_tracker(word):
         "index": (word >> 12) & 0xFFF,
         "bin": (word >> 24) & 7,
         "el": to_signed(word >> 27, 8),
+        "moved": (word >> 35) & 0xF,
         "peak": (word >> 39) & 0x1FFF,
         "dc_step_i": to_signed(word >> 52, 6),
         "dc_step_q": to_signed(word >> 58, 6),
     }
 
 
-def pack_tracker(track, fill, p0, index, bin_index, el, peak=0, dc_step_i=0, dc_step_q=0):
+def pack_tracker(track, fill, p0, index, bin_index, el, peak=0, dc_step_i=0, dc_step_q=0, moved=0):
     return ((track & 1)
             | (fill & 0x1FF) << 1
             | (p0 & 3) << 10
             | (index & 0xFFF) << 12
             | (bin_index & 7) << 24
             | (el & 0xFF) << 27
+            | (moved & 0xF) << 35
             | (peak & 0x1FFF) << 39
             | (dc_step_i & 0x3F) << 52
             | (dc_step_q & 0x3F) << 58)
@@ -325,15 +330,20 @@ def dc_step_round(num, den):
     return min(steps, 31) if num >= 0 else -min(steps, 32)
 
 
-def dc_fit_terms(window, refs, held=0):
+def dc_fit_terms(window, refs, held=0, limit=64, old_step=(0, 0)):
     """Per-part numerators and the shared denominator of the DC fit, for the best bin's
-    reference indices refs. The newest held positions were taken with the estimate held."""
+    reference indices refs. Only positions held to limit - 1 moved the estimate: the newest held
+    ones were taken with the estimate held since the packet's first sync word, and those from
+    limit on while a packet before was tracked. Positions from held on were taken before the first
+    sync word, without the step old_step that the estimate has had since."""
     iq = [symbol_iq(s) for s in window]
-    moving = [(0, 0) if k < held else iq[k] for k in range(64)]
+    moving = [iq[k] if held <= k < limit else (0, 0) for k in range(64)]
     newest = moving[0]
     numerator = [0, 0]
     grid_energy = 0
     older = [0, 0]
+    # The old step's share of the fit: each position from held on counts (96 - E_m) / 8
+    old_share = 0
     for m in range(8):
         segment = range(8 * m, 8 * m + 8)
         total = [sum(iq[k][part] for k in segment) for part in (0, 1)]
@@ -355,16 +365,38 @@ def dc_fit_terms(window, refs, held=0):
             s_im += im
         energy = u_re * u_re + u_im * u_im
         grid_energy += energy
+        old_share += sum(1 for k in segment if k >= held) * (96 - energy)
         cross = (u_re * s_re - u_im * s_im, u_re * s_im + u_im * s_re)
         for part in (0, 1):
             numerator[part] += (12 * total[part] - ramp[part] - (ramp[part] >> 1) - cross[part]
                                 + ((energy * (ramp[part] >> 4)) >> 2))
+    # A step is 8 port LSB, 0.8234 LSB at 6 bits, taken as 843 / 1024, and a share is 8 times
+    # the count that it stands for.
+    for part in (0, 1):
+        numerator[part] -= (843 * old_step[part] * old_share) >> 13
     return numerator, max(768 - grid_energy, 192)
 
 
-def dc_step(window, refs, held=0):
-    numerator, den = dc_fit_terms(window, refs, held)
+def dc_step(window, refs, held=0, limit=64, old_step=(0, 0)):
+    numerator, den = dc_fit_terms(window, refs, held, limit, old_step)
     return dc_step_round(numerator[0], den), dc_step_round(numerator[1], den)
+
+
+def moved_limit(end_count):
+    """Positions of the window that moved the estimate, from the search's count after a packet end
+    (0 long after it, and after a commit)."""
+    return ((END_COUNT - min(end_count, END_COUNT)) >> 2) + 1
+
+
+def moved_quarters(limit):
+    return MOVED_ALL if limit >= 60 else limit >> 2
+
+
+def restart_positions(fill, moved):
+    """Held positions and the limit of the moving ones for a restart's fit."""
+    held = min((fill >> 2) + 1, 64)
+    limit = 64 if moved == MOVED_ALL else min(held + 4 * moved, 64)
+    return held, limit
 
 
 # Tracker decisions
@@ -566,14 +598,18 @@ class Demodulator:
         carrier_bin = carrier["bin"]
         step_i = state["dc_step_i"]
         step_q = state["dc_step_q"]
+        moved = state["moved"] if track == 1 else 0
         word = None
 
-        # A sync sets fill to 0, so that in track it counts the samples since the first sync word.
-        # The peak search runs while fewer than PEAK_SEARCH_SYMBOLS symbols have passed since the
-        # last sync word.
+        # A sync sets fill to 0, so that it counts the samples since the packet's first sync word,
+        # in track and after the packet end. A tracking channel compares every sample's metric with
+        # the peak: by the near rule until PEAK_SEARCH_SYMBOLS symbols have passed since the last
+        # sync word, and by the far rule after that.
         full = state["fill"] >= FILL_FOR_SYNC
-        searching = track == 1 and symbol_index < PEAK_SEARCH_SYMBOLS and not full
-        need_metric = (track == 0 and full) or searching
+        near = track == 1 and symbol_index < PEAK_SEARCH_SYMBOLS
+        # In search the peak of the packet before stays in the tracker word until fill is full
+        kept_peak = state["peak"] if not full else 0
+        need_metric = track == 1 or full or kept_peak != 0
         if need_metric or self.trace_all_metrics:
             best_bin, best_metric, metrics = self._correlate(chan, window)
             energy = window_energy(window)
@@ -589,7 +625,12 @@ class Demodulator:
         units = self.correlator.units
         length = reference["max_len"] or 4096
         if track == 0:
-            if full and best_metric >= threshold and oldest_ok and newest_ok:
+            # Before the window holds only samples taken after the packet's first sync word, a
+            # sync must beat that packet's peak, so that a sidelobe of its access code still in
+            # the window cannot start a packet while a word that ends there still can.
+            allowed = full or (kept_peak != 0 and best_metric > kept_peak)
+            peak = kept_peak
+            if allowed and best_metric >= threshold and oldest_ok and newest_ok:
                 track = 1
                 p0 = phase
                 symbol_index = 0
@@ -599,7 +640,11 @@ class Demodulator:
                 peak = best_metric
                 dc_hold = 1
                 carrier_bin = best_bin
-                step_i, step_q = dc_step(window, self._references(chan)[best_bin])
+                # Positions from limit on were taken while a packet before was tracked, with the
+                # estimate held, and did not move it.
+                limit = moved_limit(state["index"])
+                moved = moved_quarters(limit)
+                step_i, step_q = dc_step(window, self._references(chan)[best_bin], 0, limit)
                 dc_i = saturate(dc_i + DC_STEP * step_i, -8192, 8191)
                 dc_q = saturate(dc_q + DC_STEP * step_q, -8192, 8191)
                 word = sync_word(chan, phase, best_bin, best_metric, timestamp)
@@ -618,7 +663,12 @@ class Demodulator:
                 error = im * unit_re - re * unit_im
                 soft = saturate(error, -4096, 4095)
 
-            if searching and best_metric > peak and oldest_ok:
+            if near:
+                restart = best_metric > peak and oldest_ok
+            else:
+                restart = (best_metric > peak + (peak >> FAR_MARGIN_SHIFT) and best_metric >= threshold
+                           and oldest_ok and newest_ok)
+            if restart:
                 # a later sample of the sync word correlates better: restart the packet there
                 word = sync_word(chan, phase, best_bin, best_metric, timestamp, restart=1)
                 peak = best_metric
@@ -628,16 +678,18 @@ class Demodulator:
                 bin_index = best_bin
                 carrier_bin = best_bin
 
-                # replace the step taken at the sync or the last restart
                 # The estimate has stood still since the first sync word, so the symbols of this
-                # phase taken after it did not move it. The fit leaves out up to four of them, and
-                # a later restart keeps the step that it has.
-                if state["fill"] < FIT_LATE_FILL:
-                    held = min((state["fill"] + 4) >> 2, FIT_HELD_LIMIT)
-                    new_i, new_q = dc_step(window, self._references(chan)[best_bin], held)
-                    dc_i = saturate(dc_i + DC_STEP * (new_i - step_i), -8192, 8191)
-                    dc_q = saturate(dc_q + DC_STEP * (new_q - step_q), -8192, 8191)
-                    step_i, step_q = new_i, new_q
+                # phase taken after it did not move it, and those taken before it lack the step
+                # that the estimate has had since. The fit takes both out and gives what is left,
+                # which is added to the step.
+                held, limit = restart_positions(state["fill"], moved)
+                left_i, left_q = dc_step(window, self._references(chan)[best_bin], held, limit,
+                                         (step_i, step_q))
+                new_i = saturate(step_i + left_i, -32, 31)
+                new_q = saturate(step_q + left_q, -32, 31)
+                dc_i = saturate(dc_i + DC_STEP * (new_i - step_i), -8192, 8191)
+                dc_q = saturate(dc_q + DC_STEP * (new_q - step_q), -8192, 8191)
+                step_i, step_q = new_i, new_q
             elif phase == p0:
                 if symbol_index < length:
                     word = symbol_word(chan, phase, modulation, decision, soft, symbol_index, timestamp)
@@ -652,9 +704,10 @@ class Demodulator:
                 symbol_index += 1
                 if symbol_index >= max(length, PEAK_SEARCH_SYMBOLS):
                     # Clear the NCO so that the search windows hold the port DC unturned, as the
-                    # fit at the next sync expects.
+                    # fit at the next sync expects. fill goes on counting, and the index counts
+                    # down the positions of the window taken while the packet was tracked.
                     track = 0
-                    fill = FILL_AFTER_PACKET
+                    symbol_index = END_COUNT
                     dc_hold = 0
                     nco_freq = 0
                     nco_phase = 0
@@ -676,8 +729,11 @@ class Demodulator:
         if track == 0:
             step_i = 0
             step_q = 0
+            moved = 0
+            if state["track"] == 0:
+                symbol_index = max(symbol_index - 1, 0)
         self.tracker[chan] = pack_tracker(track, fill, p0, symbol_index, bin_index, el, peak,
-                                          step_i, step_q)
+                                          step_i, step_q, moved)
         self.carrier[chan] = pack_carrier(nco_phase, nco_freq, dc_i, dc_q, carrier["sphase"], dc_hold,
                                           carrier_bin)
         self.state_valid[chan] = True

@@ -523,9 +523,9 @@ def searching_channel(pairs, threshold=1000, max_len=40, ratio=0):
     return model
 
 
-def run_samples(model, count):
+def run_samples(model, count, start=0):
     results = []
-    for n in range(count):
+    for n in range(start, start + count):
         cycle = 40 * (n + 1)
         word = model.sample(cycle, cycle, 6, 150, -60)
         results.append((word, dm.unpack_tracker(model.tracker[6]), dm.unpack_carrier(model.carrier[6])))
@@ -573,7 +573,8 @@ def test_peak_search_moves_to_a_later_peak():
 @pytest.mark.parametrize("distance, restarts", [(49, True), (50, False)])
 def test_peak_search_lasts_twelve_symbols_after_the_last_sync(distance, restarts):
     # A restart at sample 1 starts the search again. Its on-time samples are 5, 9 and so on, and
-    # the one at sample 49 is the 12th, so sample 49 can still restart and sample 50 cannot.
+    # the one at sample 49 is the 12th, so sample 49 can still restart by the near rule. Sample 50
+    # falls to the far rule, whose margin 1200 misses against a peak of 1100.
     pairs = [(1, 1000), (2, 1100)] + [(1, 900)] * (distance - 2) + [(3, 1200)] + [(2, 0)] * 4
     model = searching_channel(pairs, max_len=0)
     results = run_samples(model, distance + 2)
@@ -588,6 +589,37 @@ def test_peak_search_lasts_twelve_symbols_after_the_last_sync(distance, restarts
         assert word is None or word >> 46 == dm.WORD_SYMBOL
         assert results[distance][1]["bin"] == 2 and results[distance][1]["peak"] == 1100
     assert model.counters["SYNC_EVENTS"] == 1
+
+
+def test_far_restart_needs_an_eighth_above_the_peak():
+    # Sample 60 reads index 14. Against a peak of 1000 the far rule needs more than 1125.
+    pairs = [(2, 1000)] + [(2, 900)] * 59 + [(1, 1125), (3, 1126)] + [(2, 900)] * 4
+    model = searching_channel(pairs)
+    results = run_samples(model, 66)
+    assert results[59][1]["index"] == 14
+    word, state, _ = results[60]
+    assert dm.decode_word(word)["kind"] == "symbol" and state["peak"] == 1000
+    word, state, _ = results[61]
+    assert word == dm.sync_word(6, 2, 3, 1126, 40 * 62, restart=1)
+    assert (state["p0"], state["index"], state["bin"], state["peak"], state["fill"]) == (2, 0, 3, 1126, 61)
+    assert model.counters["SYNC_EVENTS"] == 1
+
+
+def test_far_restart_needs_the_sync_rule():
+    # Metric 2000 clears the margin at samples 60 to 63. It fails the newest segment (61 of 62),
+    # then the oldest (124 of 125), then a threshold raised to 2001. 2002 then restarts.
+    pairs = [(2, 1000)] + [(2, 900)] * 59 + [(1, 2000)] * 3 + [(3, 2002)]
+    model = searching_channel(pairs)
+    segments = iter([(4095, 4095)] * 60 + [(61, 4095), (4095, 124), (4095, 4095), (4095, 4095)])
+    model._end_segments = lambda chan, window, best_bin: next(segments)
+    results = run_samples(model, 62)
+    model.reference[6] = reference_word(0x1234_5678_9ABC_DEF0, 2001, 40, ratio=0)
+    results += run_samples(model, 2, start=62)
+    assert [dm.decode_word(w)["kind"] for w, _, _ in results[60:63] if w is not None] == ["symbol"]
+    assert all(state["peak"] == 1000 for _, state, _ in results[60:63])
+    word, state, _ = results[63]
+    assert word == dm.sync_word(6, 0, 3, 2002, 40 * 64, restart=1)
+    assert state["peak"] == 2002
 
 
 def test_early_late_runs_in_the_peak_search():
@@ -656,15 +688,16 @@ def test_peak_search_symbol_on_the_sync_phase():
 
 def test_short_packet_ends_with_its_peak_search():
     # A one-symbol packet sends its word and stays in track, without words, until 12 symbols
-    # have passed since its sync. It then releases the DC and the NCO.
+    # have passed since its sync. It then releases the DC and the NCO, and the search that
+    # follows keeps its peak, its fill and a count of the samples since its end.
     pairs = [(2, 1000)] + [(2, 900)] * 48 + [(2, 100)] * 4
     results = run_samples(searching_channel(pairs, max_len=1), 53)
     words = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
     assert words == [(0, "sync"), (4, "symbol")]
     assert all(state["track"] == 1 for _, state, _ in results[:48])
     word, state, carrier = results[48]
-    assert (state["track"], state["fill"], carrier["dc_hold"]) == (0, 192, 0)
-    assert results[49][1]["peak"] == 0
+    assert (state["track"], state["fill"], state["index"], carrier["dc_hold"]) == (0, 48, 255, 0)
+    assert results[49][1]["peak"] == 1000
 
 
 def test_short_packet_reaches_a_late_peak():
@@ -677,15 +710,56 @@ def test_short_packet_reaches_a_late_peak():
     assert results[87][1]["track"] == 1 and results[88][1]["track"] == 0
 
 
-def test_channel_syncs_again_61_samples_after_its_packet():
-    # The packet ends with its peak search, 12 symbols after the sync, at sample 48, and fill
-    # starts again from 192 there. Sample 109 is the first that reads 252.
-    model = searching_channel([(2, 1000)] * 120, max_len=1)
-    results = run_samples(model, 120)
+def test_metric_equal_to_the_kept_peak_waits_for_a_new_window():
+    # The packet ends with its peak search at sample 48, and fill counts on from its sync. A
+    # metric that only equals the packet's peak syncs once fill reads 252, at sample 253.
+    model = searching_channel([(2, 1000)] * 262, max_len=1)
+    results = run_samples(model, 262)
     kinds = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
-    assert kinds == [(0, "sync"), (4, "symbol"), (109, "sync"), (113, "symbol")]
-    assert (results[108][1]["track"], results[108][1]["fill"]) == (0, 252)
+    assert kinds == [(0, "sync"), (4, "symbol"), (253, "sync"), (257, "symbol")]
+    assert [results[n][1]["fill"] for n in (108, 252, 253)] == [108, 252, 0]
+    assert (results[252][1]["track"], results[252][1]["peak"]) == (0, 1000)
     assert model.counters["SYNC_EVENTS"] == 2
+
+
+def test_sync_after_a_packet_end_must_beat_its_peak():
+    # 11 to 13 samples after the end of a packet whose peak was 1200, metrics of 1100 and 1200
+    # reach the threshold of 1000 but do not beat the peak, and 1201 syncs at once.
+    pairs = [(2, 1200)] + [(2, 900)] * 47 + [(2, 100)] * 11 + [(1, 1100), (3, 1200), (0, 1201)]
+    model = searching_channel(pairs + [(0, 900)] * 4, max_len=1)
+    results = run_samples(model, 66)
+    kinds = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
+    assert kinds == [(0, "sync"), (4, "symbol"), (61, "sync"), (65, "symbol")]
+    assert results[60][1]["peak"] == 1200
+    word, state, _ = results[61]
+    assert word == dm.sync_word(6, 2, 0, 1201, 40 * 62)
+    assert (state["track"], state["fill"], state["peak"], state["bin"]) == (1, 0, 1201, 0)
+    # sample 61 reads index 243, so the newest 4 positions moved the estimate
+    assert state["moved"] == 1
+    assert model.counters["SYNC_EVENTS"] == 2
+
+
+def short_packet_then_silence(count):
+    pairs = [(2, 1200)] + [(2, 900)] * 47 + [(2, 100)] * (count - 48)
+    return run_samples(searching_channel(pairs, max_len=1), count)
+
+
+def test_fill_counts_on_after_a_packet_end():
+    results = short_packet_then_silence(300)
+    assert results[48][1]["track"] == 0
+    assert [state["fill"] for _, state, _ in results] == [min(n, 256) for n in range(300)]
+
+
+def test_search_keeps_the_peak_until_the_window_is_new():
+    # Sample 253 is the first after the packet end to read fill 252, and it writes the peak as 0
+    results = short_packet_then_silence(300)
+    assert [state["peak"] for _, state, _ in results[48:]] == [1200] * 205 + [0] * 47
+
+
+def test_index_counts_down_after_a_packet_end():
+    results = short_packet_then_silence(310)
+    assert [state["index"] for _, state, _ in results[48:]] == [max(255 - k, 0) for k in range(262)]
+    assert [state["moved"] for _, state, _ in results[47:49]] == [15, 0]
 
 
 @pytest.mark.parametrize("max_len, words", [(12, 12), (13, 13), (0, 20)])
@@ -805,12 +879,8 @@ def test_dc_step_rounding():
     assert dm.dc_step_round(-10 ** 6, 192) == -32
 
 
-def test_restart_fit_skips_the_held_positions():
-    # Symbols taken after the sync did not move the estimate, so with all of them held the
-    # ramp terms vanish and only the plain DC sum and the reference cross terms remain.
-    rng = random.Random(3)
-    refs = [rng.randrange(8) for _ in range(64)]
-    window = [iq_symbol(rng.randint(-31, 31), rng.randint(-31, 31)) for _ in range(3)] + [0] * 61
+def plain_fit_numerator(window, refs):
+    """The fit's numerator with no moving position: the DC sum and the reference cross terms."""
     plain = [0, 0]
     for m in range(8):
         segment = range(8 * m, 8 * m + 8)
@@ -821,8 +891,67 @@ def test_restart_fit_skips_the_held_positions():
         total = [sum(dm.symbol_iq(window[k])[part] for k in segment) for part in (0, 1)]
         plain[0] += 12 * total[0] - (u_re * s_re - u_im * s_im)
         plain[1] += 12 * total[1] - (u_re * s_im + u_im * s_re)
+    return plain
+
+
+def random_symbols(rng, count):
+    return [iq_symbol(rng.randint(-31, 31), rng.randint(-31, 31)) for _ in range(count)]
+
+
+def test_restart_fit_skips_the_held_positions():
+    # Symbols taken after the sync did not move the estimate, so with all of them held the
+    # ramp terms vanish and only the plain DC sum and the reference cross terms remain.
+    rng = random.Random(3)
+    refs = [rng.randrange(8) for _ in range(64)]
+    window = random_symbols(rng, 3) + [0] * 61
+    plain = plain_fit_numerator(window, refs)
     assert dm.dc_fit_terms(window, refs, held=3)[0] == plain
     assert dm.dc_fit_terms(window, refs, held=0)[0] != plain
+
+
+def test_fit_leaves_out_the_positions_from_the_limit_on():
+    # Symbols at the newest 5 positions and from position 40 on, none of them moving
+    rng = random.Random(4)
+    refs = [rng.randrange(8) for _ in range(64)]
+    window = random_symbols(rng, 5) + [0] * 35 + random_symbols(rng, 24)
+    plain = plain_fit_numerator(window, refs)
+    assert dm.dc_fit_terms(window, refs, held=5, limit=40)[0] == plain
+    assert dm.dc_fit_terms(window, refs, held=5, limit=64)[0] != plain
+
+
+@pytest.mark.parametrize("held, limit", [(0, 1), (0, 40), (5, 13)])
+def test_positions_from_the_limit_on_enter_only_the_plain_terms(held, limit):
+    # Two windows that differ only from the limit on: their numerators differ exactly as they
+    # do when every position is held, and the denominator does not change
+    rng = random.Random(limit)
+    refs = [rng.randrange(8) for _ in range(64)]
+    first = random_symbols(rng, 64)
+    second = first[:limit] + random_symbols(rng, 64 - limit)
+    fits = [dm.dc_fit_terms(window, refs, held=held, limit=limit) for window in (first, second)]
+    still = [dm.dc_fit_terms(window, refs, held=64) for window in (first, second)]
+    change = [b - a for a, b in zip(fits[0][0], fits[1][0])]
+    assert change == [b - a for a, b in zip(still[0][0], still[1][0])]
+    assert change != [0, 0] and fits[0][1] == fits[1][1]
+    assert dm.dc_fit_terms(second, refs, held=held, limit=64)[0] != fits[1][0]
+
+
+@pytest.mark.parametrize("held, old_step", [(0, (3, -7)), (5, (-32, 31)), (21, (1, 0))])
+def test_old_step_term_of_the_fit(held, old_step):
+    # Each position from held on counts (96 - E_m) / 8 of the old step, and a step is 843 / 1024
+    # of a 6-bit LSB, so the numerator loses (843 x step x share) >> 13
+    rng = random.Random(held)
+    refs = [rng.randrange(8) for _ in range(64)]
+    window = random_symbols(rng, 64)
+    share = 0
+    for m in range(8):
+        u_re = sum(dm.PSK_UNIT[refs[k]][0] for k in range(8 * m, 8 * m + 8))
+        u_im = sum(dm.PSK_UNIT[refs[k]][1] for k in range(8 * m, 8 * m + 8))
+        share += sum(1 for k in range(8 * m, 8 * m + 8) if k >= held) * (96 - u_re * u_re - u_im * u_im)
+    assert share != 0
+    without, den = dm.dc_fit_terms(window, refs, held, 50)
+    numerator, same_den = dm.dc_fit_terms(window, refs, held, 50, old_step)
+    assert same_den == den
+    assert numerator == [without[part] - ((843 * old_step[part] * share) >> 13) for part in (0, 1)]
 
 
 def test_tracker_word_keeps_the_dc_step():
@@ -831,6 +960,49 @@ def test_tracker_word_keeps_the_dc_step():
     assert (fields["dc_step_i"], fields["dc_step_q"], fields["peak"], fields["fill"]) == (-32, 31, 1234, 256)
     assert word >> 52 == (31 << 6) | 32
     assert (word >> 35) & 0xF == 0
+
+
+def test_tracker_word_keeps_the_moved_field():
+    word = dm.pack_tracker(1, 256, 2, 7, 3, -5, 1234, dc_step_i=-32, dc_step_q=31, moved=9)
+    fields = dm.unpack_tracker(word)
+    assert (fields["moved"], fields["el"], fields["peak"]) == (9, -5, 1234)
+    assert (word >> 35) & 0xF == 9
+    assert dm.pack_tracker(0, 0, 0, 0, 0, 0, moved=31) == 15 << 35
+
+
+@pytest.mark.parametrize("index, limit, moved", [
+    (255, 1, 0), (215, 11, 2), (20, 59, 14), (19, 60, 15), (0, 64, 15)])
+def test_sync_fits_the_positions_that_moved(index, limit, moved):
+    # A searching channel whose count after a packet end reads index syncs on a window of random
+    # symbols. The newest limit positions of it moved the estimate.
+    model = searching_channel([(1, 1300)])
+    model.tracker[6] = dm.pack_tracker(0, 256, 0, index, 0, 0)
+    model.history[6 * 4 + 1] = random_symbols(random.Random(5), 64)
+    word, state, _ = run_samples(model, 1)[0]
+    assert dm.decode_word(word)["kind"] == "sync"
+    assert dm.moved_limit(index) == limit
+    assert state["moved"] == moved
+    step = dm.dc_step(model.history[6 * 4 + 1], model._references(6)[1], 0, limit)
+    assert (state["dc_step_i"], state["dc_step_q"]) == step
+    if limit < 64:
+        assert step != dm.dc_step(model.history[6 * 4 + 1], model._references(6)[1])
+
+
+@pytest.mark.parametrize("fill, moved, held, limit", [
+    (15, 15, 4, 64), (16, 2, 5, 13), (39, 0, 10, 10), (200, 15, 51, 64), (255, 3, 64, 64)])
+def test_restart_fit_takes_its_positions_from_fill_and_moved(fill, moved, held, limit):
+    # A tracking channel with step (5, -3) restarts on a window of random symbols
+    assert dm.restart_positions(fill, moved) == (held, limit)
+    model = searching_channel([(1, 1300)])
+    model.tracker[6] = dm.pack_tracker(1, fill, 2, 3, 2, 0, 1000, 5, -3, moved)
+    model.carrier[6] = dm.pack_carrier(0, 0, 320, -160, 1, dc_hold=1, bin_index=2)
+    model.history[6 * 4 + 1] = random_symbols(random.Random(5), 64)
+    word, state, carrier = run_samples(model, 1)[0]
+    assert dm.decode_word(word)["restart"] == 1 and state["moved"] == moved
+    left = dm.dc_step(model.history[6 * 4 + 1], model._references(6)[1], held, limit, (5, -3))
+    new = (state["dc_step_i"], state["dc_step_q"])
+    assert new == (5 + left[0], -3 + left[1])
+    assert (carrier["dc_i"], carrier["dc_q"]) == (320 + dm.DC_STEP * left[0], -160 + dm.DC_STEP * left[1])
 
 
 def fresh_packet_dc(dc, offset_hz, seed, amplitude=200.0):
@@ -1151,35 +1323,40 @@ def test_payload_does_not_restart_the_packet(lap, offset_hz, amplitude, instant)
     assert len(packet) >= len(bits)
 
 
-@pytest.mark.parametrize("distance, fits", [(16, True), (17, False)])
-def test_late_restart_keeps_the_dc_step(distance, fits):
-    # A restart 17 or more samples after the first sync word would hold more positions than the
-    # fit can leave out (four), so it keeps the step and the estimate that the packet has.
+@pytest.mark.parametrize("distance", [17, 41])
+def test_late_restart_fits_the_dc_step_again(distance):
+    # The sync fitted the window of phase 1, and the restart's window of phase 2 holds another
+    # DC, so its fit must move the step. The symbols taken since the sync are held, and those
+    # before it lose the step of the sync.
     pairs = [(2, 1000)] + [(2, 900)] * (distance - 1) + [(1, 1100)]
     model = searching_channel(pairs)
-    model.history[6 * 4 + 1] = [iq_symbol(20, -9)] * 64
-    model.history[6 * 4 + 2] = [iq_symbol(-14, 23)] * 64
+    model.history[6 * 4 + 1] = [iq_symbol(2, -1)] * 64
+    model.history[6 * 4 + 2] = [iq_symbol(-1, 2)] * 64
     results = run_samples(model, distance + 1)
-    before = results[distance - 1]
+    _, before, before_carrier = results[distance - 1]
     word, state, carrier = results[distance]
-    assert dm.decode_word(word)["restart"] == 1 and before[1]["fill"] == distance - 1
-    kept = ((state["dc_step_i"], state["dc_step_q"], carrier["dc_i"], carrier["dc_q"]) ==
-            (before[1]["dc_step_i"], before[1]["dc_step_q"], before[2]["dc_i"], before[2]["dc_q"]))
-    assert kept != fits
+    assert dm.decode_word(word)["restart"] == 1 and before["fill"] == distance - 1
+    old = (before["dc_step_i"], before["dc_step_q"])
+    new = (state["dc_step_i"], state["dc_step_q"])
+    assert new != old
+
+    held = ((distance - 1) >> 2) + 1
+    left = dm.dc_step(model.history[6 * 4 + 2], model._references(6)[1], held, 64, old)
+    assert new == tuple(dm.saturate(o + t, -32, 31) for o, t in zip(old, left))
+    assert (carrier["dc_i"] - before_carrier["dc_i"], carrier["dc_q"] - before_carrier["dc_q"]) == (
+        dm.DC_STEP * (new[0] - old[0]), dm.DC_STEP * (new[1] - old[1]))
 
 
-def test_restarts_end_when_the_window_is_new():
-    # A metric that grows on every sample restarts the packet each time. Sample k after the
-    # first sync word reads fill k - 1, so sample 252 is the last that can restart it.
+def test_near_restarts_go_on_past_a_new_window():
+    # A metric that grows on every sample restarts the packet each time. Each restart clears
+    # the index, so the near rule stays on after fill has reached 252.
     pairs = [(2, 1000 + n) for n in range(300)]
     model = searching_channel(pairs, max_len=0)
     results = run_samples(model, 300)
     restarts = [n for n, (w, _, _) in enumerate(results)
                 if w is not None and w >> 46 == dm.WORD_SYNC and dm.decode_word(w)["restart"]]
-    assert restarts == list(range(1, 253))
-    symbols = [n for n, (w, _, _) in enumerate(results) if w is not None and w >> 46 == dm.WORD_SYMBOL]
-    assert symbols[:3] == [256, 260, 264]
-    assert results[299][1]["peak"] == 1252
+    assert restarts == list(range(1, 300))
+    assert results[299][1]["peak"] == 1299 and results[299][1]["fill"] == 256
     assert model.counters["SYNC_EVENTS"] == 1
 
 
