@@ -75,8 +75,7 @@ module demod #(
   logic        s7_live;
   logic [11:0] s7_symbol;
   logic [11:0] s12_turned_symbol;
-  logic        s11_valid;
-  logic [6:0]  s11_chan;
+  logic        s8_fresh;
   logic        s13_valid;
   logic        s13_live;
   logic [6:0]  s13_chan;
@@ -118,8 +117,7 @@ module demod #(
     .s7_live            (s7_live),
     .s7_symbol          (s7_symbol),
     .s12_turned_symbol  (s12_turned_symbol),
-    .s11_valid          (s11_valid),
-    .s11_chan           (s11_chan),
+    .s8_fresh           (s8_fresh),
     .s13_valid          (s13_valid),
     .s13_live           (s13_live),
     .s13_chan           (s13_chan),
@@ -160,9 +158,12 @@ module demod #(
   logic [11:0]  corr_max_len;
   logic         corr_modulation;
   logic         fit_window_valid;
-  logic [143:0] fit_window_sums;
-  logic [167:0] fit_window_prefixes;
-  logic [47:0]  fit_newest;
+  logic [23:0]  fit_window_total;
+  logic [143:0] fit_moved_sums;
+  logic [167:0] fit_moved_prefixes;
+  logic [11:0]  fit_own;
+  logic [6:0]   fit_held;
+  logic [6:0]   fit_limit;
   logic [159:0] fit_segment_sums;
   logic [79:0]  fit_grid_sums;
   logic [79:0]  fit_next_segment_sums;
@@ -177,6 +178,8 @@ module demod #(
     .window         (window),
     .window_valid   (window_valid),
     .ref_data       (ref_data),
+    .fit_held       (fit_held),
+    .fit_limit      (fit_limit),
     .corr_metric    (corr_metric),
     .corr_bin       (corr_bin),
     .corr_symbol1   (corr_symbol1),
@@ -188,9 +191,10 @@ module demod #(
     .fit_grid_sums  (fit_grid_sums),
     .fit_next_segment_sums(fit_next_segment_sums),
     .fit_next_grid_sums(fit_next_grid_sums),
-    .fit_window_sums(fit_window_sums),
-    .fit_window_prefixes(fit_window_prefixes),
-    .fit_newest     (fit_newest)
+    .fit_window_total(fit_window_total),
+    .fit_moved_sums (fit_moved_sums),
+    .fit_moved_prefixes(fit_moved_prefixes),
+    .fit_own        (fit_own)
   );
 
   // Tracking
@@ -201,8 +205,9 @@ module demod #(
     .clk                (clk_core),
     .reset              (core_reset),
     .scan_en            (scan_en),
-    .s11_valid          (s11_valid),
-    .s11_chan           (s11_chan),
+    .s6_valid           (s6_valid),
+    .s6_chan            (s6_chan),
+    .s8_fresh           (s8_fresh),
     .s13_valid          (s13_valid),
     .s13_live           (s13_live),
     .s13_chan           (s13_chan),
@@ -218,9 +223,12 @@ module demod #(
     .corr_max_len       (corr_max_len),
     .corr_modulation    (corr_modulation),
     .fit_window_valid   (fit_window_valid),
-    .fit_window_sums    (fit_window_sums),
-    .fit_window_prefixes(fit_window_prefixes),
-    .fit_newest         (fit_newest),
+    .fit_window_total   (fit_window_total),
+    .fit_moved_sums     (fit_moved_sums),
+    .fit_moved_prefixes (fit_moved_prefixes),
+    .fit_own            (fit_own),
+    .fit_held           (fit_held),
+    .fit_limit          (fit_limit),
     .fit_segment_sums   (fit_segment_sums),
     .fit_grid_sums      (fit_grid_sums),
     .fit_next_segment_sums(fit_next_segment_sums),

@@ -8,7 +8,8 @@
 // The root of that energy, scaled by the reference's ratio, is the signal level, and the tracker gets the
 // larger of that level and the reference's threshold as its sync threshold. For the DC fit we also keep
 // each engine's segment sums and grid sums until the metric's choices pick the best bin's, and hand on
-// the window's own segment sums and their prefix sums.
+// the window's own segment sums, and those of the positions that moved the DC estimate with their
+// prefix sums.
 module demod_correlator #(
   parameter int NUM_BINS = 4
 ) (
@@ -18,6 +19,8 @@ module demod_correlator #(
   input  logic [767:0] window,
   input  logic         window_valid,
   input  logic [255:0] ref_data,
+  input  logic [6:0]   fit_held,
+  input  logic [6:0]   fit_limit,
   output logic [12:0]  corr_metric,
   output logic [2:0]   corr_bin,
   output logic [11:0]  corr_symbol1,
@@ -29,9 +32,10 @@ module demod_correlator #(
   output logic [79:0]  fit_grid_sums,
   output logic [79:0]  fit_next_segment_sums,
   output logic [39:0]  fit_next_grid_sums,
-  output logic [143:0] fit_window_sums,
-  output logic [167:0] fit_window_prefixes,
-  output logic [47:0]  fit_newest
+  output logic [23:0]  fit_window_total,
+  output logic [143:0] fit_moved_sums,
+  output logic [167:0] fit_moved_prefixes,
+  output logic [11:0]  fit_own
 );
   localparam int ENGINES = (NUM_BINS + 1) / 2;
   localparam int LATE_BINS = NUM_BINS - ENGINES;
@@ -59,10 +63,8 @@ module demod_correlator #(
   logic [11:0]               max_len;
   logic                      modulation;
   logic [9:0]                ratio;
-  logic [11:0]               symbol0;
   logic [11:0]               symbol1;
-  logic [11:0]               symbol2;
-  logic [11:0]               symbol3;
+  logic [11:0]               own;
   logic [15:0]               held_threshold;
   logic [9:0]                held_ratio;
   logic [11:0]               held_max_len;
@@ -359,24 +361,59 @@ module demod_correlator #(
 
   assign fit_window_valid = valid11;
 
-  // Window segment sums for the DC fit, read in the second cycle of the window
-  logic [8:0] window_sum [8][2];
+  // Window sums for the DC fit
+  // One set of segment trees serves both cycles of the window: in cycle 8 it sums the whole window,
+  // of which the fit needs only the total, and in cycle 9 the positions that moved the estimate.
+  logic [63:0] moving;
+  logic [8:0]  segment_total [8][2];
+  logic [8:0]  moved_sum [8][2];
+  logic [11:0] window_total [2];
+  logic        whole_clk;
 
-  always_ff @(posedge fields_clk) begin
+
+  always_comb begin
+    for (int k = 0; k < 64; k++)
+      moving[k] = ~valid9 | ((7'(k) >= fit_held) & (7'(k) < fit_limit));
     for (int m = 0; m < 8; m++) begin
       for (int part = 0; part < 2; part++) begin
-        logic [8:0] total_part;
-        total_part = '0;
-        for (int k = 8 * m; k < 8 * m + 8; k++)
-          total_part = total_part + {{3{window[12*k + 6*part + 5]}}, window[12*k + 6*part +: 6]};
-        window_sum[m][part] <= total_part;
+        segment_total[m][part] = '0;
+        for (int k = 8 * m; k < 8 * m + 8; k++) begin
+          if (moving[k])
+            segment_total[m][part] = segment_total[m][part]
+                                   + {{3{window[12*k + 6*part + 5]}}, window[12*k + 6*part +: 6]};
+        end
       end
     end
   end
 
-  // Sums of the segments before each one, formed once in the cycle after the window sums
+  logic [11:0] whole_total [2];
+
+  demod_clock_gate u_whole_gate (
+    .clk         (clk),
+    .enable      (window_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (whole_clk)
+  );
+
+  always_ff @(posedge whole_clk) begin
+    for (int part = 0; part < 2; part++) begin
+      logic [11:0] total;
+      total = '0;
+      for (int m = 0; m < 8; m++)
+        total = total + {{3{segment_total[m][part][8]}}, segment_total[m][part]};
+      whole_total[part] <= total;
+    end
+  end
+
+  always_ff @(posedge fields_clk) begin
+    moved_sum <= segment_total;
+    window_total <= whole_total;
+    own <= (fit_held == 7'd0) ? window[11:0] : 12'd0;
+  end
+
+  // Sums of the moved segments before each one, formed once in the cycle after the moved sums
   logic        prefix_clk;
-  logic [11:0] window_prefix [1:7][2];
+  logic [11:0] moved_prefix [1:7][2];
 
   demod_clock_gate u_prefix_gate (
     .clk         (clk),
@@ -390,8 +427,8 @@ module demod_correlator #(
       logic [11:0] running;
       running = '0;
       for (int m = 1; m < 8; m++) begin
-        running = running + {{3{window_sum[m - 1][part][8]}}, window_sum[m - 1][part]};
-        window_prefix[m][part] <= running;
+        running = running + {{3{moved_sum[m - 1][part][8]}}, moved_sum[m - 1][part]};
+        moved_prefix[m][part] <= running;
       end
     end
   end
@@ -399,15 +436,17 @@ module demod_correlator #(
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       for (int part = 0; part < 2; part++)
-        fit_window_sums[18*m + 9*part +: 9] = window_sum[m][part];
+        fit_moved_sums[18*m + 9*part +: 9] = moved_sum[m][part];
     end
     for (int m = 1; m < 8; m++) begin
       for (int part = 0; part < 2; part++)
-        fit_window_prefixes[24*(m - 1) + 12*part +: 12] = window_prefix[m][part];
+        fit_moved_prefixes[24*(m - 1) + 12*part +: 12] = moved_prefix[m][part];
     end
+    for (int part = 0; part < 2; part++)
+      fit_window_total[12*part +: 12] = window_total[part];
   end
 
-  assign fit_newest = {symbol3, symbol2, symbol1, symbol0};
+  assign fit_own = own;
 
   // Best of the first pass, and the fields
   // Samples are at least two cycles apart, so the fields can skip stages. They are held from cycle 10
@@ -422,10 +461,7 @@ module demod_correlator #(
   );
 
   always_ff @(posedge fields_clk) begin
-    symbol0 <= window[11:0];
     symbol1 <= window[23:12];
-    symbol2 <= window[35:24];
-    symbol3 <= window[47:36];
     held_threshold <= threshold;
     held_ratio <= ratio;
     held_max_len <= max_len;

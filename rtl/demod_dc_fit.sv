@@ -1,23 +1,27 @@
 // DC fit of every correlated window against the best bin's reference. The window's own segment sums
 // give the part of the numerator that does not depend on the bin, the best bin's segment and grid sums
 // give the products, and the step is the exact quotient of the numerator and denominator, divided out
-// in two cycles. The tracker applies the step only on a sync or a restart, and tells us in cycle 13
-// how many of the newest positions a restart must take as held. The multipliers are shared between
-// two cycles of each sample (low segments first), since samples are at least two cycles apart.
+// in two cycles. Only the window positions that moved the running estimate enter its movement, and
+// the correlator sums those apart. The tracker applies the step only on a sync or a restart, and
+// tells us in cycle 13 how many of the newest positions a restart holds and the step they lack. The
+// multipliers are shared between two cycles of each sample (low segments first), since samples are
+// at least two cycles apart.
 
 module demod_dc_fit (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
   input  logic         window_valid,
-  input  logic [143:0] window_sums,
-  input  logic [167:0] window_prefixes,
-  input  logic [47:0]  newest,
+  input  logic [23:0]  window_total,
+  input  logic [143:0] moved_sums,
+  input  logic [167:0] moved_prefixes,
+  input  logic [11:0]  own,
   input  logic [159:0] segment_sums,
   input  logic [79:0]  grid_sums,
   input  logic [79:0]  next_segment_sums,
   input  logic [39:0]  next_grid_sums,
-  input  logic [2:0]   held,
+  input  logic [6:0]   held,
+  input  logic [11:0]  old_step,
   output logic [5:0]   step_i,
   output logic [5:0]   step_q
 );
@@ -38,44 +42,51 @@ module demod_dc_fit (
   end
 
   // Operand fields
-  logic signed [8:0] window_sum [8][2];
-  logic signed [5:0] newest_part [4][2];
+  logic signed [11:0] total_part [2];
+  logic signed [8:0] moved_sum [8][2];
+  logic signed [5:0] own_part [2];
   logic signed [9:0] segment_sum [8][2];
   logic signed [4:0] grid_sum [8][2];
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       for (int part = 0; part < 2; part++) begin
-        window_sum[m][part] = window_sums[18*m + 9*part +: 9];
+        moved_sum[m][part] = moved_sums[18*m + 9*part +: 9];
         segment_sum[m][part] = segment_sums[20*m + 10*part +: 10];
         grid_sum[m][part] = grid_sums[10*m + 5*part +: 5];
       end
     end
-    for (int k = 0; k < 4; k++) begin
-      for (int part = 0; part < 2; part++)
-        newest_part[k][part] = newest[12*k + 6*part +: 6];
+    for (int part = 0; part < 2; part++) begin
+      own_part[part] = own[6*part +: 6];
+      total_part[part] = window_total[12*part +: 12];
     end
   end
 
-  // Cycle 11: window terms that do not depend on the held positions
-  // For segments 1 to 7 we keep R without the newest symbol's term, 8 B + 4 W + (W >>> 1), and their
-  // share of A = sum of 12 W - R - (R >>> 1). That share folds into a weighted sum of the window sums,
-  // because R >>> 1 = 4 B + 2 W - 3 I0 + (W >>> 2) exactly.
+  // Cycle 11: window terms
+  // We keep R without the newest symbol's term, 8 B + 4 W' + (W' >>> 1) with W' the moved sums, and
+  // fold A = sum of 12 W - R - (R >>> 1) into 12 T - 6 (B_7 + W'_7) - 12 (B_1 + ... + B_7) less the
+  // shifted moved sums, with T the window total, because R >>> 1 = 4 B + 2 W' - 3 I0 + (W' >>> 2)
+  // exactly.
   logic               terms_clk;
-  logic signed [16:0] moving [1:7][2];
+  logic signed [16:0] moving [8][2];
   logic signed [20:0] window_rest [2];
 
-  // The correlator forms the prefix sums B_m in cycle 10.
+  // The correlator forms the prefix sums B_m of the moved sums in cycle 10.
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      window_rest[part] = '0;
-      for (int m = 1; m < 8; m++) begin
+      logic signed [14:0] earlier_total;
+      logic signed [11:0] moved_total;
+      earlier_total = '0;
+      window_rest[part] = 21'(12 * 21'(total_part[part]));
+      for (int m = 0; m < 8; m++) begin
         logic signed [11:0] earlier;
-        earlier = window_prefixes[24*(m - 1) + 12*part +: 12];
-        moving[m][part] = (17'(earlier) <<< 3) + 17'(4 * 17'(window_sum[m][part])) + 17'(window_sum[m][part] >>> 1);
-        window_rest[part] = window_rest[part] + 21'((12 * m - 78) * 21'(window_sum[m][part]))
-                          - 21'(window_sum[m][part] >>> 1) - 21'(window_sum[m][part] >>> 2);
+        earlier = (m == 0) ? 12'sd0 : moved_prefixes[24*(m - 1) + 12*part +: 12];
+        earlier_total = earlier_total + 15'(earlier);
+        moving[m][part] = (17'(earlier) <<< 3) + 17'(4 * 17'(moved_sum[m][part])) + 17'(moved_sum[m][part] >>> 1);
+        window_rest[part] = window_rest[part] - 21'(moved_sum[m][part] >>> 1) - 21'(moved_sum[m][part] >>> 2);
       end
+      moved_total = 12'(moved_prefixes[24*6 + 12*part +: 12]) + 12'(moved_sum[7][part]);
+      window_rest[part] = window_rest[part] - 21'(6 * 21'(moved_total)) - 21'(12 * 21'(earlier_total));
     end
   end
 
@@ -86,17 +97,14 @@ module demod_dc_fit (
     .gated_clk   (terms_clk)
   );
 
-  logic signed [16:0] moving12 [1:7][2];
+  logic signed [16:0] moving12 [8][2];
   logic signed [20:0] window_rest12 [2];
-  logic signed [8:0]  first_sum12 [2];
-  logic signed [5:0]  newest12 [4][2];
+  logic signed [5:0]  own12 [2];
 
   always_ff @(posedge terms_clk) begin
     moving12 <= moving;
     window_rest12 <= window_rest;
-    for (int part = 0; part < 2; part++)
-      first_sum12[part] <= window_sum[0][part];
-    newest12 <= newest_part;
+    own12 <= own_part;
   end
 
   // Cycle 13: grid energies and the denominator
@@ -131,39 +139,53 @@ module demod_dc_fit (
 
   assign denominator = (grid_total > 11'd576) ? 10'd192 : 10'(11'd768 - grid_total);
 
-  // Cycle 13: window terms with the held positions
-  // A restart takes the newest h positions as held, so they leave W_0 in R and B, and the newest
-  // symbol's own term goes. The loss is what R gives up in segments 1 to 7.
+  // Cycle 13: the newest symbol's own term
+  // On a sync the estimate in the carrier word has taken the sample's own update, which R counts
+  // as a quarter of the newest symbol.
   logic signed [11:0] moved [8][2];
   logic signed [22:0] window_term [2];
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      logic signed [8:0]  held_sum;
-      logic signed [5:0]  own;
-      logic signed [9:0]  first_moving;
-      logic signed [16:0] first_ramp;
-      logic signed [16:0] loss;
       logic signed [22:0] total;
-      held_sum = '0;
-      for (int k = 0; k < 4; k++) begin
-        if (3'(k) < held)
-          held_sum = held_sum + 9'(newest12[k][part]);
-      end
-      own = (held == 3'd0) ? newest12[0][part] : 6'sd0;
-      first_moving = 10'(first_sum12[part]) - 10'(held_sum);
-      first_ramp = 17'(4 * 17'(first_moving)) + 17'(first_moving >>> 1) - 17'(6 * 17'(own));
-      loss = 17'(8 * 17'(held_sum)) + 17'(6 * 17'(own));
-      moved[0][part] = first_ramp[15:4];
-      for (int m = 1; m < 8; m++) begin
+      for (int m = 0; m < 8; m++) begin
         logic signed [16:0] ramp;
-        ramp = moving12[m][part] - loss;
+        ramp = moving12[m][part] - 17'(6 * 17'(own12[part]));
         moved[m][part] = ramp[15:4];
       end
-      total = 23'(window_rest12[part]) + 23'(12 * 23'(first_sum12[part])) - 23'(90 * 23'(first_moving))
-            - 23'(first_moving >>> 1) - 23'(first_moving >>> 2) + 23'(72 * 23'(own));
+      total = 23'(window_rest12[part]) + 23'(72 * 23'(own12[part]));
       window_term[part] = total <<< 2;
     end
+  end
+
+  // Cycle 13: share of the old step
+  // Positions from h on were taken before the first sync word, without the step that the
+  // estimate has had since. Each counts (96 - E_m) / 8 of the fit, and a step is 843 / 1024 of a
+  // 6-bit LSB, so N loses (843 s Q) >> 13 with Q the sum of the counts times 96 - E_m.
+  logic signed [13:0] old_share;
+  logic signed [5:0]  old_part [2];
+
+  // Segments past the one that holds position h count whole, that one from h on.
+  always_comb begin
+    logic signed [11:0] whole;
+    logic signed [8:0]  weight;
+    logic signed [8:0]  edge_weight;
+    logic [3:0]         edge_count;
+    logic signed [13:0] edge_share;
+    whole = '0;
+    edge_weight = '0;
+    for (int m = 0; m < 8; m++) begin
+      weight = 9'sd96 - $signed({1'b0, energy[m]});
+      if (held[6:3] < 4'(m))
+        whole = whole + 12'(weight);
+      if (held[6:3] == 4'(m))
+        edge_weight = weight;
+    end
+    edge_count = 4'd8 - {1'b0, held[2:0]};
+    edge_share = $signed({1'b0, edge_count}) * edge_weight;
+    old_share = (14'(whole) <<< 3) + edge_share;
+    old_part[0] = old_step[5:0];
+    old_part[1] = old_step[11:6];
   end
 
   // Multiplier operands
@@ -269,6 +291,8 @@ module demod_dc_fit (
   logic               sum_clk;
   logic signed [22:0] window_term14 [2];
   logic [9:0]         denominator14;
+  logic signed [13:0] old_share14;
+  logic signed [5:0]  old_part14 [2];
 
   demod_clock_gate u_sum_gate (
     .clk         (clk),
@@ -282,15 +306,24 @@ module demod_dc_fit (
       cross_low14[part] <= cross_total[part][16:0];
     window_term14 <= window_term;
     denominator14 <= denominator;
+    old_share14 <= old_share;
+    old_part14 <= old_part;
     for (int m = 0; m < 4; m++) begin
       energy14[m] <= energy[m + 4];
       moved14[m] <= moved[m + 4];
     end
   end
 
-  // Cycle 14: high cross products, low energy products
+  // Cycle 14: high cross products, low energy products, the old step's share times 843
+  // 843 = 512 + 256 + 64 + 8 + 2 + 1
+  logic signed [23:0] old_scaled;
+
+  assign old_scaled = (24'(old_share14) <<< 9) + (24'(old_share14) <<< 8) + (24'(old_share14) <<< 6)
+                    + (24'(old_share14) <<< 3) + (24'(old_share14) <<< 1) + 24'(old_share14);
+
   logic               partial_clk;
   logic signed [17:0] cross15 [2];
+  logic signed [29:0] old_product15 [2];
 
   demod_clock_gate u_partial_gate (
     .clk         (clk),
@@ -302,6 +335,8 @@ module demod_dc_fit (
   always_ff @(posedge partial_clk) begin
     cross15 <= cross_total;
     scaled_low15 <= scaled_total;
+    for (int part = 0; part < 2; part++)
+      old_product15[part] <= old_part14[part] * old_scaled;
   end
 
   // Cycle 15: high energy products, window terms less the cross products
@@ -320,7 +355,8 @@ module demod_dc_fit (
   always_ff @(posedge numerator_clk) begin
     for (int part = 0; part < 2; part++) begin
       scaled16[part] <= 23'(scaled_total[part]);
-      window_term16[part] <= window_term14[part] - (23'(cross15[part]) <<< 2);
+      window_term16[part] <= window_term14[part] - (23'(cross15[part]) <<< 2)
+                           - (23'(old_product15[part] >>> 13) <<< 2);
     end
     denominator16 <= denominator14;
   end

@@ -30,8 +30,7 @@ module demod_input #(
   output logic        s7_live,
   output logic [11:0] s7_symbol,
   output logic [11:0] s12_turned_symbol,
-  output logic        s11_valid,
-  output logic [6:0]  s11_chan,
+  output logic        s8_fresh,
   output logic        s13_valid,
   output logic        s13_live,
   output logic [6:0]  s13_chan,
@@ -681,8 +680,7 @@ module demod_input #(
   assign s6_chan = stage_chan[6];
   assign s7_valid = stage_valid[7];
   assign s7_live = stage_live_now[7];
-  assign s11_valid = stage_valid[11];
-  assign s11_chan = stage_chan[11];
+  assign s8_fresh = stage_fresh[8];
   assign s13_valid = stage_valid[LAST_STAGE];
   assign s13_live = stage_live_now[LAST_STAGE];
   assign s13_chan = stage_chan[LAST_STAGE];

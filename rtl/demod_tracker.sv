@@ -1,23 +1,21 @@
-// Per-channel tracker. Each sample reads its channel's tracker word, a searching channel
-// declares sync when its history is full and the best bin's metric reaches the threshold,
-// and a tracking channel slices the on-time sample and runs the carrier and early-late
-// loops on the others. Until 12 symbols have passed since the last sync word, and while the
-// window still holds samples from before the first one, the tracker looks for a higher metric
-// and, when it finds one, restarts the packet on that sample and bin and sends a second sync
-// word, marked as a restart. The NCO carries no bin offset. The input stage hands over the new
-// symbol turned back by the packet's bin and the correlator the previous one in cycle 12, where
-// their four real products are formed and registered with the tracker word. Cycle 13 adds them into the complex product and its
-// magnitudes, and the slicer finishes in cycle 14, in front of the packer's registers. The
-// early-late update follows in cycle 15. On a sync or a restart the DC step of the fit is
-// added to the estimate in cycle 19, and the tracker and carrier words are written back from
-// cycle 20.
+// Per-channel tracker. A searching channel declares sync when the best bin's metric reaches the
+// threshold and its history is full, or the metric beats the peak of the packet before, and a
+// tracking channel slices the on-time sample and runs the carrier and early-late loops on the
+// others. Every sample in track is also compared with the peak. For 12 symbols after a sync word
+// any higher metric restarts the packet, later only one that meets the sync rule 1/8 above the
+// peak, and a restart sends a second sync word, marked as a restart. The word is read in cycle 6,
+// so that the DC fit knows in cycle 9 which window positions moved the estimate. The turned new
+// symbol and the previous one meet in cycle 12, the slicer finishes in cycle 14 and the early-late
+// update in cycle 15. The DC step of a sync or restart is added to the estimate in cycle 19, and
+// both words are written back from cycle 20.
 
 module demod_tracker (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
-  input  logic        s11_valid,
-  input  logic [6:0]  s11_chan,
+  input  logic        s6_valid,
+  input  logic [6:0]  s6_chan,
+  input  logic        s8_fresh,
   input  logic        s13_valid,
   input  logic        s13_live,
   input  logic [6:0]  s13_chan,
@@ -33,9 +31,12 @@ module demod_tracker (
   input  logic [11:0] corr_max_len,
   input  logic        corr_modulation,
   input  logic         fit_window_valid,
-  input  logic [143:0] fit_window_sums,
-  input  logic [167:0] fit_window_prefixes,
-  input  logic [47:0]  fit_newest,
+  input  logic [23:0]  fit_window_total,
+  input  logic [143:0] fit_moved_sums,
+  input  logic [167:0] fit_moved_prefixes,
+  input  logic [11:0]  fit_own,
+  output logic [6:0]   fit_held,
+  output logic [6:0]   fit_limit,
   input  logic [159:0] fit_segment_sums,
   input  logic [79:0]  fit_grid_sums,
   input  logic [79:0]  fit_next_segment_sums,
@@ -52,21 +53,24 @@ module demod_tracker (
 
   localparam int STATE_BITS = 64;
   localparam logic [11:0] PEAK_SEARCH_SYMBOLS = 12'd12;
-  // After a packet end a sync waits 61 samples, so that a sidelobe of the packet's own access
-  // code, still in the window, cannot start a packet.
-  localparam logic [8:0] AFTER_PACKET_FILL = 9'd192;
+  localparam logic [11:0] END_COUNT = 12'd255;
+  localparam logic [3:0]  MOVED_ALL = 4'd15;
 
-  // Stage 12: tracker word read
-  logic                    read_pending;
+  // Tracker word, read in cycle 6 and carried to cycle 13
+  // Samples are at least two cycles apart, so each rank holds a word for two cycles.
+  logic                    read_pending [7:12];
   logic                    read_gate_enable;
   logic                    read_clock;
+  logic [STATE_BITS - 1:0] state8;
+  logic [STATE_BITS - 1:0] state10;
   logic [STATE_BITS - 1:0] state_read;
-  logic                    state_gate_enable;
+  logic                    state8_clock;
+  logic                    state10_clock;
   logic                    state_clock;
   logic [63:0]             state_ram_data;
 
-  assign read_gate_enable = s11_valid | read_pending | reset;
-  assign state_gate_enable = read_pending;
+  assign read_gate_enable = s6_valid | read_pending[7] | read_pending[8] | read_pending[9]
+                          | read_pending[10] | read_pending[11] | read_pending[12] | reset;
 
   demod_clock_gate u_read_gate (
     .clk         (clk),
@@ -75,18 +79,95 @@ module demod_tracker (
     .gated_clk   (read_clock)
   );
 
+  always_ff @(posedge read_clock) begin
+    if (reset) begin
+      for (int c = 7; c <= 12; c++)
+        read_pending[c] <= 1'b0;
+    end
+    else begin
+      read_pending[7] <= s6_valid;
+      for (int c = 8; c <= 12; c++)
+        read_pending[c] <= read_pending[c - 1];
+    end
+  end
+
+  demod_clock_gate u_state8_gate (
+    .clk         (clk),
+    .enable      (read_pending[7]),
+    .test_enable (scan_en),
+    .gated_clk   (state8_clock)
+  );
+
+  demod_clock_gate u_state10_gate (
+    .clk         (clk),
+    .enable      (read_pending[9]),
+    .test_enable (scan_en),
+    .gated_clk   (state10_clock)
+  );
+
   demod_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (state_gate_enable),
+    .enable      (read_pending[11]),
     .test_enable (scan_en),
     .gated_clk   (state_clock)
   );
 
-  always_ff @(posedge read_clock) begin
-    if (reset)
-      read_pending <= 1'b0;
+  always_ff @(posedge state8_clock) begin
+    state8 <= state_ram_data[STATE_BITS - 1:0];
+  end
+
+  always_ff @(posedge state10_clock) begin
+    state10 <= state8;
+  end
+
+  always_ff @(posedge state_clock) begin
+    state_read <= state10;
+  end
+
+  // Cycle 8: window positions that moved the estimate, for the DC fit
+  // In track the positions taken since the first sync word were held, and a restart's fit takes
+  // them out. Positions older than the packet before's end were held too: in search the index
+  // counts down from 255 at that end, and a sync keeps their share in the moved field.
+  logic [STATE_BITS - 1:0] early_state;
+  logic [6:0]              early_held;
+  logic [6:0]              early_limit;
+  logic [6:0]              restart_held;
+  logic [7:0]              restart_reach;
+  logic [3:0]              early_moved;
+
+  assign early_state = s8_fresh ? '0 : state8;
+  assign early_moved = early_state[38:35];
+  assign restart_held = early_state[9] ? 7'd64 : 7'(early_state[8:3]) + 7'd1;
+  assign restart_reach = 8'(restart_held) + {2'b00, early_moved, 2'b00};
+  assign early_held = early_state[0] ? restart_held : 7'd0;
+
+  function automatic logic [6:0] search_limit(input logic [11:0] count);
+    logic [7:0] since;
+    since = 8'd255 - ((count > END_COUNT) ? 8'd255 : count[7:0]);
+    return 7'(since[7:2]) + 7'd1;
+  endfunction
+
+  always_comb begin
+    if (!early_state[0])
+      early_limit = search_limit(early_state[23:12]);
+    else if (early_moved == MOVED_ALL || restart_reach > 8'd64)
+      early_limit = 7'd64;
     else
-      read_pending <= s11_valid;
+      early_limit = restart_reach[6:0];
+  end
+
+  logic fit_mask_clock;
+
+  demod_clock_gate u_fit_mask_gate (
+    .clk         (clk),
+    .enable      (read_pending[8]),
+    .test_enable (scan_en),
+    .gated_clk   (fit_mask_clock)
+  );
+
+  always_ff @(posedge fit_mask_clock) begin
+    fit_held <= early_held;
+    fit_limit <= early_limit;
   end
 
   // Stage 12: real products of the new symbol and the previous one
@@ -106,8 +187,16 @@ module demod_tracker (
   assign i1 = corr_symbol1[5:0];
   assign q1 = corr_symbol1[11:6];
 
-  always_ff @(posedge state_clock) begin
-    state_read <= state_ram_data[STATE_BITS - 1:0];
+  logic product_clock;
+
+  demod_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (read_pending[12]),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     product_ii <= i0 * i1;
     product_qq <= q0 * q1;
     product_qi <= q0 * i1;
@@ -122,6 +211,7 @@ module demod_tracker (
   logic [11:0]             index;
   logic [2:0]              sync_bin;
   logic [7:0]              early_late;
+  logic [3:0]              moved_quarters;
   logic [12:0]             peak;
   logic [11:0]             dc_step;
 
@@ -132,6 +222,7 @@ module demod_tracker (
   assign index = state[23:12];
   assign sync_bin = state[26:24];
   assign early_late = state[34:27];
+  assign moved_quarters = state[38:35];
   assign peak = state[51:39];
   assign dc_step = state[63:52];
 
@@ -144,7 +235,7 @@ module demod_tracker (
   logic        word_due;
   logic        full;
   logic        sync;
-  logic        searching;
+  logic        near;
   logic        new_peak;
   logic        on_time;
   logic        early;
@@ -161,8 +252,8 @@ module demod_tracker (
   assign index_next = index + 12'd1;
   assign index_count = 13'(index) + 13'd1;
   assign packet_length = {corr_max_len == 12'd0, corr_max_len};
-  // A sync clears fill, so in track it counts the samples since the first sync word. A packet
-  // end sets it to 192.
+  // A sync clears fill, so that it counts the samples since the packet's first sync word, in
+  // track and after the packet end.
   assign full = fill >= 9'd252;
 
   // Segment tests
@@ -184,15 +275,29 @@ module demod_tracker (
 
   assign oldest_ok = segment_magnitude(fit_segment_sums[159:140]) >= 11'(corr_metric[12:4]);
   assign newest_ok = segment_magnitude(fit_segment_sums[19:0]) >= 11'(corr_metric[12:5]);
-  assign sync = ~track & full & ({3'b000, corr_metric} >= corr_threshold) & oldest_ok & newest_ok;
+  // Sync rule
+  // Until the window holds only samples taken after the first sync word of the packet before, a
+  // sync must beat that packet's peak, which the word keeps, so that a sidelobe of its access
+  // code cannot start a packet.
+  logic sync_rule;
+  logic above_peak;
+
+  assign sync_rule = ({3'b000, corr_metric} >= corr_threshold) & oldest_ok & newest_ok;
+  assign above_peak = corr_metric > peak;
+  assign sync = ~track & (full | (above_peak & (peak != 13'd0))) & sync_rule;
 
   // Peak search and timing
-  // The search runs for 12 symbols after the last sync word, and a packet never ends inside it.
-  // Later in the window the payload, taken with the DC step of the sync, could correlate above a
-  // weak peak and restart the packet. Once the window holds only samples taken after the first
-  // sync word, no later peak can belong to that word, so a full fill count also ends the search.
-  assign searching = track & (index < PEAK_SEARCH_SYMBOLS) & ~full;
-  assign new_peak = searching & (corr_metric > peak) & oldest_ok;
+  // For 12 symbols after a sync word any higher metric whose oldest segment passes restarts the
+  // packet. Later a restart needs the sync rule and a metric 1/8 above the peak, which catches an
+  // access code that a packet started on other signal still covers, while the payload of a weak
+  // packet rarely gets there.
+  logic [13:0] peak_margin;
+  logic        far_peak;
+
+  assign peak_margin = 14'(peak) + 14'(peak[12:3]);
+  assign far_peak = ({1'b0, corr_metric} > peak_margin) & sync_rule;
+  assign near = index < PEAK_SEARCH_SYMBOLS;
+  assign new_peak = track & (near ? above_peak & oldest_ok : far_peak);
   assign on_time = track & ~new_peak & (s13_phase == on_phase);
   assign early = track & ~new_peak & (s13_phase == on_phase - 2'd1);
   assign late = track & ~new_peak & (s13_phase == on_phase + 2'd1);
@@ -200,21 +305,24 @@ module demod_tracker (
   assign packet_end = on_time & (index_count >= packet_length) & (index_count >= 13'(PEAK_SEARCH_SYMBOLS));
   assign track_next = track & ~packet_end;
 
-  assign peak_next = (track & ~new_peak) ? peak : 13'd0;
+  assign peak_next = (~new_peak & (track | ~full)) ? peak : 13'd0;
   assign dc_hold_next = sync | (s13_carrier[62] & ~packet_end);
 
-  // Positions of this phase taken since the first sync word, for a restart's fit
-  // The fit can leave out at most the newest four positions. A restart 17 or more samples after
-  // the first sync word would leave more, so it keeps the step that the packet has.
-  logic [2:0] held_count;
-  logic [2:0] held;
-  logic       late_restart;
+  // Search count after a packet end, and the moved positions a sync keeps for its restarts
+  logic [11:0] count_next;
+  logic [6:0]  sync_limit;
+  logic [3:0]  moved_next;
+
+  assign count_next = (index == 12'd0) ? 12'd0 : index - 12'd1;
+  assign sync_limit = search_limit(index);
+  assign moved_next = (sync_limit >= 7'd60) ? MOVED_ALL : 4'(sync_limit[6:2]);
+
+  // Positions of this phase held since the first sync word, for a restart's old step
+  logic [6:0] held;
   logic       fit;
 
-  assign held_count = 3'(fill[3:2]) + 3'd1;
-  assign held = searching ? held_count : 3'd0;
-  assign late_restart = fill[8:4] != 5'd0;
-  assign fit = sync | (new_peak & ~late_restart);
+  assign held = fill[8] ? 7'd64 : 7'(fill[7:2]) + 7'd1;
+  assign fit = sync | new_peak;
 
   // The DC step field carries the step to be replaced (0 on a sync) until the fit's step
   // takes its place in cycle 18. Out of track it is 0.
@@ -222,15 +330,17 @@ module demod_tracker (
 
   always_comb begin
     if (sync)
-      state_next = {dc_step_next, corr_metric, 4'd0, 8'd0, corr_bin, 12'd0, s13_phase, 9'd0, 1'b1};
+      state_next = {dc_step_next, corr_metric, moved_next, 8'd0, corr_bin, 12'd0, s13_phase, 9'd0, 1'b1};
     else if (new_peak)
-      state_next = {dc_step_next, corr_metric, 4'd0, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
+      state_next = {dc_step_next, corr_metric, moved_quarters, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
     else if (packet_end)
-      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, AFTER_PACKET_FILL, 1'b0};
+      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, END_COUNT, on_phase, fill_next, 1'b0};
     else if (on_time)
-      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index_next, on_phase, fill_next, track};
+      state_next = {dc_step_next, peak_next, moved_quarters, early_late, sync_bin, index_next, on_phase, fill_next, track};
+    else if (track)
+      state_next = {dc_step_next, peak_next, moved_quarters, early_late, sync_bin, index, on_phase, fill_next, 1'b1};
     else
-      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, index, on_phase, fill_next, track};
+      state_next = {dc_step_next, peak_next, 4'd0, early_late, sync_bin, count_next, on_phase, fill_next, 1'b0};
   end
 
   // Stage 13: complex product and magnitudes
@@ -630,22 +740,35 @@ module demod_tracker (
     .reset             (reset),
     .scan_en           (scan_en),
     .window_valid      (fit_window_valid),
-    .window_sums       (fit_window_sums),
-    .window_prefixes   (fit_window_prefixes),
-    .newest            (fit_newest),
+    .window_total      (fit_window_total),
+    .moved_sums        (fit_moved_sums),
+    .moved_prefixes    (fit_moved_prefixes),
+    .own               (fit_own),
     .segment_sums      (fit_segment_sums),
     .grid_sums         (fit_grid_sums),
     .next_segment_sums (fit_next_segment_sums),
     .next_grid_sums    (fit_next_grid_sums),
     .held              (held),
+    .old_step          (dc_step),
     .step_i            (fit_step_i),
     .step_q            (fit_step_q)
   );
 
   // Stages 19 and 20: DC step added to the estimate, write-back registers
   // The rank takes the words at the end of cycle 18 and the fitted estimate and step at the end
-  // of cycle 19. A restart takes back the step of the sync word before it, which the state
-  // still holds.
+  // of cycle 19. The fit gives what is left after the packet's step, which the state still holds
+  // (0 on a sync), so the new step is their saturated sum and the estimate moves by the change.
+  function automatic logic [5:0] sum_step(input logic [5:0] left, input logic [5:0] previous);
+    logic signed [6:0] total;
+    total = 7'($signed(left)) + 7'($signed(previous));
+    if (total > 7'sd31)
+      return 6'd31;
+    else if (total < -7'sd32)
+      return 6'h20;
+    else
+      return total[5:0];
+  endfunction
+
   function automatic logic [13:0] add_step(input logic [13:0] estimate, input logic [5:0] step,
                                            input logic [5:0] previous);
     logic signed [6:0]  change;
@@ -670,11 +793,15 @@ module demod_tracker (
   logic                    clock19;
   logic [13:0]             dc_i_next;
   logic [13:0]             dc_q_next;
+  logic [5:0]              new_step_i;
+  logic [5:0]              new_step_q;
 
   assign kill19 = commit_valid & (commit_chan == write_chan19);
   assign gate19_enable = write_valid18 | write_valid19 | reset;
-  assign dc_i_next = add_step(carrier19[45:32], fit_step_i, state19[57:52]);
-  assign dc_q_next = add_step(carrier19[59:46], fit_step_q, state19[63:58]);
+  assign new_step_i = sum_step(fit_step_i, state19[57:52]);
+  assign new_step_q = sum_step(fit_step_q, state19[63:58]);
+  assign dc_i_next = add_step(carrier19[45:32], new_step_i, state19[57:52]);
+  assign dc_q_next = add_step(carrier19[59:46], new_step_q, state19[63:58]);
 
   demod_clock_gate u_gate19 (
     .clk         (clk),
@@ -697,7 +824,7 @@ module demod_tracker (
       carrier19 <= carrier17;
     end
     else if (fit19) begin
-      state19[63:52] <= {fit_step_q, fit_step_i};
+      state19[63:52] <= {new_step_q, new_step_i};
       carrier19[59:32] <= {dc_q_next, dc_i_next};
     end
   end
@@ -728,8 +855,8 @@ module demod_tracker (
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
-    .read_valid     (s11_valid),
-    .read_address   (s11_chan),
+    .read_valid     (s6_valid),
+    .read_address   (s6_chan),
     .write_valid    (carrier_write_valid),
     .write_address  (write_chan19),
     .write_data     (state19),
