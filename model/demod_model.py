@@ -12,8 +12,11 @@ CLOSE_CYCLES = 32
 FILL_FOR_SYNC = 252
 FILL_LIMIT = 256
 # In search the index field counts down from 255 at a packet end, so that the fit at the next sync
-# knows which positions of the window were taken with the estimate held.
+# knows which positions of the window were taken with the estimate held. For 60 samples after the
+# end a sync must beat the packet's peak even with a full fill, as the packet's tail still fills
+# the window.
 END_COUNT = 255
+END_WAIT = 60
 NCO_STEP_PER_BIN_UNIT = 328
 # The near search lasts until 12 symbols have passed since the last sync word: a higher metric
 # with the oldest-segment test restarts the packet, which follows the rising edge and shoulders of
@@ -607,8 +610,10 @@ class Demodulator:
         # sync word, and by the far rule after that.
         full = state["fill"] >= FILL_FOR_SYNC
         near = track == 1 and symbol_index < PEAK_SEARCH_SYMBOLS
-        # In search the peak of the packet before stays in the tracker word until fill is full
-        kept_peak = state["peak"] if not full else 0
+        # In search the peak of the packet before stays in the tracker word until fill is full and
+        # the wait after the packet end has passed
+        recent_end = state["index"] > END_COUNT - END_WAIT
+        kept_peak = state["peak"] if not full or recent_end else 0
         need_metric = track == 1 or full or kept_peak != 0
         if need_metric or self.trace_all_metrics:
             best_bin, best_metric, metrics = self._correlate(chan, window)
@@ -628,7 +633,7 @@ class Demodulator:
             # Before the window holds only samples taken after the packet's first sync word, a
             # sync must beat that packet's peak, so that a sidelobe of its access code still in
             # the window cannot start a packet while a word that ends there still can.
-            allowed = full or (kept_peak != 0 and best_metric > kept_peak)
+            allowed = (full and not recent_end) or (kept_peak != 0 and best_metric > kept_peak)
             peak = kept_peak
             if allowed and best_metric >= threshold and oldest_ok and newest_ok:
                 track = 1

@@ -974,9 +974,9 @@ def test_tracker_word_keeps_the_moved_field():
     (255, 1, 0), (215, 11, 2), (20, 59, 14), (19, 60, 15), (0, 64, 15)])
 def test_sync_fits_the_positions_that_moved(index, limit, moved):
     # A searching channel whose count after a packet end reads index syncs on a window of random
-    # symbols. The newest limit positions of it moved the estimate.
+    # symbols, above the kept peak. The newest limit positions of it moved the estimate.
     model = searching_channel([(1, 1300)])
-    model.tracker[6] = dm.pack_tracker(0, 256, 0, index, 0, 0)
+    model.tracker[6] = dm.pack_tracker(0, 256, 0, index, 0, 0, 1000)
     model.history[6 * 4 + 1] = random_symbols(random.Random(5), 64)
     word, state, _ = run_samples(model, 1)[0]
     assert dm.decode_word(word)["kind"] == "sync"
@@ -1387,3 +1387,16 @@ def test_nco_frequency_saturates_at_13_bits():
     angle = 2 * math.pi * 0.2
     model.sample(40, 40, 6, round(200 * math.cos(angle)), round(200 * math.sin(angle)))
     assert dm.unpack_carrier(model.carrier[6])["nco_freq"] == 4095
+
+
+@pytest.mark.parametrize("since_end, metric, syncs", [
+    (59, 1000, False), (60, 1000, False), (61, 1000, True), (30, 1001, True)])
+def test_sync_after_a_long_packet_waits_or_beats_its_peak(since_end, metric, syncs):
+    # fill is full, since the packet lasted more than 252 samples. For 60 samples after its end its
+    # tail still fills the window, so a sync must beat its peak of 1000 until then.
+    model = searching_channel([(1, metric)])
+    model.tracker[6] = dm.pack_tracker(0, 256, 0, dm.END_COUNT + 1 - since_end, 0, 0, 1000)
+    word, state, _ = run_samples(model, 1)[0]
+    assert (word is not None and dm.decode_word(word)["kind"] == "sync") == syncs
+    if not syncs:
+        assert state["peak"] == 1000
