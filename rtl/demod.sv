@@ -162,8 +162,7 @@ module demod #(
   logic [143:0] fit_moved_sums;
   logic [167:0] fit_moved_prefixes;
   logic [11:0]  fit_own;
-  logic [6:0]   fit_held;
-  logic [6:0]   fit_limit;
+  logic [63:0]  fit_mask;
   logic [159:0] fit_segment_sums;
   logic [79:0]  fit_grid_sums;
   logic [79:0]  fit_next_segment_sums;
@@ -178,8 +177,7 @@ module demod #(
     .window         (window),
     .window_valid   (window_valid),
     .ref_data       (ref_data),
-    .fit_held       (fit_held),
-    .fit_limit      (fit_limit),
+    .fit_mask       (fit_mask),
     .corr_metric    (corr_metric),
     .corr_bin       (corr_bin),
     .corr_symbol1   (corr_symbol1),
@@ -227,8 +225,7 @@ module demod #(
     .fit_moved_sums     (fit_moved_sums),
     .fit_moved_prefixes (fit_moved_prefixes),
     .fit_own            (fit_own),
-    .fit_held           (fit_held),
-    .fit_limit          (fit_limit),
+    .fit_mask           (fit_mask),
     .fit_segment_sums   (fit_segment_sums),
     .fit_grid_sums      (fit_grid_sums),
     .fit_next_segment_sums(fit_next_segment_sums),

@@ -19,8 +19,7 @@ module demod_correlator #(
   input  logic [767:0] window,
   input  logic         window_valid,
   input  logic [255:0] ref_data,
-  input  logic [6:0]   fit_held,
-  input  logic [6:0]   fit_limit,
+  input  logic [63:0]  fit_mask,
   output logic [12:0]  corr_metric,
   output logic [2:0]   corr_bin,
   output logic [11:0]  corr_symbol1,
@@ -364,7 +363,6 @@ module demod_correlator #(
   // Window sums for the DC fit
   // One set of segment trees serves both cycles of the window: in cycle 8 it sums the whole window,
   // of which the fit needs only the total, and in cycle 9 the positions that moved the estimate.
-  logic [63:0] moving;
   logic [8:0]  segment_total [8][2];
   logic [8:0]  moved_sum [8][2];
   logic [11:0] window_total [2];
@@ -372,13 +370,11 @@ module demod_correlator #(
 
 
   always_comb begin
-    for (int k = 0; k < 64; k++)
-      moving[k] = ~valid9 | ((7'(k) >= fit_held) & (7'(k) < fit_limit));
     for (int m = 0; m < 8; m++) begin
       for (int part = 0; part < 2; part++) begin
         segment_total[m][part] = '0;
         for (int k = 8 * m; k < 8 * m + 8; k++) begin
-          if (moving[k])
+          if (fit_mask[k])
             segment_total[m][part] = segment_total[m][part]
                                    + {{3{window[12*k + 6*part + 5]}}, window[12*k + 6*part +: 6]};
         end
@@ -386,7 +382,8 @@ module demod_correlator #(
     end
   end
 
-  logic [11:0] whole_total [2];
+  // The two halves of the total are added in cycle 9, so that cycle 8 holds the trees alone.
+  logic [10:0] whole_half [2][2];
 
   demod_clock_gate u_whole_gate (
     .clk         (clk),
@@ -396,19 +393,23 @@ module demod_correlator #(
   );
 
   always_ff @(posedge whole_clk) begin
-    for (int part = 0; part < 2; part++) begin
-      logic [11:0] total;
-      total = '0;
-      for (int m = 0; m < 8; m++)
-        total = total + {{3{segment_total[m][part][8]}}, segment_total[m][part]};
-      whole_total[part] <= total;
+    for (int half = 0; half < 2; half++) begin
+      for (int part = 0; part < 2; part++) begin
+        logic [10:0] total;
+        total = '0;
+        for (int m = 4 * half; m < 4 * half + 4; m++)
+          total = total + {{2{segment_total[m][part][8]}}, segment_total[m][part]};
+        whole_half[half][part] <= total;
+      end
     end
   end
 
   always_ff @(posedge fields_clk) begin
     moved_sum <= segment_total;
-    window_total <= whole_total;
-    own <= (fit_held == 7'd0) ? window[11:0] : 12'd0;
+    for (int part = 0; part < 2; part++)
+      window_total[part] <= {whole_half[0][part][10], whole_half[0][part]}
+                          + {whole_half[1][part][10], whole_half[1][part]};
+    own <= fit_mask[0] ? window[11:0] : 12'd0;
   end
 
   // Sums of the moved segments before each one, formed once in the cycle after the moved sums

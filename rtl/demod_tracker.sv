@@ -35,8 +35,7 @@ module demod_tracker (
   input  logic [143:0] fit_moved_sums,
   input  logic [167:0] fit_moved_prefixes,
   input  logic [11:0]  fit_own,
-  output logic [6:0]   fit_held,
-  output logic [6:0]   fit_limit,
+  output logic [63:0]  fit_mask,
   input  logic [159:0] fit_segment_sums,
   input  logic [79:0]  fit_grid_sums,
   input  logic [79:0]  fit_next_segment_sums,
@@ -54,6 +53,8 @@ module demod_tracker (
   localparam int STATE_BITS = 64;
   localparam logic [11:0] PEAK_SEARCH_SYMBOLS = 12'd12;
   localparam logic [11:0] END_COUNT = 12'd255;
+  // For 60 samples after a packet end its tail still fills the window, so a sync must beat its peak.
+  localparam logic [11:0] END_WAIT_COUNT = 12'd195;
   localparam logic [3:0]  MOVED_ALL = 4'd15;
 
   // Tracker word, read in cycle 6 and carried to cycle 13
@@ -156,18 +157,28 @@ module demod_tracker (
       early_limit = restart_reach[6:0];
   end
 
-  logic fit_mask_clock;
+  // The correlator's segment trees sum the whole window in cycle 8 and the moved positions in
+  // cycle 9, so the mask is all ones but in cycle 9.
+  logic [63:0] early_mask;
+  logic        fit_mask_clock;
+
+  always_comb begin
+    for (int k = 0; k < 64; k++)
+      early_mask[k] = (7'(k) >= early_held) & (7'(k) < early_limit);
+  end
 
   demod_clock_gate u_fit_mask_gate (
     .clk         (clk),
-    .enable      (read_pending[8]),
+    .enable      (read_pending[8] | read_pending[9] | reset),
     .test_enable (scan_en),
     .gated_clk   (fit_mask_clock)
   );
 
   always_ff @(posedge fit_mask_clock) begin
-    fit_held <= early_held;
-    fit_limit <= early_limit;
+    if (reset || !read_pending[8])
+      fit_mask <= '1;
+    else
+      fit_mask <= early_mask;
   end
 
   // Stage 12: real products of the new symbol and the previous one
@@ -276,15 +287,17 @@ module demod_tracker (
   assign oldest_ok = segment_magnitude(fit_segment_sums[159:140]) >= 11'(corr_metric[12:4]);
   assign newest_ok = segment_magnitude(fit_segment_sums[19:0]) >= 11'(corr_metric[12:5]);
   // Sync rule
-  // Until the window holds only samples taken after the first sync word of the packet before, a
-  // sync must beat that packet's peak, which the word keeps, so that a sidelobe of its access
-  // code cannot start a packet.
+  // Until the window holds only samples taken after the first sync word of the packet before, and
+  // for 60 samples after its end, a sync must beat that packet's peak, which the word keeps, so
+  // that a sidelobe of its access code or its tail cannot start a packet.
   logic sync_rule;
   logic above_peak;
+  logic recent_end;
 
   assign sync_rule = ({3'b000, corr_metric} >= corr_threshold) & oldest_ok & newest_ok;
   assign above_peak = corr_metric > peak;
-  assign sync = ~track & (full | (above_peak & (peak != 13'd0))) & sync_rule;
+  assign recent_end = index > END_WAIT_COUNT;
+  assign sync = ~track & ((full & ~recent_end) | (above_peak & (peak != 13'd0))) & sync_rule;
 
   // Peak search and timing
   // For 12 symbols after a sync word any higher metric whose oldest segment passes restarts the
@@ -305,7 +318,7 @@ module demod_tracker (
   assign packet_end = on_time & (index_count >= packet_length) & (index_count >= 13'(PEAK_SEARCH_SYMBOLS));
   assign track_next = track & ~packet_end;
 
-  assign peak_next = (~new_peak & (track | ~full)) ? peak : 13'd0;
+  assign peak_next = (~new_peak & (track | ~full | recent_end)) ? peak : 13'd0;
   assign dc_hold_next = sync | (s13_carrier[62] & ~packet_end);
 
   // Search count after a packet end, and the moved positions a sync keeps for its restarts
