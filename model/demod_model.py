@@ -20,10 +20,12 @@ END_WAIT = 60
 NCO_STEP_PER_BIN_UNIT = 328
 # The near search lasts until 12 symbols have passed since the last sync word: a higher metric
 # with the oldest-segment test restarts the packet, which follows the rising edge and shoulders of
-# the peak. Later in the packet a restart needs the whole sync rule and a metric 1/8 above the
-# peak, so that the access code of a word that a false packet covers still restarts it while the
-# payload of a true packet rarely does.
+# the peak. Later, until 160 symbols have passed, a restart needs the whole sync rule and a metric
+# 1/8 above the peak, so that the access code of a word that a false packet covers still restarts
+# it while the payload of a true packet rarely does. Other signal ahead of a word (80 random bits
+# and the four symbols before the word) ends at most 148 symbols before the word's peak.
 PEAK_SEARCH_SYMBOLS = 12
+FAR_SEARCH_SYMBOLS = 160
 FAR_MARGIN_SHIFT = 3
 # A sync or restart needs the best bin's oldest segment to reach 1/16 of the metric, and a sync
 # also its newest to reach 1/32, so that a window with silence at either end cannot start a packet.
@@ -670,6 +672,8 @@ class Demodulator:
 
             if near:
                 restart = best_metric > peak and oldest_ok
+            elif symbol_index >= FAR_SEARCH_SYMBOLS:
+                restart = False
             else:
                 restart = (best_metric > peak + (peak >> FAR_MARGIN_SHIFT) and best_metric >= threshold
                            and oldest_ok and newest_ok)

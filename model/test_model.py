@@ -1400,3 +1400,16 @@ def test_sync_after_a_long_packet_waits_or_beats_its_peak(since_end, metric, syn
     assert (word is not None and dm.decode_word(word)["kind"] == "sync") == syncs
     if not syncs:
         assert state["peak"] == 1000
+
+
+@pytest.mark.parametrize("index, restarts", [(158, True), (159, True), (160, False), (400, False)])
+def test_far_restart_ends_160_symbols_after_the_last_sync_word(index, restarts):
+    # A tracking channel 'index' symbols after its last sync word at peak 1000 sees a metric of
+    # 2000 that meets the sync rule
+    model = searching_channel([(1, 2000)])
+    model.tracker[6] = dm.pack_tracker(1, 256, 2, index, 1, 0, 1000)
+    model.carrier[6] = dm.pack_carrier(0, 0, 0, 0, 1, dc_hold=1, bin_index=1)
+    word, state, _ = run_samples(model, 1)[0]
+    restarted = word is not None and dm.decode_word(word)["kind"] == "sync"
+    assert restarted == restarts
+    assert state["peak"] == (2000 if restarts else 1000)
