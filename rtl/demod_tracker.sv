@@ -52,6 +52,7 @@ module demod_tracker (
 
   localparam int STATE_BITS = 64;
   localparam logic [11:0] PEAK_SEARCH_SYMBOLS = 12'd12;
+  localparam logic [11:0] FAR_SEARCH_SYMBOLS = 12'd160;
   localparam logic [11:0] END_COUNT = 12'd255;
   // For 60 samples after a packet end its tail still fills the window, so a sync must beat its peak.
   localparam logic [11:0] END_WAIT_COUNT = 12'd195;
@@ -301,14 +302,14 @@ module demod_tracker (
 
   // Peak search and timing
   // For 12 symbols after a sync word any higher metric whose oldest segment passes restarts the
-  // packet. Later a restart needs the sync rule and a metric 1/8 above the peak, which catches an
-  // access code that a packet started on other signal still covers, while the payload of a weak
-  // packet rarely gets there.
+  // packet. Later, up to 160 symbols, a restart needs the sync rule and a metric 1/8 above the
+  // peak, which catches an access code that a packet started on other signal still covers, while
+  // the payload of a weak packet rarely gets there.
   logic [13:0] peak_margin;
   logic        far_peak;
 
   assign peak_margin = 14'(peak) + 14'(peak[12:3]);
-  assign far_peak = ({1'b0, corr_metric} > peak_margin) & sync_rule;
+  assign far_peak = ({1'b0, corr_metric} > peak_margin) & sync_rule & (index < FAR_SEARCH_SYMBOLS);
   assign near = index < PEAK_SEARCH_SYMBOLS;
   assign new_peak = track & (near ? above_peak & oldest_ok : far_peak);
   assign on_time = track & ~new_peak & (s13_phase == on_phase);
