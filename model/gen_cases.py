@@ -1350,6 +1350,313 @@ def case_noise_syncs():
     return timed_case("noise_syncs", description, channels, summary=train_rows)
 
 
+# Packets after other signal
+
+class SceneChannel:
+    """Bursts of one transmitter on one channel, with one carrier offset, DC, port amplitude and
+    sampling instant, after 70 to 80 symbols of noise (or silence, without noise and DC). Every
+    burst has its own carrier phase. The bursts of send() are listed packets, those of
+    send_other() are other signal ahead of them."""
+
+    def __init__(self, chan, seed, lap, offset_hz, amplitude, instant, dc=(0.0, 0.0), noise=NOISE,
+                 modulation=0, length=40):
+        self.chan = chan
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.lap = lap
+        self.sync_word = bluetooth_sync_word(lap)
+        self.offset_hz = offset_hz
+        self.amplitude = amplitude
+        self.instant = instant
+        self.dc = dc
+        self.noise = noise
+        self.modulation = modulation
+        self.max_len = length
+        self.reference = reference_word(self.sync_word, DEFAULT_THRESHOLD, length, modulation)
+        self.time = float(self.rng.randint(70, 80))
+        self.bursts = []
+        self.ends = []
+        self.symbols = []
+        self.samples = []
+
+    def send(self, prefix_symbols=4):
+        """A packet of the channel: random GFSK bits, the sync word and max_len symbols."""
+        sent = [self.rng.randrange(8) if self.modulation else self.rng.getrandbits(1)
+                for _ in range(self.max_len)]
+        burst = Burst(random_bits(self.rng, prefix_symbols), self.sync_word,
+                      () if self.modulation else sent, sent if self.modulation else ())
+        # floor(x + 0.5), so that a sample half a sample after the end counts as the nearest
+        self.ends.append(math.floor(4 * (self.time + burst.sync_end) - self.instant + 0.5))
+        self.symbols.append(sent)
+        self._place(burst)
+
+    def send_other(self, payload_symbols):
+        """A GFSK packet of the same sync word that is not listed."""
+        self._place(Burst(random_bits(self.rng, 4), self.sync_word,
+                          random_bits(self.rng, payload_symbols)))
+
+    def pause(self, symbols):
+        self.time += symbols
+
+    def _place(self, burst):
+        self.bursts.append((self.time, burst, self.rng.uniform(0.0, 2.0 * math.pi)))
+        self.time += burst.length()
+
+    def build(self, num_samples):
+        """Port samples to 20 symbols after the last burst, then noise and DC up to num_samples
+        from a stream of their own, so that the samples of a scene do not depend on the case."""
+        count = self.length()
+        times = sample_times(count, 0, self.instant / 4)
+        phases = np.zeros(count)
+        gates = []
+        for start, burst, carrier_phase in self.bursts:
+            inside = (times >= start) & (times < start + burst.length())
+            phases[inside] = [burst.phase(t - start) + carrier_phase for t in times[inside]]
+            gates.append((start, start + burst.length()))
+        nrng = np.random.default_rng([self.seed, self.lap])
+        self.samples = to_port(phases, times, nrng, offset_hz=self.offset_hz, dc=self.dc,
+                               amplitude=self.amplitude, noise=self.noise, gates=gates)
+        if num_samples > count:
+            nrng = np.random.default_rng([self.seed, self.lap, count])
+            self.samples += to_port(np.zeros(num_samples - count), sample_times(num_samples - count),
+                                    nrng, dc=self.dc, noise=self.noise, gates=[])
+
+    def length(self):
+        return math.ceil(4 * (self.time + 20))
+
+    def clean(self):
+        return self.noise == 0.0 and self.dc == (0.0, 0.0)
+
+    def packets(self):
+        return list(zip(self.ends, self.symbols))
+
+
+# Scenes of the fault cases, by seed
+
+def silence_train(chan, seed, lap, offset_hz, amplitude):
+    """Nine packets of length 20 after silence, each 10 symbols of silence after the one before
+    and sampled 1/8 sample earlier."""
+    channel = SceneChannel(chan, seed, lap, offset_hz, amplitude, 0.0, noise=0.0, length=20)
+    for _ in range(9):
+        channel.send()
+        channel.pause(10 + 1 / 32)
+    return channel
+
+
+def bits_ahead(chan, seed, lap, offset_hz, amplitude, instant, dc, modulation=0):
+    """One packet with 80 random GFSK bits of the same transmitter straight ahead of its 4."""
+    channel = SceneChannel(chan, seed, lap, offset_hz, amplitude, instant, dc=dc,
+                           modulation=modulation)
+    channel.send(prefix_symbols=84)
+    return channel
+
+
+def after_noise(chan, seed, lap, offset_hz, amplitude, instant, dc, modulation=0):
+    channel = SceneChannel(chan, seed, lap, offset_hz, amplitude, instant, dc=dc,
+                           modulation=modulation)
+    channel.send()
+    return channel
+
+
+def after_packet(chan, seed, lap, offset_hz, amplitude, instant, dc, modulation=0):
+    """A packet 10 to 20 symbols after the end of a GFSK packet of the same sync word with 44
+    random symbols."""
+    channel = SceneChannel(chan, seed, lap, offset_hz, amplitude, instant, dc=dc,
+                           modulation=modulation)
+    channel.send_other(44)
+    channel.pause(channel.rng.randint(10, 20))
+    channel.send()
+    return channel
+
+
+def build_scene(channels):
+    longest = max(c.length() for c in channels)
+    for channel in channels:
+        channel.build(longest)
+
+
+# A listed packet after other signal must have its last sync word within 2 samples of the end of
+# its access code, so its first symbol word comes 2 to 6 samples after that end. A timing move
+# makes a symbol 3 or 5 samples long.
+SCENE_SYNC_LIMIT = 2
+SCENE_FIRST_SYMBOL = (2, 6)
+SCENE_SYMBOL_SAMPLES = (3, 5)
+
+
+def scene_outcomes(case, channels, origin):
+    """Each listed packet as the link controller receives it, as (channel, end, outcome, last
+    sync, first sync, wrong decisions, decisions), with the syncs counted from the end of the
+    access code. The packet on the link is the one whose last sync word is nearest to that end.
+    The outcome is "lost" when it is more than SCENE_SYNC_LIMIT from the end and no packet started
+    within the access code, "mistimed" when it is that far off or its symbols are out of place,
+    and "ok" otherwise."""
+    found, _ = packets(case, origin)
+    outcomes = []
+    for channel in channels:
+        for end, sent in channel.packets():
+            near = [p for p in found.get(channel.chan, []) if abs(p.sample - end) < 4 * 64]
+            best = min(near, key=lambda p: abs(p.sample - end)) if near else None
+            if best is None or abs(best.sample - end) > SCENE_SYNC_LIMIT:
+                started = [p for p in found.get(channel.chan, [])
+                           if end - 4 * 64 < p.first <= end + SCENE_SYNC_LIMIT]
+                outcomes.append((channel.chan, end, "mistimed" if started else "lost",
+                                 best.sample - end if best else None,
+                                 best.first - end if best else None, 0, 0))
+                continue
+            samples = [sample - end for sample, _ in best.symbols]
+            in_place = (len(samples) == channel.max_len
+                        and SCENE_FIRST_SYMBOL[0] <= samples[0] <= SCENE_FIRST_SYMBOL[1]
+                        and all(SCENE_SYMBOL_SAMPLES[0] <= b - a <= SCENE_SYMBOL_SAMPLES[1]
+                                for a, b in zip(samples, samples[1:]))
+                        and [w["index"] for _, w in best.symbols] == [n & 15 for n in range(len(samples))])
+            wrong = sum(1 for (_, word), symbol in zip(best.symbols, sent)
+                        if word["decision"] != symbol)
+            outcomes.append((channel.chan, end, "ok" if in_place else "mistimed",
+                             best.sample - end, best.first - end, wrong, len(best.symbols)))
+    return outcomes
+
+
+def scene_rows(case, channels, origin):
+    lines = ["", "Listed packets. Seed gives the channel as the case builds it. First and last sync "
+             "are those of the packet on the link whose last sync word is nearest to the end, in channel samples "
+             "from it. Wrong counts the decisions that differ from the symbols sent.", "",
+             "chan  seed  LAP     offset_kHz  amplitude  instant  dc_i   dc_q   modulation  length  "
+             "outcome   first_sync  last_sync  wrong"]
+    by_chan = {c.chan: c for c in channels}
+    for chan, end, outcome, last, first, wrong, decided in scene_outcomes(case, channels, origin):
+        channel = by_chan[chan]
+        timing = (f"{first:10d}  {last:9d}" if last is not None else f"{'-':>10}  {'-':>9}")
+        lines.append(f"{chan:4d}  {channel.seed:4d}  {channel.lap:06x}  "
+                     f"{channel.offset_hz / 1e3:10.1f}  {channel.amplitude:9.0f}  "
+                     f"{channel.instant:7.3f}  {channel.dc[0]:5.1f}  {channel.dc[1]:5.1f}  "
+                     f"{channel.modulation:10d}  {channel.max_len:6d}  {outcome:8}  {timing}  "
+                     f"{wrong:2d} of {decided}")
+    return lines
+
+
+def scene_case(name, description, channels, psk_packet_limit=None, psk_share_per_mille=None):
+    """A timing case of scene channels, held to the rules of the testbench's check of packets
+    after other signal."""
+    build_scene(channels)
+    case = timed_case(name, description, channels, summary=scene_rows)
+    _, origin = timed_frames(channels)
+    outcomes = scene_outcomes(case, channels, origin)
+    for chan, end, outcome, last, first, wrong, decided in outcomes:
+        check(outcome == "ok", f"{name}: channel {chan}, access code ending at sample {end}: "
+              f"{outcome}, first sync {first}, last sync {last}")
+        check(psk_packet_limit is None or wrong <= psk_packet_limit,
+              f"{name}: channel {chan}, access code ending at sample {end}: {wrong} of {decided} "
+              f"decisions wrong, over {psk_packet_limit}")
+    wrong = sum(outcome[5] for outcome in outcomes)
+    decided = sum(outcome[6] for outcome in outcomes)
+    check(psk_share_per_mille is None or wrong * 1000 <= psk_share_per_mille * decided,
+          f"{name}: {wrong} of {decided} decisions wrong, over {psk_share_per_mille} per mille")
+    case.note(f"Every listed packet has its last sync word within {SCENE_SYNC_LIMIT} samples of "
+              f"the end of its access code and every symbol in place. {wrong} of {decided} "
+              "decisions differ from the symbols sent.")
+    return case
+
+
+# Seeds of the fault cases, counted from 0. The far crossings are the first eight trains and the
+# first eight packets at which the bit-true model of release 1.4 kept a last sync word far ahead of
+# the access code. The DC fit cases take the first four seeds of each scene and those of the first
+# 120 at which release 1.4 synced far ahead or left more than 30 of 40 decisions wrong. The late
+# restarts are the first 16 packets that release 1.4 restarted 17 or more samples after the first
+# sync word.
+FAR_CROSSING_TRAINS = (12, 13, 21, 27, 29, 47, 51, 59)
+FAR_CROSSING_BITS = (3, 55, 160, 216, 253, 267, 291, 308)
+DC_AFTER_BITS = (0, 1, 2, 3, 46, 117)
+DC_AFTER_PACKET = (0, 1, 2, 3, 5, 82, 95)
+LATE_RESTARTS = (64, 69, 85, 146, 167, 220, 256, 290, 327, 329, 365, 380, 394, 459, 478, 495)
+
+# Wrong 8-PSK decisions allowed after other signal, at port amplitude 200
+FIT_LOST_DECISIONS = 20
+LATE_RESTART_PER_MILLE = 40
+
+
+def case_far_crossing():
+    channels = [silence_train(position, seed, 0x10083D, 40.0e3, STRONG_AMPLITUDE)
+                for position, seed in enumerate(FAR_CROSSING_TRAINS)]
+    channels += [bits_ahead(len(FAR_CROSSING_TRAINS) + position, seed, 0x2D1676, 20.0e3,
+                            WEAK_AMPLITUDE, 0.81, (25.0, 21.0))
+                 for position, seed in enumerate(FAR_CROSSING_BITS)]
+    description = (f"Far crossings. {len(channels)} channels, gap 2, 32 cycles a frame, GFSK with h "
+                   f"0.32 and BT 0.5, NUM_BINS = {NUM_BINS}. Channels 0 to 7 send trains of nine "
+                   f"packets of LAP 0x10083d at +40 kHz and port amplitude {STRONG_AMPLITUDE:.0f} "
+                   "without noise or DC, each with 4 random symbols ahead of the sync word and 20 "
+                   "after it (max_len 20), 10 symbols of silence apart. The first is sampled at the "
+                   "symbol boundaries and each later one 1/8 sample earlier. Channels 8 to 15 send "
+                   f"one packet of LAP 0x2d1676 at +20 kHz, amplitude {WEAK_AMPLITUDE:.0f}, DC (25, "
+                   f"21), noise sigma {NOISE:.0f}, sampled 0.81 sample after the boundaries, with "
+                   "80 random GFSK bits of the same transmitter straight ahead of its 4 and a "
+                   "payload of 40 bits, after 70 to 80 symbols of noise. Release 1.4 kept the last "
+                   "sync word 110 to 130 samples before the end of the access code on the trains, "
+                   "and 122 to 212 samples before it after the bits, where it also lost one access "
+                   "code to a packet that started on the bits.")
+    return scene_case("far_crossing", description, channels)
+
+
+def case_chained_restarts():
+    channels = [silence_train(position, position, 0x5E9984, -20.0e3, WEAK_AMPLITUDE)
+                for position in range(16)]
+    description = (f"Chained restarts. 16 channels, gap 2, 32 cycles a frame, NUM_BINS = {NUM_BINS}. "
+                   "Each sends a train of nine packets of LAP 0x5e9984 at -20 kHz and port amplitude "
+                   f"{WEAK_AMPLITUDE:.0f} without noise or DC, each with 4 random symbols ahead of "
+                   "the sync word and 20 after it (max_len 20), 10 symbols of silence apart, the "
+                   "first sampled at the symbol boundaries and each later one 1/8 sample earlier. "
+                   "The word syncs on a shoulder about 75 samples ahead of its peak. Release 1.4 "
+                   "kept the last sync word on the shoulder for most packets, and others lay 124 to "
+                   "205 samples early or 3 to 74 samples late, behind false packets and chains of "
+                   "restarts that started on the packets ahead.")
+    return scene_case("chained_restarts", description, channels)
+
+
+def case_early_settle():
+    channels = [after_noise(seed, seed, 0xC6FDAA, 60.0e3, WEAK_AMPLITUDE, 0.83, (-30.0, 2.0))
+                for seed in range(16)]
+    description = (f"Early settle. 16 channels, gap 2, 32 cycles a frame, NUM_BINS = {NUM_BINS}. "
+                   "Each sends one packet of LAP 0xc6fdaa at +60 kHz, port amplitude "
+                   f"{WEAK_AMPLITUDE:.0f}, DC (-30, 2), noise sigma {NOISE:.0f}, sampled 0.83 "
+                   "sample after the symbol boundaries, after 70 to 80 symbols of noise, with 4 "
+                   "random symbols ahead of the sync word and 40 GFSK bits after it (max_len 40).")
+    return scene_case("early_settle", description, channels)
+
+
+def case_dc_after_signal():
+    channels = [bits_ahead(position, seed, 0x88C967, 40.0e3, AMPLITUDE, 0.42, (-35.0, 8.0), 1)
+                for position, seed in enumerate(DC_AFTER_BITS)]
+    channels += [after_packet(len(DC_AFTER_BITS) + position, seed, 0x88C967, 40.0e3, AMPLITUDE,
+                              0.42, (-35.0, 8.0), 1)
+                 for position, seed in enumerate(DC_AFTER_PACKET)]
+    last = len(channels) - 1
+    description = (f"DC fit after other signal. {len(channels)} channels, gap 3, 39 cycles a frame, "
+                   f"NUM_BINS = {NUM_BINS}. Every channel carries LAP 0x88c967 at +40 kHz (a bin "
+                   f"edge), port amplitude {AMPLITUDE:.0f}, DC (-35, 8), noise sigma {NOISE:.0f}, "
+                   "sampled 0.42 sample after the symbol boundaries, and a packet of 40 differential "
+                   "8-PSK steps (max_len 40) after 70 to 80 symbols of noise. On channels 0 to "
+                   f"{len(DC_AFTER_BITS) - 1} the packet has 80 random GFSK bits of the same "
+                   f"transmitter straight ahead of its 4. On channels {len(DC_AFTER_BITS)} to {last} "
+                   "it comes 10 to 20 symbols after the end of a GFSK packet of the same sync word "
+                   "with 44 random symbols, which is not listed. No packet may have more than "
+                   f"{FIT_LOST_DECISIONS} of its 40 decisions wrong.")
+    return scene_case("dc_after_signal", description, channels, psk_packet_limit=FIT_LOST_DECISIONS)
+
+
+def case_late_restart_dc():
+    channels = [bits_ahead(position, seed, 0xCD8D25, 0.0, AMPLITUDE, 0.12, (2.0, 3.0), 1)
+                for position, seed in enumerate(LATE_RESTARTS)]
+    description = (f"Late restart DC. 16 channels, gap 2, 32 cycles a frame, NUM_BINS = {NUM_BINS}. "
+                   f"Each sends one packet of LAP 0xcd8d25 at 0 kHz (a bin edge), port amplitude "
+                   f"{AMPLITUDE:.0f}, DC (2, 3), noise sigma {NOISE:.0f}, sampled 0.12 sample after "
+                   "the symbol boundaries, after 70 to 80 symbols of noise, with 80 random GFSK "
+                   "bits of the same transmitter straight ahead of its 4 and 40 differential 8-PSK "
+                   "steps after the sync word (max_len 40). Release 1.4 restarted each of them 26 to "
+                   "55 samples after its first sync word and kept the DC step of that sync. At most "
+                   f"{LATE_RESTART_PER_MILLE / 10:.1f} % of the decisions of the case may be wrong.")
+    return scene_case("late_restart_dc", description, channels,
+                      psk_share_per_mille=LATE_RESTART_PER_MILLE)
+
+
 CASES = {
     "workload": case_workload,
     "order2": case_order2,
@@ -1367,6 +1674,11 @@ CASES = {
     "restart_dc_fit": case_restart_dc_fit,
     "payload_restarts": case_payload_restarts,
     "noise_syncs": case_noise_syncs,
+    "far_crossing": case_far_crossing,
+    "chained_restarts": case_chained_restarts,
+    "early_settle": case_early_settle,
+    "dc_after_signal": case_dc_after_signal,
+    "late_restart_dc": case_late_restart_dc,
 }
 
 

@@ -11,18 +11,16 @@ module demod_tb;
   localparam int LATENCY_LIMIT = 20;
   localparam int WORD_LATENCY = 15;
   localparam int SYNC_FILL = 252;
-  // The peak search ends at the 12th on-time sample after the last sync word. Late moves of the
-  // early-late loop can stretch every symbol after the first to 5 samples, so 59 at most.
+  // For 60 samples after a packet end a sync must beat the packet's peak
+  localparam int END_WAIT = 60;
+  // Until the 12th on-time sample after the last sync word a restart needs only a higher
+  // metric. Late moves of the early-late loop can stretch every symbol after the first to 5
+  // samples, so a packet shorter than 12 symbols ends 59 samples after it at the latest. From the
+  // 12th symbol on a restart needs a metric more than an eighth above the peak.
   localparam int PEAK_SEARCH_SYMBOLS = 12;
   localparam int PEAK_SEARCH_LIMIT = 4 + 5 * (PEAK_SEARCH_SYMBOLS - 1);
-  // After a packet end a channel syncs again 61 samples after the sample that ended it at the
-  // earliest, and a restart comes at most 252 samples after the first sync word of its packet.
-  localparam int RESYNC_SAMPLES = 61;
-  localparam int RESTART_REACH = 252;
-  // A packet shorter than 12 symbols ends on an on-time sample that sends no word. Its first
-  // symbol takes 4 samples and a later one at least 3, since a move to an earlier phase shortens
-  // one symbol by a sample and two moves never come on neighbouring symbols.
-  localparam int SHORT_PACKET_END = 4 + 3 * (PEAK_SEARCH_SYMBOLS - 1);
+  localparam int FAR_MARGIN_SHIFT = 3;
+  localparam int FAR_SEARCH_SYMBOLS = 160;
   localparam int LONGEST_PACKET = 4096;
   localparam int CLOSE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 48;
@@ -35,6 +33,16 @@ module demod_tb;
   localparam real HCLK_PERIOD_NS = 4.0;
   localparam real HCLK_PHASE_NS = 1.337;
   localparam string CASE_ROOT = "tests/cases/";
+
+  // Wrong 8-PSK decisions after other signal, at port amplitude 200 and a bin edge. A DC fit that
+  // has lost the port DC leaves most decisions wrong (7 in 8 for unrelated steps), while an
+  // estimate within 70 LSB of it, as the fit leaves these packets in the model, costs fewer than
+  // half of them. A packet of 40 steps may therefore have 20 wrong. A late restart refits the DC on
+  // the window of the peak, so its packets must do as well as packets after silence, for which the
+  // specification's sweep gives at most 4.0 % at a bin edge.
+  localparam int NO_LIMIT = -1;
+  localparam int FIT_LOST_DECISIONS = 20;
+  localparam int LATE_RESTART_PER_MILLE = 40;
 
   // Register map
   localparam logic [11:0] ID = 12'h000;
@@ -283,9 +291,10 @@ module demod_tb;
   int packet_first_ordinal [CHANNELS];
   int packet_last_symbol [CHANNELS];
   bit packet_since_commit [CHANNELS];
-  int guarded_syncs = 0;
-  int least_resync_margin = 1 << 30;
-  int bounded_restarts = 0;
+  int packet_peak [CHANNELS];
+  int kept_peak_syncs = 0;
+  int raised_restarts = 0;
+  int far_restarts = 0;
   int latest_restart = -1;
 
   // Every received word, with the stimulus line of its sample as its timestamp gives it
@@ -328,6 +337,7 @@ module demod_tb;
       packet_first_ordinal[c] = -1;
       packet_last_symbol[c] = -1;
       packet_since_commit[c] = 1'b0;
+      packet_peak[c] = 0;
     end
     foreach (channel_syncs[c]) channel_syncs[c] = 0;
     foreach (bin_syncs[b]) bin_syncs[b] = 0;
@@ -442,42 +452,10 @@ module demod_tb;
     return sample_at_edge[capture];
   endfunction
 
-  // A first sync word comes at least 61 samples after the sample that ended the channel's packet
-  // before. A packet of 12 symbols or more ends on the sample of its last symbol word, which gives
-  // the bound exactly. A shorter one ends on the 12th on-time sample after its last sync word, which
-  // sends no word, so only its earliest place is known. A packet cut by a commit has no end.
-  function automatic void check_resync(input logic [47:0] word, input int ordinal);
-    int channel = int'(word[45:39]);
-    int length = channel_length[channel];
-    int ending;
-    int earliest;
-
-    if (match_mode == MATCH_SUBSEQUENCE || packet_state[channel] == PACKET_SEARCH ||
-        !packet_since_commit[channel] || ordinal < 0 || length < 0 ||
-        packet_sync_ordinal[channel] < 0)
-      return;
-    if (packet_symbols[channel] != length) begin
-      fail($sformatf("first sync word after %0d of the %0d symbol words of the packet before: %s",
-                     packet_symbols[channel], length, describe(word)));
-      return;
-    end
-    ending = length >= PEAK_SEARCH_SYMBOLS ? packet_last_symbol[channel] :
-             packet_sync_ordinal[channel] + SHORT_PACKET_END;
-    earliest = ending + RESYNC_SAMPLES;
-    guarded_syncs++;
-    if (ordinal - earliest < least_resync_margin)
-      least_resync_margin = ordinal - earliest;
-    if (ordinal < earliest && length >= PEAK_SEARCH_SYMBOLS)
-      fail($sformatf("first sync word %0d samples after the packet end, before %0d: %s",
-                     ordinal - ending, RESYNC_SAMPLES, describe(word)));
-    else if (ordinal < earliest)
-      fail({$sformatf("first sync word %0d samples after the last sync word of a packet of length %0d, ",
-                      ordinal - packet_sync_ordinal[channel], length),
-            $sformatf("which ends %0d samples after it at the earliest, so not before %0d: %s",
-                      SHORT_PACKET_END, SHORT_PACKET_END + RESYNC_SAMPLES, describe(word))});
-  endfunction
-
-  function automatic void check_restart_reach(input logic [47:0] word, input int ordinal);
+  // Until the window holds only samples taken after the first sync word of the channel's last
+  // packet, that is for 252 samples after it, a first sync word must beat that packet's peak, the
+  // metric of its last sync word.
+  function automatic void check_kept_peak(input logic [47:0] word, input int ordinal);
     int channel = int'(word[45:39]);
     int distance;
 
@@ -485,18 +463,58 @@ module demod_tb;
         packet_first_ordinal[channel] < 0)
       return;
     distance = ordinal - packet_first_ordinal[channel];
-    bounded_restarts++;
-    if (distance > latest_restart)
-      latest_restart = distance;
-    if (distance > RESTART_REACH)
-      fail($sformatf("restart sync word %0d samples after the first sync word of its packet, beyond %0d: %s",
-                     distance, RESTART_REACH, describe(word)));
+    if (distance > SYNC_FILL)
+      return;
+    kept_peak_syncs++;
+    if (int'(word[33:21]) <= packet_peak[channel])
+      fail({$sformatf("first sync word %0d samples after the first sync word of the packet before, ",
+                      distance),
+            $sformatf("not above that packet's peak of %0d: %s", packet_peak[channel],
+                      describe(word))});
   endfunction
 
-  // Packets as the link controller follows them. A restart sync word comes from the peak search,
-  // before 12 symbols have passed since the last sync word of either kind, and replaces that
-  // word. The symbol words sent since then are dropped, so the symbol index counts from the last
-  // sync word.
+  // Every restart raises the metric of the sync word before it. Once 12 symbols have passed since
+  // that word it raises it by more than an eighth, and after 160 none comes. The symbols are
+  // counted by their words, which
+  // every symbol below the packet length has, because timing moves make 12 symbols 45 to 59
+  // samples long.
+  function automatic void check_restart_metric(input logic [47:0] word, input int distance);
+    int channel = int'(word[45:39]);
+    int metric = int'(word[33:21]);
+    int peak = packet_peak[channel];
+
+    raised_restarts++;
+    if (metric <= peak) begin
+      fail($sformatf("restart sync word %0d samples after the last sync word does not raise its metric of %0d: %s",
+                     distance, peak, describe(word)));
+      return;
+    end
+    if (packet_symbols[channel] < PEAK_SEARCH_SYMBOLS)
+      return;
+    far_restarts++;
+    if (packet_symbols[channel] >= FAR_SEARCH_SYMBOLS)
+      fail($sformatf("restart sync word %0d symbols after the last sync word, beyond %0d: %s",
+                     packet_symbols[channel], FAR_SEARCH_SYMBOLS, describe(word)));
+    else if (metric <= peak + (peak >> FAR_MARGIN_SHIFT))
+      fail({$sformatf("restart sync word %0d symbols after the last sync word, metric %0d ",
+                      packet_symbols[channel], metric),
+            $sformatf("not above %0d, an eighth over the peak of %0d: %s",
+                      peak + (peak >> FAR_MARGIN_SHIFT), peak, describe(word))});
+  endfunction
+
+  // A restart can no longer come once the packet has ended: at its length in symbols, or for a
+  // packet shorter than 12 symbols at the 12th on-time sample
+  function automatic bit packet_over(input int channel, input int distance);
+    int length = channel_length[channel];
+
+    if (length >= PEAK_SEARCH_SYMBOLS)
+      return packet_symbols[channel] >= length;
+    return distance > PEAK_SEARCH_LIMIT;
+  endfunction
+
+  // Packets as the link controller follows them. A restart sync word replaces the last sync word
+  // of either kind. The symbol words sent since then are dropped, so the symbol index counts from
+  // the last sync word.
   function automatic void follow_packet(input logic [47:0] word, input int sample);
     int channel = int'(word[45:39]);
     int ordinal = sample >= 0 ? channel_ordinal[sample] : -1;
@@ -507,7 +525,6 @@ module demod_tb;
         fail($sformatf("sync word with bits 19 to 16 set: %s", describe(word)));
       if (word[RESTART_BIT]) begin
         restarts++;
-        check_restart_reach(word, ordinal);
         distance = ordinal - packet_sync_ordinal[channel];
         // Words dropped at a full FIFO can take the sync word before a restart with them
         if (match_mode == MATCH_SUBSEQUENCE && packet_state[channel] == PACKET_SEARCH)
@@ -519,15 +536,19 @@ module demod_tb;
           fail($sformatf("restart sync word or its sync without a sample of the channel: %s",
                          describe(word)));
         else if (match_mode != MATCH_SUBSEQUENCE &&
-                 (distance < 1 || distance > PEAK_SEARCH_LIMIT ||
-                  packet_symbols[channel] >= PEAK_SEARCH_SYMBOLS))
+                 (distance < 1 || packet_over(channel, distance)))
           fail({$sformatf("restart sync word %0d samples and %0d symbol words of channel %0d",
                           distance, packet_symbols[channel], channel),
-                $sformatf(" after its last sync word: %s", describe(word))});
-        else
+                $sformatf(" after its last sync word, outside its packet: %s", describe(word))});
+        else begin
+          if (match_mode != MATCH_SUBSEQUENCE)
+            check_restart_metric(word, distance);
+          if (packet_since_commit[channel] && ordinal - packet_first_ordinal[channel] > latest_restart)
+            latest_restart = ordinal - packet_first_ordinal[channel];
           bin_syncs[packet_bin[channel]]--;
+        end
       end else begin
-        check_resync(word, ordinal);
+        check_kept_peak(word, ordinal);
         sync_words++;
         channel_syncs[channel]++;
         packet_state[channel] = PACKET_TRACK;
@@ -536,6 +557,7 @@ module demod_tb;
       end
       packet_sync_ordinal[channel] = ordinal;
       packet_symbols[channel] = 0;
+      packet_peak[channel] = int'(word[33:21]);
       packet_bin[channel] = int'(word[36:34]);
       bin_syncs[word[36:34]]++;
     end else if (word[47:46] == KIND_SYMBOL && packet_state[channel] != PACKET_SEARCH) begin
@@ -1084,6 +1106,9 @@ module demod_tb;
   task automatic run_order2();
     run_stream_case("order2", 1'b0, 0.0);
     check_every_channel_synced();
+
+    // A sync timing case that the offsets run has no time left for
+    run_more_scene_case("chained_restarts", NO_LIMIT, NO_LIMIT);
   endtask
 
   task automatic run_offsets();
@@ -1098,6 +1123,8 @@ module demod_tb;
     run_more_timed_case("sync_timing", 1'b0, 1'b0);
     run_more_timed_case("short_packets", 1'b1, 1'b0);
     run_more_timed_case("noise_syncs", 1'b1, 1'b0);
+    run_more_scene_case("far_crossing", NO_LIMIT, NO_LIMIT);
+    run_more_scene_case("early_settle", NO_LIMIT, NO_LIMIT);
   endtask
 
   // Packets on the link, each with the stimulus line of the sync word that gives its timing. A
@@ -1233,6 +1260,8 @@ module demod_tb;
     run_more_timed_case("symbol_timing", 1'b0, 1'b0);
     run_more_timed_case("payload_restarts", 1'b1, 1'b0);
     run_more_timed_case("restart_dc_fit", 1'b1, 1'b1);
+    run_more_scene_case("dc_after_signal", FIT_LOST_DECISIONS, NO_LIMIT);
+    run_more_scene_case("late_restart_dc", NO_LIMIT, LATE_RESTART_PER_MILLE);
   endtask
 
   // Bin-edge 8-PSK case
@@ -1484,7 +1513,7 @@ module demod_tb;
   // and DC. A case that asks for it holds the packets of each sync word to that share.
   localparam int PSK_WRONG_PER_MILLE = 13;
 
-  task automatic check_psk_share(input string label);
+  task automatic check_psk_share(input string label, input int per_mille);
     int channel;
     int first_channel;
     int word_channel;
@@ -1514,10 +1543,9 @@ module demod_tb;
         continue;
       $display("  sync word of channel %0d: %0d of %0d 8-PSK decisions differ from the steps sent",
                word_channel, wrong, decided);
-      if (decided == 0 || wrong * 1000 > PSK_WRONG_PER_MILLE * decided)
+      if (decided == 0 || wrong * 1000 > per_mille * decided)
         fail($sformatf("%s: %0d of %0d 8-PSK decisions wrong on the sync word of channel %0d, over %0d.%0d%%",
-                       label, wrong, decided, word_channel, PSK_WRONG_PER_MILLE / 10,
-                       PSK_WRONG_PER_MILLE % 10));
+                       label, wrong, decided, word_channel, per_mille / 10, per_mille % 10));
     end
   endtask
 
@@ -1555,7 +1583,7 @@ module demod_tb;
       $display("FIGURE %s_psk_wrong %0d", label, psk_wrong);
     end
     if (psk_share)
-      check_psk_share(label);
+      check_psk_share(label, PSK_WRONG_PER_MILLE);
   endtask
 
   task automatic run_timed_case(input string label, input bit nearest = 1'b0, input bit psk_share = 1'b0);
@@ -1576,6 +1604,168 @@ module demod_tb;
     $display("case %s: %0d errors", case_name, case_errors());
     load_case(name);
     run_timed_case(name, nearest, psk_share);
+  endtask
+
+  // Packets after other signal. Each listed access code follows noise, other bits or a packet of
+  // the same word, and the packet on the link whose last sync word is nearest to its end must have
+  // that word within 2 samples of the end, so its first symbol word comes 2 to 6 samples after it.
+  // A timing move makes a symbol 3 or 5 samples long. The access code counts as lost when no packet
+  // of the channel started within it either.
+  localparam int SCENE_SYNC_SAMPLES = 2;
+  localparam int SCENE_FIRST_EARLIEST = 2;
+  localparam int SCENE_FIRST_LATEST = 6;
+  localparam int SYMBOL_SHORTEST = 3;
+  localparam int SYMBOL_LONGEST = 5;
+
+  int scene_lost;
+  int scene_mistimed;
+
+  function automatic bit started_in_code(input int k);
+    int channel = int'(packets[k][30:24]);
+    int end_line = int'(packets[k][23:0]);
+    int distance;
+
+    for (int w = 0; w < log_count; w++)
+      if (int'(log_words[w][45:39]) == channel && log_words[w][47:46] == KIND_SYNC &&
+          !log_words[w][RESTART_BIT] && log_samples[w] >= 0) begin
+        distance = samples_from_end(log_samples[w], end_line);
+        if (distance > -4 * 64 && distance <= SCENE_SYNC_SAMPLES)
+          return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic void check_scene_packet(input int k, input int psk_limit);
+    int channel = int'(packets[k][30:24]);
+    int end_line = int'(packets[k][23:0]);
+    int length = int'(config_lines[channel][219:208]);
+    bit psk = config_lines[channel][220];
+    string name = $sformatf("packet of channel %0d ending at stimulus line %0d", channel, end_line);
+    int last_sync;
+    int packet_end;
+    int distance = 4 * 64;
+    int previous = 0;
+    int symbols = 0;
+    logic [2:0] sent;
+    logic [2:0] decided;
+
+    packet_decided[k] = 0;
+    packet_wrong[k] = 0;
+    find_listed_packet(k, last_sync, packet_end);
+    if (last_sync >= 0 && log_samples[last_sync] >= 0) begin
+      distance = samples_from_end(log_samples[last_sync], end_line);
+      if (timing_spread.exists(distance))
+        timing_spread[distance]++;
+      else
+        timing_spread[distance] = 1;
+    end
+
+    // Last sync word
+    if (distance < -SCENE_SYNC_SAMPLES || distance > SCENE_SYNC_SAMPLES) begin
+      if (!started_in_code(k)) begin
+        scene_lost++;
+        if (last_sync < 0)
+          fail($sformatf("%s: access code lost, no packet of the channel within 64 symbols", name));
+        else
+          fail($sformatf("%s: access code lost, the nearest packet has its last sync word %0d samples away and started before the code: %s",
+                         name, distance, describe(log_words[last_sync])));
+      end else begin
+        scene_mistimed++;
+        fail($sformatf("%s: last sync word %0d samples from the end of the access code, beyond %0d: %s",
+                       name, distance, SCENE_SYNC_SAMPLES, describe(log_words[last_sync])));
+      end
+      return;
+    end
+
+    // Symbol words in place
+    for (int w = last_sync + 1; w < packet_end; w++) begin
+      if (int'(log_words[w][45:39]) != channel)
+        continue;
+      if (log_samples[w] < 0 || symbols >= length) begin
+        scene_mistimed++;
+        fail($sformatf("%s: symbol word without its sample or beyond the packet length %0d: %s", name,
+                       length, describe(log_words[w])));
+        return;
+      end
+      distance = samples_from_end(log_samples[w], end_line);
+      if (int'(log_words[w][19:16]) != symbols % 16 ||
+          (symbols == 0 && (distance < SCENE_FIRST_EARLIEST || distance > SCENE_FIRST_LATEST)) ||
+          (symbols > 0 && (distance - previous < SYMBOL_SHORTEST || distance - previous > SYMBOL_LONGEST))) begin
+        scene_mistimed++;
+        fail($sformatf("%s: symbol %0d from %0d samples after the end of the access code, the one before from %0d: %s",
+                       name, symbols, distance, previous, describe(log_words[w])));
+        return;
+      end
+      previous = distance;
+      sent = sent_symbols[k][3 * symbols +: 3];
+      decided = psk ? log_words[w][35:33] : {2'b00, log_words[w][33]};
+      if (psk) begin
+        psk_decided++;
+        psk_wrong += int'(decided != sent);
+        packet_decided[k]++;
+        packet_wrong[k] += int'(decided != sent);
+      end else begin
+        gfsk_decided++;
+        gfsk_wrong += int'(decided != sent);
+      end
+      symbols++;
+    end
+    if (symbols != length) begin
+      scene_mistimed++;
+      fail($sformatf("%s: %0d symbol words after its last sync word, packet length %0d", name,
+                     symbols, length));
+      return;
+    end
+    if (psk && psk_limit != NO_LIMIT && packet_wrong[k] > psk_limit)
+      fail($sformatf("%s: %0d of %0d 8-PSK decisions wrong, over %0d", name, packet_wrong[k],
+                     packet_decided[k], psk_limit));
+  endfunction
+
+  task automatic run_scene_case(input string label, input int psk_packet_limit,
+                                input int psk_share_per_mille);
+    string spread = "";
+
+    reset_all();
+    configure();
+    begin_pass(0, num_samples);
+    match_mode = MATCH_LOG;
+    stream(0, num_samples);
+    drain();
+    check_counters(1'b0);
+    check_every_channel_synced();
+
+    load_sent_symbols();
+    timing_spread.delete();
+    scene_lost = 0;
+    scene_mistimed = 0;
+    psk_decided = 0;
+    psk_wrong = 0;
+    gfsk_decided = 0;
+    gfsk_wrong = 0;
+    for (int k = 0; k < num_packets; k++)
+      check_scene_packet(k, psk_packet_limit);
+    for (int d = -4 * 64; d <= 4 * 64; d++)
+      if (timing_spread.exists(d))
+        spread = {spread, $sformatf(" %0d:%0d", d, timing_spread[d])};
+    $display("%s: last sync word from the end of the access code, samples:packets:%s", label, spread);
+    $display("  %0d packets listed, %0d access codes lost, %0d packets mistimed", num_packets,
+             scene_lost, scene_mistimed);
+    if (gfsk_decided > 0)
+      $display("  GFSK: %0d of %0d decisions differ from the bits sent", gfsk_wrong, gfsk_decided);
+    if (psk_decided > 0) begin
+      $display("  differential 8-PSK: %0d of %0d decisions differ from the steps sent", psk_wrong,
+               psk_decided);
+      $display("FIGURE %s_psk_wrong %0d", label, psk_wrong);
+    end
+    if (psk_share_per_mille != NO_LIMIT)
+      check_psk_share(label, psk_share_per_mille);
+  endtask
+
+  task automatic run_more_scene_case(input string name, input int psk_packet_limit,
+                                     input int psk_share_per_mille);
+    $display("case %s: %0d errors", case_name, case_errors());
+    load_case(name);
+    run_scene_case(name, psk_packet_limit, psk_share_per_mille);
   endtask
 
   // The bins7 case needs the design elaborated with NUM_BINS = 7. The bench overrides no parameter
@@ -1652,16 +1842,20 @@ module demod_tb;
   endtask
 
   // Status counters past 512. With a floor and ratio of 0 every full-window sample in search
-  // syncs. A packet ends on its on-time sample 4 x max(length, 12) samples after the sync, and the
-  // channel syncs again 61 samples later. All-zero samples never move the symbol timing, so each
-  // channel sends a sync word on its 253rd sample and every 109th sample after it.
+  // syncs, but the metric of zero samples is 0, and so is the peak that the search keeps after a
+  // packet. A sync then waits until the window holds no sample from before the packet's first sync
+  // word, 253 samples after it, or for the 61st sample after the packet end if that comes later. A
+  // packet ends on its on-time sample 4 x max(length, 12) samples after the sync. All-zero samples
+  // never move the symbol timing, so each channel sends a sync word on its 253rd sample and every
+  // 253rd sample after it.
   // A burst then repeats one sample of each acceptance outcome in four consecutive cycles.
   // Sixteen channels at one sample every second cycle is the densest storm, so the run needs
-  // about 513 x 109 samples whatever the number of channels.
+  // about 513 x 253 samples whatever the number of channels.
   localparam int STORM_CHANNELS = 16;
   localparam int STORM_LENGTH = 1;
-  localparam int STORM_SPACING = RESYNC_SAMPLES + (STORM_LENGTH > PEAK_SEARCH_SYMBOLS ?
-                                 4 * STORM_LENGTH : 4 * PEAK_SEARCH_SYMBOLS);
+  localparam int STORM_SPAN = STORM_LENGTH > PEAK_SEARCH_SYMBOLS ? STORM_LENGTH : PEAK_SEARCH_SYMBOLS;
+  localparam int STORM_SPACING = 4 * STORM_SPAN + END_WAIT + 1 > SYNC_FILL + 1 ? 4 * STORM_SPAN + END_WAIT + 1
+                                                                            : SYNC_FILL + 1;
   localparam int STORM_SYNCS = 512 / STORM_CHANNELS + 1;
   localparam int STORM_FRAMES = SYNC_FILL + STORM_SPACING * STORM_SYNCS;
   localparam int BURST_GROUPS = 1100;
@@ -2379,8 +2573,8 @@ module demod_tb;
   endfunction
 
   // After each commit the channel starts from zero state at one of the samples taken while the
-  // commit ran. Its first sync comes from the 253rd sample from there, later ones from every 109th
-  // sample, and no word comes from its samples between the end of the commit and that sync.
+  // commit ran. Its first sync comes from the 253rd sample from there, later ones from every
+  // 253rd sample, and no word comes from its samples between the end of the commit and that sync.
   task automatic check_write_back_commits();
     int first = num_samples;
     int last;
@@ -3542,13 +3736,18 @@ module demod_tb;
       expect_word(k, sync_ordinal + 4 * (s + 1), 1'b0, 1'b0, s);
   endfunction
 
-  // Packets of zero samples: a sync on the 253rd sample, and the next 61 samples after the
-  // on-time one that ends max(length, 12) symbols
+  // Packets of zero samples, as in the storm: a sync on the 253rd sample, and the next on the
+  // 253rd sample after it or on the 61st after the on-time one that ends max(length, 12) symbols,
+  // whichever comes later
+  function automatic int zero_packet_spacing(input int span);
+    return 4 * span + END_WAIT + 1 > SYNC_FILL + 1 ? 4 * span + END_WAIT + 1 : SYNC_FILL + 1;
+  endfunction
+
   function automatic void expect_zero_packets(input int k, input int length);
     int symbols = length == 0 ? LONGEST_PACKET : length;
     int span = symbols > PEAK_SEARCH_SYMBOLS ? symbols : PEAK_SEARCH_SYMBOLS;
 
-    for (int start = SYNC_FILL; start <= directed_last[k]; start += 4 * span + RESYNC_SAMPLES) begin
+    for (int start = SYNC_FILL; start <= directed_last[k]; start += zero_packet_spacing(span)) begin
       expect_word(k, start, 1'b1, 1'b0, 0);
       expect_symbols(k, start, symbols);
     end
@@ -3622,8 +3821,8 @@ module demod_tb;
   endfunction
 
   // Packet length 0 stands for 4096 symbols, so the 12-bit index wraps at the end. Two channels of
-  // length 0 must end after exactly 4096 symbol words and sync again, one of length 4095 a symbol
-  // earlier, and one of length 1 syncs every 109 samples meanwhile.
+  // length 0 must end after exactly 4096 symbol words and sync again on the next sample, one of
+  // length 4095 a symbol earlier, and one of length 1 syncs every 253 samples meanwhile.
   localparam int ZERO_LENGTH_CHANNELS [DIRECTED_CHANNELS] = '{8, 9, 10, 11};
   localparam int ZERO_LENGTH_LENGTHS [DIRECTED_CHANNELS] = '{0, 4095, 0, 1};
 
@@ -3636,7 +3835,7 @@ module demod_tb;
     directed_count = 0;
     for (int k = 0; k < DIRECTED_CHANNELS; k++)
       add_directed(ZERO_LENGTH_CHANNELS[k], ZERO_LENGTH_LENGTHS[k],
-                   SYNC_FILL + 4 * LONGEST_PACKET + RESYNC_SAMPLES + 8);
+                   SYNC_FILL + 4 * LONGEST_PACKET + 9);
     for (int k = 0; k < DIRECTED_CHANNELS; k++)
       expect_zero_packets(k, ZERO_LENGTH_LENGTHS[k]);
     last = directed_stimulus();
@@ -3655,22 +3854,23 @@ module demod_tb;
     end
   endtask
 
-  // End of the peak search
+  // End of the near search
   // A lone (1, 0) symbol gives a metric of 1 in every bin, and in the oldest segment it passes the
   // test of any metric below 32. Channels 20 and 22 have one on their 49th sample, so they sync on
   // their 253rd with metric 1, and their later windows of that phase hold metric 1.
   // Channel 20 gets a strong symbol on the 12th on-time sample after the sync (index 11), with a
-  // lone one at the oldest position of that window, and restarts there. It gets a stronger one
-  // again on its first sample with index 12 since the restart, and channel 22 on its first sample
-  // with index 12 since the sync, which must not restart. The strong symbols give metrics of 16 to
-  // 31, so they cannot restart a packet from a later window, whose oldest segment is empty.
-  // Channels 21 and 23 take the samples of those two windows alone, with a floor of 2 that keeps
-  // them in search on the lone symbols. Each syncs on its window, and its metric shows at the
-  // ports. Their own windows were taken in search, with the DC estimate running, so their metrics
-  // stand for those of channels 20 and 22 within a few units.
+  // lone one at the oldest position of that window, and restarts there. On its first sample with
+  // index 12 since the restart it gets a slightly stronger one, whose metric is above the peak but
+  // by no more than an eighth, so it must not restart. Channel 22 gets the same symbol on its first
+  // sample with index 12 since the sync, where the peak is 1, and must restart. The strong symbols
+  // give metrics of 16 to 31, so they cannot restart a packet from a later window, whose oldest
+  // segment is empty. Channels 21 and 23 take the samples of those two windows alone, with a floor
+  // of 2 that keeps them in search on the lone symbols. Each syncs on its window, and its metric
+  // shows at the ports. Their own windows were taken in search, with the DC estimate running, so
+  // their metrics stand for those of channels 20 and 22 within a few units.
   localparam int LONE_LEVEL = 10;
   localparam int RESTART_LEVEL = 150;
-  localparam int LATE_LEVEL = 219;
+  localparam int LATE_LEVEL = 160;
   localparam int WITNESS_FLOOR = 2;
   localparam int SEARCH_LONG_LENGTH = 40;
   localparam int SEARCH_LAST = SYNC_FILL + 4 * PEAK_SEARCH_SYMBOLS;
@@ -3708,7 +3908,9 @@ module demod_tb;
     expect_symbols(0, SEARCH_LAST, SEARCH_LONG_LENGTH);
     expect_word(1, AFTER_RESTART, 1'b1, 1'b0, 0);
     expect_word(2, SYNC_FILL, 1'b1, 1'b0, 0);
-    expect_symbols(2, SYNC_FILL, SEARCH_LONG_LENGTH);
+    expect_symbols(2, SYNC_FILL, PEAK_SEARCH_SYMBOLS);
+    expect_word(2, AFTER_SYNC, 1'b1, 1'b1, 0);
+    expect_symbols(2, AFTER_SYNC, SEARCH_LONG_LENGTH);
     expect_word(3, AFTER_SYNC, 1'b1, 1'b0, 0);
     stream_directed("search_end", last);
 
@@ -3723,22 +3925,31 @@ module demod_tb;
              restart_metric, late_metric, after_sync_metric);
     if (restart_metric < 16)
       fail($sformatf("search_end: restart at metric %0d, expected 16 or more", restart_metric));
-    if (late_metric <= restart_metric || after_sync_metric <= 1)
-      fail("search_end: the samples with index 12 carry no higher metric, so the run shows nothing");
+    if (late_metric <= restart_metric ||
+        late_metric > restart_metric + (restart_metric >> FAR_MARGIN_SHIFT) || after_sync_metric <= 1)
+      fail("search_end: the samples with index 12 are not above the peak by at most an eighth, so the run shows nothing");
   endtask
 
-  // Packet end and restart bound
-  // Channels 30 to 32 take zero samples with lengths 1, 12 and 20, so every full window in search
-  // syncs, and each must wait 61 samples after every packet end. Channel 33 takes rectangular
-  // symbols of alternating sign against a reference of phases 0 and 4, with an amplitude that
-  // rises by one port LSB a symbol. The window of each new symbol then correlates higher than the
-  // one before, so its first sample restarts the packet, up to 252 samples after the sync word.
-  // Its 12 symbols follow, and it syncs again 61 samples after the last of them.
+  // Packet end and kept peak
+  // Channels 30 and 32 take zero samples with lengths 1 and 64, so every full window in search
+  // syncs with metric 0, and the search keeps a peak of 0. A sync then waits until the window holds
+  // no sample from before the first sync word: channel 30 syncs again 253 samples after it, and
+  // channel 32, whose packet ends later, on the 61st sample after the end, since the packet's tail
+  // fills the window until then. Channel 31 syncs on two lone
+  // symbols at metric 2 and ends its packet of length 1. A strong symbol 148 samples after that
+  // sync word beats the peak that the search keeps, with a lone symbol in the oldest segment of
+  // its window, and syncs at once. Channel 33 takes rectangular symbols of alternating sign
+  // against a reference of phases 0 and 4, with an amplitude that rises by one port LSB a symbol.
+  // The window of each new symbol then correlates higher than the one before, so its first sample
+  // restarts the packet, on through the channel's last sample, 348 samples after the sync word.
   localparam int BOUND_CHANNELS [DIRECTED_CHANNELS] = '{30, 31, 32, 33};
-  localparam int BOUND_LENGTHS [DIRECTED_CHANNELS] = '{1, 12, 20, 12};
+  localparam int BOUND_LENGTHS [DIRECTED_CHANNELS] = '{1, 1, 64, 12};
   localparam int BOUND_LAST = 700;
+  localparam int KEPT_LONE_FIRST = 48;
+  localparam int KEPT_LONE_SECOND = 160;
+  localparam int KEPT_STRONG = SYNC_FILL + 148;
   localparam int RAMP_BASE = 60;
-  localparam int RAMP_LAST = SYNC_FILL + RESTART_REACH + 4 * PEAK_SEARCH_SYMBOLS + RESYNC_SAMPLES;
+  localparam int RAMP_LAST = SYNC_FILL + 348;
 
   task automatic check_packet_bounds();
     logic [191:0] alternating = '0;
@@ -3746,54 +3957,54 @@ module demod_tb;
     int level;
     int ramp_restarts = 0;
     int previous_metric = -1;
-    int guarded_before = guarded_syncs;
-    int bounded_before = bounded_restarts;
+    int kept_before = kept_peak_syncs;
+    int raised_before = raised_restarts;
 
     reset_all();
     directed_count = 0;
     for (int k = 1; k < 64; k += 2)
       alternating[3 * k + 2] = 1'b1;
-    for (int k = 0; k < 3; k++)
-      add_directed(BOUND_CHANNELS[k], BOUND_LENGTHS[k], BOUND_LAST);
+    add_directed(BOUND_CHANNELS[0], BOUND_LENGTHS[0], BOUND_LAST);
+    add_directed(BOUND_CHANNELS[1], BOUND_LENGTHS[1], KEPT_STRONG + 4);
+    add_directed(BOUND_CHANNELS[2], BOUND_LENGTHS[2], BOUND_LAST);
     add_directed(BOUND_CHANNELS[3], BOUND_LENGTHS[3], RAMP_LAST, 0, alternating);
     last = directed_stimulus();
+    set_sample(1, KEPT_LONE_FIRST, LONE_LEVEL);
+    set_sample(1, KEPT_LONE_SECOND, LONE_LEVEL);
+    set_sample(1, KEPT_STRONG, RESTART_LEVEL);
     for (int n = 0; n <= RAMP_LAST; n++) begin
       level = RAMP_BASE + n / 4;
       set_sample(3, n, (n / 4) % 2 == 0 ? level : -level);
     end
 
-    for (int k = 0; k < 3; k++)
-      expect_zero_packets(k, BOUND_LENGTHS[k]);
+    expect_zero_packets(0, BOUND_LENGTHS[0]);
+    expect_word(1, SYNC_FILL, 1'b1, 1'b0, 0);
+    expect_symbols(1, SYNC_FILL, BOUND_LENGTHS[1]);
+    expect_word(1, KEPT_STRONG, 1'b1, 1'b0, 0);
+    expect_symbols(1, KEPT_STRONG, BOUND_LENGTHS[1]);
+    expect_zero_packets(2, BOUND_LENGTHS[2]);
     expect_word(3, SYNC_FILL, 1'b1, 1'b0, 0);
-    for (int n = SYNC_FILL + 4; n <= SYNC_FILL + RESTART_REACH; n += 4)
+    for (int n = SYNC_FILL + 4; n <= RAMP_LAST; n += 4)
       expect_word(3, n, 1'b1, 1'b1, 0);
-    expect_symbols(3, SYNC_FILL + RESTART_REACH, PEAK_SEARCH_SYMBOLS);
-    expect_word(3, RAMP_LAST, 1'b1, 1'b0, 0);
     stream_directed("packet bounds", last);
 
     for (int w = 0; w < seen_words[3].size(); w++)
       if (seen_words[3][w][47:46] == KIND_SYNC && seen_words[3][w][RESTART_BIT]) begin
         ramp_restarts++;
-        if (int'(seen_words[3][w][33:21]) <= previous_metric)
-          fail($sformatf("packet bounds: %s does not raise the metric of %0d", describe(seen_words[3][w]),
-                         previous_metric));
-        previous_metric = int'(seen_words[3][w][33:21]);
-      end else if (seen_words[3][w][47:46] == KIND_SYNC && previous_metric < 0) begin
         previous_metric = int'(seen_words[3][w][33:21]);
       end
-    $display("packet bounds: %0d syncs after a packet end, %0d restarts on channel %0d, the last at metric %0d",
-             guarded_syncs - guarded_before, ramp_restarts, BOUND_CHANNELS[3], previous_metric);
-    if (guarded_syncs == guarded_before || bounded_restarts == bounded_before)
-      fail("packet bounds: no sync after a packet end or no restart was checked");
+    $display("packet bounds: channel %0d syncs at metric %0d after a packet at %0d, %0d restarts on channel %0d, the last at metric %0d",
+             BOUND_CHANNELS[1], directed_metric(1, KEPT_STRONG), directed_metric(1, SYNC_FILL),
+             ramp_restarts, BOUND_CHANNELS[3], previous_metric);
+    if (kept_peak_syncs == kept_before || raised_restarts == raised_before)
+      fail("packet bounds: no sync against a kept peak or no restart was checked");
   endtask
 
   // Summary
   task automatic finish_run();
-    $display("packet bounds: %0d first sync words after a packet end, %0d restarts checked",
-             guarded_syncs, bounded_restarts);
-    if (guarded_syncs > 0)
-      $display("  least margin after a packet end %0d samples", least_resync_margin);
-    if (bounded_restarts > 0)
+    $display("packet rules: %0d first sync words within %0d samples of the one before, %0d restarts, %0d of them after %0d symbols",
+             kept_peak_syncs, SYNC_FILL, raised_restarts, far_restarts, PEAK_SEARCH_SYMBOLS);
+    if (raised_restarts > 0)
       $display("  latest restart %0d samples after the first sync word", latest_restart);
     errors += master.errors;
     $display("run %s on case %s: %0d words received, %0d matched, %0d errors, %0d clk_core cycles",
@@ -3821,6 +4032,11 @@ module demod_tb;
       "noise_syncs": return "noise_syncs";
       "payload_restarts": return "payload_restarts";
       "restart_dc_fit": return "restart_dc_fit";
+      "far_crossing": return "far_crossing";
+      "chained_restarts": return "chained_restarts";
+      "early_settle": return "early_settle";
+      "dc_after_signal": return "dc_after_signal";
+      "late_restart_dc": return "late_restart_dc";
       default: return "";
     endcase
   endfunction
@@ -3872,6 +4088,11 @@ module demod_tb;
       "noise_syncs": run_timed_case("noise_syncs", 1'b1);
       "payload_restarts": run_timed_case("payload_restarts", 1'b1);
       "restart_dc_fit": run_timed_case("restart_dc_fit", 1'b1, 1'b1);
+      "far_crossing": run_scene_case("far_crossing", NO_LIMIT, NO_LIMIT);
+      "chained_restarts": run_scene_case("chained_restarts", NO_LIMIT, NO_LIMIT);
+      "early_settle": run_scene_case("early_settle", NO_LIMIT, NO_LIMIT);
+      "dc_after_signal": run_scene_case("dc_after_signal", FIT_LOST_DECISIONS, NO_LIMIT);
+      "late_restart_dc": run_scene_case("late_restart_dc", NO_LIMIT, LATE_RESTART_PER_MILLE);
       "zero_length": run_zero_length();
       "search_end": run_search_end();
       default: fail($sformatf("unknown test %s", test_name));
