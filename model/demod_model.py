@@ -20,12 +20,12 @@ END_WAIT = 60
 NCO_STEP_PER_BIN_UNIT = 328
 # The near search lasts until 12 symbols have passed since the last sync word: a higher metric
 # with the oldest-segment test restarts the packet, which follows the rising edge and shoulders of
-# the peak. Later, until 160 symbols have passed, a restart needs the whole sync rule and a metric
-# 1/8 above the peak, so that the access code of a word that a false packet covers still restarts
-# it while the payload of a true packet rarely does. Other signal ahead of a word (80 random bits
-# and the four symbols before the word) ends at most 148 symbols before the word's peak.
+# the peak. Later, until a window of 64 symbols has passed, a restart needs the whole sync rule and
+# a metric 1/8 above the peak, so that the peak of a word whose sidelobe or whose other signal ahead
+# started the packet still restarts it while the payload of a true packet rarely does. In the
+# model's scenes such restarts came 15 to 39 symbols after the last sync word.
 PEAK_SEARCH_SYMBOLS = 12
-FAR_SEARCH_SYMBOLS = 160
+FAR_SEARCH_SYMBOLS = 64
 FAR_MARGIN_SHIFT = 3
 # A sync or restart needs the best bin's oldest segment to reach 1/16 of the metric, and a sync
 # also its newest to reach 1/32, so that a window with silence at either end cannot start a packet.
@@ -635,7 +635,8 @@ class Demodulator:
             # Before the window holds only samples taken after the packet's first sync word, a
             # sync must beat that packet's peak, so that a sidelobe of its access code still in
             # the window cannot start a packet while a word that ends there still can.
-            allowed = (full and not recent_end) or (kept_peak != 0 and best_metric > kept_peak)
+            allowed = (full and not recent_end) or (
+                kept_peak != 0 and best_metric > kept_peak + (kept_peak >> FAR_MARGIN_SHIFT))
             peak = kept_peak
             if allowed and best_metric >= threshold and oldest_ok and newest_ok:
                 track = 1
@@ -694,11 +695,18 @@ class Demodulator:
                 held, limit = restart_positions(state["fill"], moved)
                 left_i, left_q = dc_step(window, self._references(chan)[best_bin], held, limit,
                                          (step_i, step_q))
-                new_i = saturate(step_i + left_i, -32, 31)
-                new_q = saturate(step_q + left_q, -32, 31)
+                if near:
+                    new_i = saturate(step_i + left_i, -32, 31)
+                    new_q = saturate(step_q + left_q, -32, 31)
+                else:
+                    # A far restart starts the packet afresh: fill and moved count from it, and the
+                    # step holds only what it adds, which the positions taken before it lack.
+                    new_i, new_q = step_i + left_i, step_q + left_q
+                    fill = 0
+                    moved = 0
                 dc_i = saturate(dc_i + DC_STEP * (new_i - step_i), -8192, 8191)
                 dc_q = saturate(dc_q + DC_STEP * (new_q - step_q), -8192, 8191)
-                step_i, step_q = new_i, new_q
+                step_i, step_q = (new_i, new_q) if near else (left_i, left_q)
             elif phase == p0:
                 if symbol_index < length:
                     word = symbol_word(chan, phase, modulation, decision, soft, symbol_index, timestamp)

@@ -601,7 +601,9 @@ def test_far_restart_needs_an_eighth_above_the_peak():
     assert dm.decode_word(word)["kind"] == "symbol" and state["peak"] == 1000
     word, state, _ = results[61]
     assert word == dm.sync_word(6, 2, 3, 1126, 40 * 62, restart=1)
-    assert (state["p0"], state["index"], state["bin"], state["peak"], state["fill"]) == (2, 0, 3, 1126, 61)
+    # A far restart starts the packet afresh, so fill and moved count from it
+    assert (state["p0"], state["index"], state["bin"], state["peak"], state["fill"], state["moved"]) == \
+        (2, 0, 3, 1126, 0, 0)
     assert model.counters["SYNC_EVENTS"] == 1
 
 
@@ -723,17 +725,18 @@ def test_metric_equal_to_the_kept_peak_waits_for_a_new_window():
 
 
 def test_sync_after_a_packet_end_must_beat_its_peak():
-    # 11 to 13 samples after the end of a packet whose peak was 1200, metrics of 1100 and 1200
-    # reach the threshold of 1000 but do not beat the peak, and 1201 syncs at once.
-    pairs = [(2, 1200)] + [(2, 900)] * 47 + [(2, 100)] * 11 + [(1, 1100), (3, 1200), (0, 1201)]
+    # 11 to 13 samples after the end of a packet whose peak was 1200, metrics of 1100 and 1350
+    # reach the threshold of 1000 but do not beat the peak by more than an eighth, and 1351 syncs
+    # at once.
+    pairs = [(2, 1200)] + [(2, 900)] * 47 + [(2, 100)] * 11 + [(1, 1100), (3, 1350), (0, 1351)]
     model = searching_channel(pairs + [(0, 900)] * 4, max_len=1)
     results = run_samples(model, 66)
     kinds = [(n, dm.decode_word(w)["kind"]) for n, (w, _, _) in enumerate(results) if w is not None]
     assert kinds == [(0, "sync"), (4, "symbol"), (61, "sync"), (65, "symbol")]
     assert results[60][1]["peak"] == 1200
     word, state, _ = results[61]
-    assert word == dm.sync_word(6, 2, 0, 1201, 40 * 62)
-    assert (state["track"], state["fill"], state["peak"], state["bin"]) == (1, 0, 1201, 0)
+    assert word == dm.sync_word(6, 2, 0, 1351, 40 * 62)
+    assert (state["track"], state["fill"], state["peak"], state["bin"]) == (1, 0, 1351, 0)
     # sample 61 reads index 243, so the newest 4 positions moved the estimate
     assert state["moved"] == 1
     assert model.counters["SYNC_EVENTS"] == 2
@@ -1390,10 +1393,11 @@ def test_nco_frequency_saturates_at_13_bits():
 
 
 @pytest.mark.parametrize("since_end, metric, syncs", [
-    (59, 1000, False), (60, 1000, False), (61, 1000, True), (30, 1001, True)])
+    (59, 1000, False), (60, 1000, False), (61, 1000, True), (30, 1125, False), (30, 1126, True)])
 def test_sync_after_a_long_packet_waits_or_beats_its_peak(since_end, metric, syncs):
     # fill is full, since the packet lasted more than 252 samples. For 60 samples after its end its
-    # tail still fills the window, so a sync must beat its peak of 1000 until then.
+    # tail still fills the window, so until then a sync must beat its peak of 1000 by more than an
+    # eighth.
     model = searching_channel([(1, metric)])
     model.tracker[6] = dm.pack_tracker(0, 256, 0, dm.END_COUNT + 1 - since_end, 0, 0, 1000)
     word, state, _ = run_samples(model, 1)[0]
@@ -1402,8 +1406,8 @@ def test_sync_after_a_long_packet_waits_or_beats_its_peak(since_end, metric, syn
         assert state["peak"] == 1000
 
 
-@pytest.mark.parametrize("index, restarts", [(158, True), (159, True), (160, False), (400, False)])
-def test_far_restart_ends_160_symbols_after_the_last_sync_word(index, restarts):
+@pytest.mark.parametrize("index, restarts", [(62, True), (63, True), (64, False), (400, False)])
+def test_far_restart_ends_64_symbols_after_the_last_sync_word(index, restarts):
     # A tracking channel 'index' symbols after its last sync word at peak 1000 sees a metric of
     # 2000 that meets the sync rule
     model = searching_channel([(1, 2000)])
@@ -1413,3 +1417,19 @@ def test_far_restart_ends_160_symbols_after_the_last_sync_word(index, restarts):
     restarted = word is not None and dm.decode_word(word)["kind"] == "sync"
     assert restarted == restarts
     assert state["peak"] == (2000 if restarts else 1000)
+
+
+def test_far_restart_keeps_what_it_adds_as_the_step():
+    # A far restart at index 20 on a window of random symbols, with the packet's step (5, -3):
+    # the estimate moves by what the fit leaves, which becomes the step, and fill starts again.
+    model = searching_channel([(1, 2000)])
+    model.tracker[6] = dm.pack_tracker(1, 100, 2, 20, 2, 0, 1000, 5, -3, 15)
+    model.carrier[6] = dm.pack_carrier(0, 0, 320, -160, 1, dc_hold=1, bin_index=2)
+    model.history[6 * 4 + 1] = random_symbols(random.Random(5), 64)
+    word, state, carrier = run_samples(model, 1)[0]
+    assert dm.decode_word(word)["restart"] == 1
+    held, limit = dm.restart_positions(100, 15)
+    left = dm.dc_step(model.history[6 * 4 + 1], model._references(6)[1], held, limit, (5, -3))
+    assert (state["dc_step_i"], state["dc_step_q"]) == left
+    assert (carrier["dc_i"], carrier["dc_q"]) == (320 + dm.DC_STEP * left[0], -160 + dm.DC_STEP * left[1])
+    assert (state["fill"], state["moved"]) == (0, 0)
