@@ -2,8 +2,8 @@
 // threshold and its history is full, or the metric beats the peak of the packet before, and a
 // tracking channel slices the on-time sample and runs the carrier and early-late loops on the
 // others. Every sample in track is also compared with the peak. For 12 symbols after a sync word
-// any higher metric restarts the packet, later only one that meets the sync rule 1/8 above the
-// peak, and a restart sends a second sync word, marked as a restart. The word is read in cycle 6,
+// any higher metric restarts the packet, up to 64 symbols only one that meets the sync rule 1/8
+// above the peak, and a restart sends a second sync word, marked as a restart. The word is read in cycle 6,
 // so that the DC fit knows in cycle 9 which window positions moved the estimate. The turned new
 // symbol and the previous one meet in cycle 12, the slicer finishes in cycle 14 and the early-late
 // update in cycle 15. The DC step of a sync or restart is added to the estimate in cycle 19, and
@@ -52,7 +52,7 @@ module demod_tracker (
 
   localparam int STATE_BITS = 64;
   localparam logic [11:0] PEAK_SEARCH_SYMBOLS = 12'd12;
-  localparam logic [11:0] FAR_SEARCH_SYMBOLS = 12'd160;
+  localparam logic [11:0] FAR_SEARCH_SYMBOLS = 12'd64;
   localparam logic [11:0] END_COUNT = 12'd255;
   // For 60 samples after a packet end its tail still fills the window, so a sync must beat its peak.
   localparam logic [11:0] END_WAIT_COUNT = 12'd195;
@@ -289,29 +289,34 @@ module demod_tracker (
   assign newest_ok = segment_magnitude(fit_segment_sums[19:0]) >= 11'(corr_metric[12:5]);
   // Sync rule
   // Until the window holds only samples taken after the first sync word of the packet before, and
-  // for 60 samples after its end, a sync must beat that packet's peak, which the word keeps, so
-  // that a sidelobe of its access code or its tail cannot start a packet.
-  logic sync_rule;
-  logic above_peak;
-  logic recent_end;
+  // for 60 samples after its end, a sync must beat that packet's peak, which the word keeps, by
+  // more than an eighth, so that a sidelobe of its access code or its tail cannot start a packet.
+  logic        sync_rule;
+  logic        above_peak;
+  logic        above_margin;
+  logic        recent_end;
+  logic [13:0] peak_margin;
 
   assign sync_rule = ({3'b000, corr_metric} >= corr_threshold) & oldest_ok & newest_ok;
   assign above_peak = corr_metric > peak;
+  assign peak_margin = 14'(peak) + 14'(peak[12:3]);
+  assign above_margin = {1'b0, corr_metric} > peak_margin;
   assign recent_end = index > END_WAIT_COUNT;
-  assign sync = ~track & ((full & ~recent_end) | (above_peak & (peak != 13'd0))) & sync_rule;
+  assign sync = ~track & ((full & ~recent_end) | (above_margin & (peak != 13'd0))) & sync_rule;
 
   // Peak search and timing
   // For 12 symbols after a sync word any higher metric whose oldest segment passes restarts the
-  // packet. Later, up to 160 symbols, a restart needs the sync rule and a metric 1/8 above the
-  // peak, which catches an access code that a packet started on other signal still covers, while
-  // the payload of a weak packet rarely gets there.
-  logic [13:0] peak_margin;
-  logic        far_peak;
+  // packet. Later, up to 64 symbols, a restart needs the sync rule and a metric 1/8 above the
+  // peak, which catches the peak of a word whose sidelobe or other signal ahead started the packet,
+  // while the payload of a weak packet rarely gets there. Such a far restart starts the packet
+  // afresh: fill and moved count from it, and its step holds only what it adds.
+  logic far_peak;
+  logic far_restart;
 
-  assign peak_margin = 14'(peak) + 14'(peak[12:3]);
-  assign far_peak = ({1'b0, corr_metric} > peak_margin) & sync_rule & (index < FAR_SEARCH_SYMBOLS);
+  assign far_peak = above_margin & sync_rule & (index < FAR_SEARCH_SYMBOLS);
   assign near = index < PEAK_SEARCH_SYMBOLS;
   assign new_peak = track & (near ? above_peak & oldest_ok : far_peak);
+  assign far_restart = new_peak & ~near;
   assign on_time = track & ~new_peak & (s13_phase == on_phase);
   assign early = track & ~new_peak & (s13_phase == on_phase - 2'd1);
   assign late = track & ~new_peak & (s13_phase == on_phase + 2'd1);
@@ -338,13 +343,15 @@ module demod_tracker (
   assign held = fill[8] ? 7'd64 : 7'(fill[7:2]) + 7'd1;
   assign fit = sync | new_peak;
 
-  // The DC step field carries the step to be replaced (0 on a sync) until the fit's step
+  // The DC step field carries the step to be replaced (0 on a sync or a far restart) until the fit's step
   // takes its place in cycle 18. Out of track it is 0.
-  assign dc_step_next = (track_next & ~sync) ? dc_step : 12'd0;
+  assign dc_step_next = (track_next & ~sync & ~far_restart) ? dc_step : 12'd0;
 
   always_comb begin
     if (sync)
       state_next = {dc_step_next, corr_metric, moved_next, 8'd0, corr_bin, 12'd0, s13_phase, 9'd0, 1'b1};
+    else if (far_restart)
+      state_next = {dc_step_next, corr_metric, 4'd0, 8'd0, corr_bin, 12'd0, s13_phase, 9'd0, 1'b1};
     else if (new_peak)
       state_next = {dc_step_next, corr_metric, moved_quarters, 8'd0, corr_bin, 12'd0, s13_phase, fill_next, 1'b1};
     else if (packet_end)
