@@ -20,7 +20,7 @@ module demod_tb;
   localparam int PEAK_SEARCH_SYMBOLS = 12;
   localparam int PEAK_SEARCH_LIMIT = 4 + 5 * (PEAK_SEARCH_SYMBOLS - 1);
   localparam int FAR_MARGIN_SHIFT = 3;
-  localparam int FAR_SEARCH_SYMBOLS = 160;
+  localparam int FAR_SEARCH_SYMBOLS = 64;
   localparam int LONGEST_PACKET = 4096;
   localparam int CLOSE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 48;
@@ -453,8 +453,8 @@ module demod_tb;
   endfunction
 
   // Until the window holds only samples taken after the first sync word of the channel's last
-  // packet, that is for 252 samples after it, a first sync word must beat that packet's peak, the
-  // metric of its last sync word.
+  // packet (or its last far restart), that is for 252 samples after it, a first sync word must beat
+  // that packet's peak, the metric of its last sync word, by more than an eighth.
   function automatic void check_kept_peak(input logic [47:0] word, input int ordinal);
     int channel = int'(word[45:39]);
     int distance;
@@ -466,15 +466,15 @@ module demod_tb;
     if (distance > SYNC_FILL)
       return;
     kept_peak_syncs++;
-    if (int'(word[33:21]) <= packet_peak[channel])
+    if (int'(word[33:21]) <= packet_peak[channel] + (packet_peak[channel] >> FAR_MARGIN_SHIFT))
       fail({$sformatf("first sync word %0d samples after the first sync word of the packet before, ",
                       distance),
-            $sformatf("not above that packet's peak of %0d: %s", packet_peak[channel],
+            $sformatf("not above that packet's peak of %0d by an eighth: %s", packet_peak[channel],
                       describe(word))});
   endfunction
 
   // Every restart raises the metric of the sync word before it. Once 12 symbols have passed since
-  // that word it raises it by more than an eighth, and after 160 none comes. The symbols are
+  // that word it raises it by more than an eighth, and after 64 none comes. The symbols are
   // counted by their words, which
   // every symbol below the packet length has, because timing moves make 12 symbols 45 to 59
   // samples long.
@@ -543,6 +543,9 @@ module demod_tb;
         else begin
           if (match_mode != MATCH_SUBSEQUENCE)
             check_restart_metric(word, distance);
+          // A far restart starts the packet afresh
+          if (packet_symbols[channel] >= PEAK_SEARCH_SYMBOLS)
+            packet_first_ordinal[channel] = ordinal;
           if (packet_since_commit[channel] && ordinal - packet_first_ordinal[channel] > latest_restart)
             latest_restart = ordinal - packet_first_ordinal[channel];
           bin_syncs[packet_bin[channel]]--;
