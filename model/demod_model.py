@@ -20,12 +20,13 @@ END_WAIT = 60
 NCO_STEP_PER_BIN_UNIT = 328
 # The near search lasts until 12 symbols have passed since the last sync word: a higher metric
 # with the oldest-segment test restarts the packet, which follows the rising edge and shoulders of
-# the peak. Later, until a window of 64 symbols has passed, a restart needs the whole sync rule and
-# a metric 1/8 above the peak, so that the peak of a word whose sidelobe or whose other signal ahead
-# started the packet still restarts it while the payload of a true packet rarely does. In the
-# model's scenes such restarts came 15 to 39 symbols after the last sync word.
+# the peak. Later, until 96 symbols have passed, a restart needs the whole sync rule and a metric
+# 1/8 above the peak, so that the peak of a word whose sidelobe or whose other signal ahead started
+# the packet still restarts it while the payload of a true packet rarely does. A false sync on
+# other signal needs a window full of it, so with 80 random bits and 4 symbols ahead of a word it
+# comes at most 84 symbols before the word's peak.
 PEAK_SEARCH_SYMBOLS = 12
-FAR_SEARCH_SYMBOLS = 64
+FAR_SEARCH_SYMBOLS = 96
 FAR_MARGIN_SHIFT = 3
 # A sync or restart needs the best bin's oldest segment to reach 1/16 of the metric, and a sync
 # also its newest to reach 1/32, so that a window with silence at either end cannot start a packet.

@@ -1406,8 +1406,8 @@ def test_sync_after_a_long_packet_waits_or_beats_its_peak(since_end, metric, syn
         assert state["peak"] == 1000
 
 
-@pytest.mark.parametrize("index, restarts", [(62, True), (63, True), (64, False), (400, False)])
-def test_far_restart_ends_64_symbols_after_the_last_sync_word(index, restarts):
+@pytest.mark.parametrize("index, restarts", [(94, True), (95, True), (96, False), (400, False)])
+def test_far_restart_ends_96_symbols_after_the_last_sync_word(index, restarts):
     # A tracking channel 'index' symbols after its last sync word at peak 1000 sees a metric of
     # 2000 that meets the sync rule
     model = searching_channel([(1, 2000)])

@@ -2,7 +2,7 @@
 // threshold and its history is full, or the metric beats the peak of the packet before, and a
 // tracking channel slices the on-time sample and runs the carrier and early-late loops on the
 // others. Every sample in track is also compared with the peak. For 12 symbols after a sync word
-// any higher metric restarts the packet, up to 64 symbols only one that meets the sync rule 1/8
+// any higher metric restarts the packet, up to 96 symbols only one that meets the sync rule 1/8
 // above the peak, and a restart sends a second sync word, marked as a restart. The word is read in cycle 6,
 // so that the DC fit knows in cycle 9 which window positions moved the estimate. The turned new
 // symbol and the previous one meet in cycle 12, the slicer finishes in cycle 14 and the early-late
@@ -52,7 +52,7 @@ module demod_tracker (
 
   localparam int STATE_BITS = 64;
   localparam logic [11:0] PEAK_SEARCH_SYMBOLS = 12'd12;
-  localparam logic [11:0] FAR_SEARCH_SYMBOLS = 12'd64;
+  localparam logic [11:0] FAR_SEARCH_SYMBOLS = 12'd96;
   localparam logic [11:0] END_COUNT = 12'd255;
   // For 60 samples after a packet end its tail still fills the window, so a sync must beat its peak.
   localparam logic [11:0] END_WAIT_COUNT = 12'd195;
@@ -306,7 +306,7 @@ module demod_tracker (
 
   // Peak search and timing
   // For 12 symbols after a sync word any higher metric whose oldest segment passes restarts the
-  // packet. Later, up to 64 symbols, a restart needs the sync rule and a metric 1/8 above the
+  // packet. Later, up to 96 symbols, a restart needs the sync rule and a metric 1/8 above the
   // peak, which catches the peak of a word whose sidelobe or other signal ahead started the packet,
   // while the payload of a weak packet rarely gets there. Such a far restart starts the packet
   // afresh: fill and moved count from it, and its step holds only what it adds.

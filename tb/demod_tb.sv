@@ -20,7 +20,7 @@ module demod_tb;
   localparam int PEAK_SEARCH_SYMBOLS = 12;
   localparam int PEAK_SEARCH_LIMIT = 4 + 5 * (PEAK_SEARCH_SYMBOLS - 1);
   localparam int FAR_MARGIN_SHIFT = 3;
-  localparam int FAR_SEARCH_SYMBOLS = 64;
+  localparam int FAR_SEARCH_SYMBOLS = 96;
   localparam int LONGEST_PACKET = 4096;
   localparam int CLOSE_CYCLES = 32;
   localparam int DRAIN_CYCLES = 48;
@@ -474,7 +474,7 @@ module demod_tb;
   endfunction
 
   // Every restart raises the metric of the sync word before it. Once 12 symbols have passed since
-  // that word it raises it by more than an eighth, and after 64 none comes. The symbols are
+  // that word it raises it by more than an eighth, and after 96 none comes. The symbols are
   // counted by their words, which
   // every symbol below the packet length has, because timing moves make 12 symbols 45 to 59
   // samples long.
