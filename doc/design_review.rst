@@ -753,22 +753,23 @@ case were simulated. The failing cases that led to the change come first.
      - Each restart clears ``index``, so nothing bounded a chain of restarts after a sync on a
        shoulder: ``NUM_BINS`` 4, LAP 0x84a0a8, -60 kHz, amplitude 58, 37 restarts up to +142.
      - high
-     - A restart also needs ``fill < 252``, so restarts stop once the window holds only samples
-       taken after the first sync word. The wrong DC step that drives such a chain is not
-       mended (T6).
-     - Model test of a metric that grows on every sample (the last restart 252 samples after
-       the first sync word). The testbench checks that no restart comes more than 252 samples
-       after the first sync word of its packet.
+     - A restart also needed ``fill < 252``. A later change replaced the bound by the near and
+       far restart rules, with the DC fitted again on every restart (specification, Tracker).
+     - ``chained_restarts``, which fails on the earlier design, and the restart-metric check of
+       every streaming run (each restart raises the metric, from 12 symbols on by more than an
+       eighth, and none comes 96 symbols or more after the last sync word).
    * - T3
      - The channel searched again on the sample after a packet end, while its window still held
        the packet's own access code, and a sidelobe of it started false packets. With the bin
        turn out of the NCO the tail correlates better, and false packets rose from 10 to 18 in
        200 trains at ``NUM_BINS`` 4 and from 3 to 18 at 7.
      - medium
-     - After a packet end ``fill`` starts from 192, so a sync waits 61 samples. The trains then
-       had no false packet and no miss (400 trains).
-     - Model test of the first sync 61 samples after a packet end. The testbench's short_packets
-       cases and its check that no first sync word comes within 61 samples of a packet end.
+     - After a packet end ``fill`` started from 192, so a sync waited 61 samples. A later change
+       replaced the wait by the kept peak: within 252 samples of a packet's first sync word or
+       60 samples of its end, a sync must beat the packet's peak.
+     - The kept-peak check of every streaming run (a first sync word within 252 samples of the
+       previous packet's first one must beat that packet's peak), and the short_packets
+       cases.
    * - T4
      - The first version waited a whole window after every packet end. A false packet then cost
        the true packet after it: ``NUM_BINS`` 4, LAP 0x3622ff, -60 kHz, amplitude 200, 80 random
@@ -785,10 +786,12 @@ case were simulated. The failing cases that led to the change come first.
        180 packets were missed against 20. A wait of 29 samples found some of them again but left
        10 false packets (4 on a packet's tail) and 2 misses in 200 trains at ``NUM_BINS`` 4.
      - medium
-     - Not changed, and stated in the specification's Known properties and the interface. On
-       one channel a legal access code can end that soon after a packet end only when the
-       length field exceeds the packet or after a false packet.
-     - The review's runs.
+     - Not changed at first. The kept peak of a later change mended it for a stronger word,
+       which syncs at once after a packet end. A weaker word within 252 samples of the packet's
+       first sync word or 60 samples of its end still cannot sync, and this is listed among the
+       open faults of the specification's Known properties.
+     - ``far_crossing``, which lost an access code on the earlier design, and the kept-peak check
+       of every streaming run.
    * - T6
      - A restart from the 17th sample after the first sync word keeps the DC step of the fit
        before it, which was made on the window of a shoulder: ``NUM_BINS`` 7, LAP 0x92a32d,
@@ -797,19 +800,21 @@ case were simulated. The failing cases that led to the change come first.
        for LAP 0x84a0a8 in the tight spacing of T5), more restarts come late, and their
        estimates were 219 and 240 LSB off against 98 and 85.
      - high
-     - Not mended. A fit that takes every held position and the step it was taken with out of
-       the movement brings such estimates to 2 to 18 LSB in the model, but the fit has only the
-       newest four positions at hand in cycle 13, and whole segments in their place were worse
-       (runs record of this change). Stated in Known properties.
-     - The review's runs.
+     - Not mended at first. A later change mended it: every restart fits again, with the
+       positions held since the first sync word left out of the movement and the step that the
+       older positions lack taken from the numerator (specification, DC fit at the sync).
+     - ``late_restart_dc`` and ``dc_after_signal``, which fail on the earlier design.
    * - T7
      - A crossing far ahead of the peak in a window full of signal ends the 12-symbol search
        before the peak: ``NUM_BINS`` 4, LAP 0xf6d95f, +20 kHz, amplitude 120, after a packet of
        the same word, sync at -131 and no restart.
      - high
-     - Not mended. A search over the whole window restarted packets on their payload up to 181
-       samples after the access code (runs record). Stated in Known properties.
-     - The review's runs.
+     - Not mended at first. A later change mended it with the far rule: up to 96 symbols after
+       the last sync word, a metric more than an eighth above the peak that meets the sync rule
+       restarts the packet. A crossing less than an eighth below its word's peak stays open
+       (specification, Known properties).
+     - ``far_crossing``, which fails on the earlier design, and the restart-metric check of
+       every streaming run.
    * - T8
      - At some bin edges the metric of the word itself peaks before the end of the access code,
        so the last sync word lies 3 samples early even with the NCO turn gone: LAP 0xa7deff at
@@ -829,9 +834,93 @@ case were simulated. The failing cases that led to the change come first.
      - The extra bench's zero_length and search_end runs, and the storm and write-back commits
        of the errors and kill runs, expected a sync on the sample after a packet end.
      - medium
-     - The testbench takes the wait of 61 samples.
+     - The testbench took the wait of 61 samples. Since the later change that replaced the wait
+       (T3), the runs expect a sync 253 samples after the previous first sync word, or on the
+       61st sample after a packet end.
      - The four runs, which fail on the earlier RTL.
 
 The 8-PSK sweep gives 258 wrong decisions of 8,640 at bin edges (2.99 %, 285 before) and 48 at
 centres (41 before). The clean d8psk case has 2 wrong decisions of 480 (0 before), both on a
 channel whose fitted DC is 36 LSB off in both designs, within the fit's bound at bin centres.
+
+
+Review of the peak search over the packet
+=========================================
+
+The change that compares every sample of a packet with its peak (the near and far rules), replaces
+the wait after a packet end by the kept peak, and fits the DC at every restart with the held and
+earlier positions taken out was reviewed by a reader who had not designed it, from the
+requirements, the specification, the interface document, the model and the RTL. Cases were run on
+the bit-true model, old against new, at the test level: 720 packets of 1,000 symbols after noise
+(GFSK at port amplitudes 58 to 290 and 8-PSK at 200 and 290, ``NUM_BINS`` 4 and 7), 360 scenes of
+packets after noise, random bits and packets, and 30 commits of the same reference in the middle
+of a packet followed by a second packet. The RTL was read against the model for widths, signs, the
+cycle of each value, the three ranks that carry the tracker word from cycle 6 to 13, the mask's
+all-ones cycles, reset and the commit path. No disagreement between RTL and model was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A far restart broke true long packets on their payload, with the far search then 160
+       symbols long: ``NUM_BINS`` 4, LAP 0x933309, -40 kHz, amplitude 120, 1,000 symbols, a far
+       restart at +524 samples with metric 687 against 684 needed, 130 symbol words dropped and
+       the estimate moved from 38 to 93 LSB off; ``NUM_BINS`` 7, LAP 0xbbf377, -60 kHz, amplitude
+       58, +585 samples, 146 words dropped. 3 of 720 packets, all at 58 or 120.
+     - high
+     - The far search ends 96 symbols after the last sync word, which still covers a false sync
+       on 80 random bits ahead of a word (at most 84 symbols before its peak). A case at +174
+       samples (LAP 0x151f25, ``NUM_BINS`` 7, amplitude 58) is within the bound and stays open
+       (specification, Known properties).
+     - Model test of the bound. The testbench fails a restart 96 symbols or more after the last
+       sync word. The review's 720 long packets with the bound: 1 restarted on its payload
+       (``NUM_BINS`` 7, LAP 0x030a32, amplitude 290, +355 samples, 88 words dropped), and none was
+       followed by a false packet.
+   * - U2
+     - A long weak packet started a false packet on its own tail inside the 60 samples after its
+       end, with a metric just above the kept peak: ``NUM_BINS`` 7, LAP 0x6554b9, -20 kHz,
+       amplitude 58, 1,000 symbols, a sync at +4,018 with metric 331 against a peak of 324.
+       2 of 720 packets.
+     - medium
+     - A sync against the kept peak needs the far rule's margin of an eighth as well.
+     - Model tests of the kept-peak sync at and above the margin. Every streaming run of the
+       testbench checks the margin on each first sync word within 252 samples of the packet
+       before.
+   * - U3
+     - After a far restart with ``fill`` at 256 every position counted as held with the packet's
+       step, but the positions taken before the far restart hold the step before it, so each
+       later restart added the same residual again: ``NUM_BINS`` 7, +80 kHz, amplitude 200, a
+       commit of the same reference in the middle of a packet and a false sync on its payload,
+       then the next packet's far restart and three near restarts left the estimate 185 LSB off.
+     - high
+     - A far restart starts the packet afresh: ``fill`` and ``moved`` are cleared, and the step
+       holds only what the far restart adds, which the positions taken before it lack.
+     - Model test of the far restart's step, fill and moved. The late_restart_dc and
+       dc_after_signal cases of the testbench.
+   * - U4
+     - The interface document still gave restarts within 12 symbols, at most 11 symbol words
+       dropped, a packet that never ends while a restart can come, and a wait of 61 samples.
+       Far restarts dropped up to 146 words in U1.
+     - high
+     - The interface document gives the near and far rules, up to 95 symbol words dropped, the
+       abort of a packet in progress by a link controller that holds fewer, and the kept-peak
+       rule after a packet end.
+     - Reading.
+   * - U5
+     - ``moved`` keeps the moved positions in fours, so a restart's fit can take up to 3 moved
+       positions as held, and ``limit`` takes every position older than the packet before's end
+       as held, which is wrong when a short false packet started inside the window.
+     - low
+     - Not changed. No case of the review failed on it.
+     - The review's runs.
+
+With the repairs of U1 to U3 the model's 2,880 scenes of the specification's table keep one
+packet more than 2 samples from the end of its access code (the early peak at a bin edge, T8),
+and 1 of the review's 720 long packets is restarted on its payload, none followed by a false
+packet.

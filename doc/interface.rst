@@ -238,40 +238,42 @@ from then on each on-time sample emits one symbol word until the packet length f
 word has been reached. Kind values ``2'b00`` and ``2'b11`` are not used.
 
 The first sync word comes from the first sample whose metric reaches the effective threshold,
-which is usually a few samples before the end of the access code. Until 12 symbols have passed
-since the last sync word, and for no more than 252 channel samples after the first sync word of
-the packet, the tracker keeps looking for a higher metric. A sample with a higher
-metric restarts the packet on its own sample phase and bin and sends a restart sync word (bit 20
-set) with its phase, bin, metric and timestamp. A restart sync word replaces the channel's
-previous sync word, and the link controller must drop the symbol words of that channel sent since
-the previous sync word. A restart comes before the symbol word with index 11, so at most 11
-symbol words (index 0 to 10) are dropped, and the link controller must be able to hold that many
-for each channel. For example, a channel may send a sync word, symbol words with index 0 and 1, a
-restart sync word, and then symbol words with index 0, 1, 2 and onwards at another phase. The
-packet consists of the restart sync word and the second run, and its length counts from the
-restart.
+which is usually a few samples before the end of the access code. While the channel tracks, the
+tracker compares the metric of every sample with that of the last sync word. For 12 symbols after
+the last sync word a higher metric can restart the packet, and from then on up to 96 symbols
+after it only a metric more than an eighth higher (specification, Tracker). A restart starts the
+packet again on its own sample phase and bin and sends a restart sync word (bit 20 set) with its
+phase, bin, metric and timestamp. A restart sync word replaces the channel's previous sync word,
+and the link controller must drop the symbol words of that channel sent since the previous sync
+word. A restart can come up to the symbol word with index 95, so up to 95 symbol words (index 0
+to 94) are dropped. A link controller that holds fewer words for a channel must abort the
+packet in progress on a restart and take the packet from the restart sync word. For example, a
+channel may send a sync word, symbol words with index 0 and 1, a restart sync word, and then
+symbol words with index 0, 1, 2 and onwards at another phase. The packet consists of the restart
+sync word and the second run, and its length counts from the restart.
 
-The last sync word before the packet's symbol words gives the packet's timing. In the sync sweep
-of the specification (Bluetooth sync words at every bin centre and edge with the test noise and
-DC, ``NUM_BINS`` 3 to 7), it lies within one channel sample of the sample nearest to the end of
-the access code for 97 % of the packets (7,725 of 8,000) and never more than 2 samples from it.
-Outside the sweep a word can lie further off: one whose metric peaks early at a bin edge 3
-samples before the end, and one that follows other signal can keep a crossing far ahead of its
-peak (specification, Known properties). The first symbol word of the packet is the first symbol after the access code. Its sample is
-taken 4 samples after the last sync word, that is 2 to 6 samples after the end of the access
-code.
+The last sync word before the packet's symbol words gives the packet's timing. In the sync sweep of
+the specification (Bluetooth sync words at every bin centre and edge with the test noise and DC,
+``NUM_BINS`` 3 to 7), it lies close to the sample nearest to the end of the access code, and the
+sweep's timing table gives the distances. The first symbol word of the packet is the first symbol
+after the access code. Its sample is taken 4 samples after the last sync word.
 
 A packet ends at the on-time sample at which the number of symbols since its last sync word
-reaches the packet length, or 12 if the packet length is shorter, so a packet never ends while a
-restart can still come. A packet shorter than 12 symbols sends its symbol words and then nothing
-until it ends. Its timing is therefore final only 12 symbol periods (48 channel samples) after its
-last sync word, and a restart can follow its last symbol word. For a packet of 12 symbols or
-more the symbol word with index 11 marks that point. The channel then searches again, and its
-first sync can come 61 channel samples after the sample that ended the packet, so that a sidelobe
-of the packet's own access code cannot start a false packet. An access code that ends earlier is
-missed. For example, a packet of length 1 with no restart and no timing move sends its sync word,
-one symbol word 4 samples later, and ends 48 samples after its sync word, and the channel can sync
-again 109 samples after that sync word.
+reaches the packet length, or 12 if the packet length is shorter. A packet shorter than 12
+symbols sends its symbol words and then nothing until it ends, so a restart can follow its last
+symbol word. The timing of a packet is final when it ends, or 96 symbol periods (384 channel
+samples) after its last sync word if that comes first, and for a packet of 96 symbols or more
+the symbol word with index 95 marks that point.
+
+The channel then searches again, with no fixed wait. Within 252 channel samples of the packet's
+first sync word (or of a restart 12 or more symbols after a sync word), or within 60 samples of
+its end, a sync must carry a metric more than an eighth above that of the packet's last sync
+word, so that a sidelobe of the packet's own access code or its tail cannot start a false
+packet. A weaker access code that ends in that time is missed. For example, a
+packet of length 1 with no restart and no timing move sends its sync word, one symbol word 4
+samples later, and ends 48 samples after its sync word. The channel can sync again from the next
+sample on with a metric more than an eighth above that of the sync word, and from 253 samples
+after the sync word on with any metric that reaches the threshold.
 
 At the default ratio a channel can also sync falsely. With ``NUM_BINS`` = 4, random GFSK data
 syncs a searching channel about once in 900 samples at a port amplitude of 58 and once in 2,000 at
@@ -315,7 +317,7 @@ with x the pin centre from the west edge of the 344.088 um die. The row spans 28
 3 um from the east edge. The southern history row ends at 318.316 um, so the ten western pins
 (``out_data[0]`` to ``out_data[9]``) lie south of its last macro. On their way to the output
 registers in the south-east corner their wires may pass over that macro on M5 to M7, above its
-M4 obstructions. The M5 straps of the power grid stop at the core edge, 1.62 um inside the die,
+M4 obstructions. The M5 straps of the power grid stop at the core edge, 1.08 um inside the die,
 and stay clear of the pins.
 
 .. list-table::

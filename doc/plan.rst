@@ -187,31 +187,34 @@ captured its ``in_valid``.
    * - 2
      - DC removal, NCO step, quadrant pre-rotation
    * - 3 to 6
-     - CORDIC, iterations 0-2, 3-5, 6-8 and 9-11. In cycle 6 the history and reference macro
-       addresses are set up.
+     - CORDIC, iterations 0-2, 3-5, 6-8 and 9-11. In cycle 6 the history, reference and tracker
+       macro addresses are set up.
    * - 7
-     - quantized symbol in a register. History and reference read data valid. History write data
-       is formed from the read data.
+     - quantized symbol in a register. History, reference and tracker read data valid. History
+       write data is formed from the read data.
    * - 8
-     - history written back. The written-back window (768 bits) and the reference (256 bits) are
-       in registers.
+     - history written back. The written-back window (768 bits), the reference (256 bits) and the
+       tracker word are in registers. The tracker registers the mask of the window positions that
+       moved the DC estimate, and the segment trees of the DC fit sum the whole window.
    * - 9 to 12
      - products, segment sums, pairs and magnitudes, in two passes over the bins. Window energy and
-       the effective threshold. Window sums for the DC fit, and each engine's segment and grid
-       sums, carried along until the registered metrics pick the best bin in cycles 11 and 12.
-       Tracker macro read at the start of cycle 12.
+       the effective threshold. DC fit: the sums of the moved positions and the window total in
+       cycle 9, their prefix sums in cycle 10 and the window terms in cycle 11. Each engine's
+       segment and grid sums are carried along until the registered metrics pick the best bin in
+       cycles 11 and 12.
    * - 13
-     - best bin and metric registered, tracker word registered, sync and slicer decision. DC fit:
-       ``E_m`` and ``D``, the window terms with the restart's ``h``, the low half of the cross
+     - best bin and metric registered, tracker word in its last rank, sync and slicer decision. DC
+       fit: ``E_m`` and ``D``, the newest symbol's own term, ``Q``, the low half of the cross
        products.
    * - 14, 15
      - output word registered, ``out_valid`` rising in cycle 15. DC fit: the high half of the cross
-       products and the movement products, on multipliers shared between the two cycles.
+       products and the movement products, on multipliers shared between the two cycles, and
+       ``843 x s x Q`` in cycle 14, taken from the numerator in cycle 15.
    * - 16 to 18
      - ``N`` and the dividend in cycle 16, the six quotient bits in cycles 17 and 18.
    * - 19, 20
-     - the step added to the estimate in cycle 19, and the carrier and tracker write requests in
-       cycle 20. Both words are written by the edge that starts cycle 21, or cycle 22 when the
+     - the new step added to the estimate in cycle 19, and the carrier and tracker write requests
+       in cycle 20. Both words are written by the edge that starts cycle 21, or cycle 22 when the
        write waits in its buffer.
 
 ``out_valid`` therefore rises 15 cycles after the edge that captured the deciding sample, against
@@ -497,22 +500,28 @@ channel state is not valid uses a tracker word of 0.
    * - [0]
      - ``track``: 0 in search, 1 in track. A disabled channel is off through its enable flop.
    * - [9:1]
-     - ``fill``, saturating at 256. In search, samples of the channel since its commit, and 256
-       from the end of a packet on. In track, samples since the first sync word of the packet.
+     - ``fill``, saturating at 256. Samples of the channel since the first sync word or the last
+       far restart of its last packet, in track and after the packet end, or since the commit if
+       the channel has not synced since.
    * - [11:10]
      - ``p0``: the on-time sample phase
    * - [23:12]
-     - ``index``: symbols since the last sync word of the packet (the sync or the last restart)
+     - ``index``. In track, symbols since the last sync word of the packet (the sync or the last
+       restart). In search, 255 from a packet end on, less one for each later sample that does
+       not sync, down to 0. It is 0 after a commit.
    * - [26:24]
      - bin of the last sync word
    * - [34:27]
      - ``el``: early-late accumulator, signed
    * - [38:35]
-     - unused, written 0
+     - ``moved``: the window positions that moved the DC estimate, in fours, taken at the sync
+       (see `DC fit at the sync`_). Kept in track but cleared by a far restart, 0 in search.
    * - [51:39]
-     - ``peak``: the metric of the last sync word, 0 in search
+     - ``peak``. In track, the metric of the packet's last sync word. In search, the same value
+       of the packet before, kept while ``fill`` is below 252 or fewer than 61 samples have
+       passed since the packet end, and 0 otherwise.
    * - [57:52]
-     - ``dc_step_i``: the DC step of the packet's last fit, signed, 0 in search
+     - ``dc_step_i``: the DC step of the packet, signed, 0 in search
    * - [63:58]
      - ``dc_step_q``, as ``dc_step_i``
 
@@ -521,19 +530,35 @@ symbol of the same phase ``(I1, Q1)`` and forms the differential product
 ``z = sym0 x conj(sym1)``, that is ``re = I0 I1 + Q0 Q1`` and ``im = Q0 I1 - I0 Q1`` (signed
 13 bits). ``fill`` is incremented with saturation on each live sample.
 
-In search, sync is declared when ``fill >= 252`` before the increment, the best metric is at
-least the effective threshold, and both end segments of the window reach a share of the metric.
-With ``S_0`` the best bin's segment sum over the newest positions (0 to 7) and ``S_7`` its sum
-over the oldest (56 to 63), the tests are ``mag(S_7) >= metric >> 4`` and
-``mag(S_0) >= metric >> 5``, with ``mag`` as in the correlator. With 252 earlier samples the
-window of the current phase holds 64 symbols received since the commit, so stale history cannot
-cause a sync. On a sync the tracker sets ``track``, takes ``p0`` from the current phase, clears
-``index``, ``el`` and ``fill``, and stores the bin in the tracker word and the carrier word, from
-which the input stage turns the tracker's symbols back by it (see `Input stage`_). One bin step
-of 20 kHz over one channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units, taken as
-328. It also sets ``peak`` to the metric and ``dc_hold`` to 1, and it adds the DC step of
-`DC fit at the sync`_ to the estimate. The sync sample emits a sync word and no symbol word. In
-search, a sample that does not sync writes ``peak`` as 0.
+A searching channel syncs on a sample that meets the sync rule, with ``fill`` and ``index`` as
+read from the tracker word. The sync rule is met when the best metric is at least the effective
+threshold and both end segments of the window reach a share of the metric. With ``S_0`` the best
+bin's segment sum over the newest positions (0 to 7) and ``S_7`` its sum over the oldest (56 to
+63), the tests are ``mag(S_7) >= metric >> 4`` and ``mag(S_0) >= metric >> 5``, with ``mag`` as
+in the correlator. The sample must also either find the window clear of the packet before, or
+beat that packet's peak:
+
+* The window is clear when ``fill >= 252`` and ``index <= 195``, that is on the 253rd sample
+  after the first sync word of the packet before (or after the commit) and the 61st after the
+  sample that ended it, or later. With 252 earlier samples the window of the current phase holds
+  64 symbols received since that word or that commit, so stale history cannot cause a sync.
+* The peak is beaten when ``peak`` is not 0 and the metric is above ``peak + (peak >> 3)``, as
+  for a far restart below.
+
+Until the window is clear it still holds the end of the packet's own access code or, for 60
+samples after the end of a packet longer than the window, its tail in the newest 15 symbols. The
+kept peak keeps a sidelobe of either from starting a false packet, while a word that is clearly
+stronger, such as a true packet after a false one, syncs at once. The margin of an eighth keeps
+the tail of a long weak packet, whose payload can come close to its peak, from syncing. After a commit the tracker word reads as 0, so
+``peak`` is 0 and the first sync needs a clear window.
+
+On a sync the tracker sets ``track``, takes ``p0`` from the current phase, clears ``index``,
+``el`` and ``fill``, and stores the bin in the tracker word and the carrier word, from which the
+input stage turns the tracker's symbols back by it (see `Input stage`_). One bin step of 20 kHz
+over one channel sample of 0.25 us is 20e3 x 0.25e-6 x 65536 = 327.7 units, taken as 328. It
+also sets ``peak`` to the metric, ``moved`` as the DC fit gives it, and ``dc_hold`` to 1, and it
+adds the DC step of `DC fit at the sync`_ to the estimate. The sync sample emits a sync word and
+no symbol word, and ``SYNC_EVENTS`` counts it.
 
 The segment tests keep a window that holds signal at one end only from starting a packet. The
 threshold follows the window's energy, so such a window can reach it on a sidelobe far from the
@@ -547,61 +572,72 @@ The segment sums are those that the correlator hands to the DC fit.
 
 The first sync word comes from the first sample that reaches the threshold. That sample lies on
 the rising edge of a wide correlation peak, and for some words on a shoulder ahead of the peak.
-The tracker therefore goes on comparing metrics in track while ``index < 12`` and ``fill < 252``,
-that is until 12 symbols have passed since the last sync word, or until the window holds only
-samples taken after the first sync word if that comes sooner. A later peak cannot belong to the
-word that started the packet. A sample whose metric is higher than ``peak`` and whose oldest
-segment passes its test restarts the packet:
+A packet can also start on other signal ahead of its word, random data of the same transmitter
+for example. A tracking channel therefore compares the metric of every sample with ``peak``, and
+``index`` decides the rule:
+
+* Near rule, ``index < 12``: a metric above ``peak`` whose oldest segment passes its test
+  restarts the packet.
+* Far rule, ``12 <= index < 96``: a metric above ``peak + (peak >> 3)`` that meets the whole
+  sync rule restarts the packet.
+* From ``index`` 96 on the packet is not restarted.
+
+A restart does the following:
 
 * ``peak`` takes the metric, ``p0`` the sample phase, the bin the best bin in the tracker word
-  and the carrier word, and ``index`` and ``el`` are cleared. ``nco_freq`` is kept, and ``fill``
-  is not cleared.
-* A restart on one of the 16 samples after the first sync word (``fill`` below 16 as read)
-  fits the DC step again on this window, and the new step replaces the one taken before. A later
-  restart keeps the step that the packet has (see `DC fit at the sync`_).
-* The sample emits a restart sync word, a sync word with bit 20 set, which carries its phase, bin,
-  metric and timestamp. The link controller takes its timing from the last sync word of a packet,
-  which is the peak of the correlation and not the first sample that crossed the threshold.
+  and the carrier word, and ``index`` and ``el`` are cleared. ``nco_freq`` is kept. A near
+  restart keeps ``fill`` and ``moved``, and a far restart clears both, since it starts the packet
+  afresh.
+* The DC step is fitted again on this window, and the estimate moves by what the fit leaves (see
+  `DC fit at the sync`_).
+* The sample emits a restart sync word, a sync word with bit 20 set, which carries its phase,
+  bin, metric and timestamp. The link controller takes its timing from the last sync word of a
+  packet, which is the peak of the correlation and not the first sample that crossed the
+  threshold. ``SYNC_EVENTS`` does not count it.
 
-After a sync the newest positions of the window are taken with the estimate held and the DC step
-of the sync, which the running average of the search would not have given them, so a restart
-tests the oldest segment alone. A restart needs a higher metric but not the effective threshold,
-because the DC step of a sync on a shoulder can hold the window at the peak under it. Any other
-sample of the peak search is handled as in track below, with the early-late loop running.
+The near rule follows the rising edge and the shoulders up to the peak, and 12 symbols outlast
+the gap from a shoulder to the peak in a window full of signal. After a sync the newest positions
+of the window are taken with the estimate held and the DC step of the sync, which the running
+average of the search would not have given them, so a near restart tests the oldest segment
+alone. It needs a higher metric but not the effective threshold, because the DC step of a sync on
+a shoulder can hold the window at the peak under it. A restart clears ``index``, so a chain of
+near restarts goes on as long as each comes within 12 symbols of the one before, and a packet
+never ends inside the near search.
+
+The far rule is there for a packet that started far ahead of its word's peak, on a sidelobe of
+the word or on other signal ahead of it (a false sync). The word's own peak restarts it, so that
+its timing and DC are taken from the word. A false sync on other signal needs a window full of
+it, so with 80 random bits and 4 symbols straight ahead of a word it comes at most 84 symbols
+before the word's peak, and the far search lasts 96 symbols. The margin of an eighth and the
+bound keep the payload of true packets from restarting them. Unbounded, the far rule restarted 8
+of 640 GFSK packets of 1,000 symbols on their payload, 839 to 3,624 samples after the access code,
+and bounded at 160 symbols it restarted 3 of 720 weak ones, 174 to 585 samples after it. Bounded
+at 64 symbols, it lost 7 of 240 packets of 300 symbols whose false sync on 80 random bits ahead
+came 66 to 86 symbols before the word's peak.
 
 For example, a sync at phase 1 in bin 1 with metric 1000, followed by metrics 990 at phase 2 and
 1200 at phase 3 in bin 3, moves ``p0`` to 3 and the bin to 3, leaves ``nco_freq`` as it was and
-sends a restart sync word for phase 3, bin 3 and metric 1200. The first symbol word then comes from the next sample
-of phase 3, with index 0. The link controller drops symbol words that came before a restart, by the
-rule in the interface document, at most 11 of them. The ``SYNC_EVENTS`` counter counts the first
-sync word of each packet only.
+sends a restart sync word for phase 3, bin 3 and metric 1200. The first symbol word then comes
+from the next sample of phase 3, with index 0. From the 12th symbol after that restart on, only a
+sample that meets the sync rule with a metric above 1200 + (1200 >> 3) = 1350 restarts the
+packet, and from the 96th symbol on none does. The link controller drops the symbol words that
+came before a restart, by the rule in the interface document, up to 95 of them.
 
-The search of 12 symbols outlasts the gap from a shoulder to the peak in a window full of
-signal, at most 42 samples between two sync words of a packet in the sync sweep, and ends before
-the payload fills enough of the window to beat a weak peak. Once the window holds mostly samples
-taken after the sync, the DC step leaves a residual that correlates with the reference. A search
-of 252 samples restarted 13 of 2,592 packets on their payload, 204 to 240 samples after the first
-sync word, on the design that still turned the NCO by the bin. Because a restart clears
-``index``, the search ends 12 symbols after the last sync word unless ``fill`` ends it first, and
-a packet never ends inside it. The bound on ``fill`` stops a chain of restarts that a wrong DC
-step can drive, since the error held in the newest positions raises the metric as it fills the
-window.
-
-In track, a sample that does not restart the packet is handled by its sample phase ``p``, in the
-peak search as after it:
+In track, a sample that does not restart the packet is handled by its sample phase ``p``:
 
 * On time (``p = p0``): emit a symbol word if ``index`` is below the packet length, add
   ``e >>> 6`` to ``nco_freq`` and increment ``index``. If ``el <= -64``, ``p0`` then moves one
   phase earlier and ``el`` is cleared. When ``index`` reaches the packet length, or 12 if the
   packet length is shorter (a length of 0 counts as 4096), the packet ends. The channel returns to
-  search with ``fill`` set to 192, and ``dc_hold``, ``nco_phase``, ``nco_freq``, the carrier
-  word's ``bin`` and the DC step are cleared. The NCO is cleared because the fit at the next sync
-  expects the search windows to hold the port DC without a turn. A sync then waits 61 samples, so
-  that the newest 15 symbols of the window are search samples. The window still holds the end of
-  the packet's own access code, and without the wait a sidelobe of it could start a false packet.
-  For example, a packet of length 1 whose ``p0`` does not move sends its one symbol word 4 samples
-  after its last sync word and ends 48 samples after it, and the channel can sync again 109
-  samples after it.
+  search, and ``dc_hold``, ``nco_phase``, ``nco_freq``, the carrier word's ``bin`` and the DC step
+  are cleared. The NCO is cleared because the fit at the next sync expects the search windows to
+  hold the port DC without a turn. ``fill`` is not changed and goes on counting from the packet's
+  first sync word, and ``peak`` is kept. ``index`` is set to 255 and counts down in search, so the
+  fit at the next sync knows which positions of the window were taken while the packet was
+  tracked. For example, a packet of length 1 whose ``p0`` does not move sends its one symbol word
+  4 samples after its sync word and ends 48 samples after it. From the next sample on the channel
+  can sync with a metric more than an eighth above the packet's peak, and from the 253rd sample
+  after the sync word on with any metric that meets the sync rule.
 * Early (``p = p0 - 1`` mod 4): ``el = sat8(el - l - s)``.
 * Late (``p = p0 + 1`` mod 4): ``el = sat8(el - l + s)``. If then ``el >= 64``, ``p0`` moves one
   phase later, to the phase of this sample, and ``el`` is cleared.
@@ -646,7 +682,9 @@ the same magnitude, so the step would follow the data.
 
 The sweep below runs whole packets through the bit-true model at port amplitudes from 58 to 320,
 past the saturation of the 6-bit symbols near 300, and at random sampling instants, and packets
-of 1,000 symbols at 120 to 285. No packet has a symbol without a word or with two.
+of 1,000 symbols at 120 to 285. Two GFSK packets of 1,000 symbols at 285 lose symbols, because
+the far rule restarts them on their payload (see Known properties). No other packet has a symbol
+without a word or with two.
 
 .. include:: generated/loop_sweep.rst
 
@@ -661,10 +699,14 @@ The slicer depends on the modulation bit:
   has components in {-1, 0, 1}, and the error is ``e = im c_re - re c_im`` (signed 14 bits), the
   soft value being ``e`` saturated to 13 bits.
 
-The tracker writes back the tracker word and the carrier word by the edge that starts cycle 21
-(22 through the buffer), after the DC fit, each through a one-entry buffer that waits for the first cycle without a read
-of that macro. The tracker word is read again at the earliest 32 cycles later, in cycle 12 of
-the channel's next sample, so the later write needs no forwarding.
+The tracker macro is read in cycle 6, its address set up in that cycle and its data valid in
+cycle 7, so that the DC fit knows in cycle 8 which window positions moved the estimate. The word
+is carried to cycle 13 in three ranks, loaded for cycles 8, 10 and 12, since samples are at
+least two cycles apart. The tracker writes back the tracker word and the carrier word by the
+edge that starts cycle 21 (22 through the buffer), after the DC fit, each through a one-entry
+buffer that waits for the first cycle without a read of that macro. The read-modify-write loop
+of the tracker word thus runs from cycle 6 to cycle 21 or 22, and the next sample of the channel
+reads the word 32 cycles after the last at the earliest, so the write needs no forwarding.
 
 The peak comparison and the new state are formed in cycle 13 next to the sync decision, and the
 bin step for the carrier is registered there, so cycle 14 still has a single add into
@@ -687,8 +729,7 @@ slack, the cycle-15 update +205 ps, the carrier add +172 ps and the 8-PSK axis t
 DC fit at the sync
 ~~~~~~~~~~~~~~~~~~
 
-On a sync sample, and on a restart fewer than 16 samples after the first sync word of the packet,
-the tracker fits the window that the metric used to a
+On a sync sample and on every restart the tracker fits the window that the metric used to a
 model in which each segment m (positions ``8m`` to ``8m + 7``) holds the best bin's reference
 times its own complex amplitude, plus one complex DC ``c`` for the whole window. The amplitude
 of each segment takes up the phase of the packet and most of the residual carrier within the
@@ -700,12 +741,15 @@ The amplitude of a segment is never formed, because only its product with the re
 ``S_m = sum of conj(ref) x sample``. One more term is needed because the running average moved
 while the window was taken, by an eighth of the window symbol at each symbol (four samples at
 1/32 each). The fit takes that movement back out, spread evenly within each segment, so the DC
-that it finds is the one left after the estimate in ``C'``.
+that it finds is the one left after the estimate in ``C'``. The estimate stands still while a
+packet is tracked, so only the positions ``k`` with ``held <= k < limit`` moved it, and only they
+enter the movement. Their choice is given below the table.
 
 With ``(I_k, Q_k)`` the symbols of the window, ``r_k`` the best bin's reference index of
-position k and ``g(r)`` the grid vector (1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1),
-(0, -1), (1, -1) for ``r`` = 0 to 7, each part (I and Q) of the complex values is formed as
-follows, for ``m`` = 0 to 7:
+position k, ``g(r)`` the grid vector (1, 0), (1, 1), (0, 1), (-1, 1), (-1, 0), (-1, -1),
+(0, -1), (1, -1) for ``r`` = 0 to 7, and ``s`` the packet's DC step before the fit
+(``dc_step_i`` or ``dc_step_q`` of the tracker word, 0 on a sync), each part (I and Q) of the
+complex values is formed as follows, for ``m`` = 0 to 7:
 
 .. list-table::
    :header-rows: 1
@@ -717,11 +761,15 @@ follows, for ``m`` = 0 to 7:
    * - ``W_m``
      - sum of ``(I_k, Q_k)`` over the segment
      - signed 10 bits per part
+   * - ``W'_m``
+     - sum of ``(I_k, Q_k)`` over the positions of the segment with ``held <= k < limit``
+     - signed 10 bits per part
    * - ``B_m``
-     - ``W_0 + ... + W_(m-1)``, 0 for ``m = 0``
+     - ``W'_0 + ... + W'_(m-1)``, 0 for ``m = 0``
      - signed 12 bits per part
    * - ``R_m``
-     - ``8 B_m + 4 W_m + (W_m >>> 1) - 6 (I_0, Q_0)``
+     - ``8 B_m + 4 W'_m + (W'_m >>> 1) - 6 (I_0, Q_0)``, with ``(I_0, Q_0)`` taken as 0 on a
+       restart
      - signed 16 bits per part
    * - ``U_m``
      - sum of ``g(r_k)`` over the segment
@@ -732,43 +780,56 @@ follows, for ``m`` = 0 to 7:
    * - ``X_m``
      - ``U_m x S_m`` as complex numbers: ``U_re S_re - U_im S_im`` and ``U_re S_im + U_im S_re``
      - signed 15 bits per part
+   * - ``Q``
+     - sum over m of ``sigma_m x (96 - E_m)``, with ``sigma_m`` the number of positions of
+       segment m at or beyond ``held``
+     - signed 14 bits
    * - ``N``
-     - sum over m of ``12 W_m - R_m - (R_m >>> 1) - X_m + ((E_m x (R_m >>> 4)) >>> 2)``
-     - signed 21 bits per part
+     - sum over m of ``12 W_m - R_m - (R_m >>> 1) - X_m + ((E_m x (R_m >>> 4)) >>> 2)``, less
+       ``(843 x s x Q) >>> 13``
+     - signed 21 bits per part, the product ``843 x s x Q`` signed 30 bits
    * - ``D``
      - ``max(768 - (E_0 + ... + E_7), 192)``
      - unsigned 10 bits
-   * - step ``s``
-     - ``t = floor((2487 |N| + 1024 D) / (2048 D))``, then ``s = min(t, 31)`` for ``N >= 0`` and
-       ``s = -min(t, 32)`` for ``N < 0``
+   * - ``t``
+     - ``a = floor((2487 |N| + 1024 D) / (2048 D))``, then ``t = min(a, 31)`` for ``N >= 0`` and
+       ``t = -min(a, 32)`` for ``N < 0``
+     - signed 6 bits per part
+   * - new step
+     - ``sat6(s + t)``, limited to [-32, 31]
      - signed 6 bits per part
 
 ``R_m / 8`` is the movement of the running average summed over the positions of segment m, in
-6-bit LSB. It includes a quarter of the newest symbol, because the estimate in ``C'`` has already
-taken the sample's own update. ``N / D`` is the DC left in the window in 6-bit LSB, with the
-sum of ``|g(r)|^2`` over a segment taken as its mean of 12 (8 positions, half of them odd and
-counting 2). A port LSB is 0.1029 LSB at 6 bits, and a step is 8 port LSB (128 in the units of
-``dc_i``), so the step is ``(N / D) / 0.8234 = 1.2144 N / D``, rounded half away from zero.
-``D`` is limited to a quarter of its largest value for a reference whose segments barely turn,
-where the DC cannot be told from the signal.
+6-bit LSB. On a sync it includes a quarter of the newest symbol, because the estimate in ``C'``
+has already taken the sample's own update. ``N / D`` is the DC left in the window in 6-bit LSB,
+with the sum of ``|g(r)|^2`` over a segment taken as its mean of 12 (8 positions, half of them
+odd and counting 2). A port LSB is 0.1029 LSB at 6 bits, and a step is 8 port LSB (128 in the
+units of ``dc_i``), so ``t`` is ``(N / D) / 0.8234 = 1.2144 N / D``, rounded half away from
+zero. ``D`` is limited to a quarter of its largest value for a reference whose segments barely
+turn, where the DC cannot be told from the signal.
 
-On a restart the estimate has been held since the first sync word of the packet, so the symbols
-of this phase taken after it did not move the estimate. There are ``h = (fill >> 2) + 1`` of
-them (1 to 4, with ``fill`` as read from the tracker word, below 16), at positions 0 to
-``h - 1``. The fit leaves them out of the movement. ``R_m`` and ``B_m`` are formed with ``W'_0``,
-the sum over positions ``h`` to 7, in place of ``W_0``, and with ``(I_0, Q_0)`` taken as 0. The
-``12 W_m`` term keeps the full ``W_0``. Without this the fit corrects for movement that never
-happened, and the 8-PSK sweep had 427 wrong decisions at bin edges instead of 308 (4.96 % instead
-of 3.58 %), with no change at bin centres beyond a few decisions either way. A restart from the
-17th sample after the first sync word on would need more held positions left out than the four
-that the fit can leave out, so it keeps the step of the fit before it. Such a restart follows a first sync
-word on a shoulder, and 71 of the 7,990 packets that synced in the trains of the sync sweep
-had one.
+The positions that moved the estimate are chosen as follows:
 
-On a sync sample ``dc_i' = sat14(dc_i + 128 s_i)``, and on a restart
-``dc_i' = sat14(dc_i + 128 (s_i - dc_step_i))``, so a restart replaces the step of the sync word
-before it. The same holds for ``dc_q``, ``sat14`` limits to [-8192, 8191], and ``dc_i`` is the
-value in ``C'``. The new step goes into ``dc_step_i`` and ``dc_step_q`` of the tracker word.
+* On a sync ``held`` is 0, and ``limit = ((255 - index) >> 2) + 1`` with ``index`` as read in
+  search. Positions from ``limit`` on were taken while the packet before was tracked, with the
+  estimate held. After a commit ``index`` is 0 and all 64 positions moved. The sync writes
+  ``moved = 15`` to the tracker word if ``limit >= 60``, and ``limit >> 2`` otherwise.
+* On a restart ``held = min((fill >> 2) + 1, 64)``, with ``fill`` as read, the number of
+  positions of this phase taken since the first sync word of the packet, or since its last far
+  restart. ``limit`` is 64 if ``moved`` is 15, and ``min(held + 4 moved, 64)`` otherwise. After a
+  far restart ``moved`` is 0, so ``limit`` is ``held``.
+
+On a restart the positions from ``held`` on were taken before the first sync word, without the
+packet's step ``s``, which the estimate has had since. After a far restart they were taken with
+the step before it, and ``s`` holds only what the far restart added, so the same rule holds. A DC of one 6-bit LSB on a position of
+segment m counts ``(96 - E_m) / 8`` in ``N``, and 843/1024 is a step of 8 port LSB in 6-bit LSB
+(0.8234). So the numerator loses ``(843 x s x Q) >>> 13``, the fit gives what is left, ``t``,
+and the new step is ``sat6(s + t)``. On a sync ``s`` is 0, and the new step is ``t``. A far
+restart takes ``t`` alone as its step, since the positions before it carry ``s`` already. Then
+``dc_i' = sat14(dc_i + 128 (new step - s))``, with ``dc_i`` the value in ``C'`` and ``s`` taken
+as 0 for a far restart. The same holds
+for ``dc_q``, and ``sat14`` limits to [-8192, 8191]. The new step goes into ``dc_step_i`` and
+``dc_step_q`` of the tracker word.
 
 A step reaches 248 port LSB up and 256 down. That covers the error of the running value at the
 sync, which grows with the amplitude. Over 40 packets at bin centres and edges with no DC the
@@ -779,31 +840,41 @@ the average forgets the correction within the next access code. Rounding to 8 po
 most 4 LSB per part.
 
 For example, with an estimate of ``dc_i = 480`` (30 LSB) in ``C'`` and ``N_i = 2000`` with
-``D = 600``, ``t = floor((4974000 + 614400) / 1228800) = 4``, the step is 4 and the tracker writes
-``dc_i' = 992`` (62 LSB).
+``D = 600``, ``a = floor((4974000 + 614400) / 1228800) = 4`` and ``t = 4``. On a sync the step is
+4 and the tracker writes ``dc_i' = 992`` (62 LSB). If the same ``N`` came on a restart of a
+packet whose step is ``s = 3``, the new step would be 7, and the estimate would move by
+128 x (7 - 3) = 512 to the same 992.
 
 The terms are formed as follows:
 
-* ``W_m`` and ``B_m`` depend only on the window. They are formed from the window registers in
-  cycles 9 and 10, with the window energy.
+* In cycle 8 the tracker forms ``held`` and ``limit`` from the tracker word and registers a
+  64-bit mask of the moving positions, which is all ones except in cycle 9.
+* The correlator's segment trees take the window through the mask, so one set of trees serves
+  both sums. In cycle 8 they sum the whole window, and only its total ``T`` is kept, in two
+  halves that are added in cycle 9. In cycle 9 they sum the moved positions (``W'_m``), whose
+  prefix sums ``B_m`` follow in cycle 10.
+* In cycle 11 the fit forms ``12 T - 6 (B_7 + W'_7) - 12 (B_1 + ... + B_7)`` less the shifted
+  moved sums, which is the sum of ``12 W_m - R_m - (R_m >>> 1)`` without the newest symbol's
+  term, and the ``R_m`` without it.
 * ``U_m`` is formed by each engine from its turned reference in the bin passes, together with
   ``S_m``. Both are carried along until the registered metrics pick the best bin, the first pass
   in cycle 11 and the second in cycle 12.
-* ``h`` comes from the tracker word, read in cycle 12, so the window terms that depend on it,
-  ``R_m`` among them, are finished in cycle 13, together with ``E_m`` and ``D``.
+* In cycle 13 the fit forms ``E_m``, ``D`` and ``Q``, and adds the newest symbol's own term
+  only on a sync (``held`` = 0).
 * The 32 products of ``X_m`` are formed on 16 multipliers in cycles 13 and 14, and the 16 of
   ``E_m x (R_m >>> 4)`` on 8 multipliers in cycles 14 and 15. A sample arrives at most every
-  second cycle, so each multiplier serves two cycles.
-* ``N`` and the dividend are registered in cycle 16, the quotient in cycles 17 and 18, and the
-  saturating add in cycle 19.
+  second cycle, so each multiplier serves two cycles. ``Q`` is multiplied by 843 and by ``s`` in
+  cycle 14, and the shifted product is taken from the numerator in cycle 15.
+* ``N`` and the dividend are registered in cycle 16 and the quotient in cycles 17 and 18. Cycle 19
+  forms the new step and adds its change to the estimate.
 
 The sync word and ``out_valid`` do not wait for the fit, so the latency stays at 15 cycles.
 
 The table below gives the 8-PSK symbol errors of the bit-true model over noise and DC. The 8-PSK
 payload is ideal phase steps without pulse shaping. The figures do not cover the raised-cosine
-pulses of Bluetooth EDR. At bin centres at most 1.7 % of the decisions are wrong, against about a
-third with the running value held from the sync. The d8psk case has 2 wrong decisions out of 480
-(see Known properties).
+pulses of Bluetooth EDR. Over the sweep 0.47 % of the decisions at bin centres are wrong (41 of
+8,640) and 2.92 % at bin edges (252), against about a third with the running value held from
+the sync. The d8psk case has 1 wrong decision out of 480 (see Known properties).
 
 .. include:: generated/psk_sweep.rst
 
@@ -813,19 +884,16 @@ Known properties
 The following properties of the sync follow from the metric, the reference and the rules above,
 and are accepted. The figures are from the generated tables, run on the bit-true model. The
 trains of the sync sweep hold 8,000 packets of Bluetooth sync words with the test noise and DC,
-at every bin centre and edge, for ``NUM_BINS`` 3 to 7.
+at every bin centre and edge, for ``NUM_BINS`` 3 to 7. The table below runs 2,880 packets that
+follow other signal on their channel, at ``NUM_BINS`` 4 and 7.
+
+.. include:: generated/signal_sweep.rst
 
 * The first sync word is early. The peak of a GFSK sync word is several samples wide, and the
-  first sample that reaches the effective threshold lies up to 44 samples before the end of the
-  access code (26 at ``NUM_BINS`` = 4). The restart sync words of the peak search bring the last
-  sync word within one channel sample of the end for 97 % of the packets (7,725 of 8,000) and
-  within 2 samples for all that synced. A packet had up to 12 restarts, at most 40 samples apart,
-  and one restart dropped up to 9 symbol words.
-* At some bin edges the metric of the word itself peaks before the end of the access code. For
-  LAP 0xa7deff at +40 kHz, sampled 0.45 of a sample late, the clean metric is 1438 at -3 against
-  1430 at -2, so the last sync word can lie 3 samples early (8 of 24 runs with the test noise and
-  DC after noise), the first symbol word comes 1 sample after the access code, and the first
-  8-PSK step has no word. The early-late loop moves the timing afterwards.
+  first sample that reaches the effective threshold can lie well before the end of the access
+  code. The restart sync words of the near search bring the last sync word to the peak, and the
+  timing table of the sync sweep gives how close it comes. Each restart drops the symbol words
+  sent since the sync word before it.
 * The ratio overlaps random data. At the default ratio and ``NUM_BINS`` = 4, random GFSK data
   syncs a searching channel on 0.112 % of samples at a port amplitude of 58, 0.055 % at 200 and
   0.047 % at 233, and on 0.56 % at 58 with ``NUM_BINS`` = 7. Random data fills the whole window,
@@ -838,51 +906,55 @@ at every bin centre and edge, for ``NUM_BINS`` 3 to 7.
   +60 kHz, the covered edge at ``NUM_BINS`` = 3, has a clean ratio of 174 at amplitude 200, and
   all four packets of its train were missed. One packet (LAP 0x7d01fd at ``NUM_BINS`` = 7,
   -80 kHz, amplitude 233) was missed because its oldest segment reached 99 against a limit of 103.
-* A false sync can cost the next packet. A false packet lasts at least 12 symbols after its last
-  sync word, or its packet length, and a sync then waits 61 samples, so an access code that ends
-  inside it or within 61 samples of its end is missed unless its peak comes within the peak
-  search and restarts the false packet. No access code of the trains was missed this way, but
-  words that follow other signal are: with 80 random GFSK bits straight ahead, 24 of 180 packets
-  at ``NUM_BINS`` = 7 were missed (design review, T5). The wait costs a true packet in the same
-  way when its access code ends within 61 samples of the end of a packet whose length field
-  exceeds its own. A false sync also fits the DC step on a window that does not hold the sync
-  word, and the estimate can be far off until the running average has followed the port again
-  after the packet end. Restarts stop 252 samples after the first sync word, so a chain of
-  restarts that a wrong step drives ends there. The longest false packet of the trains lasted 5
-  samples from its first to its last sync word.
-* A packet can still be followed by a false packet on its own tail, once the wait of 61 samples
-  has passed and the window still holds the end of the access code. In the trains 3 of the
-  8,000 packets were followed by a false packet that started within 256 samples of their access
-  code, and the clean scan of LAP 0x5e9984 at -20 kHz with lengths 1 and 10 had none.
-* A crossing far ahead of the peak in a window full of signal can end the search early. A window
-  whose oldest segment holds signal passes the segment test, so a sidelobe of a word that follows
-  other signal without silence can start the packet more than 12 symbols before the peak. With
-  80 random GFSK bits straight ahead of the preamble, 35 of 600 packets (``NUM_BINS`` 4 and 7,
-  GFSK at amplitudes 58 to 233 and 8-PSK at 200) kept a last sync word more than 2 samples from
-  the end, up to 213 samples early. After a packet of the same word that ended 10 to 20 symbols
-  earlier, LAP 0xf6d95f at +20 kHz and amplitude 120 (``NUM_BINS`` = 4) kept a last sync word
-  120 to 130 samples early in 10 of 24 runs, on the word's own sidelobe. A search over the whole
-  window reaches more of these peaks but restarts packets on their payload.
-* A packet that syncs soon after a packet end fits its DC on a window that still holds samples
-  taken with the estimate held, and the fit models the running average for all of them. After
-  a packet of the same word that ended 10 to 20 symbols earlier, 7 of 300 8-PSK packets at
-  amplitude 200 (``NUM_BINS`` 4 and 7) were left more than 60 LSB from the port DC, up to
-  342 LSB.
-* A restart from the 17th sample after the first sync word on keeps the DC step of the fit
-  before it, which was made on the window of a shoulder or of other signal. With 80 random GFSK
-  bits ahead 3 of 300 8-PSK packets restarted so late. For ``NUM_BINS`` = 7, LAP 0x92a32d at
-  -80 kHz, amplitude 200 and DC (31, -23), sampled 0.39 of a sample late, 11 of 24 runs did,
-  and their estimates were 95 LSB from the port DC on average, with 191 of 440 decisions wrong.
 * The DC fit leaves an error. The reference is rounded to the eight-phase grid and the window is
   sampled up to half a sample from the symbol ends, so the model does not fit the signal exactly,
-  and some of the signal leaks into ``c``. At amplitude 200 the estimate is 20 to 25 LSB from the
-  DC of the channel on average, whatever the DC, and up to 40 LSB at bin centres and 53 LSB at
-  bin edges. The step of 8 port LSB adds up to 4 LSB per part. At a bin edge the carrier is also
+  and some of the signal leaks into ``c``. At amplitude 200 the estimate is 20 to 25 LSB from the DC
+  of the channel on average, whatever the DC, and in the 8-PSK sweep up to 44 LSB at bin centres
+  and 53 LSB at bin edges, with the rounding of the step, which adds up to 4 LSB per part. The
+  bounds are 45.7 LSB at bin centres and 58.7 LSB at bin edges. In the table above, after other
+  signal, the estimate at amplitude 200 is 18 to 24 LSB off on average, and 11 of 1,991 packets lie
+  beyond 58.7 LSB, 9 of them in the silence trains at ``NUM_BINS`` = 4. At a bin edge the carrier is also
   up to 20 kHz off, 7.2 degrees a symbol, which the carrier loop does not pull in within a packet.
-  Together they cost 2.4 to 4.0 % of the 8-PSK decisions at bin edges in the sweep, against 39 to
-  42 % with the running value held from the sync. A DC error near the bound can tip a step near
-  a decision edge: the clean d8psk case has 2 wrong decisions of 480, on a channel at +55 kHz
-  whose estimate is 36 LSB off.
+  Together they cost most of the 8-PSK decisions that are wrong at bin edges in the sweep (2.92 %),
+  against 39 to 42 % with the running value held from the sync. A DC error near the bound can tip a
+  step near a decision edge, and the clean d8psk case has 1 wrong decision of 480.
+
+The following faults of the sync are open. The cases are at the test level (noise sigma 4, DC up
+to 40 per part), 24 runs each unless stated.
+
+* At some bin edges the metric of the word itself peaks before the end of the access code. For
+  LAP 0xa7deff at +40 kHz (``NUM_BINS`` = 4), sampled 0.45 of a sample late, the clean metric is
+  1438 at -3 against 1430 at -2, and with 8-PSK the last sync word lies 3 samples early in 13 of
+  24 runs. The first symbol word then comes 1 sample after the access code, and the first 8-PSK
+  step has no word. The early-late loop moves the timing afterwards. The one packet of the table
+  above whose last sync word lies more than 2 samples from the end is of this kind (at -3).
+* The DC fit can miss after a large movement of the running value. For LAP 0x88c967 at +40 kHz
+  (``NUM_BINS`` = 4), 8-PSK with DC (-35, 8), sampled 0.42 of a sample late with 80 random bits
+  ahead, the estimate is more than 58.7 LSB off in 4 of 24 runs (47 LSB on average). The running
+  value moved about 100 LSB over the last 15 symbols ahead of the word, and the fit's model of
+  the movement, in which one symbol of the phase stands for four samples, leaves an error of that
+  size.
+* The DC fit can miss soon after a packet. In the silence trains of the table above (packets 10
+  symbols of silence apart, no noise or DC), 9 of 828 packets at amplitude 200 at ``NUM_BINS`` = 4
+  and 1 of 684 at 7 ended more than 58.7 LSB from the DC, and 1 packet after 80 random bits at
+  ``NUM_BINS`` = 7 did too. In the trains the window still holds samples of the packet before, taken with
+  the estimate held and turned by its carrier loop. The fit leaves them out of the movement but
+  not out of the amplitudes, and the cause of each miss was not looked into further.
+* The payload of a true packet can restart it within the far search. Of 240 packets of 300
+  symbols with Bluetooth sync words (after noise or 80 random bits, ``NUM_BINS`` 4 and 7), 1
+  restarted on its payload, 286 samples after the access code, after a sync at -3, and of 720
+  packets of 1,000 symbols after noise (amplitudes 58 to 290), 1 at +355 samples, which dropped
+  88 symbol words. In the loop sweep 2 of 160 GFSK packets of 1,000 symbols at amplitude 285 lose
+  symbols this way (none in release 1.4).
+* A packet that starts on a far crossing keeps the crossing's timing when its word's peak is not
+  more than an eighth above the crossing. With the first version of the far rule this left 1 of
+  24 runs of LAP 0x92a32d (``NUM_BINS`` = 7, -80 kHz, 8-PSK, 80 random bits ahead) at -85. The
+  present rules keep all 24 within 2 samples, but the rule allows it.
+* An access code that ends more than 96 symbols after the last sync word of a false packet,
+  while that packet is still tracked, is lost, because the far search has ended.
+* Within 252 samples of the first sync word of a false packet, or 60 samples of its end, a word
+  not more than an eighth above the false packet's peak cannot sync, and its access code is lost. The same holds
+  after a true packet whose length field exceeds its own.
 
 Two properties of the early-late loop are accepted as well.
 
@@ -893,7 +965,7 @@ Two properties of the early-late loop are accepted as well.
   steps with noise sigma 12 or 12 packets of 2,700 steps with sigma 8 at amplitudes 120 to 233.
   The loop follows 8-PSK timing only where the envelope dips between shaped symbols.
 * The loop is slow on weak signals. At port amplitude 58 the GFSK step is about 1, and a
-  quarter-symbol error put into the tracker after the peak search was not pulled in within the
+  quarter-symbol error put into the tracker after the near search was not pulled in within the
   96 symbols left of any of 12 packets (noise sigma 4). The same error took a median of 42 symbols
   at amplitude 120 and 14 at 200.
 
@@ -956,7 +1028,7 @@ a simulation model written for the project that matches its pins.
      - 1
      - 128 x 64
      - tracker words
-     - read in cycle 12, written by the tracker
+     - read in cycle 6, written by the tracker
 
 Because samples are accepted at most every second cycle, no macro is asked for two accesses in
 one cycle under legal input:
@@ -1012,15 +1084,16 @@ Utilization is counted as in sign-off, cells and macros over the core area.
      - the largest die within the goal of 78,970 um2 with whole rows and sites in the core
 
 The die is the 3:2 rectangle, its height within one row of two thirds of its width, and the core
-lies inside it with a margin of 1.62 um on every side: 6,312 sites of 0.054 um by 838 rows of
-0.27 um, 340.848 x 226.260 um, whose rows cover 77,120.3 um2. The netlist starts at 47.95% of
-that core, counted as above. The floorplan step reports the figure, and ``make check-layout`` counts it again from
-the netlist and holds it to 47.9% to 48.1%, the die to 3:2 within one site or one row, and the
-die area to the specification's goal of 78,640 to 78,970 um2 (78,968.2 um2). A core at exactly
-48% would need a die of about 79,100 um2, above the goal, so the die takes the goal's largest
-area and the margin a step that keeps the core on whole rows and sites (twice the margin a
-multiple of 0.27 um). The margin of 2.025 um of the repaired netlist left the netlist with the
-tracker's turn at 48.23%, and the margin of 1.755 um left it at 48.11%.
+lies inside it with a margin of 1.08 um on every side: 6,332 sites of 0.054 um by 842 rows of
+0.27 um, 341.928 x 227.340 um, whose rows cover 77,733.9 um2. The netlist of the sync repair
+(70,689 cells after synthesis) starts at 48.07% of that core, counted as above. The floorplan
+step reports the figure, and ``make check-layout`` counts it again from the netlist and holds it
+to 47.9% to 48.1%, the die to 3:2 within one site or one row, and the die area to the
+specification's goal of 78,640 to 78,970 um2 (78,968.2 um2). A core at exactly 48% would need a
+die of about 79,100 um2, above the goal, so the die takes the goal's largest area and the margin
+a step that keeps the core on whole rows and sites (twice the margin a multiple of 0.27 um, so
+the margin moves by 0.135 um). Each netlist since the repaired one has taken its own margin, and
+the netlist of the sync repair started at 48.36% on the previous margin of 1.62 um.
 
 The first outline (die 327.942 x 220.320 um, 3:2 in its core only) was frozen with the netlist of
 the signal-relative threshold (44,230 cells, 6,287 um2). The DC fit came after that freeze, and
@@ -1405,7 +1478,7 @@ and 233 and by 0.7 points at 58, where the noise leads.
 
 .. include:: generated/psk_rules.rst
 
-The target of 1.5% at bin edges is missed (2.99%). The residual carrier is not the main cause.
+The target of 1.5% at bin edges is missed (2.92%). The residual carrier is not the main cause.
 In runs made before the bin's turn moved from the NCO to the tracker, with the NCO set to the
 true offset from the second symbol on, the model still had 193 wrong decisions of 8,600 at bin
 edges (2.24%), and with the fixed gain but the true DC written at the sync, only 22 (0.26%). At a
@@ -1441,7 +1514,7 @@ DC costs most of the decisions. The following rules were tried on the same sweep
 
 The rules with more gain lower the edges further but raise the centres over 0.6%, and at
 amplitude 58, where the noise is worth more than the residual, a normalized gain of ``2^8``
-raised the centres by 2 points. Under the pull-in rule the d8psk case has 2 wrong decisions of
+raised the centres by 2 points. Under the pull-in rule the d8psk case has 1 wrong decision of
 480 (see Known properties), and every one of its 480 steps is decided by one word. The lost
 columns count the steps that no word
 decides. The four at amplitude 58 are the first step of one packet at a bin edge with noise sigma
