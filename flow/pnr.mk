@@ -7,7 +7,7 @@ PNR_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # reports the utilization that the netlist starts at.
 export DIE_WIDTH = 344.088
 export DIE_HEIGHT = 229.5
-export OUTLINE_MARGIN = 0.945
+export OUTLINE_MARGIN = 0.81
 export PRE_FLOORPLAN_TCL = $(PNR_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PNR_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PNR_DIR)/macros.tcl
