@@ -317,7 +317,7 @@ with x the pin centre from the west edge of the 344.088 um die. The row spans 28
 3 um from the east edge. The southern history row ends at 318.316 um, so the ten western pins
 (``out_data[0]`` to ``out_data[9]``) lie south of its last macro. On their way to the output
 registers in the south-east corner their wires may pass over that macro on M5 to M7, above its
-M4 obstructions. The M5 straps of the power grid stop at the core edge, 1.08 um inside the die,
+M4 obstructions. The M5 straps of the power grid stop at the core edge, 0.81 um inside the die,
 and stay clear of the pins.
 
 .. list-table::

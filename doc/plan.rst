@@ -1084,16 +1084,18 @@ Utilization is counted as in sign-off, cells and macros over the core area.
      - the largest die within the goal of 78,970 um2 with whole rows and sites in the core
 
 The die is the 3:2 rectangle, its height within one row of two thirds of its width, and the core
-lies inside it with a margin of 1.08 um on every side: 6,332 sites of 0.054 um by 842 rows of
-0.27 um, 341.928 x 227.340 um, whose rows cover 77,733.9 um2. The netlist of the sync repair
-(70,689 cells after synthesis) starts at 48.07% of that core, counted as above. The floorplan
+lies inside it with a margin of 0.81 um on every side: 6,342 sites of 0.054 um by 844 rows of
+0.27 um, 342.468 x 227.880 um, whose rows cover 78,041.6 um2. The netlist of the sync repair
+(71,449 cells after synthesis) starts at 48.00% of that core, counted as above. The floorplan
 step reports the figure, and ``make check-layout`` counts it again from the netlist and holds it
 to 47.9% to 48.1%, the die to 3:2 within one site or one row, and the die area to the
 specification's goal of 78,640 to 78,970 um2 (78,968.2 um2). A core at exactly 48% would need a
 die of about 79,100 um2, above the goal, so the die takes the goal's largest area and the margin
 a step that keeps the core on whole rows and sites (twice the margin a multiple of 0.27 um, so
 the margin moves by 0.135 um). Each netlist since the repaired one has taken its own margin, and
-the netlist of the sync repair started at 48.36% on the previous margin of 1.62 um.
+the netlist of the sync repair started at 48.36% on the previous margin of 1.62 um. On the margin
+of 0.945 um the floorplan step reported 48.09% for it while ``make check-layout`` counted 48.16%
+against a row area of 77,783.0 um2, so the check's figure is the one that binds.
 
 The first outline (die 327.942 x 220.320 um, 3:2 in its core only) was frozen with the netlist of
 the signal-relative threshold (44,230 cells, 6,287 um2). The DC fit came after that freeze, and

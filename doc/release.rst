@@ -1,3 +1,56 @@
+=========================
+Release 1.5 (not made)
+=========================
+
+No release 1.5 was made. The RTL of the peak search over the packet (commit f2ae0e9) was laid out
+and passed sign-off on a clean clone (SIGNOFF PASS on the base and the ECO revision), but two own
+checks missed their targets on that layout, and no ``--release`` run was made. Release 1.4 stays
+the release. This note gives what has changed since, with the figures of that run (runs/, Peak
+search over the packet).
+
+What changed
+============
+
+* Every sample of a tracked packet is compared with its peak. For 12 symbols after a sync word a
+  higher metric whose oldest segment passes restarts the packet; from then on up to 96 symbols a
+  metric an eighth above the peak that meets the sync rule does (a far restart), which catches
+  the peak of a word whose sidelobe or other signal ahead started the packet. A far restart starts
+  the packet afresh. Restarts can drop up to 95 symbol words (interface, Words).
+* The wait of 61 samples after a packet end is gone. Until the window holds no sample from before
+  the packet's first sync word, and for 60 samples after its end, a sync must beat the packet's
+  peak by an eighth.
+* The DC fit leaves every position taken with the estimate held out of the running average's
+  movement, after the first sync word and while the packet before was tracked, and a restart's
+  fit takes out the step that the older positions lack. Every restart fits the DC again.
+* The tracker word is read in cycle 6 so that the fit knows the moved positions in cycle 9; the
+  latency stays 15 cycles.
+* In the model, of 2,880 packets after noise, random bits, a packet or silence, none has its last
+  sync word more than 2 samples off (57 in release 1.4 counted as missed or off), and 11 of 1,991
+  estimates at amplitude 200 lie beyond 58.7 LSB (57 of 1,964). The 8-PSK sweep has 2.92 % wrong
+  at bin edges (2.99 %) and 0.47 % at centres (0.56 %), and the clean d8psk case 1 wrong decision
+  of 480 (2).
+* Sign-off of the layout of f2ae0e9 (core margin 0.945 um): setup +47.1 ps at SS, hold +7.5 ps at
+  FF, 112.0 mW at the workload, 71,449 cells after synthesis, 10,855 um2 of cells, clk_core
+  insertion 304.3 ps with 59.6 ps of skew, ECO 0 instances added or moved.
+
+What stays open
+===============
+
+* The SLVT share of that layout is 33.15 % against 32 %, and ``make check-layout`` counts its
+  start utilization at 48.16 % against 48.1 %. The core margin of 0.81 um (commit 3a1a6b4) meets
+  both in the flow's layout (47.9992 %, 27.76 % SLVT) but has not been signed off.
+* Open faults of the sync, with figures in the specification's Known properties: the word's own
+  early peak at some bin edges, the fit after a large movement of the running value, the fit
+  soon after a packet in silence trains, payload restarts within the far search (none in
+  release 1.4, for example 2 of 160 long GFSK packets at amplitude 285 in the loop sweep), and
+  access codes that a false packet covers beyond the far search or that do not beat its peak by
+  an eighth.
+* The views, the hold-buffer count, the overflow and the pictures were not made for this layout.
+* As in release 1.4: the 8-PSK bin-edge target of 1.5 % is missed, the sweep's ratio and floor
+  differ from the defaults, the second bench is not counted at a release, mutant survivors are
+  argued only, the ECO's link pin order is the project's, and DRC is sampled.
+
+
 ===========
 Release 1.4
 ===========

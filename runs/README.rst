@@ -202,3 +202,15 @@ violations.
      - 0
      - 37,585 (cells 10,409 and macros 27,176)
      - 2026-12-23-bin-turn.rst
+   * - peak search over the packet, kept peak, DC fit of held positions (clean clone)
+     - f2ae0e9 (margin 0.945 um)
+     - GDS and sign-off (make signoff; SIGNOFF PASS on both configurations; own checks failed on
+       the SLVT share, 33.15 %, and make check-layout on the start, 48.16 %; the 0.81 um margin of
+       3a1a6b4 not signed off)
+     - +47.1 (base), +47.1 (ECO)
+     - 0
+     - +7.5 (base), +7.5 (ECO)
+     - not read
+     - 0
+     - 38,031 (cells 10,855 and macros 27,176)
+     - 2026-12-26-peak-search-packet.rst

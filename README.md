@@ -8,8 +8,10 @@ NCO in a pipelined CORDIC, appends it to a 64-symbol history in 15 SRAM macros, 
 history with the channel's sync word under four frequency-offset bins, and compares the best
 metric with a threshold that follows the window's energy. At a sync the tracker fits the window
 to the reference to correct the channel's DC estimate, then slices GFSK or differential 8-PSK.
-For 12 symbols after each sync word a peak search sends a restart sync word at every better
-sample. The tracker takes the bin's offset out of its own copy of each symbol, so the history
+While a packet is tracked every sample's metric is compared with the packet's peak, and a better
+one sends a restart sync word: any higher metric for 12 symbols after a sync word, and up to 96
+symbols one that meets the sync rule an eighth above the peak, which restarts a packet that began
+far ahead of its word. The tracker takes the bin's offset out of its own copy of each symbol, so the history
 keeps the search's view of the signal, and the carrier loop pulls in a bin-edge residual during
 the first eight symbols of an 8-PSK packet. Sync events and soft symbols leave on a 48-bit
 valid/ready link, and a 32-bit AHB-Lite slave writes each channel's mode and sync-word
@@ -28,42 +30,47 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 Targets and results
 -------------------
 
-The figures come from a clean clone of commit 87331be, which built both layouts (`make layouts`,
-6 minutes at eight threads) and ran `make signoff SIGNOFF_FLAGS=--record` (62 minutes), recorded
-in [runs/2026-12-23-bin-turn.rst](runs/2026-12-23-bin-turn.rst): SIGNOFF PASS on both
-configurations (`demod` 28 checks passed, `demod_eco` 29), every own check of both revisions
-passing, and make's exit status 0. `make views`, `make hold-buffers` and `make pictures-routed`
-ran in the same clone on its routed layouts. Later commits changed documents, pictures, the
-recorded figures (`runs/signoff.csv`) and the tools' notes only. There is one level, so the flat timing is the level's
-own timing.
+The figures come from a clean clone of commit f2ae0e9, the RTL of the peak search over the packet
+on a core margin of 0.945 um, which built both layouts (`make layouts`) and ran `make signoff
+SIGNOFF_FLAGS=--record`, recorded in
+[runs/2026-12-26-peak-search-packet.rst](runs/2026-12-26-peak-search-packet.rst): SIGNOFF PASS on
+both configurations (`demod` 28 checks passed, `demod_eco` 29). Two own checks failed on that
+layout, so make ended with status 2: the SLVT share (33.15% against 32%) and the start
+utilization, which `make check-layout` counts at 48.16% against 48.1%. Commit 3a1a6b4 then moved
+the core margin to 0.81 um, where the check counts 47.9992% and the flow's layout has 27.76% SLVT
+and +6.2 ps of setup by its own estimate; that layout has not been through sign-off. `make views`,
+`make hold-buffers` and `make pictures-routed` were not run on these layouts, so the views, the
+hold-buffer count, the overflow and the pictures (`doc/images`) are still those of release 1.4
+(commit 87331be). The last layout that passed sign-off and every own check is that of 87331be
+(release 1.4). There is one level, so the flat timing is the level's own timing.
 
 ### Base revision
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| clk_core setup, every mode and corner | slack at least 0 (aim +15 ps) | +27.2 ps (func, SS) | sign-off `slack` |
-| Hold, every mode and corner | slack at least 0 (aim +5 ps) | +7.4 ps (FF) | sign-off `slack` |
-| Hold buffers | at most 3,000, at most 1,000 on scan inputs | 1,929: 510 scan, 380 SRAM, 67 port, 972 functional | own `make hold-buffers` |
+| clk_core setup, every mode and corner | slack at least 0 (aim +15 ps) | +47.1 ps (func, SS) | sign-off `slack` |
+| Hold, every mode and corner | slack at least 0 (aim +5 ps) | +7.5 ps (FF) | sign-off `slack` |
+| Hold buffers | at most 3,000, at most 1,000 on scan inputs | not counted on this layout (1,929 in release 1.4) | own `make hold-buffers` |
 | Input rate, workload | at least 320 Msps | 531.4 Msps | sign-off `bench`, run `workload` |
 | Sync latency | at most 20 cycles, equal for every event | 15 cycles, every event | sign-off `bench` |
-| Clock insertion delay, SS | at most 350 ps | 298.5 ps (clk_core), 144.2 ps (hclk) | own `make check-clock` |
-| Clock skew, SS | at most 80 ps | 67.4 ps (clk_core), 8.3 ps (hclk) | own `make check-clock` |
+| Clock insertion delay, SS | at most 350 ps | 304.3 ps (clk_core), 151.2 ps (hclk) | own `make check-clock` |
+| Clock skew, SS | at most 80 ps | 59.6 ps (clk_core), 5.9 ps (hclk) | own `make check-clock` |
 | Static IR drop | at most 2% per rail | passes | sign-off `ir` |
-| SLVT share | at most 32% | 15.88% | own `make check-vt` |
-| Outline | 3:2 die, 78,640 to 78,970 um2 | die 344.088 x 229.500 um (78,968.2 um2), core 340.848 x 226.260 um (margin 1.62 um) | sign-off `placement`, `goals`; `make check-layout` |
-| Utilization at the start | 48% (47.9% to 48.1%) | 47.9525% | floorplan step, `make check-layout` |
-| Utilization at the end | 48% to 59.5% | 49.10% | own `make check-util` |
-| Cells | about 50,000, corrected to the measured size | 67,894 after synthesis, 73,430 placed instances in the base (ECO count) | synthesis, `make eco` |
-| Cell area | | 10,409 um2 | sign-off `placement` |
+| SLVT share | at most 32% | missed: 33.15% (27.76% on the 0.81 um margin, flow's layout only) | own `make check-vt` |
+| Outline | 3:2 die, 78,640 to 78,970 um2 | die 344.088 x 229.500 um (78,968.2 um2), core 342.198 x 227.610 um (margin 0.945 um); 0.81 um from 3a1a6b4 | sign-off `placement`, `goals`; `make check-layout` |
+| Utilization at the start | 48% (47.9% to 48.1%) | missed: 48.16% by `make check-layout` (48.09% by the floorplan step); 47.9992% on the 0.81 um margin | floorplan step, `make check-layout` |
+| Utilization at the end | 48% to 59.5% | 49.26% | own `make check-util` |
+| Cells | about 50,000, corrected to the measured size | 71,449 after synthesis, 77,295 placed instances in the base (ECO count) | synthesis, `make eco` |
+| Cell area | | 10,855 um2 | sign-off `placement` |
 | `NUM_BINS` | 3 to 7, nearest the planned size | 4 (+-80 kHz); 3 would be nearer but fails `d8psk` | runs/2026-12-20-dc-fit-bins.rst |
-| Global-route overflow | | 416 tracks on 401 gcell edges (94 in release 1.3), routed with no violation | `make pictures-routed` |
+| Global-route overflow | | not read on this layout (416 tracks on 401 edges in release 1.4); routed with no violation | `make pictures-routed` |
 | DRC, LVS | no marker beyond a stock block's | pass | sign-off `drc`, `lvs` |
-| Mutants | 85% of 30, 70% of 20 in control | pass; 93.3% and 85.0%; survivors 11 and 15 of the whole draw, 97, 99 and 102 of the control draw | sign-off `mutants` |
-| Line and branch coverage | 90% | 98.8% lines, 96.4% branches | sign-off `coverage` |
-| Scan | 8 chains, chain 7 on hclk | 1,158 flops on each of chains 0 to 6, 537 on chain 7; shift passes | own `make check-scan` |
+| Mutants | 85% of 30, 70% of 20 in control | pass; 96.7% and 90.0%; survivor 11 of the whole draw, 97 and 99 of the control draw (102 set aside by rule) | sign-off `mutants` |
+| Line and branch coverage | 90% | 98.8% lines, 96.6% branches | sign-off `coverage` |
+| Scan | 8 chains, chain 7 on hclk | 1,198 flops on each of chains 0 to 5, 1,199 on chain 6, 537 on chain 7; shift passes | own `make check-scan` |
 | No unknown control output after each reset | | passes on RTL and netlist | own `make check-xstate` |
-| Differential 8-PSK, clean d8psk case (unshaped phase steps) | no wrong decision | missed: 2 of 480 (d8psk_edge: 43 of 480) | case generator, sign-off `bench` |
-| Power at the workload | | 109.7 mW | sign-off `power` |
+| Differential 8-PSK, clean d8psk case (unshaped phase steps) | no wrong decision | missed: 1 of 480 (d8psk_edge: 43 of 480) | case generator, sign-off `bench` |
+| Power at the workload | | 112.0 mW | sign-off `power` |
 
 ### ECO revision
 
@@ -73,11 +80,11 @@ link budgets tighten. Every other target is the base's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Channelizer input delay | 470 ps | +48.3 ps setup at SS, +13.9 ps hold at FF (views' parasitics) | `make views`; sign-off `slack`, `sdc` |
-| Link output and `out_ready` input delay | 518 ps | outputs +212.2 ps setup, +34.3 ps hold; `out_ready` +67.7 ps setup, +21.8 ps hold (views' parasitics) | `make views`; sign-off `slack`, `sdc` |
-| Setup, every mode and corner | slack at least 0 | +27.2 ps (func, SS) | sign-off `slack` |
-| Hold, every mode and corner | slack at least 0 | +8.4 ps (FF) | sign-off `slack` |
-| Instances added or moved | at most 2% of the base's | 1 added, 0 moved (of 73,430) | `make eco` |
+| Channelizer input delay | 470 ps | release 1.4's views: +48.3 ps setup at SS, +13.9 ps hold at FF (views not rebuilt for this layout; sign-off `sdc` and `slack` pass) | `make views`; sign-off `slack`, `sdc` |
+| Link output and `out_ready` input delay | 518 ps | release 1.4's views: outputs +212.2 ps setup, +34.3 ps hold; `out_ready` +67.7 ps setup, +21.8 ps hold (not rebuilt) | `make views`; sign-off `slack`, `sdc` |
+| Setup, every mode and corner | slack at least 0 | +47.1 ps (func, SS) | sign-off `slack` |
+| Hold, every mode and corner | slack at least 0 | +7.5 ps (FF) | sign-off `slack` |
+| Instances added or moved | at most 2% of the base's | 0 added, 0 moved (of 77,295) | `make eco` |
 | Logic, clock tree and outline against the routed base | frozen | passes | sign-off `frozen` |
 | Equivalence with the RTL | proved | sign-off `equiv` and `rtl` pass; own proof EQUIVALENT | sign-off `equiv`, `rtl`; own `make eco-equivalence` |
 | DRC, LVS | no marker beyond a stock block's | pass | sign-off `drc`, `lvs` |
@@ -88,38 +95,42 @@ Status
 ------
 
 The RTL carries the carrier pull-in rule, the repairs of the core reset report, the first read
-after a one-edge bus reset and the early-late loop, the 12-symbol peak search of release 1.3, and
-since then the bin's turn taken out in the tracker instead of the NCO, a bound on restarts of 252
-samples after the first sync word, and a wait of 61 samples after a packet end before the next
-sync (specification, Input stage and Tracker; design review, T1 to T10). Both configurations
-are signed off on the clean clone of 87331be (SIGNOFF PASS). Release 1.4 is commit 953950a
-([doc/release.rst](doc/release.rst)): the same clone, pulled to 953950a with no stage redone,
-passed `make signoff SIGNOFF_FLAGS=--release` (SIGNOFF PASS on both configurations, recorded
-figures matched 23 of 23, every own check passing). Continuous integration (`.ci/run`, empty
-HOME) passed on a clean clone of 953950a.
+after a one-edge bus reset and the early-late loop, the bin's turn taken out in the tracker, and
+since release 1.4 the peak search over the packet: every sample of a tracked packet is compared
+with its peak, by the near rule for 12 symbols after a sync word and by the far rule (the sync
+rule and an eighth above the peak) up to 96 symbols, and a far restart starts the packet afresh.
+A sync soon after a packet must beat that packet's peak by an eighth, in place of the fixed wait
+of 61 samples, and the DC fit leaves out of the running average's movement every position taken
+with the estimate held, with the step those positions lack taken out of a restart's fit
+(specification, Tracker and DC fit at the sync; design review, U1 to U5). Both configurations of
+the layout of f2ae0e9 passed sign-off on a clean clone (SIGNOFF PASS), with two own checks
+missed (above). Release 1.5 was not made: no layout of this RTL has passed every own check, and
+no `--release` run was made. Release 1.4 (commit 953950a) is the last release.
 
-Closed in this layout: the metric that fell before the true peak once the NCO turned the newest
-symbols (the search that settled early), chained restarts without a bound after a shoulder sync,
-a sync on the sample after a packet end on a sidelobe of the packet's own access code, and the
-8-PSK bin-edge error, now 2.99% in the model's sweep against 3.30% in release 1.3. The proof of
-the placed netlist against the RTL (`make equivalence`) is EQUIVALENT again, once the tracker's
-turn table has an entry for every value of its 3-bit index (runs/2026-12-23-bin-turn.rst).
+Closed by this RTL, on the bit-true model and in the testbench: the crossing far ahead of the
+peak (packets whose last sync word lay more than 2 samples off, 57 of 2,880 after other signal in
+release 1.4, none now), the chains of restarts driven by a wrong DC step and the access codes they
+cost, the late restart that kept the step of the fit before it, and the fit after a packet end
+that modelled movement for the positions taken with the estimate held (estimates at amplitude
+200 more than 58.7 LSB off, 57 of 1,964 in release 1.4, 11 of 1,991 now). Five testbench cases
+show these faults on release 1.4 (all but early_settle) and pass now.
 
 Open:
-- Known properties of the sync (specification, Known properties; design review, T5 to T8): a
-  crossing far ahead of the peak in a window full of signal ends the search early (35 of 600
-  packets with random bits straight ahead kept a last sync word more than 2 samples early); a
-  restart from the 17th sample after the first sync word keeps the DC step of the fit before it;
-  a sync soon after a packet end fits its DC on samples taken with the estimate held; the wait of
-  61 samples misses an access code that ends inside it, after a false packet or a packet whose
-  length field exceeds it; at some bin edges the word's own metric peaks 3 samples early; false
-  syncs at the default ratio (random data at amplitude 58 once in about 900 samples at four
-  bins).
-- The clean d8psk case has 2 wrong decisions of 480, where the target is none (0 in release 1.3).
-  Both are on a channel whose fitted DC is 36 LSB off in both designs, within the fit's bound, and
-  the case generator reports the count instead of refusing the case. The testbench's 8-PSK error
-  counts of three runs grew as well (noise syncs 1 to 3, payload restarts 21 to 24, restart DC fit
-  1 to 2 wrong decisions; `runs/signoff.csv`).
+- Faults of the sync that stay open (specification, Known properties): the word's own early peak
+  at some bin edges (LAP 0xa7deff at +40 kHz, 13 of 24 runs at -3); the fit after a large
+  movement of the running value (LAP 0x88c967, 4 of 24 runs beyond 58.7 LSB); the fit soon after
+  a packet in silence trains (10 of 1,512 estimates beyond 58.7 LSB); payload restarts within the
+  far search (1 of 240 packets of 300 symbols, 1 of 720 of 1,000 symbols, and 2 of 160 GFSK
+  packets of 1,000 symbols at amplitude 285 in the loop sweep, none in release 1.4); an access
+  code that a false packet covers more than 96 symbols after its last sync word, or that does not
+  beat its peak by an eighth, is lost; false syncs at the default ratio.
+- The layout of f2ae0e9 misses the SLVT target (33.15% against 32%) and, by `make
+  check-layout`, the start utilization (48.16% against 48.1%). The 0.81 um margin of 3a1a6b4
+  meets both in the flow's layout (47.9992%, 27.76% SLVT, setup +6.2 ps by the flow's estimate)
+  but has not been signed off. The views, hold-buffer count, overflow and pictures are those of
+  release 1.4.
+- The clean d8psk case has 1 wrong decision of 480, where the target is none (2 in release 1.4),
+  and the case generator reports the count instead of refusing the case.
 - The sync sweep's rule derives a ratio of 188 and a floor of 126, against the defaults of 189
   and 110, so `model/sweep.py` ends with an error on that comparison; the defaults were not
   changed.
@@ -128,16 +139,11 @@ Open:
 - The directed runs `zero_length` and `search_end` run as a second bench of `demod_tb`
   (`signoff/demod.toml`), which coverage and mutants use but the `bench` check and a release do
   not, because the design may list at most 12 runs.
-- Mutant survivors 11, 15, 97, 99 and 102 stay without a test that kills them. Mutant 11
-  (`write_valid` stuck at 1 in the tracker macro's enable, `demod_write_buffer.sv:49`) is argued
-  in the design review, C7, and 15, 97 and 99 in R17, by reasoning on the RTL, not by proof.
-  Mutant 102 (`valid[16]` stuck at 1 as the load condition of the DC fit's divisor,
-  `demod_dc_fit.sv:400`) is new in the control draw of this RTL (release 1.3 set it aside by
-  rule). It also loads the divisor at the end of cycle 17, from the register of cycle 16, which
-  still holds the same fit's divisor unless another fit left cycle 15 one cycle after it. Fits
-  are at least two cycles apart, since the input stage drops back-to-back samples, so the
-  mutant changes no step. This too is reasoning on the RTL, not a proof.
-- The bin-edge target of 1.5% for 8-PSK is missed (2.99% in the model's sweep at amplitude 200).
+- Mutant survivors 11, 97 and 99 stay without a test that kills them (102 is set aside by the
+  command's rule in this draw). Mutant 11 (`write_valid` stuck at 1 in the tracker macro's enable,
+  `demod_write_buffer.sv:49`) is argued in the design review, C7, and 97 and 99 in R17, by
+  reasoning on the RTL, not by proof.
+- The bin-edge target of 1.5% for 8-PSK is missed (2.92% in the model's sweep at amplitude 200).
 - The ECO's link pin order is the project's; the link controller's own order has not been given.
 - As the command notes: DRC ran on a sample of the die's windows, the SRAM timing views are
   typical only (so SRAM paths, power and IR drop are estimates), and part of the RTL check's
