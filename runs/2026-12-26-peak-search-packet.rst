@@ -153,6 +153,12 @@ mutants, all and control      93.3 %, 85.0 %        96.7 %, 90.0 %
 branch coverage               96.4 %                96.6 %
 ============================= ===================== ==========================
 
-Not done: a sign-off of the 0.81 um layout, the cause of the larger SLVT share (the flow's repair
+The working checkout (build cache, not a clean clone) then ran ``make signoff SIGNOFF_CORES=7
+SIGNOFF_FLAGS=--record`` on the 0.81 um layouts of 3a1a6b4: SIGNOFF PASS demod (28) and demod_eco
+(29), every own check passing, make status 0, setup +11.9 ps at SS, hold +4.6 ps at FF, 112.0 mW,
+SLVT 27.76 %, utilization at the end 49.10 %, clk_core 233.4 to 298.4 ps (skew 65.0). Its figures
+are those of ``runs/signoff.csv``.
+
+Not done: a clean-clone sign-off of the 0.81 um layout, the cause of the larger SLVT share (the flow's repair
 on the 0.945 um core; the 0.81 um core stays under the limit), the views, the hold-buffer count,
 and a ``--release`` run.

@@ -9,19 +9,19 @@ demod,bench_payload_restarts_psk_wrong,24
 demod,bench_restart_dc_fit_psk_wrong,2
 demod,bench_symbol_timing_psk_wrong,1
 demod,bench_sync_latency_cycles,15
-demod,cell_area_um2,10855.2
-demod,core_area_um2,77783
+demod,cell_area_um2,10857.3
+demod,core_area_um2,78041.6
 demod,die_area_um2,78968.2
 demod,excepted_endpoints,2570
 demod,exceptions,18
-demod,hold_slack_ns,0.007461
+demod,hold_slack_ns,0.004604
 demod,max_delays_ns,7.623
 demod,period_ns,0.941
-demod,power_mw,111.956
-demod,setup_slack_ns,0.047123
+demod,power_mw,111.975
+demod,setup_slack_ns,0.011926
 demod,synth_cells,71449
 demod,timed_endpoints,45191
-demod,wire_length_um,1.10191e+06
+demod,wire_length_um,1.1038e+06
 demod_carrier,bench_cycles,73044
 demod_carrier,bench_d8psk_edge_wrong,49
 demod_carrier,bench_input_msps,531.4
@@ -49,19 +49,19 @@ demod_eco,bench_payload_restarts_psk_wrong,24
 demod_eco,bench_restart_dc_fit_psk_wrong,2
 demod_eco,bench_symbol_timing_psk_wrong,1
 demod_eco,bench_sync_latency_cycles,15
-demod_eco,cell_area_um2,10855.2
-demod_eco,core_area_um2,77783
+demod_eco,cell_area_um2,10857.3
+demod_eco,core_area_um2,78041.6
 demod_eco,die_area_um2,78968.2
 demod_eco,excepted_endpoints,2570
 demod_eco,exceptions,18
-demod_eco,hold_slack_ns,0.007461
+demod_eco,hold_slack_ns,0.004604
 demod_eco,max_delays_ns,7.623
 demod_eco,period_ns,0.941
-demod_eco,power_mw,111.961
-demod_eco,setup_slack_ns,0.047123
+demod_eco,power_mw,111.979
+demod_eco,setup_slack_ns,0.011926
 demod_eco,synth_cells,71449
 demod_eco,timed_endpoints,45191
-demod_eco,wire_length_um,1.10351e+06
+demod_eco,wire_length_um,1.10532e+06
 demod_eco_carrier,bench_cycles,73044
 demod_eco_carrier,bench_d8psk_edge_wrong,49
 demod_eco_carrier,bench_input_msps,531.4

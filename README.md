@@ -37,8 +37,13 @@ SIGNOFF_FLAGS=--record`, recorded in
 both configurations (`demod` 28 checks passed, `demod_eco` 29). Two own checks failed on that
 layout, so make ended with status 2: the SLVT share (33.15% against 32%) and the start
 utilization, which `make check-layout` counts at 48.16% against 48.1%. Commit 3a1a6b4 then moved
-the core margin to 0.81 um, where the check counts 47.9992% and the flow's layout has 27.76% SLVT
-and +6.2 ps of setup by its own estimate; that layout has not been through sign-off. `make views`,
+the core margin to 0.81 um, where the check counts 47.9992%. In the working checkout (build cache,
+not a clean clone) `make signoff SIGNOFF_FLAGS=--record` on the 0.81 um layouts of 3a1a6b4 ended
+SIGNOFF PASS on both configurations with every own check passing and make's exit status 0: setup
++11.9 ps at SS (under the aim of +15 ps), hold +4.6 ps at FF (under the aim of +5 ps), 112.0 mW,
+SLVT 27.76%, utilization at the end 49.10%, clk_core 233.4 to 298.4 ps (skew 65.0), hclk 156.1 to
+160.4 ps (skew 4.3); `runs/signoff.csv` holds that run's figures. The table below gives the clean
+clone's figures of f2ae0e9. `make views`,
 `make hold-buffers` and `make pictures-routed` were not run on these layouts, so the views, the
 hold-buffer count, the overflow and the pictures (`doc/images`) are still those of release 1.4
 (commit 87331be). The last layout that passed sign-off and every own check is that of 87331be
@@ -125,9 +130,9 @@ Open:
   code that a false packet covers more than 96 symbols after its last sync word, or that does not
   beat its peak by an eighth, is lost; false syncs at the default ratio.
 - The layout of f2ae0e9 misses the SLVT target (33.15% against 32%) and, by `make
-  check-layout`, the start utilization (48.16% against 48.1%). The 0.81 um margin of 3a1a6b4
-  meets both in the flow's layout (47.9992%, 27.76% SLVT, setup +6.2 ps by the flow's estimate)
-  but has not been signed off. The views, hold-buffer count, overflow and pictures are those of
+  check-layout`, the start utilization (48.16% against 48.1%). The 0.81 um layout of 3a1a6b4
+  passed sign-off and every own check in the working checkout only, not on a clean clone, with
+  setup and hold under their aims (+11.9 ps, +4.6 ps). The views, hold-buffer count, overflow and pictures are those of
   release 1.4.
 - The clean d8psk case has 1 wrong decision of 480, where the target is none (2 in release 1.4),
   and the case generator reports the count instead of refusing the case.
