@@ -37,8 +37,9 @@ What stays open
 ===============
 
 * The SLVT share of that layout is 33.15 % against 32 %, and ``make check-layout`` counts its
-  start utilization at 48.16 % against 48.1 %. The core margin of 0.81 um (commit 3a1a6b4) meets
-  both in the flow's layout (47.9992 %, 27.76 % SLVT) but has not been signed off.
+  start utilization at 48.16 % against 48.1 %. The layouts of the core margin of 0.81 um (commit
+  3a1a6b4) passed sign-off and every own check (47.9992 %, 27.76 % SLVT, setup +11.9 ps, hold
+  +4.6 ps), but in the working checkout only, not on a clean clone.
 * Open faults of the sync, with figures in the specification's Known properties: the word's own
   early peak at some bin edges, the fit after a large movement of the running value, the fit
   soon after a packet in silence trains, payload restarts within the far search (none in
